@@ -1,0 +1,22 @@
+# synthesis, place and route, simulation, equivalence
+THREADS ?= 4
+
+SYNTH      ?= gatesyn
+PNR        ?= laypnr
+SIMULATOR  ?= poppy
+EQUIVALENCE ?= eqcheck
+
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis runs the script with its settings in the environment
+SYNTH_SCRIPT ?= $(TOOLS_DIR)/synth.tcl
+SYNTH_RUN = THREADS=$(THREADS) TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT)
+
+# place and route takes OpenROAD Tcl; a stage script gets THREADS through the environment
+PNR_RUN = THREADS=$(THREADS) $(PNR) -no_splash -exit -threads $(THREADS)
+
+# pictures come from openroad, which cannot read the router's database: pass DEF
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
+
+SIM_RUN = $(SIMULATOR) sim
+EQUIVALENCE_RUN = $(EQUIVALENCE) --config
