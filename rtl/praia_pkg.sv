@@ -2,6 +2,7 @@ package praia_pkg;
 
   // sizing
   localparam int HOLD_DEPTH = 8;
+  localparam int HOLD_INDEX_WIDTH = (HOLD_DEPTH > 8) ? 4 : (HOLD_DEPTH > 4) ? 3 : 2;
   localparam int TX_QUEUE_DEPTH = 8;
   localparam int EVENT_DEPTH = 8;
   localparam int FORCE_STOP_CYCLES = 32;
@@ -74,5 +75,66 @@ package praia_pkg;
   localparam logic [15:0] SCRAMBLER_SEED = 16'hFFFF;
   localparam logic [31:0] CRC_POLY = 32'h04C1_1DB7;
   localparam logic [31:0] CRC_INIT = 32'hFFFF_FFFF;
+
+  // stored primitive flags (byte 0 of a primitive in the buffer, restored to K28.5 on delivery)
+  localparam int FLAG_CRC_ERROR = 0;
+  localparam int FLAG_DELIMITER_ERROR = 1;
+  localparam int FLAG_FRAME_END = 2;
+  localparam int FLAG_IN_FRAME = 3;
+
+  // event queue code for BREAK (RRDY, ACK and NAK use their router link codes)
+  localparam logic [1:0] EVENT_CODE_BREAK = 2'd0;
+
+  // clock compensation
+  localparam int ALIGN_INTERVAL = 2048;
+
+  function automatic logic [31:0] scrambler_key(input logic [15:0] state);
+    logic [15:0] lfsr;
+    logic [31:0] key;
+    lfsr = state;
+    for (int i = 31; i >= 0; i--) begin
+      key[i] = lfsr[15];
+      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+    end
+    return key;
+  endfunction
+
+  function automatic logic [15:0] scrambler_next(input logic [15:0] state);
+    logic [15:0] lfsr;
+    lfsr = state;
+    for (int i = 0; i < 32; i++) begin
+      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+    end
+    return lfsr;
+  endfunction
+
+  function automatic logic [31:0] crc32_next(input logic [31:0] crc, input logic [31:0] data);
+    logic [31:0] value;
+    logic feedback;
+    value = crc;
+    for (int i = 31; i >= 0; i--) begin
+      feedback = value[31] ^ data[i];
+      value = {value[30:0], 1'b0} ^ (feedback ? CRC_POLY : 32'h0);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [8:0] gray9_to_binary(input logic [8:0] gray);
+    logic [8:0] binary;
+    binary[8] = gray[8];
+    for (int i = 7; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [3:0] gray4_to_binary(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      binary[i] = binary[i+1] ^ gray[i];
+    end
+    return binary;
+  endfunction
 
 endpackage

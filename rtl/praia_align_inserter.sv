@@ -1,0 +1,198 @@
+module praia_align_inserter
+  import praia_pkg::*;
+(
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        read_hold,
+  input  logic [3:0]  ctl_setpoint,
+  input  logic [8:0]  write_pointer_gray,
+  output logic [8:0]  read_pointer_gray,
+  output logic        read_enable,
+  output logic [7:0]  read_address,
+  input  logic [31:0] read_data,
+  input  logic        read_k,
+  input  logic        credit_in,
+  output logic [31:0] rtr_rx_data,
+  output logic        rtr_rx_k,
+  output logic        rtr_rx_valid,
+  output logic        rtr_rx_backlog,
+  output logic [3:0]  delivered_flags,
+  output logic [8:0]  sts_fill
+);
+
+  logic [8:0] read_pointer;
+  logic read_issued;
+  logic read_k_stage;
+  logic [31:0] capture_data;
+  logic capture_k;
+  logic capture_valid;
+  logic buffer_ready;
+  logic hold_space;
+  logic read_now;
+
+  logic [31:0] hold_data [HOLD_DEPTH];
+  logic hold_k [HOLD_DEPTH];
+  logic [HOLD_INDEX_WIDTH-1:0] hold_write_index;
+  logic [HOLD_INDEX_WIDTH-1:0] hold_read_index;
+  logic [3:0] hold_count;
+  logic hold_empty;
+
+  logic in_frame;
+  logic above_setpoint;
+  logic [4:0] credit_count;
+  logic deliver;
+  logic capture_keep;
+  logic take_hold;
+  logic take_capture;
+  logic hold_push;
+  logic [31:0] out_data;
+  logic out_k;
+
+  logic [8:0] buffer_fill;
+  logic [8:0] fill_total;
+
+  // read decision, closed in one cycle on the Gray pointers
+  assign buffer_ready = write_pointer_gray != read_pointer_gray;
+  assign hold_space = (hold_count + {3'b000, read_issued} + {3'b000, capture_valid}) < 4'(HOLD_DEPTH);
+  assign read_now = ~read_hold & buffer_ready & hold_space;
+  assign read_enable = read_now;
+  assign read_address = read_pointer[7:0];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+      read_issued <= 1'b0;
+      capture_valid <= 1'b0;
+    end else if (read_hold) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+      read_issued <= 1'b0;
+      capture_valid <= 1'b0;
+    end else begin
+      if (read_now) begin
+        read_pointer <= read_pointer + 9'd1;
+        read_pointer_gray <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
+      end
+      read_issued <= read_now;
+      capture_valid <= read_issued;
+    end
+  end
+
+  // capture register at the SRAM pins, no logic in front of it
+  always_ff @(posedge core_clk) begin
+    read_k_stage <= read_k;
+    capture_data <= read_data;
+    capture_k <= read_k_stage;
+  end
+
+  // delivery
+  assign deliver = ~read_hold & ((credit_count != 5'd0) | credit_in);
+  assign hold_empty = hold_count == 4'd0;
+  assign capture_keep = capture_valid & ~(~capture_k & ~in_frame & above_setpoint);
+  assign take_hold = deliver & ~hold_empty;
+  assign take_capture = deliver & hold_empty & capture_keep;
+  assign hold_push = capture_keep & ~take_capture;
+
+  always_comb begin
+    if (take_hold) begin
+      out_data = hold_data[hold_read_index];
+      out_k = hold_k[hold_read_index];
+    end else if (take_capture) begin
+      out_data = capture_data;
+      out_k = capture_k;
+    end else begin
+      out_data = {ALIGN_DWORD[31:8], 8'h00};
+      out_k = 1'b1;
+    end
+  end
+
+  // holding FIFO
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold_write_index <= '0;
+      hold_read_index <= '0;
+      hold_count <= '0;
+    end else if (read_hold) begin
+      hold_write_index <= '0;
+      hold_read_index <= '0;
+      hold_count <= '0;
+    end else begin
+      if (hold_push) begin
+        hold_write_index <= (hold_write_index == HOLD_INDEX_WIDTH'(HOLD_DEPTH - 1)) ? '0 : hold_write_index + 1'b1;
+      end
+      if (take_hold) begin
+        hold_read_index <= (hold_read_index == HOLD_INDEX_WIDTH'(HOLD_DEPTH - 1)) ? '0 : hold_read_index + 1'b1;
+      end
+      hold_count <= hold_count + {3'b000, hold_push} - {3'b000, take_hold};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (hold_push) begin
+      hold_data[hold_write_index] <= capture_data;
+      hold_k[hold_write_index] <= capture_k;
+    end
+  end
+
+  // frame state of the read stream, from the flags of each primitive read
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_frame <= 1'b0;
+    end else if (read_hold) begin
+      in_frame <= 1'b0;
+    end else if (capture_valid && capture_k) begin
+      in_frame <= capture_data[FLAG_IN_FRAME];
+    end
+  end
+
+  // router credit, cleared only by the core reset
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credit_count <= '0;
+    end else begin
+      credit_count <= credit_count + {4'b0000, credit_in} - {4'b0000, deliver};
+    end
+  end
+
+  // output register
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rtr_rx_valid <= 1'b0;
+      rtr_rx_k <= 1'b0;
+      rtr_rx_data <= '0;
+      delivered_flags <= '0;
+    end else begin
+      rtr_rx_valid <= deliver;
+      rtr_rx_k <= out_k;
+      if (out_k) begin
+        rtr_rx_data <= {out_data[31:8], K28_5};
+        delivered_flags <= out_data[3:0];
+      end else begin
+        rtr_rx_data <= out_data;
+        delivered_flags <= 4'h0;
+      end
+    end
+  end
+
+  // fill, counting the buffer, reads in flight and the holding FIFO
+  assign buffer_fill = gray9_to_binary(write_pointer_gray) - read_pointer;
+  assign fill_total = buffer_fill + {5'b00000, hold_count} + {8'h00, read_issued} + {8'h00, capture_valid};
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      sts_fill <= '0;
+      above_setpoint <= 1'b0;
+      rtr_rx_backlog <= 1'b0;
+    end else if (read_hold) begin
+      sts_fill <= '0;
+      above_setpoint <= 1'b0;
+      rtr_rx_backlog <= 1'b0;
+    end else begin
+      sts_fill <= fill_total;
+      above_setpoint <= sts_fill > {5'b00000, ctl_setpoint};
+      rtr_rx_backlog <= sts_fill > ({5'b00000, ctl_setpoint} + 9'd8);
+    end
+  end
+
+endmodule

@@ -1,0 +1,159 @@
+module praia_conn_fsm
+  import praia_pkg::*;
+(
+  input  logic       core_clk,
+  input  logic       core_rst_n,
+  input  logic       open_good,
+  input  logic       open_bad,
+  input  logic [3:0] open_rate,
+  input  logic       close_delivered,
+  input  logic       done_delivered,
+  input  logic       break_received,
+  input  logic       overflow,
+  input  logic       phy_stop,
+  input  logic       rsp_valid,
+  input  logic       rsp_accept,
+  input  logic [3:0] rsp_reason,
+  input  logic       req_ready,
+  output logic       req_valid,
+  output logic [1:0] req_kind,
+  output logic       fields_frozen,
+  output logic       send_valid,
+  output logic [7:0] send_type,
+  output logic [7:0] send_parameter,
+  output logic       rate_match,
+  output logic [1:0] sts_conn_state,
+  output logic       sts_conn_3g,
+  output logic       err_address_frame,
+  output logic       err_open_request,
+  output logic       err_open_reject,
+  output logic       err_break_sent
+);
+
+  logic [1:0] state;
+  logic open_waiting;
+  logic open_outstanding;
+  logic request_taken;
+  logic request_busy;
+  logic connection_broken;
+
+  assign request_taken = req_valid & req_ready;
+  assign request_busy = req_valid & ~req_ready;
+  assign connection_broken = (state != CONN_IDLE) & (break_received | overflow);
+  assign fields_frozen = open_waiting | (req_valid & (req_kind == REQ_OPEN));
+  assign rate_match = sts_conn_3g & (state == CONN_CONNECTED || state == CONN_DONE);
+  assign sts_conn_state = state;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state <= CONN_IDLE;
+      req_valid <= 1'b0;
+      req_kind <= REQ_OPEN;
+      open_waiting <= 1'b0;
+      open_outstanding <= 1'b0;
+      sts_conn_3g <= 1'b0;
+      send_valid <= 1'b0;
+      send_type <= PRIM_BREAK;
+      send_parameter <= 8'h00;
+      err_address_frame <= 1'b0;
+      err_open_request <= 1'b0;
+      err_open_reject <= 1'b0;
+      err_break_sent <= 1'b0;
+    end else begin
+      send_valid <= 1'b0;
+      err_address_frame <= open_bad | (open_good & (state != CONN_IDLE));
+      err_open_request <= request_taken & (req_kind == REQ_OPEN);
+      err_open_reject <= 1'b0;
+      err_break_sent <= 1'b0;
+
+      if (request_taken) begin
+        req_valid <= 1'b0;
+        if (req_kind == REQ_OPEN) begin
+          open_outstanding <= 1'b1;
+        end
+      end
+
+      if (phy_stop) begin
+        // the link is down, so no BREAK is transmitted
+        state <= CONN_IDLE;
+        req_valid <= 1'b1;
+        req_kind <= REQ_STOP;
+        open_waiting <= 1'b0;
+        open_outstanding <= 1'b0;
+        sts_conn_3g <= 1'b0;
+      end else if (connection_broken) begin
+        state <= CONN_IDLE;
+        req_valid <= 1'b1;
+        req_kind <= REQ_BREAK;
+        open_waiting <= 1'b0;
+        open_outstanding <= 1'b0;
+        sts_conn_3g <= 1'b0;
+        send_valid <= 1'b1;
+        send_type <= PRIM_BREAK;
+        send_parameter <= 8'h00;
+        err_break_sent <= 1'b1;
+      end else begin
+        case (state)
+          CONN_IDLE: begin
+            if (open_good) begin
+              state <= CONN_REQUEST;
+              sts_conn_3g <= open_rate == RATE_3G;
+              if (request_busy) begin
+                open_waiting <= 1'b1;
+              end else begin
+                req_valid <= 1'b1;
+                req_kind <= REQ_OPEN;
+              end
+            end
+          end
+
+          CONN_REQUEST: begin
+            if (open_waiting && !request_busy) begin
+              open_waiting <= 1'b0;
+              req_valid <= 1'b1;
+              req_kind <= REQ_OPEN;
+            end
+            if (rsp_valid && open_outstanding) begin
+              open_outstanding <= 1'b0;
+              send_valid <= 1'b1;
+              if (rsp_accept) begin
+                state <= CONN_CONNECTED;
+                send_type <= PRIM_OPEN_ACCEPT;
+                send_parameter <= 8'h00;
+              end else begin
+                state <= CONN_IDLE;
+                sts_conn_3g <= 1'b0;
+                send_type <= PRIM_OPEN_REJECT;
+                send_parameter <= {4'h0, rsp_reason};
+                err_open_reject <= 1'b1;
+              end
+            end
+          end
+
+          CONN_CONNECTED: begin
+            if (close_delivered) begin
+              state <= CONN_IDLE;
+              sts_conn_3g <= 1'b0;
+              send_valid <= 1'b1;
+              send_type <= PRIM_CLOSE;
+              send_parameter <= 8'h00;
+            end else if (done_delivered) begin
+              state <= CONN_DONE;
+            end
+          end
+
+          default: begin
+            if (close_delivered) begin
+              state <= CONN_IDLE;
+              sts_conn_3g <= 1'b0;
+              send_valid <= 1'b1;
+              send_type <= PRIM_CLOSE;
+              send_parameter <= 8'h00;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,265 @@
+module praia_elastic_buffer
+  import praia_pkg::*;
+(
+  input  logic        rx_clk,
+  input  logic        rx_rst_n,
+  input  logic        write_valid,
+  input  logic [31:0] write_data,
+  input  logic        write_k,
+  input  logic        event_valid,
+  input  logic [1:0]  event_code,
+  input  logic        invalid_dword,
+
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        read_hold,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  output logic [31:0] read_data,
+  output logic        read_k,
+  input  logic [8:0]  read_pointer_gray,
+  output logic [8:0]  write_pointer_gray,
+
+  output logic [1:0]  rtr_rx_event,
+  output logic        break_received,
+  output logic        err_invalid_dword,
+  output logic        err_overflow,
+  output logic        err_event_overflow,
+  output logic        err_nak_received
+);
+
+  localparam int ERROR_KINDS = 3;
+
+  logic [8:0] write_pointer;
+  logic [8:0] write_gray;
+  logic [8:0] read_gray_rx;
+  logic [8:0] read_pointer_rx;
+  logic full;
+  logic write_accept;
+  logic overflow;
+  logic [255:0] primitive_flag;
+
+  logic [1:0] event_memory [EVENT_DEPTH];
+  logic [3:0] event_write_pointer;
+  logic [3:0] event_write_gray;
+  logic [3:0] event_read_gray_rx;
+  logic [3:0] event_read_pointer_rx;
+  logic event_full;
+  logic event_accept;
+  logic event_drop;
+
+  logic [ERROR_KINDS-1:0] error_pulse;
+  logic [3:0] error_count [ERROR_KINDS];
+  logic [3:0] error_gray [ERROR_KINDS];
+  logic [4*ERROR_KINDS-1:0] error_gray_flat;
+  logic [4*ERROR_KINDS-1:0] error_gray_core_flat;
+  logic [3:0] error_count_core [ERROR_KINDS];
+  logic [ERROR_KINDS-1:0] error_seen;
+
+  logic [3:0] event_write_gray_core;
+  logic [3:0] event_read_pointer;
+  logic [3:0] event_read_gray;
+  logic event_ready;
+  logic [1:0] event_head;
+
+  // buffer write
+  assign full = (write_pointer[8] != read_pointer_rx[8]) && (write_pointer[7:0] == read_pointer_rx[7:0]);
+  assign write_accept = write_valid & ~full;
+  assign overflow = write_valid & full;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      write_pointer <= '0;
+      write_gray <= '0;
+    end else if (write_accept) begin
+      write_pointer <= write_pointer + 9'd1;
+      write_gray <= (write_pointer + 9'd1) ^ ((write_pointer + 9'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (write_accept) begin
+      primitive_flag[write_pointer[7:0]] <= write_k;
+    end
+  end
+
+  praia_sram_2p256x32 u_sram (
+    .write_clk    (rx_clk),
+    .write_enable (write_accept),
+    .write_address(write_pointer[7:0]),
+    .write_data   (write_data),
+    .read_clk     (core_clk),
+    .read_enable  (read_enable),
+    .read_address (read_address),
+    .read_data    (read_data)
+  );
+
+  // the entry at the read address is stable, its write pointer having crossed
+  assign read_k = primitive_flag[read_address];
+
+  // read pointer into the rx domain for the full test
+  praia_sync #(.WIDTH(9)) u_read_pointer_sync (
+    .clk     (rx_clk),
+    .rst_n   (rx_rst_n),
+    .data_in (read_pointer_gray),
+    .data_out(read_gray_rx)
+  );
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      read_pointer_rx <= '0;
+    end else begin
+      read_pointer_rx <= gray9_to_binary(read_gray_rx);
+    end
+  end
+
+  // write pointer into the core domain
+  praia_sync #(.WIDTH(9)) u_write_pointer_sync (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .data_in (write_gray),
+    .data_out(write_pointer_gray)
+  );
+
+  // event queue write
+  assign event_full = (event_write_pointer[3] != event_read_pointer_rx[3]) && (event_write_pointer[2:0] == event_read_pointer_rx[2:0]);
+  assign event_accept = event_valid & ~event_full;
+  assign event_drop = event_valid & event_full;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      event_write_pointer <= '0;
+      event_write_gray <= '0;
+    end else if (event_accept) begin
+      event_write_pointer <= event_write_pointer + 4'd1;
+      event_write_gray <= (event_write_pointer + 4'd1) ^ ((event_write_pointer + 4'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (event_accept) begin
+      event_memory[event_write_pointer[2:0]] <= event_code;
+    end
+  end
+
+  praia_sync #(.WIDTH(4)) u_event_read_sync (
+    .clk     (rx_clk),
+    .rst_n   (rx_rst_n),
+    .data_in (event_read_gray),
+    .data_out(event_read_gray_rx)
+  );
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      event_read_pointer_rx <= '0;
+    end else begin
+      event_read_pointer_rx <= gray4_to_binary(event_read_gray_rx);
+    end
+  end
+
+  // rx error counts, carried across as Gray counts
+  assign error_pulse = {event_drop, overflow, invalid_dword};
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      for (int i = 0; i < ERROR_KINDS; i++) begin
+        error_count[i] <= '0;
+        error_gray[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ERROR_KINDS; i++) begin
+        if (error_pulse[i]) begin
+          error_count[i] <= error_count[i] + 4'd1;
+          error_gray[i] <= (error_count[i] + 4'd1) ^ ((error_count[i] + 4'd1) >> 1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < ERROR_KINDS; i++) begin
+      error_gray_flat[4*i +: 4] = error_gray[i];
+    end
+  end
+
+  praia_sync #(.WIDTH(4 * ERROR_KINDS)) u_error_sync (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .data_in (error_gray_flat),
+    .data_out(error_gray_core_flat)
+  );
+
+  // core error pulses, one a cycle for each kind
+  always_comb begin
+    for (int i = 0; i < ERROR_KINDS; i++) begin
+      error_seen[i] = gray4_to_binary(error_gray_core_flat[4*i +: 4]) != error_count_core[i];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < ERROR_KINDS; i++) begin
+        error_count_core[i] <= '0;
+      end
+      err_invalid_dword <= 1'b0;
+      err_overflow <= 1'b0;
+      err_event_overflow <= 1'b0;
+    end else if (read_hold) begin
+      for (int i = 0; i < ERROR_KINDS; i++) begin
+        error_count_core[i] <= '0;
+      end
+      err_invalid_dword <= 1'b0;
+      err_overflow <= 1'b0;
+      err_event_overflow <= 1'b0;
+    end else begin
+      for (int i = 0; i < ERROR_KINDS; i++) begin
+        if (error_seen[i]) begin
+          error_count_core[i] <= error_count_core[i] + 4'd1;
+        end
+      end
+      err_invalid_dword <= error_seen[0];
+      err_overflow <= error_seen[1];
+      err_event_overflow <= error_seen[2];
+    end
+  end
+
+  // event queue read
+  praia_sync #(.WIDTH(4)) u_event_write_sync (
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .data_in (event_write_gray),
+    .data_out(event_write_gray_core)
+  );
+
+  assign event_ready = (event_write_gray_core != event_read_gray) & ~read_hold;
+  assign event_head = event_memory[event_read_pointer[2:0]];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      event_read_pointer <= '0;
+      event_read_gray <= '0;
+      rtr_rx_event <= EVENT_NONE;
+      break_received <= 1'b0;
+      err_nak_received <= 1'b0;
+    end else if (read_hold) begin
+      event_read_pointer <= '0;
+      event_read_gray <= '0;
+      rtr_rx_event <= EVENT_NONE;
+      break_received <= 1'b0;
+      err_nak_received <= 1'b0;
+    end else begin
+      if (event_ready) begin
+        event_read_pointer <= event_read_pointer + 4'd1;
+        event_read_gray <= (event_read_pointer + 4'd1) ^ ((event_read_pointer + 4'd1) >> 1);
+      end
+      if (event_ready && event_head != EVENT_CODE_BREAK) begin
+        rtr_rx_event <= event_head;
+      end else begin
+        rtr_rx_event <= EVENT_NONE;
+      end
+      break_received <= event_ready & (event_head == EVENT_CODE_BREAK);
+      err_nak_received <= event_ready & (event_head == EVENT_NAK);
+    end
+  end
+
+endmodule
