@@ -20,3 +20,6 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THR
 
 SIM_RUN = $(SIMULATOR) sim
 EQUIVALENCE_RUN = $(EQUIVALENCE) --config
+
+# the floorplan check reads the stitched DEF in the router's shell
+CHECK_RUN = $(PNR_RUN)
