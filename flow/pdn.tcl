@@ -1,0 +1,112 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 2_scan_swap
+
+# supplies; the memory's array supply joins VDD
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TopMetal1 straps start half a pitch off the first memory's west edge, so that none is clipped by it
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+set first_sram [lindex [sram_instances] 0]
+set sram_left [expr {[[$first_sram getBBox] xMin] / double($dbu)}]
+set topmetal1_strap_offset [expr {fmod($sram_left - $core_left + $topmetal1_strap_pitch / 4.0, $topmetal1_strap_pitch / 2.0)}]
+
+set partitions [partition_instances]
+if {[llength $partitions] == 0} {
+    # core grid, with its pins on TopMetal1
+    define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+    add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+    add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
+    # Metal1 and Metal5 both run east-west, so the rails reach TopMetal1 by via stacks; Metal5 straps over
+    # the rows kept those stacks off every rail near them (PDN-0179), so Metal5 carries supply only over memories
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+} else {
+    # top: rails and TopMetal1 straps in the west end and channels, TopMetal2 straps the length of the die
+    define_pdn_grid -name core -voltage_domains CORE
+    add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+    add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
+    add_pdn_stripe -grid core -layer TopMetal2 -width $topmetal2_strap_width -pitch $topmetal2_strap_pitch \
+        -offset [expr {$topmetal2_strap_pitch / 4.0}] -extend_to_boundary
+    add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+    add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+    # partitions: their TopMetal1 supply pins join the TopMetal2 straps that cross them
+    define_pdn_grid -name partitions -macro -cells $partition_master -grid_over_pg_pins -voltage_domains CORE
+    add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
+}
+
+# upright memories: their Metal4 supply pins run north-south, so Metal5 stripes cross them
+set masters [join $macro_masters |]
+define_pdn_grid -name macro_upright -macro -cells $masters -orient {R0 R180 MX MY} -grid_over_pg_pins -voltage_domains CORE
+add_pdn_stripe -grid macro_upright -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch -offset [expr {$metal5_strap_pitch / 4.0}]
+add_pdn_connect -grid macro_upright -layers {Metal4 Metal5}
+add_pdn_connect -grid macro_upright -layers {Metal5 TopMetal1}
+
+# turned memories: their supply pins run east-west like Metal5, so TopMetal1 straps take them through a via stack
+define_pdn_grid -name macro_turned -macro -cells $masters -orient {R90 R270 MXR90 MYR90} -grid_over_pg_pins -voltage_domains CORE
+add_pdn_connect -grid macro_turned -layers {Metal4 TopMetal1}
+
+pdngen
+
+# the top is fed only at both ends of each TopMetal2 strap, on the west and east die edges
+if {[llength $partitions] > 0} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set feed [expr {round($topmetal2_feed_length * $dbu)}]
+    set topmetal2 [[ord::get_db_tech] findLayer TopMetal2]
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set bterm [$block findBTerm $net_name]
+        if {$bterm eq "NULL"} {
+            set bterm [odb::dbBTerm_create $net $net_name]
+        }
+        $bterm setSigType [$net getSigType]
+        $bterm setIoType INOUT
+        set feeds 0
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                if {[$shape isVia] || [$shape getTechLayer] ne $topmetal2} {
+                    continue
+                }
+                foreach {edge from to} [list [$die xMin] [$die xMin] [expr {[$die xMin] + $feed}] \
+                                             [$die xMax] [expr {[$die xMax] - $feed}] [$die xMax]] {
+                    if {($edge == [$die xMin] && [$shape xMin] == $edge) || ($edge == [$die xMax] && [$shape xMax] == $edge)} {
+                        set pin [odb::dbBPin_create $bterm]
+                        odb::dbBox_create $pin $topmetal2 $from [$shape yMin] $to [$shape yMax]
+                        $pin setPlacementStatus FIRM
+                        incr feeds
+                    }
+                }
+            }
+        }
+        puts "top grid: $net_name fed at $feeds strap ends"
+    }
+}
+
+# no supply via in the street, whose Metal5 is the top's; the rails on its edges belong to the rows beside it
+if {[llength $street_pins] > 0} {
+    lassign [street_box] street_left street_bottom street_right street_top
+    set street_low [expr {round($street_bottom * $dbu)}]
+    set street_high [expr {round($street_top * $dbu)}]
+    set removed 0
+    foreach net_name {VDD VSS} {
+        foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+            foreach shape [$swire getWires] {
+                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {[$shape isVia] && $centre > $street_low + $dbu && $centre < $street_high - $dbu} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                }
+            }
+        }
+    }
+    puts "street: removed $removed supply vias"
+}
+
+save_stage 3_pdn

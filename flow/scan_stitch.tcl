@@ -1,0 +1,326 @@
+source [file join [file dirname [info script]] common.tcl]
+load_stage 4_global_place
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# new cells go beside the street, never into it; the position is the cell's origin
+proc off_street {x y master} {
+    set height [microns [$master getHeight]]
+    if {[llength $::street_pins] > 0} {
+        lassign [street_box] left bottom right top
+        if {$y + $height > $bottom && $y < $top} {
+            set y [expr {$y < ($bottom + $top) / 2.0 ? $bottom - $height : $top}]
+        }
+    }
+    return [list [dbu $x] [dbu $y]]
+}
+
+proc is_scan_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm SCD] ne "NULL" && [$master findMTerm SCE] ne "NULL" && [$master findMTerm CLK] ne "NULL"}]
+}
+
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+proc reconnect {iterm net} {
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+}
+
+# removes a cell whose outputs drive nothing, and then the drivers that fed only it
+proc remove_unloaded {inst} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                return
+            }
+            lappend outputs $net
+        } else {
+            lappend inputs $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+        odb::dbNet_destroy $net
+    }
+    foreach net $inputs {
+        set driver [output_iterm $net]
+        if {$driver ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            remove_unloaded [$driver getInst]
+        } elseif {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# scan flops with their clock domains and places
+set flops {}
+set domain_size [dict create]
+foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    set domain [clock_domain [$inst findITerm CLK]]
+    dict incr domain_size $domain
+    lappend flops [list $inst $domain {*}[centre $inst]]
+}
+set flop_count [llength $flops]
+puts "scan: $flop_count flops in [dict size $domain_size] clock domains"
+dict for {domain size} $domain_size {
+    puts [format "  %-32s %6d" $domain $size]
+}
+
+# one slice a phy in a partition; the top's own flops all lie in its west end
+if {[llength [partition_instances]] > 0} {
+    set slices 1
+} else {
+    set slices $phys_per_level
+}
+set slice_width [expr {$core_width / $slices}]
+set by_slice [dict create]
+foreach flop $flops {
+    lassign $flop inst domain x y
+    set slice [expr {min($slices - 1, max(0, int(($x - $core_left) / $slice_width)))}]
+    dict lappend by_slice [list $slice $domain] $flop
+}
+
+# order: slice by slice; in each, a domain at a time, so that a chain changes domain seldom, with the
+# largest domain at the slice boundaries; in each domain, a serpentine over bands of rows
+set common_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_size] 0]
+set band_height [expr {$scan_row_band * $row_height}]
+set ordered {}
+set group 0
+for {set slice 0} {$slice < $slices} {incr slice} {
+    set others {}
+    dict for {key members} $by_slice {
+        lassign $key member_slice domain
+        if {$member_slice == $slice && $domain ne $common_domain} {
+            lappend others $domain
+        }
+    }
+    set others [lsort $others]
+    if {$slice % 2} {
+        set domains [concat [list $common_domain] [lreverse $others]]
+    } else {
+        set domains [concat $others [list $common_domain]]
+    }
+    foreach domain $domains {
+        if {![dict exists $by_slice [list $slice $domain]]} {
+            continue
+        }
+        set keyed {}
+        set bands [expr {int(ceil(($die_height - $core_bottom) / $band_height))}]
+        foreach flop [dict get $by_slice [list $slice $domain]] {
+            lassign $flop inst domain x y
+            set band [expr {int(($y - $core_bottom) / $band_height)}]
+            if {$group % 2} {
+                set band [expr {$bands - $band}]
+            }
+            set along [expr {$band % 2 ? -$x : $x}]
+            lappend keyed [list $band $along $flop]
+        }
+        foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+            lappend ordered [lindex $entry 2]
+        }
+        incr group
+    }
+}
+
+# a chain must not end on a synchronizer's first stage, nor on a flop that already drives a port
+proc poor_chain_end {flop} {
+    set inst [lindex $flop 0]
+    if {[regexp $::sync_first_stage_pattern [$inst getName]]} {
+        return 1
+    }
+    set net [[$inst findITerm Q] getNet]
+    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set first [expr {$chain * $flop_count / $scan_chains}]
+    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+    set members [lrange $ordered $first $last]
+    set end [expr {[llength $members] - 1}]
+    if {[poor_chain_end [lindex $members $end]]} {
+        for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
+            if {![poor_chain_end [lindex $members $k]]} {
+                break
+            }
+        }
+        if {$k < 0} {
+            error "scan chain $chain has no flop that may end it"
+        }
+        set moved [lindex $members $k]
+        set members [lreplace $members $k $k]
+        lappend members $moved
+    }
+    lappend chains $members
+}
+
+# stitch: scan_in, the flops in order with a lockup latch wherever the domain changes, scan_out;
+# the latch is open while its launching clock is low, so it holds the data for half a cycle
+set report [open [file join $::build_dir scan_chains.txt] w]
+puts $report [format "%-6s %7s %8s  %s" chain length lockups domains]
+set lockup_total 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+        error "scan_in\[$chain\] or scan_out\[$chain\] is missing"
+    }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $net
+    }
+    set previous ""
+    set lockups 0
+    set domains {}
+    foreach flop $members {
+        lassign $flop inst domain x y
+        if {$previous ne "" && $domain ne [lindex $previous 1]} {
+            set launch [lindex $previous 0]
+            set inverted [string match "* inverted" [lindex $previous 1]]
+            set latch_master [[ord::get_db] findMaster [expr {$inverted ? "sg13g2_dlhrq_1" : $scan_lockup_cell}]]
+            if {[$block findNet scan_lockup_reset_n] eq "NULL"} {
+                set tie_high [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie]
+                set lockup_reset [odb::dbNet_create $block scan_lockup_reset_n]
+                [$tie_high findITerm L_HI] connect $lockup_reset
+                $tie_high setLocation {*}[off_street $x $y [$tie_high getMaster]]
+                $tie_high setPlacementStatus PLACED
+            }
+            set latch [odb::dbInst_create $block $latch_master "scan_lockup_${chain}_$lockups"]
+            [$latch findITerm D] connect $net
+            [$latch findITerm RESET_B] connect $lockup_reset
+            foreach mterm [$latch_master getMTerms] {
+                if {[$mterm getName] in {GATE GATE_N}} {
+                    [$latch findITerm [$mterm getName]] connect [[$launch findITerm CLK] getNet]
+                }
+            }
+            set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+            [$latch findITerm Q] connect $net
+            lassign [centre $launch] launch_x launch_y
+            $latch setLocation {*}[off_street [expr {($launch_x + $x) / 2.0}] [expr {($launch_y + $y) / 2.0}] $latch_master]
+            $latch setPlacementStatus PLACED
+            incr lockups
+        }
+        if {[llength $domains] == 0 || [lindex $domains end] ne $domain} {
+            lappend domains $domain
+        }
+        reconnect [$inst findITerm SCD] $net
+        set net [output_net $inst Q]
+        set previous $flop
+    }
+
+    # scan_out is tied off in the RTL; the tie net may feed other pins too, so only the port leaves it
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    if {$old ne "NULL"} {
+        set driver [output_iterm $old]
+        if {$driver ne ""} {
+            remove_unloaded [$driver getInst]
+        } elseif {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            odb::dbNet_destroy $old
+        }
+    }
+    $scan_out connect $net
+
+    incr lockup_total $lockups
+    puts $report [format "%-6d %7d %8d  %s" $chain [llength $members] $lockups [join $domains " > "]]
+}
+close $report
+puts "scan: $scan_chains chains, $lockup_total lockup latches"
+
+# every scan data pin now has its chain
+set placeholder [$block findNet scan_data_placeholder]
+if {$placeholder ne "NULL"} {
+    if {[llength [$placeholder getITerms]] > 1} {
+        error "[expr {[llength [$placeholder getITerms]] - 1}] scan data pins are left on the placeholder"
+    }
+    remove_unloaded [$block findInst scan_data_placeholder_tie]
+}
+
+# scan enable tree: groups of nearby loads, each under a buffer, level by level up to the port
+set scan_enable [$block findNet scan_en]
+set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
+set items {}
+foreach iterm [$scan_enable getITerms] {
+    lappend items [list $iterm {*}[centre [$iterm getInst]]]
+}
+set level 0
+while {[llength $items] > $scan_enable_fanout} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1.0}]
+    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - $low_y + 1.0}]
+    set height [expr {sqrt($spread_x * $spread_y * $scan_enable_fanout / [llength $items])}]
+    set keyed {}
+    foreach item $items {
+        lassign $item iterm x y
+        set band [expr {int(($y - $low_y) / $height)}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $item]
+    }
+    set keyed [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+    set next {}
+    for {set start 0} {$start < [llength $keyed]} {incr start $scan_enable_fanout} {
+        set loads [lrange $keyed $start [expr {$start + $scan_enable_fanout - 1}]]
+        set name "scan_enable_${level}_[llength $next]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set net [odb::dbNet_create $block $name]
+        [$buffer findITerm X] connect $net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $loads {
+            lassign [lindex $entry 2] iterm x y
+            reconnect $iterm $net
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        $buffer setLocation {*}[off_street $x $y $buffer_master]
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+    }
+    set items $next
+    incr level
+}
+foreach item $items {
+    reconnect [lindex $item 0] $scan_enable
+}
+puts "scan: scan_en tree of $level levels"
+
+# legal before repair, so that the floorplan check reads this placement
+detailed_placement
+check_placement
+
+save_stage 5_scan_stitch

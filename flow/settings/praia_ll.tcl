@@ -1,0 +1,60 @@
+# outline: west end, four partitions with channels between them, east column
+set die_width 6210.24
+set die_height 1240.26
+# the partitions abut both long edges, so the core is the whole die
+set core_margin 0.0
+set west_end_width 450.0
+set channel_width 30.0
+set east_column_limit 30.0
+
+# the partitions come in as hardened blocks, all in one orientation
+set phys_per_level 16
+set partition_master praia_quad
+set partition_count 4
+set partition_orientation R0
+set partition_halo 2.0
+
+# the error counter memory sits in the west end, pins facing its logic
+set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set sram_orientation R0
+set sram_pin_edge south
+set sram_west_gap 20.0
+set sram_halo 6.0
+
+set street_height 15.0
+set street_edge_clearance 1.0
+set street_pins {}
+
+# pins: ports wired to a partition pin sit over that pin, the rest by side
+set per_phy_patterns {}
+set pin_sides {
+    north {opn_*}
+    west  {core_clk core_rst_n hclk hresetn scan_clk scan_en test_mode irq ahb_* scan_in* scan_out*}
+}
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+
+# scan
+set scan_chains 4
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_enable_fanout 8
+set scan_enable_buffer sg13g2_buf_4
+# first stage of a praia_sync, by instance name
+set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}
+set scan_row_band 8
+
+# grid: TopMetal2 straps fed at their ends on the west and east die edges
+set rail_width 0.44
+set metal5_strap_width 2.0
+set metal5_strap_pitch 50.4
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 37.8
+set topmetal2_strap_width 10.0
+set topmetal2_strap_pitch 60.0
+set topmetal2_feed_length 10.0
+
+# placement and routing
+set utilization_window {0.51 0.57}
+set place_density 0.62
+set routing_layers Metal2-TopMetal1
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

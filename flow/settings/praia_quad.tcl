@@ -1,0 +1,53 @@
+# outline
+set die_width 1410.24
+set die_height 1240.26
+set core_margin 5.04
+
+# one slice a phy, each with its elastic buffer memory
+set phys_per_level 4
+set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist}
+
+# turned a quarter so that the pin edge faces east onto the slice's logic column
+set sram_orientation R90
+set sram_pin_edge east
+set sram_west_gap 10.0
+set sram_halo 6.0
+
+set street_height 15.0
+set street_edge_clearance 1.0
+set street_pins {core_clk core_rst_n scan_en test_mode}
+
+# pins: phy j's bits of a per-phy bus go to the j-th quarter of its edge
+set per_phy_patterns {phy_* rtr_* scan_*}
+set pin_sides {
+    south {phy_* scan_in* scan_out*}
+    north {rtr_*}
+    west  {ring_east_in* ring_west_out* quad_id*}
+    east  {ring_east_out* ring_west_in*}
+}
+set pin_layers_horizontal {Metal3}
+set pin_layers_vertical {Metal2 Metal4}
+
+# scan
+set scan_chains 8
+set scan_lockup_cell sg13g2_dllrq_1
+set scan_enable_fanout 8
+set scan_enable_buffer sg13g2_buf_4
+# first stage of a praia_sync, by instance name
+set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}
+set scan_row_band 8
+
+# grid
+set rail_width 0.44
+set metal5_strap_width 2.0
+set metal5_strap_pitch 50.4
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 37.8
+
+# placement and routing
+set utilization_window {0.50 0.56}
+set place_density 0.62
+set routing_layers Metal2-Metal5
+
+# a crowded Metal2 slows detailed routing most
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
