@@ -1,0 +1,193 @@
+PRAIA-LL design review
+======================
+
+The plan of PRAIA-LL was reviewed twice before design work, by working
+concrete cases through it and recomputing its budgets. Each row below is a
+fault that was shown with a failing case. Every one was fixed, and the
+design as stated in *PRAIA-LL specification* and *PRAIA-LL interface*
+contains the fix. The status reads planned until the covering test or run has
+passed. Later changes to the architecture are reviewed in the same way and
+added here.
+
+The testbench runs and the two Murphi models (link messages, buffer pointer
+pipeline) are described in *PRAIA-LL specification*, section Test.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 32 7 28 22 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Two rows of two 2P memories spanned 1,406 of 1,450 um. The memories
+       block Metal1 to Metal3 and leave no Metal4 gap over 0.26 um, so about
+       285 north-south nets a row had 44 um of gaps (184 tracks).
+     - high
+     - Each memory turned a quarter into a 137 x 703 um column, one a phy
+       slice, pins facing the slice's logic column. Pin access and supply
+       proved on one slice first, with a stated fallback.
+     - partition global route (zero overflow, turned memory pins) and
+       floorplan target check (macro orientation)
+     - planned
+   * - R2
+     - A stop reset the receive domain, Gray write pointer included, while the
+       core side still sampled the pointer. A sample taken mid-change, or the
+       new zero, gave a false level (94, then 351) and up to 255 stale dwords
+       went to the router.
+     - high
+     - Fixed stop order. The gate closes on the synchronized lock, the core
+       side stops, discards and holds its read side in reset, and only then
+       is the receive domain reset. Both pointers restart at zero.
+     - restart run (lost and duplicated dwords) and buffer pointer model
+     - planned
+   * - R3
+     - With every AHB-Lite signal registered at the pins, HREADYOUT for a read
+       after IDLE came from a flop loaded before the address phase. The
+       master read stale HRDATA, or every IDLE cost a wait state.
+     - high
+     - ``ahb_hreadyout`` and ``ahb_hresp`` are a shallow decode of the
+       address-phase registers, about 2.7 ns of logic in the 5.0 ns output
+       budget.
+     - registers run (back-to-back, after IDLE, first cycle after reset)
+     - planned
+   * - R4
+     - RRDY, CLOSE and BREAK reached the connection logic only through the
+       data buffer, which stops with router credit. Two phys of one
+       connection, each with a full router queue, waited for each other's
+       RRDY forever.
+     - medium
+     - Event primitives are decoded on the receive side and cross on a FIFO
+       of their own that never waits for credit.
+     - link message model (deadlock) and credits run (both directions
+       stalled)
+     - planned
+   * - R5
+     - Partitions release the core reset through their own synchronizers, so
+       neighbours left reset a cycle apart and lost the first ring messages.
+       An index learned over the ring was wrong in the first cycles.
+     - medium
+     - Partition index from tie cells at the top. No partition originates a
+       ring message before the top's first eastbound message after reset.
+     - resets run (release at every phase, ring traffic in the first cycles)
+     - planned
+   * - R6
+     - A PHY that stopped its clock high as lock fell let two or three 0.3 ns
+       relock glitches through the gate, where the memory clock needs 0.4
+       ns. Nothing promised clean cycles after lock falls.
+     - medium
+     - PHY contract of four clean cycles stated. A disable closes the gate
+       before ``phy_enable`` falls. A PHY that breaks the contract is run and
+       its outcome stated.
+     - restart run (gated pulse widths) and contract run
+     - planned
+   * - R7
+     - The reset followed the raw lock and the gate the synchronized one. A
+       2 ns lock drop between rx edges reset a running domain that never
+       stopped, and five dwords were lost.
+     - medium
+     - Raw lock feeds only the raw-clock synchronizer, and the stop reset
+       follows the gate. The contract adds a lock low of at least four
+       cycles.
+     - restart run (short lock pulses on running phys)
+     - planned
+   * - R8
+     - A credit stall of about 257 cycles at +100 ppm filled the 256-entry
+       buffer, and with 8-bit pointers a full buffer read as empty, so the
+       loss went unseen.
+     - medium
+     - The router's longest stall (200 cycles) is stated. Pointers have a
+       ninth bit. Overflow stops writes, is counted and breaks the
+       connection.
+     - credits run (200-cycle stall without loss, longer stall with the
+       overflow count and BREAK) and errors run
+     - planned
+   * - R9
+     - The top's 54% was taken over the die less the partitions, which
+       counted 0.138 mm2 of repeater-only channels. A 375 um west end ran at
+       70% before repair and could not hold the 416.6 um 1P memory upright.
+     - medium
+     - The top's utilization is taken over the west end alone, which is
+       about 450 um wide.
+     - floorplan target check (west end utilization)
+     - planned
+   * - R10
+     - No outline near 5 : 1 fitted two 702.83 um memories side by side. The
+       strip came out 5.5 : 1.
+     - medium
+     - Resolved with R1. The partition is about 1,410 x 1,240 um and the die
+       about 6,210 x 1,240 um, 5.0 : 1.
+     - floorplan target check (outline)
+     - planned
+   * - R11
+     - 0.50 mm2 could not hold 6,500 scan flops of 63.5 um2 and 12,500 other
+       cells. It left 6.96 um2 a cell.
+     - medium
+     - Partition cells budgeted at 0.54 mm2 and the partition at 1.75 mm2.
+     - first placement cell count (cell area at synthesis and placement)
+     - planned
+   * - R12
+     - The 88,000 cells are counted as placed, and placement adds about 6,000
+       scan-enable and reset buffers. ``HOLD_DEPTH`` set from the
+       synthesized count overshot by that much.
+     - medium
+     - Cells are counted at the first synthesis and the first placement, and
+       ``HOLD_DEPTH`` is set once from the placed count.
+     - first placement cell count (with the chosen ``HOLD_DEPTH``)
+     - planned
+   * - S1
+     - Address frame delimiters, CLOSE and DONE crossed in the event FIFO and
+       overtook the data they delimit. After a 200-cycle credit pause an
+       OPEN's start delimiter reached the parser about 200 cycles before its
+       payload, and a CLOSE could end a connection with its frame still
+       queued.
+     - high
+     - These primitives pass the elastic buffer in order and act when
+       delivered. Only RRDY, ACK, NAK and BREAK use the event path, which
+       keeps the R4 fix.
+     - credits run (OPEN just before a pause, CLOSE behind a backlog) and
+       link message model (order)
+     - planned
+   * - S2
+     - Two permitted 200-cycle pauses 1,000 cycles apart needed about 404
+       entries of the 264 that exist, because the backlog drained only
+       through deleted ALIGN and NOTIFY.
+     - high
+     - Idle dwords are dropped on the read side above the set point. While
+       ``rtr_rx_backlog`` is high the router may withhold credit for 200
+       cycles in total until it falls.
+     - credits run (repeated pauses) and buffer pointer model
+     - planned
+   * - S3
+     - After a four-cycle lock low the gate reopened before the core side had
+       reset its read side and the receive domain. The write pointer was
+       cleared during writes, or stale dwords were delivered.
+     - high
+     - Each stop is latched, and the gate stays closed until the core side
+       acknowledges through a 4-phase handshake that its read side and the
+       receive domain are in reset.
+     - restart run (lock low from four cycles up), buffer pointer model and
+       its variant without the handshake, which must fail
+     - planned
+   * - S4
+     - A phy stop left its connection and its router credit undefined.
+     - medium
+     - A stop sends a STOP request to the router and clears the connection
+       state. The receive credit count is kept through a stop and cleared
+       only by the core reset.
+     - restart and credits runs (stop during a connection, exact credit
+       count)
+     - planned
+   * - S5
+     - When the recovered clock stopped together with lock, the stop was never
+       seen and a phy disable hung.
+     - medium
+     - Lock is also synchronized to ``core_clk``. Without a closed state
+       within 32 core cycles of lock low or a stop command, the core side
+       forces the gate closed and resets the receive domain, counted as a
+       forced stop. ``phy_enable`` falls after that.
+     - contract run
+     - planned
