@@ -1,0 +1,152 @@
+Control ring
+============
+
+The top and the four partitions exchange control only over a pipelined ring on the core clock. A slot leaves the top eastbound, passes partitions 0 to 3, is turned by a register in the east column and comes back westbound through partitions 3 to 0 to the top. Each partition has exactly one register in each direction (``praia_ring_node``), so every signal between partitions, except ``core_clk``, ``core_rst_n``, ``scan_en`` and ``test_mode``, is a ring register output. A partition learns its index from its ``quad_id`` pins, which are tied at the top.
+
+The top writes every eastbound slot (``praia_ring_head``). The partitions write westbound slots only. Eastbound messages carry register writes and reads, OPEN responses and the START message. Westbound messages carry read data, OPEN, BREAK and STOP requests, error-counter increments and phy status.
+
+Slot format
+-----------
+
+A slot is 43 bits wide (``praia_ring_pkg::ring_word_t``). An empty slot has ``valid`` low and keeps its owner.
+
+.. list-table:: Slot fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 42
+     - ``valid``
+     - the slot holds a message
+   * - 41:40
+     - ``owner``
+     - partition that may fill the slot on its westbound pass
+   * - 39:36
+     - ``kind``
+     - message kind (tables below)
+   * - 35:32
+     - ``phy``
+     - phy number 0 to 15; bits 3:2 select the partition
+   * - 31:0
+     - ``data``
+     - payload
+
+The top gives the slots owners 0, 1, 2, 3, 0, ... in turn, empty or not, and nothing else changes the owner.
+
+.. list-table:: Eastbound kinds
+   :header-rows: 1
+
+   * - kind
+     - name
+     - data
+     - action in the addressed partition
+   * - 1
+     - START
+     - bit 0 counters ready
+     - every partition sets its link-start flag, allows error flushes if bit 0 is set, and passes the slot on
+   * - 2
+     - CONTROL
+     - bit 0 run, bit 1 3 Gb/s, bits 7:4 set point
+     - loads the phy's ``ctl_run``, ``ctl_rate_3g`` and ``ctl_setpoint``
+   * - 3
+     - RESTART
+     - 0
+     - one-cycle ``ctl_restart`` to the phy
+   * - 4
+     - READ
+     - 0
+     - the slot is rewritten in place as READ_DATA
+   * - 5
+     - RESPONSE
+     - bit 0 accept, bits 7:4 reason
+     - one-cycle ``rsp_valid`` to the phy
+
+.. list-table:: Westbound kinds
+   :header-rows: 1
+
+   * - kind
+     - name
+     - data
+   * - 8
+     - READ_DATA
+     - PHY_STATUS of the phy (bits 1:0 connection state, bit 2 connection at 3 Gb/s, bits 16:8 fill)
+   * - 9
+     - STATUS
+     - bit 0 running, bit 1 lock, bits 6:4 stops since the last STATUS of the phy
+   * - 10
+     - ERROR
+     - bits 19:16 counter index, bits 9:0 increment
+   * - 11
+     - ADDR_HIGH
+     - destination SAS address bits 63:32
+   * - 12
+     - ADDR_LOW
+     - destination SAS address bits 31:0
+   * - 13
+     - REQUEST
+     - bits 29:28 request kind (0 OPEN, 1 BREAK, 2 STOP), bits 27:24 protocol, bits 23:20 rate, bits 15:0 tag
+
+Eastbound rules
+---------------
+
+The addressed partition removes every eastbound message except START and READ, leaving an empty slot with its owner. A READ becomes READ_DATA in the same slot and travels on east, through the east column and back west to the top, so it never waits for a free slot. START passes every partition and returns to the top, where it is dropped like every other eastbound kind.
+
+The top fills the slot in this order of priority: an OPEN response, a message of the sequencer (START, then CONTROL, then RESTART), a status read. The sequencer sends START twice after reset, as described under Start after reset. A response is registered at the pins and sent in the next cycle, so it is never held. The sequencer sends a CONTROL message for every phy after START and again for every phy after each write to SETPOINT, RUN or RATE. A RESTART bit stays pending until its message is sent. Only one status read is in flight at a time, because it answers an AHB access.
+
+Westbound rules
+---------------
+
+Messages on the ring have priority over a local insert. A partition holds one local message in its offer register and places it in the first slot that is empty and whose owner is its own index or higher (a partition east of it, which the slot has already passed). Every partition thus owns one westbound slot in four, which only START and READ_DATA can take from it, and partition 0 also gets every slot left empty further east. A local message therefore waits for an empty slot and is never dropped. Its sources keep their state until it is loaded, so nothing is lost while the ring is busy.
+
+The offer register is loaded one cycle after it empties, from three sources:
+
+- An error flush, first whenever it is ready. The partition sweeps its 64 pre-counters (16 per phy, one per ``err_event`` bit), moving one counter a cycle past zero counters. A non-zero counter is flushed as one ERROR message carrying its count, and the counter restarts from the event of that cycle. After an ERROR message is placed, the next one waits 8 cycles, so a partition sends at most one ERROR in 9 cycles.
+- A STATUS message for a phy whose running or lock level differs from the last one sent, or that has stops not yet reported. Stops are counted in the partition (3 bits a phy) and reported as a number.
+- The words of a request, taken from the phys in turn. An OPEN is sent as ADDR_HIGH, ADDR_LOW and REQUEST. BREAK and STOP are a single REQUEST. The phy's ``req_ready`` is raised when the REQUEST word is loaded, so a BREAK or STOP that replaces an untaken OPEN while its address is being sent simply becomes the REQUEST word.
+
+Status and requests take turns when both are waiting.
+
+The top registers each westbound slot on arrival and passes it to its consumer: STATUS to ``praia_restart_seq``, ERROR to ``praia_err_counters``, the request kinds to ``praia_open_arbiter`` and READ_DATA to the status read in ``praia_ring_head``.
+
+OPEN requests at the top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ADDR_HIGH and ADDR_LOW write the address of the phy's table entry. Only REQUEST commits a request. An OPEN entry and a BREAK or STOP entry are kept per phy. A BREAK or STOP clears an OPEN of the same phy that has not been given, and is given before any later OPEN of that phy. If a second BREAK or STOP of a phy arrives before the first has been given, the two are given as one request of the later kind. A request waits at most 15 cycles on the bus, against at least one stop sequence between two stops, so this does not happen in operation.
+
+Start after reset
+-----------------
+
+Each partition and the east column release ``core_rst_n`` through their own synchronizers, so neighbours can leave reset a cycle apart. The top sends the first START 8 cycles after its own reset release, when every partition is out of reset. A partition sends no westbound message before it has seen START, and it drives ``ctl_link_start`` of its four phys from it. The phys give their initial transmit credits after that, 15 cycles after ``core_rst_n`` rises in simulation.
+
+The top clears its error counters in the 256 cycles after reset. It then sends a second START with bit 0 set, and only from then on do the partitions flush their pre-counters. Events of the first 260 cycles wait in the pre-counters, which cannot overflow in that time.
+
+Error counters
+--------------
+
+The 256 counters sit in one single-port SRAM at address 16n + i (phy n, counter i). After reset the top writes zeros to all of them, one a cycle. An AHB access to a counter during this clear is held with wait states until it ends. An increment is a read, a capture register at the SRAM output and a write two cycles after the read. Two increments can overlap, and the second one takes the first one's result when both address the same counter. An AHB access waits until no increment is in flight and holds increments off while it runs. An AHB write therefore comes before every increment still queued, and both take effect.
+
+Latency
+-------
+
+Figures are core cycles, from the register that sends a message to the register that acts on it, for partition q.
+
+.. list-table:: Ring latency
+   :header-rows: 1
+
+   * - path
+     - cycles
+   * - top slot register to the controls of a phy in partition q
+     - q + 1
+   * - OPEN response at the pins to ``rsp_valid`` of a phy in partition q
+     - q + 3
+   * - westbound insert in partition q to the top's arrival register
+     - q + 1
+   * - status read, top slot register to arrival register, every partition
+     - 10
+   * - local insert, wait for an owned slot
+     - at most 4
+   * - error event to its counter in the SRAM, worst case
+     - 800
+
+The error bound holds with every counter of every phy counting at once, from the second START on. One sweep of 64 non-zero counters takes at most 64 x 12 = 768 cycles in a partition limited to its own slots, since an ERROR is placed in every third owned slot. Transit, the top's increment queue (8 entries, of which a full load used 2) and the write add about 30 cycles. A PHY_STATUS access took 16 hclk wait states and other core registers 8.
