@@ -97,12 +97,9 @@ module praia_ll
   logic rst_n;
   logic hrst_n;
 
-  praia_reset_sync u_hreset_sync (
-    .clk(hclk_tree),
-    .rst_n(hresetn),
-    .test_mode(test_mode),
-    .rst_sync_n(hrst_n)
-  );
+  // The bus releases hresetn on an hclk edge, as AHB-Lite requires, so the
+  // slave takes it without a synchronizer and serves the first cycle after it.
+  assign hrst_n = hresetn;
 
   // register bus
   logic reg_req;

@@ -1,0 +1,278 @@
+PRAIA-LL timing constraints
+===========================
+
+Each level has one SDC file that holds both modes: ``constraints/praia_ll.sdc``
+for the tile and ``constraints/praia_quad.sdc`` for the partition. Sign-off
+reads the file once for each mode, with ``SIGNOFF_MODE`` set to ``func`` or
+``shift``. The flow reads the same file, which falls back to ``func`` when the
+variable is unset. The file is sourced again after the clock tree is built,
+with ``::clock_tree_built`` set to 1, because the port delays that count from
+the registers' mean clock arrival (``at_mean_arrival`` of the sign-off
+helpers) take a reference pin only then. Setting ``SDC_DRIVERS=0`` leaves out
+the board's driving cells, as the partition's timing views need.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port (tile)
+     - Source port (partition)
+     - Period
+     - Uncertainty, setup and hold
+     - Mode
+   * - ``core_clk``
+     - ``core_clk``
+     - ``core_clk``
+     - 6.666 ns
+     - 0.200 and 0.050 ns
+     - func
+   * - ``rx_clk_N``
+     - ``phy_rx_clk_N``, N = 0 to 15
+     - ``phy_rx_clk_N``, N = 0 to 3
+     - 6.666 ns
+     - 0.200 and 0.050 ns
+     - func
+   * - ``hclk``
+     - ``hclk``
+     -
+     - 10.0 ns
+     - 0.300 and 0.050 ns
+     - func
+   * - ``scan_clk``
+     - ``scan_clk``
+     - ``core_clk``
+     - 40.0 ns
+     - 1.200 and 0.050 ns
+     - shift
+
+Setup uncertainty is 3% of each period. Every cell and net delay is derated by
+5% early and late. No clock exists outside its mode, and no two clocks of one
+mode are timed together: every path between them is bounded as a crossing.
+
+Modes
+-----
+
+In ``func``, ``test_mode`` and ``scan_en`` are 0 by case analysis. The tile's
+root multiplexer passes ``core_clk``, the hclk multiplexer passes ``hclk``,
+and each phy's rx multiplexer passes its recovered clock. The core tree input
+of the hclk and rx multiplexers is cut with ``set_disable_timing``, so that
+each register sees exactly one clock.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case analysis, and the
+reset pins are held released (``core_rst_n`` and ``hresetn`` at the tile,
+``core_rst_n`` at the partition). ``scan_clk`` reaches every register through
+the root multiplexer, the hclk and rx multiplexers and the forced-open rx
+gates. Because ``test_mode`` routes the reset pins straight to the registers,
+holding the pins at 1 leaves no reset path to time while shifting.
+
+Port budgets
+------------
+
+The PHYs and the router see ``core_clk`` 4.0 ns after the tile's pin, which
+is also the insertion delay that the core tree gives the port registers
+(4.0 +/- 0.5 ns at the slow corner). Their own figures (2.7 ns at the PHY and
+3.3 ns at the router) therefore move by 4.0 ns when they are stated against the
+tile's pin. With ``L`` the core clock's insertion at the port register, the
+setup slack of a router input is 6.666 - 0.200 - 7.3 + ``L`` - setup - path =
+``L`` - 0.83 ns - setup - path, and of a router output 6.666 - 0.200 + 0.7 -
+``L`` - clock to output - path = 7.17 ns - ``L`` - clock to output - path. A
+PHY transmit output has 7.77 ns - ``L`` - clock to output - path.
+
+The tile's budgets are stated against the clock pin, as the tile's limits
+require. The partition is timed before the top's tree exists, so its core
+ports count from the mean clock arrival at its own registers, which stands in
+for the PHY's and the router's clock. There the far devices' own figures
+apply, and the setup slack equals the tile's at ``L`` = 4.0 ns. The tile's
+limits use each far-device figure as both the minimum and the maximum delay.
+Moved by 4.0 ns, the minimum lets an output change up to 3.3 ns (router) or
+2.7 ns (PHY) before the far device's edge, and lets an input be stable until
+3.3 ns after it. The partition's minimum delays are 0 ns instead, which
+assumes no hold time and no clock-to-output delay at the far device, so hold
+at the core ports is checked with no credit from the other side.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Tile (against the pin)
+     - Partition
+   * - ``phy_rx_data``, ``phy_rx_k``
+     - ``rx_clk_N`` of the phy
+     - input 0.4 to 2.7 ns
+     - input 0.4 to 2.7 ns, against the pin
+   * - ``phy_tx_*``, ``phy_enable``
+     - ``core_clk``
+     - output -1.3 ns (minimum and maximum)
+     - output 0.0 to 2.7 ns, against the mean arrival
+   * - ``rtr_*`` inputs, ``opn_rsp_*``
+     - ``core_clk``
+     - input 7.3 ns
+     - input 0.0 to 3.3 ns, against the mean arrival
+   * - ``rtr_*`` outputs, ``opn_req_*``
+     - ``core_clk``
+     - output -0.7 ns
+     - output 0.0 to 3.3 ns, against the mean arrival
+   * - ``ahb_*``
+     - ``hclk``
+     - input and output 5.0 ns
+     -
+   * - ``irq``
+     - ``hclk``
+     - output 5.0 ns, against the mean arrival
+     -
+   * - ``ring_*_in``
+     - ``core_clk``
+     -
+     - input 0.0 to 3.333 ns, against the mean arrival
+   * - ``ring_*_out``
+     - ``core_clk``
+     -
+     - output -0.2 to 3.333 ns, against the mean arrival
+
+Every input is driven by sg13g2_buf_2 and every output drives 20 fF.
+
+The control ring has one register in each partition for each direction, and
+the wire between two of them crosses a channel of at most 30 um, which adds
+only a few picoseconds. Each partition takes half of the cycle. The sender
+has 6.666 - 0.200 - 3.333 = 3.133 ns for its clock to output and its path to
+the pin, and the receiver the same for its path and setup. The second
+partition's 0.2 ns of setup uncertainty is left for the skew between the two
+partitions' mean arrivals, which stays small because all four are the same
+hardened block on a balanced tree. For hold, the sender keeps its output 0.2
+ns past its mean edge (plus the hold uncertainty), and the receiver assumes no
+arrival before its own mean edge.
+
+Scan ports are timed only in ``shift``, against the mean arrival of
+``scan_clk``. The tester is given a quarter of the 40 ns period on each side
+(inputs 2.0 to 10.0 ns, outputs 0.0 to 10.0 ns), which leaves the chip 30 ns
+for a pin-to-flop or flop-to-pin path. Functional ports are idle in ``shift``
+and get the same budget, except the partition's ring ports, which keep their
+functional budget because the neighbour shifts on the same tree. In ``func``
+the scan ports are not timed: ``scan_in`` reaches only scan-multiplexer inputs
+that ``scan_en`` = 0 deselects, and ``scan_out`` has no function outside
+shift.
+
+Asynchronous inputs and crossings
+---------------------------------
+
+Every asynchronous input and every path between two clocks is bounded by
+``set_max_delay -ignore_clock_latency`` and has no hold check. A crossing is
+bounded by one period of the faster clock, so that the bits of a Gray pointer
+arrive within one edge of each other, and an input by one period of the clock
+that captures it. The asynchronous inputs get an input delay of
+0 ns with the plain clock, because a reference pin would add the tree's
+latency to the bounded path.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Structure
+     - Bound
+   * - ``phy_rx_lock``
+     - raw rx and core
+     - lock
+     - two-flop synchronizer in each domain
+     - 6.666 ns
+   * - ``core_rst_n``
+     - core, hclk
+     - reset
+     - asynchronous assertion, release by ``praia_sync``
+     - 6.666 ns
+   * - ``hresetn``
+     - hclk
+     - reset
+     - asynchronous assertion, released on an hclk edge by the bus and timed as an AHB input (5.0 ns)
+     - 10.0 ns
+   * - ``quad_id``
+     - core
+     - partition index
+     - tie cells at the top
+     - 6.666 ns
+   * - rx
+     - core
+     - buffer write pointer, event write pointer, error counts
+     - Gray code, two-flop synchronizer
+     - 6.666 ns
+   * - rx
+     - core
+     - primitive flag column, event words
+     - read only behind the synchronized write pointer
+     - 6.666 ns
+   * - core
+     - rx
+     - buffer read pointer, event read pointer
+     - Gray code, two-flop synchronizer
+     - 6.666 ns
+   * - raw rx and core
+     - core and raw rx
+     - stop request, stop command, stop acknowledge
+     - levels held until answered, two-flop synchronizer
+     - 6.666 ns
+   * - core
+     - rx and raw rx
+     - rx domain reset, forced stop
+     - asynchronous assertion, release by ``praia_sync`` on the gated clock
+     - 6.666 ns
+   * - hclk and core
+     - core and hclk
+     - register request, acknowledge, busy, interrupt level, held address,
+       write and read data
+     - four-phase handshake, two-flop synchronizers
+     - 6.666 ns
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Level and mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``test_mode``, ``scan_en``
+     - both, func
+     - scan is off in functional operation
+   * - ``set_case_analysis 1`` on ``test_mode``, ``scan_en``
+     - both, shift
+     - scan shift with the test clock selected
+   * - ``set_case_analysis 1`` on the reset pins
+     - both, shift
+     - the tester holds the resets released while shifting
+   * - ``set_case_analysis 0`` on ``scan_in``
+     - both, func
+     - it reaches only deselected scan-multiplexer inputs
+   * - ``set_false_path -to scan_out``
+     - both, func
+     - a chain's last flop has no function outside shift, which times it
+   * - ``set_disable_timing`` A1 to X of each ``u_rx_clock_ctrl.u_clock_mux``
+     - partition, func
+     - ``test_mode`` = 0 deselects the core tree; one clock per rx register
+   * - ``set_disable_timing`` A1 to X of ``u_hclk_mux``
+     - tile, func
+     - ``test_mode`` = 0 deselects the core tree; one clock per hclk register
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``phy_rx_lock``
+     - both, func
+     - asynchronous input into two-flop synchronizers
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``core_rst_n``
+     - both, func
+     - asynchronous reset assertion
+   * - ``set_max_delay`` and ``set_false_path -hold`` from ``quad_id``
+     - partition, func
+     - static tie, kept timed by the bound only
+   * - ``set_max_delay`` and ``set_false_path -hold`` between ``rx_clk_N``
+       and ``core_clk``, both directions
+     - partition, func
+     - asynchronous clocks, crossings of the table above
+   * - ``set_max_delay`` and ``set_false_path -hold`` between ``hclk`` and
+       ``core_clk``, both directions
+     - tile, func
+     - asynchronous clocks, register handshake
+
+No multicycle path, clock group or false path between clocks is used.

@@ -1,0 +1,98 @@
+include = "signoff/praia_ll.limits.toml"
+design = "designs/praia_ll.json"
+
+[files]
+synth = "build/praia_ll/synth.v"
+def = "build/praia_ll/final.def"
+gds = "build/praia_ll/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/praia_ll.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/praia_ll.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "praia_quad"
+lef = "build/praia_quad/views/praia_quad.lef"
+gds = "build/praia_quad/views/praia_quad.gds"
+lib = { slow = "build/praia_quad/views/praia_quad_slow.lib", typical = "build/praia_quad/views/praia_quad_typ.lib", fast = "build/praia_quad/views/praia_quad_fast.lib" }
+
+# port budgets beyond the specification's
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [5.0, 5.0]
+
+# shift: the tester at 25 MHz, and the functional ports idle under the same budget
+[[timing.port]]
+name = ["scan_*", "phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk"]
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["phy_rx_lock"]
+modes = ["func"]
+reason = "the top only wires lock to the partitions, whose own run judges their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.req_h"]
+reason = "register request, hclk to core; held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.ack_core", "u_ahb_regs.busy_core"]
+reason = "register acknowledge and busy, core to hclk; held until the request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_restart_seq.irq_level"]
+reason = "interrupt level, core to hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.xfer_*"]
+reason = "address and write data of a register access, held on hclk while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.rdata_core*"]
+reason = "read data, held on core while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and releases through reset synchronizers at the top and in each partition; the hclk side watches it through its own"
+
+[[crossing]]
+scheme = "other"
+from = ["phy_rx_lock"]
+modes = ["shift"]
+reason = "in shift every flop runs on the scan clock through its scan mux, and the tester holds lock"
