@@ -31,79 +31,98 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_0",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_1",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_2",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_3",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_4",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_5",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_6",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_7",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_8",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_9",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_10",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_11",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_12",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_13",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_14",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_15",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "hclk",
-      "period_ns": 10.0
+      "period_ns": 10.0,
+      "target_ns": 10.0
     },
     {
       "port": "scan_clk",
-      "period_ns": null
+      "period_ns": null,
+      "target_ns": 40.0
     }
   ],
   "reset": {

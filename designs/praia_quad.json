@@ -23,23 +23,28 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_0",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_1",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_2",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "phy_rx_clk_3",
-      "period_ns": 6.666
+      "period_ns": 6.666,
+      "target_ns": 6.666
     }
   ],
   "reset": {
