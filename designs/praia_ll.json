@@ -156,14 +156,15 @@
       "+test=contract"
     ],
     "files": [
-      "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
-      "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
       "model/praia_model_pkg.sv",
       "tb/praia_tb_probe_pkg.sv",
+      "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+      "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
       "tb/praia_tb_pkg.sv",
       "tb/praia_phy_agent.sv",
       "tb/praia_tb.sv"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/praia_model_pkg.sv",

@@ -1,0 +1,159 @@
+`timescale 1ns / 1ps
+
+module praia_phy_agent #(
+  parameter int INDEX = 0
+) (
+  output logic clock,
+  output logic lock,
+  output logic [31:0] data,
+  output logic [3:0] k
+);
+
+  import praia_tb_pkg::*;
+
+  praia_lane lane;
+  real edge_ns;
+  real fall_ns;
+  lock_command_t command;
+
+  task automatic wait_until(real t);
+    if (t > $realtime)
+      #(t - $realtime);
+  endtask
+
+  // one clean period from a rising edge to the next falling edge
+  task automatic clean_cycle(bit counted);
+    word_t word;
+    real period;
+    period = lane.period_ns;
+    wait_until(edge_ns);
+    clock = 1'b1;
+    wait_until(edge_ns + 1.0);
+    word = lane.next_word(edge_ns + period, counted);
+    data = word.data;
+    k = word.k;
+    wait_until(edge_ns + period / 2.0);
+    clock = 1'b0;
+    edge_ns = edge_ns + period;
+  endtask
+
+  task automatic glitch_pulses(int count);
+    for (int i = 0; i < count; i++) begin
+      #(0.3 + real'($urandom % 1500) / 1000.0);
+      clock = ~clock;
+      #(0.2 + real'($urandom % 900) / 1000.0);
+      clock = ~clock;
+    end
+  endtask
+
+  task automatic resume_clock();
+    clock = 1'b0;
+    #(0.2 + real'($urandom % 6000) / 1000.0);
+    edge_ns = $realtime + lane.period_ns / 2.0;
+  endtask
+
+  task automatic raise_lock();
+    lock = 1'b1;
+    lane.lock = 1;
+    lane.lock_rises($realtime);
+  endtask
+
+  // lock falls in a low phase, at least four clean cycles follow
+  task automatic lock_loss(int low_cycles, bit stop_clock, bit stop_high, int glitches,
+                           real stopped_ns, bit certain);
+    wait_until(edge_ns - lane.period_ns / 2.0 + 0.1 + real'($urandom % 3000) / 1000.0);
+    lock = 1'b0;
+    lane.lock = 0;
+    fall_ns = $realtime;
+    lane.lock_falls(fall_ns, certain);
+    repeat (4)
+      clean_cycle(1);
+    if (stop_clock && low_cycles > 4) begin
+      if (stop_high) begin
+        wait_until(edge_ns);
+        clock = 1'b1;
+      end
+      glitch_pulses(glitches);
+      #(stopped_ns);
+      resume_clock();
+      repeat (2)
+        clean_cycle(1);
+    end
+    while ($realtime + lane.period_ns < fall_ns + real'(low_cycles) * lane.period_ns)
+      clean_cycle(1);
+    wait_until(fall_ns + real'(low_cycles) * lane.period_ns);
+    raise_lock();
+  endtask
+
+  // clock and lock stop at once, outside the contract
+  task automatic dead_stop(bit wait_for_bench, real stopped_ns);
+    lock = 1'b0;
+    lane.lock = 0;
+    lane.broken = 1;
+    lane.lock_falls($realtime, 1);
+    lane.stops_uncertain++;
+    lane.forced_stops_expected++;
+    if (wait_for_bench)
+      while (lane.clock_dead)
+        #(10.0);
+    else
+      #(stopped_ns);
+    resume_clock();
+    repeat (12)
+      clean_cycle(1);
+    wait_until(edge_ns - lane.period_ns / 4.0);
+    raise_lock();
+  endtask
+
+  initial begin
+    clock = 1'b0;
+    lock = 1'b0;
+    data = 32'h0;
+    k = 4'h0;
+    edge_ns = 0.0;
+    fall_ns = 0.0;
+    wait (lanes_ready);
+    lane = lanes[INDEX];
+    #(lane.phase_ns + 0.5);
+    edge_ns = $realtime;
+    repeat (6)
+      clean_cycle(0);
+    lock = 1'b1;
+    lane.lock = 1;
+    forever begin
+      if (lane.command.valid) begin
+        command = lane.command;
+        lane.command.valid = 0;
+        case (command.kind)
+          LOCK_LOSS: begin
+            lock_loss(command.low_cycles, command.stop_clock, command.stop_high, command.glitches,
+                      command.stopped_ns, 1);
+            if (command.short_high_cycles > 0) begin
+              repeat (command.short_high_cycles)
+                clean_cycle(1);
+              lock_loss(4 + int'($urandom % 4), 0, 0, 0, 0.0, 0);
+            end
+          end
+          BREAK_STOP_TOGETHER:
+            dead_stop(0, command.stopped_ns);
+          DEAD_CLOCK:
+            dead_stop(1, 0.0);
+          BREAK_GLITCH_LOCKED: begin
+            lane.broken = 1;
+            for (int i = 0; i < command.glitches; i++) begin
+              clean_cycle(1);
+              glitch_pulses(1);
+            end
+            repeat (8)
+              clean_cycle(1);
+            lock_loss(8, 0, 0, 0, 0.0, 1);
+          end
+          default: ;
+        endcase
+      end else begin
+        clean_cycle(1);
+      end
+    end
+  end
+
+endmodule

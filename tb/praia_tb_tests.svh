@@ -1,0 +1,691 @@
+  task automatic test_workload();
+    longint first_dwords;
+    longint first_cycle;
+    real gbytes;
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 1, 1, 1);
+    foreach (lanes[phy])
+      lanes[phy].measure_latency = 1;
+    core_cycles(1500);
+    foreach (lanes[phy])
+      lanes[phy].line_rate_check = 1;
+    first_dwords = router_dwords;
+    first_cycle = cycle;
+    core_cycles(9000);
+    gbytes = real'(router_dwords - first_dwords) * 4.0 / (real'(cycle - first_cycle) * core_period_ns);
+    foreach (lanes[phy])
+      lanes[phy].line_rate_check = 0;
+    drain();
+    for (int phy = 0; phy < 16; phy++)
+      check_counters(phy, 16'hFFFF, 0, 0);
+    if (gbytes < 9.6)
+      fail($sformatf("router throughput %0.3f GB/s below 9.6", gbytes));
+    if (worst_latency_cycles > 15.0)
+      fail($sformatf("receive latency %0.2f cycles above 15", worst_latency_cycles));
+    $display("FIGURE router_gbytes_per_s %0.3f", gbytes);
+    $display("FIGURE rx_latency_cycles %0.2f", worst_latency_cycles);
+  endtask
+
+  task automatic test_restart();
+    int stops;
+    int phy;
+    int low_cycles;
+    longint first_cycle;
+    longint last_cycle;
+    longint lost_total;
+    longint duplicated_total;
+    real pulse_pct;
+    logic [31:0] value;
+    logic [15:0] stopped;
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 1, 1, 1);
+    core_cycles(600);
+    praia_tb_probe_pkg::clear_write_clock();
+    praia_tb_probe_pkg::measure_write_clock = 1;
+    stops = 0;
+    first_cycle = cycle;
+    while (stops < 200) begin
+      phy = random_range(0, 15);
+      if (lanes[phy].command.valid || !lanes[phy].lock || lanes[phy].stop_pending) begin
+        core_cycles(1);
+        continue;
+      end
+      low_cycles = random_range(0, 3) == 0 ? 4 : random_range(5, 40);
+      lanes[phy].command = lock_loss_command(low_cycles, random_range(0, 9) < 6, random_range(0, 4),
+                                             random_range(0, 9) == 0 ? random_range(1, 3) : 0);
+      stops++;
+      core_cycles(random_range(150, 320));
+    end
+    last_cycle = cycle;
+    foreach (lanes[phy])
+      wait_command_done(phy);
+    core_cycles(300);
+    praia_tb_probe_pkg::measure_write_clock = 0;
+    drain(1000);
+    stopped = 16'h0;
+    for (int phy = 0; phy < 16; phy++) begin
+      stopped[phy] = lanes[phy].stopped_ever;
+      check_counters(phy, lanes[phy].stopped_ever ? 16'h0 : 16'hFFFF, lanes[phy].stops_certain,
+                     lanes[phy].stops_certain + lanes[phy].stops_uncertain);
+      reg_read(counter_address(phy, ERR_LOCK_LOSS), value);
+      if (int'(value) < lanes[phy].lock_stops || int'(value) > lanes[phy].lock_stops + lanes[phy].stops_uncertain)
+        fail($sformatf("phy %0d lock loss count %0d, expected %0d", phy, value, lanes[phy].lock_stops));
+    end
+    reg_expect(REG_IRQ_STATUS, {16'h0, stopped});
+    lost_total = 0;
+    duplicated_total = 0;
+    foreach (lanes[phy]) begin
+      lost_total += lanes[phy].lost;
+      duplicated_total += lanes[phy].duplicated;
+    end
+    pulse_pct = 100.0 * (praia_tb_probe_pkg::write_clock_min_high_ns < praia_tb_probe_pkg::write_clock_min_low_ns
+                         ? praia_tb_probe_pkg::write_clock_min_high_ns : praia_tb_probe_pkg::write_clock_min_low_ns) / 6.666;
+    if (praia_tb_probe_pkg::write_clock_pulses == 0)
+      fail("no write clock pulses seen at the buffer SRAMs");
+    if (pulse_pct < 45.0)
+      fail($sformatf("gated receive clock pulse of %0.1f%% of a period at %s", pulse_pct,
+                     praia_tb_probe_pkg::write_clock_min_instance));
+    if (worst_resume_cycles > 60.0)
+      fail($sformatf("first dword %0.1f cycles after lock rose", worst_resume_cycles));
+    $display("FIGURE restart_stops %0d", stops);
+    $display("FIGURE restart_window_cycles %0d", last_cycle - first_cycle);
+    $display("FIGURE restart_lost_dwords %0d", lost_total);
+    $display("FIGURE restart_duplicated_dwords %0d", duplicated_total);
+    $display("FIGURE restart_min_gated_pulse_pct %0.1f", pulse_pct);
+    $display("FIGURE restart_resume_cycles %0.1f", worst_resume_cycles);
+  endtask
+
+  task automatic check_setpoint_after_reset(logic [31:0] first, logic [31:0] second);
+    logic [31:0] value;
+    reg_read(REG_SETPOINT, value);
+    if (value[3:0] != first[3:0] && value[3:0] != second[3:0])
+      fail($sformatf("SETPOINT reads %0d after a reset, expected %0d or %0d", value[3:0], first[3:0], second[3:0]));
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    ahb_transfer_t list[$];
+    int phy;
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 1, 1, 1);
+    core_cycles(800);
+
+    // core reset alone, then accesses in its first cycle
+    reg_write(REG_SETPOINT, 6);
+    fork
+      assert_core_reset(3);
+      begin
+        wait (!core_rst_n);
+        stray_responses.push_back('{phy: 3, due: 0, accept: 1, reason: 4'h0});
+      end
+    join
+    list.push_back(transfer(0, REG_SETPOINT));
+    ahb_start_now = 1;
+    ahb_run(list);
+    if (!list[0].error && list[0].rdata[3:0] != 4)
+      fail($sformatf("SETPOINT reads %0d in the first cycle after the core reset", list[0].rdata[3:0]));
+    list.delete();
+    repeat (10)
+      @(posedge hclk);
+    reg_expect(REG_SETPOINT, 4, 32'hF);
+    reg_expect(REG_ID, 32'h50524C4C);
+    wait_links_ready();
+    set_run(16'hFFFF);
+    core_cycles(900);
+
+    // bus reset alone with reads in flight, then an access in its first cycle
+    for (int i = 0; i < 40; i++)
+      list.push_back(transfer(i % 2, i % 2 ? REG_IRQ_ENABLE : REG_SETPOINT, 32'h0000_00A5));
+    fork
+      ahb_run(list);
+      begin
+        repeat (random_range(5, 30))
+          @(posedge hclk);
+        assert_hreset(3);
+      end
+    join
+    ahb_start_now = 1;
+    reg_expect(REG_SETPOINT, 4, 32'hF);
+    reg_write(REG_SETPOINT, 9);
+    reg_expect(REG_SETPOINT, 9, 32'hF);
+    core_cycles(300);
+
+    // both together at their minimum
+    fork
+      assert_core_reset(3);
+      assert_hreset(3);
+    join
+    ahb_start_now = 1;
+    reg_read(REG_ID, value);
+    if (value != 32'h50524C4C)
+      fail($sformatf("ID reads %08h in the first cycle after both resets", value));
+    repeat (10)
+      @(posedge hclk);
+    reg_expect(REG_SETPOINT, 4, 32'hF);
+    wait_links_ready();
+    set_run(16'hFFFF);
+    core_cycles(600);
+
+    // core reset in every cycle of a register write crossing to the core
+    for (int delay = 0; delay < 14; delay++) begin
+      fork
+        reg_write(REG_SETPOINT, 32'(5 + delay % 7), 1);
+        begin
+          repeat (delay)
+            @(posedge hclk);
+          assert_core_reset(3);
+        end
+      join
+      repeat (10)
+        @(posedge hclk);
+      check_setpoint_after_reset(4, 5 + delay % 7);
+      reg_write(REG_SETPOINT, 4);
+      wait_links_ready();
+      set_run(16'hFFFF);
+      core_cycles(60);
+    end
+
+    // bus reset in every cycle of a register write
+    reg_write(REG_SETPOINT, 3);
+    for (int delay = 0; delay < 14; delay++) begin
+      fork
+        reg_write(REG_SETPOINT, 32'(6 + delay % 6), 1);
+        begin
+          repeat (delay)
+            @(posedge hclk);
+          assert_hreset(3);
+        end
+      join
+      ahb_start_now = 1;
+      check_setpoint_after_reset(delay == 0 ? 3 : 6 + (delay - 1) % 6, 6 + delay % 6);
+      reg_write(REG_SETPOINT, 32'(6 + delay % 6));
+      reg_expect(REG_SETPOINT, 6 + delay % 6, 32'hF);
+    end
+    reg_write(REG_SETPOINT, 4);
+
+    // core reset in every cycle of a stop
+    for (int delay = 0; delay < 40; delay++) begin
+      phy = delay % 16;
+      if (delay % 2 == 0) begin
+        lanes[phy].command = lock_loss_command(6 + delay % 5, 0, 0);
+        while (lanes[phy].lock)
+          #(1.0);
+      end else begin
+        software_restart(phy);
+      end
+      core_cycles(delay);
+      assert_core_reset(3);
+      wait_links_ready();
+      set_run(16'hFFFF);
+      core_cycles(200);
+    end
+    foreach (lanes[phy])
+      wait_command_done(phy);
+    core_cycles(400);
+    drain();
+    for (int phy = 0; phy < 16; phy += 5)
+      check_counters(phy, 16'hE7FF, 0, 2);
+  endtask
+
+  task automatic test_rates();
+    setup_lanes(1, 16'h00FF);
+    foreach (lanes[phy])
+      lanes[phy].open_3g = (phy < 12);
+    start(16'hFFFF, 16'h00FF);
+    traffic(16'hFFFF, 1, 1, 1);
+    core_cycles(9000);
+    drain();
+    for (int phy = 0; phy < 16; phy++)
+      check_counters(phy, 16'hFFFF, 0, 0);
+  endtask
+
+  task automatic check_phy_status(int phy);
+    logic [31:0] value;
+    reg_read(phy_status_address(phy), value);
+    if (value[1:0] != lanes[phy].model.state)
+      fail($sformatf("phy %0d PHY_STATUS state %0d, expected %0d", phy, value[1:0], lanes[phy].model.state));
+    if (lanes[phy].model.state == CONN_CONNECTED && value[2] != lanes[phy].model.connection_3g)
+      fail($sformatf("phy %0d PHY_STATUS 3 Gb/s bit %0d", phy, value[2]));
+    if (value[16:8] > 256)
+      fail($sformatf("phy %0d PHY_STATUS buffer fill %0d", phy, value[16:8]));
+  endtask
+
+  task automatic test_open();
+    int group[$];
+    int accepted[$];
+    setup_lanes(0, 16'h0);
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 0);
+    foreach (lanes[phy])
+      lanes[phy].tx_traffic = 1;
+    core_cycles(600);
+
+    // colliding requests
+    reject_percent = 40;
+    group = '{1, 2, 5, 9, 13, 3, 4, 7, 8};
+    foreach (group[i])
+      lanes[group[i]].put_open(lanes[group[i]].random_address(), RATE_6G, 4'(i), 16'(1000 + i));
+    core_cycles(400);
+    foreach (group[i]) begin
+      if (lanes[group[i]].model.state == CONN_REQUEST)
+        fail($sformatf("phy %0d: still waiting for a response", group[i]));
+      if (lanes[group[i]].model.state == CONN_CONNECTED)
+        accepted.push_back(group[i]);
+      check_phy_status(group[i]);
+    end
+    reject_percent = 30;
+
+    // frames, DONE and CLOSE on the accepted ones
+    foreach (accepted[i]) begin
+      lanes[accepted[i]].put_data_frame(6);
+      if (i % 2 == 0)
+        lanes[accepted[i]].put_primitive(PRIM_DONE);
+      lanes[accepted[i]].put_primitive(PRIM_CLOSE);
+    end
+    core_cycles(300);
+    foreach (accepted[i])
+      if (lanes[accepted[i]].model.state != CONN_IDLE)
+        fail($sformatf("phy %0d: connection not closed", accepted[i]));
+
+    // BREAK in a connection and in IDLE
+    connect(6, RATE_6G);
+    lanes[6].put_primitive(PRIM_BREAK);
+    lanes[10].put_primitive(PRIM_BREAK);
+    core_cycles(300);
+
+    // OPEN while waiting and while connected
+    hold_responses[12] = 400;
+    lanes[12].put_open(64'h5000_1234_0000_0012, RATE_6G, 4'h1, 16'h1212);
+    core_cycles(150);
+    lanes[12].put_open(64'h5000_1234_0000_0013, RATE_6G, 4'h1, 16'h1313);
+    core_cycles(500);
+    hold_responses[12] = 0;
+    connect(14, RATE_6G);
+    lanes[14].put_open(64'h5000_1234_0000_0014, RATE_6G, 4'h1, 16'h1414);
+    core_cycles(150);
+    lanes[14].put_primitive(PRIM_CLOSE);
+
+    // address frames that are not good OPENs
+    lanes[0].put_open(64'h5000_0000_0000_0001, RATE_6G, 4'h1, 16'h0001, 4'h2);
+    lanes[0].put_open(64'h5000_0000_0000_0002, RATE_6G, 4'h1, 16'h0002, FRAME_TYPE_OPEN, 1);
+    lanes[0].put_open(64'h5000_0000_0000_0003, 4'd8, 4'h1, 16'h0003);
+    lanes[0].put_open(64'h5000_0000_0000_0004, RATE_6G, 4'h1, 16'h0004, FRAME_TYPE_OPEN, 0, 1);
+
+    // responses for phys that do not wait
+    stray_responses.push_back('{phy: 0, due: 0, accept: 1, reason: 4'h0});
+    stray_responses.push_back('{phy: 15, due: 0, accept: 0, reason: 4'h5});
+    core_cycles(300);
+
+    // 3 Gb/s connection on a 6 Gb/s phy
+    connect(11, RATE_3G);
+    check_phy_status(11);
+    core_cycles(500);
+    lanes[11].put_primitive(PRIM_CLOSE);
+    core_cycles(300);
+    drain();
+    for (int phy = 0; phy < 16; phy++) begin
+      check_counters(phy, 16'hFFFF, 0, 0);
+      check_phy_status(phy);
+    end
+  endtask
+
+  task automatic test_credits();
+    logic [31:0] value;
+    setup_lanes(1, 16'h0);
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 1, 0, 1);
+    core_cycles(800);
+
+    // a 200-cycle stall on phy 0 and repeated pauses on phy 1
+    lanes[0].pause_left = 200;
+    lanes[1].pause_random = 1;
+    core_cycles(2500);
+
+    // OPEN address frame whose SOAF is at the pins as the router pauses
+    lanes[3].traffic = 0;
+    for (int offset = -12; offset <= 6; offset += 6) begin
+      core_cycles(100);
+      lanes[3].put_open(lanes[3].random_address(), RATE_6G, 4'h1, 16'(offset + 100));
+      if (offset > 0)
+        core_cycles(offset);
+      else
+        lanes[3].words.push_front('{data: IDLE_DWORD | 32'(-offset), k: 4'h0});
+      lanes[3].pause_left = 200;
+      core_cycles(400);
+      if (lanes[3].model.state == CONN_CONNECTED)
+        lanes[3].put_primitive(PRIM_CLOSE);
+    end
+
+    // CLOSE some 60 dwords after a frame while a backlog is queued
+    lanes[4].traffic = 0;
+    connect(4, RATE_6G);
+    lanes[4].pause_left = 150;
+    lanes[4].put_data_frame(20);
+    repeat (60)
+      lanes[4].put_idle();
+    lanes[4].put_primitive(PRIM_CLOSE);
+    core_cycles(500);
+    if (lanes[4].model.state != CONN_IDLE)
+      fail("phy 4: connection not closed after CLOSE");
+
+    // a stop during a connection while credit is withheld
+    lanes[5].traffic = 0;
+    connect(5, RATE_6G);
+    lanes[5].traffic = 1;
+    lanes[5].pause_left = 120;
+    core_cycles(30);
+    lanes[5].command = lock_loss_command(12, 1, 2);
+    wait_command_done(5);
+    core_cycles(400);
+
+    // a pause beyond the rules in a connection: overflow, BREAK and BREAK request
+    lanes[2].traffic = 0;
+    connect(2, RATE_6G);
+    lanes[2].frame_percent = 100;
+    lanes[2].event_percent = 0;
+    lanes[2].traffic = 1;
+    lanes[2].lossy = 1;
+    lanes[2].pause_left = 900;
+    lanes[2].model.break_connection($realtime + 1000.0 * core_period_ns);
+    lanes[2].model.errors[ERR_BREAK_SENT]--;
+    core_cycles(1100);
+    drain();
+    reg_read(counter_address(2, ERR_OVERFLOW), value);
+    if (value == 0 || longint'(value) < lanes[2].overflow_lost)
+      fail($sformatf("phy 2 overflow count %0d, %0d dwords lost", value, lanes[2].overflow_lost));
+    reg_read(counter_address(2, ERR_BREAK_SENT), value);
+    if (value != 1)
+      fail($sformatf("phy 2 BREAKs sent %0d, expected 1", value));
+    for (int phy = 0; phy < 16; phy++)
+      if (phy != 2)
+        check_counters(phy, phy == 5 ? 16'h0000 : 16'hFFFF, lanes[phy].stops_certain,
+                       lanes[phy].stops_certain + lanes[phy].stops_uncertain);
+  endtask
+
+  task automatic test_registers();
+    ahb_transfer_t list[$];
+    logic [31:0] value;
+    int writes[$];
+    setup_lanes(0, 16'h0);
+    start(16'h0000, 16'h0);
+
+    reg_expect(REG_ID, 32'h50524C4C);
+    reg_expect(REG_VERSION, 32'h00010000);
+    reg_expect(REG_SETPOINT, 4, 32'hF);
+    reg_expect(REG_RUN, 0, 32'hFFFF);
+
+    // back to back, then with IDLEs between
+    for (int idles = 0; idles < 3; idles++) begin
+      list.delete();
+      list.push_back(transfer(1, REG_SETPOINT, 32'd7, idles));
+      list.push_back(transfer(0, REG_SETPOINT, 0, idles));
+      list.push_back(transfer(1, REG_IRQ_ENABLE, 32'h0000_5A5A, idles));
+      list.push_back(transfer(0, REG_IRQ_ENABLE, 0, idles));
+      list.push_back(transfer(0, REG_ID, 0, idles));
+      list.push_back(transfer(1, stop_count_address(3), 32'h1234, idles));
+      list.push_back(transfer(0, stop_count_address(3), 0, idles));
+      list.push_back(transfer(0, REG_VERSION, 0, idles));
+      list.push_back(transfer(1, counter_address(7, 9), 32'hCAFE_0009, idles));
+      list.push_back(transfer(0, counter_address(7, 9), 0, idles));
+      list.push_back(transfer(0, REG_SETPOINT, 0, idles));
+      ahb_run(list);
+      foreach (list[i])
+        if (list[i].error)
+          fail($sformatf("AHB %s of %03h got ERROR", list[i].write ? "write" : "read", list[i].address));
+      if (list[1].rdata[3:0] != 7 || list[3].rdata[15:0] != 16'h5A5A || list[4].rdata != 32'h50524C4C
+          || list[6].rdata != 32'h1234 || list[7].rdata != 32'h00010000 || list[9].rdata != 32'hCAFE_0009
+          || list[10].rdata[3:0] != 7)
+        fail($sformatf("pipelined reads with %0d idles: %08h %08h %08h %08h %08h %08h %08h", idles,
+                       list[1].rdata, list[3].rdata, list[4].rdata, list[6].rdata, list[7].rdata,
+                       list[9].rdata, list[10].rdata));
+      if (list[1].waits == 0)
+        fail("SETPOINT read served with no wait state");
+    end
+    reg_write(stop_count_address(3), 0);
+    reg_write(counter_address(7, 9), 0);
+    reg_write(REG_IRQ_ENABLE, 0);
+
+    // set point limits
+    writes = '{0, 1, 2, 12, 13, 15, 7};
+    foreach (writes[i]) begin
+      reg_write(REG_SETPOINT, writes[i]);
+      reg_expect(REG_SETPOINT, writes[i] < 2 ? 2 : (writes[i][3:0] > 12 ? 12 : writes[i][3:0]), 32'hF);
+    end
+    reg_write(REG_SETPOINT, 4);
+
+    // unmapped, RESTART and read-only
+    reg_write(12'h008, 32'hFFFF_FFFF);
+    reg_expect(12'h008, 0);
+    reg_expect(12'h028, 0);
+    reg_expect(12'h0C0, 0);
+    reg_expect(12'h3FC, 0);
+    reg_expect(REG_RESTART, 0);
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h50524C4C);
+    reg_write(REG_RATE, 32'h0000_00F0);
+    reg_expect(REG_RATE, 32'h0000_00F0, 32'hFFFF);
+    reg_write(REG_RATE, 0);
+
+    // sizes other than a word
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        list.delete();
+        list.push_back(transfer(size % 2, REG_SETPOINT, 32'd9, 0, 3'(size)));
+        list.push_back(transfer(0, REG_SETPOINT, 0, 0));
+        ahb_run(list);
+        if (!list[0].error)
+          fail($sformatf("size %0d transfer got OKAY", size));
+        if (list[1].error || list[1].rdata[3:0] != 4)
+          fail($sformatf("read after a size %0d ERROR: %08h error %0d", size, list[1].rdata, list[1].error));
+      end
+
+    // W1 RESTART and W1C IRQ_STATUS
+    set_run(16'h0006);
+    traffic(16'h0006, 1, 0, 1);
+    core_cycles(600);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0004);
+    irq_enable_mirror = 16'h0004;
+    software_restart(2);
+    core_cycles(300);
+    reg_expect(REG_IRQ_STATUS, 32'h0000_0004);
+    reg_expect(stop_count_address(2), 1);
+    repeat (4)
+      @(posedge hclk);
+    if (irq !== 1'b1)
+      fail("irq low with an enabled status bit set");
+    software_restart(1);
+    core_cycles(300);
+    reg_expect(REG_IRQ_STATUS, 32'h0000_0006);
+    reg_write(REG_IRQ_STATUS, 32'h0000_0002);
+    reg_expect(REG_IRQ_STATUS, 32'h0000_0004);
+    reg_write(REG_IRQ_STATUS, 32'h0000_0000);
+    reg_expect(REG_IRQ_STATUS, 32'h0000_0004);
+    reg_write(REG_IRQ_STATUS, 32'h0000_0004);
+    reg_expect(REG_IRQ_STATUS, 32'h0000_0000);
+    repeat (4)
+      @(posedge hclk);
+    if (irq !== 1'b0)
+      fail("irq high with no status bit set");
+    reg_expect(REG_PHY_STATE, 32'hFFFF_0006);
+
+    // ERROR while the core is in reset, ID and VERSION still served
+    fork
+      begin
+        @(posedge core_clk);
+        #0.3;
+        core_rst_n = 1'b0;
+        foreach (lanes[phy])
+          lanes[phy].core_reset();
+        run_mirror = 16'h0;
+        core_cycles(60);
+        @(posedge core_clk);
+        #1.0;
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (6)
+          @(posedge hclk);
+        reg_read(REG_SETPOINT, value, 1);
+        list.delete();
+        list.push_back(transfer(0, REG_SETPOINT));
+        list.push_back(transfer(0, REG_ID));
+        list.push_back(transfer(1, REG_IRQ_ENABLE, 32'h1));
+        list.push_back(transfer(0, REG_VERSION));
+        ahb_run(list);
+        if (!list[0].error || !list[2].error)
+          fail("core register access during the core reset got OKAY");
+        if (list[1].error || list[1].rdata != 32'h50524C4C || list[3].error || list[3].rdata != 32'h00010000)
+          fail("ID or VERSION not served during the core reset");
+      end
+    join
+    repeat (9)
+      @(posedge hclk);
+    reg_expect(REG_SETPOINT, 4, 32'hF);
+    reg_expect(REG_IRQ_ENABLE, 0);
+    wait_links_ready();
+  endtask
+
+  task automatic test_errors();
+    int group[$];
+    logic [31:0] value;
+    setup_lanes(1, 16'h0);
+    lanes[15].period_ns = 6.666 / 1.03;
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 0);
+    core_cycles(600);
+    group = '{0, 5, 10, 15};
+    reject_percent = 0;
+    foreach (group[i]) begin
+      praia_lane lane;
+      lane = lanes[group[i]];
+      lane.put_data_frame(5);
+      lane.put_data_frame(7, 1);
+      lane.put_data_frame(3, 1);
+      lane.put(32'h0000_10BC, 4'b0010);
+      lane.put(32'h0000_10BD, 4'b0001);
+      lane.put(32'h0000_7FBC, 4'b0001);
+      lane.put_primitive(PRIM_NAK);
+      lane.put_primitive(PRIM_NAK);
+      lane.put_primitive(PRIM_EOF);
+      lane.put_primitive(PRIM_SOF);
+      lane.put_data_frame(4);
+      lane.put_primitive(PRIM_BREAK);
+      lane.put_open(64'h5000_0000_0000_0001, RATE_6G, 4'h1, 16'h0001, 4'h2);
+      lane.put_open(64'h5000_0000_0000_0002, 4'd8, 4'h1, 16'h0002);
+      lane.put_open(64'h5000_0000_0000_0003, RATE_6G, 4'h1, 16'h0003, FRAME_TYPE_OPEN, 0, 1);
+    end
+    core_cycles(400);
+    foreach (group[i]) begin
+      connect(group[i], RATE_6G);
+      lanes[group[i]].put_open(64'h5000_0000_0000_0004, RATE_6G, 4'h1, 16'h0004);
+      lanes[group[i]].put_primitive(PRIM_DONE);
+      repeat (40)
+        lanes[group[i]].put_idle();
+      lanes[group[i]].put_primitive(PRIM_BREAK);
+    end
+    core_cycles(300);
+    reject_percent = 100;
+    foreach (group[i])
+      lanes[group[i]].put_open(64'h5000_0000_0000_0005, RATE_3G, 4'h3, 16'h0005);
+    core_cycles(300);
+    reject_percent = 0;
+    foreach (group[i]) begin
+      connect(group[i], RATE_6G);
+      lanes[group[i]].put_primitive(PRIM_DONE);
+      lanes[group[i]].put_primitive(PRIM_CLOSE);
+    end
+    core_cycles(200);
+
+    // events faster than one a core cycle on the fast phy
+    lanes[15].event_lossy = 1;
+    for (int i = 0; i < 1500; i++)
+      lanes[15].put_primitive(PRIM_RRDY);
+    core_cycles(1700);
+
+    // lock loss, forced stop and overflow
+    foreach (group[i])
+      lanes[group[i]].command = lock_loss_command(10, 1, 2);
+    foreach (group[i])
+      wait_command_done(group[i]);
+    core_cycles(300);
+    foreach (group[i]) begin
+      lanes[group[i]].command.kind = BREAK_STOP_TOGETHER;
+      lanes[group[i]].command.stopped_ns = 800.0;
+      lanes[group[i]].command.valid = 1;
+    end
+    foreach (group[i])
+      wait_command_done(group[i]);
+    core_cycles(400);
+    foreach (group[i]) begin
+      lanes[group[i]].frame_percent = 100;
+      lanes[group[i]].event_percent = 0;
+      lanes[group[i]].traffic = 1;
+      lanes[group[i]].lossy = 1;
+      lanes[group[i]].pause_left = 700;
+    end
+    core_cycles(900);
+    drain();
+    foreach (group[i]) begin
+      praia_lane lane;
+      lane = lanes[group[i]];
+      if (group[i] == 15)
+        lane.model.errors[ERR_EVENT_OVERFLOW] = lane.model.events.size() + lane.events_lost;
+      // frames dropped by the overflow leave the frame count open
+      check_counters(group[i], 16'hE3FB, lane.stops_certain, lane.stops_certain + lane.stops_uncertain);
+      reg_read(counter_address(group[i], ERR_OVERFLOW), value);
+      if (value == 0 || longint'(value) < lane.overflow_lost)
+        fail($sformatf("phy %0d overflow count %0d, %0d dwords lost", group[i], value, lane.overflow_lost));
+      reg_read(counter_address(group[i], ERR_FORCED_STOP), value);
+      if (int'(value) != lane.forced_stops_expected)
+        fail($sformatf("phy %0d forced stops %0d, expected %0d", group[i], value, lane.forced_stops_expected));
+      reg_read(counter_address(group[i], ERR_LOCK_LOSS), value);
+      if (int'(value) < 1 || int'(value) > 2)
+        fail($sformatf("phy %0d lock loss stops %0d, expected 1 or 2", group[i], value));
+      reg_write(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
+      reg_expect(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
+    end
+    lanes[15].model.events.delete();
+  endtask
+
+  task automatic test_contract();
+    logic [31:0] value;
+    setup_lanes(1, 16'h0);
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 1, 1, 1);
+    core_cycles(800);
+
+    // clock and lock stop together
+    lanes[6].command.kind = BREAK_STOP_TOGETHER;
+    lanes[6].command.stopped_ns = 1500.0;
+    lanes[6].command.valid = 1;
+
+    // clock glitches with lock high
+    lanes[9].command.kind = BREAK_GLITCH_LOCKED;
+    lanes[9].command.glitches = 20;
+    lanes[9].command.valid = 1;
+    wait_command_done(6);
+    wait_command_done(9);
+    core_cycles(600);
+
+    // RUN cleared with a dead clock
+    lanes[11].clock_dead = 1;
+    lanes[11].command.kind = DEAD_CLOCK;
+    lanes[11].command.valid = 1;
+    core_cycles(100);
+    set_run(16'hF7FF);
+    core_cycles(400);
+    if (phy_enable[11] !== 1'b0)
+      fail("phy_enable 11 still high 400 cycles after RUN was cleared with a dead clock");
+    lanes[11].clock_dead = 0;
+    wait_command_done(11);
+    core_cycles(50);
+    set_run(16'hFFFF);
+    core_cycles(1500);
+    drain();
+    for (int phy = 0; phy < 16; phy++)
+      check_counters(phy, (phy == 6 || phy == 9 || phy == 11) ? 16'h0 : 16'hFFFF, lanes[phy].stops_certain,
+                     lanes[phy].stops_certain + lanes[phy].stops_uncertain);
+    reg_read(counter_address(6, ERR_FORCED_STOP), value);
+    if (value != 1)
+      fail($sformatf("phy 6 forced stops %0d, expected 1", value));
+  endtask
