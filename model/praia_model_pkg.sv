@@ -46,13 +46,21 @@ package praia_model_pkg;
 
   // scrambler and crc
 
-  function automatic logic [31:0] scramble_key(inout logic [15:0] lfsr);
+  // Key and next state are separate pure functions: an inout argument was
+  // miscompiled by the simulator with some options, giving wrong keys.
+  function automatic logic [31:0] scramble_key(logic [15:0] lfsr);
     logic [31:0] key;
     for (int i = 31; i >= 0; i--) begin
       key[i] = lfsr[15];
       lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
     end
     return key;
+  endfunction
+
+  function automatic logic [15:0] scramble_advance(logic [15:0] lfsr);
+    for (int i = 0; i < 32; i++)
+      lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+    return lfsr;
   endfunction
 
   function automatic logic [31:0] crc_next(logic [31:0] crc, logic [31:0] data);
@@ -171,6 +179,7 @@ package praia_model_pkg;
       if (kind == -1) begin
         if (in_frame) begin
           plain = data ^ scramble_key(lfsr);
+          lfsr = scramble_advance(lfsr);
           crc_before_last = crc_running;
           crc_running = crc_next(crc_running, plain);
           last_content = plain;

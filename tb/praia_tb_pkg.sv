@@ -215,6 +215,7 @@ package praia_tb_pkg;
       foreach (content[i]) begin
         crc = crc_next(crc, content[i]);
         put(content[i] ^ scramble_key(lfsr), 4'b0000);
+        lfsr = scramble_advance(lfsr);
         if (random_range(1, 100) <= inside_percent)
           put_primitive(random_range(0, 2) == 0 ? PRIM_RRDY : (random_range(0, 1) ? PRIM_ACK : PRIM_NOTIFY));
       end
@@ -222,6 +223,7 @@ package praia_tb_pkg;
       if (bad_crc)
         check = check ^ 32'h0000_0100;
       put(check ^ scramble_key(lfsr), 4'b0000);
+      lfsr = scramble_advance(lfsr);
       if (!no_end)
         put_primitive(address ? PRIM_EOAF : PRIM_EOF);
     endfunction
@@ -718,8 +720,10 @@ package praia_tb_pkg;
       if (tx_sent.size() > 0) begin
         expected_data = tx_sent[0].data;
         lfsr_copy = tx_lfsr;
-        if (!tx_sent[0].k && tx_in_frame)
+        if (!tx_sent[0].k && tx_in_frame) begin
           expected_data = expected_data ^ scramble_key(lfsr_copy);
+          lfsr_copy = scramble_advance(lfsr_copy);
+        end
         if (expected_data == data && k == (tx_sent[0].k ? K_PRIMITIVE : 4'b0000)) begin
           tx_lfsr = lfsr_copy;
           if (tx_sent[0].k && (tx_sent[0].data == make_primitive(PRIM_SOF) || tx_sent[0].data == make_primitive(PRIM_SOAF))) begin
@@ -810,6 +814,7 @@ package praia_tb_pkg;
     lfsr = SCRAMBLER_SEED;
     for (int d = 0; d < 64; d++) begin
       key = scramble_key(lfsr);
+      lfsr = scramble_advance(lfsr);
       for (int b = 0; b < 32; b++) begin
         if (key[31 - b] != window[0])
           fail($sformatf("scrambler key %0d bit %0d differs from the output recurrence", d, 31 - b));
@@ -818,7 +823,7 @@ package praia_tb_pkg;
       end
     end
     lfsr = SCRAMBLER_SEED;
-    if (scramble_key(lfsr) != 32'hFFFF0F09 || scramble_key(lfsr) != 32'hF636C794)
+    if (scramble_key(lfsr) != 32'hFFFF0F09 || scramble_key(scramble_advance(lfsr)) != 32'hF636C794)
       fail("scrambler keys differ from the known vector");
     crc = crc_next(crc_next(CRC_INIT, 32'h31323334), 32'h35363738);
     if (crc != 32'h49E3C2FB)
