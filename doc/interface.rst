@@ -275,7 +275,7 @@ Each phy has a connection state machine that answers OPEN address frames receive
      - 3
      - CLOSE delivered: send CLOSE, go to IDLE
 
-In every state other than IDLE, a BREAK received, a buffer overflow or a phy stop ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. A phy stop in IDLE still gives a STOP request. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
+In every state, a BREAK received, a buffer overflow or a phy stop ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. A good OPEN address frame is not acted on while a BREAK or STOP request of the same phy still waits for the OPEN bus. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
 
 During a connection whose rate is 3 Gb/s on a phy at 6 Gb/s, the transmit path inserts rate-matching ALIGNs.
 
@@ -336,7 +336,15 @@ Requests of all phys go to the router over one bus at the west end. The block ho
      - in
      - reject reason, sent as byte 2 of OPEN_REJECT
 
-The router answers each OPEN request once, in any order, at most one response a cycle. After a BREAK or STOP request of that phy it may leave an earlier OPEN unanswered. BREAK and STOP requests get no response.
+The router answers each OPEN request once, in any order, at most one response a cycle. After a BREAK or STOP request of that phy it may leave an earlier OPEN unanswered. BREAK and STOP requests get no response. A response takes effect in the cycle it reaches the phy, and it clears the phy's pending transmit RRDY events, so that no RRDY of an ended connection follows an OPEN_ACCEPT.
+
+The router keeps these rules, which the link model checks the protocol against:
+
+- It sends nothing on a calling phy's transmit link (dwords, events or BREAK) before the cycle after its accept response.
+- It counts an RRDY from a phy that it has called even before that phy's OPEN_ACCEPT is delivered, because the RRDY may overtake it on the event path.
+- For a called phy it forwards DONE, and answers CLOSE through the transmit queue. The called phy's state machine stays in IDLE.
+- It ends a connection by sending BREAK to the other side through its transmit queue, and rejects a caller that still waits. It calls that phy again only after the phy's answering BREAK request.
+- It starts no connection on a phy whose transmit queue still holds dwords of an ended connection (not all 8 credits returned).
 
 Clocks, resets and stop
 -----------------------
