@@ -12,6 +12,7 @@ set ::level [flow_env LEVEL praia_quad]
 set ::build_dir [flow_env BUILD_DIR [file join [file dirname $::flow_dir] build $::level]]
 set ::platform_dir [flow_env PLATFORM_DIR [file join [flow_env FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2]]
 set ::sram_dir [flow_env SRAM_DIR [file join [flow_env PDK_ROOT /opt/pdk] ihp-sg13g2 libs.ref sg13g2_sram]]
+source [file join [file dirname $::flow_dir] scripts flow_checks.tcl]
 
 file mkdir $::build_dir
 set_thread_count [flow_env THREADS 4]
@@ -61,7 +62,7 @@ proc read_libraries {} {
 }
 
 proc read_constraints {} {
-    read_sdc [flow_env SDC_FILE [file join $::build_dir synth $::level.sdc]]
+    read_sdc_strict [flow_env SDC_FILE [file join $::build_dir synth $::level.sdc]]
     source [file join $::platform_dir setRC.tcl]
 }
 

@@ -4,6 +4,7 @@ read_libraries
 read_verilog [flow_env NETLIST [file join $::build_dir synth $::level.v]]
 link_design [flow_env TOP $::level]
 read_constraints
+check_constrained_endpoints
 
 # outline and rows
 set core_top [expr {$die_height - $core_margin}]
@@ -26,6 +27,15 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_width [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
 set slice_width [expr {$core_width / $phys_per_level}]
+
+proc matches_east_column {name} {
+    foreach pattern $::east_column_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 set partitions [partition_instances]
 if {[llength $partitions] == 0} {
@@ -90,6 +100,27 @@ if {[llength $partitions] == 0} {
     if {$east_column > $east_column_limit || $east_column < 0} {
         error "east column of $east_column um is outside 0 to $east_column_limit um"
     }
+
+    # the top's logic stays in the west end; left free, the placer spilt it into the channels and the
+    # east column once the west end was full, and its wires then ran over whole partitions
+    set east_column_left [expr {$die_width - $east_column}]
+    for {set index 1} {$index < $partition_count} {incr index} {
+        set left [expr {$west_end + $index * $partition_width + ($index - 1) * $channel}]
+        set blockage [odb::dbBlockage_create $block [dbu $left] 0 [dbu [expr {$left + $channel}]] [dbu $die_height]]
+        $blockage setSoft
+    }
+    set region [odb::dbRegion_create $block east_column]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [dbu $east_column_left] 0 [dbu $die_width] [dbu $die_height]
+    set group [odb::dbGroup_create $region east_column]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[matches_east_column [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "top: $members cells fenced in the east column"
 
     # the error counter memory in the west end, pins up to its logic
     foreach inst [sram_instances] {
@@ -198,7 +229,7 @@ proc matches_any {name patterns} {
     return 0
 }
 
-# the other pins by side; each phy's share of a bus goes, in bit order, to its slice's quarter
+# the other pins by side; each phy's pins are spread evenly over its slice's quarter of the edge
 set edge_of {south bottom north top west left east right}
 set per_phy [dict create]
 set by_side [dict create]
@@ -213,20 +244,29 @@ foreach bterm [$block getBTerms] {
         }
         set phy [pin_phy $name $bus_width]
         if {$side in {south north} && $phy ne "" && [matches_any $name $per_phy_patterns]} {
-            regexp {^([^\[]+)} $name -> base
-            dict lappend per_phy [list $side $phy $base] $name
+            dict lappend per_phy [list $side $phy] $name
         } else {
             dict lappend by_side $side $name
         }
         break
     }
 }
+
+# one pin a slot, in name order, alternating between the vertical layers
 foreach key [lsort [dict keys $per_phy]] {
-    lassign $key side phy base
+    lassign $key side phy
     set names [lsort -dictionary [dict get $per_phy $key]]
-    set begin [expr {$core_left + $phy * $slice_width + 2.0}]
-    set end [expr {$core_left + ($phy + 1) * $slice_width - 2.0}]
-    set_io_pin_constraint -group -order -pin_names $names -region [dict get $edge_of $side]:$begin-$end
+    set begin [expr {$core_left + $phy * $slice_width + $pin_edge_clearance}]
+    set end [expr {$core_left + ($phy + 1) * $slice_width - $pin_edge_clearance}]
+    set slot [expr {($end - $begin) / [llength $names]}]
+    set y [expr {$side eq "south" ? 0.0 : $die_height}]
+    set index 0
+    foreach name $names {
+        set x [expr {round(($begin + ($index + 0.5) * $slot) / 0.48) * 0.48}]
+        set layer [lindex $pin_layers_vertical [expr {$index % [llength $pin_layers_vertical]}]]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+        incr index
+    }
 }
 dict for {side names} $by_side {
     if {[llength $partitions] > 0 && $side eq "north"} {
@@ -236,5 +276,7 @@ dict for {side names} $by_side {
     }
 }
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.96
+
+check_macros $sram_halo
 
 save_stage 1_floorplan

@@ -1,38 +1,123 @@
 # stage rules; each stage reads the checkpoint of the one before it
 FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
 include $(FLOW_DIR)/../tools/tools.mk
 
 LEVEL ?= praia_quad
+TOP ?= $(LEVEL)
+DESIGN ?= $(ROOT_DIR)/designs/$(LEVEL).json
 BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build/$(LEVEL))
+STAMP_DIR := $(BUILD_DIR)/stamps
 SETTINGS ?= $(abspath $(FLOW_DIR)/settings/$(LEVEL).tcl)
+CONSTRAINTS ?= $(ROOT_DIR)/constraints/$(LEVEL).sdc
 NETLIST ?= $(BUILD_DIR)/synth/$(LEVEL).v
 SDC_FILE ?= $(BUILD_DIR)/synth/$(LEVEL).sdc
-TOP ?= $(LEVEL)
 export LEVEL TOP BUILD_DIR SETTINGS NETLIST SDC_FILE CHECK_DEF
+
+# libraries
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+SRAM_DIR ?= /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+SLOW_CORNER := slow_1p08V_125C
+CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(SLOW_CORNER).lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# sources, memories and black boxes come from the design description
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN) $(1))
+RTL_FILES := $(addprefix $(ROOT_DIR)/,$(call json_list,files))
+INCLUDE_DIRS := $(addprefix $(ROOT_DIR)/,$(call json_list,inc))
+MACROS := $(call json_list,macros)
+SRAM_MASTERS := $(foreach master,$(MACROS),$(if $(wildcard $(SRAM_DIR)/lef/$(master).lef),$(master)))
+SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(master)_$(SLOW_CORNER).lib)
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef)
+
+# a hardened partition is a black box until its timing views exist
+BLACKBOXES ?= $(filter-out $(SRAM_MASTERS),$(MACROS))
+
+# the signoff helper that the constraints source
+SDC_HELPER_DIR ?= /opt/signoff
+
+DONT_USE_CELLS ?= sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+TIE_HIGH ?= sg13g2_tiehi L_HI
+TIE_LOW ?= sg13g2_tielo L_LO
+
+FORCE:
+.PHONY: FORCE
+
+# content stamps: rewritten only when an md5 changes, so a new date alone reruns nothing
+define content_stamp
+$(STAMP_DIR)/$(1).md5: $(2) FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $(1)"; fi
+endef
+
+SYNTH_SETTINGS := TOP=$(TOP) BLACKBOXES=$(BLACKBOXES) DONT_USE=$(DONT_USE_CELLS) TIE=$(TIE_HIGH)/$(TIE_LOW) INCLUDE=$(INCLUDE_DIRS)
+
+$(STAMP_DIR)/synth_settings.md5: FORCE
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_SETTINGS)' | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: synth_settings"; fi
+
+$(eval $(call content_stamp,rtl,$(RTL_FILES)))
+$(eval $(call content_stamp,constraints,$(CONSTRAINTS)))
+$(eval $(call content_stamp,libraries,$(CELL_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)))
+$(eval $(call content_stamp,synth_script,$(SYNTH_SCRIPT)))
+
+# a partition's own views once it is hardened, else the abstract of its floorplan; build that first
+BLOCK_LEFS := $(foreach block,$(BLACKBOXES),$(firstword $(wildcard $(ROOT_DIR)/build/$(block)/views/$(block).lef) \
+    $(ROOT_DIR)/build/$(block)/abstract/$(block).lef))
+$(eval $(call content_stamp,blocks,$(CELL_LEF) $(BLOCK_LEFS)))
+
+# stage 0_synth: func-mode constraints, slow corner, memories' Liberty last
+$(NETLIST): $(addprefix $(STAMP_DIR)/,rtl.md5 constraints.md5 libraries.md5 synth_script.md5 synth_settings.md5)
+	mkdir -p $(BUILD_DIR)/synth $(BUILD_DIR)/logs
+	cp $(CONSTRAINTS) $(SDC_FILE)
+	TOP=$(TOP) RTL_FILES="$(RTL_FILES)" INCLUDE_DIRS="$(INCLUDE_DIRS)" BLACKBOXES="$(BLACKBOXES)" \
+	SDC_FILE=$(SDC_FILE) SDC_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=func \
+	LIB_FILES="$(CELL_LIB) $(SRAM_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" TIE_HIGH="$(TIE_HIGH)" TIE_LOW="$(TIE_LOW)" NETLIST=$(NETLIST) \
+	$(SYNTH_RUN) > $(BUILD_DIR)/logs/0_synth.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/0_synth.log; exit 1; }
+	python3 $(ROOT_DIR)/scripts/cell_count.py --verilog $(NETLIST) --lib $(CELL_LIB) --macro-lib $(SRAM_LIBS) \
+	    > $(BUILD_DIR)/synth/cell_count.txt
+
+synth 0_synth: $(NETLIST)
+.PHONY: synth 0_synth
+
+$(eval $(call content_stamp,netlist,$(NETLIST) $(SDC_FILE)))
 
 # the scan swap comes before the grid, and the chains are stitched on the first placement
 STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_global_place:global_place \
           5_scan_stitch:scan_stitch 6_detail_place:detail_place 7_global_route:global_route \
           8_detail_route:detail_route
 
+CHECK_SCRIPTS := $(wildcard $(ROOT_DIR)/scripts/*.tcl)
+
 define stage_rule
-$(BUILD_DIR)/$(1).odb: $(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SETTINGS) $(3)
+$(eval $(call content_stamp,$(2)_script,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SETTINGS) $(CHECK_SCRIPTS)))
+$(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(2)_script.md5 $(STAMP_DIR)/libraries.md5 $(STAMP_DIR)/blocks.md5 $(STAMP_DIR)/$(3).md5
 	mkdir -p $(BUILD_DIR)/logs
 	$(PNR_RUN) -log $(BUILD_DIR)/logs/$(1).log $(FLOW_DIR)/$(2).tcl
+$(eval $(call content_stamp,$(1),$(BUILD_DIR)/$(1).odb))
 $(2): $(BUILD_DIR)/$(1).odb
 .PHONY: $(2)
 endef
 
-previous := $(NETLIST)
+previous := netlist
 $(foreach stage,$(STAGES),\
   $(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous)))\
-  $(eval previous := $(BUILD_DIR)/$(word 1,$(subst :, ,$(stage))).odb))
+  $(eval previous := $(word 1,$(subst :, ,$(stage)))))
 
 place: detail_place
 route: detail_route
 
 picture: $(BUILD_DIR)/8_detail_route.odb
 	$(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
+
+# about 1,000 pixels across the partition
+picture_placed: $(BUILD_DIR)/6_detail_place.odb
+	PICTURE_DEF=$(BUILD_DIR)/6_detail_place.def PICTURE_FILE=$(BUILD_DIR)/$(LEVEL)_placed.png PICTURE_RESOLUTION=1.41 PICTURE_SUPPLIES=0 \
+	    $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
 
 abstract: $(BUILD_DIR)/3_pdn.odb
 	$(PNR_RUN) -log $(BUILD_DIR)/logs/abstract.log $(FLOW_DIR)/abstract.tcl
@@ -41,4 +126,12 @@ abstract: $(BUILD_DIR)/3_pdn.odb
 check_floorplan: $(BUILD_DIR)/5_scan_stitch.odb
 	$(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
 
-.PHONY: place route picture abstract check_floorplan
+# cells as swapped for scan (the utilization rule) and as placed
+counts: $(BUILD_DIR)/6_detail_place.odb
+	mkdir -p $(BUILD_DIR)/reports
+	python3 $(ROOT_DIR)/scripts/cell_count.py --def $(BUILD_DIR)/2_scan_swap.def --lib $(CELL_LIB) --macro-lib $(SRAM_LIBS) \
+	    > $(BUILD_DIR)/reports/2_scan_swap_count.txt
+	python3 $(ROOT_DIR)/scripts/cell_count.py --def $(BUILD_DIR)/6_detail_place.def --lib $(CELL_LIB) --macro-lib $(SRAM_LIBS) \
+	    > $(BUILD_DIR)/reports/6_detail_place_count.txt
+
+.PHONY: place route picture picture_placed abstract check_floorplan counts

@@ -10,12 +10,12 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TopMetal1 straps start half a pitch off the first memory's west edge, so that none is clipped by it
+# TopMetal1 straps are set from the first memory's west edge, so that no strap is clipped by a memory edge
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
 set first_sram [lindex [sram_instances] 0]
 set sram_left [expr {[[$first_sram getBBox] xMin] / double($dbu)}]
-set topmetal1_strap_offset [expr {fmod($sram_left - $core_left + $topmetal1_strap_pitch / 4.0, $topmetal1_strap_pitch / 2.0)}]
+set topmetal1_strap_offset [expr {fmod($sram_left - $core_left + $topmetal1_sram_offset, $topmetal1_strap_pitch / 2.0)}]
 
 set partitions [partition_instances]
 if {[llength $partitions] == 0} {
@@ -23,9 +23,23 @@ if {[llength $partitions] == 0} {
     define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
     add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
     add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
-    # Metal1 and Metal5 both run east-west, so the rails reach TopMetal1 by via stacks; Metal5 straps over
-    # the rows kept those stacks off every rail near them (PDN-0179), so Metal5 carries supply only over memories
+
+    # Metal5 runs east-west like the rails, and a strap near a rail blocks that rail's via stack to TopMetal1
+    # (PDN-0179). Each strap lies exactly over a rail of its own net, and the rail joins it directly, without
+    # which the grid generator still counts the strap as an obstruction to the rails under and beside it.
+    set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [[ord::get_db_block] getRows]]
+    set row_height [expr {[[[lindex $rows 0] getSite] getHeight] / double($dbu)}]
+    set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
+    set first_row_bottom [expr {[[[lindex $rows 0] getBBox] yMin] / double($dbu)}]
+    set ground_first [expr {[[lindex $rows 0] getOrient] eq "R0"}]
+    foreach net_name {VSS VDD} rail [list [expr {$ground_first ? 0 : 1}] [expr {$ground_first ? 1 : 0}]] {
+        set centre [expr {$first_row_bottom - $core_bottom + ($rail + 2 * $metal5_first_rail_pair) * $row_height}]
+        add_pdn_stripe -grid core -layer Metal5 -nets $net_name -width $metal5_strap_width -pitch $metal5_strap_pitch \
+            -offset $centre
+    }
+    add_pdn_connect -grid core -layers {Metal1 Metal5}
     add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+    add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 } else {
     # top: rails and TopMetal1 straps in the west end and channels, TopMetal2 straps the length of the die
     define_pdn_grid -name core -voltage_domains CORE
@@ -48,8 +62,11 @@ add_pdn_stripe -grid macro_upright -layer Metal5 -width $metal5_strap_width -pit
 add_pdn_connect -grid macro_upright -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_upright -layers {Metal5 TopMetal1}
 
-# turned memories: their supply pins run east-west like Metal5, so TopMetal1 straps take them through a via stack
-define_pdn_grid -name macro_turned -macro -cells $masters -orient {R90 R270 MXR90 MYR90} -grid_over_pg_pins -voltage_domains CORE
+# turned memories: their supply pins run east-west like Metal5, so TopMetal1 straps take them through a via stack;
+# the grid spans the memory and its halo, because one over the pins alone cut the core's Metal5 straps short
+# of the logic column's rails, which then lost their stacks (PDN-0178)
+define_pdn_grid -name macro_turned -macro -cells $masters -orient {R90 R270 MXR90 MYR90} -grid_over_boundary \
+    -halo $sram_halo -voltage_domains CORE
 add_pdn_connect -grid macro_turned -layers {Metal4 TopMetal1}
 
 pdngen
@@ -89,24 +106,32 @@ if {[llength $partitions] > 0} {
     }
 }
 
-# no supply via in the street, whose Metal5 is the top's; the rails on its edges belong to the rows beside it
+# no supply via or Metal5 strap in the street, whose Metal5 is the top's; the rails on its edges belong to the rows beside it
 if {[llength $street_pins] > 0} {
     lassign [street_box] street_left street_bottom street_right street_top
     set street_low [expr {round($street_bottom * $dbu)}]
     set street_high [expr {round($street_top * $dbu)}]
+    set inner_low [expr {round(($street_bottom + $street_edge_clearance) * $dbu)}]
+    set inner_high [expr {round(($street_top - $street_edge_clearance) * $dbu)}]
     set removed 0
     foreach net_name {VDD VSS} {
         foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
             foreach shape [$swire getWires] {
-                set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
-                if {[$shape isVia] && $centre > $street_low + $dbu && $centre < $street_high - $dbu} {
+                # a via stack on a memory pin that crosses the street reaches in from below its edge
+                if {[$shape isVia] && [$shape yMax] > $inner_low && [$shape yMin] < $inner_high} {
+                    odb::dbSBox_destroy $shape
+                    incr removed
+                } elseif {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal5" \
+                          && [$shape yMax] > $street_low && [$shape yMin] < $street_high} {
                     odb::dbSBox_destroy $shape
                     incr removed
                 }
             }
         }
     }
-    puts "street: removed $removed supply vias"
+    puts "street: removed $removed supply vias and Metal5 straps"
 }
+
+check_supplies
 
 save_stage 3_pdn

@@ -79,6 +79,12 @@ proc remove_unloaded {inst} {
     }
 }
 
+set placeholder [$block findNet scan_data_placeholder]
+if {$placeholder ne "NULL"} {
+    $placeholder setDoNotTouch 0
+    [$block findInst scan_data_placeholder_tie] setDoNotTouch 0
+}
+
 # scan flops with their clock domains and places
 set flops {}
 set domain_size [dict create]

@@ -84,6 +84,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$inst getName]
+    set group [$inst getGroup]
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -93,6 +94,9 @@ foreach inst [$block getInsts] {
     }
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block [dict get $twin $master_name] $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     foreach {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }
@@ -101,5 +105,9 @@ foreach inst [$block getInsts] {
     incr swapped
 }
 puts "scan swap: $swapped flops"
+
+# timing-driven placement would otherwise buffer the placeholder, and stitching would find the buffers on it
+$placeholder setDoNotTouch 1
+$placeholder_tie setDoNotTouch 1
 
 save_stage 2_scan_swap

@@ -6,6 +6,8 @@ set core_margin 0.0
 set west_end_width 450.0
 set channel_width 30.0
 set east_column_limit 30.0
+# the ring's closure is the only logic beside the west end
+set east_column_cells {u_ring_turn.*}
 
 # the partitions come in as hardened blocks, all in one orientation
 set phys_per_level 16
@@ -33,6 +35,7 @@ set pin_sides {
 }
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
+set pin_edge_clearance 2.0
 
 # scan
 set scan_chains 4
@@ -49,12 +52,16 @@ set metal5_strap_width 2.0
 set metal5_strap_pitch 50.4
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 37.8
+set topmetal1_sram_offset 9.45
 set topmetal2_strap_width 10.0
 set topmetal2_strap_pitch 60.0
 set topmetal2_feed_length 10.0
 
 # placement and routing
 set utilization_window {0.51 0.57}
-set place_density 0.62
+# the top's cells fill about 62% of the west end's free rows after timing-driven repair; a target at that
+# figure spilt them into the channels
+set place_density 0.70
+set max_fanout 8
 set routing_layers Metal2-TopMetal1
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -27,6 +27,7 @@ set pin_sides {
 }
 set pin_layers_horizontal {Metal3}
 set pin_layers_vertical {Metal2 Metal4}
+set pin_edge_clearance 2.0
 
 # scan
 set scan_chains 8
@@ -40,13 +41,18 @@ set scan_row_band 8
 # grid
 set rail_width 0.44
 set metal5_strap_width 2.0
-set metal5_strap_pitch 50.4
+# fourteen rows, so that every strap lies over a rail of its own net
+set metal5_strap_pitch 52.92
+set metal5_first_rail_pair 3
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 37.8
+# the memories repeat at 349.92 um, 9.72 um off the strap pitch; 6.4 um keeps every memory and row end clear of a strap
+set topmetal1_sram_offset 6.4
 
 # placement and routing
 set utilization_window {0.50 0.56}
 set place_density 0.62
+set max_fanout 8
 set routing_layers Metal2-Metal5
 
 # a crowded Metal2 slows detailed routing most

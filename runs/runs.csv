@@ -1,0 +1,12 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,decided
+r2,praia_quad,0_synth,0.07,,,,,590748,32644,first counts; cells 72% over the 19000 estimate
+r2,praia_ll,0_synth,-0.46,,,,,240199,13458,first counts; the miss is an OPEN response port that counts on the tree
+r3,praia_quad,3_pdn,,,,,,,,Metal5 straps over rails of their own net: PDN-0179 with 62 channels until rails join the straps and the memory grid spans the outline and halo
+r3,praia_quad,4_global_place,,,,0.0986,,,,timing-driven placement buffered the scan placeholder; net held do-not-touch
+r3,praia_quad,6_detail_place,0.335,0,-0.60,0.0986,,732173,37790,meets -0.33; HOLD_DEPTH 8 placed count
+r3,praia_ll,6_detail_place,-12.372,-2216.64,-0.37,0.0995,,326684,17915,top logic spilt into channels and east column
+r3,praia_ll,6_detail_place,-1.201,-20.82,-0.37,0.0995,,300190,15688,after the blockages; fence still empty; -0.974 register to register in praia_open_arbiter
+r3,praia_ll,6_detail_place,-1.201,-27.40,-0.38,0.0968,,295952,15406,fence kept through the scan swap; ports need the tree; -0.825 register to register in praia_open_arbiter
+r4,praia_ll,repair_timing trial,,,,,,,,register paths +0.590 after a scratch repair_timing at the same placement (294 cones rebuilt)
+r3,praia_quad_hd4,6_detail_place,0.59,0,-0.58,0.0996,,678544,34856,HOLD_DEPTH 4: 734 placed cells a step a partition; chosen depth 4
+r3,praia_quad,7_global_route,,,,28869 tracks,,,,not closed; same at 0.3/0.3 adjustments; vertical layers over the whole partition; not pursued

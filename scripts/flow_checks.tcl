@@ -1,0 +1,157 @@
+# stage checks and placed-timing report
+
+# every timing endpoint must be constrained once the constraints are read; one fed by a block without
+# timing views is not judged until those views exist
+proc check_constrained_endpoints {} {
+    utl::redirectStringBegin
+    check_setup -verbose -unconstrained_endpoints
+    set text [utl::redirectStringEnd]
+    set names {}
+    set listing 0
+    foreach line [split $text \n] {
+        if {[regexp {unconstrained endpoints?} $line]} {
+            set listing 1
+        } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+            lappend names $name
+        } else {
+            set listing 0
+        }
+    }
+    set faults {}
+    set unjudged 0
+    foreach name $names {
+        set endpoint [get_ports -quiet $name]
+        if {$endpoint eq ""} {
+            set endpoint [get_pins -quiet $name]
+        }
+        if {$endpoint ne "" && [fed_by_unviewed_block $endpoint]} {
+            incr unjudged
+        } else {
+            lappend faults $name
+        }
+    }
+    if {$unjudged > 0} {
+        puts "check: $unjudged unconstrained endpoints fed by blocks without timing views, not judged"
+    }
+    if {[llength $faults] > 0} {
+        foreach name [lrange $faults 0 19] {
+            puts "check: unconstrained endpoint $name"
+        }
+        error "check: [llength $faults] unconstrained endpoints, first: [lindex $faults 0]"
+    }
+    puts "check: no unconstrained endpoint"
+}
+
+proc fed_by_unviewed_block {endpoint} {
+    foreach start [get_fanin -to $endpoint -flat -startpoints_only] {
+        if {[get_property $start is_port]} {
+            continue
+        }
+        set master [get_property [get_property $start instance] ref_name]
+        if {[sta::find_liberty_cell $master] in {"" NULL}} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# a constraint that names a missing object is only a warning to the reader, so its output is read back
+proc read_sdc_strict {file} {
+    utl::teeStringBegin
+    read_sdc $file
+    set text [utl::teeStringEnd]
+    set unmatched [regexp -all -line -inline {^.*WARNING.* not found\..*$} $text]
+    if {[llength $unmatched] > 0} {
+        error "check: [llength $unmatched] constraints in $file match nothing, first: [lindex $unmatched 0]"
+    }
+}
+
+# memories and blocks: fixed, inside the core, on the site grid, apart by their halos, and off each other
+proc check_macros {halo} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set margin [dbu $halo]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        # a partition spans the die; a memory must lie in the core
+        set area [expr {[[$inst getMaster] getHeight] >= [$die dy] ? $die : $core}]
+        if {[$box xMin] < [$area xMin] || [$box yMin] < [$area yMin] || [$box xMax] > [$area xMax] || [$box yMax] > [$area yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        if {([$box xMin] - [$core xMin]) % $site_width != 0 && $area eq $core} {
+            lappend faults "$name is off the site grid"
+        }
+    }
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set a [[lindex $macros $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+            set b [[lindex $macros $j] getBBox]
+            if {[$a xMin] < [$b xMax] + $margin && [$b xMin] < [$a xMax] + $margin \
+                    && [$a yMin] < [$b yMax] + $margin && [$b yMin] < [$a yMax] + $margin} {
+                lappend faults "[[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap or lie within the halo"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        foreach fault $faults {
+            puts "check: $fault"
+        }
+        error "check: [llength $faults] macro faults"
+    }
+    puts "check: [llength $macros] macros legal"
+}
+
+# every supply shape joined; the cells are not judged
+proc check_supplies {} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net -floorplanning
+    }
+    puts "check: VDD and VSS grids connected"
+}
+
+# the worst setup paths over all groups, one per endpoint: slack, start, end, cells on the way, and the
+# modules that the named cells on it belong to
+proc report_worst_paths {count file args} {
+    set path_ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 {*}$args] {
+        lappend path_ends [list [$path_end slack] $path_end]
+    }
+    set handle [open $file w]
+    puts $handle [format "%-8s %-6s %-12s %s" slack levels group "start -> end | modules"]
+    foreach entry [lrange [lsort -real -index 0 $path_ends] 0 [expr {$count - 1}]] {
+        set path_end [lindex $entry 1]
+        set pins [lreverse [[$path_end path] pins]]
+        set start [lsearch -exact $pins [$path_end startpoint]]
+        set pins [lrange $pins [expr {max(0, $start)}] end]
+        set cells {}
+        set modules {}
+        foreach pin $pins {
+            if {[regexp {^(.*)/[^/]+$} [get_full_name $pin] -> inst]} {
+                if {[lindex $cells end] ne $inst} {
+                    lappend cells $inst
+                }
+                if {[regexp {^(.*)\.[^.]+$} $inst -> module] && $module ni $modules} {
+                    lappend modules $module
+                }
+            }
+        }
+        set levels [expr {max(0, [llength $cells] - 2)}]
+        puts $handle [format "%-8.3f %-6d %-12s %s -> %s | %s" [expr {[lindex $entry 0] * 1e9}] $levels \
+            [$path_end path_group_name] [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]] [join $modules " "]]
+    }
+    close $handle
+}
