@@ -21,6 +21,7 @@ module praia_rx_clock_ctrl
 
   localparam int FORCE_HOLD_CYCLES = 4;
   localparam int DISABLE_WAIT_CYCLES = 16;
+  localparam int SETTLE_CYCLES = 3;
 
   typedef enum logic [2:0] {
     CORE_STOPPED,
@@ -47,6 +48,7 @@ module praia_rx_clock_ctrl
   logic core_stop_request;
   core_state_t state;
   logic [5:0] timer;
+  logic [1:0] settle;
   logic stop_ack;
   logic rx_reset_hold_n;
   logic force_stop_n;
@@ -136,8 +138,9 @@ module praia_rx_clock_ctrl
     if (!core_rst_n) begin
       state <= CORE_STOPPED;
       timer <= '0;
+      settle <= '0;
       read_hold <= 1'b1;
-      rx_reset_hold_n <= 1'b0;
+      rx_reset_hold_n <= 1'b1;
       stop_ack <= 1'b0;
       force_stop_n <= 1'b1;
       restart_pending <= 1'b0;
@@ -223,14 +226,31 @@ module praia_rx_clock_ctrl
             timer <= timer + 6'd1;
           end
 
+          // The rx domain is reset anew until the raw side asks to restart.
+          // Its clock is gated off by the core reset, so only a falling edge
+          // on the reset clears its synchronizer, and the core reset gives
+          // none when that reset is already low as the power comes up.
+          //
+          // The rx domain leaves reset two gated edges after the gate opens,
+          // which at 3 Gb/s is later than the request falls here. The read
+          // side waits a few cycles more, so that the pointers it samples
+          // have been cleared by those edges.
           if (core_stop_request && !stop_ack) begin
             stop_ack <= 1'b1;
             rx_reset_hold_n <= 1'b1;
+            settle <= '0;
           end else if (!core_stop_request && stop_ack) begin
-            state <= CORE_RUNNING;
-            read_hold <= 1'b0;
-            stop_ack <= 1'b0;
-            timer <= '0;
+            if (settle == 2'(SETTLE_CYCLES - 1)) begin
+              state <= CORE_RUNNING;
+              read_hold <= 1'b0;
+              stop_ack <= 1'b0;
+              timer <= '0;
+              settle <= '0;
+            end else begin
+              settle <= settle + 2'd1;
+            end
+          end else if (!stop_ack) begin
+            rx_reset_hold_n <= 1'b0;
           end
         end
       endcase

@@ -43,11 +43,13 @@ module praia_tx_scheduler
   logic [7:0] primitive_type;
   logic [7:0] primitive_parameter;
 
+  logic enable_next;
   logic slot_phase;
   logic slot;
   logic [10:0] since_align;
   logic align_due;
-  logic match_phase;
+  logic matching;
+  logic align_owed;
   logic match_due;
 
   logic send_primitive;
@@ -61,20 +63,22 @@ module praia_tx_scheduler
   logic slot_is_align;
 
   // phy enable, dropped only once a cleared RUN has stopped the phy
+  assign enable_next = ctl_run | (phy_enable & ~disable_ready);
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phy_enable <= 1'b0;
-    end else if (ctl_run) begin
-      phy_enable <= 1'b1;
-    end else if (disable_ready) begin
-      phy_enable <= 1'b0;
+    end else begin
+      phy_enable <= enable_next;
     end
   end
 
-  // slots
-  assign slot = phy_enable & (~ctl_rate_3g | slot_phase);
+  // Slots are decided one cycle ahead of the pins, so they follow the next
+  // enable. phy_tx_valid then rises with phy_enable and, at 3 Gb/s, is high
+  // in the first enabled cycle.
+  assign slot = enable_next & (~ctl_rate_3g | slot_phase);
   assign align_due = since_align == 11'(ALIGN_INTERVAL - 1);
-  assign match_due = rate_match & ~ctl_rate_3g & match_phase;
+  assign match_due = matching & ~ctl_rate_3g & align_owed;
   assign queue_ready = queue_write_pointer != queue_read_pointer;
 
   always_comb begin
@@ -159,22 +163,47 @@ module praia_tx_scheduler
     end
   end
 
-  // clock compensation and rate matching
+  // clock compensation
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      slot_phase <= 1'b0;
+      slot_phase <= 1'b1;
       since_align <= '0;
-      match_phase <= 1'b0;
     end else begin
-      slot_phase <= phy_enable & ~slot_phase;
+      slot_phase <= ~(enable_next & slot_phase);
       if (slot) begin
         if (slot_is_align) begin
           since_align <= '0;
         end else if (!align_due) begin
           since_align <= since_align + 11'd1;
         end
-        match_phase <= rate_match & ~match_phase;
       end
+    end
+  end
+
+  // Rate matching runs on the wire's view of the connection, from the slot
+  // after OPEN_ACCEPT to the slot of its CLOSE or BREAK. rate_match falls as
+  // soon as the state machine orders the CLOSE or BREAK, so it is held here
+  // until that primitive has gone out.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      matching <= 1'b0;
+    end else if (!phy_enable) begin
+      matching <= 1'b0;
+    end else if (!send_valid && (!primitive_pending || send_primitive)) begin
+      matching <= rate_match;
+    end
+  end
+
+  // A slot that is neither an ALIGN nor a connection primitive owes an ALIGN
+  // to the next slot. A connection primitive passes the debt on, and any
+  // ALIGN, that of clock compensation included, pays it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      align_owed <= 1'b0;
+    end else if (!matching) begin
+      align_owed <= 1'b0;
+    end else if (slot && !send_primitive) begin
+      align_owed <= ~slot_is_align;
     end
   end
 
