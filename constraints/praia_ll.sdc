@@ -126,9 +126,9 @@ if {$mode eq "func"} {
     set_output_delay {*}$hclk_edge -min 5.0 [get_ports irq]
     set_output_delay {*}$hclk_edge -max 5.0 [get_ports irq]
 
-    # the scan clock pin is idle; it meets only the root mux input that test_mode = 0 deselects
+    # the scan clock pin is held low in functional operation, where the root mux deselects it
+    set_case_analysis 0 [get_ports scan_clk]
     set core_edge [at_mean_arrival core_clk]
-    set_input_delay {*}$core_edge 0.0 [get_ports scan_clk]
 
     # scan ports
     set_output_delay {*}$core_edge 0.0 [get_ports scan_out*]

@@ -34,6 +34,12 @@ name = "irq"
 modes = ["func"]
 output_ns = [5.0, 5.0]
 
+# the bus releases hresetn on an hclk edge, so its release is timed as an AHB input
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [5.0, 5.0]
+
 # shift: the tester at 25 MHz, and the functional ports idle under the same budget
 [[timing.port]]
 name = ["scan_*", "phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk"]
