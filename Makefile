@@ -1,0 +1,41 @@
+# both levels are built from committed files; build/ may be a link to a cache folder
+LEVELS := praia_quad praia_ll
+THREADS ?= 4
+export THREADS
+
+.PHONY: all test model synth place route equiv check_floorplan function signoff clean
+
+all: place
+
+# the checks that every landing runs
+test:
+	scripts/test.sh
+
+# protocol and pointer-pipeline models, outside CI
+include murphi/model.mk
+
+# flow stages of one level: make place LEVEL=praia_quad
+LEVEL ?= praia_quad
+synth place route check_floorplan:
+	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) $@
+
+equiv:
+	$(MAKE) -f tools/equiv.mk LEVEL=$(LEVEL) NETLIST=build/$(LEVEL)/6_detail_place.odb SCAN=1 equiv
+
+# lock, design files and bench runs of both levels
+function:
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
+	done
+
+# every level to GDS and the whole sign-off, the partition first
+signoff:
+	for level in $(LEVELS); do \
+	    $(MAKE) -f flow/flow.mk LEVEL=$$level route || exit 1; \
+	done
+	for level in $(LEVELS); do \
+	    signoff run signoff/$$level.toml || exit 1; \
+	done
+
+clean:
+	rm -rf build/praia_quad build/praia_ll build/test build/equiv
