@@ -61,8 +61,15 @@ proc read_libraries {} {
     }
 }
 
+# a level whose port budgets count from its pins sets the tree's planned insertion on the register clock
+# pins, because a latency on the clock would delay the ports' reference edge as well
 proc read_constraints {} {
     read_sdc_strict [flow_env SDC_FILE [file join $::build_dir synth $::level.sdc]]
+    if {[info exists ::planned_clock_latency] && !$::clock_tree_built} {
+        foreach {clock latency} $::planned_clock_latency {
+            set_clock_latency -clock $clock $latency [all_registers -clock $clock -clock_pins]
+        }
+    }
     source [file join $::platform_dir setRC.tcl]
 }
 

@@ -7,11 +7,11 @@ read_constraints
 check_constrained_endpoints
 
 # outline and rows
-set core_top [expr {$die_height - $core_margin}]
-set core_right [expr {$die_width - $core_margin}]
+set core_top [expr {$die_height - $core_margin_y}]
+set core_right [expr {$die_width - $core_margin_x}]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin $core_right $core_top]
+    -core_area [list $core_margin_x $core_margin_y $core_right $core_top]
 
 # tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -116,6 +116,36 @@ if {[llength $partitions] == 0} {
     set members 0
     foreach inst [$block getInsts] {
         if {[matches_east_column [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    # a cell that synthesis renamed joins the fence when all that it drives lies there (the ring closure's
+    # reset bypass), so that it does not pull the street nets across the die
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set loads 0
+        set fenced 1
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                continue
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                set fenced 0
+            }
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    incr loads
+                    if {[[$load getInst] getGroup] ne $group} {
+                        set fenced 0
+                    }
+                }
+            }
+        }
+        if {$loads > 0 && $fenced} {
             $group addInst $inst
             incr members
         }

@@ -111,6 +111,11 @@ $(foreach stage,$(STAGES),\
 place: detail_place
 route: detail_route
 
+# what CI runs on a partition: synthesis and every stage through detailed placement with its checks, then
+# the floorplan check
+ci_place: $(BUILD_DIR)/6_detail_place.odb
+	$(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
+
 picture: $(BUILD_DIR)/8_detail_route.odb
 	$(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
 
@@ -118,6 +123,10 @@ picture: $(BUILD_DIR)/8_detail_route.odb
 picture_placed: $(BUILD_DIR)/6_detail_place.odb
 	PICTURE_DEF=$(BUILD_DIR)/6_detail_place.def PICTURE_FILE=$(BUILD_DIR)/$(LEVEL)_placed.png PICTURE_RESOLUTION=1.41 PICTURE_SUPPLIES=0 \
 	    $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
+
+picture_congestion: $(BUILD_DIR)/6_detail_place.odb
+	PICTURE_DEF=$(BUILD_DIR)/6_detail_place.def PICTURE_FILE=$(BUILD_DIR)/$(LEVEL)_congestion.png PICTURE_RESOLUTION=1.5 \
+	    PICTURE_CONGESTION=1 $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
 
 abstract: $(BUILD_DIR)/3_pdn.odb
 	$(PNR_RUN) -log $(BUILD_DIR)/logs/abstract.log $(FLOW_DIR)/abstract.tcl
@@ -134,4 +143,4 @@ counts: $(BUILD_DIR)/6_detail_place.odb
 	python3 $(ROOT_DIR)/scripts/cell_count.py --def $(BUILD_DIR)/6_detail_place.def --lib $(CELL_LIB) --macro-lib $(SRAM_LIBS) \
 	    > $(BUILD_DIR)/reports/6_detail_place_count.txt
 
-.PHONY: place route picture picture_placed abstract check_floorplan counts
+.PHONY: place route ci_place picture picture_placed picture_congestion abstract check_floorplan counts

@@ -24,22 +24,9 @@ if {[llength $partitions] == 0} {
     add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
     add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch -offset $topmetal1_strap_offset
 
-    # Metal5 runs east-west like the rails, and a strap near a rail blocks that rail's via stack to TopMetal1
-    # (PDN-0179). Each strap lies exactly over a rail of its own net, and the rail joins it directly, without
-    # which the grid generator still counts the strap as an obstruction to the rails under and beside it.
-    set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [[ord::get_db_block] getRows]]
-    set row_height [expr {[[[lindex $rows 0] getSite] getHeight] / double($dbu)}]
-    set core_bottom [expr {[[[ord::get_db_block] getCoreArea] yMin] / double($dbu)}]
-    set first_row_bottom [expr {[[[lindex $rows 0] getBBox] yMin] / double($dbu)}]
-    set ground_first [expr {[[lindex $rows 0] getOrient] eq "R0"}]
-    foreach net_name {VSS VDD} rail [list [expr {$ground_first ? 0 : 1}] [expr {$ground_first ? 1 : 0}]] {
-        set centre [expr {$first_row_bottom - $core_bottom + ($rail + 2 * $metal5_first_rail_pair) * $row_height}]
-        add_pdn_stripe -grid core -layer Metal5 -nets $net_name -width $metal5_strap_width -pitch $metal5_strap_pitch \
-            -offset $centre
-    }
-    add_pdn_connect -grid core -layers {Metal1 Metal5}
+    # no Metal5 straps over the rows, because a strap joined to the rail under it makes a via wall on Metal2 to
+    # Metal4 along its whole length, which no north-south wire can cross
     add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-    add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 } else {
     # top: rails and TopMetal1 straps in the west end and channels, TopMetal2 straps the length of the die
     define_pdn_grid -name core -voltage_domains CORE

@@ -10,3 +10,9 @@ r3,praia_ll,6_detail_place,-1.201,-27.40,-0.38,0.0968,,295952,15406,fence kept t
 r4,praia_ll,repair_timing trial,,,,,,,,register paths +0.590 after a scratch repair_timing at the same placement (294 cones rebuilt)
 r3,praia_quad_hd4,6_detail_place,0.59,0,-0.58,0.0996,,678544,34856,HOLD_DEPTH 4: 734 placed cells a step a partition; chosen depth 4
 r3,praia_quad,7_global_route,,,,28869 tracks,,,,not closed; same at 0.3/0.3 adjustments; vertical layers over the whole partition; not pursued
+r6,praia_quad,2_scan_swap,,,,,,645135,29990,HOLD_DEPTH 4 (d7b7d2e); utilization 53.0% at 1496.64 x 1315.44 um
+r6,praia_ll,2_scan_swap,,,,,,283469,13459,west end 54.0% at 468.48 um; die 6574.08 x 1315.44 um
+r6,praia_quad,7_global_route,,,,0,,,,closed; Metal5 straps joined to the rails had walled Metal2 to Metal4 every 52.92 um
+r6,praia_quad,ci_place,,,,,,,,10 s from an empty build folder on 4 threads; top synthesis 2 s
+r7,praia_quad,6_detail_place,0.441,0,-0.54,,,678869,34834,meets; no planned latency (budgets from the mean arrival)
+r7,praia_ll,6_detail_place,-0.365,-2.69,-0.18,,,295892,15272,4.0 ns planned latency on register pins; ports met; open arbiter register paths miss; reset slew 1.35 ns through street repeaters

@@ -24,20 +24,32 @@ proc overlaps {box left bottom right top} {
     return [expr {[$box xMax] > [dbu $left] && [$box xMin] < [dbu $right] && [$box yMax] > [dbu $bottom] && [$box yMin] < [dbu $top]}]
 }
 
-# utilization: cells after scan insertion plus memories, over the core; at the top over the west end alone
+# utilization: cells as swapped for scan and memories over the core, the west end alone at the top
+# the stitched placement already holds the placer's repair, so the cells are read from the swap's DEF
+set utilization_def [flow_env UTILIZATION_DEF [file join $::build_dir 2_scan_swap.def]]
 set cell_area 0.0
 set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-    if {$inst in $partitions} {
-        continue
-    } elseif {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
+set components [open $utilization_def]
+set in_components 0
+while {[gets $components line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+        set in_components 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+        break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+        set master [[ord::get_db] findMaster $master_name]
+        if {$master eq "NULL" || ([info exists ::partition_master] && $master_name eq $::partition_master)} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } else {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
 }
+close $components
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 if {[llength $partitions] > 0} {
     set area_width [expr {$west_end_width - $core_left}]
@@ -45,8 +57,8 @@ if {[llength $partitions] > 0} {
     set area_width $core_width
 }
 set utilization [expr {($cell_area + $macro_area) / ($area_width * $core_height)}]
-puts [format "utilization: %.1f%% (cells %.0f um2, memories %.0f um2, core %.0f um2)" \
-    [expr {100 * $utilization}] $cell_area $macro_area [expr {$area_width * $core_height}]]
+puts [format "utilization: %.1f%% (cells %.0f um2, memories %.0f um2, core %.0f um2, from %s)" \
+    [expr {100 * $utilization}] $cell_area $macro_area [expr {$area_width * $core_height}] [file tail $utilization_def]]
 lassign $utilization_window low high
 if {[$block getName] ne $::level} {
     puts "utilization: not judged, the design is [$block getName], not $::level"

@@ -1,9 +1,10 @@
 # outline: west end, four partitions with channels between them, east column
-set die_width 6210.24
-set die_height 1240.26
+set die_width 6574.08
+set die_height 1315.44
 # the partitions abut both long edges, so the core is the whole die
-set core_margin 0.0
-set west_end_width 450.0
+set core_margin_x 0.0
+set core_margin_y 0.0
+set west_end_width 468.48
 set channel_width 30.0
 set east_column_limit 30.0
 # the ring's closure is the only logic beside the west end
@@ -26,6 +27,10 @@ set sram_halo 6.0
 set street_height 15.0
 set street_edge_clearance 1.0
 set street_pins {}
+# the nets that follow the partitions' street to every partition, repeated at the west end's edge and in
+# each channel
+set street_nets {core_rst_n test_mode}
+set street_repeater sg13g2_buf_16
 
 # pins: ports wired to a partition pin sit over that pin, the rest by side
 set per_phy_patterns {}
@@ -57,8 +62,12 @@ set topmetal2_strap_width 10.0
 set topmetal2_strap_pitch 60.0
 set topmetal2_feed_length 10.0
 
+# the top's port budgets count from its pins, so its registers are timed at the core tree's planned insertion
+# until the tree is built; the partition's count from the registers' mean arrival and need no such latency
+set planned_clock_latency {core_clk 4.0}
+
 # placement and routing
-set utilization_window {0.51 0.57}
+set utilization_window {0.52 0.56}
 # the top's cells fill about 62% of the west end's free rows after timing-driven repair; a target at that
 # figure spilt them into the channels
 set place_density 0.70

@@ -1,7 +1,10 @@
 # outline
-set die_width 1410.24
-set die_height 1240.26
-set core_margin 5.04
+# one row at the top and bottom, and whole sites at the sides, which keep the cells' pins on the Metal2 and
+# Metal4 tracks
+set die_width 1496.64
+set die_height 1315.44
+set core_margin_x 5.28
+set core_margin_y 3.78
 
 # one slice a phy, each with its elastic buffer memory
 set phys_per_level 4
@@ -41,16 +44,15 @@ set scan_row_band 8
 # grid
 set rail_width 0.44
 set metal5_strap_width 2.0
-# fourteen rows, so that every strap lies over a rail of its own net
 set metal5_strap_pitch 52.92
-set metal5_first_rail_pair 3
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 37.8
-# the memories repeat at 349.92 um, 9.72 um off the strap pitch; 6.4 um keeps every memory and row end clear of a strap
-set topmetal1_sram_offset 6.4
+# the memories repeat at 371.52 um, 12.42 um off the strap pitch, and only an offset near 0.95 um keeps
+# every memory halo and row end about 1 um clear of a strap
+set topmetal1_sram_offset 0.95
 
 # placement and routing
-set utilization_window {0.50 0.56}
+set utilization_window {0.51 0.55}
 set place_density 0.62
 set max_fanout 8
 set routing_layers Metal2-Metal5
