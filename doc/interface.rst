@@ -275,7 +275,7 @@ Each phy has a connection state machine that answers OPEN address frames receive
      - 3
      - CLOSE delivered: send CLOSE, go to IDLE
 
-In every state, a BREAK received, a buffer overflow or a phy stop ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. A good OPEN address frame is not acted on while a BREAK or STOP request of the same phy still waits for the OPEN bus. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
+In every state, a BREAK received or a phy stop, and in every state other than IDLE a buffer overflow, ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. A buffer overflow in IDLE is counted and has no other effect. A good OPEN address frame delivered while a BREAK or STOP request of the same phy still waits for the OPEN bus is not acted on, and is counted as an address frame error. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
 
 During a connection whose rate is 3 Gb/s on a phy at 6 Gb/s, the transmit path inserts rate-matching ALIGNs.
 

@@ -12,6 +12,7 @@ module praia_align_inserter
   input  logic [31:0] read_data,
   input  logic        read_k,
   input  logic        credit_in,
+  input  logic        break_taken,
   output logic [31:0] rtr_rx_data,
   output logic        rtr_rx_k,
   output logic        rtr_rx_valid,
@@ -42,11 +43,21 @@ module praia_align_inserter
   logic [4:0] credit_count;
   logic deliver;
   logic capture_keep;
+  logic [31:0] head_data;
+  logic head_k;
+  logic head_valid;
+  logic head_mark;
+  logic head_drop;
+  logic take;
   logic take_hold;
   logic take_capture;
   logic hold_push;
+  logic send_head;
   logic [31:0] out_data;
   logic out_k;
+
+  logic signed [9:0] break_balance;
+  logic discarding;
 
   logic [8:0] buffer_fill;
   logic [8:0] fill_total;
@@ -86,21 +97,41 @@ module praia_align_inserter
     capture_k <= read_k_stage;
   end
 
-  // delivery
+  // delivery from the head, the holding FIFO first, then the capture register
   assign deliver = ~read_hold & ((credit_count != 5'd0) | credit_in);
   assign hold_empty = hold_count == 4'd0;
   assign capture_keep = capture_valid & ~(~capture_k & ~in_frame & above_setpoint);
-  assign take_hold = deliver & ~hold_empty;
-  assign take_capture = deliver & hold_empty & capture_keep;
+  assign head_data = hold_empty ? capture_data : hold_data[hold_read_index];
+  assign head_k = hold_empty ? capture_k : hold_k[hold_read_index];
+  assign head_valid = ~hold_empty | capture_keep;
+  assign head_mark = head_k & head_data[FLAG_BREAK_MARK];
+
+  // BREAK discard
+  // A BREAK taken from the event queue discards the head, without credit,
+  // up to and including its mark. A mark that arrives before its BREAK is
+  // taken leaves nothing to discard, so the balance runs negative.
+  assign discarding = (break_balance > 10'sd0) | ((break_balance == 10'sd0) & break_taken);
+  assign head_drop = head_valid & (head_mark | discarding);
+  assign take = head_valid & ~read_hold & (deliver | head_drop);
+  assign take_hold = take & ~hold_empty;
+  assign take_capture = take & hold_empty;
   assign hold_push = capture_keep & ~take_capture;
+  assign send_head = deliver & head_valid & ~head_drop;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      break_balance <= '0;
+    end else if (read_hold) begin
+      break_balance <= '0;
+    end else begin
+      break_balance <= break_balance + (break_taken ? 10'sd1 : 10'sd0) - ((take & head_mark) ? 10'sd1 : 10'sd0);
+    end
+  end
 
   always_comb begin
-    if (take_hold) begin
-      out_data = hold_data[hold_read_index];
-      out_k = hold_k[hold_read_index];
-    end else if (take_capture) begin
-      out_data = capture_data;
-      out_k = capture_k;
+    if (send_head) begin
+      out_data = head_data;
+      out_k = head_k;
     end else begin
       out_data = {ALIGN_DWORD[31:8], 8'h00};
       out_k = 1'b1;

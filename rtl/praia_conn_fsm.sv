@@ -22,6 +22,7 @@ module praia_conn_fsm
   output logic [7:0] send_type,
   output logic [7:0] send_parameter,
   output logic       rate_match,
+  output logic       clear_rrdy,
   output logic [1:0] sts_conn_state,
   output logic       sts_conn_3g,
   output logic       err_address_frame,
@@ -31,16 +32,20 @@ module praia_conn_fsm
 );
 
   logic [1:0] state;
-  logic open_waiting;
   logic open_outstanding;
   logic request_taken;
-  logic request_busy;
+  logic stop_waiting;
+  logic response_taken;
   logic connection_broken;
 
+  // A BREAK is answered in IDLE too, where the called phy of a connection
+  // sits. An overflow is not, because it pulses for every dword dropped.
   assign request_taken = req_valid & req_ready;
-  assign request_busy = req_valid & ~req_ready;
-  assign connection_broken = (state != CONN_IDLE) & (break_received | overflow);
-  assign fields_frozen = open_waiting | (req_valid & (req_kind == REQ_OPEN));
+  assign stop_waiting = req_valid & ~req_ready & (req_kind != REQ_OPEN);
+  assign response_taken = rsp_valid & (state == CONN_REQUEST) & open_outstanding;
+  assign connection_broken = break_received | ((state != CONN_IDLE) & overflow);
+  assign fields_frozen = req_valid & (req_kind == REQ_OPEN);
+  assign clear_rrdy = response_taken | phy_stop;
   assign rate_match = sts_conn_3g & (state == CONN_CONNECTED || state == CONN_DONE);
   assign sts_conn_state = state;
 
@@ -49,7 +54,6 @@ module praia_conn_fsm
       state <= CONN_IDLE;
       req_valid <= 1'b0;
       req_kind <= REQ_OPEN;
-      open_waiting <= 1'b0;
       open_outstanding <= 1'b0;
       sts_conn_3g <= 1'b0;
       send_valid <= 1'b0;
@@ -61,7 +65,7 @@ module praia_conn_fsm
       err_break_sent <= 1'b0;
     end else begin
       send_valid <= 1'b0;
-      err_address_frame <= open_bad | (open_good & (state != CONN_IDLE));
+      err_address_frame <= open_bad | (open_good & ((state != CONN_IDLE) | stop_waiting));
       err_open_request <= request_taken & (req_kind == REQ_OPEN);
       err_open_reject <= 1'b0;
       err_break_sent <= 1'b0;
@@ -78,14 +82,12 @@ module praia_conn_fsm
         state <= CONN_IDLE;
         req_valid <= 1'b1;
         req_kind <= REQ_STOP;
-        open_waiting <= 1'b0;
         open_outstanding <= 1'b0;
         sts_conn_3g <= 1'b0;
       end else if (connection_broken) begin
         state <= CONN_IDLE;
         req_valid <= 1'b1;
         req_kind <= REQ_BREAK;
-        open_waiting <= 1'b0;
         open_outstanding <= 1'b0;
         sts_conn_3g <= 1'b0;
         send_valid <= 1'b1;
@@ -94,26 +96,18 @@ module praia_conn_fsm
         err_break_sent <= 1'b1;
       end else begin
         case (state)
+          // an OPEN behind a waiting BREAK or STOP request is ignored and counted
           CONN_IDLE: begin
-            if (open_good) begin
+            if (open_good && !stop_waiting) begin
               state <= CONN_REQUEST;
               sts_conn_3g <= open_rate == RATE_3G;
-              if (request_busy) begin
-                open_waiting <= 1'b1;
-              end else begin
-                req_valid <= 1'b1;
-                req_kind <= REQ_OPEN;
-              end
+              req_valid <= 1'b1;
+              req_kind <= REQ_OPEN;
             end
           end
 
           CONN_REQUEST: begin
-            if (open_waiting && !request_busy) begin
-              open_waiting <= 1'b0;
-              req_valid <= 1'b1;
-              req_kind <= REQ_OPEN;
-            end
-            if (rsp_valid && open_outstanding) begin
+            if (response_taken) begin
               open_outstanding <= 1'b0;
               send_valid <= 1'b1;
               if (rsp_accept) begin

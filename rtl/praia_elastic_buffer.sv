@@ -6,6 +6,7 @@ module praia_elastic_buffer
   input  logic        write_valid,
   input  logic [31:0] write_data,
   input  logic        write_k,
+  input  logic        write_mark,
   input  logic        event_valid,
   input  logic [1:0]  event_code,
   input  logic        invalid_dword,
@@ -47,6 +48,7 @@ module praia_elastic_buffer
   logic event_full;
   logic event_accept;
   logic event_drop;
+  logic break_event;
 
   logic [ERROR_KINDS-1:0] error_pulse;
   logic [3:0] error_count [ERROR_KINDS];
@@ -63,8 +65,12 @@ module praia_elastic_buffer
   logic [1:0] event_head;
 
   // buffer write
+  // A BREAK goes into the event queue and, as its mark, into the buffer. If
+  // either is full, both are dropped, so that every BREAK taken on the core
+  // side has a mark to discard up to.
   assign full = (write_pointer[8] != read_pointer_rx[8]) && (write_pointer[7:0] == read_pointer_rx[7:0]);
-  assign write_accept = write_valid & ~full;
+  assign break_event = event_valid && event_code == EVENT_CODE_BREAK;
+  assign write_accept = write_valid & ~full & ~(write_mark & event_full);
   assign overflow = write_valid & full;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
@@ -123,7 +129,7 @@ module praia_elastic_buffer
 
   // event queue write
   assign event_full = (event_write_pointer[3] != event_read_pointer_rx[3]) && (event_write_pointer[2:0] == event_read_pointer_rx[2:0]);
-  assign event_accept = event_valid & ~event_full;
+  assign event_accept = event_valid & ~event_full & ~(break_event & full);
   assign event_drop = event_valid & event_full;
 
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin

@@ -8,7 +8,9 @@ module praia_ll
   input logic scan_clk,
   input logic scan_en,
   input logic test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input logic [35:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [35:0] scan_out,
   output logic irq,
 
@@ -72,8 +74,8 @@ module praia_ll
   input logic [3:0] opn_rsp_reason
 );
 
-  // chains are stitched after synthesis
-  assign scan_out = '0;
+  // the top's own chains are stitched after synthesis
+  assign scan_out[3:0] = '0;
 
   // clock roots
   logic core_tree;
@@ -282,7 +284,7 @@ module praia_ll
       .test_mode(test_mode),
       .scan_en(scan_en),
       .scan_in(scan_in[4 + 8*q +: 8]),
-      .scan_out(),
+      .scan_out(scan_out[4 + 8*q +: 8]),
       .quad_id(2'(q)),
       .ring_east_in(east[q]),
       .ring_east_out(east[q+1]),

@@ -75,39 +75,84 @@ module praia_open_arbiter
     end
   end
 
-  // round robin after the last phy given
+  // grant stage
+  // The round robin is decided a cycle ahead of the request pins and
+  // registered as a one-hot grant, so the pins select the table by AND-OR.
+  // A table entry cannot change in the cycle after its grant, because words
+  // of one phy arrive at least two cycles apart.
   logic [15:0] pending;
-  logic [3:0] last;
-  logic [3:0] pick;
+  logic [15:0] last;
+  logic [15:0] after_last;
+  logic [15:0] masked;
+  logic [15:0] grant_next;
   logic [15:0] issued_open;
   logic [15:0] issued_stop;
+  logic [1:0] kind_next;
 
   assign pending = open_pending | stop_pending;
+  assign after_last = ~(last | (last - 16'd1));
+  assign masked = pending & after_last;
+  assign grant_next = (masked != '0) ? (masked & (~masked + 16'd1)) : (pending & (~pending + 16'd1));
+  assign issued_stop = grant_next & stop_pending;
+  assign issued_open = grant_next & ~stop_pending;
 
   always_comb begin
-    pick = last;
-    for (int i = 16; i >= 1; i--) begin
-      if (pending[4'(last + 4'(i))]) begin
-        pick = 4'(last + 4'(i));
-      end
+    kind_next = REQ_OPEN;
+    for (int n = 0; n < 16; n++) begin
+      kind_next = kind_next | (issued_stop[n] ? stop_kind[n] : 2'b00);
     end
   end
 
-  assign issued_stop = pending != '0 && stop_pending[pick] ? 16'd1 << pick : '0;
-  assign issued_open = pending != '0 && !stop_pending[pick] ? 16'd1 << pick : '0;
+  logic grant_valid;
+  logic [15:0] grant_open;
+  logic [15:0] grant_stop;
+  logic [1:0] grant_kind;
 
   // a break or stop replaces an open that has not been given
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pending <= '0;
       stop_pending <= '0;
-      last <= 4'd15;
+      last <= 16'h8000;
+      grant_valid <= 1'b0;
+      grant_open <= '0;
+      grant_stop <= '0;
+      grant_kind <= REQ_OPEN;
     end else begin
       open_pending <= ((open_pending & ~issued_open) | new_open) & ~new_stop;
       stop_pending <= (stop_pending & ~issued_stop) | new_stop;
       if (pending != '0) begin
-        last <= pick;
+        last <= grant_next;
       end
+      grant_valid <= pending != '0;
+      grant_open <= issued_open;
+      grant_stop <= issued_stop;
+      grant_kind <= kind_next;
+    end
+  end
+
+  // table selection
+  logic [15:0] grant;
+  logic [3:0] grant_phy;
+  logic [63:0] grant_addr;
+  logic [3:0] grant_rate;
+  logic [3:0] grant_proto;
+  logic [15:0] grant_tag;
+
+  assign grant = grant_open | grant_stop;
+
+  always_comb begin
+    grant_phy = '0;
+    grant_addr = '0;
+    grant_rate = '0;
+    grant_proto = '0;
+    grant_tag = '0;
+    for (int n = 0; n < 16; n++) begin
+      grant_phy = grant_phy | (grant[n] ? 4'(n) : 4'd0);
+      grant_addr = grant_addr | (grant_open[n] ? addr[n] : 64'd0);
+      grant_rate = grant_rate | (grant_open[n] ? rate[n] : 4'd0);
+      grant_proto = grant_proto | (grant_open[n] ? proto[n] : 4'd0);
+      grant_tag = grant_tag | (grant_open[n] ? tag[n] : 16'd0);
     end
   end
 
@@ -122,22 +167,14 @@ module praia_open_arbiter
       opn_req_proto <= '0;
       opn_req_tag <= '0;
     end else begin
-      opn_req_valid <= pending != '0;
-      if (pending != '0) begin
-        opn_req_phy <= pick;
-        if (stop_pending[pick]) begin
-          opn_req_kind <= stop_kind[pick];
-          opn_req_addr <= '0;
-          opn_req_rate <= '0;
-          opn_req_proto <= '0;
-          opn_req_tag <= '0;
-        end else begin
-          opn_req_kind <= REQ_OPEN;
-          opn_req_addr <= addr[pick];
-          opn_req_rate <= rate[pick];
-          opn_req_proto <= proto[pick];
-          opn_req_tag <= tag[pick];
-        end
+      opn_req_valid <= grant_valid;
+      if (grant_valid) begin
+        opn_req_phy <= grant_phy;
+        opn_req_kind <= grant_kind;
+        opn_req_addr <= grant_addr;
+        opn_req_rate <= grant_rate;
+        opn_req_proto <= grant_proto;
+        opn_req_tag <= grant_tag;
       end
     end
   end

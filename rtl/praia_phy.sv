@@ -4,6 +4,7 @@ module praia_phy
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic [1:0]  quad_id,
   // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
   // verilator lint_on UNUSEDSIGNAL
@@ -66,6 +67,7 @@ module praia_phy
   logic write_valid;
   logic [31:0] write_data;
   logic write_k;
+  logic write_mark;
   logic event_valid;
   logic [1:0] event_code;
   logic invalid_dword;
@@ -77,12 +79,14 @@ module praia_phy
   logic [8:0] read_pointer_gray;
   logic [8:0] write_pointer_gray;
   logic break_received;
+  logic [1:0] break_delay;
 
   logic credit_in;
   logic [31:0] tx_data;
   logic tx_k;
   logic tx_valid;
   logic [1:0] tx_event;
+  logic [1:0] event_line [6];
 
   logic [3:0] delivered_flags;
   logic fields_frozen;
@@ -95,6 +99,7 @@ module praia_phy
   logic [7:0] send_type;
   logic [7:0] send_parameter;
   logic rate_match;
+  logic clear_rrdy;
 
   // rx pin registers, empty until the first edge after reset
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
@@ -116,15 +121,32 @@ module praia_phy
       tx_data <= '0;
       tx_k <= 1'b0;
       tx_valid <= 1'b0;
-      tx_event <= EVENT_NONE;
     end else begin
       credit_in <= rtr_rx_credit;
       tx_data <= rtr_tx_data;
       tx_k <= rtr_tx_k;
       tx_valid <= rtr_tx_valid;
-      tx_event <= rtr_tx_event;
     end
   end
+
+  // router event delay
+  // An OPEN response reaches this phy quad_id + 3 cycles after the pins. The
+  // router's events are held back to arrive one cycle after a response given
+  // with them, so the response clears only RRDYs given before it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int i = 0; i < 6; i++) begin
+        event_line[i] <= EVENT_NONE;
+      end
+    end else begin
+      event_line[0] <= rtr_tx_event;
+      for (int i = 1; i < 6; i++) begin
+        event_line[i] <= event_line[i-1];
+      end
+    end
+  end
+
+  assign tx_event = event_line[3'(quad_id) + 3'd2];
 
   praia_rx_clock_ctrl u_rx_clock_ctrl (
     .core_clk       (core_clk),
@@ -154,6 +176,7 @@ module praia_phy
     .write_valid  (write_valid),
     .write_data   (write_data),
     .write_k      (write_k),
+    .write_mark   (write_mark),
     .event_valid  (event_valid),
     .event_code   (event_code),
     .invalid_dword(invalid_dword)
@@ -165,6 +188,7 @@ module praia_phy
     .write_valid       (write_valid),
     .write_data        (write_data),
     .write_k           (write_k),
+    .write_mark        (write_mark),
     .event_valid       (event_valid),
     .event_code        (event_code),
     .invalid_dword     (invalid_dword),
@@ -197,6 +221,7 @@ module praia_phy
     .read_data         (read_data),
     .read_k            (read_k),
     .credit_in         (credit_in),
+    .break_taken       (break_received),
     .rtr_rx_data       (rtr_rx_data),
     .rtr_rx_k          (rtr_rx_k),
     .rtr_rx_valid      (rtr_rx_valid),
@@ -231,6 +256,18 @@ module praia_phy
   assign err_event[ERR_DONE] = done_delivered;
   assign err_event[ERR_BREAK_RECEIVED] = break_received;
 
+  // The state machine sees a BREAK two cycles after the discard starts, when
+  // the last dword delivered ahead of it has been acted on.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      break_delay <= '0;
+    end else if (read_hold) begin
+      break_delay <= '0;
+    end else begin
+      break_delay <= {break_delay[0], break_received};
+    end
+  end
+
   praia_conn_fsm u_conn_fsm (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
@@ -239,7 +276,7 @@ module praia_phy
     .open_rate        (req_rate),
     .close_delivered  (close_delivered),
     .done_delivered   (done_delivered),
-    .break_received   (break_received),
+    .break_received   (break_delay[1]),
     .overflow         (err_event[ERR_OVERFLOW]),
     .phy_stop         (sts_stop_pulse),
     .rsp_valid        (rsp_valid),
@@ -253,6 +290,7 @@ module praia_phy
     .send_type        (send_type),
     .send_parameter   (send_parameter),
     .rate_match       (rate_match),
+    .clear_rrdy       (clear_rrdy),
     .sts_conn_state   (sts_conn_state),
     .sts_conn_3g      (sts_conn_3g),
     .err_address_frame(err_event[ERR_ADDRESS_FRAME]),
@@ -269,6 +307,7 @@ module praia_phy
     .ctl_link_start(ctl_link_start),
     .disable_ready (disable_ready),
     .rate_match    (rate_match),
+    .clear_rrdy    (clear_rrdy),
     .send_valid    (send_valid),
     .send_type     (send_type),
     .send_parameter(send_parameter),

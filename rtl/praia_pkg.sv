@@ -1,8 +1,8 @@
 package praia_pkg;
 
   // sizing
-  localparam int HOLD_DEPTH = 8;
-  localparam int HOLD_INDEX_WIDTH = (HOLD_DEPTH > 8) ? 4 : (HOLD_DEPTH > 4) ? 3 : 2;
+  localparam int HOLD_DEPTH = 4;
+  localparam int HOLD_INDEX_WIDTH = $clog2(HOLD_DEPTH);
   localparam int TX_QUEUE_DEPTH = 8;
   localparam int EVENT_DEPTH = 8;
   localparam int FORCE_STOP_CYCLES = 32;
@@ -81,6 +81,7 @@ package praia_pkg;
   localparam int FLAG_DELIMITER_ERROR = 1;
   localparam int FLAG_FRAME_END = 2;
   localparam int FLAG_IN_FRAME = 3;
+  localparam int FLAG_BREAK_MARK = 4;
 
   // event queue code for BREAK (RRDY, ACK and NAK use their router link codes)
   localparam logic [1:0] EVENT_CODE_BREAK = 2'd0;

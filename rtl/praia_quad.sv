@@ -5,7 +5,9 @@ module praia_quad
   input logic core_rst_n,
   input logic test_mode,
   input logic scan_en,
+  // verilator lint_off UNUSEDSIGNAL
   input logic [7:0] scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [7:0] scan_out,
   input logic [1:0] quad_id,
 
@@ -83,6 +85,7 @@ module praia_quad
       .core_clk(core_clk),
       .core_rst_n(rst_n),
       .test_mode(test_mode),
+      .quad_id(quad_id),
       .scan_en(scan_en),
       .phy_rx_clk(rx_clk[j]),
       .phy_rx_lock(phy_rx_lock[j]),

@@ -9,6 +9,7 @@ module praia_rx_decoder
   output logic        write_valid,
   output logic [31:0] write_data,
   output logic        write_k,
+  output logic        write_mark,
   output logic        event_valid,
   output logic [1:0]  event_code,
   output logic        invalid_dword
@@ -22,6 +23,7 @@ module praia_rx_decoder
   logic is_in_order;
   logic is_start;
   logic is_finish;
+  logic is_break;
   logic content;
   logic [1:0] code;
 
@@ -38,6 +40,9 @@ module praia_rx_decoder
   logic decoded_frame_end;
   logic decoded_delimiter_error;
   logic decoded_in_frame;
+  logic decoded_break;
+  logic decoded_event_valid;
+  logic [1:0] decoded_event_code;
 
   logic [31:0] crc;
   logic [31:0] last_content;
@@ -92,6 +97,7 @@ module praia_rx_decoder
   assign is_primitive = pin_valid && (pin_k == K_PRIMITIVE) && (pin_data[7:0] == K28_5) && (is_deletable || is_event || is_in_order);
   assign is_start = is_primitive && (primitive_type == PRIM_SOF || primitive_type == PRIM_SOAF);
   assign is_finish = is_primitive && (primitive_type == PRIM_EOF || primitive_type == PRIM_EOAF);
+  assign is_break = is_primitive && primitive_type == PRIM_BREAK;
   assign content = is_data & in_frame;
 
   // frame state and descrambler
@@ -122,11 +128,12 @@ module praia_rx_decoder
       decoded_frame_end <= 1'b0;
       decoded_delimiter_error <= 1'b0;
       decoded_in_frame <= 1'b0;
-      event_valid <= 1'b0;
-      event_code <= EVENT_CODE_BREAK;
+      decoded_break <= 1'b0;
+      decoded_event_valid <= 1'b0;
+      decoded_event_code <= EVENT_CODE_BREAK;
       invalid_dword <= 1'b0;
     end else begin
-      decoded_valid <= is_data | (is_primitive & is_in_order);
+      decoded_valid <= is_data | (is_primitive & is_in_order) | is_break;
       decoded_k <= is_primitive;
       decoded_content <= content;
       decoded_start <= is_start;
@@ -134,8 +141,9 @@ module praia_rx_decoder
       decoded_frame_end <= is_finish & in_frame & frame_is_sof & (primitive_type == PRIM_EOF);
       decoded_delimiter_error <= (is_start & in_frame) | (is_finish & ~in_frame);
       decoded_in_frame <= is_start | (in_frame & ~is_finish);
-      event_valid <= is_primitive & is_event;
-      event_code <= code;
+      decoded_break <= is_break;
+      decoded_event_valid <= is_primitive & is_event;
+      decoded_event_code <= code;
       invalid_dword <= pin_valid & ~is_data & ~is_primitive;
     end
   end
@@ -176,16 +184,25 @@ module praia_rx_decoder
     flags[FLAG_DELIMITER_ERROR] = decoded_delimiter_error;
     flags[FLAG_FRAME_END] = decoded_frame_end;
     flags[FLAG_IN_FRAME] = decoded_in_frame;
+    flags[FLAG_BREAK_MARK] = decoded_break;
   end
 
   // write register
+  // A BREAK is also written to the buffer as a mark, in the same edge as its
+  // event, so that the buffer can take both or neither.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_valid <= 1'b0;
       write_k <= 1'b0;
+      write_mark <= 1'b0;
+      event_valid <= 1'b0;
+      event_code <= EVENT_CODE_BREAK;
     end else begin
       write_valid <= decoded_valid;
       write_k <= decoded_k;
+      write_mark <= decoded_break;
+      event_valid <= decoded_event_valid;
+      event_code <= decoded_event_code;
     end
   end
 

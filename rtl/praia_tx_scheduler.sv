@@ -8,6 +8,7 @@ module praia_tx_scheduler
   input  logic        ctl_link_start,
   input  logic        disable_ready,
   input  logic        rate_match,
+  input  logic        clear_rrdy,
   input  logic        send_valid,
   input  logic [7:0]  send_type,
   input  logic [7:0]  send_parameter,
@@ -223,13 +224,17 @@ module praia_tx_scheduler
   end
 
   // pending router events, saturating at 255
+  // A response or a stop clears the RRDYs of the ended connection, the one
+  // arriving in the same cycle included.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rrdy_count <= '0;
       ack_count <= '0;
       nak_count <= '0;
     end else begin
-      if (tx_event == EVENT_RRDY && rrdy_count != 8'hFF) begin
+      if (clear_rrdy) begin
+        rrdy_count <= '0;
+      end else if (tx_event == EVENT_RRDY && rrdy_count != 8'hFF) begin
         rrdy_count <= rrdy_count + 8'd1 - {7'd0, send_rrdy};
       end else begin
         rrdy_count <= rrdy_count - {7'd0, send_rrdy};
