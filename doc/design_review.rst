@@ -3,18 +3,20 @@ PRAIA-LL design review
 
 The plan of PRAIA-LL was reviewed twice before design work, by working
 concrete cases through it and recomputing its budgets. Each row below is a
-fault that was shown with a failing case. Every one was fixed, and the
-design as stated in *PRAIA-LL specification* and *PRAIA-LL interface*
-contains the fix. The status reads planned until the covering test or run has
-passed. Later changes to the architecture are reviewed in the same way and
-added here.
+fault that was shown with a failing case, and the design as stated in
+*PRAIA-LL specification* and *PRAIA-LL interface* contains its fix. Later
+changes to the architecture are reviewed in the same way and added here.
 
+The status is *landed* with the run that passed, *open* with the figure that
+failed, or *planned* where the covering test or run has not yet been made.
 The testbench runs and the two Murphi models (link messages, buffer pointer
-pipeline) are described in *PRAIA-LL specification*, section Test.
+pipeline) are described in *PRAIA-LL specification*, section Test. The run
+records, cited here as run R1 to run R7, are listed by title in its section
+Budgets.
 
 .. list-table:: Findings
    :header-rows: 1
-   :widths: 5 32 7 28 22 6
+   :widths: 5 29 7 26 19 14
 
    * - ID
      - Failing case
@@ -32,7 +34,8 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        proved on one slice first, with a stated fallback.
      - partition global route (zero overflow, turned memory pins) and
        floorplan target check (macro orientation)
-     - planned
+     - landed: turned memory (run R1), global route without overflow (run
+       R6). Detailed route planned.
    * - R2
      - A stop reset the receive domain, Gray write pointer included, while the
        core side still sampled the pointer. A sample taken mid-change, or the
@@ -43,7 +46,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        side stops, discards and holds its read side in reset, and only then
        is the receive domain reset. Both pointers restart at zero.
      - restart run (lost and duplicated dwords) and buffer pointer model
-     - planned
+     - landed: restart run, buffer model
    * - R3
      - With every AHB-Lite signal registered at the pins, HREADYOUT for a read
        after IDLE came from a flop loaded before the address phase. The
@@ -53,7 +56,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        address-phase registers, about 2.7 ns of logic in the 5.0 ns output
        budget.
      - registers run (back-to-back, after IDLE, first cycle after reset)
-     - planned
+     - landed: registers run
    * - R4
      - RRDY, CLOSE and BREAK reached the connection logic only through the
        data buffer, which stops with router credit. Two phys of one
@@ -64,7 +67,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        of their own that never waits for credit.
      - link message model (deadlock) and credits run (both directions
        stalled)
-     - planned
+     - landed: link model, credits run
    * - R5
      - Partitions release the core reset through their own synchronizers, so
        neighbours left reset a cycle apart and lost the first ring messages.
@@ -73,7 +76,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
      - Partition index from tie cells at the top. No partition originates a
        ring message before the top's first eastbound message after reset.
      - resets run (release at every phase, ring traffic in the first cycles)
-     - planned
+     - landed: resets run
    * - R6
      - A PHY that stopped its clock high as lock fell let two or three 0.3 ns
        relock glitches through the gate, where the memory clock needs 0.4
@@ -83,7 +86,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        before ``phy_enable`` falls. A PHY that breaks the contract is run and
        its outcome stated.
      - restart run (gated pulse widths) and contract run
-     - planned
+     - landed: restart and contract runs (shortest gated pulse 50.0%)
    * - R7
      - The reset followed the raw lock and the gate the synchronized one. A
        2 ns lock drop between rx edges reset a running domain that never
@@ -93,7 +96,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        follows the gate. The contract adds a lock low of at least four
        cycles.
      - restart run (short lock pulses on running phys)
-     - planned
+     - landed: restart run
    * - R8
      - A credit stall of about 257 cycles at +100 ppm filled the 256-entry
        buffer, and with 8-bit pointers a full buffer read as empty, so the
@@ -104,31 +107,33 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        connection.
      - credits run (200-cycle stall without loss, longer stall with the
        overflow count and BREAK) and errors run
-     - planned
+     - landed: credits run
    * - R9
      - The top's 54% was taken over the die less the partitions, which
        counted 0.138 mm2 of repeater-only channels. A 375 um west end ran at
        70% before repair and could not hold the 416.6 um 1P memory upright.
      - medium
      - The top's utilization is taken over the west end alone, which is
-       about 450 um wide.
-     - floorplan target check (west end utilization)
-     - planned
+       468.48 um wide.
+     - floorplan target check (west end utilization, run R6)
+     - landed: floorplan check, 54.0% (run R6)
    * - R10
      - No outline near 5 : 1 fitted two 702.83 um memories side by side. The
        strip came out 5.5 : 1.
      - medium
-     - Resolved with R1. The partition is about 1,410 x 1,240 um and the die
-       about 6,210 x 1,240 um, 5.0 : 1.
-     - floorplan target check (outline)
-     - planned
+     - Resolved with R1. The partition is 1,496.64 x 1,315.44 um and the
+       die 6,574.08 x 1,315.44 um, 5.00 : 1.
+     - floorplan target check (outline, run R6)
+     - landed: floorplan check, 5.00 : 1 (run R6)
    * - R11
      - 0.50 mm2 could not hold 6,500 scan flops of 63.5 um2 and 12,500 other
        cells. It left 6.96 um2 a cell.
      - medium
      - Partition cells budgeted at 0.54 mm2 and the partition at 1.75 mm2.
-     - first placement cell count (cell area at synthesis and placement)
-     - planned
+       The outline follows the measured area by the utilization rule.
+     - first synthesis and placement counts (runs R2 and R3), cell area
+       after scan insertion
+     - open: 0.645 mm2 of cells against 0.54 (run R3)
    * - R12
      - The 88,000 cells are counted as placed, and placement adds about 6,000
        scan-enable and reset buffers. ``HOLD_DEPTH`` set from the
@@ -136,8 +141,22 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
      - medium
      - Cells are counted at the first synthesis and the first placement, and
        ``HOLD_DEPTH`` is set once from the placed count.
-     - first placement cell count (with the chosen ``HOLD_DEPTH``)
-     - planned
+     - first synthesis and placement counts (runs R2 and R3), with the
+       chosen ``HOLD_DEPTH``
+     - open: 154,830 placed cells against 88,000 (run R3)
+   * - R13
+     - Metal5 straps laid over the partition's rails and joined to them made
+       via walls on Metal2 to Metal4 along each strap. North-south wires
+       could not cross them every 52.92 um, and the partition's global route
+       was 28,869 tracks over. Straps not joined to the rails blocked the
+       rails' via stacks to TopMetal1.
+     - high
+     - The partition's grid is Metal1 rails and TopMetal1 straps without
+       Metal5. This departs from the requirement of a Metal5 and TopMetal1
+       grid.
+     - partition global route (run R6) and static IR drop of the partition
+     - open: departs from the required grid. Global route without overflow
+       (run R6), IR drop planned.
    * - S1
      - Address frame delimiters, CLOSE and DONE crossed in the event FIFO and
        overtook the data they delimit. After a 200-cycle credit pause an
@@ -150,7 +169,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        keeps the R4 fix.
      - credits run (OPEN just before a pause, CLOSE behind a backlog) and
        link message model (order)
-     - planned
+     - landed: credits run, link model
    * - S2
      - Two permitted 200-cycle pauses 1,000 cycles apart needed about 404
        entries of the 264 that exist, because the backlog drained only
@@ -159,8 +178,9 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
      - Idle dwords are dropped on the read side above the set point. While
        ``rtr_rx_backlog`` is high the router may withhold credit for 200
        cycles in total until it falls.
-     - credits run (repeated pauses) and buffer pointer model
-     - planned
+     - credits run (repeated pauses, set point 12). The buffer pointer
+       model leaves the set point and idle drop out.
+     - landed: credits run
    * - S3
      - After a four-cycle lock low the gate reopened before the core side had
        reset its read side and the receive domain. The write pointer was
@@ -171,7 +191,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        receive domain are in reset.
      - restart run (lock low from four cycles up), buffer pointer model and
        its variant without the handshake, which must fail
-     - planned
+     - landed: restart run, buffer model and its variant
    * - S4
      - A phy stop left its connection and its router credit undefined.
      - medium
@@ -180,7 +200,7 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        only by the core reset.
      - restart and credits runs (stop during a connection, exact credit
        count)
-     - planned
+     - landed: restart and credits runs
    * - S5
      - When the recovered clock stopped together with lock, the stop was never
        seen and a phy disable hung.
@@ -190,4 +210,4 @@ pipeline) are described in *PRAIA-LL specification*, section Test.
        forces the gate closed and resets the receive domain, counted as a
        forced stop. ``phy_enable`` falls after that.
      - contract run
-     - planned
+     - landed: contract run

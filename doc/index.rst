@@ -8,12 +8,14 @@ PRAIA-LL documents
      - Content
    * - *PRAIA-LL specification*
      - structure, receive and transmit paths, clocks, resets, stop and
-       restart, floorplan, test and budgets
+       restart, floorplan and power grid, test and protocol models, budgets
+       with the measured figures of the run records
    * - *PRAIA-LL interface*
-     - ports, registers and the behaviour seen at them
-   * - *PRAIA-LL constraints*
+     - ports, registers and the behaviour seen at them, connection rules and
+       the router's obligations
+   * - *PRAIA-LL timing constraints*
      - timing constraints by mode, clock and interface
-   * - *PRAIA-LL control ring*
+   * - *Control ring*
      - ring messages between the top and the partitions
    * - *PRAIA-LL design review*
-     - review findings, their fixes and covering tests
+     - review findings, their fixes, covering tests and status

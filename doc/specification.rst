@@ -9,11 +9,12 @@ an elastic buffer, and delivers one dword per 150 MHz core clock to the
 router, 9.6 GB/s for the tile. It also answers OPEN address frames through a
 request bus to the router and transmits the router's dwords to the PHY. The
 behaviour at the ports and registers is given in *PRAIA-LL interface*, and
-the timing constraints in *PRAIA-LL constraints*.
+the timing constraints in *PRAIA-LL timing constraints*.
 
-The tile has about 88,000 cells as placed and 17 memories. It is hardened as a
-top ``praia_ll`` holding four identical partitions ``praia_quad``. The
-partition is hardened once and placed four times in the same orientation.
+The tile has 17 memories and, as placed, 154,830 cells (run R3). It is
+hardened as a top ``praia_ll`` holding four identical partitions
+``praia_quad``. The partition is hardened once and placed four times in the
+same orientation.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -21,23 +22,23 @@ partition is hardened once and placed four times in the same orientation.
    * - Level
      - Module
      - Instances
-     - Cells (estimate)
+     - Cells placed (estimate)
      - Memories
    * - top
      - ``praia_ll``
      - 1
-     - 12,000 of its own
+     - 15,406 of its own (12,000)
      - one RM_IHPSG13_1P_256x32_c2_bm_bist (error counters)
    * - partition
      - ``praia_quad``
      - 4, partition ``q`` holding phys ``4q`` to ``4q+3``
-     - 19,000
+     - 34,856 (19,000)
      - four RM_IHPSG13_2P_256x32_c2_bm_bist (one elastic buffer a phy)
 
 The only sizing parameter is ``HOLD_DEPTH``, the depth of each phy's holding
-FIFO, from 4 to 12. It is set once for the whole tile (see `Placed cells and
-HOLD_DEPTH`_) and never overridden per instance. A partition learns its index
-from tie cells on its ``quad_id`` pins.
+FIFO, which may range from 4 to 12. It is set to 4 for the whole tile (see
+`Placed cells and HOLD_DEPTH`_) and never overridden per instance. A
+partition learns its index from tie cells on its ``quad_id`` pins.
 
 Units
 -----
@@ -64,7 +65,7 @@ multiplexers and synchronizers are used only through the wrappers
      - phy
      - rx
      - pin registers, primitive decode from the K flags, descrambler, CRC-32
-       check, error events, event primitives
+       check, error events, event primitives, BREAK mark
    * - ``praia_elastic_buffer``
      - phy
      - rx write, core read
@@ -74,9 +75,9 @@ multiplexers and synchronizers are used only through the wrappers
    * - ``praia_align_inserter``
      - phy
      - core
-     - level, read decision and read pointer, capture register, holding FIFO
-       of ``HOLD_DEPTH`` x 33 flops, idle drop, receive credit count, backlog
-       flag, one dword a cycle to the router
+     - read decision and read pointer, capture register, holding FIFO of
+       ``HOLD_DEPTH`` x 33 flops, level, idle drop, BREAK discard, receive
+       credit count, backlog flag, one dword a cycle to the router
    * - ``praia_open_parser``
      - phy
      - core
@@ -103,7 +104,8 @@ multiplexers and synchronizers are used only through the wrappers
    * - ``praia_err_counters``
      - top
      - core
-     - read-modify-write of the 16 x 16 error counters in the 1P memory
+     - read-modify-write of the 16 x 16 error counters in the 1P memory,
+       clear sweep after the core reset
    * - ``praia_open_arbiter``
      - top
      - core
@@ -128,6 +130,13 @@ This includes the frame and address frame delimiters, OPEN_ACCEPT,
 OPEN_REJECT, CLOSE and DONE. They stay in order with the data that they
 delimit, and the core side acts on them only when it delivers them.
 
+A BREAK is also written to the memory as a mark, in the same edge as its
+event. When the connection logic takes the BREAK from the event FIFO, the
+read side discards the dwords ahead of the mark and the mark itself, without
+spending credit. No dword received before a BREAK is therefore delivered
+after the BREAK has been acted on, and an address frame that the BREAK
+overtook never becomes a request.
+
 The write pointer is a 9-bit Gray counter. Its ninth bit tells a full buffer
 from an empty one. It is synchronized into the core domain by two flops. The
 core side reads through port B into a capture register and the holding FIFO,
@@ -142,7 +151,13 @@ On overflow the write side stops writing, the dropped dwords are counted and
 the connection is broken. Within the router's credit rules the buffer cannot
 overflow (see `Buffer depth`_).
 
-.. list-table:: Receive latency at 6 Gb/s, set point 4, credit available
+The core side reads a dword as soon as its write is visible (see
+`Rate-matching loop`_), so the receive latency holds no residence at the set
+point. The stages below are counted from the RTL. The workload run measures 9
+core cycles at worst from the PHY pins to the router pins, and a harness of
+one phy measures 10.
+
+.. list-table:: Receive latency at 6 Gb/s, credit available
    :header-rows: 1
 
    * - Stage
@@ -151,38 +166,41 @@ overflow (see `Buffer depth`_).
      - 3
    * - Gray pointer synchronizer, with up to one cycle of phase
      - 3
-   * - residence at the set point of four dwords
-     - 4
-   * - read (address driven in the decision cycle) into the capture register
-     - 1
+   * - read (address driven in the decision cycle) and capture register
+     - 2
    * - holding FIFO bypass and output register to the router pins
      - 1
-   * - total, against the limit of 15
-     - 12
+   * - total, measured, against the limit of 15
+     - 9 to 10
 
 Rate-matching loop
 ------------------
 
 On the core side one loop decides, in every cycle, whether to read the
-buffer. It converts the synchronized write pointer from Gray to binary,
-subtracts the read pointer, adds the dwords in flight and in the holding
-FIFO, compares this level with the set point, and drives the next read
-pointer straight to the address of port B. The read therefore starts in the
-cycle of the decision. The whole loop closes in one core cycle (see
-`Rate-matching loop budget`_).
+buffer. It reads while the synchronized Gray write pointer differs from the
+Gray copy of the read pointer and the holding FIFO has room for the dwords
+already in flight. The next read pointer drives the address of port B
+directly, so the read starts in the cycle of the decision. The whole loop
+closes in one core cycle (see `Rate-matching loop budget`_). Reads are not
+held back to keep dwords in the buffer, so in steady traffic the buffer holds
+only the dwords that are still in the write pointer's synchronizer.
 
-The loop reads while the level is above the set point and the holding FIFO
-has room. In every cycle with credit the output delivers the head of the
-holding FIFO, or an ALIGN when the holding FIFO is empty. At a 6 Gb/s phy the
-level therefore settles at the set point, and at 3 Gb/s about every other
-delivered dword is an inserted ALIGN.
+In every cycle with credit the output delivers the head of the holding FIFO,
+or an ALIGN when nothing is ready. At 3 Gb/s about every other delivered
+dword is therefore an inserted ALIGN.
 
-While the level is above the set point, an idle dword that is read is
-dropped instead of delivered. The read side knows which dwords are idle
-because the frame delimiters pass the buffer in order. A backlog built during
-a credit pause therefore drains through idle dwords as well as through the
-deleted ALIGN and NOTIFY. ``rtr_rx_backlog`` is high while the level is more
-than 8 above the set point.
+The level is the synchronized write pointer, converted from Gray to binary,
+less the read pointer, plus the reads in flight and the holding FIFO. It is
+registered and compared with the set point (SETPOINT, 4 after reset) in a
+second register, outside the read loop. The set point governs two things:
+
+- While the level is above the set point, an idle dword that is read is
+  dropped instead of delivered. The read side knows which dwords are idle
+  because the frame delimiters pass the buffer in order. A backlog built
+  during a credit pause therefore drains through idle dwords as well as
+  through the deleted ALIGN and NOTIFY.
+- ``rtr_rx_backlog`` is high while the level is more than 8 above the set
+  point.
 
 Transmit path
 -------------
@@ -281,7 +299,7 @@ Core clock distribution
 
 ``core_clk`` and ``core_rst_n`` enter at the west end and must reach 16 read
 ports spread over 5.7 mm. Each partition reserves a street of 15.12 um (four
-rows) at mid-height, which holds no cells, no Metal5 straps and no supply
+rows, 650.16 to 665.28 um) at mid-height, which holds no cells and no supply
 vias. Its Metal5 belongs to the top. The partition's ``core_clk``,
 ``core_rst_n``, ``scan_en`` and ``test_mode`` pins sit in the street at the
 partition's centre.
@@ -300,6 +318,14 @@ and the router see ``core_clk``, so the input and output slack of the core
 ports are equal (see `Port budgets`_). The statement of work allows up to 5.1
 ns of insertion.
 
+``core_rst_n`` and ``test_mode`` follow the street as a chain of four
+sg13g2_buf_16 repeaters, placed and fixed before global placement in a row
+just below the street's middle: one at the east edge of the west end and one
+in each channel. Partition ``q`` takes its pin from the segment that starts
+west of it, and the east column from the last segment. Each repeater drives
+about 0.41 pF, and the chain reaches the east column 3.76 ns after the pin
+with a worst slew of 1.35 ns against the limit of 2.51 ns (run R7).
+
 Each phy's rx tree starts at its south pin and passes ``praia_clock_mux`` and
 ``praia_clock_gate`` (sg13g2_slgcp_1). Its insertion delay is at most 2.7 ns
 and its skew at most 0.5 ns. The hclk tree lies in the west end, with at most
@@ -308,10 +334,12 @@ and its skew at most 0.5 ns. The hclk tree lies in the west end, with at most
 Resets
 ------
 
-``core_rst_n`` and ``hresetn`` assert asynchronously and release
-synchronously in every domain, each through its own ``praia_sync``. Their
-minimum lengths and their effect at the ports are given in *PRAIA-LL
-interface*, section Clocks, resets and stop.
+``core_rst_n`` asserts asynchronously and is released synchronously in every
+core and receive domain through the block's own ``praia_sync`` instances.
+``hresetn`` is taken without a synchronizer, because the bus releases it on
+an hclk edge, as AHB-Lite's HRESETn is. The minimum lengths of both and their
+effect at the ports are given in *PRAIA-LL interface*, section Clocks, resets
+and stop.
 
 .. list-table:: Reset domains
    :header-rows: 1
@@ -328,17 +356,24 @@ interface*, section Clocks, resets and stop.
        leave reset one cycle apart
    * - AHB-Lite port and ``irq``
      - ``hresetn``
-     - by a synchronizer on ``hclk``
+     - on an hclk edge by the bus, directly
    * - raw rx side of a phy (lock synchronizer, gate control, stop request)
      - ``core_rst_n``, a forced stop
      - by a synchronizer on the raw recovered clock
    * - read side of a phy
      - ``core_rst_n``, a stop
-     - when the stop request falls (phase 3 below)
+     - three core cycles after the stop request falls (phase 3 below)
    * - receive domain of a phy
-     - ``core_rst_n``, a stop after the read side is in reset, a forced stop
+     - ``core_rst_n``, a stop after the read side is in reset, a forced stop,
+       the core side after the core reset
      - by a synchronizer on the gated clock, two gated edges after the gate
        opens
+
+The gate is held closed during the core reset, so the receive domain's
+synchronizer sees no clock then. After the core reset the core side
+therefore drives the receive domain's reset request low once more, until the
+raw side first asks to restart. The gated domain is thus reset although its
+clock never ran.
 
 Stop and restart
 ----------------
@@ -356,8 +391,8 @@ while the core side samples it:
 
 1. Raw ``phy_rx_lock`` feeds only a synchronizer on the raw recovered clock.
    When the synchronized lock falls or a stop command arrives, the stop is
-   latched and the gate closes within three raw edges. Each phy closes its own gate
-   without help from the top.
+   latched and the gate closes within three raw edges. Each phy closes its
+   own gate without help from the top.
 2. The core side sees the stop request, stops delivering that phy, discards
    what its buffer holds and holds its read side in reset.
 3. Only then is the receive domain reset, asynchronously because its clock is
@@ -396,7 +431,7 @@ handshake has reached phase 3.
    * - 3
      - request falls
      - opens the gate on a low phase
-     - releases its read side
+     - releases its read side three cycles later
    * - 4
      - acknowledge falls
      - may raise a new request
@@ -446,9 +481,13 @@ Restart
 ~~~~~~~
 
 The restart needs lock high and RUN set. The gate opens on a low phase, the
-receive domain leaves reset two gated edges later, the core side leaves reset,
-and the first dword received reaches the router within 60 core cycles of lock
-rising.
+receive domain leaves reset two gated edges later, and the core side releases
+its read side three core cycles after the stop request falls. At 3 Gb/s the
+receive domain leaves reset later than the request falls, and the three
+cycles let its first gated edges clear the pointers that the read side
+samples. The first dword received reaches the router within 60 core cycles of
+lock rising. The restart run measures 22.3 core cycles at worst over 200
+stops.
 
 .. list-table:: Restart budget, core cycles from lock rising
    :header-rows: 1
@@ -474,15 +513,18 @@ rising.
    * - write pointer synchronizer
      - 3
      - 3
-   * - residence up to the set point of four
-     - 4
-     - 8
    * - read, capture, output register
-     - 2
-     - 2
-   * - total, against 60
-     - 23
-     - 36
+     - 3
+     - 3
+   * - sum of the stages
+     - 20
+     - 29
+   * - measured worst (restart run), against 60
+     - 22.3
+     - not measured
+
+The stages are estimates. The measured worst exceeds their sum at 6 Gb/s
+by 2.3 cycles and stays well inside the limit.
 
 Contract breaches
 ~~~~~~~~~~~~~~~~~
@@ -507,18 +549,19 @@ increments and phy status. No partition originates a message before it has
 received the top's first eastbound message after reset. Every cross-partition
 signal other than the four street nets is on the ring, so no combinational
 path crosses a partition boundary. Message formats and timing are given in
-*PRAIA-LL control ring*.
+*Control ring*.
 
 Floorplan
 ---------
 
-The die is a strip of 5.0 : 1. From west to east it holds the west end (top
+The die is a strip of 5.00 : 1. From west to east it holds the west end (top
 logic, error memory, AHB-Lite port and clock root), partition 0, a channel,
 partition 1, a channel, partition 2, a channel, partition 3 and the east
 column. The partitions abut the north and south die edges, so their north
 and south pins are the tile's pins. Channels and the east column hold only
 street repeaters, ring wiring, the ``quad_id`` tie cells and the ring's
-closure.
+closure (``u_ring_turn``, fenced in the east column). The outline is derived
+in `Utilization and outline`_ and is provisional until RTL freeze.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -526,25 +569,32 @@ closure.
    * - Item
      - Size
    * - die
-     - 6,210.24 x 1,240.26 um
-   * - core margin
-     - 5.04 um
+     - 6,574.08 x 1,315.44 um
    * - west end
-     - 449.28 um wide
+     - 468.48 um wide
    * - partition
-     - 1,410.24 x 1,240.26 um
+     - 1,496.64 x 1,315.44 um
+   * - partition core
+     - 1,486.08 x 1,307.88 um (346 rows)
+   * - partition core margins
+     - 3.78 um (one row) south and north, 5.28 um west and east
    * - channels (3) and east column
-     - 30 um wide each
+     - 29.76 um wide each
    * - phy slice
-     - 350.04 um of the partition's core width
+     - 371.52 um of the partition's core width
    * - 2P memory column (turned)
      - 136.97 x 702.83 um
    * - slice logic column
-     - about 197 um
+     - about 218 um
    * - street
-     - 15.12 um at mid-height
+     - 15.12 um at mid-height, 650.16 to 665.28 um
    * - 1P memory in the west end (upright)
      - 416.64 x 118.78 um
+
+The top has no core margin, since the partitions reach the die edges. The
+partition's core margins keep its rows on the 3.78 um row grid, which starts
+at the die origin, and its west edge on the 0.48 um site grid, so that the
+cells' pins lie on the Metal2 and Metal4 tracks.
 
 Partition
 ~~~~~~~~~
@@ -563,10 +613,15 @@ the capture register and the holding FIFO. The north band holds the
 inserter's output registers, the OPEN parser, the connection state machine
 and the scheduler. The street crosses all four slices over the memory
 columns, where no memory supply pin needs a via. The turned memory's pin
-access and its supply connection were proved on one slice (run record *R1:
-turned elastic-buffer memory in one slice*). The fallback, one column of four
-upright memories at the partition's west side and a wider partition, was not
-needed.
+access and its supply connection were proved on one slice, with every one of
+its 372 signal pins routed and no detailed route violation (run R1). The
+fallback, one column of four upright memories at the partition's west side
+and a wider partition, was not needed.
+
+The partition routes globally without overflow at the outline above (run
+R6). Its tightest gcells are 82% full, Metal2 and Metal4 are 42% and 32%
+used, and the wire length is 2,853,722 um. Detailed routing of the partition
+and the top's global route have not yet been run.
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -591,6 +646,9 @@ needed.
      - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
      - none
 
+Power grid
+~~~~~~~~~~
+
 .. list-table:: Layer use
    :header-rows: 1
 
@@ -604,21 +662,35 @@ needed.
      - signals
      - signals in the west end and channels
    * - Metal5
-     - signals, except in the street
-     - signals, the street over the partitions, supply over the upright 1P
-       memory
+     - signals, except in the street, and no supply
+     - signals, the street over the partitions, supply straps (2.0 um at
+       50.4 um pitch) over the upright 1P memory
    * - TopMetal1
-     - supply straps (2.2 um at 37.8 um pitch), power pins, via stacks to the
-       turned memories' Metal4 supply pins
-     - signals, supply grid in the west end and channels
+     - supply straps (2.2 um at 37.8 um pitch, 0.95 um off the first
+       memory's west edge), power pins, via stacks down to the rails and to
+       the turned memories' Metal4 supply pins
+     - signals, supply straps (2.2 um at 37.8 um pitch) in the west end and
+       channels
    * - TopMetal2
      - not used
-     - supply straps, fed only at both ends on the west and east die edges
+     - supply straps (10 um at 60 um pitch), fed only at both ends on the
+       west and east die edges, joined to the partitions' TopMetal1 pins
 
 The partition's grid is Metal1 rails joined to TopMetal1 straps by via
-stacks. Metal5 straps over the rows would block those stacks on every rail
-near them, because Metal1 and Metal5 both run east-west, so Metal5 carries
-supply only over an upright memory.
+stacks. It carries no Metal5 supply. A Metal5 strap laid over a rail of its
+own net and joined to it makes the grid generator stack vias along the whole
+overlap, a wall 0.44 um wide on Metal2 to Metal4 that no north-south wire
+can cross. With such straps every 52.92 um the partition did not route
+globally (28,869 tracks over, run R6). Straps that are not joined to the
+rails block the rails' via stacks to TopMetal1 near them instead (runs R1 and
+R3), because Metal1 and Metal5 both run east-west. The TopMetal1 strap offset
+keeps every memory halo and row end about 1 um clear of a strap, since the
+memories repeat every 371.52 um, 12.42 um off the strap pitch.
+
+The requirement puts the partition's grid on Metal5 and TopMetal1. The grid
+as built departs from it, and this is an open item, listed in *PRAIA-LL
+design review* as R13. The static IR drop of the grid without Metal5 has not
+yet been run.
 
 Test
 ----
@@ -626,8 +698,9 @@ Test
 Scan covers every flop in every domain. Each partition has 8 chains with
 ports on its south edge (``scan_in`` and ``scan_out`` bit ``4+8q+c`` for
 chain ``c`` of partition ``q``), and the top has 4 chains (bits 3:0) on the
-west edge. With about 6,500 scan flops a partition, a partition chain is
-about 810 flops long.
+west edge. A partition's chains hold 847 or 848 flops each (run R6). Each
+chain runs as a serpentine over bands of eight rows within one slice and one
+clock domain, so only the chain ends reach far.
 
 In shift every domain runs on ``scan_clk``, but through different trees. A
 chain that passes from one clock domain to another therefore passes a lockup
@@ -665,28 +738,132 @@ loading that stage with the scan-out wire and port.
    * - contract
      - a PHY that breaks its contract, forced stops, disable of a dead PHY
 
-Two Murphi models check the protocols before their RTL, at the smallest size
-at which requests collide. The link message model holds two phys, the router
-and their connection, credit and event messages, and checks order and
-deadlock. The buffer pointer model follows the write and read pointers cycle
-by cycle through the synchronizers, the stop order, the stop handshake and
-the forced stop, and checks that no dword is lost, duplicated or stale. A
-variant of it without the handshake must fail.
+Protocol models
+~~~~~~~~~~~~~~~
+
+Two Murphi models check the protocols at the smallest size at which requests
+collide. The link model holds two phys, their far devices and the router,
+with their connection, credit and event messages. It checks that a phy is in
+at most one connection, that a caller is in REQUEST, that the router's credit
+count equals the phy's, and that frames reach the device in order, once and
+only against its own RRDY, and it checks for deadlock. The buffer model steps
+the elastic buffer's pointer pipeline one clock edge at a time, with the rx
+and core edges interleaved freely, through the synchronizers, the stop order,
+the stop handshake and the forced stop. Each dword carries its stop epoch and
+a sequence number, and the model checks that none is lost, duplicated or
+stale. A model passes only with no error found in the whole state space.
+
+.. list-table:: Models
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - link
+     - 2 phys, buffer, event queue, router queue and transmit queue of 2, one
+       fault a run (a device BREAK or a phy stop)
+     - 21,766,555
+     - 153 s
+     - no error, no deadlock
+   * - buffer
+     - 4 entries, 3-bit Gray pointers, holding FIFO of 2, credit stall of 2
+       cycles, skew of one edge, force wait of 3 core cycles
+     - 68,121,866
+     - 174 s
+     - no error, no deadlock
+
+Each variant below restores one arrangement that the design rejects, and
+passes only if it ends in the expected counterexample.
+
+.. list-table:: Variants
+   :header-rows: 1
+
+   * - Variant
+     - Change
+     - Counterexample
+   * - link, RRDY in order
+     - RRDY passes the data buffer instead of the event path
+     - each device sends a frame and then its RRDY, which waits behind the
+       EOF in its phy's buffer. Each router queue waits for the other phy's
+       RRDY, and both directions deadlock (design review R4).
+   * - link, BREAK ignored in IDLE
+     - a BREAK received in IDLE gets no answer and no request
+     - a device breaks, its phy is in IDLE and does nothing, and the router
+       then calls that phy. The device never leaves its broken state and the
+       caller stays in REQUEST.
+   * - buffer, restart on lock
+     - the gate reopens on lock alone and the rx domain resets itself as the
+       gate closes
+     - the core side samples a write pointer that jumps back to zero while it
+       is still reading, and computes a fill of 0 - 1 = 7 (design review R2
+       at model size)
+
+The link model forced the rules for BREAK in IDLE, the discard of buffered
+dwords older than a taken BREAK, the clearing of pending transmit RRDYs by an
+OPEN response, and the router's own rules, all stated in *PRAIA-LL
+interface*, sections Connections and OPEN bus. The model also assumes that a
+BREAK or STOP request reaches the router (within the 16 cycles of the round
+robin) before the phy's link can carry another exchange. The buffer model
+needs an entry to be freed to the write side no earlier than two rx edges
+after its read is launched, which the two-flop read pointer synchronizer
+gives, and the memory read to finish within one rx period.
+
+The models leave out the following, which the testbench runs cover:
+
+- Link model: ACK, NAK, CRC, scrambling, rates and rate-matching ALIGNs,
+  buffer overflow, SAS timeouts and the core reset. A connection carries at
+  most one frame each way with one data dword and one RRDY, the OPEN address
+  frame has one address dword, and the router pauses credit at most once a
+  connection. Pending events are delivered before any buffered dword, which
+  assumes that the event path is never slower than the data path.
+- Buffer model: the set point, idle drop and backlog flag (the read side
+  reads whenever the fill is above zero), a lock pulse during the restart
+  handshake, and overflow within the credit rules. At its size a full-rate
+  writer overflows with or without a stall, so it checks only that an
+  overflow never corrupts delivery. A stop by the RUN bit or a software
+  restart takes the same path as a lock loss.
 
 Budgets
 -------
 
 Figures marked *estimate* rest on the kit's abstract views of the memories
 (Liberty timing and LEF), not on their netlist or layout. Timing figures are
-at the slow corner (1.08 V, 125 C) unless stated.
+at the slow corner (1.08 V, 125 C) unless stated. A measured figure names the
+run record that gives it:
+
+.. list-table:: Run records
+   :header-rows: 1
+
+   * - Run
+     - Title
+   * - R1
+     - *R1: turned elastic-buffer memory in one slice*
+   * - R2
+     - *R2: first synthesis of both levels*
+   * - R3
+     - *R3: first placement of the partition and the top, and HOLD_DEPTH*
+   * - R4
+     - *R4: placed timing and worst paths*
+   * - R5
+     - *R5: checks that stop the flow before placement*
+   * - R6
+     - *R6: outline by the utilization rule, and global route of the
+       partition*
+   * - R7
+     - *R7: placed timing with the planned clock latency, and the top's street
+       repeaters*
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is the standard-cell area after scan insertion, before the clock
-tree and repair, plus the macro area, over the core area. It is 53% in a
-partition. At the top it is 54% of the west end alone, because the channels
-and the east column hold only repeaters.
+tree and repair, plus the macro area, over the core area. The goal is 53% in
+a partition (window 51 to 55%). At the top it is 54% of the west end alone
+(window 52 to 56%), because the channels and the east column hold only
+repeaters. The cell areas are those of the scan-inserted netlists at
+``HOLD_DEPTH`` = 4 (run R6).
 
 .. list-table:: Partition and die outline
    :header-rows: 1
@@ -695,47 +872,46 @@ and the east column hold only repeaters.
      - Arithmetic
      - Result
    * - partition cells
-     - 6,500 scan flops x 63.5 um2 + 12,500 other cells x 10 um2
-     - 0.538 mm2
+     - after scan insertion
+     - 645,135 um2
    * - partition memories
      - 4 x 702.83 x 136.97 um
-     - 0.385 mm2
-   * - partition area at 53%
-     - (0.538 + 0.385) / 0.53
-     - 1.74 mm2
+     - 385,067 um2
+   * - partition core at 53%
+     - (645,135 + 385,067) / 0.53
+     - 1.944 mm2
    * - height
-     - die width 450 + 4w + 4 x 30 = 5h with w h = 1.74 mm2
-     - h = 1,238 um, outline 1,240.26 um
+     - 5 h = west end + 4 partitions + 4 x 29.76 um, with a core h - 7.56 um
+       tall in whole rows of 3.78 um
+     - core 346 rows, 1,307.88 um, outline 1,315.44 um
    * - partition width
-     - 1.74 mm2 / 1.240 mm
-     - 1,404 um, outline 1,410.24 um
+     - 1.944 mm2 / 1,307.88 um, in whole sites of 0.48 um
+     - core 1,486.08 um, outline 1,496.64 um
    * - top cells and memory
-     - 0.25 mm2 + 416.64 x 118.78 um
-     - 0.30 mm2
+     - 283,469 + 416.64 x 118.78 um
+     - 332,957 um2
    * - west end at 54%
-     - 0.30 / 0.54 / 1.240 mm
-     - 447 um, outline 449.28 um
+     - 332,957 um2 / 0.54 / 1,315.44 um, in whole sites
+     - 468.48 um
    * - die
-     - 449.28 + 4 x 1,410.24 + 4 x 30
-     - 6,210.24 um, 5.0 : 1
+     - 468.48 + 4 x 1,496.64 + 4 x 29.76
+     - 6,574.08 um, 5.00 : 1
    * - partition utilization
-     - 0.923 / (1,400.16 x 1,230.18 um of core)
-     - 53.6%
+     - (645,293 + 385,067) / (1,486.08 x 1,307.88 um)
+     - 53.0%
    * - west end utilization
-     - 0.30 / (444.24 x 1,230.18 um of core)
-     - 54.8%
+     - (283,520 + 49,488) / (468.48 x 1,315.44 um)
+     - 54.0%
 
-The widths are whole numbers of the 0.48 um site and the height a whole
-number of Metal3 tracks. The outline is provisional. Its derivation used the
-die outline, and over the core, as the definition requires, the estimates
-come out 0.6 and 0.8 points above the goals because the core margin takes
-5.04 um on each die edge. A partition core 1,415 um wide would bring the
-estimate to 53%. The outline is fixed from the synthesized cell area, over
-the core, at RTL freeze.
+The utilizations are those of the floorplan check (run R6), which takes
+master areas from the LEF and so reads about 160 um2 more cells than the
+Liberty areas above. The outline is provisional. It is fixed from the
+synthesized cell area, by the same rule, at RTL freeze.
 
-In the slice the turned memory and its halo take about 153 um, which leaves a
-logic column of about 197 um. That is 2 x 197 / 0.48 = 820 tracks on Metal2
-and Metal4 for about 170 north-south wires a slice.
+In the slice the turned memory, its 10 um gap from the slice's west edge and
+its halo take about 153 um, which leaves a logic column of about 218 um. That
+is 2 x 218 / 0.48 = 910 tracks on Metal2 and Metal4 for about 170
+north-south wires a slice.
 
 Pin pitch
 ~~~~~~~~~
@@ -746,34 +922,36 @@ Pin pitch
    * - Edge
      - Pins
      - Length
-     - Average pitch
+     - Pitch
    * - partition south
      - 4 x 76 (phy) + 16 (scan) = 320
-     - 1,410 um
-     - 4.4 um
+     - 1,497 um
+     - 4.59 um within a slice
    * - partition north
      - 4 x 75 (router links) = 300
-     - 1,410 um
-     - 4.7 um
+     - 1,497 um
+     - 4.90 um within a slice
    * - west end north
      - 105 (OPEN bus)
-     - 449 um
-     - 4.3 um
+     - 468 um
+     - 4.5 um on average
    * - tile south
      - 1,280, and 8 more if the top's chains were moved there
-     - 6,210 um
-     - 4.9 um
+     - 6,574 um
+     - 5.1 um on average
    * - tile north
      - 1,305
-     - 6,210 um
-     - 4.8 um
+     - 6,574 um
+     - 5.0 um on average
 
 A phy has 38 receive pins (32 data, 4 K, clock, lock) and 38 transmit pins
 (32 data, 4 K, valid, enable) on the south edge, and 38 receive pins and 37
-transmit pins on the north edge. The pins use Metal2 and Metal4, each with a
-0.48 um pitch, and are kept 0.96 um apart. A slice's quarter of an edge thus
-has about 2 x 346 / 0.96 = 720 pin places for at most 80 pins. The west edge
-carries 102 pins on Metal3 over 1,240 um.
+transmit pins on the north edge. Each phy's pins are spread evenly over its
+slice's quarter of the edge, 2 um in from its ends, one pin to a slot in name
+order, alternating between Metal2 and Metal4. A slot is (371.52 - 4) / 80 =
+4.59 um on the south edge and (371.52 - 4) / 75 = 4.90 um on the north edge,
+with each pin on the 0.48 um track nearest its slot's centre. The west edge
+carries 102 pins on Metal3 over 1,315 um.
 
 Memory timing
 ~~~~~~~~~~~~~
@@ -807,10 +985,10 @@ memory has the same or smaller input figures and a clock to output 0.13 ns
 shorter.
 
 The memory's hold of up to 1.09 ns at the slow corner exceeds the clock to
-output of the flops that drive it (about 0.45 ns), so placement repair adds
-hold delay on the write data and addresses of every memory port. The gated
-clock's shortest pulse, 45% of 6.666 ns or 3.0 ns, is well above the 0.40 ns
-minimum pulse.
+output of the flops that drive it (about 0.45 ns), so hold repair after the
+clock tree adds delay on the write data and addresses of every memory port.
+The gated clock's shortest pulse, 45% of 6.666 ns or 3.0 ns, is well above
+the 0.40 ns minimum pulse.
 
 Rate-matching loop budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -819,10 +997,13 @@ The loop runs from the read pointer and the synchronized write pointer
 registers to port B's address and enables and back to the read pointer. Of
 6.466 ns, the pointer register's clock to output takes about 0.45 ns and the
 setup of MEN and REN at most 0.62 ns, which leaves 5.40 ns. The Gray
-conversion, subtraction, comparison and next-pointer selection get 4.5 ns,
-and 0.9 ns is kept for wire and for skew between the pointer registers and
-the memory's clock pin (estimate). The address itself has a negative setup
-and is not the limit.
+comparison, the holding FIFO's room and the next-pointer selection get 4.5
+ns, and 0.9 ns is kept for wire and for skew between the pointer registers
+and the memory's clock pin (estimate). The address itself has a negative
+setup and is not the limit. The level's Gray-to-binary conversion and
+subtraction end in a register of their own and are not part of the loop. No
+path of the loop is among the partition's worst at placement (see `Placed
+timing`_).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -872,6 +1053,57 @@ path = 4.7 ns - ``L_h`` - clock to output - path. With the hclk tree confined
 to the west end, an insertion ``L_h`` of about 1.5 ns leaves about 2.7 ns for
 the decode behind ``ahb_hreadyout`` and ``ahb_hresp``.
 
+Placed timing
+~~~~~~~~~~~~~
+
+Timing after detailed placement is taken at ``HOLD_DEPTH`` = 4 with ideal
+clocks, the setup uncertainty of 0.200 ns, the 5% derates of the constraints
+and wires estimated from the placement. Until the core tree is built, the
+top's registers are timed with the tree's planned insertion of 4.0 ns on
+their clock pins. It is set on the pins and not on the clock, because the
+input delays still count from the edge at the pin. The partition's budgets
+count from the registers' mean arrival and need no such latency. The target
+at placement is a worst slack of -0.33 ns or better.
+
+.. list-table:: Placed setup timing (run R7)
+   :header-rows: 1
+
+   * - Level
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold, ideal (ns)
+     - Worst endpoints
+   * - ``praia_quad``
+     - +0.441
+     - 0
+     - -0.54
+     - ring inputs into ``u_ring_node``, 9 to 11 cells deep
+   * - ``praia_ll``
+     - -0.365
+     - -2.69
+     - -0.18
+     - ``praia_open_arbiter`` into ``opn_req_addr`` and ``opn_req_tag``, 25
+       cells deep
+
+The partition meets the target. Its deepest path selects one of the ring
+node's error pre-counters by ``error_ptr`` into the westbound offer word, 28
+cells deep, with +0.335 ns at ``HOLD_DEPTH`` = 8 (run R4), and it is the
+first to watch as wires grow. The top's ports meet with room at the planned
+insertion: the OPEN responses at +2.27 ns and the OPEN requests at +2.09 ns.
+
+Ten register paths of ``praia_open_arbiter`` miss the target, and their slack
+moves between +0.14 and -0.37 ns with where the placer puts the request
+table. They find the first pending phy after ``last`` and select its entry
+in 16:1 multiplexers in one cycle. A one-hot grant with AND-OR selection of
+the table, or a register on the pick ahead of the multiplexers (one more
+cycle to the OPEN bus), takes them well inside the period. Timing repair at
+the same placement left every register path with at least +0.59 ns (run R4).
+This is open.
+
+Hold at ideal clocks misses at the memories' ``A_DIN`` and ``B_ADDR`` pins in
+the partition and at the ``opn_req_*`` outputs of the top, which hold repair
+after the clock tree mends (see `Memory timing`_).
+
 Receive input hold
 ~~~~~~~~~~~~~~~~~~
 
@@ -888,15 +1120,16 @@ window of about 6 ns holds.
 Buffer depth
 ~~~~~~~~~~~~
 
-A buffer holds 256 dwords in its memory and ``HOLD_DEPTH`` in its holding
-FIFO, at least 260. While ``rtr_rx_backlog`` is high the router may withhold
-credit for at most 200 cycles in total, counted from the start of the pause
-that raised it, and the level was at most 8 above the set point when that
-pause started. At the highest set point the level therefore stays at or
-below 12 + 8 + 200 + 1 = 221 dwords, 39 short of the smallest buffer. The
-last dword covers a recovered clock 100 ppm fast. Without the total limit and the idle drop, two 200-cycle pauses 1,000
-cycles apart would need 4 + 200 + 200 = 404 entries, because the backlog
-drains only through deleted ALIGN and NOTIFY, about one dword in 2,048.
+A buffer holds 256 dwords in its memory and ``HOLD_DEPTH`` = 4 in its
+holding FIFO, 260 in all. While ``rtr_rx_backlog`` is high the router may
+withhold credit for at most 200 cycles in total, counted from the start of
+the pause that raised it, and the level was at most 8 above the set point
+when that pause started. At the highest set point the level therefore stays
+at or below 12 + 8 + 200 + 1 = 221 dwords, 39 short of the buffer. The last
+dword covers a recovered clock 100 ppm fast. Without the total limit and the
+idle drop, two 200-cycle pauses 1,000 cycles apart would need 4 + 200 + 200
+= 404 entries, because the backlog drains only through deleted ALIGN and
+NOTIFY, about one dword in 2,048.
 
 IR drop
 ~~~~~~~
@@ -905,41 +1138,58 @@ The limit of 3% per rail is shared between the levels, since their drops add
 along the path from the die edge to a cell. A partition gets 2.0% from its
 TopMetal1 pins to its rails. The top gets 1.0% from the TopMetal2 straps,
 which are fed only at the west and east die edges, to the partition pins. The
-longest strap run is to the middle of the die, about 3,100 um.
+longest strap run is to the middle of the die, about 3,300 um. Neither share
+has yet been checked.
 
 Placed cells and HOLD_DEPTH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The 88,000 cells are counted as placed, after scan insertion and placement
-repair, without fill, decap and tap cells.
+The tile's cell budget is 88,000 cells as placed, after scan insertion and
+placement repair, without fill, decap and tap cells. The estimate at
+synthesis was 19,000 cells a partition and 12,000 at the top, 88,000 in all,
+and placement was expected to add about 6,100. Cells are
+counted at the first synthesis and at the first placement, and
+``HOLD_DEPTH`` is then set once, in 4 to 12, to the value that brings the
+placed count nearest the budget.
 
-.. list-table:: Placed-cell budget
+.. list-table:: Cell counts
    :header-rows: 1
 
-   * - Item
-     - Arithmetic
-     - Cells
-   * - partitions and top at synthesis
-     - 4 x 19,000 + 12,000
+   * - Level
+     - Synthesized, ``HOLD_DEPTH`` 8 (R2)
+     - Placed, ``HOLD_DEPTH`` 8 (R3)
+     - Synthesized, ``HOLD_DEPTH`` 4 (R3)
+     - Placed, ``HOLD_DEPTH`` 4 (R3)
+     - Estimate
+   * - ``praia_quad``
+     - 32,644
+     - 37,790
+     - 29,989
+     - 34,856
+     - 19,000
+   * - ``praia_ll`` (own cells)
+     - 13,458
+     - 15,406
+     - 13,458
+     - 15,406
+     - 12,000
+   * - tile
+     - 144,034
+     - 166,566
+     - 133,414
+     - 154,830
      - 88,000
-   * - scan-enable buffers at fanout 8
-     - (26,000 partition + about 2,700 top flops) x (1/8 + 1/64 + 1/512)
-     - about 4,100
-   * - reset buffers at fanout 8
-     - about 14,000 flops with a reset x 0.143 (estimate)
-     - about 2,000
-   * - clock tree, hold and repair buffers
-     - from the first placement
-     -
-   * - one step of ``HOLD_DEPTH``
-     - 16 x 33 flops + about 550 enable and multiplexer cells
-     - about 1,100
 
-Placement adds about 6,100 cells to the synthesized count, about 7%, so
-``HOLD_DEPTH`` is not set from synthesis. Cells are counted at the first
-synthesis and at the first placement, and ``HOLD_DEPTH`` is then set once, in
-4 to 12, to the value that brings the placed count nearest 88,000. Its range
-moves the tile by at most 4 x 1,100 = 4,400 cells each way from the planned
-depth of 8. If synthesis meets the 19,000 and 12,000 estimates, a depth of 4
-still leaves the tile about 1,700 cells over before the clock tree and
-repair.
+One step of ``HOLD_DEPTH`` is (37,790 - 34,856) / 4 = 734 placed cells a
+partition, 2,934 for the tile, of which 528 a partition are flops (16 x 33).
+Every depth from 4 to 12 leaves the tile far above 88,000, so the nearest is
+the smallest, and ``HOLD_DEPTH`` is 4. The tile is then 66,830 cells (76%)
+over its budget. A depth of 4 still covers the credit round trip of four
+cycles (see `Receive path`_) and the 221 dwords of `Buffer depth`_.
+
+The excess lies mainly in the logic. The partition's flops (7,315 at
+``HOLD_DEPTH`` = 8) are 13% over the 6,500 of the estimate, but its other
+cells (25,329) are twice the 12,500 estimated. Placement adds 5,146 cells to
+the partition (16%) and 1,948 to the top (14%). Of these, about 1,000 a
+partition are tie cells, one for each constant memory pin (byte masks, BIST
+inputs and unused port inputs). This is open.
