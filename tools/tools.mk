@@ -12,11 +12,17 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_SCRIPT ?= $(TOOLS_DIR)/synth.tcl
 SYNTH_RUN = THREADS=$(THREADS) TMPDIR=/tmp $(SYNTH) $(SYNTH_SCRIPT)
 
-# place and route takes OpenROAD Tcl; a stage script gets THREADS through the environment
-PNR_RUN = THREADS=$(THREADS) $(PNR) -no_splash -exit -threads $(THREADS)
+# place and route takes OpenROAD Tcl; a stage script gets THREADS through the environment, and sources the
+# router's own additions from hooks/ (flow_hook in flow/common.tcl)
+PNR_HOOK_DIR := $(abspath $(TOOLS_DIR)/hooks)
+PNR_HOOKS := $(wildcard $(PNR_HOOK_DIR)/*.tcl)
+PNR_RUN = THREADS=$(THREADS) HOOK_DIR=$(PNR_HOOK_DIR) $(PNR) -no_splash -exit -threads $(THREADS)
 
 # pictures come from openroad, which cannot read the router's database: pass DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads $(THREADS)
+
+# wires of a routed stage are extracted in openroad from the stage's DEF
+EXTRACT_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 1
 
 SIM_RUN = $(SIMULATOR) sim
 EQUIVALENCE_RUN = $(EQUIVALENCE) --config

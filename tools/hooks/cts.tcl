@@ -1,0 +1,2 @@
+# the tree builder spends skew on data paths unless a limit bounds it
+lappend clock_tree_options -max_skew $clock_skew_limit
