@@ -79,6 +79,44 @@ proc load_stage {name} {
     read_constraints
 }
 
+# the kit's corners by role; the memories' fast view is characterized at -55 C, the cells' at -40 C
+set ::corner_cells {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C}
+set ::corner_macros {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
+
+# setup is judged at the slow corner and hold at the fast one, each with its own memory views
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    read_lef [file join $::platform_dir lef sg13g2_tech.lef]
+    read_lef [file join $::platform_dir lef sg13g2_stdcell.lef]
+    foreach lef [macro_lefs] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        read_liberty -corner $corner [file join $::platform_dir lib sg13g2_stdcell_[dict get $::corner_cells $corner].lib]
+        foreach lib [macro_libs [dict get $::corner_macros $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+proc load_stage_corners {name corners} {
+    read_corner_libraries $corners
+    read_db [file join $::build_dir $name.odb]
+    read_constraints
+}
+
+# additions that belong to one tool are kept with the tools and sourced here when present
+proc flow_hook {name} {
+    set folder [flow_env HOOK_DIR]
+    if {$folder eq ""} {
+        return
+    }
+    set file [file join $folder $name.tcl]
+    if {[file exists $file]} {
+        uplevel #0 [list source $file]
+    }
+}
+
 proc save_stage {name} {
     write_db [file join $::build_dir $name.odb]
     write_def [file join $::build_dir $name.def]
@@ -204,4 +242,136 @@ proc clock_domain {iterm} {
         set net [[$inst findITerm $follow] getNet]
     }
     return unclocked
+}
+
+# a clock of a few registers can be left driven straight from its port, mux or gate; each register clock net
+# that no buffer or inverter drives gets a buffer of its own
+proc mend_small_clocks {buffer} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+            dict set nets [get_full_name $net] 1
+        }
+    }
+    set mended 0
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        set driver [output_iterm $net]
+        if {$driver ne ""} {
+            set function [cell_function [[$driver getInst] getMaster] [[$driver getMTerm] getName]]
+            if {[regexp {^!?\(?[A-Z][0-9]*\)?$} $function]} {
+                continue
+            }
+        }
+        insert_buffer -net $name -buffer_cell $buffer
+        puts "clock: $name had no tree, buffered"
+        incr mended
+    }
+    puts "clock: $mended register clock nets mended"
+}
+
+# the abstract that the top reads has no antenna figures, so each input's gates are protected by a diode
+# beside its pin, where the top's wire lands
+proc protect_input_pins {diode} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $diode]
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set inst [odb::dbInst_create $block $master "input_diode_[$bterm getName]"]
+        [$inst findITerm A] connect $net
+        set box [$bterm getBBox]
+        $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $inst setPlacementStatus PLACED
+        incr count
+    }
+    global_connect
+    puts "antenna: $count input diodes"
+}
+
+# each net's pins and their places, to find the nets that an edit of the routed layout touched
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+proc unroute_changed_nets {before} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr count
+        }
+    }
+    puts "eco: $count nets to route again"
+}
+
+# routed wires, as extracted beside the router, for both corners
+proc read_stage_parasitics {name} {
+    set spef [file join $::build_dir $name.spef]
+    foreach corner [sta::corners] {
+        read_spef -corner [$corner name] $spef
+    }
+}
+
+# buffer_ports leaves out inputs held by case analysis (scan_in, and quad_id, which the top ties), which
+# still switch in shift or sit on a port that needs a buffer; each gets one here
+proc buffer_remaining_inputs {buffer} {
+    set block [ord::get_db_block]
+    set sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend sources [get_full_name $source]
+        }
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+                || [$bterm getName] in $sources} {
+            continue
+        }
+        set loads [$net getITerms]
+        if {[llength $loads] == 1} {
+            set load [lindex $loads 0]
+            set master [[$load getInst] getMaster]
+            set output [output_iterm_of [$load getInst]]
+            if {$output ne "" && [cell_function $master [[$output getMTerm] getName]] eq [[$load getMTerm] getName]} {
+                continue
+            }
+        }
+        # timing repair took most of these out again, as buffers that gain nothing
+        set inst [insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer_[$bterm getName]]
+        set_dont_touch $inst
+        incr count
+    }
+    puts "ports: $count held inputs buffered"
 }

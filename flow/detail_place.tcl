@@ -8,6 +8,12 @@ estimate_parasitics -placement
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
+# a buffer at every port
+if {[info exists port_buffer]} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+    buffer_remaining_inputs $port_buffer
+}
+
 # the library's own fanout limit, which the constraints do not repeat
 set_max_fanout $max_fanout [current_design]
 repair_design

@@ -88,13 +88,14 @@ $(eval $(call content_stamp,netlist,$(NETLIST) $(SDC_FILE)))
 
 # the scan swap comes before the grid, and the chains are stitched on the first placement
 STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_global_place:global_place \
-          5_scan_stitch:scan_stitch 6_detail_place:detail_place 7_global_route:global_route \
-          8_detail_route:detail_route
+          5_scan_stitch:scan_stitch 6_detail_place:detail_place 7_cts:cts 8_cts_repair:cts_repair \
+          9_global_route:global_route 10_detail_route:detail_route 11_route_repair:route_repair \
+          12_fill:fill
 
 CHECK_SCRIPTS := $(wildcard $(ROOT_DIR)/scripts/*.tcl)
 
 define stage_rule
-$(eval $(call content_stamp,$(2)_script,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SETTINGS) $(CHECK_SCRIPTS)))
+$(eval $(call content_stamp,$(2)_script,$(FLOW_DIR)/$(2).tcl $(FLOW_DIR)/common.tcl $(SETTINGS) $(CHECK_SCRIPTS) $(PNR_HOOKS)))
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(2)_script.md5 $(STAMP_DIR)/libraries.md5 $(STAMP_DIR)/blocks.md5 $(STAMP_DIR)/$(3).md5
 	mkdir -p $(BUILD_DIR)/logs
 	$(PNR_RUN) -log $(BUILD_DIR)/logs/$(1).log $(FLOW_DIR)/$(2).tcl
@@ -108,15 +109,56 @@ $(foreach stage,$(STAGES),\
   $(eval $(call stage_rule,$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(previous)))\
   $(eval previous := $(word 1,$(subst :, ,$(stage)))))
 
+# routed stages are timed on wires extracted outside the router
+$(BUILD_DIR)/%.spef: $(STAMP_DIR)/%.md5 $(FLOW_DIR)/extract.tcl
+	EXTRACT_STAGE=$* $(EXTRACT_RUN) -log $(BUILD_DIR)/logs/$*_extract.log $(FLOW_DIR)/extract.tcl
+$(BUILD_DIR)/11_route_repair.odb: $(BUILD_DIR)/10_detail_route.spef
+$(BUILD_DIR)/12_fill.odb: $(BUILD_DIR)/11_route_repair.spef
+
 place: detail_place
-route: detail_route
+route: final gds views
+
+# GDS: the final DEF with the kit's cell and memory layouts
+PYTHON_EXE ?= python3
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
+# the memories' GDS holds empty placeholder cells of the bit-cell kit
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_.*
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail $(BUILD_DIR)/logs/gds.log; exit 1; }
+	tail -1 $(BUILD_DIR)/logs/gds.log
+gds: $(BUILD_DIR)/final.gds
+
+# views for the level above: abstract, netlist, constraints and GDS, and Liberty of each corner in a
+# session of its own
+VIEWS_DIR := $(BUILD_DIR)/views
+$(eval $(call content_stamp,views_script,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(SETTINGS)))
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMP_DIR)/12_fill.md5 $(BUILD_DIR)/11_route_repair.spef $(STAMP_DIR)/views_script.md5
+	mkdir -p $(VIEWS_DIR)
+	VIEW_CORNER=$(VIEW_CORNER_$*) $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl
+VIEW_CORNER_slow := slow
+VIEW_CORNER_typ := typical
+VIEW_CORNER_fast := fast
+$(VIEWS_DIR)/$(LEVEL).gds: $(BUILD_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+views: $(addprefix $(VIEWS_DIR)/$(LEVEL)_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/$(LEVEL).gds
+
+# what sign-off reads: the last stage as final.def and .odb, and the synthesized netlist
+FINAL_STAGE ?= 12_fill
+final: $(BUILD_DIR)/final.def
+$(BUILD_DIR)/final.def: $(STAMP_DIR)/$(FINAL_STAGE).md5
+	cp $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/final.odb
+	cp $(BUILD_DIR)/$(FINAL_STAGE).def $@
+	cp $(NETLIST) $(BUILD_DIR)/synth.v
 
 # what CI runs on a partition: synthesis and every stage through detailed placement with its checks, then
 # the floorplan check
 ci_place: $(BUILD_DIR)/6_detail_place.odb
 	$(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
 
-picture: $(BUILD_DIR)/8_detail_route.odb
+picture: $(BUILD_DIR)/12_fill.odb
 	$(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
 
 # about 1,000 pixels across the partition
@@ -143,4 +185,4 @@ counts: $(BUILD_DIR)/6_detail_place.odb
 	python3 $(ROOT_DIR)/scripts/cell_count.py --def $(BUILD_DIR)/6_detail_place.def --lib $(CELL_LIB) --macro-lib $(SRAM_LIBS) \
 	    > $(BUILD_DIR)/reports/6_detail_place_count.txt
 
-.PHONY: place route ci_place picture picture_placed picture_congestion abstract check_floorplan counts
+.PHONY: place route final gds views ci_place picture picture_placed picture_congestion abstract check_floorplan counts

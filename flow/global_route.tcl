@@ -1,11 +1,28 @@
 source [file join [file dirname [info script]] common.tcl]
-load_stage 6_detail_place
+set ::clock_tree_built 1
+load_stage_corners 8_cts_repair {slow fast}
+
+protect_input_pins $antenna_diode
+detailed_placement
+check_placement -verbose
 
 set_routing_layers -signal $routing_layers
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file [file join $::build_dir 7_congestion.rpt] -verbose
+global_route -congestion_report_file [file join $::build_dir 9_congestion.rpt] -verbose
 
-save_stage 7_global_route
-write_guides [file join $::build_dir 7_global_route.guide]
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+check_antennas -report_file [file join $::build_dir reports 9_antennas.txt]
+
+save_stage 9_global_route
+write_guides [file join $::build_dir 9_global_route.guide]
+
+set reports [file join $::build_dir reports]
+set summary [file join $reports 9_timing.txt]
+file delete $summary
+estimate_parasitics -global_routing
+report_corner_timing $summary "global routes"
+report_worst_paths 10 [file join $reports 9_worst_paths.txt]

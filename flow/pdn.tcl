@@ -27,6 +27,14 @@ if {[llength $partitions] == 0} {
     # no Metal5 straps over the rows, because a strap joined to the rail under it makes a via wall on Metal2 to
     # Metal4 along its whole length, which no north-south wire can cross
     add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+    # narrow Metal5 straps along the middle of a row, joined to TopMetal1 alone, which leave every rail's stack
+    # and the tracks of Metal2 to Metal4 free
+    if {[info exists metal5_core_strap_width]} {
+        add_pdn_stripe -grid core -layer Metal5 -width $metal5_core_strap_width -pitch $metal5_strap_pitch \
+            -offset $metal5_core_strap_offset
+        add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+    }
 } else {
     # top: rails and TopMetal1 straps in the west end and channels, TopMetal2 straps the length of the die
     define_pdn_grid -name core -voltage_domains CORE

@@ -16,3 +16,11 @@ r6,praia_quad,7_global_route,,,,0,,,,closed; Metal5 straps joined to the rails h
 r6,praia_quad,ci_place,,,,,,,,10 s from an empty build folder on 4 threads; top synthesis 2 s
 r7,praia_quad,6_detail_place,0.441,0,-0.54,,,678869,34834,meets; no planned latency (budgets from the mean arrival)
 r7,praia_ll,6_detail_place,-0.365,-2.69,-0.18,,,295892,15272,4.0 ns planned latency on register pins; ports met; open arbiter register paths miss; reset slew 1.35 ns through street repeaters
+r8,praia_quad,7_cts,,,,,,,,HOLD_DEPTH 4 (e5529e3); core skew 0.082 at 1.70 to 1.78 ns estimated; rx 1.46 to 1.82 ns; B_CLK 0.18 to 0.21 ns before capture; 1134 tree buffers
+r8,praia_quad,8_cts_repair,0.672,0,0.100,,,714033,37244,hold repair to 0.1 ns at slow and fast; crosstalk buffering off
+r8,praia_quad,9_global_route,0.734,0,-0.041,0,,,,400 input diodes; no antenna faults on global routes
+r8,praia_quad,10_detail_route,0.694,0,-0.051,,0,,,first extraction by the router read hold -0.514; OpenROAD extraction agrees with sign-off
+r8,praia_quad,11_route_repair,0.694,0,0.111,,0,,,427 hold buffers on extracted wires; 748 nets routed again
+r8,praia_quad,12_fill,0.694,0,0.111,0,0,720318,38071,filler cells only; power grid; antennas and DRC clean
+r8,praia_quad,signoff slack+electrical,0.694,0,0.092,,,,,pass; first run failed port_buffers (423 ports) before every port was buffered
+r9,praia_quad,9_global_route,0.734,0,-0.041,0,,,,Metal5 straps mid-row joined to TopMetal1 only; check_power_grid passes; kept

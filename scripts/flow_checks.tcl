@@ -155,3 +155,169 @@ proc report_worst_paths {count file args} {
     }
     close $handle
 }
+
+# clock trees: insertion and skew of each clock at its registers, by the late arrival at the slow corner;
+# clock gates are upstream of the registers that they feed and memories are judged against their capture
+# registers, so neither counts in the skew
+proc clock_sinks {clock} {
+    set registers {}
+    set macros {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
+        set master [get_property [get_property $pin instance] ref_name]
+        if {[string match *gcp* $master]} {
+            continue
+        }
+        if {$master in $::macro_masters} {
+            lappend macros $pin
+        } else {
+            lappend registers $pin
+        }
+    }
+    return [list $registers $macros]
+}
+
+proc late_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc check_clock_trees {file} {
+    set handle [open $file w]
+    set faults {}
+    puts $handle [format "%-10s %8s %8s %8s %8s %8s" clock registers earliest latest skew limit]
+    foreach clock [get_clocks *] {
+        set name [get_name $clock]
+        set limits {}
+        foreach {pattern entry} $::clock_limits {
+            if {[string match $pattern $name]} {
+                set limits $entry
+                break
+            }
+        }
+        lassign [clock_sinks $clock] registers macros
+        set arrivals {}
+        foreach pin $registers {
+            lappend arrivals [late_arrival $pin]
+        }
+        set arrivals [lsort -real $arrivals]
+        set earliest [lindex $arrivals 0]
+        set latest [lindex $arrivals end]
+        set skew [expr {$latest - $earliest}]
+        puts $handle [format "%-10s %8d %8.3f %8.3f %8.3f %8s" $name [llength $registers] $earliest $latest $skew \
+            [expr {$limits eq "" ? "-" : [dict get $limits skew]}]]
+        if {$limits ne ""} {
+            if {$latest > [dict get $limits insertion]} {
+                lappend faults "$name insertion [format %.3f $latest] ns over [dict get $limits insertion]"
+            }
+            if {$skew > [dict get $limits skew]} {
+                lappend faults "$name skew [format %.3f $skew] ns over [dict get $limits skew]"
+            }
+        }
+
+        # a memory's read data must not be captured by a clock earlier than the memory's own
+        foreach pin $macros {
+            if {[lsearch -exact [get_property $pin clocks] $clock] < 0} {
+                continue
+            }
+            set inst [get_property $pin instance]
+            set port [string index [get_property $pin name] 0]
+            set outputs [get_pins -quiet [get_full_name $inst]/${port}_DOUT*]
+            if {[llength $outputs] == 0} {
+                continue
+            }
+            set captures {}
+            foreach end [get_pins -quiet [get_fanout -from $outputs -endpoints_only -flat]] {
+                set capture [get_pins -quiet [get_full_name [get_property $end instance]]/CLK]
+                if {$capture ne ""} {
+                    lappend captures [late_arrival $capture]
+                }
+            }
+            if {[llength $captures] == 0} {
+                continue
+            }
+            set captures [lsort -real $captures]
+            set margin [expr {[lindex $captures 0] - [late_arrival $pin]}]
+            puts $handle [format "  %s at %.3f ns, %d capture registers from %.3f ns, margin %.3f ns" [get_full_name $pin] \
+                [late_arrival $pin] [llength $captures] [lindex $captures 0] $margin]
+            if {$margin < 0} {
+                lappend faults "[get_full_name $pin] is [format %.3f [expr {-$margin}]] ns later than a capture register"
+            }
+        }
+    }
+    foreach fault $faults {
+        puts $handle "fault: $fault"
+    }
+    close $handle
+    if {[llength $faults] > 0} {
+        foreach fault $faults {
+            puts "check: $fault"
+        }
+        error "check: [llength $faults] clock tree faults"
+    }
+    puts "check: clock trees within their limits"
+}
+
+proc output_iterm_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# scan_en reaches every scan flop through buffers and inverters of at most the fanout limit
+proc check_scan_enable_tree {limit} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    set widest 0
+    set nets 0
+    set flops 0
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        incr nets
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set output [output_iterm_of $inst]
+                if {$output ne "" && [regexp {^!?\(?[A-Z][0-9]*\)?$} [cell_function $master [[$output getMTerm] getName]]]} {
+                    lappend pending [$output getNet]
+                } else {
+                    incr flops
+                }
+            }
+        }
+        set widest [expr {max($widest, $loads)}]
+    }
+    if {$widest > $limit} {
+        error "check: a scan_en net has $widest loads, over $limit"
+    }
+    puts "check: scan_en tree of $nets nets to $flops loads, at most $widest loads a net"
+}
+
+# setup at the slow corner and hold at both, with the count of failing endpoints
+proc report_corner_timing {file title} {
+    set handle [open $file a]
+    puts $handle "$title"
+    foreach {corner delay} {slow max slow min fast min} {
+        set worst 0.0
+        set failing 0
+        set total 0.0
+        foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0] {
+            set slack [$path_end slack]
+            set worst [expr {min($worst, $slack)}]
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+        set check [expr {$delay eq "max" ? "setup" : "hold"}]
+        set slack 1e30
+        foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            set slack [expr {min($slack, [$path_end slack] * 1e9)}]
+        }
+        puts $handle [format "  %-5s %-5s worst %8.3f ns  failing %6d  total %10.3f ns" $check $corner $slack $failing [expr {$total * 1e9}]]
+    }
+    close $handle
+}

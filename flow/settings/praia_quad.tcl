@@ -45,6 +45,9 @@ set scan_row_band 8
 set rail_width 0.44
 set metal5_strap_width 2.0
 set metal5_strap_pitch 52.92
+# straps in the partition's core along the middle of every fourteenth row, the first in the eighth
+set metal5_core_strap_width 1.2
+set metal5_core_strap_offset [expr {1.89 + 7 * 3.78}]
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 37.8
 # the memories repeat at 371.52 um, 12.42 um off the strap pitch, and only an offset near 0.95 um keeps
@@ -55,7 +58,28 @@ set topmetal1_sram_offset 0.95
 set utilization_window {0.51 0.55}
 set place_density 0.62
 set max_fanout 8
+set port_buffer sg13g2_buf_2
 set routing_layers Metal2-Metal5
 
 # a crowded Metal2 slows detailed routing most
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock trees: the partition's own skew budget, the rx trees' limits, and the fanout limit at the leaves
+set clock_cluster_size 8
+set clock_skew_limit 0.3
+set clock_limits {
+    core_clk {insertion 5.1 skew 0.3}
+    rx_clk_* {insertion 2.7 skew 0.5}
+}
+set clock_mend_buffer sg13g2_buf_4
+
+# repair after the tree
+set setup_margin 0.0
+set hold_margin 0.1
+
+# antennas: diodes at the input pins for the top's wires, and a margin under the rules' ratios
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
