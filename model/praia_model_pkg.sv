@@ -26,6 +26,8 @@ package praia_model_pkg;
     logic [3:0] rate;
     logic [3:0] proto;
     logic [15:0] tag;
+    int break_serial;
+    logic [15:0] counted;
   } delivery_t;
 
   typedef struct {
@@ -35,6 +37,7 @@ package praia_model_pkg;
     logic [3:0] proto;
     logic [15:0] tag;
     bit optional;
+    real made_ns;
     real due_ns;
   } request_t;
 
@@ -112,6 +115,8 @@ package praia_model_pkg;
     int epoch = 0;
     longint seq = 0;
     delivery_t expected[$];
+    int current_count = 0;
+    int breaks_answered = 0;
     int events[$];
     int breaks_pending = 0;
 
@@ -146,13 +151,41 @@ package praia_model_pkg;
       requests.delete();
       tx_primitives.delete();
       breaks_pending = 0;
+      breaks_answered = 0;
       state = CONN_IDLE;
       connection_3g = 0;
-      epoch++;
+      new_epoch();
     endfunction
 
+    function void new_epoch();
+      epoch++;
+      current_count = 0;
+    endfunction
+
+    function delivery_t pop_expected();
+      delivery_t item;
+      item = expected.pop_front();
+      if (item.epoch == epoch)
+        current_count--;
+      return item;
+    endfunction
+
+    // dwords before a BREAK may be delivered until the BREAK is taken, and are
+    // discarded after; the serial names the BREAK request that shows it taken
+    function void mark_before_break();
+      int serial;
+      serial = breaks_answered + 1;
+      foreach (requests[i])
+        if (requests[i].kind == REQ_BREAK)
+          serial++;
+      foreach (expected[i])
+        if (expected[i].epoch == epoch && expected[i].break_serial == 0)
+          expected[i].break_serial = serial;
+    endfunction
+
+    // counted names the counters that this dword's receipt advanced
     function void push(logic [31:0] data, bit k, bit droppable, real now_ns, bit content,
-                       action_t action = ACTION_NONE);
+                       action_t action = ACTION_NONE, logic [15:0] counted = 16'h0);
       delivery_t item;
       item.data = data;
       item.k = k;
@@ -166,7 +199,10 @@ package praia_model_pkg;
       item.rate = address_words[0][23:20];
       item.proto = address_words[0][27:24];
       item.tag = address_words[0][15:0];
+      item.break_serial = 0;
+      item.counted = counted;
       expected.push_back(item);
+      current_count++;
     endfunction
 
     // a dword sampled at the phy pins while the phy runs
@@ -175,6 +211,7 @@ package praia_model_pkg;
       logic [31:0] plain;
       bit crc_good;
       bit open_good;
+      logic [15:0] counted;
       kind = classify(data, k);
       if (kind == -1) begin
         if (in_frame) begin
@@ -207,33 +244,41 @@ package praia_model_pkg;
         int'(PRIM_BREAK): begin
           errors[ERR_BREAK_RECEIVED]++;
           breaks_pending++;
+          mark_before_break();
         end
         int'(PRIM_SOF), int'(PRIM_SOAF): begin
-          if (in_frame)
+          counted = 16'h0;
+          if (in_frame) begin
             errors[ERR_DELIMITER]++;
+            counted[ERR_DELIMITER] = 1;
+          end
           reset_decoder();
           in_frame = 1;
           address_frame = (kind == int'(PRIM_SOAF));
           foreach (address_words[i])
             address_words[i] = 0;
-          push(data, 1, 0, now_ns, 0);
+          push(data, 1, 0, now_ns, 0, ACTION_NONE, counted);
         end
         int'(PRIM_EOF), int'(PRIM_EOAF): begin
           if (!in_frame) begin
             errors[ERR_DELIMITER]++;
-            push(data, 1, 0, now_ns, 0);
+            push(data, 1, 0, now_ns, 0, ACTION_NONE, 16'(1) << ERR_DELIMITER);
           end else begin
+            counted = 16'h0;
             crc_good = (content_count >= 1) && (last_content == ~crc_before_last);
-            if (!crc_good)
+            if (!crc_good) begin
               errors[ERR_CRC]++;
+              counted[ERR_CRC] = 1;
+            end
             if (address_frame) begin
               open_good = crc_good && content_count == OPEN_FRAME_DWORDS
                           && address_words[0][31:28] == FRAME_TYPE_OPEN
                           && (address_words[0][23:20] == RATE_3G || address_words[0][23:20] == RATE_6G);
-              push(data, 1, 0, now_ns, 0, open_good ? ACTION_OPEN : ACTION_ADDRESS_ERROR);
+              push(data, 1, 0, now_ns, 0, open_good ? ACTION_OPEN : ACTION_ADDRESS_ERROR, counted);
             end else begin
               errors[ERR_FRAME]++;
-              push(data, 1, 0, now_ns, 0);
+              counted[ERR_FRAME] = 1;
+              push(data, 1, 0, now_ns, 0, ACTION_NONE, counted);
             end
             in_frame = 0;
             address_frame = 0;
@@ -257,6 +302,7 @@ package praia_model_pkg;
       request.proto = proto;
       request.tag = tag;
       request.optional = optional;
+      request.made_ns = $realtime;
       request.due_ns = due_ns;
       // a BREAK or STOP may replace an OPEN not yet given
       if (kind != REQ_OPEN)
@@ -266,12 +312,113 @@ package praia_model_pkg;
       requests.push_back(request);
     endfunction
 
+    function bit same_request(request_t expected_request, logic [1:0] kind, logic [63:0] addr,
+                              logic [3:0] rate, logic [3:0] proto, logic [15:0] tag);
+      if (expected_request.kind != kind)
+        return 0;
+      return kind != REQ_OPEN || (expected_request.addr == addr && expected_request.rate == rate
+                                  && expected_request.proto == proto && expected_request.tag == tag);
+    endfunction
+
+    // A request given on the bus is matched to the first required entry if it
+    // fits, and only otherwise to an optional entry ahead of it. An optional
+    // entry of the same kind (a second lock fall that joined a stop already in
+    // progress) must not take the request that a later required entry needs.
+    function bit take_request(logic [1:0] kind, logic [63:0] addr, logic [3:0] rate,
+                              logic [3:0] proto, logic [15:0] tag);
+      int required;
+      int pick;
+      required = requests.size();
+      foreach (requests[i])
+        if (!requests[i].optional) begin
+          required = i;
+          break;
+        end
+      pick = -1;
+      if (required < requests.size() && same_request(requests[required], kind, addr, rate, proto, tag))
+        pick = required;
+      else
+        for (int i = 0; i < required; i++)
+          if (same_request(requests[i], kind, addr, rate, proto, tag)) begin
+            pick = i;
+            break;
+          end
+      if (pick < 0) begin
+        while (requests.size() > 0 && requests[0].optional)
+          void'(requests.pop_front());
+        return 0;
+      end
+      repeat (pick + 1)
+        void'(requests.pop_front());
+      return 1;
+    endfunction
+
+    // the same rule for primitives on transmit
+    function bit take_tx_primitive(logic [31:0] data);
+      int required;
+      int pick;
+      required = tx_primitives.size();
+      foreach (tx_primitives[i])
+        if (!tx_primitives[i].optional) begin
+          required = i;
+          break;
+        end
+      pick = -1;
+      if (required < tx_primitives.size() && tx_primitives[required].data == data)
+        pick = required;
+      else
+        for (int i = 0; i < required; i++)
+          if (tx_primitives[i].data == data) begin
+            pick = i;
+            break;
+          end
+      if (pick < 0) begin
+        while (tx_primitives.size() > 0 && tx_primitives[0].optional)
+          void'(tx_primitives.pop_front());
+        return 0;
+      end
+      repeat (pick + 1)
+        void'(tx_primitives.pop_front());
+      return 1;
+    endfunction
+
     function void expect_tx(logic [31:0] data, bit optional, real due_ns);
       tx_primitive_t item;
       item.data = data;
       item.optional = optional;
       item.due_ns = due_ns;
       tx_primitives.push_back(item);
+    endfunction
+
+    // what a dword delivered ahead of a BREAK may still cause comes before the BREAK's answer
+    function void expect_before_break(delivery_t item, real due_ns);
+      request_t request;
+      tx_primitive_t item_tx;
+      int place;
+      if (item.action == ACTION_OPEN) begin
+        request.kind = REQ_OPEN;
+        request.addr = item.addr;
+        request.rate = item.rate;
+        request.proto = item.proto;
+        request.tag = item.tag;
+        request.optional = 1;
+        request.made_ns = $realtime;
+        request.due_ns = due_ns;
+        place = requests.size();
+        foreach (requests[i])
+          if (requests[i].kind == REQ_BREAK)
+            place = i;
+        requests.insert(place, request);
+      end else if (item.action == ACTION_CLOSE) begin
+        item_tx.data = make_primitive(PRIM_CLOSE);
+        item_tx.optional = 1;
+        item_tx.due_ns = due_ns;
+        place = tx_primitives.size();
+        foreach (tx_primitives[i])
+          if (tx_primitives[i].data == make_primitive(PRIM_BREAK))
+            place = i;
+        tx_primitives.insert(place, item_tx);
+      end
     endfunction
 
     function void deliver(delivery_t item, real due_ns, bit optional);
@@ -316,10 +463,8 @@ package praia_model_pkg;
       end
     endfunction
 
-    // BREAK received or buffer overflow
+    // BREAK received or buffer overflow, in every state
     function void break_connection(real due_ns);
-      if (state == CONN_IDLE)
-        return;
       expect_tx(make_primitive(PRIM_BREAK), 0, due_ns);
       errors[ERR_BREAK_SENT]++;
       expect_request(REQ_BREAK, 0, due_ns);

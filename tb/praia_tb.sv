@@ -202,10 +202,44 @@ module praia_tb;
   logic [15:0] next_tx_k;
   logic [15:0] next_tx_valid;
   logic [31:0] next_tx_event;
+  int last_given = -1;
+  int order_misses = 0;
+
+  // A request made this many cycles ago is surely held by the arbiter. The
+  // ring's slots, status words and error flushes delay a request by a varying
+  // amount, so the bound carries a wide margin over the delays measured alone.
+  localparam real OPEN_REACH_CYCLES = 64.0;
+
+  function automatic bit open_surely_held(int phy, real now);
+    praia_lane lane;
+    lane = lanes[phy];
+    return lane.model.requests.size() > 0 && !lane.model.requests[0].optional
+           && lane.model.requests[0].kind == REQ_OPEN && lane.model.state == CONN_REQUEST
+           && !lane.stop_pending && !lane.broken
+           && now - lane.model.requests[0].made_ns > OPEN_REACH_CYCLES * core_period_ns;
+  endfunction
+
+  // round robin after the last phy given: none held between them may be passed over
+  function automatic void check_open_order(int given, real now);
+    int phy;
+    if (last_given >= 0)
+      for (int step = 1; step < 16; step++) begin
+        phy = (last_given + step) % 16;
+        if (phy == given)
+          break;
+        if (open_surely_held(phy, now)) begin
+          order_misses++;
+          if (order_misses <= 3)
+            fail($sformatf("OPEN bus gave phy %0d after phy %0d, passing over phy %0d whose OPEN waits since %0.1f us",
+                           given, last_given, phy, lanes[phy].model.requests[0].made_ns / 1000.0));
+          break;
+        end
+      end
+    last_given = given;
+  endfunction
 
   function automatic void open_bus_step(real now);
     praia_lane lane;
-    request_t head;
     bit matched;
     int pick;
     response_t response;
@@ -215,32 +249,30 @@ module praia_tb;
     opn_rsp_reason = 4'h0;
     if (opn_req_valid) begin
       lane = lanes[opn_req_phy];
-      matched = 0;
-      while (lane.model.requests.size() > 0) begin
-        head = lane.model.requests[0];
-        if (head.kind == opn_req_kind && (opn_req_kind != REQ_OPEN
-            || (head.addr == opn_req_addr && head.rate == opn_req_rate && head.proto == opn_req_proto
-                && head.tag == opn_req_tag))) begin
-          void'(lane.model.requests.pop_front());
-          matched = 1;
-          break;
-        end
-        if (!head.optional)
-          break;
-        void'(lane.model.requests.pop_front());
-      end
+      check_open_order(int'(opn_req_phy), now);
+      if (opn_req_kind == REQ_OPEN && int'(opn_req_tag) == lane.forbidden_tag)
+        fail($sformatf("phy %0d: OPEN %04h requested although a BREAK overtook its address frame",
+                       opn_req_phy, opn_req_tag));
+      if (opn_req_kind == REQ_BREAK)
+        lane.model.breaks_answered++;
+      if (opn_req_kind == REQ_OPEN && lane.model.requests.size() > 0 && lane.model.requests[0].kind == REQ_OPEN
+          && !lane.model.requests[0].optional && now - lane.model.requests[0].made_ns > open_reach_max_cycles * core_period_ns)
+        open_reach_max_cycles = (now - lane.model.requests[0].made_ns) / core_period_ns;
+      matched = lane.model.take_request(opn_req_kind, opn_req_addr, opn_req_rate, opn_req_proto, opn_req_tag);
       if (!matched && !lane.broken)
         fail($sformatf("phy %0d: OPEN bus request kind %0d addr %016h rate %0d proto %0d tag %04h, expected %s",
                        opn_req_phy, opn_req_kind, opn_req_addr, opn_req_rate, opn_req_proto, opn_req_tag,
                        lane.model.requests.size() ? $sformatf("kind %0d addr %016h", lane.model.requests[0].kind,
                                                                lane.model.requests[0].addr) : "none"));
       if (opn_req_kind != REQ_OPEN) begin
+        lane.calling = 0;
         for (int i = responses.size() - 1; i >= 0; i--)
           if (responses[i].phy == int'(opn_req_phy))
             responses.delete(i);
         if (opn_req_kind == REQ_STOP)
           lane.stop_request_seen();
       end else if (matched) begin
+        lane.calling = 1;
         response.phy = opn_req_phy;
         response.due = cycle + random_range(2, 30) + hold_responses[opn_req_phy];
         response.accept = random_range(1, 100) > reject_percent;
@@ -257,10 +289,13 @@ module praia_tb;
     if (pick >= 0) begin
       response = responses[pick];
       responses.delete(pick);
+      lanes[response.phy].rrdy_clearable(1);
+      lanes[response.phy].calling = 0;
       lanes[response.phy].model.respond(response.accept, response.reason, now + 200.0 * core_period_ns);
       lanes[response.phy].quiet_until_ns = now + 60.0 * core_period_ns;
     end else if (stray_responses.size() > 0) begin
       response = stray_responses.pop_front();
+      lanes[response.phy].rrdy_clearable(1);
       lanes[response.phy].model.respond(response.accept, response.reason, now + 200.0 * core_period_ns);
     end else begin
       return;
@@ -513,6 +548,15 @@ module praia_tb;
     reg_write(REG_RUN, {16'h0, value});
   endtask
 
+  task automatic set_setpoint(int value);
+    int stored;
+    stored = value < 2 ? 2 : (value > 12 ? 12 : value);
+    setpoint_low = stored < setpoint_low ? stored : setpoint_low;
+    reg_write(REG_SETPOINT, 32'(value));
+    core_cycles(100);
+    setpoint_low = stored;
+  endtask
+
   task automatic software_restart(int phy);
     finish_frames(16'(1) << phy);
     lanes[phy].commanded_stop($realtime);
@@ -532,6 +576,7 @@ module praia_tb;
       lanes[phy].core_reset();
     responses.delete();
     stray_responses.delete();
+    last_given = -1;
     run_mirror = 16'h0;
     rate_mirror = 16'h0;
     irq_enable_mirror = 16'h0;
@@ -593,6 +638,7 @@ module praia_tb;
     #1.0;
     core_rst_n = 1'b1;
     core_checks = 1;
+    last_given = -1;
     foreach (lanes[phy])
       lanes[phy].core_reset();
     wait_links_ready();
@@ -631,9 +677,12 @@ module praia_tb;
     logic [31:0] value;
     for (int counter = 0; counter < 16; counter++) begin
       reg_read(counter_address(phy, counter), value);
-      if (exact[counter] && value != lanes[phy].model.errors[counter])
-        fail($sformatf("phy %0d counter %0d reads %0d, expected %0d", phy, counter, value,
-                       lanes[phy].model.errors[counter]));
+      if (exact[counter] && (value > lanes[phy].model.errors[counter]
+                             || value + lanes[phy].count_slack[counter] < lanes[phy].model.errors[counter]))
+        fail($sformatf("phy %0d counter %0d reads %0d, expected %0d%s", phy, counter, value,
+                       lanes[phy].model.errors[counter],
+                       lanes[phy].count_slack[counter] ? $sformatf(" less up to %0d discarded at a BREAK",
+                                                                   lanes[phy].count_slack[counter]) : ""));
     end
     if (stop_low >= 0) begin
       reg_read(stop_count_address(phy), value);

@@ -16,6 +16,10 @@ package praia_tb_pkg;
   longint lost_running = 0;
   longint duplicated_running = 0;
   longint router_dwords = 0;
+  real open_reach_max_cycles = 0.0;
+
+  // lowest set point that may be in effect, lowered while a SETPOINT write takes effect
+  int setpoint_low = 4;
 
   function automatic void fail(string reason);
     failures++;
@@ -127,8 +131,17 @@ package praia_tb_pkg;
     longint duplicated = 0;
     longint events_lost = 0;
     longint overflow_lost = 0;
+    longint discarded_at_break = 0;
+    // the interface leaves open whether a discarded dword's errors are counted
+    int count_slack[16];
+    int idle_drops_low = 0;
     bit measure_latency = 0;
     bit checks_on = 1;
+    int forbidden_tag = -1;
+
+    // router side of the receive events
+    int rrdy_counted = 0;
+    int rrdy_at_accept = -1;
 
     // router receive link
     int credit_count = 0;
@@ -139,6 +152,9 @@ package praia_tb_pkg;
     int withheld_total = 0;
     bit backlog_seen = 0;
     longint backlog_cycles = 0;
+    int backlog_rises = 0;
+    int backlog_early = 0;
+    int held_history[3];
     int line_rate_misses = 0;
     bit line_rate_check = 0;
 
@@ -149,6 +165,11 @@ package praia_tb_pkg;
     word_t tx_plan[$];
     int tx_event_pending[4];
     real tx_event_oldest_ns[4];
+    int rrdy_before_response = 0;
+    int rrdy_before_stop = 0;
+    bit calling = 0;
+    int rrdy_burst = 0;
+    int rrdy_after_clear = 0;
     int tx_event_percent = 3;
     longint tx_seq = 0;
     logic [15:0] tx_lfsr = SCRAMBLER_SEED;
@@ -180,6 +201,8 @@ package praia_tb_pkg;
         tx_event_pending[i] = 0;
         tx_event_oldest_ns[i] = 0.0;
       end
+      foreach (count_slack[i])
+        count_slack[i] = 0;
     endfunction
 
     // phy stream
@@ -332,7 +355,7 @@ package praia_tb_pkg;
       end
       counted = counted && run_bit;
       while (model.expected.size() > 3000 && (model.expected[0].droppable || model.expected[0].epoch < model.epoch))
-        void'(model.expected.pop_front());
+        void'(model.pop_expected());
       if (counted)
         model.receive(word.data, word.k, sample_ns);
       return word;
@@ -340,7 +363,20 @@ package praia_tb_pkg;
 
     // stop and restart, as seen from the phy pins
 
+    // RRDYs pending at a stop or a response belong to the ended connection and
+    // may be cleared; a response clears those of an earlier stop as well
+    function void rrdy_clearable(bit response);
+      if (response) begin
+        rrdy_before_response += rrdy_before_stop + tx_event_pending[EVENT_RRDY];
+        rrdy_before_stop = 0;
+      end else begin
+        rrdy_before_stop += tx_event_pending[EVENT_RRDY];
+      end
+      tx_event_pending[EVENT_RRDY] = 0;
+    endfunction
+
     function void lock_falls(real now, bit certain = 1);
+      rrdy_clearable(0);
       stop_pending = 1;
       stop_epoch = model.epoch;
       stopped_ever = 1;
@@ -354,7 +390,7 @@ package praia_tb_pkg;
     endfunction
 
     function void lock_rises(real now);
-      model.epoch++;
+      model.new_epoch();
       model.reset_decoder();
       words.delete();
       lock_rise_ns = now;
@@ -368,6 +404,7 @@ package praia_tb_pkg;
     function void commanded_stop(real now);
       bit certain;
       certain = lock && !stop_pending && !broken;
+      rrdy_clearable(0);
       stop_pending = 1;
       stop_epoch = model.epoch;
       stopped_ever = 1;
@@ -376,7 +413,7 @@ package praia_tb_pkg;
       else
         stops_uncertain++;
       model.stop(now + 600.0 * core_period_ns, !certain);
-      model.epoch++;
+      model.new_epoch();
       model.reset_decoder();
       words.delete();
       quiet_until_ns = now + 500.0 * core_period_ns;
@@ -405,6 +442,14 @@ package praia_tb_pkg;
       tx_plan.delete();
       foreach (tx_event_pending[i])
         tx_event_pending[i] = 0;
+      rrdy_before_response = 0;
+      rrdy_before_stop = 0;
+      rrdy_burst = 0;
+      calling = 0;
+      foreach (count_slack[i])
+        count_slack[i] = 0;
+      foreach (held_history[i])
+        held_history[i] = 0;
       tx_in_frame = 0;
       tx_lfsr = SCRAMBLER_SEED;
       tx_since_align = 0;
@@ -446,7 +491,30 @@ package praia_tb_pkg;
         take_event(int'(event_code));
       if (backlog)
         backlog_cycles++;
+      if (backlog && !backlog_seen)
+        backlog_rises++;
       backlog_seen = backlog;
+      check_backlog(backlog);
+    endfunction
+
+    // the flag may lag its fill by a cycle or two, never lead it
+    function void check_backlog(bit backlog);
+      int most;
+      held_history[2] = held_history[1];
+      held_history[1] = held_history[0];
+      held_history[0] = model.current_count;
+      if (!backlog || stop_pending || broken || !checks_on || !lock || !run_bit)
+        return;
+      most = held_history[0];
+      foreach (held_history[i])
+        if (held_history[i] > most)
+          most = held_history[i];
+      if (most <= setpoint_low + 8) begin
+        backlog_early++;
+        if (backlog_early <= 3)
+          fail($sformatf("phy %0d: rtr_rx_backlog high with at most %0d dwords held, set point %0d",
+                         index, most, setpoint_low));
+      end
     endfunction
 
     function void deliver(logic [31:0] data, bit k, real now);
@@ -488,11 +556,27 @@ package praia_tb_pkg;
         return;
       end
       for (int i = 0; i < found; i++) begin
-        item = model.expected.pop_front();
+        // An idle is removed only from a buffer above its set point, and the buffer
+        // holds at most what was received from that idle on. The fill that the
+        // block judges may be a few cycles old, so three dwords delivered since are allowed.
+        if (model.expected[0].droppable && model.expected[0].epoch == model.epoch && !stop_pending && !broken
+            && model.expected.size() + 3 <= setpoint_low) begin
+          idle_drops_low++;
+          if (idle_drops_low <= 3)
+            fail($sformatf("phy %0d: idle %08h removed with at most %0d dwords in the buffer, set point %0d",
+                           index, model.expected[0].data, model.expected.size(), setpoint_low));
+        end
+        item = model.pop_expected();
         if (item.droppable)
           idle_drops++;
         else if (item.epoch < model.epoch)
           lost_at_stop++;
+        else if (item.break_serial > 0) begin
+          discarded_at_break++;
+          foreach (count_slack[i])
+            if (item.counted[i])
+              count_slack[i]++;
+        end
         else if (lossy || broken)
           overflow_lost++;
         else begin
@@ -502,7 +586,12 @@ package praia_tb_pkg;
           fail($sformatf("phy %0d: dword %08h k %0d lost", index, item.data, item.k));
         end
       end
-      item = model.expected.pop_front();
+      item = model.pop_expected();
+      if (item.break_serial > 0 && item.break_serial <= model.breaks_answered && !broken)
+        fail($sformatf("phy %0d: dword %08h k %0d received before a BREAK delivered after the BREAK was taken",
+                       index, data, k));
+      if (k && data == make_primitive(PRIM_OPEN_ACCEPT))
+        rrdy_at_accept = rrdy_counted;
       if (waiting_resume && item.epoch == model.epoch) begin
         waiting_resume = 0;
         if ((now + core_period_ns / 2.0 - lock_rise_ns) / core_period_ns > worst_resume_cycles)
@@ -519,7 +608,9 @@ package praia_tb_pkg;
       end
       if (item.action != ACTION_NONE) begin
         // deliveries racing a stop leave the connection to the stop, and what they cause is optional
-        if (!stop_pending && item.epoch == model.epoch)
+        if (!stop_pending && item.epoch == model.epoch && item.break_serial > 0)
+          model.expect_before_break(item, now + 200.0 * core_period_ns);
+        else if (!stop_pending && item.epoch == model.epoch)
           model.deliver(item, now + 200.0 * core_period_ns, 0);
         else if (item.action == ACTION_CLOSE)
           model.expect_tx(make_primitive(PRIM_CLOSE), 1, now);
@@ -531,6 +622,8 @@ package praia_tb_pkg;
 
     function void take_event(int code);
       int expected_code;
+      if (code == int'(EVENT_RRDY))
+        rrdy_counted++;
       if (!checks_on || broken)
         return;
       while (model.events.size() > 0) begin
@@ -605,6 +698,14 @@ package praia_tb_pkg;
         if (!credit_enabled)
           credit_enabled = 1;
       end
+      if (rrdy_burst > 0 && credit_enabled) begin
+        rrdy_burst--;
+        if (tx_event_pending[EVENT_RRDY] == 0)
+          tx_event_oldest_ns[EVENT_RRDY] = now;
+        tx_event_pending[EVENT_RRDY]++;
+        event_code = EVENT_RRDY;
+        return;
+      end
       if (!tx_traffic)
         return;
       if (tx_plan.size() == 0)
@@ -621,9 +722,13 @@ package praia_tb_pkg;
         sent.given_ns = now;
         tx_sent.push_back(sent);
       end
-      if (credit_enabled && random_range(1, 100) <= tx_event_percent) begin
+      // nothing for a calling phy until its response
+      if (credit_enabled && model.state != CONN_REQUEST && !calling && random_range(1, 100) <= tx_event_percent) begin
         code = random_range(1, 3);
-        if (tx_event_pending[code] < 200) begin
+        if (code == int'(EVENT_RRDY) && stop_pending) begin
+          rrdy_before_stop++;
+          event_code = 2'(code);
+        end else if (tx_event_pending[code] < 200) begin
           if (tx_event_pending[code] == 0)
             tx_event_oldest_ns[code] = now;
           tx_event_pending[code]++;
@@ -680,26 +785,26 @@ package praia_tb_pkg;
 
       if (kind == int'(PRIM_RRDY) || kind == int'(PRIM_ACK) || kind == int'(PRIM_NAK)) begin
         code = kind - int'(PRIM_RRDY) + 1;
-        if (tx_event_pending[code] == 0)
-          fail($sformatf("phy %0d: %0d sent on transmit with none pending", index, code));
-        else
+        // RRDYs that a clear may have removed are taken last
+        if (tx_event_pending[code] > 0)
           tx_event_pending[code]--;
+        else if (code == int'(EVENT_RRDY) && rrdy_before_response > 0)
+          rrdy_before_response--;
+        else if (code == int'(EVENT_RRDY) && rrdy_before_stop > 0)
+          rrdy_before_stop--;
+        else
+          fail($sformatf("phy %0d: %0d sent on transmit with none pending", index, code));
         tx_event_oldest_ns[code] = now;
         note_data_slot();
         return;
       end
       if (kind == int'(PRIM_BREAK) || kind == int'(PRIM_OPEN_ACCEPT) || kind == int'(PRIM_OPEN_REJECT)
           || kind == int'(PRIM_CLOSE)) begin
-        matched = 0;
-        while (model.tx_primitives.size() > 0) begin
-          if (model.tx_primitives[0].data == data) begin
-            void'(model.tx_primitives.pop_front());
-            matched = 1;
-            break;
-          end
-          if (!model.tx_primitives[0].optional)
-            break;
-          void'(model.tx_primitives.pop_front());
+        matched = model.take_tx_primitive(data);
+        // the response cleared what was pending before it
+        if (kind == int'(PRIM_OPEN_ACCEPT) || kind == int'(PRIM_OPEN_REJECT)) begin
+          rrdy_after_clear = rrdy_before_response;
+          rrdy_before_response = 0;
         end
         if (!matched && !broken)
           fail($sformatf("phy %0d: %08h sent on transmit, expected %s", index, data,
@@ -777,6 +882,7 @@ package praia_tb_pkg;
     function void check_drained(real now, real age_ns);
       foreach (model.expected[i])
         if (!model.expected[i].droppable && model.expected[i].epoch == model.epoch
+            && model.expected[i].break_serial == 0
             && now - model.expected[i].sent_ns > age_ns && !lossy && !broken) begin
           fail($sformatf("phy %0d: dword %08h received %0.0f ns ago never delivered", index,
                          model.expected[i].data, now - model.expected[i].sent_ns));
@@ -834,3 +940,5 @@ package praia_tb_pkg;
   endfunction
 
 endpackage
+
+

@@ -40,6 +40,16 @@
     start(16'hFFFF, 16'h0);
     traffic(16'hFFFF, 1, 1, 1);
     core_cycles(600);
+
+    // lock low for the contract's minimum of four cycles, clock running
+    lanes[3].command = lock_loss_command(4, 0, 0);
+    wait_command_done(3);
+    core_cycles(300);
+    if (lanes[3].stop_pending)
+      fail("phy 3: no STOP request after a four-cycle lock low");
+    reg_expect(stop_count_address(3), 1);
+    reg_expect(counter_address(3, ERR_LOCK_LOSS), 1);
+    reg_expect(REG_PHY_STATE, 32'h0008_0008, 32'h0008_0008);
     praia_tb_probe_pkg::clear_write_clock();
     praia_tb_probe_pkg::measure_write_clock = 1;
     stops = 0;
@@ -106,6 +116,7 @@
     logic [31:0] value;
     ahb_transfer_t list[$];
     int phy;
+    setpoint_low = 2;
     start(16'hFFFF, 16'h0);
     traffic(16'hFFFF, 1, 1, 1);
     core_cycles(800);
@@ -232,8 +243,32 @@
     foreach (lanes[phy])
       lanes[phy].open_3g = (phy < 12);
     start(16'hFFFF, 16'h00FF);
+    set_setpoint(10);
     traffic(16'hFFFF, 1, 1, 1);
     core_cycles(9000);
+    drain();
+
+    // RRDYs still pending from the last connection are cleared by the next
+    // response, accept on phy 2 and reject on phy 3; at 3 Gb/s a burst of one
+    // a cycle leaves half of them pending
+    for (int phy = 2; phy <= 3; phy++) begin
+      connect(phy, RATE_3G);
+      lanes[phy].rrdy_burst = 240;
+      while (lanes[phy].rrdy_burst > 0)
+        core_cycles(1);
+      reject_percent = phy == 2 ? 0 : 100;
+      lanes[phy].put_primitive(PRIM_CLOSE);
+      lanes[phy].put_open(64'h5000_2222_0000_0000 | 64'(phy), RATE_3G, 4'h1, 16'(16'h2200 + phy));
+      core_cycles(400);
+      reject_percent = 30;
+      if (lanes[phy].model.state != (phy == 2 ? CONN_CONNECTED : CONN_IDLE))
+        fail($sformatf("phy %0d: connection state %0d after the second OPEN", phy, lanes[phy].model.state));
+      if (lanes[phy].rrdy_after_clear == 0)
+        fail($sformatf("phy %0d: no transmit RRDY was pending when the response took effect", phy));
+      if (phy == 2)
+        lanes[phy].put_primitive(PRIM_CLOSE);
+      core_cycles(200);
+    end
     drain();
     for (int phy = 0; phy < 16; phy++)
       check_counters(phy, 16'hFFFF, 0, 0);
@@ -292,6 +327,49 @@
     lanes[6].put_primitive(PRIM_BREAK);
     lanes[10].put_primitive(PRIM_BREAK);
     core_cycles(300);
+    for (int phy = 6; phy <= 10; phy += 4) begin
+      if (lanes[phy].model.breaks_answered != 1)
+        fail($sformatf("phy %0d: BREAK received gave %0d BREAK requests", phy, lanes[phy].model.breaks_answered));
+      reg_expect(counter_address(phy, ERR_BREAK_SENT), 1);
+    end
+
+    // BREAK overtaking the EOAF of its own OPEN, which waits for withheld credit
+    lanes[4].pause_left = 200;
+    while (lanes[4].credit_count > 0)
+      core_cycles(1);
+    lanes[4].forbidden_tag = 16'hB4EA;
+    lanes[4].put_open(64'h5000_1234_0000_00B4, RATE_6G, 4'h1, 16'hB4EA);
+    lanes[4].put_primitive(PRIM_BREAK);
+    core_cycles(400);
+    if (lanes[4].model.breaks_answered != 1)
+      fail("phy 4: BREAK in IDLE gave no BREAK request");
+    if (lanes[4].model.state != CONN_IDLE)
+      fail("phy 4: left IDLE on an address frame that a BREAK overtook");
+    reg_expect(counter_address(4, ERR_OPEN_REQUEST), lanes[4].model.errors[ERR_OPEN_REQUEST]);
+
+    // called phy in IDLE: RRDY right behind OPEN_ACCEPT, given while the OPEN_ACCEPT waits for credit
+    begin
+      int counted;
+      lanes[8].pause_left = 200;
+      while (lanes[8].credit_count > 0)
+        core_cycles(1);
+      counted = lanes[8].rrdy_counted;
+      lanes[8].put_primitive(PRIM_OPEN_ACCEPT);
+      lanes[8].put_primitive(PRIM_RRDY);
+      lanes[8].put_primitive(PRIM_ACK);
+      lanes[8].put_primitive(PRIM_RRDY);
+      core_cycles(40);
+      if (lanes[8].rrdy_counted - counted != 2)
+        fail($sformatf("phy 8: %0d of 2 RRDYs given while OPEN_ACCEPT waits for credit",
+                       lanes[8].rrdy_counted - counted));
+      core_cycles(250);
+      if (lanes[8].rrdy_at_accept - counted != 2)
+        fail($sformatf("phy 8: router counted %0d RRDYs before OPEN_ACCEPT was delivered, expected 2",
+                       lanes[8].rrdy_at_accept - counted));
+      if (lanes[8].model.state != CONN_IDLE)
+        fail("phy 8: OPEN_ACCEPT received changed the connection state");
+      check_phy_status(8);
+    end
 
     // OPEN while waiting and while connected
     hold_responses[12] = 400;
@@ -327,6 +405,10 @@
       check_counters(phy, 16'hFFFF, 0, 0);
       check_phy_status(phy);
     end
+    $display("OPEN requests given at most %0.1f cycles after their EOAF was delivered", open_reach_max_cycles);
+    if (open_reach_max_cycles > OPEN_REACH_CYCLES)
+      fail($sformatf("OPEN request %0.1f cycles after its EOAF leaves no margin for the order check",
+                     open_reach_max_cycles));
   endtask
 
   task automatic test_credits();
@@ -393,6 +475,38 @@
     reg_read(counter_address(2, ERR_OVERFLOW), value);
     if (value == 0 || longint'(value) < lanes[2].overflow_lost)
       fail($sformatf("phy 2 overflow count %0d, %0d dwords lost", value, lanes[2].overflow_lost));
+
+    // set point 12 and a fast phy with no idles: each 200-cycle pause starts as
+    // soon as the backlog falls, the most the rules allow, and nothing may overflow
+    set_setpoint(12);
+    lanes[15].frame_percent = 100;
+    lanes[15].event_percent = 0;
+    lanes[15].align_every = 8;
+    traffic(16'h8000, 1, 0, 1);
+    core_cycles(300);
+    for (int round = 0; round < 3; round++) begin
+      for (int guard = 0; guard < 4000 && lanes[15].backlog_seen; guard++)
+        core_cycles(1);
+      if (lanes[15].backlog_seen)
+        fail("phy 15: rtr_rx_backlog did not fall with credit given");
+      lanes[15].pause_left = 200;
+      core_cycles(200);
+      if (!lanes[15].backlog_seen)
+        fail($sformatf("phy 15: rtr_rx_backlog low after a 200-cycle pause, %0d dwords held",
+                       lanes[15].model.current_count));
+    end
+    for (int guard = 0; guard < 4000 && lanes[15].backlog_seen; guard++)
+      core_cycles(1);
+    if (lanes[15].backlog_seen)
+      fail("phy 15: rtr_rx_backlog did not fall after the last pause");
+    drain();
+    set_setpoint(4);
+    lanes[15].frame_percent = 70;
+    lanes[15].event_percent = 4;
+    lanes[15].align_every = 96;
+    reg_read(counter_address(15, ERR_OVERFLOW), value);
+    if (value != 0)
+      fail($sformatf("phy 15: %0d dwords dropped by overflow within the pause rules", value));
     reg_read(counter_address(2, ERR_BREAK_SENT), value);
     if (value != 1)
       fail($sformatf("phy 2 BREAKs sent %0d, expected 1", value));
@@ -406,6 +520,7 @@
     ahb_transfer_t list[$];
     logic [31:0] value;
     int writes[$];
+    setpoint_low = 2;
     setup_lanes(0, 16'h0);
     start(16'h0000, 16'h0);
 
@@ -516,6 +631,7 @@
         core_rst_n = 1'b0;
         foreach (lanes[phy])
           lanes[phy].core_reset();
+        last_given = -1;
         run_mirror = 16'h0;
         core_cycles(60);
         @(posedge core_clk);
