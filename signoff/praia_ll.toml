@@ -96,9 +96,3 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset asserts asynchronously and releases through reset synchronizers at the top and in each partition; the hclk side watches it through its own"
-
-[[crossing]]
-scheme = "other"
-from = ["phy_rx_lock"]
-modes = ["shift"]
-reason = "in shift every flop runs on the scan clock through its scan mux, and the tester holds lock"

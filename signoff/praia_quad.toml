@@ -66,11 +66,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[allow]]
 what = "latch"
-names = ["*u_rx_clock_ctrl.u_clock_gate.u_cell"]
-reason = "the latch of each phy's integrated clock gate, which holds the enable while the recovered clock is high"
-
-[[allow]]
-what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
 
@@ -127,9 +122,3 @@ reason = "the core reset into the partition's reset synchronizer, and the stop a
 scheme = "static"
 from = ["quad_id"]
 reason = "tied at the top"
-
-[[crossing]]
-scheme = "other"
-from = ["phy_rx_lock"]
-modes = ["shift"]
-reason = "in shift every flop runs on the scan clock through its scan mux, and the tester holds lock"
