@@ -1,0 +1,2 @@
+xprop_monitor.sv
+praia_ll_xprop_tb.sv

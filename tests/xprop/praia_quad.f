@@ -1,0 +1,2 @@
+xprop_monitor.sv
+praia_quad_xprop_tb.sv
