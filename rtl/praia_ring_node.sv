@@ -107,7 +107,11 @@ module praia_ring_node
           KIND_CONTROL: begin
             ctl_run[east_slot] <= east_in.data[0];
             ctl_rate_3g[east_slot] <= east_in.data[1];
-            ctl_setpoint[4*east_slot +: 4] <= east_in.data[7:4];
+            for (int slot = 0; slot < 4; slot++) begin
+              if (east_slot == 2'(slot)) begin
+                ctl_setpoint[4*slot +: 4] <= east_in.data[7:4];
+              end
+            end
           end
           KIND_RESTART: begin
             ctl_restart[east_slot] <= 1'b1;
@@ -115,7 +119,11 @@ module praia_ring_node
           KIND_RESPONSE: begin
             rsp_valid[east_slot] <= 1'b1;
             rsp_accept[east_slot] <= east_in.data[0];
-            rsp_reason[4*east_slot +: 4] <= east_in.data[7:4];
+            for (int slot = 0; slot < 4; slot++) begin
+              if (east_slot == 2'(slot)) begin
+                rsp_reason[4*slot +: 4] <= east_in.data[7:4];
+              end
+            end
           end
           default: begin
           end

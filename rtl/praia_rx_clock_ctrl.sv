@@ -76,7 +76,9 @@ module praia_rx_clock_ctrl
   );
 
   // raw clock control reset, also taken by a forced stop
-  assign raw_reset_in_n = core_rst_n & force_stop_n;
+  // force_stop_n and rx_reset_hold_n are chain flops in shift, so test_mode
+  // masks them to keep the synchronizers on the chains intact
+  assign raw_reset_in_n = core_rst_n & (force_stop_n | test_mode);
 
   praia_sync u_raw_reset_sync (
     .clk     (raw_clk),
@@ -261,7 +263,7 @@ module praia_rx_clock_ctrl
   assign sts_lock = core_lock;
 
   // rx domain reset
-  assign rx_reset_in_n = core_rst_n & rx_reset_hold_n;
+  assign rx_reset_in_n = core_rst_n & (rx_reset_hold_n | test_mode);
 
   praia_sync u_rx_reset_sync (
     .clk     (rx_clk),
