@@ -464,10 +464,16 @@ package praia_model_pkg;
     endfunction
 
     // BREAK received or buffer overflow, in every state
+    // a BREAK or STOP request not yet given may take this one in, a phy holding one request at most
     function void break_connection(real due_ns);
+      bit waiting;
       expect_tx(make_primitive(PRIM_BREAK), 0, due_ns);
       errors[ERR_BREAK_SENT]++;
-      expect_request(REQ_BREAK, 0, due_ns);
+      waiting = 0;
+      foreach (requests[i])
+        if (requests[i].kind != REQ_OPEN)
+          waiting = 1;
+      expect_request(REQ_BREAK, waiting, due_ns);
       state = CONN_IDLE;
     endfunction
 

@@ -89,6 +89,8 @@ module praia_phy_agent #(
   task automatic dead_stop(bit wait_for_bench, real stopped_ns);
     lock = 1'b0;
     lane.lock = 0;
+    lane.lock_fall_ns = $realtime;
+    lane.unlocked_valid_ns = $realtime;
     lane.broken = 1;
     lane.lock_falls($realtime, 1);
     lane.stops_uncertain++;
@@ -100,6 +102,21 @@ module praia_phy_agent #(
       #(stopped_ns);
     resume_clock();
     repeat (12)
+      clean_cycle(1);
+    wait_until(edge_ns - lane.period_ns / 4.0);
+    raise_lock();
+  endtask
+
+  // clock and lock stop at once, and the clock comes back before a forced stop is due
+  task automatic late_close(real stopped_ns, int low_cycles);
+    lock = 1'b0;
+    lane.lock = 0;
+    lane.lock_fall_ns = $realtime;
+    lane.broken = 1;
+    lane.lock_falls($realtime, 1);
+    #(stopped_ns);
+    resume_clock();
+    repeat (low_cycles)
       clean_cycle(1);
     wait_until(edge_ns - lane.period_ns / 4.0);
     raise_lock();
@@ -138,6 +155,8 @@ module praia_phy_agent #(
             dead_stop(0, command.stopped_ns);
           DEAD_CLOCK:
             dead_stop(1, 0.0);
+          LATE_CLOSE:
+            late_close(command.stopped_ns, command.low_cycles);
           BREAK_GLITCH_LOCKED: begin
             lane.broken = 1;
             for (int i = 0; i < command.glitches; i++) begin

@@ -69,6 +69,7 @@ package praia_tb_pkg;
   localparam int BREAK_STOP_TOGETHER = 1;
   localparam int BREAK_GLITCH_LOCKED = 2;
   localparam int DEAD_CLOCK = 3;
+  localparam int LATE_CLOSE = 4;
 
   class praia_lane;
 
@@ -118,6 +119,8 @@ package praia_tb_pkg;
     int lock_stops = 0;
     int forced_stops_expected = 0;
     real lock_rise_ns = -1.0;
+    real lock_fall_ns = -1.0;
+    real unlocked_valid_ns = -1.0;
     bit waiting_resume = 0;
     bit stopped_ever = 0;
 
@@ -479,6 +482,8 @@ package praia_tb_pkg;
           fail($sformatf("phy %0d: rtr_rx_valid with no credit (count %0d)", index, credit_count));
         credit_count--;
         router_dwords++;
+        if (!lock)
+          unlocked_valid_ns = now;
         deliver(data, k, now);
       end else if (line_rate_check && credit_count >= 2 && lock && !stop_pending && run_bit
                    && now - lock_rise_ns > 200.0 * core_period_ns

@@ -269,6 +269,16 @@
         lanes[phy].put_primitive(PRIM_CLOSE);
       core_cycles(200);
     end
+
+    // a backlog of some 100 RRDYs at 3 Gb/s with nothing to clear it, every one sent
+    lanes[1].rrdy_burst = 200;
+    lanes[5].rrdy_burst = 200;
+    while (lanes[1].rrdy_burst > 0 || lanes[5].rrdy_burst > 0)
+      core_cycles(1);
+    core_cycles(300);
+    for (int phy = 1; phy <= 5; phy += 4)
+      if (lanes[phy].tx_event_pending[EVENT_RRDY] != 0)
+        fail($sformatf("phy %0d: %0d of 200 RRDYs never sent", phy, lanes[phy].tx_event_pending[EVENT_RRDY]));
     drain();
     for (int phy = 0; phy < 16; phy++)
       check_counters(phy, 16'hFFFF, 0, 0);
@@ -400,6 +410,14 @@
     core_cycles(500);
     lanes[11].put_primitive(PRIM_CLOSE);
     core_cycles(300);
+
+    // address frames of every other type, on every phy
+    foreach (lanes[phy])
+      for (int frame_type = 0; frame_type < 16; frame_type++)
+        if (4'(frame_type) != FRAME_TYPE_OPEN)
+          lanes[phy].put_open(64'h5000_0000_0000_0100 | 64'(frame_type), RATE_6G, 4'h1,
+                              16'(16'h0100 + frame_type), 4'(frame_type));
+    core_cycles(300);
     drain();
     for (int phy = 0; phy < 16; phy++) begin
       check_counters(phy, 16'hFFFF, 0, 0);
@@ -418,10 +436,15 @@
     traffic(16'hFFFF, 1, 0, 1);
     core_cycles(800);
 
-    // a 200-cycle stall on phy 0 and repeated pauses on phy 1
+    // a 200-cycle stall on phy 0 and repeated pauses on every other phy
     lanes[0].pause_left = 200;
-    lanes[1].pause_random = 1;
+    for (int phy = 1; phy < 16; phy++)
+      lanes[phy].pause_random = 1;
     core_cycles(2500);
+    for (int phy = 2; phy < 16; phy++) begin
+      lanes[phy].pause_random = 0;
+      lanes[phy].pause_left = 0;
+    end
 
     // OPEN address frame whose SOAF is at the pins as the router pauses
     lanes[3].traffic = 0;
@@ -659,7 +682,35 @@
     reg_expect(REG_SETPOINT, 4, 32'hF);
     reg_expect(REG_IRQ_ENABLE, 0);
     wait_links_ready();
+
+    // BREAKs every eight dwords on three phys of a partition keep a request waiting
+    // there all the time, and must not hold back the stop report of the fourth
+    set_run(16'hF000);
+    core_cycles(400);
+    for (int phy = 13; phy < 16; phy++)
+      repeat (64) begin
+        lanes[phy].put_primitive(PRIM_BREAK);
+        repeat (7)
+          lanes[phy].put_idle();
+      end
+    core_cycles(100);
+    software_restart(12);
+    core_cycles(300);
+    reg_expect(stop_count_address(12), 1);
+    reg_expect(REG_IRQ_STATUS, 32'h0000_1000, 32'h0000_1000);
+    drain();
   endtask
+
+  // one each of eight counters: crc, invalid, address frame, NAK, frame, CLOSE, DONE, delimiter
+  function automatic void put_counter_load(praia_lane lane);
+    lane.put_data_frame(2, 1);
+    lane.put(32'h0000_10BD, 4'b0001);
+    lane.put_open(64'h5000_0000_0000_00E0, RATE_6G, 4'h1, 16'h00E0, 4'h2);
+    lane.put_primitive(PRIM_NAK);
+    lane.put_primitive(PRIM_CLOSE);
+    lane.put_primitive(PRIM_DONE);
+    lane.put_primitive(PRIM_EOF);
+  endfunction
 
   task automatic test_errors();
     int group[$];
@@ -669,6 +720,33 @@
     start(16'hFFFF, 16'h0);
     traffic(16'hFFFF, 0);
     core_cycles(600);
+
+    // a BREAK as the first event of the run, frames after it
+    foreach (lanes[phy]) begin
+      lanes[phy].put_primitive(PRIM_BREAK);
+      lanes[phy].put_data_frame(6);
+      lanes[phy].put_primitive(PRIM_NAK);
+      lanes[phy].put_data_frame(4);
+    end
+    core_cycles(300);
+
+    // events back to back, none may be lost
+    foreach (lanes[phy])
+      for (int i = 0; i < 48; i++)
+        lanes[phy].put_primitive(i % 3 == 0 ? PRIM_RRDY : (i % 3 == 1 ? PRIM_ACK : PRIM_NAK));
+    core_cycles(200);
+
+    // NAKs back to back on the first phy of each partition while the others keep
+    // eight counters each busy, so that the sweep is slow and over 128 NAKs wait
+    foreach (lanes[phy])
+      if (phy % 4 == 0)
+        repeat (400)
+          lanes[phy].put_primitive(PRIM_NAK);
+      else
+        repeat (24)
+          put_counter_load(lanes[phy]);
+    core_cycles(700);
+
     group = '{0, 5, 10, 15};
     reject_percent = 0;
     foreach (group[i]) begin
@@ -760,28 +838,58 @@
       reg_write(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
       reg_expect(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
     end
+    for (int phy = 0; phy < 16; phy++)
+      if (phy % 5 != 0)
+        check_counters(phy, 16'hFFFF, 0, 0);
     lanes[15].model.events.delete();
   endtask
 
   task automatic test_contract();
     logic [31:0] value;
+    int forced[$] = '{6, 13};
+    int late[$] = '{1, 5};
     setup_lanes(1, 16'h0);
     start(16'hFFFF, 16'h0);
     traffic(16'hFFFF, 1, 1, 1);
     core_cycles(800);
 
     // clock and lock stop together
-    lanes[6].command.kind = BREAK_STOP_TOGETHER;
-    lanes[6].command.stopped_ns = 1500.0;
-    lanes[6].command.valid = 1;
+    foreach (forced[i]) begin
+      lanes[forced[i]].command.kind = BREAK_STOP_TOGETHER;
+      lanes[forced[i]].command.stopped_ns = 1500.0;
+      lanes[forced[i]].command.valid = 1;
+    end
+
+    // The clock stops as lock falls and is back after 115 ns, so the gate reports
+    // closed about 26 cycles after the fall. That is a normal stop, while a forced
+    // stop counter running early would fire before it.
+    foreach (late[i]) begin
+      lanes[late[i]].command.kind = LATE_CLOSE;
+      lanes[late[i]].command.stopped_ns = 115.0;
+      lanes[late[i]].command.low_cycles = 12;
+      lanes[late[i]].command.valid = 1;
+    end
 
     // clock glitches with lock high
     lanes[9].command.kind = BREAK_GLITCH_LOCKED;
     lanes[9].command.glitches = 20;
     lanes[9].command.valid = 1;
-    wait_command_done(6);
+    foreach (forced[i])
+      wait_command_done(forced[i]);
+    foreach (late[i])
+      wait_command_done(late[i]);
     wait_command_done(9);
     core_cycles(600);
+
+    // Forced stop delay, from lock falling at the pin to the last dword delivered. The
+    // core's lock synchronizer and the delivery register add up to four cycles to the 32.
+    foreach (forced[i]) begin
+      real delay;
+      delay = (lanes[forced[i]].unlocked_valid_ns - lanes[forced[i]].lock_fall_ns) / core_period_ns;
+      $display("phy %0d: forced stop %0.1f cycles after lock fell", forced[i], delay);
+      if (delay < 32.0 || delay > 36.0)
+        fail($sformatf("phy %0d: forced stop %0.1f cycles after lock fell, expected 32 to 36", forced[i], delay));
+    end
 
     // RUN cleared with a dead clock
     lanes[11].clock_dead = 1;
@@ -799,9 +907,19 @@
     core_cycles(1500);
     drain();
     for (int phy = 0; phy < 16; phy++)
-      check_counters(phy, (phy == 6 || phy == 9 || phy == 11) ? 16'h0 : 16'hFFFF, lanes[phy].stops_certain,
+      check_counters(phy, (phy inside {forced, late, 9, 11}) ? 16'h0 : 16'hFFFF, lanes[phy].stops_certain,
                      lanes[phy].stops_certain + lanes[phy].stops_uncertain);
-    reg_read(counter_address(6, ERR_FORCED_STOP), value);
-    if (value != 1)
-      fail($sformatf("phy 6 forced stops %0d, expected 1", value));
+    foreach (forced[i]) begin
+      reg_read(counter_address(forced[i], ERR_FORCED_STOP), value);
+      if (value != 1)
+        fail($sformatf("phy %0d forced stops %0d, expected 1", forced[i], value));
+    end
+    foreach (late[i]) begin
+      reg_read(counter_address(late[i], ERR_FORCED_STOP), value);
+      if (value != 0)
+        fail($sformatf("phy %0d forced stops %0d after a gate closed within 32 cycles, expected 0", late[i], value));
+      reg_read(counter_address(late[i], ERR_LOCK_LOSS), value);
+      if (value != 1)
+        fail($sformatf("phy %0d lock loss stops %0d, expected 1", late[i], value));
+    end
   endtask
