@@ -272,6 +272,68 @@ proc mend_small_clocks {buffer} {
     puts "clock: $mended register clock nets mended"
 }
 
+# a name for a new cell made from a port's; sign-off's extraction takes brackets in a cell name for a bus
+# bit, and its parasitics then miss the net
+proc plain_name {name} {
+    return [string map {[ _ ] "" \\ ""} $name]
+}
+
+# a top port wired straight to a partition pin meets the partition's own port buffer and diode there
+proc on_partition_only {net} {
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} {
+        return 0
+    }
+    foreach iterm $iterms {
+        if {![is_partition [$iterm getInst]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc is_partition {inst} {
+    return [expr {[info exists ::partition_master] && [[$inst getMaster] getName] eq $::partition_master}]
+}
+
+# port buffers between a top port and the partition pin under it would be placed off the partition and pull
+# the wire across it, so they are taken out again
+proc unbuffer_partition_ports {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach bterm [$block getBTerms] {
+        set outer [$bterm getNet]
+        if {$outer eq "NULL" || [llength [$outer getITerms]] != 1} {
+            continue
+        }
+        set buffer [[lindex [$outer getITerms] 0] getInst]
+        if {[[$buffer getMaster] isBlock] || [$buffer findITerm A] eq "NULL" || [$buffer findITerm X] eq "NULL"} {
+            continue
+        }
+        set side [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]
+        set inner [[$buffer findITerm $side] getNet]
+        if {$inner eq "NULL" || [llength [$inner getBTerms]] > 0 || [llength [$inner getITerms]] != 2} {
+            continue
+        }
+        set pin ""
+        foreach iterm [$inner getITerms] {
+            if {[$iterm getInst] ne $buffer && [is_partition [$iterm getInst]]} {
+                set pin $iterm
+            }
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        $outer setDoNotTouch 0
+        $buffer setDoNotTouch 0
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $inner
+        $pin connect $outer
+        incr removed
+    }
+    puts "ports: $removed buffers on ports over partition pins removed"
+}
+
 # the abstract that the top reads has no antenna figures, so each input's gates are protected by a diode
 # beside its pin, where the top's wire lands
 proc protect_input_pins {diode} {
@@ -280,11 +342,15 @@ proc protect_input_pins {diode} {
     set count 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND} || [on_partition_only $net]} {
             continue
         }
-        set inst [odb::dbInst_create $block $master "input_diode_[$bterm getName]"]
+        set inst [odb::dbInst_create $block $master "input_diode_[plain_name [$bterm getName]]"]
+        # a kept port net takes its diode all the same
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
         [$inst findITerm A] connect $net
+        $net setDoNotTouch $kept
         set box [$bterm getBBox]
         $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
         $inst setPlacementStatus PLACED
@@ -356,7 +422,7 @@ proc buffer_remaining_inputs {buffer} {
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
-                || [$bterm getName] in $sources} {
+                || [$bterm getName] in $sources || [on_partition_only $net]} {
             continue
         }
         set loads [$net getITerms]
@@ -369,9 +435,95 @@ proc buffer_remaining_inputs {buffer} {
             }
         }
         # timing repair took most of these out again, as buffers that gain nothing
-        set inst [insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer_[$bterm getName]]
+        set inst [insert_buffer -net [$net getName] -buffer_cell $buffer -buffer_name port_buffer_[plain_name [$bterm getName]]]
         set_dont_touch $inst
         incr count
     }
     puts "ports: $count held inputs buffered"
+}
+
+# later repair took a port's buffer out again and hung logic on the port net, so every port net that ends in a
+# single buffer is kept as it is, with its buffer
+proc keep_port_buffers {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set iterm [lindex [$net getITerms] 0]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr pins
+            }
+        }
+        if {$pins != 2 || ![regexp {^[A-Z][0-9]*$} [cell_function $master X]]} {
+            continue
+        }
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        incr kept
+    }
+    puts "ports: $kept port buffers kept"
+}
+
+# buffers and gates that drive only cells of a fence join it, or the legalizer leaves them outside and their
+# wires cross a partition to reach it; followed back until no driver is left to add, but only from within
+# fence_reach of the fence, so that the repeaters of a long wire stay where they are
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+                continue
+            }
+            set group ""
+            set fenced 1
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    set fenced 0
+                }
+                foreach load [$net getITerms] {
+                    if {$load eq $iterm} {
+                        continue
+                    }
+                    set load_group [[$load getInst] getGroup]
+                    if {$load_group eq "NULL" || ($group ne "" && $load_group ne $group)} {
+                        set fenced 0
+                    }
+                    set group $load_group
+                }
+            }
+            if {!$fenced || $group eq "" || $group eq "NULL" || [$group getRegion] eq "NULL"} {
+                continue
+            }
+            set box [lindex [[$group getRegion] getBoundaries] 0]
+            set location [$inst getLocation]
+            set gap [expr {max([$box xMin] - [lindex $location 0], [lindex $location 0] - [$box xMax], 0)}]
+            if {$gap > [dbu $::fence_reach]} {
+                continue
+            }
+            $group addInst $inst
+            $inst setLocation [expr {[$box xMin] + ([$box xMax] - [$box xMin] - [[$inst getMaster] getWidth]) / 2}] [lindex $location 1]
+            incr joined
+            set changed 1
+        }
+    }
+    if {$joined > 0} {
+        puts "fence: $joined cells joined"
+    }
 }

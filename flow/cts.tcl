@@ -1,4 +1,8 @@
 source [file join [file dirname [info script]] common.tcl]
+# the top's trunk and taps are balanced on propagated arrivals, so the planned latency is left out there
+if {[info exists partition_master]} {
+    set ::clock_tree_built 1
+}
 load_stage 6_detail_place
 
 set_routing_layers -signal $routing_layers
@@ -8,12 +12,233 @@ estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 set clock_tree_options {}
 flow_hook cts
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
+
+set partitions [partition_instances]
+if {[llength $partitions] == 0} {
+    clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
+} else {
+    set block [ord::get_db_block]
+    set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+    set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set street_row [expr {int(floor($die_height / 2.0 / $row_height + 1e-6))}]
+    set row_orient [dict create]
+    foreach row [$block getRows] {
+        dict set row_orient [expr {round([microns [[$row getBBox] yMin]] / $row_height)}] [$row getOrient]
+    }
+
+    proc place_clock_cell {inst x row} {
+        $inst setOrient [dict get $::row_orient $row]
+        $inst setLocation [dbu [expr {floor($x / 0.48) * 0.48}]] [dbu [expr {$row * $::row_height}]]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+    }
+
+    proc new_clock_buffer {name master input x row} {
+        set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $net setSigType CLOCK
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+        place_clock_cell $inst $x $row
+        return $net
+    }
+
+    # the root: the core clock mux's output, which every partition's centre pin hangs on
+    set root [[[lindex $partitions 0] findITerm core_clk] getNet]
+    set mux [[output_iterm $root] getInst]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $mux && $inst ni $partitions && [[$inst getMaster] getName] ne "sg13g2_mux2_1"} {
+            lappend sinks $iterm
+        }
+    }
+    set east_sinks {}
+    set west_sinks {}
+    foreach iterm $sinks {
+        if {[[$iterm getInst] getGroup] ne "NULL"} {
+            lappend east_sinks $iterm
+        } else {
+            lappend west_sinks $iterm
+        }
+    }
+
+    # cells sit in the rows just above the street's middle, one a row, since a channel's rows hold one
+    # sg13g2_buf_16; the street nets' cells take the rows below
+    set trunk_width [microns [[[ord::get_db] findMaster $trunk_buffer] getWidth]]
+    set west_x [expr {[microns [[[lindex $partitions 0] getBBox] xMin]] - $sram_halo - $trunk_width}]
+    set channel_x {}
+    foreach left [lrange $partitions 0 end-1] right [lrange $partitions 1 end] {
+        lappend channel_x [expr {([microns [[$left getBBox] xMax]] + [microns [[$right getBBox] xMin]] - $trunk_width) / 2.0}]
+    }
+    set east_edge [microns [[[lindex $partitions end] getBBox] xMax]]
+    set east_x [expr {($east_edge + $die_width - $trunk_width) / 2.0}]
+    place_clock_cell $mux [expr {[microns [[$block getCoreArea] xMin]] + 1.0}] [expr {$street_row + $clock_root_row}]
+
+    # trunk: the west end's east edge, the channel between partitions 1 and 2, then the channels between 0 and 1
+    # and between 2 and 3, each of which drives the centre pins of its two neighbours; every pin sees four
+    # buffers and the same wire
+    lassign $channel_x channel_01 channel_12 channel_23
+    set trunk_0 [new_clock_buffer core_trunk_0 $trunk_buffer $root $west_x $street_row]
+    set trunk_1 [new_clock_buffer core_trunk_1 $trunk_buffer $trunk_0 $channel_01 $street_row]
+    set branch_west [new_clock_buffer core_trunk_12_west $trunk_buffer $trunk_1 $channel_12 $street_row]
+    set branch_east [new_clock_buffer core_trunk_12_east $trunk_buffer $trunk_1 $channel_12 [expr {$street_row + 1}]]
+    set leaves [list \
+        [new_clock_buffer core_trunk_01_west $trunk_buffer $branch_west $channel_01 [expr {$street_row + 1}]] \
+        [new_clock_buffer core_trunk_01_east $trunk_buffer $branch_west $channel_01 [expr {$street_row + 2}]] \
+        [new_clock_buffer core_trunk_23_west $trunk_buffer $branch_east $channel_23 $street_row] \
+        [new_clock_buffer core_trunk_23_east $trunk_buffer $branch_east $channel_23 [expr {$street_row + 1}]]]
+    foreach partition $partitions leaf $leaves {
+        set pin [$partition findITerm core_clk]
+        $pin disconnect
+        $pin connect $leaf
+    }
+    set trunk_nets [list $trunk_0 $trunk_1 $branch_west $branch_east]
+
+    # the east column's registers take a fifth leaf from the last branch point
+    set east_feed [new_clock_buffer core_trunk_23_column $trunk_buffer $branch_east $channel_23 [expr {$street_row + 2}]]
+    lappend trunk_nets $east_feed
+    set east_tap [new_clock_buffer core_tap_east $tap_buffer $east_feed $east_x $street_row]
+    set west_tap [new_clock_buffer core_tap_west $tap_buffer $root $west_x [expr {$street_row + 2}]]
+    foreach iterm $east_sinks {
+        $iterm disconnect
+        $iterm connect $east_tap
+    }
+    foreach iterm $west_sinks {
+        $iterm disconnect
+        $iterm connect $west_tap
+    }
+    puts "trunk: [llength $west_sinks] sinks in the west end, [llength $east_sinks] in the east column"
+
+    create_ndr -name clock_trunk -width $trunk_ndr_width -spacing $trunk_ndr_spacing
+    # the leaves keep the default rule: the centre pins stand 6 um apart in the partition's own Metal5, and a
+    # leaf at twice the spacing left the router no way past it to the next pin
+    foreach net $trunk_nets {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    foreach net [concat $trunk_nets $leaves] {
+        $net setDoNotTouch 1
+    }
+
+    # the east column is too narrow for a built tree, whose buffers the fence keeps out: its registers hang in
+    # groups along the column under leaf buffers on the tap
+    set east_sinks [lsort -real -index 1 [lmap iterm $east_sinks {
+        list $iterm [microns [lindex [[$iterm getInst] getLocation] 1]]
+    }]]
+    set leaf_x [expr {$die_width - [microns [[[ord::get_db] findMaster $clock_mend_buffer] getWidth]] - 1.0}]
+    for {set start 0} {$start < [llength $east_sinks]} {incr start $clock_cluster_size} {
+        set group [lrange $east_sinks $start [expr {$start + $clock_cluster_size - 1}]]
+        set y 0.0
+        foreach entry $group {
+            set y [expr {$y + [lindex $entry 1] / [llength $group]}]
+        }
+        set leaf [new_clock_buffer core_leaf_east_[expr {$start / $clock_cluster_size}] $clock_mend_buffer $east_tap \
+            $leaf_x [expr {int($y / $row_height)}]]
+        foreach entry $group {
+            [lindex $entry 0] disconnect
+            [lindex $entry 0] connect $leaf
+        }
+    }
+    set east_sinks [lmap entry $east_sinks {lindex $entry 0}]
+
+    # the top's own tree below the west tap, and hclk's below its mux
+    set tree_nets [list [$west_tap getName]]
+    foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {
+        set driver [[$iterm getInst] findITerm X]
+        if {$driver ne "NULL"} {
+            lappend tree_nets [[$driver getNet] getName]
+        }
+    }
+    clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
+
+    # in shift the hclk mux takes the core clock; from the west tree's root its registers come out level with
+    # the core registers, where from the mux's own root they were 1.7 ns early and missed hold against them
+    foreach iterm [$root getITerms] {
+        if {[$iterm getInst] ne $mux && [[[$iterm getInst] getMaster] getName] eq "sg13g2_mux2_1"} {
+            $iterm disconnect
+            $iterm connect $west_tap
+        }
+    }
+    join_fences
+    detailed_placement
+    estimate_parasitics -placement
+
+    # the shared root takes delay stages until the centre pins see the planned latency less the partition's own
+    # insertion, then each tap until its registers meet the partitions' registers on average
+    proc mean_arrival {iterms} {
+        set sum 0.0
+        foreach iterm $iterms {
+            set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        }
+        return [expr {$sum / [llength $iterms]}]
+    }
+
+    proc add_delay {driver sinks target prefix places} {
+        set step 0.0
+        set count 0
+        foreach place $places {
+            lassign $place x row
+            set arrival [mean_arrival $sinks]
+            if {$arrival + $step / 2.0 >= $target} {
+                break
+            }
+            set owner [$driver getInst]
+            $owner setDoNotTouch 0
+            insert_buffer -net [[$driver getNet] getName] -buffer_cell $::clock_delay_buffer -buffer_name ${prefix}_$count \
+                -net_name ${prefix}_$count
+            $owner setDoNotTouch 1
+            foreach iterm [[$driver getNet] getITerms] {
+                if {$iterm ne $driver} {
+                    place_clock_cell [$iterm getInst] $x $row
+                }
+            }
+            estimate_parasitics -placement
+            set step [expr {[mean_arrival $sinks] - $arrival}]
+            incr count
+        }
+        puts [format "trunk: %s %d stages, %.3f ns against %.3f ns" $prefix $count [mean_arrival $sinks] $target]
+    }
+
+    set centre_pins [lmap partition $partitions {$partition findITerm core_clk}]
+    lassign [dict get $partition_clock_insertion core_clk] insertion_min insertion_max
+    set insertion_mid [expr {($insertion_min + $insertion_max) / 2.0}]
+    # a strong driver beside the mux takes the root's wire across the west end under the trunk's rule, and the
+    # root's stages stand between the two
+    $mux setDoNotTouch 0
+    insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $trunk_buffer -buffer_name core_root_drive \
+        -net_name core_root_drive
+    $mux setDoNotTouch 1
+    set root_drive [[lindex [lsearch -all -inline -not [[[$mux findITerm X] getNet] getITerms] [$mux findITerm X]] 0] getInst]
+    set root_x [expr {[microns [[$mux getBBox] xMax]] + 1.0}]
+    place_clock_cell $root_drive $root_x [expr {$street_row + $clock_root_row}]
+    set root_wire [[$root_drive findITerm X] getNet]
+    $root_wire setDoNotTouch 1
+    assign_ndr -ndr clock_trunk -net [$root_wire getName]
+    estimate_parasitics -placement
+    set places {}
+    for {set row [expr {$street_row + $clock_root_row + 1}]} {$row < $street_row + 40} {incr row} {
+        lappend places [list $root_x $row]
+    }
+    add_delay [$mux findITerm X] $centre_pins [expr {$core_clock_target - $insertion_mid}] core_root $places
+    set register_target [expr {[mean_arrival $centre_pins] + $insertion_mid}]
+    set places {}
+    for {set row [expr {$street_row - 2 * [llength $street_nets] - 1}]} {$row > $street_row - 40} {incr row -1} {
+        lappend places [list $west_x $row]
+    }
+    add_delay [[$block findInst core_tap_west] findITerm X] $west_sinks $register_target core_delay_west $places
+    set places {}
+    for {set row [expr {$street_row + 1}]} {$row < $street_row + 30} {incr row} {
+        lappend places [list $east_x $row]
+    }
+    add_delay [[$block findInst core_tap_east] findITerm X] $east_sinks $register_target core_delay_east $places
+}
 
 # small clocks
 mend_small_clocks $clock_mend_buffer
 
 estimate_parasitics -placement
+join_fences
 detailed_placement
 check_placement -verbose
 

@@ -22,6 +22,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 report_corner_timing $summary "after repair"
 
+join_fences
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -12,12 +12,15 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 if {[info exists port_buffer]} {
     buffer_ports -inputs -outputs -buffer_cell $port_buffer
     buffer_remaining_inputs $port_buffer
+    unbuffer_partition_ports
+    keep_port_buffers
 }
 
 # the library's own fanout limit, which the constraints do not repeat
 set_max_fanout $max_fanout [current_design]
 repair_design
 
+join_fences
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -8,6 +8,9 @@ read_lef [file join $::platform_dir lef sg13g2_stdcell.lef]
 foreach lef [macro_lefs] {
     read_lef $lef
 }
+if {[info exists ::partition_master]} {
+    read_lef [partition_lef]
+}
 read_def [file join $::build_dir $stage.def]
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file [file join $::platform_dir IHP_rcx_patterns.rules]

@@ -15,12 +15,14 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 check_antennas -report_file [file join $reports 12_antennas.txt]
+check_sync_first_stages $sync_flop_pattern
 drt::check_drc -output_file [file join $reports 12_drc.rpt]
 
 set summary [file join $reports 12_timing.txt]
 file delete $summary
 read_stage_parasitics 11_route_repair
 report_corner_timing $summary "extracted"
+check_clock_trees [file join $reports 12_clock_trees.txt]
 report_worst_paths 10 [file join $reports 12_worst_paths.txt]
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
     > [file join $reports 12_hold_paths.txt]

@@ -152,10 +152,11 @@ if {[llength $partitions] == 0} {
     }
     puts "top: $members cells fenced in the east column"
 
-    # the error counter memory in the west end, pins up to its logic
+    # the error counter memory along the west end's south edge, pins up to its logic; at mid-height it split
+    # the west end's logic in two, joined only through the narrow gaps beside it
     foreach inst [sram_instances] {
         set x [expr {round(($core_left + $sram_west_gap) / 0.48) * 0.48}]
-        set y [expr {round(($die_height / 2.0) / 0.42) * 0.42}]
+        set y [expr {round($sram_south_gap / 0.42) * 0.42}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $sram_orientation -exact
         $inst setPlacementStatus FIRM
     }
@@ -224,6 +225,15 @@ foreach bterm [$block getBTerms] {
         lappend over_partition [$bterm getName]
         break
     }
+}
+
+# the core clock enters at the street's height, beside its mux at the root of the trunk
+if {[info exists clock_root_port] && [llength $partitions] > 0} {
+    set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set y [expr {(floor($die_height / 2.0 / $row_height + 1e-6) + $clock_root_row + 0.5) * $row_height}]
+    place_pin -pin_name $clock_root_port -layer [lindex $pin_layers_horizontal 0] -location [list 0.0 [expr {round($y / 0.42) * 0.42}]] \
+        -pin_size {0.84 0.48} -force_to_die_boundary
+    lappend over_partition $clock_root_port
 }
 
 # bus widths by query, for the phy that owns each bit
@@ -305,7 +315,19 @@ dict for {side names} $by_side {
         set_io_pin_constraint -pin_names $names -region [dict get $edge_of $side]:*
     }
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.96
+# at the top the rows reach the die edge, so the supply stacks on the edge rails stand under the TopMetal1
+# straps there; north pins keep clear of them, as the grid will set them from the memory's west edge
+set exclusions {}
+if {[llength $partitions] > 0} {
+    set sram_left [microns [[[lindex [sram_instances] 0] getBBox] xMin]]
+    set step [expr {$topmetal1_strap_pitch / 2.0}]
+    set strap [expr {$core_left + fmod($sram_left - $core_left + $topmetal1_sram_offset, $step)}]
+    set clearance [expr {$topmetal1_strap_width / 2.0 + 2.0}]
+    for {} {$strap < $west_end} {set strap [expr {$strap + $step}]} {
+        lappend exclusions -exclude [format "top:%.2f-%.2f" [expr {max(0.0, $strap - $clearance)}] [expr {$strap + $clearance}]]
+    }
+}
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 0.96 {*}$exclusions
 
 check_macros $sram_halo
 

@@ -123,9 +123,11 @@ PYTHON_EXE ?= python3
 SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 # the memories' GDS holds empty placeholder cells of the bit-cell kit
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_.*
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py
+# a hardened partition comes in as its own GDS
+BLOCK_GDS := $(foreach block,$(BLACKBOXES),$(wildcard $(ROOT_DIR)/build/$(block)/views/$(block).gds))
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
-	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BLOCK_LEFS) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) --blocks $(BLOCK_GDS) \
 	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(BUILD_DIR)/logs/gds.log 2>&1 || { tail $(BUILD_DIR)/logs/gds.log; exit 1; }
 	tail -1 $(BUILD_DIR)/logs/gds.log
 gds: $(BUILD_DIR)/final.gds
@@ -158,8 +160,11 @@ $(BUILD_DIR)/final.def: $(STAMP_DIR)/$(FINAL_STAGE).md5
 ci_place: $(BUILD_DIR)/6_detail_place.odb
 	$(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
 
+# about 1,200 pixels across the top, and 1,150 across a partition
+PICTURE_RESOLUTION_praia_ll := 5.48
+PICTURE_RESOLUTION_praia_quad := 1.3
 picture: $(BUILD_DIR)/12_fill.odb
-	$(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
+	PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION_$(LEVEL)),1.0) $(PICTURE_RUN) $(FLOW_DIR)/picture.tcl
 
 # about 1,000 pixels across the partition
 picture_placed: $(BUILD_DIR)/6_detail_place.odb

@@ -7,6 +7,32 @@ import sys
 import klayout.db as db
 
 
+def merge_block(layout, file):
+    # a block's GDS repeats the cells and vias that the layout already holds, and read over them each shape
+    # would stand twice; only empty or missing cells take the block's content, the rest map by name
+    block = db.Layout()
+    block.read(file)
+    mapping = {}
+    to_fill = []
+    for cell in block.each_cell():
+        target = layout.cell(cell.name)
+        if target is None:
+            target = layout.create_cell(cell.name)
+            to_fill.append((cell, target))
+        elif target.is_empty():
+            to_fill.append((cell, target))
+        mapping[cell.cell_index()] = target.cell_index()
+    layers = {index: layout.layer(block.get_info(index)) for index in block.layer_indexes()}
+    for cell, target in to_fill:
+        for index, target_index in layers.items():
+            target.shapes(target_index).insert(cell.shapes(index))
+        for instance in cell.each_inst():
+            array = instance.cell_inst.dup()
+            array.cell_index = mapping[array.cell_index]
+            target.insert(array)
+    print(f"gds: {file}, {len(to_fill)} cells filled")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -15,6 +41,7 @@ def main():
     parser.add_argument("--map", required=True, help="DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and memories")
+    parser.add_argument("--blocks", nargs="*", default=[], help="layouts of hardened blocks, each with its own cells")
     parser.add_argument("--allow-empty", default="", help="cells that may have no layout, as a regex")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -37,6 +64,8 @@ def main():
             cell.clear()
     for file in args.gds:
         layout.read(file)
+    for file in args.blocks:
+        merge_block(layout, file)
 
     output = db.Layout()
     output.dbu = layout.dbu

@@ -5,9 +5,10 @@ check_constrained_endpoints
 check_macros $sram_halo
 check_supplies
 
-# street nets at the top: a repeater at the west end's east edge and one in each channel, each net in a row of
-# its own below the street's middle; each partition's street pin and the east column hang off the segment
-# that reaches them
+# street nets at the top: a repeater at the west end's east edge and one in each channel, and beside each a
+# driver of the partition pin east of it, each cell in a row of its own below the street's middle; the
+# east column hangs off the last repeater. On Metal5 alone a net that both passes a partition's centre pins
+# and joins one of them must cross the others' access, so no net does both
 set partitions [partition_instances]
 if {[llength $partitions] > 0 && [info exists street_nets]} {
     set block [ord::get_db_block]
@@ -25,6 +26,20 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
         lappend sites [expr {([microns [[$left getBBox] xMax]] + [microns [[$right getBBox] xMin]] - $repeater_width) / 2.0}]
     }
 
+    proc street_cell {name input x row} {
+        set inst [odb::dbInst_create [ord::get_db_block] $::repeater $name]
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        [$inst findITerm A] connect $input
+        [$inst findITerm X] connect $net
+        $inst setOrient [dict get $::row_orient $row]
+        $inst setLocation [dbu [expr {floor($x / 0.48) * 0.48}]] [dbu [expr {$row * $::row_height}]]
+        $inst setPlacementStatus FIRM
+        $inst setDoNotTouch 1
+        lappend ::street_segments $net
+        return $net
+    }
+
+    set street_segments {}
     set row [expr {$street_row - 1}]
     foreach name $street_nets {
         set net [$block findNet $name]
@@ -38,35 +53,32 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
             }
         }
         set previous $net
-        set segments {}
         set index 0
         foreach x $sites partition $partitions {
-            set inst [odb::dbInst_create $block $repeater "street_${name}_$index"]
-            set segment [odb::dbNet_create $block "street_${name}_$index"]
-            [$inst findITerm A] connect $previous
-            [$inst findITerm X] connect $segment
-            $inst setOrient [dict get $row_orient $row]
-            $inst setLocation [dbu [expr {floor($x / 0.48) * 0.48}]] [dbu [expr {$row * $row_height}]]
-            $inst setPlacementStatus FIRM
-            $inst setDoNotTouch 1
             set pin [$partition findITerm $name]
+            set branch [street_cell "street_${name}_pin_$index" $previous $x [expr {$row - 1}]]
             if {[$pin getNet] eq $net} {
                 $pin disconnect
-                $pin connect $segment
+                $pin connect $branch
             }
-            lappend segments $segment
-            set previous $segment
+            set previous [street_cell "street_${name}_$index" $previous $x $row]
             incr index
         }
-        foreach iterm $east_loads {
-            $iterm disconnect
-            $iterm connect $previous
-        }
-        foreach segment $segments {
-            $segment setDoNotTouch 1
+        # the east column's loads get a driver of their own there, whose net repair may still buffer
+        if {[llength $east_loads] > 0} {
+            set column_x [expr {($die_width + [microns [[[lindex $partitions end] getBBox] xMax]] - $repeater_width) / 2.0}]
+            set column [street_cell "street_${name}_east" $previous $column_x $row]
+            set street_segments [lrange $street_segments 0 end-1]
+            foreach iterm $east_loads {
+                $iterm disconnect
+                $iterm connect $column
+            }
         }
         puts "street: $name through $index repeaters, [llength $east_loads] loads in the east column"
-        incr row -1
+        incr row -2
+    }
+    foreach net $street_segments {
+        $net setDoNotTouch 1
     }
 }
 

@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 load_stage_corners 8_cts_repair {slow fast}
 
 protect_input_pins $antenna_diode
+join_fences
 detailed_placement
 check_placement -verbose
 
@@ -26,3 +27,4 @@ file delete $summary
 estimate_parasitics -global_routing
 report_corner_timing $summary "global routes"
 report_worst_paths 10 [file join $reports 9_worst_paths.txt]
+check_clock_trees [file join $reports 9_clock_trees.txt]

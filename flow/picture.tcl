@@ -1,7 +1,7 @@
 # openroad, not the router, draws: the DEF carries the layout between them
 source [file join [file dirname [info script]] common.tcl]
 read_libraries
-read_def [flow_env PICTURE_DEF [file join $::build_dir 8_detail_route.def]]
+read_def [flow_env PICTURE_DEF [file join $::build_dir 12_fill.def]]
 
 # a congestion picture routes the placement again in openroad, with the level's layers and adjustments
 set congestion [flow_env PICTURE_CONGESTION 0]

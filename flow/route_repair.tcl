@@ -19,6 +19,7 @@ set before [net_signatures]
 global_route -start_incremental
 flow_hook repair
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement -verbose
 unroute_changed_nets $before

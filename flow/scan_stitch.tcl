@@ -102,9 +102,11 @@ dict for {domain size} $domain_size {
     puts [format "  %-32s %6d" $domain $size]
 }
 
-# one slice a phy in a partition; the top's own flops all lie in its west end
-if {[llength [partition_instances]] > 0} {
-    set slices 1
+# one slice a phy in a partition; at the top, the west end and then the fenced east column, so that a chain
+# crosses the die once rather than in every band of rows
+set top_level [expr {[llength [partition_instances]] > 0}]
+if {$top_level} {
+    set slices 2
 } else {
     set slices $phys_per_level
 }
@@ -112,7 +114,11 @@ set slice_width [expr {$core_width / $slices}]
 set by_slice [dict create]
 foreach flop $flops {
     lassign $flop inst domain x y
-    set slice [expr {min($slices - 1, max(0, int(($x - $core_left) / $slice_width)))}]
+    if {$top_level} {
+        set slice [expr {[$inst getGroup] ne "NULL"}]
+    } else {
+        set slice [expr {min($slices - 1, max(0, int(($x - $core_left) / $slice_width)))}]
+    }
     dict lappend by_slice [list $slice $domain] $flop
 }
 
@@ -158,37 +164,101 @@ for {set slice 0} {$slice < $slices} {incr slice} {
     }
 }
 
-# a chain must not end on a synchronizer's first stage, nor on a flop that already drives a port
-proc poor_chain_end {flop} {
-    set inst [lindex $flop 0]
-    if {[regexp $::sync_first_stage_pattern [$inst getName]]} {
-        return 1
+# a synchronizer's stages go into the chain together and in order, at the place of the first one met, so
+# that stage 0 drives only stage 1 on both its D and SI pins
+proc sync_key {inst} {
+    if {![regexp $::sync_flop_pattern [$inst getName] -> owner stage bit]} {
+        return ""
     }
-    set net [[$inst findITerm Q] getNet]
-    return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+    return [list "$owner$bit" $stage]
 }
 
+set sync_stages [dict create]
+foreach flop $ordered {
+    set key [sync_key [lindex $flop 0]]
+    if {$key ne ""} {
+        dict lappend sync_stages [lindex $key 0] [list [lindex $key 1] $flop]
+    }
+}
+set units {}
+set placed [dict create]
+foreach flop $ordered {
+    set key [sync_key [lindex $flop 0]]
+    if {$key eq ""} {
+        lappend units [list $flop]
+        continue
+    }
+    set owner [lindex $key 0]
+    if {[dict exists $placed $owner]} {
+        continue
+    }
+    dict set placed $owner 1
+    set domains [lsort -unique [lmap entry [dict get $sync_stages $owner] {lindex $entry 1 1}]]
+    if {[llength $domains] > 1} {
+        error "synchronizer $owner spans clock domains: $domains"
+    }
+    lappend units [lmap entry [lsort -integer -index 0 [dict get $sync_stages $owner]] {lindex $entry 1}]
+}
+puts "scan: [dict size $sync_stages] synchronizer chains kept together"
+
+# a chain ends on a flop of the end domain, which the constraints time at scan_out; never on a synchronizer's
+# first stage, nor on a flop that already drives a port
+proc good_chain_end {unit} {
+    set flop [lindex $unit end]
+    set inst [lindex $flop 0]
+    if {[lindex $flop 1] ne $::scan_end_domain || [regexp $::sync_first_stage_pattern [$inst getName]]} {
+        return 0
+    }
+    set net [[$inst findITerm Q] getNet]
+    return [expr {$net eq "NULL" || [llength [$net getBTerms]] == 0}]
+}
+
+# chains are cut between units, each at the unit boundary nearest its share of the flops
 set chains {}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set first [expr {$chain * $flop_count / $scan_chains}]
-    set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
-    set members [lrange $ordered $first $last]
-    set end [expr {[llength $members] - 1}]
-    if {[poor_chain_end [lindex $members $end]]} {
-        for {set k [expr {$end - 1}]} {$k >= 0} {incr k -1} {
-            if {![poor_chain_end [lindex $members $k]]} {
-                break
+set members {}
+set count 0
+set chain 0
+foreach unit $units {
+    set boundary [expr {($chain + 1) * $flop_count / double($scan_chains)}]
+    set size [llength $unit]
+    if {$chain < $scan_chains - 1 && [llength $members] > 0 && $count + $size / 2.0 > $boundary} {
+        lappend chains $members
+        set members {}
+        incr chain
+    }
+    lappend members $unit
+    incr count $size
+}
+lappend chains $members
+
+# a chain that does not end well takes the suitable unit nearest its last flop as its new end
+set ended {}
+foreach members $chains {
+    if {![good_chain_end [lindex $members end]]} {
+        lassign [lrange [lindex $members end end] 2 3] end_x end_y
+        set best -1
+        for {set k 0} {$k < [llength $members] - 1} {incr k} {
+            set unit [lindex $members $k]
+            if {![good_chain_end $unit]} {
+                continue
+            }
+            lassign [lrange [lindex $unit end] 2 3] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $k
+                set best_distance $distance
             }
         }
-        if {$k < 0} {
-            error "scan chain $chain has no flop that may end it"
+        if {$best < 0} {
+            error "scan chain [llength $ended] has no flop that may end it"
         }
-        set moved [lindex $members $k]
-        set members [lreplace $members $k $k]
+        set moved [lindex $members $best]
+        set members [lreplace $members $best $best]
         lappend members $moved
     }
-    lappend chains $members
+    lappend ended [concat {*}$members]
 }
+set chains $ended
 
 # stitch: scan_in, the flops in order with a lockup latch wherever the domain changes, scan_out;
 # the latch is open while its launching clock is low, so it holds the data for half a cycle
@@ -265,6 +335,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 puts "scan: $scan_chains chains, $lockup_total lockup latches"
 
+# hold repair buffered the scan input of a second stage off the first stage's output, which then fed two cells
+foreach entries [dict values $sync_stages] {
+    foreach entry $entries {
+        lassign $entry stage flop
+        if {$stage == 0} {
+            [[[lindex $flop 0] findITerm Q] getNet] setDoNotTouch 1
+        }
+    }
+}
+check_sync_first_stages $sync_flop_pattern
+
 # every scan data pin now has its chain
 set placeholder [$block findNet scan_data_placeholder]
 if {$placeholder ne "NULL"} {
@@ -279,7 +360,9 @@ set scan_enable [$block findNet scan_en]
 set buffer_master [[ord::get_db] findMaster $scan_enable_buffer]
 set items {}
 foreach iterm [$scan_enable getITerms] {
-    lappend items [list $iterm {*}[centre [$iterm getInst]]]
+    if {![[$iterm getInst] isDoNotTouch]} {
+        lappend items [list $iterm {*}[centre [$iterm getInst]]]
+    }
 }
 set level 0
 while {[llength $items] > $scan_enable_fanout} {
@@ -326,6 +409,7 @@ foreach item $items {
 puts "scan: scan_en tree of $level levels"
 
 # legal before repair, so that the floorplan check reads this placement
+join_fences
 detailed_placement
 check_placement
 

@@ -24,3 +24,12 @@ r8,praia_quad,11_route_repair,0.694,0,0.111,,0,,,427 hold buffers on extracted w
 r8,praia_quad,12_fill,0.694,0,0.111,0,0,720318,38071,filler cells only; power grid; antennas and DRC clean
 r8,praia_quad,signoff slack+electrical,0.694,0,0.092,,,,,pass; first run failed port_buffers (423 ports) before every port was buffered
 r9,praia_quad,9_global_route,0.734,0,-0.041,0,,,,Metal5 straps mid-row joined to TopMetal1 only; check_power_grid passes; kept
+r10,praia_quad,5_scan_stitch,,,,,,,,181 synchronizer bits stitched stage 0 then stage 1; chains 861 to 863; every chain ends on core_clk; 16 lockups
+r10,praia_quad,12_fill,0.658,0,0.118,0,0,735211,39142,diodes and held-input buffers named without brackets; 793 port buffers kept; first stages' outputs kept from hold repair
+r10,praia_quad,signoff parasitics+power+ir+crossings+structure+electrical+slack+drc,0.659,0,0.102,,0,,,all pass; crossings and structure fail only on their pending rows; 100.52 mW; IR 0.060%; scan shift passes 8 chains
+r11,praia_ll,9_global_route,,,,273725,,,,port buffers on partition pins pulled 2464 wires across the partitions; taken out
+r11,praia_ll,9_global_route,-0.883,-1.827,0.020,1175,,,,east column buffers join the fence; its flops end a chain; memory still mid-height
+r11,praia_ll,9_global_route,0.572,0,0.053,0,,,,memory in the south corner; trunk pins 2.300 to 2.337 ns; core sinks 3.870 to 4.046 ns; skew 0.176
+r11,praia_ll,11_route_repair,,,,,0,,,street nets split into repeater and pin driver; leaves on the default rule; 2 violations after the first detailed route
+r11,praia_ll,12_fill,0.701,0,0.135,0,0,308637,15900,extracted core sinks 3.855 to 4.048 ns and skew 0.193; hclk 0.559 to 0.586 ns; GDS with the partitions' GDS
+r11,praia_ll,signoff slack+electrical+clocks,0.025,0,0.015,,,,,slack and clocks pass after the hclk mux took its shift clock from the west tree; electrical fails port_buffers on 2464 partition pins

@@ -162,18 +162,28 @@ proc report_worst_paths {count file args} {
 proc clock_sinks {clock} {
     set registers {}
     set macros {}
+    set partitions {}
     foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
         set master [get_property [get_property $pin instance] ref_name]
         if {[string match *gcp* $master]} {
             continue
         }
-        if {$master in $::macro_masters} {
+        if {[info exists ::partition_master] && $master eq $::partition_master} {
+            continue
+        } elseif {$master in $::macro_masters} {
             lappend macros $pin
         } else {
             lappend registers $pin
         }
     }
-    return [list $registers $macros]
+    foreach inst [partition_instances] {
+        foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && [lsearch -exact [get_property $pin clocks] $clock] >= 0} {
+                lappend partitions $pin
+            }
+        }
+    }
+    return [list $registers $macros $partitions]
 }
 
 proc late_arrival {pin} {
@@ -193,10 +203,26 @@ proc check_clock_trees {file} {
                 break
             }
         }
-        lassign [clock_sinks $clock] registers macros
+        lassign [clock_sinks $clock] registers macros partitions
         set arrivals {}
         foreach pin $registers {
             lappend arrivals [late_arrival $pin]
+        }
+        # a partition's registers lie behind its pin by the partition's own insertion
+        foreach pin $partitions {
+            set arrival [late_arrival $pin]
+            foreach {pattern range} $::partition_clock_insertion {
+                if {[string match $pattern $name]} {
+                    lassign $range insertion_min insertion_max
+                    break
+                }
+            }
+            lappend arrivals [expr {$arrival + $insertion_min}] [expr {$arrival + $insertion_max}]
+            puts $handle [format "  %s at %.3f ns, its registers %.3f to %.3f ns" [get_full_name $pin] $arrival \
+                [expr {$arrival + $insertion_min}] [expr {$arrival + $insertion_max}]]
+        }
+        if {[llength $arrivals] == 0} {
+            continue
         }
         set arrivals [lsort -real $arrivals]
         set earliest [lindex $arrivals 0]
@@ -320,4 +346,35 @@ proc report_corner_timing {file title} {
         puts $handle [format "  %-5s %-5s worst %8.3f ns  failing %6d  total %10.3f ns" $check $corner $slack $failing [expr {$total * 1e9}]]
     }
     close $handle
+}
+
+# a synchronizer's first stage drives its second stage alone, on D and on the scan input
+proc check_sync_first_stages {pattern} {
+    set stages [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $pattern [$inst getName] -> owner stage bit]} {
+            dict set stages "$owner$bit" $stage $inst
+        }
+    }
+    set faults 0
+    dict for {owner by_stage} $stages {
+        set first [dict get $by_stage 0]
+        set second [dict get $by_stage 1]
+        set net [[$first findITerm Q] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $first} {
+                lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        set expected [list "[$second getName]/D" "[$second getName]/SCD"]
+        if {[lsort $loads] ne [lsort $expected] || [llength [$net getBTerms]] > 0} {
+            puts "sync: [$first getName] drives [join $loads {, }]"
+            incr faults
+        }
+    }
+    puts "sync: [dict size $stages] first stages, $faults with other loads"
+    if {$faults > 0} {
+        error "$faults synchronizer first stages drive more than their second stage"
+    }
 }

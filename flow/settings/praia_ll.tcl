@@ -9,6 +9,8 @@ set channel_width 30.0
 set east_column_limit 30.0
 # the ring's closure is the only logic beside the west end
 set east_column_cells {u_ring_turn.*}
+# cells that drive only the east column join it from as far as the channel before it
+set fence_reach 1600.0
 
 # the partitions come in as hardened blocks, all in one orientation
 set phys_per_level 16
@@ -17,11 +19,12 @@ set partition_count 4
 set partition_orientation R0
 set partition_halo 2.0
 
-# the error counter memory sits in the west end, pins facing its logic
+# the error counter memory sits in the west end's south corner, mirrored so that its pins face its logic
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
-set sram_orientation R0
-set sram_pin_edge south
+set sram_orientation MX
+set sram_pin_edge north
 set sram_west_gap 20.0
+set sram_south_gap 10.0
 set sram_halo 6.0
 
 set street_height 15.0
@@ -29,7 +32,7 @@ set street_edge_clearance 1.0
 set street_pins {}
 # the nets that follow the partitions' street to every partition, repeated at the west end's edge and in
 # each channel
-set street_nets {core_rst_n test_mode}
+set street_nets {core_rst_n test_mode scan_en}
 set street_repeater sg13g2_buf_16
 
 # pins: ports wired to a partition pin sit over that pin, the rest by side
@@ -49,6 +52,10 @@ set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
 # first stage of a praia_sync, by instance name
 set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}
+# a praia_sync flop: its instance, stage and bit
+set sync_flop_pattern {^(.*u_[^.]*sync[^.]*)\.sync_stage\\?\[([0-9]+)\\?\]((\\?\[[0-9]+\\?\])*)}
+# scan_out is timed on the core clock
+set scan_end_domain core_clk
 set scan_row_band 8
 
 # grid: TopMetal2 straps fed at their ends on the west and east die edges
@@ -72,5 +79,41 @@ set utilization_window {0.52 0.56}
 # figure spilt them into the channels
 set place_density 0.70
 set max_fanout 8
+set port_buffer sg13g2_buf_2
 set routing_layers Metal2-TopMetal1
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# clock trees: the core trunk along the street, the top's own trees below its taps, and hclk
+set clock_cluster_size 8
+set clock_skew_limit 0.3
+set clock_limits {
+    core_clk {insertion 5.1 skew 0.7}
+    hclk {insertion 2.7 skew 0.6}
+}
+set clock_mend_buffer sg13g2_buf_4
+set trunk_buffer sg13g2_buf_16
+set tap_buffer sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_4
+set trunk_ndr_width {*2}
+set trunk_ndr_spacing {*2}
+# the core clock's pin and mux sit on the west edge, this many rows above the street's middle
+set clock_root_port core_clk
+set clock_root_row 3
+# the PHYs and the router see core_clk this long after the tile's pin
+set core_clock_target 4.0
+# from the partition's centre pin to its registers, on its extracted wires at the slow corner
+set partition_clock_insertion {
+    core_clk {1.57 1.69}
+    rx_clk_* {1.44 1.73}
+}
+
+# repair after the tree
+set setup_margin 0.0
+set hold_margin 0.1
+
+# antennas: diodes at the input pins, and a margin under the rules' ratios
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# fill
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -39,6 +39,10 @@ set scan_enable_fanout 8
 set scan_enable_buffer sg13g2_buf_4
 # first stage of a praia_sync, by instance name
 set sync_first_stage_pattern {sync_stage\\?\[0\\?\]}
+# a praia_sync flop: its instance, stage and bit
+set sync_flop_pattern {^(.*u_[^.]*sync[^.]*)\.sync_stage\\?\[([0-9]+)\\?\]((\\?\[[0-9]+\\?\])*)}
+# scan_out is timed on the core clock
+set scan_end_domain core_clk
 set scan_row_band 8
 
 # grid
