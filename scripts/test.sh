@@ -28,7 +28,7 @@ step() {
 }
 
 # function: lock, design files, bench runs and mutants
-function_checks=${FUNCTION_CHECKS:-lock,design,bench}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
 step quad_function signoff run signoff/praia_quad.toml --only "$function_checks" --out "$out/quad_function"
 step ll_function signoff run signoff/praia_ll.toml --only "$function_checks" --out "$out/ll_function"
 
@@ -36,6 +36,10 @@ step ll_function signoff run signoff/praia_ll.toml --only "$function_checks" --o
 step quad_place make -f flow/flow.mk LEVEL=praia_quad place
 step quad_floorplan make -f flow/flow.mk LEVEL=praia_quad check_floorplan
 step quad_equiv make -f tools/equiv.mk LEVEL=praia_quad NETLIST=build/praia_quad/6_detail_place.odb SCAN=1 equiv
+
+# own checks: scan shift through every chain, and no unknown control output after reset
+step quad_scan_shift make -f tools/checks.mk scan_shift LEVEL=praia_quad NETLIST=build/praia_quad/6_detail_place.odb
+step ll_xprop make -f tools/checks.mk xprop LEVEL=praia_ll
 
 # constraints and taps of every level
 step quad_early signoff run signoff/praia_quad.toml --early build/praia_quad/6_detail_place.def --out "$out/quad_early"
