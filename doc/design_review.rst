@@ -11,7 +11,7 @@ The status is *landed* with the run that passed, *open* with the figure that
 failed, or *planned* where the covering test or run has not yet been made.
 The testbench runs and the two Murphi models (link messages, buffer pointer
 pipeline) are described in *PRAIA-LL specification*, section Test. The run
-records, cited here as run R1 to run R7, are listed by title in its section
+records, cited here as run R1 to run R11, are listed by title in its section
 Budgets.
 
 .. list-table:: Findings
@@ -34,8 +34,9 @@ Budgets.
        proved on one slice first, with a stated fallback.
      - partition global route (zero overflow, turned memory pins) and
        floorplan target check (macro orientation)
-     - landed: turned memory (run R1), global route without overflow (run
-       R6). Detailed route planned.
+     - landed: turned memory (run R1), partition global route with 0
+       overflow (run R6), detailed route of the turned memories' pins with 0
+       violations (runs R8 and R10)
    * - R2
      - A stop reset the receive domain, Gray write pointer included, while the
        core side still sampled the pointer. A sample taken mid-change, or the
@@ -151,12 +152,12 @@ Budgets.
        was 28,869 tracks over. Straps not joined to the rails blocked the
        rails' via stacks to TopMetal1.
      - high
-     - The partition's grid is Metal1 rails and TopMetal1 straps without
-       Metal5. This departs from the requirement of a Metal5 and TopMetal1
-       grid.
-     - partition global route (run R6) and static IR drop of the partition
-     - open: departs from the required grid. Global route without overflow
-       (run R6), IR drop planned.
+     - Metal1 rails and TopMetal1 straps, with 1.2 um Metal5 straps along
+       the middle of every fourteenth row, joined to TopMetal1 alone and
+       overlapping no rail.
+     - partition global and detailed route, and its static IR drop
+     - landed: 0 overflow and 0 violations (run R9), IR drop 0.060% (run
+       R10)
    * - S1
      - Address frame delimiters, CLOSE and DONE crossed in the event FIFO and
        overtook the data they delimit. After a 200-cycle credit pause an

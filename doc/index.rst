@@ -7,9 +7,10 @@ PRAIA-LL documents
    * - Document
      - Content
    * - *PRAIA-LL specification*
-     - structure, receive and transmit paths, clocks, resets, stop and
-       restart, floorplan and power grid, test and protocol models, budgets
-       with the measured figures of the run records
+     - structure, receive and transmit paths, clocks and the clock trees as
+       built, resets, stop and restart, floorplan and power grid, scan, test
+       and protocol models, budgets with the measured figures of the run
+       records, sign-off figures of both levels
    * - *PRAIA-LL interface*
      - ports, registers and the behaviour seen at them, connection rules and
        the router's obligations

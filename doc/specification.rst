@@ -14,7 +14,8 @@ the timing constraints in *PRAIA-LL timing constraints*.
 The tile has 17 memories and, as placed, 154,830 cells (run R3). It is
 hardened as a top ``praia_ll`` holding four identical partitions
 ``praia_quad``. The partition is hardened once and placed four times in the
-same orientation.
+same orientation. Both levels are routed and filled, and the top's GDS holds
+the partition's own (runs R10 and R11).
 
 .. list-table:: Levels
    :header-rows: 1
@@ -300,36 +301,133 @@ Core clock distribution
 ``core_clk`` and ``core_rst_n`` enter at the west end and must reach 16 read
 ports spread over 5.7 mm. Each partition reserves a street of 15.12 um (four
 rows, 650.16 to 665.28 um) at mid-height, which holds no cells and no supply
-vias. Its Metal5 belongs to the top. The partition's ``core_clk``,
-``core_rst_n``, ``scan_en`` and ``test_mode`` pins sit in the street at the
-partition's centre.
+vias. Its Metal5 belongs to the top, except within 24 um of the partition's
+centre, where the partition wires its street pins (``core_clk``,
+``core_rst_n``, ``scan_en`` and ``test_mode``). The four pins sit side by side
+on Metal5 at the centre, 6 um apart.
 
-The top routes a balanced one-dimensional tree along the street. It branches
-first in the channel between partitions 1 and 2, then in the channels between
-partitions 0 and 1 and between 2 and 3, and each of those branches feeds the
-centre pins of its two neighbours. Every partition pin thus sees the same
-wire length and buffer count. The top's own core registers are balanced to
-the same latency.
-
-At the slow corner the core clock reaches the port registers at 4.0 +/- 0.5
+At the slow corner the core clock must reach the port registers at 4.0 +/- 0.5
 ns, with at most 0.7 ns of skew over all core sinks of the tile and at most
 0.3 ns inside a partition. The 4.0 ns matches the delay with which the PHYs
 and the router see ``core_clk``, so the input and output slack of the core
 ports are equal (see `Port budgets`_). The statement of work allows up to 5.1
-ns of insertion.
+ns of insertion. Each phy's rx tree starts at its south pin and passes
+``praia_clock_mux`` and ``praia_clock_gate`` (sg13g2_slgcp_1), with at most
+2.7 ns of insertion and 0.5 ns of skew. The hclk tree lies in the west end,
+with at most 2.7 ns of insertion and 0.6 ns of skew.
 
-``core_rst_n`` and ``test_mode`` follow the street as a chain of four
-sg13g2_buf_16 repeaters, placed and fixed before global placement in a row
-just below the street's middle: one at the east edge of the west end and one
-in each channel. Partition ``q`` takes its pin from the segment that starts
-west of it, and the east column from the last segment. Each repeater drives
-about 0.41 pF, and the chain reaches the east column 3.76 ns after the pin
-with a worst slew of 1.35 ns against the limit of 2.51 ns (run R7).
+Inside the partition ``core_clk`` has one tree from its centre pin, in
+clusters of at most 8 sinks. Each rx multiplexer's test input hangs on that
+tree, so the four rx trees are built behind their multiplexers and gates as
+branches balanced to the core tree. In ``func`` that arc is disabled and each
+rx clock is timed from its own south pin.
 
-Each phy's rx tree starts at its south pin and passes ``praia_clock_mux`` and
-``praia_clock_gate`` (sg13g2_slgcp_1). Its insertion delay is at most 2.7 ns
-and its skew at most 0.5 ns. The hclk tree lies in the west end, with at most
-2.7 ns of insertion and 0.6 ns of skew.
+.. list-table:: Partition clock trees, slow corner, extracted wires (run R8)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Insertion (ns)
+     - Skew (ns)
+   * - ``core_clk``
+     - 4,509
+     - 1.59 to 1.72
+     - 0.129
+   * - ``rx_clk_0`` to ``rx_clk_3``
+     - 573 to 575 each
+     - 1.34 to 1.77
+     - 0.075 to 0.121
+
+Every memory's read clock ``B_CLK`` arrives 0.19 to 0.21 ns ahead of the
+earliest of its 32 capture registers, so the read loses nothing to the tree
+(see `Memory timing`_). ``scan_en`` reaches the scan flops through a tree of
+buffers and inverters with at most 8 loads a net. The partition as rebuilt in
+run R10 reaches its core registers 1.57 to 1.69 ns after the centre pin and
+its rx registers 1.44 to 1.73 ns after the south pins, and the top's trunk is
+balanced against those figures.
+
+The top drives the centre pins through a trunk in the street. The
+``core_clk`` pin and the root's ``praia_clock_mux`` sit together on the west
+edge, three rows above the street's middle. A sg13g2_buf_16 beside the mux
+drives the root's wire across the west end, behind a chain of sg13g2_buf_4
+delay stages that sets the shared latency. The pin was first placed 450 um
+from a mux at the west end's east edge, and the placement estimate of that
+wire came out 0.24 ns late against extraction. With pin and mux together the
+estimated and extracted arrivals at the centre pins agree within about 0.1
+ns. The trunk runs on Metal5 in the street, and its cells stand in the rows
+just above the street's middle.
+
+.. list-table:: Core clock trunk (run R11)
+   :header-rows: 1
+
+   * - Level
+     - Place
+     - Cells
+     - Drives
+   * - trunk 0
+     - west end, east edge
+     - one sg13g2_buf_16
+     - 1,523 um to the channel between partitions 0 and 1
+   * - trunk 1
+     - channel 0 and 1
+     - one sg13g2_buf_16
+     - 1,526 um to the channel between partitions 1 and 2
+   * - branch
+     - channel 1 and 2
+     - two sg13g2_buf_16
+     - 1,526 um west and 1,526 um east
+   * - leaves
+     - channels 0 and 1, 2 and 3
+     - four sg13g2_buf_16, and a fifth for the east column
+     - 760 or 766 um to the centre pins of the two neighbours
+
+Every centre pin is thus reached through four buffers and about 5,340 um of
+street wire, equal to within 6 um. The root's wire, the trunk, the branches
+and the east column's feed have twice the default width and spacing. The
+leaves keep the default rule, because a leaf at twice the spacing beside a
+``core_clk`` pin left a short between the nets of the next two street pins.
+
+The top's own core registers hang on two taps. The west tap is on the root,
+under a built tree. The east column's tap is the fifth leaf, under six
+sg13g2_buf_4 of at most 8 registers each, because the column's fence keeps a
+built tree's cells out. The tree stage sets the delay stages on placement
+estimates, first the root's until the centre pins see 4.0 ns less the
+partition's own insertion, then each tap's until its registers meet the
+partitions' registers on average. In shift the hclk multiplexer takes its
+clock from the west tap's tree. Taken from the root, the hclk registers
+shifted 1.7 ns ahead of the core registers and failed hold.
+
+.. list-table:: Top clock figures, slow corner, extracted wires (run R11)
+   :header-rows: 1
+
+   * - Point
+     - Figure
+     - Limit
+   * - partition centre pins
+     - 2.295 to 2.358 ns
+     - about 2.3 to 2.4 ns
+   * - partition registers
+     - 3.865 to 4.048 ns
+     - 4.0 +/- 0.5 ns
+   * - every core sink of the tile
+     - 3.855 to 4.048 ns, skew 0.193 ns
+     - insertion 5.1 ns, skew 0.7 ns
+   * - hclk registers
+     - 0.559 to 0.586 ns, skew 0.027 ns
+     - insertion 2.7 ns, skew 0.6 ns
+
+The error memory's clock arrives 0.262 ns ahead of the earliest of its 32
+capture registers.
+
+``core_rst_n``, ``test_mode`` and ``scan_en`` follow the street through
+sg13g2_buf_16 cells that are placed and fixed before global placement, in
+rows of their own just below the street's middle. At the west end's east edge
+and in each channel a repeater carries the net east, and a second cell beside
+it drives only the centre pin of the partition east of it. The east column's
+loads get a driver of their own, fed from the last repeater. Over a partition
+only the street's Metal5 is free, and a net that both passed a partition's
+centre pins and joined one of them had to cross the other pins' access there,
+which left shorts at the first detailed route (run R11).
 
 Resets
 ------
@@ -559,9 +657,11 @@ logic, error memory, AHB-Lite port and clock root), partition 0, a channel,
 partition 1, a channel, partition 2, a channel, partition 3 and the east
 column. The partitions abut the north and south die edges, so their north
 and south pins are the tile's pins. Channels and the east column hold only
-street repeaters, ring wiring, the ``quad_id`` tie cells and the ring's
-closure (``u_ring_turn``, fenced in the east column). The outline is derived
-in `Utilization and outline`_ and is provisional until RTL freeze.
+the street's repeaters and pin drivers, the core trunk's cells, ring wiring,
+the ``quad_id`` tie cells and the ring's closure (``u_ring_turn``, fenced in
+the east column). A cell that drives only the east column joins its fence,
+from as far as the channel before it. The outline is derived in `Utilization
+and outline`_ and is provisional until RTL freeze.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -588,13 +688,20 @@ in `Utilization and outline`_ and is provisional until RTL freeze.
      - about 218 um
    * - street
      - 15.12 um at mid-height, 650.16 to 665.28 um
-   * - 1P memory in the west end (upright)
-     - 416.64 x 118.78 um
+   * - 1P memory, west end's south corner (MX)
+     - 416.64 x 118.78 um, 20 um from the west edge and 10 um from the south
+       edge
 
 The top has no core margin, since the partitions reach the die edges. The
 partition's core margins keep its rows on the 3.78 um row grid, which starts
 at the die origin, and its west edge on the 0.48 um site grid, so that the
 cells' pins lie on the Metal2 and Metal4 tracks.
+
+The 1P memory is mirrored (MX) so that its pin edge faces north onto its
+logic. At mid-height it split the west end's logic in two halves, joined only
+through the gaps of 20 and 25 um beside it, and the top's global route did not
+close (run R11). With the memory in the south corner the logic above it is
+one block, and the top routes globally without overflow.
 
 Partition
 ~~~~~~~~~
@@ -619,9 +726,10 @@ fallback, one column of four upright memories at the partition's west side
 and a wider partition, was not needed.
 
 The partition routes globally without overflow at the outline above (run
-R6). Its tightest gcells are 82% full, Metal2 and Metal4 are 42% and 32%
-used, and the wire length is 2,853,722 um. Detailed routing of the partition
-and the top's global route have not yet been run.
+R6). Routed with its clock trees and repair, Metal2 is 44% used and the
+tightest gcell 83% full, and detailed routing ends with no violation, the
+turned memories' pins included (run R8). The rebuilt partition routes without
+violation as well (run R10).
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -643,8 +751,16 @@ and the top's global route have not yet been run.
      - ``ring_east_out``, ``ring_west_in``
      - none
    * - street (Metal5)
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, 6 um apart
      - none
+
+A top port that is wired to a single partition pin is placed exactly over
+that pin. The top's ``core_clk`` pin is on the west edge, three rows above the
+street's middle, beside the root multiplexer. The top's north pins over the
+west end keep 2 um clear of each TopMetal1 strap's edge. At the top the rows
+reach the die edge, so the supply stacks on the edge rail stand under the
+straps, and before this clearance they had shorted eight ``opn_*`` pins (run
+R11).
 
 Power grid
 ~~~~~~~~~~
@@ -662,13 +778,15 @@ Power grid
      - signals
      - signals in the west end and channels
    * - Metal5
-     - signals, except in the street, and no supply
+     - signals, supply straps (1.2 um at 52.92 um pitch) along the middle of
+       every fourteenth row, joined to TopMetal1 alone, none over the
+       memories or in the street
      - signals, the street over the partitions, supply straps (2.0 um at
-       50.4 um pitch) over the upright 1P memory
+       50.4 um pitch) over the 1P memory
    * - TopMetal1
      - supply straps (2.2 um at 37.8 um pitch, 0.95 um off the first
-       memory's west edge), power pins, via stacks down to the rails and to
-       the turned memories' Metal4 supply pins
+       memory's west edge), power pins, via stacks down to the rails, to the
+       Metal5 straps and to the turned memories' Metal4 supply pins
      - signals, supply straps (2.2 um at 37.8 um pitch) in the west end and
        channels
    * - TopMetal2
@@ -676,21 +794,30 @@ Power grid
      - supply straps (10 um at 60 um pitch), fed only at both ends on the
        west and east die edges, joined to the partitions' TopMetal1 pins
 
-The partition's grid is Metal1 rails joined to TopMetal1 straps by via
-stacks. It carries no Metal5 supply. A Metal5 strap laid over a rail of its
-own net and joined to it makes the grid generator stack vias along the whole
-overlap, a wall 0.44 um wide on Metal2 to Metal4 that no north-south wire
-can cross. With such straps every 52.92 um the partition did not route
-globally (28,869 tracks over, run R6). Straps that are not joined to the
-rails block the rails' via stacks to TopMetal1 near them instead (runs R1 and
-R3), because Metal1 and Metal5 both run east-west. The TopMetal1 strap offset
-keeps every memory halo and row end about 1 um clear of a strap, since the
-memories repeat every 371.52 um, 12.42 um off the strap pitch.
+The partition's grid is Metal1 rails and Metal5 straps, each joined to the
+TopMetal1 straps by via stacks. The Metal5 straps run along the middle of a
+row, every fourteenth row from the eighth, and overlap no rail. A strap laid
+over a rail of its own net and joined to it makes the grid generator stack
+vias along the whole overlap, a wall 0.44 um wide on Metal2 to Metal4 that no
+north-south wire can cross, and with such straps every 52.92 um the partition
+did not route globally (28,869 tracks over, run R6). A strap over a rail and
+not joined to it blocks the rail's via stacks to TopMetal1 instead (runs R1
+and R3), because Metal1 and Metal5 both run east-west. Along the middle of a
+row a strap leaves every rail its stack and Metal2 to Metal4 free beneath it.
+The partition still routes globally without overflow, and its detailed route
+ends without violation (run R9).
 
-The requirement puts the partition's grid on Metal5 and TopMetal1. The grid
-as built departs from it, and this is an open item, listed in *PRAIA-LL
-design review* as R13. The static IR drop of the grid without Metal5 has not
-yet been run.
+The Metal5 straps are cut at the memories' grids and halos, so each slice's
+logic column has its own pieces, each crossing several TopMetal1 straps. The
+street has no Metal5 supply and no supply via, since its Metal5 is the top's.
+The TopMetal1 strap offset keeps every memory halo and row end about 1 um
+clear of a strap, since the memories repeat every 371.52 um, 12.42 um off the
+strap pitch.
+
+The grid meets the requirement of a Metal5 and TopMetal1 grid in the
+partition. No rail joins the Metal5 straps, so they carry no rail current, and
+the rails draw their supply through the stacks to TopMetal1. The partition's
+static IR drop is given in `IR drop`_.
 
 Test
 ----
@@ -698,15 +825,92 @@ Test
 Scan covers every flop in every domain. Each partition has 8 chains with
 ports on its south edge (``scan_in`` and ``scan_out`` bit ``4+8q+c`` for
 chain ``c`` of partition ``q``), and the top has 4 chains (bits 3:0) on the
-west edge. A partition's chains hold 847 or 848 flops each (run R6). Each
-chain runs as a serpentine over bands of eight rows within one slice and one
-clock domain, so only the chain ends reach far.
+west edge. A partition's chains hold 861 to 863 flops each, with 16 lockup
+latches in all (run R10). Each chain runs as a serpentine over bands of eight
+rows within one slice and one clock domain, so only the chain ends reach far.
+The top orders its flops through the west end first and its fenced east
+column last, so that a chain crosses the die once rather than in every band of
+rows.
 
 In shift every domain runs on ``scan_clk``, but through different trees. A
 chain that passes from one clock domain to another therefore passes a lockup
 latch, transparent while its clock is low, which gives the hold check half a
-shift period. No chain ends on the first stage of a synchronizer, to avoid
-loading that stage with the scan-out wire and port.
+shift period.
+
+Each synchronizer bit enters a chain as one unit, stage 0 then stage 1, at the
+place where its first stage falls in the order, and chains are cut only
+between units. A first stage thus drives exactly the D and scan input of its
+second stage. The first stages' output nets are kept from the stitch on,
+because routed hold repair had once put a buffer on a second stage's scan
+input off the first stage's output, and the fill stage checks every unit again.
+Each chain ends on a ``core_clk`` flop that is neither a synchronizer's first
+stage nor a port driver, because the func constraints time ``scan_out`` on
+``core_clk``.
+
+.. list-table:: Partition scan chains (run R10)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockups
+     - Domains in order
+   * - 0
+     - 862
+     - 2
+     - rx 0 gated, rx 1 gated, core
+   * - 1, 2
+     - 862
+     - 0
+     - core
+   * - 3
+     - 862
+     - 2
+     - core, rx 1 gated, core
+   * - 4
+     - 861
+     - 9
+     - rx 0 to 3, gated and raw, then core
+   * - 5
+     - 863
+     - 0
+     - core
+   * - 6
+     - 861
+     - 0
+     - core
+   * - 7
+     - 862
+     - 3
+     - core, rx 3 gated, rx 2 gated, core
+
+Two checks run in four-state simulation. The scan shift check, described in
+*Scan shift through the partition's chains*, shifts a random stream through
+every chain of a netlist in shift mode and passes a chain only when the stream
+reappears after exactly its stitched length. It also counts the lockup latches
+against the stitch report. The four-state check, described in *Control
+outputs from x after reset*, starts the RTL or a netlist with every register
+and memory at x, releases the resets and requires every control output to be
+0 or 1 for 600 core cycles.
+
+.. list-table:: Netlist checks
+   :header-rows: 1
+
+   * - Check
+     - Design
+     - Result
+   * - scan shift
+     - ``praia_quad``, placed and routed
+     - all 8 chains at their stitched lengths, 1,855 shifts, 16 lockups
+       (run R10)
+   * - four-state
+     - RTL of ``praia_ll`` and ``praia_quad``, ``praia_quad`` placed and
+       routed
+     - every control output known from 4 core cycles after the release
+
+Neither check has yet been run on a netlist of the top. The scan shift check
+has no file list for it.
+
+The testbench exercises the RTL of the tile in the runs below.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -854,6 +1058,14 @@ run record that gives it:
    * - R7
      - *R7: placed timing with the planned clock latency, and the top's street
        repeaters*
+   * - R8
+     - *R8: clock trees, repair and route of the partition*
+   * - R9
+     - *R9: Metal5 straps in the partition grid*
+   * - R10
+     - *R10: sign-off findings on the routed partition*
+   * - R11
+     - *R11: the top's core clock trunk, route and GDS*
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -951,7 +1163,9 @@ slice's quarter of the edge, 2 um in from its ends, one pin to a slot in name
 order, alternating between Metal2 and Metal4. A slot is (371.52 - 4) / 80 =
 4.59 um on the south edge and (371.52 - 4) / 75 = 4.90 um on the north edge,
 with each pin on the 0.48 um track nearest its slot's centre. The west edge
-carries 102 pins on Metal3 over 1,315 um.
+carries 102 pins on Metal3 over 1,315 um. On the west end's north edge the
+clearance beside the TopMetal1 straps (see `Partition`_) takes 6.2 um of every
+18.9 um, which leaves about 315 um for the 105 pins, about 3.0 um a pin.
 
 Memory timing
 ~~~~~~~~~~~~~
@@ -1012,7 +1226,8 @@ The router and the PHYs see ``core_clk`` 4.0 ns after this block's pin, so
 their delays are moved by 4.0 ns to refer to the pin. Where the statement of
 work gives one figure, it is both the minimum and the maximum delay. Every
 input is driven by sg13g2_buf_2 and every output drives 20 fF. Let ``L`` be
-the core clock's insertion at the port register (4.0 +/- 0.5 ns).
+the core clock's insertion at the port register (4.0 +/- 0.5 ns). As built
+it is 3.865 to 4.048 ns in the partitions (run R11).
 
 .. list-table:: Core-clock port budgets
    :header-rows: 1
@@ -1091,18 +1306,110 @@ cells deep, with +0.335 ns at ``HOLD_DEPTH`` = 8 (run R4), and it is the
 first to watch as wires grow. The top's ports meet with room at the planned
 insertion: the OPEN responses at +2.27 ns and the OPEN requests at +2.09 ns.
 
-Ten register paths of ``praia_open_arbiter`` miss the target, and their slack
-moves between +0.14 and -0.37 ns with where the placer puts the request
-table. They find the first pending phy after ``last`` and select its entry
-in 16:1 multiplexers in one cycle. A one-hot grant with AND-OR selection of
-the table, or a register on the pick ahead of the multiplexers (one more
-cycle to the OPEN bus), takes them well inside the period. Timing repair at
-the same placement left every register path with at least +0.59 ns (run R4).
-This is open.
+At that placement ten register paths of ``praia_open_arbiter`` missed the
+target, because they found the first pending phy after ``last`` and selected
+its entry in 16:1 multiplexers in one cycle. The arbiter now decides its round
+robin a cycle ahead as a one-hot grant and selects the table with AND-OR
+logic, one cycle more on the OPEN bus. The routed top's register paths have
++0.615 ns of setup (run R11).
 
 Hold at ideal clocks misses at the memories' ``A_DIN`` and ``B_ADDR`` pins in
 the partition and at the ``opn_req_*`` outputs of the top, which hold repair
-after the clock tree mends (see `Memory timing`_).
+after the clock tree mends (see `Hold repair`_).
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at the slow and fast corners after the clock tree, on
+placement estimates, to a margin of 0.1 ns. The routed wires are faster than
+the estimates, so the routed layout is repaired once more on wires extracted
+with the kit's rules, and the changed nets are routed again. Before repair the
+partition's worst hold is the memories' input hold (``A_DIN``, ``A_ADDR``,
+``B_ADDR``) at the slow corner, and the rx pin registers and ring outputs at
+the fast corner. The routed repair adds 427 hold buffers and routes 748 nets
+again.
+
+.. list-table:: Partition hold and setup through the flow (run R8)
+   :header-rows: 1
+
+   * - Point
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Hold, fast (ns)
+   * - after the tree, before repair
+     - +0.230
+     - -1.110
+     - -0.330
+   * - after repair, placement estimates
+     - +0.672
+     - +0.139
+     - +0.100
+   * - detailed routes, extracted
+     - +0.694
+     - -0.051
+     - +0.004
+   * - after the routed repair
+     - +0.694
+     - +0.303
+     - +0.111
+
+Sign-off
+~~~~~~~~
+
+Both levels were taken through the sign-off items below on their routed and
+filled layouts. The top's figures are timed on the partitions' Liberty views,
+one a corner.
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - Item
+     - ``praia_quad`` (run R10)
+     - ``praia_ll`` (run R11)
+   * - setup
+     - +0.659 ns
+     - +0.025 ns, a port path into a partition (``rtr_tx_data[73]``), and
+       +0.615 ns on the top's register paths
+   * - hold
+     - +0.102 ns
+     - +0.015 ns, a partition output straight to a port in shift
+       (``phy_tx_data[173]``)
+   * - parasitics
+     - every loaded net extracted (39,125)
+     - not run
+   * - power
+     - 100.52 mW
+     - not run
+   * - static IR drop
+     - 0.060% on VDD, 0.046% on VSS, against 2.0%
+     - not run
+   * - DRC
+     - no marker on 862 rules
+     - the place-and-route DRC check only, 0 violations
+   * - LVS
+     - clean on the layout before the changes of run R10, not repeated
+     - not run
+   * - electrical
+     - pass
+     - fails ``port_buffers`` on 2,464 ports
+   * - equivalence, routed netlist to RTL
+     - equal with ``scan_en`` and ``test_mode`` at 0
+     - equal with the partitions as black boxes and scan held off
+
+In shift the partition has +17.51 ns of setup. The top's clock item passes,
+and so do hold and port skew in shift once the hclk multiplexer takes its
+shift clock from the west tap. The partition's crossings and structure items
+pass but for rows of their pending list that have nothing left to hold open.
+
+The top's ``port_buffers`` item fails because its ports lie on partition
+pins. The partitions reach both long die edges, so each such port sits on the
+pin itself and no cell of the top can stand between. Each partition buffers
+its own ports next to its pins (sg13g2_buf_2, 793 ports kept with their
+buffer from detailed placement on), and the top puts neither buffer nor diode
+on those ports.
+
+A whole sign-off run of the top has not yet been made. Timing flat across the
+hierarchy, the top's IR drop and the top's LVS are not yet run.
 
 Receive input hold
 ~~~~~~~~~~~~~~~~~~
@@ -1115,7 +1422,9 @@ about ``L_rx`` (fast) - 0.35 ns of delay before its register. Setup leaves
 the slow corner. Because the slow corner is about 2.3 times slower than the
 fast one, an rx insertion of 2.7 ns at slow (about 1.2 ns at fast) needs
 about 0.85 ns of input delay at fast, about 2 ns at slow, which the setup
-window of about 6 ns holds.
+window of about 6 ns holds. As built the rx trees reach their registers in
+1.34 to 1.77 ns at the slow corner (run R8), and the routed hold repair meets
+hold at the rx pin registers.
 
 Buffer depth
 ~~~~~~~~~~~~
@@ -1138,8 +1447,10 @@ The limit of 3% per rail is shared between the levels, since their drops add
 along the path from the die edge to a cell. A partition gets 2.0% from its
 TopMetal1 pins to its rails. The top gets 1.0% from the TopMetal2 straps,
 which are fed only at the west and east die edges, to the partition pins. The
-longest strap run is to the middle of the die, about 3,300 um. Neither share
-has yet been checked.
+longest strap run is to the middle of the die, about 3,300 um. The routed
+partition's static drop is 0.060% on VDD and 0.046% on VSS (run R10). The
+top's TopMetal2 straps are fed at their 44 ends on the two die edges, and the
+top's drop has not yet been run.
 
 Placed cells and HOLD_DEPTH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
