@@ -32,9 +32,9 @@ folder is ``build/checks/scan_LEVEL_NAME``.
 Result
 ------
 
-The placed and routed netlists of the current run (chains of 861 and 862
-flops, 6,895 flops and 14 lockups) both fail in chain 4. The same happened in
-chains 3 and 4 of the previous run (848 and 849 flops).
+The first placed and routed netlists (chains of 861 and 862 flops, 6,895
+flops and 14 lockups) both failed in chain 4, and an earlier layout in chains
+3 and 4:
 
 .. code-block:: text
 
@@ -43,19 +43,28 @@ chains 3 and 4 of the previous run (848 and 849 flops).
        4     862     -1        1
    ERROR: chain 4: pattern never seen at scan_out; best delay 862 matches 489 of 926 bits
 
-The cause is in ``praia_rx_clock_ctrl``. The two reset synchronizers of each
-phy take their reset from chain flops that are not held in test mode:
+The cause was in ``praia_rx_clock_ctrl``. The two reset synchronizers of each
+phy took their reset from chain flops that test mode did not hold:
 ``u_raw_reset_sync`` from ``core_rst_n & force_stop_n`` and
 ``u_rx_reset_sync`` from ``core_rst_n & rx_reset_hold_n``. While shifting, a
-0 that passes ``force_stop_n`` or ``rx_reset_hold_n`` clears the
-synchronizer's two stages asynchronously, so the chain through them loses
-bits. Which chains fail depends on where these 16 flops and their two
-drivers lie. Seeds 1 to 5 all failed chain 4 of the current run.
+0 that passed ``force_stop_n`` or ``rx_reset_hold_n`` cleared the
+synchronizer's two stages asynchronously, so the chain through them lost
+bits. A copy of each netlist with the reset pins of those 16 flops tied high
+passed on all chains, which confirmed the cause. The RTL now masks both
+requests with ``test_mode``.
 
-A copy of each netlist with the reset pins of those 16 flops tied high passes
-on all chains, which confirms the cause. Holding both resets inactive in test
-mode, as ``rx_rst_n`` and ``raw_rst_n`` already are, is expected to clear it.
-This is left to the RTL.
+On the routed partition of *R10: sign-off findings on the routed partition* (chains of 861
+to 863 flops, 16 lockups, each synchronizer bit stitched as one unit) all
+eight chains shift:
+
+.. code-block:: text
+
+   netlist.v: 16 lockup latches, 16 in scan_chains.txt
+   chain  length  delay  unknown
+       0     862    862        0
+       4     861    861        0
+       5     863    863        0
+   scan shift passed: 8 chains, 1855 shifts
 
 .. list-table::
    :header-rows: 1
@@ -63,18 +72,18 @@ This is left to the RTL.
    * - Netlist
      - Chains passed
      - Time
-   * - ``6_detail_place``
+   * - ``6_detail_place``, before the RTL fix
      - 7 of 8 (chain 4 fails)
      - 0.6 s
-   * - ``final``
+   * - ``final``, before the RTL fix
      - 7 of 8 (chain 4 fails)
-     - 0.7 s
-   * - ``6_detail_place``, 16 synchronizer resets tied high
-     - 8 of 8
      - 0.7 s
    * - ``final``, 16 synchronizer resets tied high
      - 8 of 8
      - 0.7 s
+   * - ``final`` of R10, after the RTL fix
+     - 8 of 8
+     - 1 s
 
 Times are wall time of the whole target, the netlist written from the
 database included, for 1,853 shifts.
