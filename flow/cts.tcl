@@ -35,7 +35,7 @@ if {[llength $partitions] == 0} {
 
     proc new_clock_buffer {name master input x row} {
         set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-        set net [odb::dbNet_create [ord::get_db_block] $name]
+        set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
         $net setSigType CLOCK
         [$inst findITerm A] connect $input
         [$inst findITerm X] connect $net
@@ -186,7 +186,7 @@ if {[llength $partitions] == 0} {
             set owner [$driver getInst]
             $owner setDoNotTouch 0
             insert_buffer -net [[$driver getNet] getName] -buffer_cell $::clock_delay_buffer -buffer_name ${prefix}_$count \
-                -net_name ${prefix}_$count
+                -net_name ${prefix}_${count}_out
             $owner setDoNotTouch 1
             foreach iterm [[$driver getNet] getITerms] {
                 if {$iterm ne $driver} {
@@ -207,7 +207,7 @@ if {[llength $partitions] == 0} {
     # root's stages stand between the two
     $mux setDoNotTouch 0
     insert_buffer -net [[[$mux findITerm X] getNet] getName] -buffer_cell $trunk_buffer -buffer_name core_root_drive \
-        -net_name core_root_drive
+        -net_name core_root_drive_out
     $mux setDoNotTouch 1
     set root_drive [[lindex [lsearch -all -inline -not [[[$mux findITerm X] getNet] getITerms] [$mux findITerm X]] 0] getInst]
     set root_x [expr {[microns [[$mux getBBox] xMax]] + 1.0}]

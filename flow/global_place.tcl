@@ -28,7 +28,7 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
 
     proc street_cell {name input x row} {
         set inst [odb::dbInst_create [ord::get_db_block] $::repeater $name]
-        set net [odb::dbNet_create [ord::get_db_block] $name]
+        set net [odb::dbNet_create [ord::get_db_block] ${name}_out]
         [$inst findITerm A] connect $input
         [$inst findITerm X] connect $net
         $inst setOrient [dict get $::row_orient $row]
