@@ -21,7 +21,7 @@ module praia_phy_agent #(
       #(t - $realtime);
   endtask
 
-  // one clean period from a rising edge to the next falling edge
+  // one clean period, from a rising edge to just after the next falling edge
   task automatic clean_cycle(bit counted);
     word_t word;
     real period;
@@ -30,10 +30,16 @@ module praia_phy_agent #(
     clock = 1'b1;
     wait_until(edge_ns + 1.0);
     word = lane.next_word(edge_ns + period, counted);
-    data = word.data;
-    k = word.k;
+
+    // The dword is valid only around the rising edge that takes it. Its complement
+    // is driven through the high phase, so that sampling on a falling edge shows.
+    data = ~word.data;
+    k = ~word.k;
     wait_until(edge_ns + period / 2.0);
     clock = 1'b0;
+    wait_until(edge_ns + period / 2.0 + 1.0);
+    data = word.data;
+    k = word.k;
     edge_ns = edge_ns + period;
   endtask
 

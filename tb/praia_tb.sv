@@ -586,10 +586,12 @@ module praia_tb;
     core_rst_n = 1'b1;
   endtask
 
-  task automatic assert_hreset(int length);
+  // the bus drives no write data while in reset, so the data lines change as it asserts
+  task automatic assert_hreset(int length, real offset_ns = 0.4);
     @(posedge hclk);
-    #0.4;
+    #(offset_ns);
     hresetn = 1'b0;
+    ahb_hwdata = ~ahb_hwdata;
     repeat (length)
       @(posedge hclk);
     #1.0;
@@ -627,6 +629,8 @@ module praia_tb;
     end
   endtask
 
+  longint release_cycle = 0;
+
   task automatic start(logic [15:0] run, logic [15:0] rate_3g);
     core_rst_n = 1'b0;
     hresetn = 1'b0;
@@ -637,6 +641,7 @@ module praia_tb;
     @(posedge core_clk);
     #1.0;
     core_rst_n = 1'b1;
+    release_cycle = cycle;
     core_checks = 1;
     last_given = -1;
     foreach (lanes[phy])

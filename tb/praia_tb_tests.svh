@@ -212,6 +212,24 @@
       reg_write(REG_SETPOINT, 32'(6 + delay % 6));
       reg_expect(REG_SETPOINT, 6 + delay % 6, 32'hF);
     end
+
+    // The same late in the cycle. A reset 7 ns after the request rises lets the core
+    // side take the request, and the write data must still be the one of the transfer.
+    reg_write(REG_SETPOINT, 3);
+    for (int delay = 0; delay < 6; delay++) begin
+      fork
+        reg_write(REG_SETPOINT, 32'(6 + delay), 1);
+        begin
+          repeat (delay)
+            @(posedge hclk);
+          assert_hreset(3, 7.0);
+        end
+      join
+      ahb_start_now = 1;
+      check_setpoint_after_reset(delay == 0 ? 3 : 5 + delay, 6 + delay);
+      reg_write(REG_SETPOINT, 32'(6 + delay));
+      reg_expect(REG_SETPOINT, 6 + delay, 32'hF);
+    end
     reg_write(REG_SETPOINT, 4);
 
     // core reset in every cycle of a stop
@@ -698,15 +716,37 @@
     core_cycles(300);
     reg_expect(stop_count_address(12), 1);
     reg_expect(REG_IRQ_STATUS, 32'h0000_1000, 32'h0000_1000);
+
+    // BREAKs on every phy of partitions 1 to 3 keep all three offering in every slot that
+    // they may take. Partition 0 still has its own slots, so the errors of phy 1 reach
+    // their counters while the load goes on.
+    traffic(16'hFFFF, 0);
+    set_run(16'hFFFF);
+    core_cycles(400);
+    for (int phy = 4; phy < 16; phy++)
+      repeat (150) begin
+        lanes[phy].put_primitive(PRIM_BREAK);
+        repeat (7)
+          lanes[phy].put_idle();
+      end
+    core_cycles(200);
+    repeat (5)
+      lanes[1].put(32'h0000_10BD, 4'b0001);
+    lanes[1].put_primitive(PRIM_EOF);
+    core_cycles(300);
+    check_counters(1, 16'hFFFF);
+    if (lanes[4].words.size() < 100)
+      fail("BREAK load on partitions 1 to 3 ended before the counters of phy 1 were read");
     drain();
   endtask
 
   // one each of eight counters: crc, invalid, address frame, NAK, frame, CLOSE, DONE, delimiter
-  function automatic void put_counter_load(praia_lane lane);
+  function automatic void put_counter_load(praia_lane lane, bit with_nak = 1);
     lane.put_data_frame(2, 1);
     lane.put(32'h0000_10BD, 4'b0001);
     lane.put_open(64'h5000_0000_0000_00E0, RATE_6G, 4'h1, 16'h00E0, 4'h2);
-    lane.put_primitive(PRIM_NAK);
+    if (with_nak)
+      lane.put_primitive(PRIM_NAK);
     lane.put_primitive(PRIM_CLOSE);
     lane.put_primitive(PRIM_DONE);
     lane.put_primitive(PRIM_EOF);
@@ -719,6 +759,30 @@
     lanes[15].period_ns = 6.666 / 1.03;
     start(16'hFFFF, 16'h0);
     traffic(16'hFFFF, 0);
+
+    // Errors on every phy while the counters are still being cleared. They must wait in
+    // the partitions until the clear is done, because the queue at the counters holds only 8.
+    // The load carries no event, so that the BREAK below stays the first one.
+    for (int guard = 0; guard < 200; guard++) begin
+      bit all_delivering;
+      all_delivering = 1;
+      foreach (lanes[phy])
+        if (lanes[phy].delivered == 0)
+          all_delivering = 0;
+      if (all_delivering)
+        break;
+      core_cycles(1);
+    end
+    foreach (lanes[phy]) begin
+      int saved;
+      saved = lanes[phy].event_percent;
+      lanes[phy].event_percent = 0;
+      put_counter_load(lanes[phy], 0);
+      lanes[phy].event_percent = saved;
+    end
+    $display("counter load put %0d cycles after the core reset", cycle - release_cycle);
+    if (cycle - release_cycle > 150)
+      fail($sformatf("counter load put %0d cycles after the core reset, too late for the clear", cycle - release_cycle));
     core_cycles(600);
 
     // a BREAK as the first event of the run, frames after it
@@ -817,7 +881,20 @@
       lanes[group[i]].lossy = 1;
       lanes[group[i]].pause_left = 700;
     end
-    core_cycles(900);
+
+    // phy 3 overflows ten times, with the read pointer stopped at another place each time
+    lanes[3].frame_percent = 100;
+    lanes[3].event_percent = 0;
+    lanes[3].traffic = 1;
+    lanes[3].lossy = 1;
+    lanes[3].pause_left = 300;
+    core_cycles(300);
+    for (int round = 0; round < 9; round++) begin
+      core_cycles(random_range(1, 6));
+      lanes[3].pause_left = 50;
+      core_cycles(50);
+    end
+    core_cycles(100);
     drain();
     foreach (group[i]) begin
       praia_lane lane;
@@ -838,8 +915,15 @@
       reg_write(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
       reg_expect(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
     end
+    // Where an overflow drops an SOF and keeps the dwords after it, those are idle dwords
+    // as delivered and may be removed uncounted, so the count is bounded from above only.
+    reg_read(counter_address(3, ERR_OVERFLOW), value);
+    if (value == 0 || longint'(value) > lanes[3].overflow_lost)
+      fail($sformatf("phy 3 overflow count %0d, %0d dwords lost", value, lanes[3].overflow_lost));
     for (int phy = 0; phy < 16; phy++)
-      if (phy % 5 != 0)
+      if (phy == 3)
+        check_counters(phy, 16'hFBFB, 0, 0);
+      else if (phy % 5 != 0)
         check_counters(phy, 16'hFFFF, 0, 0);
     lanes[15].model.events.delete();
   endtask
