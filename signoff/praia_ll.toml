@@ -39,6 +39,7 @@ output_ns = [5.0, 5.0]
 name = "hresetn"
 modes = ["func"]
 input_ns = [5.0, 5.0]
+against = "pin"
 
 # shift: the tester at 25 MHz, and the functional ports idle under the same budget
 [[timing.port]]
@@ -53,6 +54,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS bit 0 tells SEQ from NONSEQ, which a slave that answers every transfer alike does not need"
 
 [[allow]]
 what = "latch"
@@ -90,6 +96,13 @@ reason = "address and write data of a register access, held on hclk while the sy
 scheme = "qualified"
 from = ["u_ahb_regs.rdata_core*"]
 reason = "read data, held on core while the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["g_quad*"]
+modes = ["func"]
+reason = "each partition releases the core reset through its own synchronizer at its centre, which the partition's own crossings check judges"
 
 [[crossing]]
 scheme = "reset"

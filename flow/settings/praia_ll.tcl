@@ -65,7 +65,7 @@ set metal5_strap_pitch 50.4
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 37.8
 set topmetal1_sram_offset 9.45
-set topmetal2_strap_width 10.0
+set topmetal2_strap_width 20.0
 set topmetal2_strap_pitch 60.0
 set topmetal2_feed_length 10.0
 
