@@ -107,3 +107,60 @@ endif
 	    $(SRAM_MODELS) $(CELL_MODELS) -f design.f)
 
 .PHONY: scan_shift xprop
+
+# flat timing and clock targets across the top and its four partitions, on routed netlists and on wires extracted
+# at each corner's RC
+FLAT_DIR ?= $(REPO_DIR)/build/flat
+FLAT_PARTITION ?= praia_quad
+FLAT_TOP ?= praia_ll
+FLAT_CORNERS ?= slow fast
+FLAT_MODES ?= func shift
+FLAT_SRAMS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+FLAT_PARTITION_NETLIST ?= $(REPO_DIR)/build/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).v
+FLAT_TOP_NETLIST ?= $(REPO_DIR)/build/$(FLAT_TOP)/views/$(FLAT_TOP).v
+FLAT_TOP_SDC ?= $(REPO_DIR)/constraints/$(FLAT_TOP).sdc
+FLAT_SCRIPT := $(REPO_DIR)/scripts/timing/flat_timing.tcl
+FLAT_SETTINGS = FLAT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MASTERS="$(FLAT_SRAMS)" \
+    FLAT_PARTITION=$(FLAT_PARTITION) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SDC=$(FLAT_TOP_SDC)
+FLAT_SPEF := $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(level)_$(corner).spef))
+
+# the routed netlists are the views', written from the filled layout; synth.v is the synthesized one
+$(FLAT_SPEF): $(FLAT_DIR)/%.spef: $(REPO_DIR)/build/$(FLAT_PARTITION)/final.def $(REPO_DIR)/build/$(FLAT_TOP)/final.def $(FLAT_SCRIPT)
+	@mkdir -p $(FLAT_DIR)
+	@rm -f $@
+	$(FLAT_SETTINGS) FLAT_STEP=extract FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_EXTRACT_LEVEL=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
+	    FLAT_EXTRACT_DEF=$(REPO_DIR)/build/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*)/final.def \
+	    FLAT_PARTITION_LEF=$(REPO_DIR)/build/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).lef \
+	    $(EXTRACT_RUN) $(FLAT_SCRIPT) > $(FLAT_DIR)/$*_extract.log 2>&1 || { tail -5 $(FLAT_DIR)/$*_extract.log; exit 1; }
+	@test -s $@ || { echo "no parasitics written to $@"; exit 1; }
+
+# every session must leave each section of its report, or it fails as a miss does
+FLAT_SECTIONS := annotation setup hold boundary_setup boundary_hold summary
+CLOCK_SECTIONS := annotation core partitions ports rx hclk summary
+# $(call flat_session,SCRIPT,REPORT,SECTIONS,SETTINGS)
+define flat_session
+	rm -f $(2); \
+	$(FLAT_SETTINGS) $(4) $(PNR_RUN) $(1) > $(basename $(2)).log 2>&1 || status=1; \
+	grep -E '^(flat timing|clock targets|fail:|Error)' $(basename $(2)).log; \
+	for section in $(3); do \
+	  grep -qx "section $$(echo $$section | tr _ ' ')" $(2) 2>/dev/null || { echo "$(notdir $(2)): no section $$section"; status=1; }; \
+	done
+endef
+
+flat_timing: $(FLAT_SPEF)
+	@status=0; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,$(FLAT_SCRIPT),$(FLAT_DIR)/timing_$${mode}_$${corner}.rpt,$(FLAT_SECTIONS),SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner); \
+	done; done; \
+	grep -h -E '^(func|shift) ' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/timing_$(mode)_$(corner).rpt)) 2>/dev/null; \
+	echo "flat_timing: exit $$status"; exit $$status
+
+clock_targets: $(FLAT_SPEF)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,$(REPO_DIR)/scripts/timing/clock_targets.tcl,$(FLAT_DIR)/clocks_$${corner}.rpt,$(CLOCK_SECTIONS),FLAT_CORNER=$$corner); \
+	done; \
+	echo "clock_targets: exit $$status"; exit $$status
+
+.PHONY: flat_timing clock_targets
