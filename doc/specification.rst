@@ -584,8 +584,8 @@ its read side three core cycles after the stop request falls. At 3 Gb/s the
 receive domain leaves reset later than the request falls, and the three
 cycles let its first gated edges clear the pointers that the read side
 samples. The first dword received reaches the router within 60 core cycles of
-lock rising. The restart run measures 22.3 core cycles at worst over 200
-stops.
+lock rising. The restart run of the partition's sign-off measures 23.2 core
+cycles at worst over 200 stops.
 
 .. list-table:: Restart budget, core cycles from lock rising
    :header-rows: 1
@@ -618,11 +618,11 @@ stops.
      - 20
      - 29
    * - measured worst (restart run), against 60
-     - 22.3
+     - 23.2
      - not measured
 
 The stages are estimates. The measured worst exceeds their sum at 6 Gb/s
-by 2.3 cycles and stays well inside the limit.
+by 3.2 cycles and stays well inside the limit.
 
 Contract breaches
 ~~~~~~~~~~~~~~~~~
