@@ -100,11 +100,13 @@ module praia_ahb_regs (
     .data_out(busy_h)
   );
 
-  // cleared by the core reset only, so that an hclk reset alone does not refuse accesses
-  always_ff @(posedge hclk or negedge core_pin_rst_n) begin
-    if (!core_pin_rst_n) begin
+  // Cleared through the synchronized core reset only, so that an hclk reset
+  // alone does not refuse accesses. The raw reset pin reaches nothing here but
+  // the synchronizer.
+  always_ff @(posedge hclk) begin
+    if (!core_alive_h) begin
       ready_count <= '0;
-    end else if (core_alive_h && ready_count != 3'(READY_DELAY)) begin
+    end else if (ready_count != 3'(READY_DELAY)) begin
       ready_count <= ready_count + 3'd1;
     end
   end
