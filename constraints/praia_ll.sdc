@@ -117,12 +117,13 @@ if {$mode eq "func"} {
     set_output_delay -clock hclk -min 5.0 $ahb_outputs
     set_output_delay -clock hclk -max 5.0 $ahb_outputs
 
-    # the bus releases hresetn on an hclk edge, so its release is timed like the AHB inputs (recovery and removal)
-    set_input_delay -clock hclk -min 5.0 [get_ports hresetn]
-    set_input_delay -clock hclk -max 5.0 [get_ports hresetn]
+    # the bus releases hresetn on an hclk edge, so its release is timed (recovery and removal) from the
+    # hclk registers' mean arrival
+    set hclk_edge [at_mean_arrival hclk]
+    set_input_delay {*}$hclk_edge -min 5.0 [get_ports hresetn]
+    set_input_delay {*}$hclk_edge -max 5.0 [get_ports hresetn]
 
     # interrupt, registered on hclk
-    set hclk_edge [at_mean_arrival hclk]
     set_output_delay {*}$hclk_edge -min 5.0 [get_ports irq]
     set_output_delay {*}$hclk_edge -max 5.0 [get_ports irq]
 

@@ -39,7 +39,6 @@ output_ns = [5.0, 5.0]
 name = "hresetn"
 modes = ["func"]
 input_ns = [5.0, 5.0]
-against = "pin"
 
 # shift: the tester at 25 MHz, and the functional ports idle under the same budget
 [[timing.port]]
