@@ -28,7 +28,7 @@ step() {
 }
 
 # function: lock, design files, bench runs and mutants
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
 step quad_function signoff run signoff/praia_quad.toml --only "$function_checks" --out "$out/quad_function"
 step ll_function signoff run signoff/praia_ll.toml --only "$function_checks" --out "$out/ll_function"
 
