@@ -116,5 +116,108 @@ Not checked
 
 The test runs without delays, so it proves connection and order but not
 shift timing. Hold through the lockups is a matter for the shift-mode timing
-of sign-off. The top's chains (4 of its own and the partitions' 32 through
-it) have no testbench yet.
+of sign-off.
+
+Scan shift through the top
+--------------------------
+
+The top ``praia_ll`` has 4 chains of its own (755, 756, 755 and 755 flops,
+one lockup latch in chain 0 where it passes from the hclk registers to the
+core registers) and carries the 32 chains of its four partitions between its
+ports, chain ``c`` of partition ``q`` on ``scan_in[4+8q+c]`` and
+``scan_out[4+8q+c]``. The testbench ``tests/scan/praia_ll_scan_tb.sv`` runs
+the same check on all 36 chains. The scan clock (40 ns) is on ``scan_clk``,
+``test_mode`` and ``scan_en`` are 1, and ``core_rst_n`` and ``hresetn`` are
+held at 1. ``core_clk``, ``hclk`` and the 16 recovered clocks keep running at
+periods unrelated to the scan clock, so a register that the root mux or the
+hclk mux left on a functional clock loses its chain's pattern.
+
+The top's netlist and the partition's are both written by the router from
+their databases, and the partition's module serves all four instances. The
+memory of ``u_err_counters`` is a black box like those of the partition.
+The partition's default netlist in the make include is its
+``6_detail_place`` stage, so the routed one must be named:
+
+.. code-block:: sh
+
+   make -f tools/checks.mk scan_shift LEVEL=praia_ll NETLIST=build/praia_ll/final.odb \
+       PARTITION_NETLIST=build/praia_quad/final.odb
+
+The lockups are counted against each level's own report, once for the
+partition. With the longest chain at 863 flops the test takes 1,855 shifts.
+
+Result on the top
+~~~~~~~~~~~~~~~~~
+
+The routed top with the routed partition shifts on all 36 chains:
+
+.. code-block:: text
+
+   netlist.v: 1 lockup latches, 1 in scan_chains.txt
+   partition.v: 16 lockup latches, 16 in scan_chains.txt
+   chain  length  delay  unknown
+       0     755    755        0
+       1     756    756        0
+       4     862    862        0
+       9     863    863        0
+      35     862    862        0
+   scan shift passed: 36 chains, 1855 shifts
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Partition
+     - Chains passed
+     - Time
+   * - ``final``
+     - ``final``
+     - 36 of 36
+     - 12 s, 18 s
+   * - ``final``
+     - ``6_detail_place``
+     - 36 of 36
+     - 13 s
+
+Times are wall time of the whole target on a machine under a load of about
+8, with both netlists written in under a second. The top costs about ten
+times the partition's run, because the four partitions' 27,580 flops are
+simulated together with the top's 3,021.
+
+Bad inputs on the top
+~~~~~~~~~~~~~~~~~~~~~
+
+Each was made from the netlists written above and lies in
+``build/scan_ll/bad``. The positions are counted from ``scan_in``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - top, scan inputs of ``u_open_arbiter.grant_open[6]`` (100th flop of
+       chain 1) and ``u_open_arbiter.addr[2][11]`` (400th) swapped
+     - fails, chain 1 delivers after 456 shifts against 756 (20 s)
+   * - partition, scan inputs of ``u_ring_node.west_q[15]`` and
+       ``u_ring_node.pre_count[15][8]`` (chain 2) swapped
+     - fails, chains 6, 14, 22 and 30 deliver after 462 shifts against 862
+       (23 s)
+   * - top, ``u_ring_head.west_q[6]`` (chain 2) clocked from ``hclk``
+     - fails, chain 2 delivers after 754 shifts against 755 (19 s)
+
+The error line of the first:
+
+.. code-block:: text
+
+   chain  length  delay  unknown
+       1     756    456        0
+   ERROR: .../scan_shift_check.sv:101: chain 1: pattern after 456 shifts, report says 756
+
+Not checked on the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+As for the partition, the test proves connection and order but not shift
+timing. Hold from the top's trunk into the partitions' first and last flops
+and through the lockup of chain 0 is left to the shift-mode timing of
+sign-off. The partition's ``final.odb`` is older than its chain report and
+its ``6_detail_place`` stage. Both netlists pass against that report.
