@@ -400,6 +400,46 @@ proc unroute_changed_nets {before} {
     puts "eco: $count nets to route again"
 }
 
+# nets left in a violation lose their wires and are routed again, and antennas that the route leaves get
+# diodes and another route. The router's own rip-up takes only the nets of a short, which is not enough where
+# a third net's wire closes the way
+proc route_until_clean {report {rounds 3}} {
+    lassign [split $::routing_layers -] bottom_layer top_layer
+    for {set round 0} {1} {incr round} {
+        detailed_route -output_drc $report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        set nets {}
+        foreach violation [router_violations $report] {
+            foreach name [lindex $violation 1] {
+                if {$name ni $nets} {
+                    lappend nets $name
+                }
+            }
+        }
+        set antennas [check_antennas]
+        puts "route: round $round, [llength [router_violations $report]] violations on [llength $nets] nets, $antennas antenna violations"
+        if {([llength $nets] == 0 && $antennas == 0) || $round == $rounds} {
+            break
+        }
+
+        global_route -start_incremental
+        set before [net_signatures]
+        foreach name $nets {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        if {$antennas > 0} {
+            repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+            join_fences
+            detailed_placement
+            check_placement -verbose
+            unroute_changed_nets $before
+        }
+        global_route -end_incremental
+    }
+}
+
 # routed wires, as extracted beside the router, for both corners
 proc read_stage_parasitics {name} {
     set spef [file join $::build_dir $name.spef]

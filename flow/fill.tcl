@@ -14,9 +14,10 @@ set reports [file join $::build_dir reports]
 foreach net {VDD VSS} {
     check_power_grid -net $net
 }
-check_antennas -report_file [file join $reports 12_antennas.txt]
+check_no_antennas [file join $reports 12_antennas.txt]
 check_sync_first_stages $sync_flop_pattern
 drt::check_drc -output_file [file join $reports 12_drc.rpt]
+check_routed [file join $reports 12_drc.rpt]
 
 set summary [file join $reports 12_timing.txt]
 file delete $summary

@@ -5,10 +5,12 @@ check_constrained_endpoints
 check_macros $sram_halo
 check_supplies
 
-# street nets at the top: a repeater at the west end's east edge and one in each channel, and beside each a
-# driver of the partition pin east of it, each cell in a row of its own below the street's middle; the
-# east column hangs off the last repeater. On Metal5 alone a net that both passes a partition's centre pins
-# and joins one of them must cross the others' access, so no net does both
+# street nets at the top: a repeater at the west end's east edge and one in each channel, each cell in a row
+# of its own below the street's middle; the east column hangs off the last repeater. On Metal5 alone a net
+# that both passes a partition's centre pins and joins one of them must cross the others' access, so no net
+# does both. Each partition's pin drivers stand in the channel of its clock leaf (channels 0 and 1, 2 and 3),
+# because the leaf ends on the westmost centre pin: from the east it crosses street nets that come from the
+# west whichever side of the pins each takes
 set partitions [partition_instances]
 if {[llength $partitions] > 0 && [info exists street_nets]} {
     set block [ord::get_db_block]
@@ -41,6 +43,7 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
 
     set street_segments {}
     set row [expr {$street_row - 1}]
+    set name_index 0
     foreach name $street_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -53,15 +56,24 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
             }
         }
         set previous $net
+        set inputs {}
         set index 0
-        foreach x $sites partition $partitions {
+        foreach x $sites {
+            lappend inputs $previous
+            set previous [street_cell "street_${name}_$index" $previous $x $row]
+            incr index
+        }
+        set index 0
+        foreach partition $partitions {
+            set site [expr {min(2 * ($index / 2) + 1, [llength $sites] - 1)}]
+            # the west neighbour's driver takes the row under the repeater, the east one's a row below them all
+            set driver_row [expr {$index % 2 ? $street_row - 2 * [llength $street_nets] - 1 - $name_index : $row - 1}]
             set pin [$partition findITerm $name]
-            set branch [street_cell "street_${name}_pin_$index" $previous $x [expr {$row - 1}]]
+            set branch [street_cell "street_${name}_pin_$index" [lindex $inputs $site] [lindex $sites $site] $driver_row]
             if {[$pin getNet] eq $net} {
                 $pin disconnect
                 $pin connect $branch
             }
-            set previous [street_cell "street_${name}_$index" $previous $x $row]
             incr index
         }
         # the east column's loads get a driver of their own there, whose net repair may still buffer
@@ -76,6 +88,7 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
         }
         puts "street: $name through $index repeaters, [llength $east_loads] loads in the east column"
         incr row -2
+        incr name_index
     }
     foreach net $street_segments {
         $net setDoNotTouch 1

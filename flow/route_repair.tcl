@@ -25,9 +25,11 @@ check_placement -verbose
 unroute_changed_nets $before
 global_route -end_incremental
 
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -output_drc [file join $reports 11_route_drc.rpt] \
-    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+route_until_clean [file join $reports 11_route_drc.rpt]
+
+# route checks
+check_routed [file join $reports 11_route_drc.rpt]
+check_no_antennas [file join $reports 11_antennas.txt]
 
 save_stage 11_route_repair
 

@@ -33,3 +33,6 @@ r11,praia_ll,9_global_route,0.572,0,0.053,0,,,,memory in the south corner; trunk
 r11,praia_ll,11_route_repair,,,,,0,,,street nets split into repeater and pin driver; leaves on the default rule; 2 violations after the first detailed route
 r11,praia_ll,12_fill,0.701,0,0.135,0,0,308637,15900,extracted core sinks 3.855 to 4.048 ns and skew 0.193; hclk 0.559 to 0.586 ns; GDS with the partitions' GDS
 r11,praia_ll,signoff slack+electrical+clocks,0.025,0,0.015,,,,,slack and clocks pass after the hclk mux took its shift clock from the west tree; electrical fails port_buffers on 2464 partition pins
+r12,praia_ll,11_route_repair,,,,,0,,,pin drivers of partitions 0 and 2 moved to the channel of their clock leaf; both route stages closed in their first route with 0 antenna violations
+r12,praia_ll,12_fill,0.453,0,0.137,0,0,,,route stages fail on router or antenna violations; core skew 0.268 with centre pins at 2.335 to 2.384 ns
+r12,praia_ll,signoff routing+antenna+lvs+slack+clocks+electrical+ir,0.341,0,0.071,,0,,,routing antenna slack clocks ir pass; lvs 0 shorts with an error on the partition's clean record under its own --out; electrical fails port_buffers as in R11

@@ -378,3 +378,51 @@ proc check_sync_first_stages {pattern} {
         error "$faults synchronizer first stages drive more than their second stage"
     }
 }
+
+# the router's violation report: one entry a violation, its type and the nets in it
+proc router_violations {report} {
+    set violations {}
+    if {![file exists $report]} {
+        return $violations
+    }
+    set handle [open $report]
+    set type ""
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^violation type: (.*)$} $line -> type]} {
+            continue
+        }
+        if {$type ne "" && [regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            set nets {}
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    lappend nets $name
+                }
+            }
+            lappend violations [list [string trim $type] $nets]
+            set type ""
+        }
+    }
+    close $handle
+    return $violations
+}
+
+proc check_routed {report} {
+    set violations [router_violations $report]
+    if {[llength $violations] > 0} {
+        foreach violation [lrange $violations 0 19] {
+            lassign $violation type nets
+            puts "check: $type between [join $nets {, }]"
+        }
+        set shorts [llength [lsearch -all -index 0 $violations Short]]
+        error "check: [llength $violations] router violations, $shorts of them shorts, in $report"
+    }
+    puts "check: no router violation"
+}
+
+proc check_no_antennas {report} {
+    set count [check_antennas -report_file $report]
+    if {$count > 0} {
+        error "check: $count antenna violations, in $report"
+    }
+    puts "check: no antenna violation"
+}
