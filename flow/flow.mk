@@ -145,7 +145,11 @@ VIEW_CORNER_fast := fast
 $(VIEWS_DIR)/$(LEVEL).gds: $(BUILD_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
-views: $(addprefix $(VIEWS_DIR)/$(LEVEL)_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/$(LEVEL).gds
+# parasitics of the routed wires; fill adds cells only, so route repair's extraction is the final one
+$(VIEWS_DIR)/$(LEVEL).spef: $(BUILD_DIR)/11_route_repair.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+views: $(addprefix $(VIEWS_DIR)/$(LEVEL)_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).spef
 
 # what sign-off reads: the last stage as final.def and .odb, and the synthesized netlist
 FINAL_STAGE ?= 12_fill
