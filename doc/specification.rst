@@ -661,7 +661,7 @@ the street's repeaters and pin drivers, the core trunk's cells, ring wiring,
 the ``quad_id`` tie cells and the ring's closure (``u_ring_turn``, fenced in
 the east column). A cell that drives only the east column joins its fence,
 from as far as the channel before it. The outline is derived in `Utilization
-and outline`_ and is provisional until RTL freeze.
+and outline`_ and is fixed at `RTL freeze`_.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -1117,8 +1117,8 @@ repeaters. The cell areas are those of the scan-inserted netlists at
 
 The utilizations are those of the floorplan check (run R6), which takes
 master areas from the LEF and so reads about 160 um2 more cells than the
-Liberty areas above. The outline is provisional. It is fixed from the
-synthesized cell area, by the same rule, at RTL freeze.
+Liberty areas above. The outline is fixed at RTL freeze (see `RTL freeze`_),
+where the same check reads 53.7% in the partition and 54.5% in the west end.
 
 In the slice the turned memory, its 10 um gap from the slice's west edge and
 its halo take about 153 um, which leaves a logic column of about 218 um. That
@@ -1504,3 +1504,43 @@ cells (25,329) are twice the 12,500 estimated. Placement adds 5,146 cells to
 the partition (16%) and 1,948 to the top (14%). Of these, about 1,000 a
 partition are tie cells, one for each constant memory pin (byte masks, BIST
 inputs and unused port inputs). This is open.
+
+RTL freeze
+==========
+
+The RTL is frozen at the commit that declares it in this section. From then
+on every RTL change needs a reason from a report, a review or a failing test,
+and coverage runs with every landing. The frozen design has these figures.
+
+.. list-table:: Frozen design
+   :header-rows: 1
+
+   * - Figure
+     - ``praia_quad``
+     - ``praia_ll`` (own cells)
+     - tile
+   * - ``HOLD_DEPTH``
+     - 4
+     -
+     -
+   * - synthesized cells
+     - 30,624
+     - 13,446
+     - 135,942
+   * - placed cells (after scan insertion and placement repair)
+     - 34,834
+     - 15,272
+     - 154,608
+   * - utilization by the rule of `Utilization and outline`_
+     - 53.7%
+     - 54.5% of the west end
+     -
+   * - outline
+     - 1,496.64 x 1,315.44 um
+     - west end 468.48 um wide
+     - die 6,574.08 x 1,315.44 um, 5.00 : 1
+
+The cell counts are those of the flow's count at synthesis and after
+detailed placement of the frozen RTL. Coverage of the RTL by all bench runs
+is 99.7% of lines and 98.8% of branches.
+
