@@ -29,3 +29,10 @@ EQUIVALENCE_RUN = $(EQUIVALENCE) --config
 
 # the floorplan check reads the stitched DEF in the router's shell
 CHECK_RUN = $(PNR_RUN)
+
+# every tool that the flow and its checks call must be on the path
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIMULATOR) $(EQUIVALENCE); do \
+	    command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+.PHONY: tools-present
