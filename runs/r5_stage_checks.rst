@@ -45,8 +45,8 @@ synthesis of both levels*.
        [get_ports rtr_tx_dat]``
      - ``NETLIST=build/praia_quad/synth/praia_quad.v
        BUILD_DIR=build/pd3/bad/run1
-       SDC_FILE=build/pd3/bad/missing_port.sdc laypnr -exit
-       flow/floorplan.tcl``
+       SDC_FILE=build/pd3/bad/missing_port.sdc`` and the router on
+       ``flow/floorplan.tcl``
      - exit 1, ``check: 1 constraints in .../missing_port.sdc match nothing,
        first: [WARNING STA-0366] port 'rtr_tx_dat' not found``
    * - the SDC without ``set_output_delay ... -max 3.3 $rtr_outputs``
@@ -54,14 +54,14 @@ synthesis of both levels*.
      - exit 1, ``check: 152 unconstrained endpoints, first:
        rtr_rx_backlog[0]``
    * - memory 1 moved 300 um west, onto memory 0 and its halo
-     - ``BUILD_DIR=build/praia_quad laypnr -exit
-       build/pd3/bad/macro_overlap.tcl``
+     - ``BUILD_DIR=build/praia_quad`` and the router on
+       ``build/pd3/bad/macro_overlap.tcl``
      - ``check_placement`` fails with ``DPL-9520`` (macro and fixed cell
        overlap), then exit 1, ``check: g_phy[0]... and g_phy[1]... overlap or
        lie within the halo``
    * - the 3_pdn grid with its 6,466 VDD vias east of x = 1,000 um removed
-     - ``BUILD_DIR=build/praia_quad laypnr -exit
-       build/pd3/bad/supply_cut.tcl``
+     - ``BUILD_DIR=build/praia_quad`` and the router on
+       ``build/pd3/bad/supply_cut.tcl``
      - exit 1, ``PSM-0038`` for each loose rail and ``[ERROR PSM-0069] Check
        connectivity failed on VDD``
 
