@@ -177,3 +177,12 @@ Not checked
 
 Clock slew, the memories' clock arrival against their capture registers, the
 ``shift`` mode's single clock, and the typical corner.
+
+Rerun on the final layout
+-------------------------
+
+On the rebuilt top of *R12: the top's centre pins and antennas* every target is
+still met at both corners. At slow the core clock reaches its 21,278 sinks at
+3.858 to 4.185 ns with 0.327 ns of skew (limits 5.1 and 0.7), each partition's
+sinks within 0.125 ns (limit 0.3), and every rx clock at 1.775 ns at most with
+0.127 ns of skew at most (limits 2.7 and 0.5).

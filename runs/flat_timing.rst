@@ -154,3 +154,18 @@ Not checked
 The ``typical`` corner, crosstalk, and paths through the partitions' views
 (the views themselves are not compared with the flat figures). The RC
 scaling stands in for corner rules that the kit does not ship.
+
+Rerun on the final layout
+-------------------------
+
+After the top's street drivers moved and its TopMetal2 straps were widened
+(*R12: the top's centre pins and antennas*), the check was run again on the same
+partition and the rebuilt top. Func still passes and shift hold still fails
+on the AHB-side outputs, a little worse at fast.
+
+.. code-block:: text
+
+   func   slow  setup   0.389 tns     0.000 hold   0.310 tns     0.000 boundary setup   1.301 hold   0.310 PASS
+   func   fast  setup   0.315 tns     0.000 hold   0.118 tns     0.000 boundary setup   0.315 hold   0.120 PASS
+   shift  slow  setup  17.628 tns     0.000 hold  -0.022 tns    -0.072 boundary setup  25.319 hold   0.266 FAIL
+   shift  fast  setup  18.353 tns     0.000 hold  -0.113 tns    -9.381 boundary setup  27.368 hold   0.084 FAIL
