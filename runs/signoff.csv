@@ -27,7 +27,7 @@ praia_quad,bench_restart_lost_dwords,0
 praia_quad,bench_restart_min_gated_pulse_pct,50
 praia_quad,bench_restart_resume_cycles,23.2
 praia_quad,bench_restart_stops,200
-praia_quad,bench_restart_window_cycles,46921
+praia_quad,bench_restart_window_cycles,46812
 praia_quad,bench_router_gbytes_per_s,9.601
 praia_quad,bench_rx_latency_cycles,9.01
 praia_quad,cell_area_um2,735217
@@ -38,7 +38,7 @@ praia_quad,exceptions,16
 praia_quad,hold_slack_ns,0.101979
 praia_quad,max_delays_ns,6.666
 praia_quad,period_ns,6.666
-praia_quad,power_mw,100.523
+praia_quad,power_mw,104.553
 praia_quad,setup_slack_ns,0.659303
 praia_quad,synth_cells,30624
 praia_quad,timed_endpoints,32605
