@@ -66,7 +66,7 @@ Results
      - 200
      - at least 200
    * - window (``restart_window_cycles``)
-     - 46,921 core cycles
+     - 46,812 core cycles
      - at most 50,000
    * - dwords lost (``restart_lost_dwords``)
      - 0
