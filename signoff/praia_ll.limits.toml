@@ -102,3 +102,7 @@ ir_drop_pct = 1.0                  # this level's share of 3% per rail
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
+
+[[goal]]
+figure = "die_area_um2"           # outline at RTL freeze, 6,574.08 x 1,315.44 um
+max = 8647808

@@ -29,3 +29,7 @@ ir_drop_pct = 2.0                  # this level's share of 3% per rail
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"           # outline at RTL freeze, 1,496.64 x 1,315.44 um
+max = 1968741
