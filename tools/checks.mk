@@ -142,7 +142,7 @@ CLOCK_SECTIONS := annotation core partitions ports rx hclk summary
 define flat_session
 	rm -f $(2); \
 	$(FLAT_SETTINGS) $(4) $(PNR_RUN) $(1) > $(basename $(2)).log 2>&1 || status=1; \
-	grep -E '^(flat timing|clock targets|fail:|Error)' $(basename $(2)).log; \
+	grep -E '^(flat timing|clock targets|gated pulse|fail:|Error)' $(basename $(2)).log; \
 	for section in $(3); do \
 	  grep -qx "section $$(echo $$section | tr _ ' ')" $(2) 2>/dev/null || { echo "$(notdir $(2)): no section $$section"; status=1; }; \
 	done
@@ -164,3 +164,24 @@ clock_targets: $(FLAT_SPEF)
 	echo "clock_targets: exit $$status"; exit $$status
 
 .PHONY: flat_timing clock_targets
+
+# shortest high and low phase behind each recovered clock's gate, and the gates' enable slack, on the routed
+# partition alone at each corner
+# A session passes only with exit 0, every section and a verdict line that reads PASS.
+GATED_PULSE_LIMIT ?= 45
+GATED_DEF ?= $(REPO_DIR)/build/$(FLAT_PARTITION)/final.def
+GATED_SDC ?= $(REPO_DIR)/constraints/$(FLAT_PARTITION).sdc
+GATED_SCRIPT := $(REPO_DIR)/scripts/timing/gated_pulse.tcl
+GATED_SECTIONS := annotation gates sinks worst gating summary
+
+gated_pulse: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_PARTITION)_$(corner).spef)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  report=$(FLAT_DIR)/gated_pulse_$$corner.rpt; \
+	  $(call flat_session,$(GATED_SCRIPT),$(FLAT_DIR)/gated_pulse_$${corner}.rpt,$(GATED_SECTIONS),FLAT_CORNER=$$corner \
+	      GATED_PULSE_LIMIT=$(GATED_PULSE_LIMIT) GATED_DEF=$(GATED_DEF) GATED_SDC=$(GATED_SDC)); \
+	  grep -qE "^$$corner: .*: PASS$$" $$report 2>/dev/null || { echo "$$(basename $$report): no passing verdict"; status=1; }; \
+	done; \
+	echo "gated_pulse: exit $$status"; exit $$status
+
+.PHONY: gated_pulse
