@@ -18,5 +18,9 @@ PRAIA-LL documents
      - timing constraints by mode, clock and interface
    * - *Control ring*
      - ring messages between the top and the partitions
+   * - *PRAIA-LL resets, stop and restart*
+     - each reset with its source, release, minimum length and effect at the
+       ports, the stop order and handshake, forced stop, restart, software
+       disable, and reset timing in both modes
    * - *PRAIA-LL design review*
      - review findings, their fixes, covering tests and status
