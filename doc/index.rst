@@ -22,5 +22,9 @@ PRAIA-LL documents
      - each reset with its source, release, minimum length and effect at the
        ports, the stop order and handshake, forced stop, restart, software
        disable, and reset timing in both modes
+   * - *PRAIA-LL integration*
+     - outline, pins, power hookup and IR drop shares, clock arrival and the
+       references of the port budgets, test pins and scan chains, timing
+       views, corners and constraints, and what is not signed off
    * - *PRAIA-LL design review*
      - review findings, their fixes, covering tests and status

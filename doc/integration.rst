@@ -1,0 +1,467 @@
+PRAIA-LL integration
+====================
+
+PRAIA-LL is delivered as one hardened tile, ``praia_ll``, of 6,574.08 x
+1,315.44 um in IHP SG13G2. It lies between the SerDes row on its south edge
+and the connection router on its north edge, with its clock, reset, AHB-Lite
+and test pins on the west edge. The tile holds a west end (top logic, error
+memory, AHB-Lite port and clock root), four partitions ``praia_quad`` of four
+phys each, three channels between them and an east column. Its behaviour at
+the ports is given in *PRAIA-LL interface*, its resets in *PRAIA-LL resets,
+stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
+
+The partition is signed off. The tile is not yet signed off, for the reasons
+listed under `Not signed off`_.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - tile
+     - 6,574.08 x 1,315.44
+   * - west end
+     - 468.48 wide
+   * - partition, four in one orientation (R0)
+     - 1,496.64 x 1,315.44, at 468.48 + 1,526.40 q
+   * - channels (3) and east column
+     - 29.76 wide
+   * - street of the partitions, on Metal5
+     - 650.16 to 665.28 from the south edge
+
+The partitions reach both long edges, so the tile's pins over them are the
+partitions' own pins, buffered inside each partition next to the pin. In
+the west end and the channels the rows reach the tile's edge, so a
+neighbouring block must be legal against standard-cell rows at the boundary.
+The east edge has no pin.
+
+.. list-table:: Pins, from the abstract of the final layout (R12)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+     - Shape (um)
+     - Closest centres on one edge
+   * - south
+     - 1,280: ``phy_*`` and partitions' ``scan_in``, ``scan_out``
+     - Metal2 and Metal4, alternating
+     - 0.20 x 0.72
+     - 4.32 um, each phy's pins spread over its 371.52 um slice
+   * - north, over the partitions
+     - 1,200: ``rtr_*``
+     - Metal2 and Metal4, alternating
+     - 0.20 x 0.72
+     - 4.80 um
+   * - north, over the west end
+     - 105: ``opn_*``
+     - Metal2 and Metal4, in pairs at one position
+     - 0.20 x 0.72
+     - 0.96 um on each layer
+   * - west
+     - 102: clocks, resets, ``test_mode``, ``scan_en``, ``irq``, ``ahb_*``,
+       the top's ``scan_in[3:0]`` and ``scan_out[3:0]``
+     - Metal3
+     - 0.72 x 0.20 (``core_clk`` 0.84 x 0.48)
+     - 1.26 um
+
+The tile routes signals on Metal2 to TopMetal1 and carries its supply on
+TopMetal2. Its abstract obstructs TopMetal1 and TopMetal2 over nearly the
+whole tile, so the chip routes nothing across it. The ``core_clk`` pin sits on the west edge three
+rows above the street's middle, beside the root multiplexer, and its wire
+into the tile is the start of the core tree.
+
+Power
+-----
+
+.. list-table:: Supply pins
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - layer
+     - TopMetal2, east-west straps the length of the tile
+   * - straps
+     - 22 for VDD and 22 for VSS, 20 um wide, alternating every 30 um
+   * - first strap from the south edge
+     - VSS at 5 to 25 um, then VDD at 35 to 55 um
+   * - pins
+     - 10 um of each strap end at the west and east edges, 44 a net
+   * - nominal supply
+     - 1.20 V (slow corner 1.08 V, fast 1.32 V)
+
+The chip must feed every strap at both ends. The top's IR analysis takes the
+supply at the strap ends on both edges, and the drop of a strap fed from
+one end grows with the square of its length, so a feed at one edge alone
+would give about four times the drop. The straps were widened from 10 to
+20 um to meet the top's share (*R12: the top's centre pins and antennas*).
+Below them each partition joins its TopMetal1 pins to the straps that cross
+it, and the west end and channels have TopMetal1 straps and Metal1 rails of
+their own.
+
+The static IR drop limit is 3% of the supply on each rail, counted from the
+strap ends to a cell. The top's grid from the strap ends to the partition
+pins takes 1.0% of it, and the partition's grid from its TopMetal1 pins to
+its rails takes 2.0%. The chip's own drop up to the strap ends is not part of
+this budget.
+
+.. list-table:: IR drop and power
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Measured
+     - Run
+   * - static drop, top
+     - 1.0%
+     - 0.77% on VDD, 0.67% on VSS
+     - top's whole sign-off run
+   * - static drop, partition
+     - 2.0%
+     - 0.060% on VDD, 0.046% on VSS
+     - *R10: sign-off findings on the routed partition*
+   * - power, tile, bench workload
+     -
+     - 429.5 mW
+     - top's whole sign-off run
+   * - power, one partition
+     -
+     - 104.6 mW
+     - partition's sign-off rerun on the frozen RTL
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Arrival at registers, slow (ns)
+     - Arrival at registers, fast (ns)
+     - Limit (ns)
+   * - ``core_clk``
+     - west
+     - 150 MHz
+     - 3.858 to 4.185, skew 0.327
+     - 1.646 to 1.808, skew 0.162
+     - insertion 5.1, skew 0.7; port registers 4.0 +/- 0.5 at slow
+   * - ``phy_rx_clk_0`` to ``phy_rx_clk_15``
+     - south, in each phy's slice
+     - 150 MHz +/- 100 ppm (6 Gb/s), 75 MHz (3 Gb/s)
+     - at most 1.775, skew at most 0.127
+     - 0.599 to 0.733
+     - insertion 2.7, skew 0.5
+   * - ``hclk``
+     - west
+     - 100 MHz
+     - 0.586 to 0.596
+     - 0.248 to 0.262
+     - insertion 2.7, skew 0.6
+   * - ``scan_clk``
+     - west
+     - 25 MHz, 50% duty
+     - not measured
+     - not measured
+     -
+
+The slow figures of ``core_clk`` and the recovered clocks are from the rerun
+of *Clock targets across the levels* on the final layout, and the fast and
+``hclk`` figures from its first run on the layouts of R10 and R11. The
+closing run will replace them.
+
+``core_clk`` runs through a root multiplexer and a trunk along the street to
+each partition's centre pin, and from there through the partition's own tree.
+The trunk's delay stages were set so that the port registers see the clock
+4.0 ns after the tile's pin at the slow corner. The PHYs and the router are
+assumed to see ``core_clk`` 4.0 ns after the tile's pin too, and every core
+port budget is stated against the edge at the tile's pin on that assumption.
+The constraints keep the far devices at 4.0 ns at both corners. At the fast
+corner the tile's own tree reaches its registers after about 1.7 ns, and the
+router inputs have the least setup margin there (+0.315 ns in the flat timing
+rerun). A chip tree that places the router's or the PHYs' clock elsewhere
+must be checked against these budgets.
+
+Each recovered clock enters on its phy's south pin and passes a multiplexer
+and a latch-based gate inside its partition. The constraints give it a 50%
+waveform, and the shortest gated phase measured behind the gates is 46.94%
+of the period at the slow corner against the 45% that the interface asks
+(*Gated recovered-clock pulse*). That margin holds only while the PHY's clock
+is high for 48.06% to 52.30% of its period at the pin, which no document yet
+requires of the PHY.
+
+``hclk`` has its own tree in the west end. In shift its multiplexer takes the
+core tree's west tap, and ``scan_clk`` reaches every register through the
+root multiplexer and the forced-open rx gates.
+
+.. list-table:: References of the port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock and reference
+     - Budget (ns)
+   * - ``phy_rx_data``, ``phy_rx_k``
+     - func
+     - ``phy_rx_clk_N`` at its pin
+     - input 0.4 to 2.7
+   * - ``phy_tx_*``, ``phy_enable``
+     - func
+     - ``core_clk`` at the tile's pin
+     - output -1.3 (2.7 at the PHY)
+   * - ``rtr_*`` inputs, ``opn_rsp_*``
+     - func
+     - ``core_clk`` at the tile's pin
+     - input 7.3 (3.3 after the router's clock)
+   * - ``rtr_*`` outputs, ``opn_req_*``
+     - func
+     - ``core_clk`` at the tile's pin
+     - output -0.7 (3.3 at the router)
+   * - ``ahb_*``
+     - func
+     - ``hclk`` at its pin
+     - input and output 5.0
+   * - ``irq``, ``hresetn``
+     - func
+     - ``hclk`` at the mean arrival of the hclk registers
+     - output and input 5.0
+   * - ``core_rst_n``, ``phy_rx_lock``
+     - func
+     - asynchronous, bounded
+     - wire at most 6.666
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - ``scan_clk`` at the mean arrival of the registers
+     - input 2.0 to 10.0, output 0.0 to 10.0
+   * - functional ports and resets
+     - shift
+     - ``scan_clk`` at the tile's pin
+     - as *PRAIA-LL timing constraints*, section Shift timing
+
+Every input is assumed driven by sg13g2_buf_2 and every output to drive
+20 fF.
+
+Interfaces
+----------
+
+The PHY must keep the receive contract of *PRAIA-LL interface*, section PHY
+receive contract: lock falls while the clock still runs cleanly, stays low for
+at least four cycles, and rises only on a clean clock. A breach affects only
+that phy until its next restart (*PRAIA-LL resets, stop and restart*, section
+Contract breaches).
+
+The router must keep the credit rules of *PRAIA-LL interface*, section Credit
+(at most 16 credits outstanding, at most 200 cycles withheld, 200 cycles in
+total while the backlog flag is high), its transmit credits (section Transmit
+path), and the connection rules of section OPEN bus. The buffer cannot
+overflow within those rules. The router must also reset its link state with
+``core_rst_n`` and wait for the tile's initial transmit credits.
+
+The AHB-Lite port is a slave on ``hclk`` with a 4 KB address space (section
+AHB-Lite registers), and ``irq`` is a level, registered on ``hclk``.
+
+Test
+----
+
+.. list-table:: Test pins
+   :header-rows: 1
+
+   * - Pin
+     - Functional operation
+     - Shift
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``scan_clk``
+     - low
+     - 25 MHz, 50% duty
+   * - ``scan_in[35:0]``
+     - 0
+     - chain data
+   * - ``scan_out[35:0]``
+     - no function
+     - chain data, strobed by the tester
+   * - ``core_rst_n``, ``hresetn``
+     - resets
+     - driven by the tester, reaching the registers directly
+
+The functional constraints assume ``scan_clk`` low and ``scan_in`` at 0. In
+shift the tester holds every functional input constant and masks every
+functional output. ``core_clk``, ``hclk`` and the recovered clocks may run,
+because the root, hclk and rx multiplexers all select the scan clock.
+
+Every flop is on one of 36 chains. Chain ``c`` of partition ``q`` is on
+``scan_in[4+8q+c]`` and ``scan_out[4+8q+c]`` on the south edge within the
+partition's span, and the top's four chains are on bits 3:0 on the west edge.
+A chain that passes from one clock tree to another passes a lockup latch
+(sg13g2_dllrq_1), and each chain ends on a ``core_clk`` flop.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Bits
+     - Level
+     - Flops
+     - Lockup latches
+   * - 3:0
+     - top
+     - 755, 756, 755, 755
+     - 1 (chain 0, hclk to core)
+   * - 4+8q to 11+8q, for q = 0 to 3
+     - partition q
+     - 862, 862, 862, 862, 861, 863, 861, 862
+     - 2, 0, 0, 2, 9, 0, 0, 3
+
+The tile has 30,601 scan flops and 65 lockup latches. The longest chain has
+863 flops, so a load takes 863 shifts, 34.5 us at 25 MHz. The scan shift
+check passes all 36 chains of the routed top with the routed partition (*Scan
+shift through the partition's chains*, section Scan shift through the top).
+
+Resets
+------
+
+``core_rst_n`` may assert at any time and must stay low for at least 3 core
+cycles. ``hresetn`` must stay low for at least 3 hclk cycles and be released
+on an hclk edge, 5.0 ns after it. In shift the tester moves both on the
+falling edge of ``scan_clk``. The derivations, the release sequence and the
+ports' behaviour are given in *PRAIA-LL resets, stop and restart*.
+
+Timing views
+------------
+
+The views target of the flow writes the hand-off views of each level to
+``build/LEVEL/views``.
+
+.. list-table:: Views of praia_ll
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``praia_ll.lef``
+     - abstract: outline, signal pins, supply pins on TopMetal2 and
+       obstructions
+   * - ``praia_ll_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of each corner, in func, without the board's drivers
+   * - ``praia_ll.v``
+     - routed netlist without fill cells, with the partitions as instances
+       of ``praia_quad``
+   * - ``praia_ll_func.sdc``, ``praia_ll_shift.sdc``
+     - the constraints of each mode as the layout reads them, with clocks
+       propagated
+   * - ``praia_ll_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - the top's routed parasitics of each corner
+   * - ``praia_ll.gds``
+     - the layout, with the partitions' GDS in it
+
+The partitions' netlist and parasitics are in ``build/praia_quad/views``
+under the same names. A flat analysis of the tile reads both netlists and
+the partition's parasitics once for each instance.
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - Memories
+     - Wires
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+     - kit's rules, resistance and capacitance x 1.11
+   * - typical
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+     - kit's rules
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+     - kit's rules x 0.89
+
+The kit ships one set of extraction rules, so the slow and fast wires are
+scaled from it. Every cell and net delay is derated by 5% early and late.
+Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns.
+
+Each level has one SDC file for both modes, ``constraints/praia_ll.sdc`` and
+``constraints/praia_quad.sdc``. When it is read directly, note the following.
+
+- ``SIGNOFF_MODE`` selects ``func`` or ``shift``, and ``func`` applies when it
+  is unset. The modes are never timed together.
+- The file sources the sign-off helpers for ``at_mean_arrival``, which turns a
+  budget into one against the mean clock arrival at the level's registers.
+  It takes effect only with ``clock_tree_built`` set to 1. Before the tree
+  those budgets count from the clock pin. The written views carry the
+  reference as ``-reference_pin`` on one register near the mean.
+- A plain ``-clock`` without a reference pin counts from the clock's edge at
+  the level's clock pin, as the tile's core and AHB budgets do.
+- ``SDC_DRIVERS=0`` leaves out the driving cells, for a level whose ports are
+  driven by the level above.
+- Asynchronous inputs and clock crossings carry ``set_max_delay
+  -ignore_clock_latency`` with ``set_false_path -hold``, and the test arcs of
+  the hclk and rx multiplexers are disabled in func.
+
+The Liberty views model func alone. At the top the partitions are timed in
+shift only through their func views, so their registers in shift are timed by
+the partition's own run and by the flat check. A chip-level shift analysis
+needs the netlists and parasitics rather than the Liberty views.
+
+Not signed off
+--------------
+
+The tile's whole sign-off run passes 26 checks. The items below are open or
+were not checked, each with the record that states it. Figures that the
+closing run will change are the current ones, with the run that made them.
+
+.. list-table:: Open items
+   :header-rows: 1
+
+   * - Item
+     - Reason
+     - Record
+   * - top, ``electrical``: ``port_buffers``
+     - the check counts 2,464 tile ports as meeting logic with no buffer.
+       Each lies on a partition pin, so no top cell can stand between. Each
+       partition buffers its own ports, and its own electrical check passes.
+     - ``signoff/pending``, top's whole sign-off run
+   * - top, ``parasitics``
+     - 2,480 nets of tile ports on partition pins have no wire, which the
+       check reads as unrouted. The floorplan check that each such port lies
+       over its partition pin stands in.
+     - ``signoff/pending``, top's whole sign-off run
+   * - flat timing, shift hold
+     - -0.113 ns at the fast corner (TNS -9.381 ns) on ``irq`` and
+       ``ahb_hrdata``, whose shift budget counted from the mean arrival. The
+       changed constraints count functional ports in shift from the pin,
+       and the closing run will give the new figure.
+     - *Flat timing across the partitions*, rerun on the final layout
+   * - cell count
+     - 154,608 placed cells against the plan's 88,000, at the smallest
+       ``HOLD_DEPTH``
+     - ``signoff/pending``, RTL freeze
+   * - PHY duty cycle
+     - the gated-pulse margin holds for a PHY clock high 48.06% to 52.30% of
+       its period, which the interface does not yet bound
+     - *Gated recovered-clock pulse*
+
+The run records also list what they did not check.
+
+- Flat timing: the typical corner, crosstalk, and a comparison of the views
+  with the flat figures. The scaled wires stand in for corner rules.
+- Clock targets: clock slew, the memories' clock arrival against their
+  capture registers across the levels, the shift clock and the typical
+  corner.
+- Gated pulse: 3 Gb/s, clock uncertainty, the typical corner, shift, and the
+  top's wire to the partition's clock pins.
+- Scan: the shift check proves connection and order, not timing, which is
+  left to the shift-mode analysis. No capture mode (``test_mode`` at 1 and
+  ``scan_en`` at 0) is constrained, and no test patterns exist.
+- Four-state reset check: run on the RTL of both levels and the routed
+  partition, not on a netlist of the top.
+- Restart test: run on the RTL without delays, with one seed and all phys at
+  6 Gb/s, so the 3 Gb/s resume time is not measured.
