@@ -70,9 +70,6 @@ if {$mode eq "func"} {
     # scan shift: test clock selected, scan muxes on
     set_case_analysis 1 [get_ports {test_mode scan_en}]
 
-    # the tester holds both resets released while shifting; in test mode the pins drive every reset directly
-    set_case_analysis 1 [get_ports {core_rst_n hresetn}]
-
 } else {
     error "praia_ll.sdc: no mode $mode"
 }
@@ -176,11 +173,16 @@ if {$mode eq "func"} {
     set_output_delay {*}$scan_edge -min 0.0 [get_ports scan_out*]
     set_output_delay {*}$scan_edge -max 10.0 [get_ports scan_out*]
 
-    # other ports are idle in shift and get the scan ports' budget
-    set idle_inputs [get_ports {core_clk hclk phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k*}]
-    set_input_delay {*}$scan_edge -min 2.0 [concat $idle_inputs $rtr_inputs $ahb_inputs]
-    set_input_delay {*}$scan_edge -max 10.0 [concat $idle_inputs $rtr_inputs $ahb_inputs]
+    # inputs other than the chains move only on the scan clock's falling edge at the pin, 2 ns either way; in test mode
+    # the reset pins drive every core and hclk reset directly, so their recovery and removal are timed here
+    set held_inputs [concat [get_ports {core_rst_n hresetn core_clk hclk phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k*}] \
+        $rtr_inputs $ahb_inputs]
+    set_input_delay -clock scan_clk -min 18.0 $held_inputs
+    set_input_delay -clock scan_clk -max 22.0 $held_inputs
+
+    # the tester masks the functional outputs while shifting; they count from its edge at the pin, which every level
+    # reads alike
     set idle_outputs [concat $phy_outputs $rtr_outputs $ahb_outputs [get_ports irq]]
-    set_output_delay {*}$scan_edge -min 0.0 $idle_outputs
-    set_output_delay {*}$scan_edge -max 10.0 $idle_outputs
+    set_output_delay -clock scan_clk -min 0.0 $idle_outputs
+    set_output_delay -clock scan_clk -max 10.0 $idle_outputs
 }

@@ -65,9 +65,6 @@ if {$mode eq "func"} {
     # scan shift: test clock selected, scan muxes on
     set_case_analysis 1 [get_ports {test_mode scan_en}]
 
-    # the tester holds the core reset released while shifting; in test mode the pin drives every reset directly
-    set_case_analysis 1 [get_ports core_rst_n]
-
 } else {
     error "praia_quad.sdc: no mode $mode"
 }
@@ -173,10 +170,15 @@ if {$mode eq "func"} {
     set_output_delay {*}$scan_edge -min -0.2 $ring_outputs
     set_output_delay {*}$scan_edge -max 3.333 $ring_outputs
 
-    # other ports are idle in shift and get the scan ports' budget
-    set idle_inputs [get_ports {phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k* quad_id*}]
-    set_input_delay {*}$scan_edge -min 2.0 [concat $idle_inputs $rtr_inputs]
-    set_input_delay {*}$scan_edge -max 10.0 [concat $idle_inputs $rtr_inputs]
-    set_output_delay {*}$scan_edge -min 0.0 [concat $phy_outputs $rtr_outputs]
-    set_output_delay {*}$scan_edge -max 10.0 [concat $phy_outputs $rtr_outputs]
+    # inputs other than the chains: the tester's falling-edge window of 18 to 22 ns at the tile's pin reaches this level
+    # 14 to 26 ns after its own clock pin, across the top's wire and trunk; the reset pin drives every core reset in
+    # test mode, so its recovery and removal are timed here
+    set held_inputs [concat [get_ports {core_rst_n phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k* quad_id*}] $rtr_inputs]
+    set_input_delay -clock scan_clk -min 14.0 $held_inputs
+    set_input_delay -clock scan_clk -max 26.0 $held_inputs
+
+    # the tester masks the functional outputs while shifting; they count from the clock pin, as the top's count from
+    # the tester's edge
+    set_output_delay -clock scan_clk -min 0.0 [concat $phy_outputs $rtr_outputs]
+    set_output_delay -clock scan_clk -max 10.0 [concat $phy_outputs $rtr_outputs]
 }

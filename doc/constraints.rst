@@ -61,12 +61,12 @@ and each phy's rx multiplexer passes its recovered clock. The core tree input
 of the hclk and rx multiplexers is cut with ``set_disable_timing``, so that
 each register sees exactly one clock.
 
-In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case analysis, and the
-reset pins are held released (``core_rst_n`` and ``hresetn`` at the tile,
-``core_rst_n`` at the partition). ``scan_clk`` reaches every register through
-the root multiplexer, the hclk and rx multiplexers and the forced-open rx
-gates. Because ``test_mode`` routes the reset pins straight to the registers,
-holding the pins at 1 leaves no reset path to time while shifting.
+In ``shift``, ``test_mode`` and ``scan_en`` are 1 by case analysis.
+``scan_clk`` reaches every register through the root multiplexer, the hclk and
+rx multiplexers and the forced-open rx gates. ``test_mode`` routes the reset
+pins straight to the core and hclk registers and holds the rx-side resets
+released, so the pins' release is timed against ``scan_clk`` (see Shift
+timing below) and recovery and removal are checked in both modes.
 
 Port budgets
 ------------
@@ -146,15 +146,67 @@ hardened block on a balanced tree. For hold, the sender keeps its output 0.2
 ns past its mean edge (plus the hold uncertainty), and the receiver assumes no
 arrival before its own mean edge.
 
+Shift timing
+------------
+
+The tester runs ``scan_clk`` at 25 MHz with a 50% duty cycle. While it shifts,
+it drives the scan inputs and strobes the scan outputs, holds every functional
+input at a constant value, and masks every functional output. Every input other
+than ``scan_in`` (the reset pins among them) moves only on the falling edge of
+``scan_clk``, 20 ns after the rising edge at the pin, with 2 ns of edge
+placement either way.
+
 Scan ports are timed only in ``shift``, against the mean arrival of
-``scan_clk``. The tester is given a quarter of the 40 ns period on each side
-(inputs 2.0 to 10.0 ns, outputs 0.0 to 10.0 ns), which leaves the chip 30 ns
-for a pin-to-flop or flop-to-pin path. Functional ports are idle in ``shift``
-and get the same budget, except the partition's ring ports, which keep their
-functional budget because the neighbour shifts on the same tree. In ``func``
+``scan_clk`` at the level's registers. The tester is given a quarter of the
+40 ns period on each side (inputs 2.0 to 10.0 ns, outputs 0.0 to 10.0 ns),
+which leaves the chip 30 ns for a pin-to-flop or flop-to-pin path. In ``func``
 the scan ports are not timed: ``scan_in`` reaches only scan-multiplexer inputs
 that ``scan_en`` = 0 deselects, and ``scan_out`` has no function outside
 shift.
+
+Functional ports and the reset pins count from the edge at the clock pin, the
+one reference that the tester itself has. Inputs get the tester's falling-edge
+window and outputs the scan outputs' budget, which the tester does not need
+because it masks them but which keeps them constrained. The mean arrival would
+differ between a level's own run and flat timing, since a level's run counts
+only its own registers while flat timing counts the partitions' registers too,
+which the trunk clocks later. With the pin as reference every analysis reads
+the same budget. The partition's ring ports keep their functional budget
+against the mean arrival, because the ring is inside the tile and the
+neighbour shifts on the same tree.
+
+Note that a functional input reaches the D pin of a scan flop, whose hold
+check stays in ``shift`` although ``scan_en`` deselects it. A window that
+opened at 2 ns after the pin edge, as the scan inputs' does after the mean
+arrival, would read as a hold miss of up to 1.7 ns at the slow corner, where
+the tree puts the registers about 4 ns after the pin.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Tile (against the ``scan_clk`` pin)
+     - Partition (against its ``core_clk`` pin)
+   * - ``scan_in``, ``scan_out``
+     - input 2.0 to 10.0 ns, output 0.0 to 10.0 ns, against the mean arrival
+     - the same, against the mean arrival
+   * - other inputs, reset and clock pins included
+     - input 18.0 to 22.0 ns
+     - input 14.0 to 26.0 ns
+   * - other outputs
+     - output 0.0 to 10.0 ns
+     - output 0.0 to 10.0 ns
+   * - ``ring_*``
+     -
+     - the functional budget, against the mean arrival
+
+The partition's input window is the tile's widened by the top's share. An
+input reaches a partition pin 0 to 2 ns after the tile's pin, and the top's
+trunk puts the partition's ``core_clk`` pin 1 to 4 ns after the tile's
+``scan_clk`` pin, so the tester's 18 to 22 ns becomes 14 to 23 ns at the
+partition, rounded out to 14 to 26 ns. With a 40 ns period, recovery and
+removal of the reset keep more than 10 ns of margin at either end of the
+window.
 
 Asynchronous inputs and crossings
 ---------------------------------
@@ -242,9 +294,6 @@ Exceptions
    * - ``set_case_analysis 1`` on ``test_mode``, ``scan_en``
      - both, shift
      - scan shift with the test clock selected
-   * - ``set_case_analysis 1`` on the reset pins
-     - both, shift
-     - the tester holds the resets released while shifting
    * - ``set_case_analysis 0`` on ``scan_in``
      - both, func
      - it reaches only deselected scan-multiplexer inputs

@@ -40,12 +40,21 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [5.0, 5.0]
 
-# shift: the tester at 25 MHz, and the functional ports idle under the same budget
+# shift: the tester at 25 MHz on the chains, from the registers' mean arrival
 [[timing.port]]
-name = ["scan_*", "phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk"]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# shift: inputs other than the chains move on the scan clock's falling edge, 2 ns either way, and outputs are
+# masked; both from the tester's edge at the scan_clk pin
+[[timing.port]]
+name = ["phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk", "core_rst_n", "hresetn"]
+modes = ["shift"]
+input_ns = [18.0, 22.0]
+output_ns = [0.0, 10.0]
+against = "pin"
 
 # scan
 [[inserted]]

@@ -50,12 +50,21 @@ name = "ring_*"
 input_ns = [0.0, 3.333]
 output_ns = [-0.2, 3.333]
 
-# shift: the tester at 25 MHz, and the functional ports idle under the same budget
+# shift: the tester at 25 MHz on the chains, from the registers' mean arrival
 [[timing.port]]
-name = ["scan_*", "phy_*", "rtr_*", "quad_id*"]
+name = "scan_*"
 modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# shift: the tester's falling-edge window at the tile's pin, moved across the top's wire and trunk, and outputs
+# masked; both from the clock pin
+[[timing.port]]
+name = ["phy_*", "rtr_*", "quad_id*", "core_rst_n"]
+modes = ["shift"]
+input_ns = [14.0, 26.0]
+output_ns = [0.0, 10.0]
+against = "pin"
 
 # scan
 [[inserted]]
