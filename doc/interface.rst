@@ -378,6 +378,7 @@ PHY receive contract
 - ``phy_rx_lock`` falls while the recovered clock still runs cleanly for at least four cycles, and then stays low for at least four cycles.
 - While lock is low the clock may stop at any phase and may glitch.
 - Lock rises only on a clean clock, which then runs cleanly until lock falls again.
+- A clean cycle of the recovered clock is high for at least 48.5% and low for at least 48.5% of its period at the pin (3.233 ns at 6 Gb/s). The gate, the tree and the derates take up to 3.1 points from a phase at the slow corner, and the remainder keeps the 45% below.
 
 .. list-table:: Resets
    :header-rows: 1

@@ -30,6 +30,9 @@ set sram_dir [setting SRAM_DIR]
 set partition [setting FLAT_PARTITION praia_quad]
 set limit [number [setting GATED_PULSE_LIMIT 45] "the limit"]
 
+# the PHY contract bounds each phase at the pin; the SDC's waveform is the nominal one
+set pin_duty [number [setting GATED_PIN_DUTY 48.5] "the least share of either phase at the pin"]
+
 # layout
 read_lef [need_file [file join $platform_dir lef sg13g2_tech.lef]]
 read_lef [need_file [file join $platform_dir lef sg13g2_stdcell.lef]]
@@ -190,6 +193,7 @@ proc phases {pin period} {
 }
 
 puts $report "\nsection sinks"
+puts $report [format "phases at each sink less the pin's worst case: either phase at least %.1f%% at the pin" $pin_duty]
 puts $report [format "%-10s %7s %7s %7s %7s %7s %7s  %s" clock high% low% rise_e rise_l fall_e fall_l sink]
 set worst {}
 set total 0
@@ -226,8 +230,8 @@ foreach clock $recovered {
                 incr memories
             }
             lassign [phases $sink $period] high low rise_early rise_late fall_early fall_late
-            set high [expr {100.0 * $high / $period}]
-            set low [expr {100.0 * $low / $period}]
+            set high [expr {100.0 * $high / $period - ($pin_high - $pin_duty)}]
+            set low [expr {100.0 * $low / $period - (100.0 - $pin_high - $pin_duty)}]
             puts $report [format "%-10s %7.2f %7.2f %7.3f %7.3f %7.3f %7.3f  %s" \
                 $clock $high $low $rise_early $rise_late $fall_early $fall_late $name]
             if {$high < [dict get $row high]} {
