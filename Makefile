@@ -28,14 +28,9 @@ function:
 	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
 	done
 
-# every level to GDS and the whole sign-off, the partition first
+# every level to GDS, the whole sign-off of each with the partition first, and the own checks on the layouts
 signoff:
-	for level in $(LEVELS); do \
-	    $(MAKE) -f flow/flow.mk LEVEL=$$level route || exit 1; \
-	done
-	for level in $(LEVELS); do \
-	    signoff run signoff/$$level.toml || exit 1; \
-	done
+	scripts/signoff.sh
 
 clean:
 	rm -rf build/praia_quad build/praia_ll build/test build/equiv
