@@ -55,8 +55,8 @@ Resets
      - 3 core cycles after the stop request falls
      - the whole stop
 
-Every register that a reset reaches has an asynchronous clear, so the logic
-needs only a pulse longer than the flops' minimum reset pulse width, which is
+Every register that ``core_rst_n`` or ``hresetn`` reaches is cleared
+asynchronously, so the logic needs only a pulse longer than the flops' minimum reset pulse width, which is
 0.18 to 4.14 ns in the slow library depending on slew. The three cycles of
 ``core_rst_n`` leave margin for the wire. Its path from the pin to the
 farthest synchronizer is bounded at one core cycle for each edge, so a
@@ -70,8 +70,8 @@ Core reset
 
 ``core_rst_n`` is released through several two-flop synchronizers rather than
 one, because a reset synchronized in the west end would have to cross the
-whole 5.7 mm strip. Neighbours can therefore leave reset a cycle apart, which the
-control ring tolerates (*Control ring*, section Start after reset).
+whole 5.7 mm strip. Neighbours can therefore leave reset a cycle apart, which
+the control ring tolerates (*Control ring*, section Start after reset).
 
 .. list-table:: Synchronizers on core_rst_n
    :header-rows: 1
@@ -190,9 +190,9 @@ Stop order
 A stop always runs in this order, so that the Gray write pointer never
 changes while the core side samples it.
 
-1. The raw lock (or a stop command from the core side) is synchronized on the
-   raw recovered clock. When it falls, the stop is latched and the gate closes
-   within three raw edges.
+1. The raw lock and the core side's stop command are synchronized on the raw
+   recovered clock. When the lock falls or a command arrives, the stop is
+   latched and the gate closes within three raw edges.
 2. The core side sees the stop request, stops delivering the phy, discards
    the buffer and holds its read side.
 3. One cycle later the receive-domain reset request is pulled low for one core
