@@ -1544,3 +1544,307 @@ The cell counts are those of the flow's count at synthesis and after
 detailed placement of the frozen RTL. Coverage of the RTL by all bench runs
 is 99.7% of lines and 98.8% of branches.
 
+Cells by unit
+=============
+
+The placed cells of each level are counted by unit from the placed layout
+with ``scripts/unit_count.py``. The figures below are that script's run at
+commit 77280a1 on the layouts placed from the freeze commit c536382 (run
+record *Placed cells by unit*). The netlist is flat, so a
+gate is counted in the unit whose registers or memory inputs it feeds. Cells
+that placement adds are counted apart by their names, and tie cells in the
+unit of the pin that they hold.
+
+The layouts of that run hold 36,284 cells in a partition and 15,228 at the
+top, 160,364 for the tile. The freeze table above quotes the counts of run R7
+(34,834 and 15,272), taken before the port buffers and scan lock-up latches
+of runs R10 and R11 were added at detailed placement.
+
+Phy units
+---------
+
+One phy's share is a quarter of the partition's count, since the four phys
+differ by at most 24 cells in a unit. Other cells are logic, buffers and
+inverters, and clock cells. The datapath figures are estimates in two-input
+gate equivalents of the kit's cells.
+
+.. list-table:: Placed cells of one phy against its function
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Registers that the function holds
+     - Other cells
+     - Datapath that the function needs (estimate)
+   * - rx clock control
+     - 38
+     - synchronizers 14, stop state and settle count 5, forced-stop timer 6,
+       handshake and control flags 13
+     - 111
+     - stop handshake and timer, about 100
+   * - rx decoder
+     - 166
+     - decode stage 44 and write stage 35 of the receive latency, CRC 32,
+       last dword held for the CRC 32, scrambler 16, state 7
+     - 684
+     - parallel CRC-32 over a dword about 450, scrambler key and step about
+       150, primitive decode about 80
+   * - elastic buffer
+     - 438
+     - primitive flag column 256, write pointer and Gray copy 18, pointer
+       synchronizers 36, read pointer in the rx domain 9, event FIFO 16 with
+       pointers 20 and synchronizers 16, error counts across the domains 60,
+       outputs 7
+     - 1,217
+     - column write decode and hold multiplexers about 550, 256:1 flag
+       selection about 350, pointers, Gray conversion and full tests about
+       150, error counts about 60
+   * - align inserter
+     - 258
+     - holding FIFO 4 x 33 with indices and count 140, capture register 34,
+       read pointer and Gray copy 20, router output 35, level and backlog 10,
+       BREAK balance 10, credits 5, flags 4
+     - 976
+     - holding FIFO write and read about 270, head and output selection with
+       ALIGN insertion about 100, level arithmetic and compare about 150,
+       pointers, counts and control about 180
+   * - open parser
+     - 107
+     - address 64, tag 16, rate, protocol and frame fields 16, word count 3,
+       flags 8
+     - 249
+     - field capture about 110, frame checks about 60
+   * - connection FSM
+     - 28
+     - state, request and send registers 28
+     - 78
+     - state machine, about 80
+   * - tx scheduler
+     - 387
+     - transmit queue 8 x 33 with pointers 272, event counts 24, credits owed
+       4, scrambler 16, ALIGN timer 11, pending primitive 17, PHY output
+       register 37, flags 6
+     - 1,296
+     - queue write about 270 and 8:1 read about 230, scrambler about 130,
+       slot priority selection about 200, counts and timers about 100
+   * - phy wrapper
+     - 86
+     - PHY pin registers 37, router transmit input register 34, event lines
+       12, BREAK delay 2, credit 1
+     - 2
+     - none
+   * - phy
+     - 1,508
+     -
+     - 4,613
+     -
+
+Every register counted is one that the unit's function holds, so no phy unit
+has a flop to spare. The flag column is the elastic buffer's 33rd bit, which
+the kit's 2P memories (8, 16 and 32 bits wide) cannot hold. A 2P 256 x 8
+memory of 38,147 um2 would be larger than the column and its selection
+(about 25,000 um2). The phy's other cells are within 15% of the datapath
+estimates in every unit but the open parser (249 against about 170), the
+align inserter (976 against about 700) and the tx scheduler (1,296 against
+about 950). In these three the excess lies mostly in buffers and inverters
+(107, 214 and 365 a phy), which drive the load enables of the captured
+fields, the holding FIFO and the transmit queue.
+
+Partition and top units
+-----------------------
+
+.. list-table:: Placed cells of the partition's and the top's own units
+   :header-rows: 1
+
+   * - Unit
+     - Flops
+     - Registers that the function holds
+     - Other cells
+     - Datapath that the function needs (estimate)
+   * - ring node
+     - 861
+     - error pre-counters 64 x 10 = 640, ring registers 2 x 43, offer
+       register 41, phy controls 28, OPEN responses 24, status bookkeeping
+       22, request and sweep state 20
+     - 3,503
+     - 64 ten-bit incrementers with flush load about 1,900, 64:1 amount
+       selection about 450, insert, drop and offer sources about 600
+   * - reset synchronizer (partition)
+     - 2
+     - synchronizer 2
+     - 2
+     - none
+   * - AHB registers
+     - 187
+     - hclk side address, data and transfer registers 98, synchronizers 10,
+       core side request and read data 79
+     - 410
+     - register decode and read selection, about 400
+   * - error counters
+     - 351
+     - increment queue 8 x 18 with pointers 154, read, capture and
+       last-write stages 113, AHB access 42, clear 9, read data 33
+     - 914
+     - read-modify-write with forwarding, about 800
+   * - open arbiter
+     - 1,627
+     - request table 16 x 88 = 1,408, STOP and BREAK kinds 32, pending 32,
+       grants 34, round robin 16, OPEN bus outputs 95, responses 10
+     - 4,722
+     - table writes about 1,400, AND-OR selection of 16 entries of 88 bits
+       about 1,000, grant about 150
+   * - restart sequencer
+     - 683
+     - STOP_COUNT 16 x 32 = 512, per-phy controls and status 8 x 16 = 128,
+       read data 32, set point 4, start and interrupt state 7
+     - 2,873
+     - 16 stop-count adders with write selection about 1,600, register read
+       selection about 500, control about 300
+   * - ring head
+     - 126
+     - ring registers 84, read data 32, read and start state 10
+     - 162
+     - slot selection, about 150
+   * - ring turn
+     - 43
+     - turn register 43
+     - 0
+     - none
+   * - reset synchronizers (top)
+     - 4
+     - two synchronizers 4
+     - 2
+     - none
+
+The ring node's 861 flops are its function as the control ring specifies it.
+Three quarters of them are the 64 error pre-counters, one for every
+``err_event`` bit of its four phys. A partition may send one ERROR message in
+9 cycles, and a sweep of 64 non-zero counters takes up to 768 cycles, while
+the events of the first 260 cycles after reset wait for the second START.
+Every counter must therefore hold about 800 events, which takes 10 bits, and
+each needs its own incrementer because every counter can count in the same
+cycle. The open arbiter holds a full OPEN request for each of the 16
+phys, because a phy's request leaves the phy once its REQUEST word is on the
+ring. Its 1,676 buffers and inverters drive the table's write enables and
+the one-hot grant lines, each of which reaches 64 to 88 bits.
+
+Placement additions
+-------------------
+
+.. list-table:: Cells that the flow adds at placement
+   :header-rows: 1
+
+   * - Cells
+     - ``praia_quad``
+     - ``praia_ll``
+   * - tie cells, one a constant pin
+     - 1,041 (1,018 on memory pins)
+     - 121 (110 on memory pins)
+   * - repair buffers (``rebuffer`` of the timing-driven global placement
+       5,106 and 2,548, then ``repair_design``)
+     - 5,594
+     - 2,770
+   * - port buffers
+     - 791
+     - 205
+   * - scan lock-up latches and their ties
+     - 32
+     - 2
+   * - street repeaters
+     -
+     - 27
+
+Repair also takes out about 1,800 of synthesis's buffers and inverters in a
+partition, so placement adds 5,660 cells to the 30,624 of synthesis (18%),
+and 1,782 to the top's 13,446 (13%). The plan allowed 6,100 for the whole
+tile.
+
+Corrected planned size
+----------------------
+
+The RTL is frozen, so the planned size is corrected to the placed count of
+the frozen design. The estimate's flops were near the mark. It missed the
+units' datapaths, which are about 1.8 times its logic, and placement's own
+cells, 32,874 for the tile against its allowance of 6,100.
+
+.. list-table:: Planned placed cells
+   :header-rows: 1
+
+   * - Part
+     - Plan
+     - Corrected
+   * - flops and latches of the units, partition
+     - 6,500
+     - 6,895
+   * - other cells of the units, partition
+     - 12,500
+     - 21,951
+   * - cells added at placement, partition
+     - 6,100 for the tile
+     - 7,438
+   * - partition
+     - 19,000
+     - 36,284
+   * - top, own cells
+     - 12,000
+     - 15,228
+   * - tile
+     - 88,000
+     - 160,364
+
+Area to recover after release
+-----------------------------
+
+The units below are larger than their function needs. Each figure is an
+estimate of the cells that the change would remove, and none has been tried.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason it is larger
+     - Partition
+     - Top
+     - Tile
+   * - tie cells
+     - the flow places one tie cell at every constant pin, about 254 at
+       each memory, where one cell a value and memory would hold them
+     - 1,030
+     - 108
+     - 4,228
+   * - enable multiplexers
+     - clock gates are not inferred (``sg13g2_lgcp_1`` is not used), so each
+       of the 4,277 enabled flops of a partition and 2,095 of the top has a
+       multiplexer and shares a buffered enable; gating the wide banks
+       (flag column, holding FIFO, transmit queue, request table, stop counts)
+       removes up to one cell a flop, less one gate a bank
+     - up to 4,277
+     - up to 2,095
+     - up to 19,203
+   * - stop-count adders in the restart sequencer
+     - each of the 16 STOP_COUNT registers has its own 32-bit adder, but at
+       most one STATUS message arrives in a cycle, so one adder behind a
+       16:1 selection would serve all
+     - 0
+     - about 500
+     - about 500
+   * - repair buffers
+     - the timing-driven global placement's rebuffering is kept whole, 5,106
+       cells a partition, although the partition signs off with 0.659 ns of
+       setup slack
+     - not estimated
+     - not estimated
+     - not estimated
+   * - error pre-counters in the ring node
+     - all 64 counters are 10 bits wide, sized for an event in every cycle,
+       but lock loss and forced stop occur at most once a stop, and OPEN
+       request, OPEN reject and BREAK sent at most once an address frame or
+       a connection, so their counters can be narrower, each sized from the
+       kind's shortest repeat
+     - not estimated
+     - 0
+     - not estimated
+
+With every estimate taken at its bound the tile would hold about 136,400
+placed cells, still far above 88,000, because most of the excess over the
+plan is the units' function and not their implementation.
