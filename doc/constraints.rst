@@ -124,6 +124,10 @@ at the core ports is checked with no credit from the other side.
      - ``hclk``
      - output 5.0 ns, against the mean arrival
      -
+   * - ``hresetn``
+     - ``hclk``
+     - input 5.0 ns, against the mean arrival
+     -
    * - ``ring_*_in``
      - ``core_clk``
      -
@@ -240,8 +244,9 @@ latency to the bounded path.
    * - ``hresetn``
      - hclk
      - reset
-     - asynchronous assertion, released on an hclk edge by the bus and timed as an AHB input (5.0 ns)
-     - 10.0 ns
+     - asserted asynchronously, released by the bus on an hclk edge, so the release is timed as an input
+       (5.0 ns after the hclk registers' mean arrival) with recovery and removal checked
+     - none
    * - ``quad_id``
      - core
      - partition index

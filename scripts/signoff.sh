@@ -73,5 +73,6 @@ check xprop_praia_ll make -f tools/checks.mk xprop LEVEL=praia_ll
 check xprop_praia_quad make -f tools/checks.mk xprop LEVEL=praia_quad NETLIST=build/praia_quad/final.odb
 check flat_timing make -f tools/checks.mk flat_timing
 check clock_targets make -f tools/checks.mk clock_targets
+check gated_pulse make -f tools/checks.mk gated_pulse
 
 finish
