@@ -3,7 +3,7 @@ LEVELS := praia_quad praia_ll
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model synth place route equiv check_floorplan function signoff clean
+.PHONY: all test model synth place route views equiv check_floorplan function signoff clean
 
 all: place
 
@@ -18,6 +18,12 @@ include murphi/model.mk
 LEVEL ?= praia_quad
 synth place route check_floorplan:
 	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) $@
+
+# hand-off views of both levels, the partition first, since the top reads its views
+views:
+	for level in $(LEVELS); do \
+	    $(MAKE) -f flow/flow.mk LEVEL=$$level views || exit 1; \
+	done
 
 equiv:
 	$(MAKE) -f tools/equiv.mk LEVEL=$(LEVEL) NETLIST=build/$(LEVEL)/6_detail_place.odb SCAN=1 equiv

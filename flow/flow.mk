@@ -132,24 +132,65 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 	tail -1 $(BUILD_DIR)/logs/gds.log
 gds: $(BUILD_DIR)/final.gds
 
-# views for the level above: abstract, netlist, constraints and GDS, and Liberty of each corner in a
-# session of its own
+# views for the level above and for the chip, each in a session of its own: abstract, routed netlist,
+# Liberty of each corner, constraints of each mode, parasitics of each corner and GDS
 VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
 $(eval $(call content_stamp,views_script,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(SETTINGS)))
-$(VIEWS_DIR)/$(LEVEL)_%.lib: $(STAMP_DIR)/12_fill.md5 $(BUILD_DIR)/11_route_repair.spef $(STAMP_DIR)/views_script.md5
-	mkdir -p $(VIEWS_DIR)
-	VIEW_CORNER=$(VIEW_CORNER_$*) $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl
+VIEW_LAYOUT := $(STAMP_DIR)/12_fill.md5 $(STAMP_DIR)/views_script.md5
+VIEW_TIMING := $(VIEW_LAYOUT) $(STAMP_DIR)/netlist.md5 $(BUILD_DIR)/11_route_repair.spef
+
+# a hardened partition is timed by its own Liberty of the same corner
+block_libs = $(foreach block,$(BLACKBOXES),$(ROOT_DIR)/build/$(block)/views/$(block)_$(1).lib)
+ifneq ($(BLACKBOXES),)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,block_libs_$(corner),$(call block_libs,$(corner)))))
+endif
+block_libs_stamp = $(if $(BLACKBOXES),$(STAMP_DIR)/block_libs_$(1).md5)
+
 VIEW_CORNER_slow := slow
 VIEW_CORNER_typ := typical
 VIEW_CORNER_fast := fast
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEW_TIMING) $(call block_libs_stamp,%)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=liberty VIEW_CORNER=$(VIEW_CORNER_$*) PARTITION_LIBERTY="$(call block_libs,$*)" \
+	    $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl
+
+$(VIEWS_DIR)/$(LEVEL)_%.sdc: $(VIEW_TIMING) $(call block_libs_stamp,slow)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=constraints SIGNOFF_MODE=$* PARTITION_LIBERTY="$(call block_libs,slow)" \
+	    $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*_sdc.log $(FLOW_DIR)/views.tcl
+
+$(VIEWS_DIR)/$(LEVEL).lef: $(VIEW_LAYOUT)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=abstract $(PNR_RUN) -log $(BUILD_DIR)/logs/views_lef.log $(FLOW_DIR)/views.tcl
+
+$(VIEWS_DIR)/$(LEVEL).v: $(VIEW_LAYOUT)
+	mkdir -p $(VIEWS_DIR)
+	VIEW=netlist $(PNR_RUN) -log $(BUILD_DIR)/logs/views_netlist.log $(FLOW_DIR)/views.tcl
+
+# parasitics: the flow's own extraction at the kit's nominal rules is the typical corner, and fill adds cells
+# only, so route repair's is the final one; slow and fast are extracted again and scaled as flat timing does
+$(VIEWS_DIR)/$(LEVEL)_typ.spef: $(BUILD_DIR)/11_route_repair.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+VIEW_EXTRACT := $(ROOT_DIR)/scripts/timing/flat_timing.tcl
+$(VIEWS_DIR)/$(LEVEL)_slow.spef $(VIEWS_DIR)/$(LEVEL)_fast.spef: $(VIEWS_DIR)/$(LEVEL)_%.spef: $(STAMP_DIR)/12_fill.md5 $(VIEW_EXTRACT)
+	mkdir -p $(VIEWS_DIR)
+	FLAT_STEP=extract FLAT_DIR=$(VIEWS_DIR) FLAT_CORNER=$* FLAT_EXTRACT_LEVEL=$(LEVEL) FLAT_EXTRACT_DEF=$(BUILD_DIR)/12_fill.def \
+	    FLAT_PARTITION=$(or $(BLACKBOXES),$(LEVEL)) FLAT_PARTITION_LEF="$(BLOCK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SRAM_DIR=$(SRAM_DIR) SRAM_MASTERS="$(SRAM_MASTERS)" FLAT_TOP=$(LEVEL) \
+	    $(EXTRACT_RUN) $(VIEW_EXTRACT) > $(BUILD_DIR)/logs/views_$*_spef.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/views_$*_spef.log; exit 1; }
+	@test -s $@ || { echo "no parasitics written to $@"; exit 1; }
+
+# the top's GDS holds the partitions' own
 $(VIEWS_DIR)/$(LEVEL).gds: $(BUILD_DIR)/final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
-# parasitics of the routed wires; fill adds cells only, so route repair's extraction is the final one
-$(VIEWS_DIR)/$(LEVEL).spef: $(BUILD_DIR)/11_route_repair.spef
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-views: $(addprefix $(VIEWS_DIR)/$(LEVEL)_,slow.lib typ.lib fast.lib) $(VIEWS_DIR)/$(LEVEL).gds $(VIEWS_DIR)/$(LEVEL).spef
+
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
+    $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+views: $(VIEW_FILES)
 
 # what sign-off reads: the last stage as final.def and .odb, and the synthesized netlist
 FINAL_STAGE ?= 12_fill
