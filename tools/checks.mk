@@ -185,3 +185,19 @@ gated_pulse: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_PARTITION)_$(co
 	echo "gated_pulse: exit $$status"; exit $$status
 
 .PHONY: gated_pulse
+
+# the tile's Liberty against flat timing, at each corner in func mode, with the constraints that the views were
+# written from
+LIBERTY_VIEWS ?= $(REPO_DIR)/build/$(FLAT_TOP)/views
+LIBERTY_SECTIONS := liberty inputs outputs summary
+LIBERTY_SETTINGS = SIGNOFF_MODE=func FLAT_TOP_SDC=$(REPO_DIR)/build/$(FLAT_TOP)/synth/$(FLAT_TOP).sdc
+
+liberty_vs_flat: $(FLAT_SPEF)
+	@status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(call flat_session,$(REPO_DIR)/scripts/timing/liberty_vs_flat.tcl,$(FLAT_DIR)/liberty_vs_flat_$${corner}.rpt,$(LIBERTY_SECTIONS),$(LIBERTY_SETTINGS) FLAT_CORNER=$$corner LIBERTY_FILE=$(LIBERTY_VIEWS)/$(FLAT_TOP)_$${corner}.lib COMPARE_REPORT=$(FLAT_DIR)/liberty_vs_flat_$${corner}.rpt); \
+	  grep -h '^liberty vs flat' $(FLAT_DIR)/liberty_vs_flat_$$corner.log; \
+	done; \
+	echo "liberty_vs_flat: exit $$status"; exit $$status
+
+.PHONY: liberty_vs_flat
