@@ -1,5 +1,5 @@
 Hand-off views of the partition and the tile
-===========================================
+============================================
 
 The tile ``praia_ll`` holds four hardened ``praia_quad`` partitions. Each level
 hands off its views in ``build/LEVEL/views/``: the partition's are read by the
