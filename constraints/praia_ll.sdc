@@ -165,24 +165,16 @@ if {$mode eq "func"} {
 
 } else {
 
-    set scan_edge [at_mean_arrival scan_clk]
-
-    # scan chains, a quarter of the shift period left to the tester on each side
-    set_input_delay {*}$scan_edge -min 2.0 [get_ports scan_in*]
-    set_input_delay {*}$scan_edge -max 10.0 [get_ports scan_in*]
-    set_output_delay {*}$scan_edge -min 0.0 [get_ports scan_out*]
-    set_output_delay {*}$scan_edge -max 10.0 [get_ports scan_out*]
-
-    # inputs other than the chains move only on the scan clock's falling edge at the pin, 2 ns either way; in test mode
-    # the reset pins drive every core and hclk reset directly, so their recovery and removal are timed here
-    set held_inputs [concat [get_ports {core_rst_n hresetn core_clk hclk phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k*}] \
+    # every port counts from the tester's edge at the scan_clk pin, which every level and flat timing read alike
+    # inputs move only on the scan clock's falling edge, 2 ns either way; in test mode the reset pins drive every core
+    # and hclk reset directly, so their recovery and removal are timed here
+    set held_inputs [concat [get_ports {scan_in* core_rst_n hresetn core_clk hclk phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k*}] \
         $rtr_inputs $ahb_inputs]
     set_input_delay -clock scan_clk -min 18.0 $held_inputs
     set_input_delay -clock scan_clk -max 22.0 $held_inputs
 
-    # the tester masks the functional outputs while shifting; they count from its edge at the pin, which every level
-    # reads alike
-    set idle_outputs [concat $phy_outputs $rtr_outputs $ahb_outputs [get_ports irq]]
+    # the tester strobes scan_out 10 ns before the next rising edge and masks the functional outputs
+    set idle_outputs [concat [get_ports scan_out*] $phy_outputs $rtr_outputs $ahb_outputs [get_ports irq]]
     set_output_delay -clock scan_clk -min 0.0 $idle_outputs
     set_output_delay -clock scan_clk -max 10.0 $idle_outputs
 }

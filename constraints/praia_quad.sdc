@@ -158,27 +158,23 @@ if {$mode eq "func"} {
 
     set scan_edge [at_mean_arrival scan_clk]
 
-    # scan chains, a quarter of the shift period left to the tester on each side
-    set_input_delay {*}$scan_edge -min 2.0 [get_ports scan_in*]
-    set_input_delay {*}$scan_edge -max 10.0 [get_ports scan_in*]
-    set_output_delay {*}$scan_edge -min 0.0 [get_ports scan_out*]
-    set_output_delay {*}$scan_edge -max 10.0 [get_ports scan_out*]
-
     # control ring: the neighbour shifts on the same tree, so the functional budget holds
     set_input_delay {*}$scan_edge -min 0.0 $ring_inputs
     set_input_delay {*}$scan_edge -max 3.333 $ring_inputs
     set_output_delay {*}$scan_edge -min -0.2 $ring_outputs
     set_output_delay {*}$scan_edge -max 3.333 $ring_outputs
 
-    # inputs other than the chains: the tester's falling-edge window of 18 to 22 ns at the tile's pin reaches this level
-    # 14 to 26 ns after its own clock pin, across the top's wire and trunk; the reset pin drives every core reset in
-    # test mode, so its recovery and removal are timed here
-    set held_inputs [concat [get_ports {core_rst_n phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k* quad_id*}] $rtr_inputs]
+    # inputs: the tester's falling-edge window of 18 to 22 ns at the tile's pin reaches this level 14 to 26 ns after its
+    # own clock pin, across the top's wire and trunk; the reset pin drives every core reset in test mode, so its
+    # recovery and removal are timed here
+    set held_inputs [concat [get_ports {scan_in* core_rst_n phy_rx_clk_* phy_rx_lock* phy_rx_data* phy_rx_k* quad_id*}] \
+        $rtr_inputs]
     set_input_delay -clock scan_clk -min 14.0 $held_inputs
     set_input_delay -clock scan_clk -max 26.0 $held_inputs
 
-    # the tester masks the functional outputs while shifting; they count from the clock pin, as the top's count from
-    # the tester's edge
-    set_output_delay -clock scan_clk -min 0.0 [concat $phy_outputs $rtr_outputs]
-    set_output_delay -clock scan_clk -max 10.0 [concat $phy_outputs $rtr_outputs]
+    # the tester strobes scan_out 10 ns before the next rising edge and masks the functional outputs; they count from
+    # the clock pin, as the top's count from the tester's edge
+    set idle_outputs [concat [get_ports scan_out*] $phy_outputs $rtr_outputs]
+    set_output_delay -clock scan_clk -min 0.0 $idle_outputs
+    set_output_delay -clock scan_clk -max 10.0 $idle_outputs
 }

@@ -154,36 +154,35 @@ Shift timing
 ------------
 
 The tester runs ``scan_clk`` at 25 MHz with a 50% duty cycle. While it shifts,
-it drives the scan inputs and strobes the scan outputs, holds every functional
-input at a constant value, and masks every functional output. Every input other
-than ``scan_in`` (the reset pins among them) moves only on the falling edge of
+it drives the scan inputs, strobes the scan outputs, holds every functional
+input at a constant value and masks every functional output. Every input,
+``scan_in`` and the reset pins among them, moves only on the falling edge of
 ``scan_clk``, 20 ns after the rising edge at the pin, with 2 ns of edge
-placement either way.
+placement either way. ``scan_out`` is strobed 10 ns before the next rising
+edge.
 
-Scan ports are timed only in ``shift``, against the mean arrival of
-``scan_clk`` at the level's registers. The tester is given a quarter of the
-40 ns period on each side (inputs 2.0 to 10.0 ns, outputs 0.0 to 10.0 ns),
-which leaves the chip 30 ns for a pin-to-flop or flop-to-pin path. In ``func``
-the scan ports are not timed: ``scan_in`` reaches only scan-multiplexer inputs
-that ``scan_en`` = 0 deselects, and ``scan_out`` has no function outside
-shift.
-
-Functional ports and the reset pins count from the edge at the clock pin, the
-one reference that the tester itself has. Inputs get the tester's falling-edge
-window and outputs the scan outputs' budget, which the tester does not need
-because it masks them but which keeps them constrained. The mean arrival would
-differ between a level's own run and flat timing, since a level's run counts
-only its own registers while flat timing counts the partitions' registers too,
-which the trunk clocks later. With the pin as reference every analysis reads
-the same budget. The partition's ring ports keep their functional budget
-against the mean arrival, because the ring is inside the tile and the
+Every port in ``shift`` counts from the edge at the clock pin, the one
+reference that the tester itself has. Functional outputs get the scan
+outputs' budget, which the tester does not need because it masks them, but
+which keeps them constrained. The mean arrival of the registers was used
+before and gave two answers for one port: a level's own run counts only its
+own registers, while flat timing counts the partitions' registers too, which
+the trunk clocks later. Against that later reference the top's ``irq`` and
+``ahb_hrdata`` missed hold by 0.113 ns at the fast corner in flat timing
+while the top's own run passed them. With the pin as reference every analysis
+reads the same budget. The partition's ring ports keep their functional
+budget against the mean arrival, because the ring is inside the tile and the
 neighbour shifts on the same tree.
 
-Note that a functional input reaches the D pin of a scan flop, whose hold
-check stays in ``shift`` although ``scan_en`` deselects it. A window that
-opened at 2 ns after the pin edge, as the scan inputs' does after the mean
-arrival, would read as a hold miss of up to 1.7 ns at the slow corner, where
-the tree puts the registers about 4 ns after the pin.
+An input window that opens early does not suit a pin reference. Every input
+reaches the D or scan input of a scan flop, whose hold check stays in
+``shift``, and the tree puts the registers about 4 ns after the pin at the
+slow corner. A window opening 2 ns after the pin edge read as a hold miss of
+up to 1.7 ns there, which the falling-edge window avoids.
+
+In ``func`` the scan ports are not timed: ``scan_in`` reaches only
+scan-multiplexer inputs that ``scan_en`` = 0 deselects, and ``scan_out`` has
+no function outside shift.
 
 .. list-table:: Shift mode
    :header-rows: 1
@@ -191,13 +190,10 @@ the tree puts the registers about 4 ns after the pin.
    * - Ports
      - Tile (against the ``scan_clk`` pin)
      - Partition (against its ``core_clk`` pin)
-   * - ``scan_in``, ``scan_out``
-     - input 2.0 to 10.0 ns, output 0.0 to 10.0 ns, against the mean arrival
-     - the same, against the mean arrival
-   * - other inputs, reset and clock pins included
+   * - inputs, ``scan_in``, reset and clock pins included
      - input 18.0 to 22.0 ns
      - input 14.0 to 26.0 ns
-   * - other outputs
+   * - outputs, ``scan_out`` included
      - output 0.0 to 10.0 ns
      - output 0.0 to 10.0 ns
    * - ``ring_*``
@@ -205,9 +201,10 @@ the tree puts the registers about 4 ns after the pin.
      - the functional budget, against the mean arrival
 
 The partition's input window is the tile's widened by the top's share. An
-input reaches a partition pin 0 to 2 ns after the tile's pin, and the top's
-trunk puts the partition's ``core_clk`` pin 1 to 4 ns after the tile's
-``scan_clk`` pin, so the tester's 18 to 22 ns becomes 14 to 23 ns at the
+input reaches a partition pin 0 to 2.5 ns after the tile's pin (``core_rst_n``
+takes 2.1 ns through the street repeaters at the slow corner), and the top's
+trunk puts the partition's ``core_clk`` pin 0.5 to 4 ns after the tile's
+``scan_clk`` pin, so the tester's 18 to 22 ns becomes 14 to 24.5 ns at the
 partition, rounded out to 14 to 26 ns. With a 40 ns period, recovery and
 removal of the reset keep more than 10 ns of margin at either end of the
 window.

@@ -40,17 +40,10 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [5.0, 5.0]
 
-# shift: the tester at 25 MHz on the chains, from the registers' mean arrival
+# shift: every input moves on the scan clock's falling edge, 2 ns either way, scan_out is strobed 10 ns before the
+# next edge and the functional outputs are masked; all from the tester's edge at the scan_clk pin
 [[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [2.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# shift: inputs other than the chains move on the scan clock's falling edge, 2 ns either way, and outputs are
-# masked; both from the tester's edge at the scan_clk pin
-[[timing.port]]
-name = ["phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk", "core_rst_n", "hresetn"]
+name = ["scan_*", "phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk", "core_rst_n", "hresetn"]
 modes = ["shift"]
 input_ns = [18.0, 22.0]
 output_ns = [0.0, 10.0]

@@ -50,17 +50,10 @@ name = "ring_*"
 input_ns = [0.0, 3.333]
 output_ns = [-0.2, 3.333]
 
-# shift: the tester at 25 MHz on the chains, from the registers' mean arrival
+# shift: the tester's falling-edge window at the tile's pin, moved across the top's wire and trunk, and scan_out
+# strobed 10 ns before the next edge; all from the clock pin
 [[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [2.0, 10.0]
-output_ns = [0.0, 10.0]
-
-# shift: the tester's falling-edge window at the tile's pin, moved across the top's wire and trunk, and outputs
-# masked; both from the clock pin
-[[timing.port]]
-name = ["phy_*", "rtr_*", "quad_id*", "core_rst_n"]
+name = ["scan_*", "phy_*", "rtr_*", "quad_id*", "core_rst_n"]
 modes = ["shift"]
 input_ns = [14.0, 26.0]
 output_ns = [0.0, 10.0]
