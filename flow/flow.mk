@@ -151,12 +151,12 @@ block_libs_stamp = $(if $(BLACKBOXES),$(STAMP_DIR)/block_libs_$(1).md5)
 VIEW_CORNER_slow := slow
 VIEW_CORNER_typ := typical
 VIEW_CORNER_fast := fast
-$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEW_TIMING) $(call block_libs_stamp,%)
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(VIEW_TIMING) $(VIEWS_DIR)/$(LEVEL)_%.spef $(call block_libs_stamp,%)
 	mkdir -p $(VIEWS_DIR)
 	VIEW=liberty VIEW_CORNER=$(VIEW_CORNER_$*) PARTITION_LIBERTY="$(call block_libs,$*)" \
 	    $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*.log $(FLOW_DIR)/views.tcl
 
-$(VIEWS_DIR)/$(LEVEL)_%.sdc: $(VIEW_TIMING) $(call block_libs_stamp,slow)
+$(VIEWS_DIR)/$(LEVEL)_%.sdc: $(VIEW_TIMING) $(VIEWS_DIR)/$(LEVEL)_slow.spef $(call block_libs_stamp,slow)
 	mkdir -p $(VIEWS_DIR)
 	VIEW=constraints SIGNOFF_MODE=$* PARTITION_LIBERTY="$(call block_libs,slow)" \
 	    $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*_sdc.log $(FLOW_DIR)/views.tcl

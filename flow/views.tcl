@@ -22,7 +22,11 @@ proc load_timing {corner} {
     }
     read_db [file join $::build_dir 12_fill.odb]
     read_constraints
-    read_stage_parasitics 11_route_repair
+
+    # wires at the corner's own RC, as flat timing reads them; the nominal extraction made the slow view's
+    # clock to output up to 0.24 ns early
+    set suffix [dict get {slow slow typical typ fast fast} $corner]
+    read_spef [file join $::build_dir views ${::level}_$suffix.spef]
 }
 
 switch $view {

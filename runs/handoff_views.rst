@@ -109,8 +109,8 @@ unchanged.
 Liberty
 ~~~~~~~
 
-Each Liberty is the level's extracted model in func mode, on the nominal
-extraction, with the board's drivers left out (``SDC_DRIVERS=0``). The tile's
+Each Liberty is the level's extracted model in func mode, on the extraction
+of its own corner, with the board's drivers left out (``SDC_DRIVERS=0``). The tile's
 model is now written with the partition's Liberty of the same corner loaded.
 Before, the partitions had no timing in that session, so the tile's model had
 arcs only on ports of the top's own logic (AHB, OPEN bus, ``irq``, the resets
@@ -363,11 +363,24 @@ does not derate the model sees up to 0.475 ns and 0.234 ns. That margin must
 be kept on the chip's side of these ports until the views are written on
 their own corner's extraction.
 
-Writing each Liberty on the SPEF of its corner (``LEVEL_slow.spef`` and
-``LEVEL_fast.spef``, now built before the Liberty) would remove the RC part.
-It changes the partition's Liberty, which the tile's sign-off reads, so the
-tile's sign-off would have to run again, and it was not made here. The tile's
-own timing is unaffected: flat timing already reads the corner RC and passes.
+Each Liberty is now written on the SPEF of its own corner (``LEVEL_slow.spef``
+and ``LEVEL_fast.spef``, built before the Liberty; typical stays on the
+nominal extraction). The comparison was run again on both views so written,
+at commit c7ad227 with the Liberty change applied. Every setup and hold arc now
+matches flat timing within 5 ps, and every clock-to-output arc matches flat
+timing without derates within 6 ps, so only the derates of the second cause
+are left:
+
+.. code-block:: text
+
+   interface     port               arc    clock       liberty     flat     diff flat_1.0 diff_1.0
+   PHY transmit  phy_tx_data[0]     late   core_clk      5.014    5.264   -0.251    5.014   +0.000
+   router links  rtr_tx_data[0]     setup  core_clk     -1.303   -1.304   +0.001   -1.398   +0.094
+
+A chip that applies the tile's 5% derates to the model's delay arcs, as
+``constraints/praia_ll.sdc`` does, reads the outputs as flat timing does. The
+partition's Liberty changed with it, and the top's slack items were run again
+on the new views (sign-off ``--only slack``): all 48 pass.
 
 Not checked
 -----------
