@@ -74,5 +74,6 @@ check xprop_praia_quad make -f tools/checks.mk xprop LEVEL=praia_quad NETLIST=bu
 check flat_timing make -f tools/checks.mk flat_timing
 check clock_targets make -f tools/checks.mk clock_targets
 check gated_pulse make -f tools/checks.mk gated_pulse
+check liberty_vs_flat make -f tools/checks.mk liberty_vs_flat
 
 finish
