@@ -791,7 +791,7 @@ Power grid
        channels
    * - TopMetal2
      - not used
-     - supply straps (10 um at 60 um pitch), fed only at both ends on the
+     - supply straps (20 um at 60 um pitch), fed only at both ends on the
        west and east die edges, joined to the partitions' TopMetal1 pins
 
 The partition's grid is Metal1 rails and Metal5 straps, each joined to the
