@@ -43,18 +43,22 @@ module praia_phy_agent #(
     edge_ns = edge_ns + period;
   endtask
 
+  function automatic int unsigned draw_word();
+    return lane.phy_draw != null ? lane.phy_draw.next() : $urandom;
+  endfunction
+
   task automatic glitch_pulses(int count);
     for (int i = 0; i < count; i++) begin
-      #(0.3 + real'($urandom % 1500) / 1000.0);
+      #(0.3 + real'(draw_word() % 1500) / 1000.0);
       clock = ~clock;
-      #(0.2 + real'($urandom % 900) / 1000.0);
+      #(0.2 + real'(draw_word() % 900) / 1000.0);
       clock = ~clock;
     end
   endtask
 
   task automatic resume_clock();
     clock = 1'b0;
-    #(0.2 + real'($urandom % 6000) / 1000.0);
+    #(0.2 + real'(draw_word() % 6000) / 1000.0);
     edge_ns = $realtime + lane.period_ns / 2.0;
   endtask
 
@@ -88,6 +92,65 @@ module praia_phy_agent #(
     while ($realtime + lane.period_ns < fall_ns + real'(low_cycles) * lane.period_ns)
       clean_cycle(1);
     wait_until(fall_ns + real'(low_cycles) * lane.period_ns);
+    raise_lock();
+  endtask
+
+  task automatic drop_lock(real at_ns, bit certain, bit joins);
+    wait_until(at_ns);
+    lock = 1'b0;
+    lane.lock = 0;
+    fall_ns = $realtime;
+    lane.note_fall_state();
+    if (joins) begin
+      lane.lock_fall_ns = fall_ns;
+      lane.joined_lock_falls++;
+    end else begin
+      lane.lock_falls(fall_ns, certain);
+    end
+  endtask
+
+  // Lock falls at a drawn offset from a rising edge, in either phase, and the
+  // clock runs on for four clean cycles. A clock that stops then stops at a
+  // drawn offset too, either holding its level or cut short to the other one.
+  task automatic lock_loss_at(real offset_ns, int low_cycles, bit stop_clock, bit truncates,
+                              real stop_offset_ns, int glitches, real stopped_ns, bit certain, bit joins);
+    real period;
+    real fall_at;
+    real stop_at;
+    period = lane.period_ns;
+    fall_at = edge_ns + offset_ns;
+    note_phase(0, offset_ns, period);
+    fork
+      drop_lock(fall_at, certain, joins);
+    join_none
+    while (edge_ns <= fall_at)
+      clean_cycle(1);
+    repeat (4)
+      clean_cycle(1);
+    if (stop_clock && low_cycles > 4) begin
+      note_phase(1, stop_offset_ns, period);
+      stop_truncated += truncates;
+      stop_at = edge_ns + stop_offset_ns;
+      wait_until(edge_ns);
+      clock = 1'b1;
+      if (stop_offset_ns >= period / 2.0) begin
+        wait_until(edge_ns + period / 2.0);
+        clock = 1'b0;
+      end
+      wait_until(stop_at);
+      if (truncates)
+        clock = ~clock;
+      glitch_pulses(glitches);
+      #(stopped_ns);
+      resume_clock();
+      repeat (2)
+        clean_cycle(1);
+    end
+    while ($realtime + period < fall_at + real'(low_cycles) * period)
+      clean_cycle(1);
+    while (lane.lock_hold)
+      clean_cycle(1);
+    wait_until(fall_at + real'(low_cycles) * period);
     raise_lock();
   endtask
 
@@ -147,8 +210,17 @@ module praia_phy_agent #(
       if (lane.command.valid) begin
         command = lane.command;
         lane.command.valid = 0;
+        lane.command_running = 1;
         case (command.kind)
-          LOCK_LOSS: begin
+          LOCK_LOSS: if (command.fall_offset_ns >= 0.0) begin
+            lock_loss_at(command.fall_offset_ns, command.low_cycles, command.stop_clock, command.stop_truncates,
+                         command.stop_offset_ns, command.glitches, command.stopped_ns, 1, command.joins_stop);
+            if (command.short_high_cycles > 0) begin
+              repeat (command.short_high_cycles)
+                clean_cycle(1);
+              lock_loss_at(command.second_offset_ns, 4 + lane.pick(0, 3), 0, 0, 0.0, 0, 0.0, 0, 0);
+            end
+          end else begin
             lock_loss(command.low_cycles, command.stop_clock, command.stop_high, command.glitches,
                       command.stopped_ns, 1);
             if (command.short_high_cycles > 0) begin
@@ -175,6 +247,7 @@ module praia_phy_agent #(
           end
           default: ;
         endcase
+        lane.command_running = 0;
       end else begin
         clean_cycle(1);
       end

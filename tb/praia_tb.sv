@@ -204,6 +204,11 @@ module praia_tb;
   logic [31:0] next_tx_event;
   int last_given = -1;
   int order_misses = 0;
+  praia_draw router_draw;
+
+  function automatic int router_pick(int low, int high);
+    return router_draw != null ? router_draw.range(low, high) : random_range(low, high);
+  endfunction
 
   // A request made this many cycles ago is surely held by the arbiter. The
   // ring's slots, status words and error flushes delay a request by a varying
@@ -274,9 +279,9 @@ module praia_tb;
       end else if (matched) begin
         lane.calling = 1;
         response.phy = opn_req_phy;
-        response.due = cycle + random_range(2, 30) + hold_responses[opn_req_phy];
-        response.accept = random_range(1, 100) > reject_percent;
-        response.reason = 4'(random_range(1, 15));
+        response.due = cycle + router_pick(2, 30) + hold_responses[opn_req_phy];
+        response.accept = router_pick(1, 100) > reject_percent || lane.accept_all;
+        response.reason = 4'(router_pick(1, 15));
         responses.push_back(response);
       end
     end

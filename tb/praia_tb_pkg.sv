@@ -36,6 +36,60 @@ package praia_tb_pkg;
     return low + int'($urandom % (high - low + 1));
   endfunction
 
+  // A stream of its own for each process that draws in the restart run. $urandom
+  // of a module's process is seeded apart from +seed, and alike in every instance
+  // in some simulators, which would run all sixteen phys in step.
+  class praia_draw;
+    int unsigned state;
+
+    function new(int unsigned seed);
+      state = seed;
+      state = (state ^ (state >> 16)) * 32'h7FEB_352D;
+      state = (state ^ (state >> 15)) * 32'h846C_A68B;
+      state = state ^ (state >> 16);
+      if (state == 0)
+        state = 32'h2545_F491;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(next() % (32'(high - low) + 32'd1));
+    endfunction
+  endclass
+
+  // restart run: phase of each lock fall and clock stop, by tenth of the period
+  int fall_tenths[10] = '{default: 0};
+  int stop_tenths[10] = '{default: 0};
+  int fall_near_edge = 0;
+  int stop_near_edge = 0;
+  int stop_truncated = 0;
+
+  function automatic bit near_edge(real offset_ns, real period_ns);
+    return offset_ns <= 0.1 || (offset_ns >= period_ns / 2.0 - 0.1 && offset_ns <= period_ns / 2.0 + 0.1)
+           || offset_ns >= period_ns - 0.1;
+  endfunction
+
+  function automatic void note_phase(bit clock_stop, real offset_ns, real period_ns);
+    int tenth;
+    tenth = int'($floor(10.0 * offset_ns / period_ns));
+    tenth = tenth < 0 ? 0 : (tenth > 9 ? 9 : tenth);
+    if (clock_stop) begin
+      stop_tenths[tenth]++;
+      stop_near_edge += near_edge(offset_ns, period_ns);
+    end else begin
+      fall_tenths[tenth]++;
+      fall_near_edge += near_edge(offset_ns, period_ns);
+    end
+  endfunction
+
   typedef struct {
     logic [31:0] data;
     logic [3:0] k;
@@ -63,7 +117,21 @@ package praia_tb_pkg;
     int glitches;
     real stopped_ns;
     int short_high_cycles;
+    // drawn phase, from a rising edge, of the lock fall and of the clock stop; below zero
+    // the lock falls early in a low phase and the clock stops at an edge
+    real fall_offset_ns;
+    real second_offset_ns;
+    real stop_offset_ns;
+    bit stop_truncates;
+    bit joins_stop;
   } lock_command_t;
+
+  // states in which the restart run stops a phy
+  localparam int STATE_RUNNING = 0;
+  localparam int STATE_OPEN = 1;
+  localparam int STATE_CONNECTION = 2;
+  localparam int STATE_PAUSE = 3;
+  localparam int STATE_DISABLE = 4;
 
   localparam int LOCK_LOSS = 0;
   localparam int BREAK_STOP_TOGETHER = 1;
@@ -95,6 +163,10 @@ package praia_tb_pkg;
     int reject_percent = 30;
     bit open_3g = 0;
 
+    // own streams in the restart run: one for the phy's process, one for the router's
+    praia_draw phy_draw;
+    praia_draw link_draw;
+
     word_t words[$];
     int since_align = 0;
     longint content_seq = 0;
@@ -123,6 +195,18 @@ package praia_tb_pkg;
     real unlocked_valid_ns = -1.0;
     bit waiting_resume = 0;
     bit stopped_ever = 0;
+    real lane_resume_cycles = 0.0;
+    int resumes = 0;
+
+    // restart run: a stop in progress, lock held low, responses always accepting
+    bit restart_busy = 0;
+    bit command_running = 0;
+    bit lock_hold = 0;
+    bit accept_all = 0;
+    bit counting_in_disable = 0;
+    int joined_lock_falls = 0;
+    int fall_state = -1;
+    bit fall_connection_3g = 0;
 
     // scoreboard
     logic [31:0] recent_content[$];
@@ -200,12 +284,25 @@ package praia_tb_pkg;
       command.glitches = 0;
       command.stopped_ns = 0.0;
       command.short_high_cycles = 0;
+      command.fall_offset_ns = -1.0;
+      command.second_offset_ns = -1.0;
+      command.stop_offset_ns = -1.0;
+      command.stop_truncates = 0;
+      command.joins_stop = 0;
       foreach (tx_event_pending[i]) begin
         tx_event_pending[i] = 0;
         tx_event_oldest_ns[i] = 0.0;
       end
       foreach (count_slack[i])
         count_slack[i] = 0;
+    endfunction
+
+    function int pick(int low, int high);
+      return phy_draw != null ? phy_draw.range(low, high) : random_range(low, high);
+    endfunction
+
+    function int link_pick(int low, int high);
+      return link_draw != null ? link_draw.range(low, high) : random_range(low, high);
     endfunction
 
     // phy stream
@@ -242,8 +339,8 @@ package praia_tb_pkg;
         crc = crc_next(crc, content[i]);
         put(content[i] ^ scramble_key(lfsr), 4'b0000);
         lfsr = scramble_advance(lfsr);
-        if (random_range(1, 100) <= inside_percent)
-          put_primitive(random_range(0, 2) == 0 ? PRIM_RRDY : (random_range(0, 1) ? PRIM_ACK : PRIM_NOTIFY));
+        if (pick(1, 100) <= inside_percent)
+          put_primitive(pick(0, 2) == 0 ? PRIM_RRDY : (pick(0, 1) ? PRIM_ACK : PRIM_NOTIFY));
       end
       check = ~crc;
       if (bad_crc)
@@ -276,7 +373,11 @@ package praia_tb_pkg;
     endfunction
 
     function logic [63:0] random_address();
-      return {32'h5000_0000 | 32'($urandom % 32'h0FFF_FFFF), 32'($urandom)};
+      logic [31:0] high;
+      if (phy_draw == null)
+        return {32'h5000_0000 | 32'($urandom % 32'h0FFF_FFFF), 32'($urandom)};
+      high = 32'h5000_0000 | 32'(phy_draw.next() % 32'h0FFF_FFFF);
+      return {high, phy_draw.next()};
     endfunction
 
     function void refill(real now);
@@ -285,8 +386,8 @@ package praia_tb_pkg;
         put_idle();
         return;
       end
-      if (random_range(1, 100) <= event_percent) begin
-        choice = random_range(0, 2);
+      if (pick(1, 100) <= event_percent) begin
+        choice = pick(0, 2);
         put_primitive(choice == 0 ? PRIM_RRDY : (choice == 1 ? PRIM_ACK : PRIM_NAK));
       end
       case (episode)
@@ -294,7 +395,7 @@ package praia_tb_pkg;
           if (model.state != CONN_REQUEST && now > episode_wait_ns && !open_in_flight()) begin
             if (model.state == CONN_CONNECTED) begin
               episode = 2;
-              frames_left = random_range(1, 3);
+              frames_left = pick(1, 3);
             end else begin
               episode = 0;
             end
@@ -304,7 +405,7 @@ package praia_tb_pkg;
           if (model.state != CONN_CONNECTED) begin
             episode = 0;
           end else if (frames_left == 0) begin
-            if (random_range(0, 1))
+            if (pick(0, 1))
               put_primitive(PRIM_DONE);
             put_primitive(PRIM_CLOSE);
             episode = 3;
@@ -317,20 +418,20 @@ package praia_tb_pkg;
             episode = 0;
         end
         default: begin
-          if (episodes && random_range(1, 100) <= 8) begin
-            put_open(random_address(), open_3g ? RATE_3G : RATE_6G, 4'h1, 16'(random_range(0, 65535)));
+          if (episodes && pick(1, 100) <= 8) begin
+            put_open(random_address(), open_3g ? RATE_3G : RATE_6G, 4'h1, 16'(pick(0, 65535)));
             episode = 1;
             episode_wait_ns = now + 2000.0;
             return;
           end
         end
       endcase
-      if (random_range(1, 100) <= frame_percent) begin
-        put_data_frame(random_range(min_frame, max_frame));
+      if (pick(1, 100) <= frame_percent) begin
+        put_data_frame(pick(min_frame, max_frame));
         if (frames_left > 0)
           frames_left--;
       end else begin
-        choice = random_range(1, 4);
+        choice = pick(1, 4);
         for (int i = 0; i < choice; i++)
           put_idle();
       end
@@ -356,7 +457,7 @@ package praia_tb_pkg;
         word = words.pop_front();
         since_align++;
       end
-      counted = counted && run_bit;
+      counted = counted && (run_bit || counting_in_disable);
       while (model.expected.size() > 3000 && (model.expected[0].droppable || model.expected[0].epoch < model.epoch))
         void'(model.pop_expected());
       if (counted)
@@ -392,6 +493,23 @@ package praia_tb_pkg;
       model.stop(now + 400.0 * core_period_ns, !certain);
     endfunction
 
+    // state at the first lock fall of a restart case, for the run's tally
+    function void note_fall_state();
+      if (fall_state >= 0)
+        return;
+      if (!run_bit)
+        fall_state = STATE_DISABLE;
+      else if (pause_left > 0)
+        fall_state = STATE_PAUSE;
+      else if (model.state == CONN_REQUEST || open_in_flight() || (model.in_frame && model.address_frame))
+        fall_state = STATE_OPEN;
+      else if (model.state == CONN_CONNECTED || model.state == CONN_DONE)
+        fall_state = STATE_CONNECTION;
+      else
+        fall_state = STATE_RUNNING;
+      fall_connection_3g = model.connection_3g;
+    endfunction
+
     function void lock_rises(real now);
       model.new_epoch();
       model.reset_decoder();
@@ -423,10 +541,15 @@ package praia_tb_pkg;
       episode = 0;
     endfunction
 
+    // the stop ended a 3 Gb/s connection on a 6 Gb/s phy, and its rate matching with it
     function void stop_request_seen();
       if (stop_pending) begin
         stale_epoch = stop_epoch;
         stop_pending = 0;
+      end
+      if (connection_3g_active) begin
+        connection_3g_active = 0;
+        grace_slots = 4;
       end
       broken = 0;
     endfunction
@@ -599,8 +722,11 @@ package praia_tb_pkg;
         rrdy_at_accept = rrdy_counted;
       if (waiting_resume && item.epoch == model.epoch) begin
         waiting_resume = 0;
-        if ((now + core_period_ns / 2.0 - lock_rise_ns) / core_period_ns > worst_resume_cycles)
-          worst_resume_cycles = (now + core_period_ns / 2.0 - lock_rise_ns) / core_period_ns;
+        resumes++;
+        if ((now + core_period_ns / 2.0 - lock_rise_ns) / core_period_ns > lane_resume_cycles)
+          lane_resume_cycles = (now + core_period_ns / 2.0 - lock_rise_ns) / core_period_ns;
+        if (lane_resume_cycles > worst_resume_cycles)
+          worst_resume_cycles = lane_resume_cycles;
       end
       if (item.epoch >= 0 && item.epoch <= stale_epoch)
         fail($sformatf("phy %0d: dword %08h received before a stop delivered after it", index, data));
@@ -620,9 +746,31 @@ package praia_tb_pkg;
         else if (item.action == ACTION_CLOSE)
           model.expect_tx(make_primitive(PRIM_CLOSE), 1, now);
         else if (item.action == ACTION_OPEN)
-          model.expect_request(REQ_OPEN, 1, now, item.addr, item.rate, item.proto, item.tag);
+          expect_open_before_stop(item, now);
         quiet_until_ns = (quiet_until_ns > now + 60.0 * core_period_ns) ? quiet_until_ns : now + 60.0 * core_period_ns;
       end
+    endfunction
+
+    // An OPEN delivered while a stop is on its way may be given before the STOP
+    // request, never after it, so it goes ahead of the STOP that the stop expects.
+    function void expect_open_before_stop(delivery_t item, real now);
+      request_t request;
+      int place;
+      request.kind = REQ_OPEN;
+      request.addr = item.addr;
+      request.rate = item.rate;
+      request.proto = item.proto;
+      request.tag = item.tag;
+      request.optional = 1;
+      request.made_ns = now;
+      request.due_ns = now;
+      place = model.requests.size();
+      foreach (model.requests[i])
+        if (model.requests[i].kind == REQ_STOP) begin
+          place = i;
+          break;
+        end
+      model.requests.insert(place, request);
     endfunction
 
     function void take_event(int code);
@@ -657,11 +805,11 @@ package praia_tb_pkg;
       end else begin
         if (!backlog_seen)
           withheld_total = 0;
-        if (pause_random && random_range(1, 1000) <= 4 && (!backlog_seen || withheld_total < 60))
-          pause_left = random_range(20, 200 - (backlog_seen ? withheld_total : 0));
+        if (pause_random && link_pick(1, 1000) <= 4 && (!backlog_seen || withheld_total < 60))
+          pause_left = link_pick(20, 200 - (backlog_seen ? withheld_total : 0));
         // a credit may lag only while few are owed, so the round trip stays within four cycles
         give = credit_enabled && (credit_count + credit_pin < 16)
-               && !(16 - credit_count - credit_pin < 4 && random_range(0, 7) == 0);
+               && !(16 - credit_count - credit_pin < 4 && link_pick(0, 7) == 0);
       end
       credit_pin = give;
       return give;
@@ -673,7 +821,7 @@ package praia_tb_pkg;
       int length;
       logic [31:0] content;
       word_t word;
-      length = random_range(1, 12);
+      length = link_pick(1, 12);
       word.data = make_primitive(PRIM_SOF);
       word.k = 1;
       tx_plan.push_back(word);
@@ -715,7 +863,7 @@ package praia_tb_pkg;
         return;
       if (tx_plan.size() == 0)
         plan_tx_frame();
-      if (tx_credits > 0 && random_range(0, 3) != 0) begin
+      if (tx_credits > 0 && link_pick(0, 3) != 0) begin
         word_t word;
         word = tx_plan.pop_front();
         tx_credits--;
@@ -728,8 +876,8 @@ package praia_tb_pkg;
         tx_sent.push_back(sent);
       end
       // nothing for a calling phy until its response
-      if (credit_enabled && model.state != CONN_REQUEST && !calling && random_range(1, 100) <= tx_event_percent) begin
-        code = random_range(1, 3);
+      if (credit_enabled && model.state != CONN_REQUEST && !calling && link_pick(1, 100) <= tx_event_percent) begin
+        code = link_pick(1, 3);
         if (code == int'(EVENT_RRDY) && stop_pending) begin
           rrdy_before_stop++;
           event_code = 2'(code);
@@ -860,8 +1008,9 @@ package praia_tb_pkg;
                      tx_sent.size() ? $sformatf("%08h", tx_sent[0].data) : "idle"));
     endfunction
 
+    // a stop ends the connection at a time that the bench sees only with the STOP request
     function void note_data_slot();
-      if (!connection_3g_active || grace_slots > 0)
+      if (!connection_3g_active || grace_slots > 0 || stop_pending)
         return;
       run_of_data++;
       if (run_of_data >= 2)

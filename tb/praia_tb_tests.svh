@@ -26,18 +26,234 @@
     $display("FIGURE rx_latency_cycles %0.2f", worst_latency_cycles);
   endtask
 
-  task automatic test_restart();
-    int stops;
+  // restart run
+
+  localparam int RESTART_STOPS = 200;
+  localparam int RESTART_SLOT_CYCLES = 240;
+  localparam int RESTART_WINDOW_CYCLES = 50000;
+
+  bit ahb_taken = 0;
+  int restart_tally[5][2];
+  int restart_connections_3g_on_6g = 0;
+  string state_names[5] = '{"running", "OPEN", "connection", "credit pause", "disable"};
+
+  // an offset from a rising edge over the whole period, a quarter of them within 100 ps of an edge
+  function automatic real phase_offset(praia_draw draw, real period_ns);
+    int period_ps;
+    int offset_ps;
+    period_ps = int'(period_ns * 1000.0);
+    if (draw.range(0, 3) == 0) begin
+      offset_ps = (draw.range(0, 1) ? period_ps / 2 : 0) + draw.range(-100, 100);
+      if (offset_ps < 0)
+        offset_ps += period_ps;
+      return real'(offset_ps) / 1000.0;
+    end
+    return real'(draw.range(0, period_ps - 1)) / 1000.0;
+  endfunction
+
+  function automatic lock_command_t phased_loss(praia_draw draw, real period_ns, bit joins);
+    lock_command_t command;
+    command.valid = 1;
+    command.kind = LOCK_LOSS;
+    command.low_cycles = draw.range(0, 3) == 0 ? 4 : draw.range(5, 40);
+    command.stop_clock = draw.range(0, 9) < 6;
+    command.stop_high = 0;
+    command.glitches = draw.range(0, 4);
+    command.stopped_ns = real'(draw.range(20, 400));
+    command.short_high_cycles = (!joins && draw.range(0, 9) == 0) ? draw.range(1, 3) : 0;
+    command.fall_offset_ns = phase_offset(draw, period_ns);
+    command.second_offset_ns = phase_offset(draw, period_ns);
+    command.stop_offset_ns = phase_offset(draw, period_ns);
+    command.stop_truncates = draw.range(0, 1);
+    command.joins_stop = joins;
+    return command;
+  endfunction
+
+  function automatic bit restart_idle(praia_lane lane);
+    return !lane.restart_busy && lane.lock && !lane.command.valid && !lane.command_running && !lane.stop_pending;
+  endfunction
+
+  // no frame half sent, no OPEN waiting and no connection, traffic held off
+  task automatic settle_idle(praia_lane lane);
+    lane.quiet_until_ns = 1.0e12;
+    for (int guard = 0; guard < 200 && (lane.words.size() > 0 || lane.model.state == CONN_REQUEST
+                                        || lane.open_in_flight()); guard++)
+      core_cycles(1);
+    if (lane.model.state == CONN_CONNECTED || lane.model.state == CONN_DONE) begin
+      lane.put_primitive(PRIM_CLOSE);
+      for (int guard = 0; guard < 100 && lane.model.state != CONN_IDLE; guard++)
+        core_cycles(1);
+    end
+  endtask
+
+  function automatic logic [3:0] open_rate(praia_lane lane, praia_draw draw);
+    return (lane.rate_3g || draw.range(0, 1)) ? RATE_3G : RATE_6G;
+  endfunction
+
+  task automatic steer_open(praia_lane lane, praia_draw draw);
+    settle_idle(lane);
+    hold_responses[lane.index] = 4000;
+    lane.put_open(lane.random_address(), open_rate(lane, draw), 4'h1, 16'(draw.range(0, 65535)));
+    if (draw.range(0, 2) == 0) begin
+      core_cycles(draw.range(0, 10));
+    end else begin
+      for (int guard = 0; guard < 150 && lane.model.state != CONN_REQUEST; guard++)
+        core_cycles(1);
+      core_cycles(draw.range(0, 40));
+    end
+  endtask
+
+  task automatic steer_connection(praia_lane lane, praia_draw draw);
+    settle_idle(lane);
+    lane.accept_all = 1;
+    lane.put_open(lane.random_address(), open_rate(lane, draw), 4'h1, 16'(draw.range(0, 65535)));
+    for (int guard = 0; guard < 200 && lane.model.state != CONN_CONNECTED; guard++)
+      core_cycles(1);
+    lane.accept_all = 0;
+    lane.episode = 2;
+    lane.frames_left = 1000;
+    lane.quiet_until_ns = 0.0;
+    core_cycles(draw.range(5, 60));
+  endtask
+
+  // RUN cleared, lock lost while the disable runs, RUN set again before lock returns
+  task automatic disable_with_loss(praia_lane lane, praia_draw draw, lock_command_t command);
     int phy;
-    int low_cycles;
+    phy = lane.index;
+    lane.quiet_until_ns = 1.0e12;
+    for (int guard = 0; guard < 200 && lane.words.size() > 0; guard++)
+      core_cycles(1);
+    core_cycles(3);
+    while (ahb_taken)
+      core_cycles(1);
+    ahb_taken = 1;
+    // what the phy takes while the command travels may be delivered, but never after the stop
+    lane.commanded_stop($realtime);
+    lane.stop_epoch = lane.model.epoch;
+    lane.counting_in_disable = 1;
+    lane.run_bit = 0;
+    lane.run_changed_ns = $realtime;
+    run_mirror[phy] = 1'b0;
+    reg_write(REG_RUN, {16'h0, run_mirror});
+    core_cycles(draw.range(0, 12));
+    lane.lock_hold = 1;
+    lane.command = command;
+    for (int guard = 0; guard < 100 && lane.fall_state < 0; guard++)
+      core_cycles(1);
+
+    // The interface leaves open what phy_enable does when RUN is set again before the
+    // disable is done, so RUN is set once the disable has taken phy_enable low.
+    for (int guard = 0; guard < 400 && phy_enable[phy]; guard++)
+      core_cycles(1);
+    core_cycles(1);
+    lane.run_bit = 1;
+    lane.run_changed_ns = $realtime;
+    lane.quiet_until_ns = $realtime + 300.0 * core_period_ns;
+    run_mirror[phy] = 1'b1;
+    reg_write(REG_RUN, {16'h0, run_mirror});
+    ahb_taken = 0;
+    lane.counting_in_disable = 0;
+
+    // the ring carries RUN to the phy well within 40 cycles, so lock rising starts the restart
+    core_cycles(40);
+    lane.lock_hold = 0;
+  endtask
+
+  task automatic restart_case(int phy, int state, praia_draw draw);
+    praia_lane lane;
+    lock_command_t command;
+    bit resumed;
+    lane = lanes[phy];
+    command = phased_loss(draw, lane.period_ns, state == STATE_DISABLE);
+    lane.fall_state = -1;
+    case (state)
+      STATE_OPEN: steer_open(lane, draw);
+      STATE_CONNECTION: steer_connection(lane, draw);
+      STATE_PAUSE: begin
+        lane.pause_left = draw.range(60, 200);
+        core_cycles(draw.range(5, 50));
+        lane.lock_hold = 1;
+      end
+      STATE_DISABLE: ;
+      default: core_cycles(draw.range(0, 120));
+    endcase
+    if (state == STATE_DISABLE)
+      disable_with_loss(lane, draw, command);
+    else
+      lane.command = command;
+    for (int guard = 0; guard < 100 && lane.fall_state < 0; guard++)
+      core_cycles(1);
+    if (lane.fall_state < 0) begin
+      fail($sformatf("phy %0d: lock never fell for a restart case", phy));
+    end else begin
+      restart_tally[lane.fall_state][lane.rate_3g]++;
+      if (lane.fall_state == STATE_CONNECTION && lane.fall_connection_3g && !lane.rate_3g)
+        restart_connections_3g_on_6g++;
+    end
+
+    // credit is back before lock returns, so the resume is not held by the router
+    if (state == STATE_PAUSE) begin
+      for (int guard = 0; guard < 300 && lane.pause_left > 0; guard++)
+        core_cycles(1);
+      core_cycles(20);
+      lane.lock_hold = 0;
+    end
+    for (int guard = 0; guard < 2000 && (lane.command.valid || lane.command_running || !lane.lock); guard++)
+      core_cycles(1);
+    resumed = 0;
+    for (int guard = 0; guard < 300 && !resumed; guard++) begin
+      resumed = !lane.waiting_resume;
+      core_cycles(1);
+    end
+    if (!resumed)
+      fail($sformatf("phy %0d: nothing delivered 300 cycles after lock rose", phy));
+
+    // a second lock fall that joined the stop gave no STOP request of its own
+    core_cycles(60);
+    if (lane.stop_pending)
+      lane.stop_pending = 0;
+    hold_responses[phy] = 0;
+    lane.restart_busy = 0;
+  endtask
+
+  task automatic test_restart();
+    praia_draw draw;
+    int stops;
+    int kinds[$];
+    int rates[$];
+    int candidates[$];
+    int phy;
+    int state;
+    int want_3g;
     longint first_cycle;
     longint last_cycle;
     longint lost_total;
     longint duplicated_total;
-    real pulse_pct;
+    real resume_cycles[2];
+    int resumes[2];
+    string line;
     logic [31:0] value;
     logic [15:0] stopped;
-    start(16'hFFFF, 16'h0);
+    logic [15:0] rate_3g;
+
+    // one phy of each partition at 3 Gb/s, every stream drawn from the seed
+    draw = new(32'(seed) * 1000 + 1);
+    router_draw = new(32'(seed) * 1000 + 2);
+    rate_3g = 16'h0;
+    for (int quad = 0; quad < 4; quad++)
+      rate_3g[4 * quad + draw.range(0, 3)] = 1'b1;
+    foreach (lanes[phy]) begin
+      lanes[phy].phy_draw = new(32'(seed) * 1000 + 16 + 2 * phy);
+      lanes[phy].link_draw = new(32'(seed) * 1000 + 17 + 2 * phy);
+      lanes[phy].rate_3g = rate_3g[phy];
+      lanes[phy].period_ns = rate_3g[phy] ? 13.333
+                             : 6.666 / (1.0 + (-100.0 + 200.0 * real'(phy) / 15.0) * 1.0e-6);
+      lanes[phy].phase_ns = real'(draw.range(0, 5999)) / 1000.0;
+      lanes[phy].open_3g = rate_3g[phy] || draw.range(0, 1);
+      praia_tb_probe_pkg::phy_period_ns[phy] = lanes[phy].period_ns;
+    end
+    $display("restart: 3 Gb/s phys %04h", rate_3g);
+    start(16'hFFFF, rate_3g);
     traffic(16'hFFFF, 1, 1, 1);
     core_cycles(600);
 
@@ -50,59 +266,155 @@
     reg_expect(stop_count_address(3), 1);
     reg_expect(counter_address(3, ERR_LOCK_LOSS), 1);
     reg_expect(REG_PHY_STATE, 32'h0008_0008, 32'h0008_0008);
+
+    // one stop a slot, in a state and at a rate dealt from shuffled decks, so
+    // every state is met at both rates and the window does not depend on the draw
     praia_tb_probe_pkg::clear_write_clock();
     praia_tb_probe_pkg::measure_write_clock = 1;
-    stops = 0;
+    foreach (restart_tally[i, j])
+      restart_tally[i][j] = 0;
     first_cycle = cycle;
-    while (stops < 200) begin
-      phy = random_range(0, 15);
-      if (lanes[phy].command.valid || !lanes[phy].lock || lanes[phy].stop_pending) begin
-        core_cycles(1);
-        continue;
+    for (int slot = 0; slot < RESTART_STOPS; slot++) begin
+      if (kinds.size() == 0) begin
+        kinds = '{STATE_RUNNING, STATE_RUNNING, STATE_RUNNING, STATE_OPEN, STATE_OPEN, STATE_CONNECTION,
+                  STATE_CONNECTION, STATE_PAUSE, STATE_PAUSE, STATE_DISABLE};
+        for (int i = kinds.size() - 1; i > 0; i--) begin
+          int j;
+          int swap;
+          j = draw.range(0, i);
+          swap = kinds[i];
+          kinds[i] = kinds[j];
+          kinds[j] = swap;
+        end
       end
-      low_cycles = random_range(0, 3) == 0 ? 4 : random_range(5, 40);
-      lanes[phy].command = lock_loss_command(low_cycles, random_range(0, 9) < 6, random_range(0, 4),
-                                             random_range(0, 9) == 0 ? random_range(1, 3) : 0);
-      stops++;
-      core_cycles(random_range(150, 320));
+      if (rates.size() == 0) begin
+        rates = '{0, 0, 1};
+        for (int i = 2; i > 0; i--) begin
+          int j;
+          int swap;
+          j = draw.range(0, i);
+          swap = rates[i];
+          rates[i] = rates[j];
+          rates[j] = swap;
+        end
+      end
+      state = kinds.pop_front();
+      want_3g = rates.pop_front();
+      candidates.delete();
+      foreach (lanes[phy])
+        if (restart_idle(lanes[phy]) && lanes[phy].rate_3g == want_3g[0])
+          candidates.push_back(phy);
+      if (candidates.size() == 0)
+        foreach (lanes[phy])
+          if (restart_idle(lanes[phy]))
+            candidates.push_back(phy);
+      if (candidates.size() == 0) begin
+        fail($sformatf("no phy free for restart slot %0d", slot));
+      end else begin
+        praia_draw case_draw;
+        int case_phy;
+        int case_state;
+        case_phy = candidates[draw.range(0, candidates.size() - 1)];
+        case_state = state;
+        case_draw = new(32'(seed) * 1000 + 100 + slot);
+        lanes[case_phy].restart_busy = 1;
+        fork
+          restart_case(case_phy, case_state, case_draw);
+        join_none
+      end
+      core_cycles(RESTART_SLOT_CYCLES);
+    end
+    for (int guard = 0; guard < 3000; guard++) begin
+      bit busy;
+      busy = 0;
+      foreach (lanes[phy])
+        busy |= lanes[phy].restart_busy;
+      if (!busy)
+        break;
+      core_cycles(1);
     end
     last_cycle = cycle;
-    foreach (lanes[phy])
-      wait_command_done(phy);
-    core_cycles(300);
     praia_tb_probe_pkg::measure_write_clock = 0;
     drain(1000);
+
+    // counters and status
     stopped = 16'h0;
     for (int phy = 0; phy < 16; phy++) begin
       stopped[phy] = lanes[phy].stopped_ever;
       check_counters(phy, lanes[phy].stopped_ever ? 16'h0 : 16'hFFFF, lanes[phy].stops_certain,
                      lanes[phy].stops_certain + lanes[phy].stops_uncertain);
       reg_read(counter_address(phy, ERR_LOCK_LOSS), value);
-      if (int'(value) < lanes[phy].lock_stops || int'(value) > lanes[phy].lock_stops + lanes[phy].stops_uncertain)
+      if (int'(value) < lanes[phy].lock_stops
+          || int'(value) > lanes[phy].lock_stops + lanes[phy].stops_uncertain + lanes[phy].joined_lock_falls)
         fail($sformatf("phy %0d lock loss count %0d, expected %0d", phy, value, lanes[phy].lock_stops));
     end
     reg_expect(REG_IRQ_STATUS, {16'h0, stopped});
+
+    // states and rates met
+    stops = 0;
+    foreach (restart_tally[i, j])
+      stops += restart_tally[i][j];
+    $display("restart stops by state at the lock fall, 6 Gb/s and 3 Gb/s phys:");
+    foreach (restart_tally[i])
+      $display("  %-13s %4d %4d", state_names[i], restart_tally[i][0], restart_tally[i][1]);
+    $display("  of the connections on 6 Gb/s phys, %0d at 3 Gb/s", restart_connections_3g_on_6g);
+    foreach (restart_tally[i, j])
+      if (restart_tally[i][j] < 3)
+        fail($sformatf("only %0d stops in state %s at %0d Gb/s", restart_tally[i][j], state_names[i], j ? 3 : 6));
+    if (restart_connections_3g_on_6g < 2)
+      fail($sformatf("only %0d stops in a 3 Gb/s connection on a 6 Gb/s phy", restart_connections_3g_on_6g));
+
+    // phases
+    line = "";
+    foreach (fall_tenths[i])
+      line = {line, $sformatf(" %3d", fall_tenths[i])};
+    $display("restart lock fall phase by tenth of the period:%s, %0d within 100 ps of an edge", line, fall_near_edge);
+    line = "";
+    foreach (stop_tenths[i])
+      line = {line, $sformatf(" %3d", stop_tenths[i])};
+    $display("restart clock stop phase by tenth of the period:%s, %0d within 100 ps of an edge, %0d cut short",
+             line, stop_near_edge, stop_truncated);
+
+    // resume at each rate
+    foreach (resume_cycles[i]) begin
+      resume_cycles[i] = 0.0;
+      resumes[i] = 0;
+    end
+    foreach (lanes[phy]) begin
+      resumes[lanes[phy].rate_3g] += lanes[phy].resumes;
+      if (lanes[phy].lane_resume_cycles > resume_cycles[lanes[phy].rate_3g])
+        resume_cycles[lanes[phy].rate_3g] = lanes[phy].lane_resume_cycles;
+    end
+    $display("restart resume: %0d at 6 Gb/s, worst %0.1f cycles; %0d at 3 Gb/s, worst %0.1f cycles",
+             resumes[0], resume_cycles[0], resumes[1], resume_cycles[1]);
+    if (resumes[0] == 0 || resumes[1] == 0)
+      fail("resume not measured at both rates");
+
     lost_total = 0;
     duplicated_total = 0;
     foreach (lanes[phy]) begin
       lost_total += lanes[phy].lost;
       duplicated_total += lanes[phy].duplicated;
     end
-    pulse_pct = 100.0 * (praia_tb_probe_pkg::write_clock_min_high_ns < praia_tb_probe_pkg::write_clock_min_low_ns
-                         ? praia_tb_probe_pkg::write_clock_min_high_ns : praia_tb_probe_pkg::write_clock_min_low_ns) / 6.666;
     if (praia_tb_probe_pkg::write_clock_pulses == 0)
       fail("no write clock pulses seen at the buffer SRAMs");
-    if (pulse_pct < 45.0)
-      fail($sformatf("gated receive clock pulse of %0.1f%% of a period at %s", pulse_pct,
+    if (praia_tb_probe_pkg::write_clock_unplaced > 0)
+      fail($sformatf("%0d write clock pulses at a buffer SRAM of no known phy", praia_tb_probe_pkg::write_clock_unplaced));
+    if (praia_tb_probe_pkg::write_clock_min_pct < 45.0)
+      fail($sformatf("gated receive clock pulse of %0.1f%% of a period at %s", praia_tb_probe_pkg::write_clock_min_pct,
                      praia_tb_probe_pkg::write_clock_min_instance));
     if (worst_resume_cycles > 60.0)
       fail($sformatf("first dword %0.1f cycles after lock rose", worst_resume_cycles));
+    if (last_cycle - first_cycle > RESTART_WINDOW_CYCLES)
+      fail($sformatf("%0d stops took %0d cycles", RESTART_STOPS, last_cycle - first_cycle));
     $display("FIGURE restart_stops %0d", stops);
     $display("FIGURE restart_window_cycles %0d", last_cycle - first_cycle);
     $display("FIGURE restart_lost_dwords %0d", lost_total);
     $display("FIGURE restart_duplicated_dwords %0d", duplicated_total);
-    $display("FIGURE restart_min_gated_pulse_pct %0.1f", pulse_pct);
+    $display("FIGURE restart_min_gated_pulse_pct %0.1f", praia_tb_probe_pkg::write_clock_min_pct);
     $display("FIGURE restart_resume_cycles %0.1f", worst_resume_cycles);
+    $display("FIGURE restart_resume_6g_cycles %0.1f", resume_cycles[0]);
+    $display("FIGURE restart_resume_3g_cycles %0.1f", resume_cycles[1]);
   endtask
 
   task automatic check_setpoint_after_reset(logic [31:0] first, logic [31:0] second);

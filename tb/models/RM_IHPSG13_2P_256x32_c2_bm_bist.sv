@@ -73,20 +73,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   // write clock pulse widths
   real last_edge_ns = -1.0;
-  real width_ns;
+  int phy_index = -2;
 
   always @(A_CLK) begin
     if (praia_tb_probe_pkg::measure_write_clock && last_edge_ns >= 0.0 && !$isunknown(A_CLK)) begin
-      width_ns = $realtime - last_edge_ns;
-      praia_tb_probe_pkg::write_clock_pulses++;
-      if (A_CLK == 1'b0 && width_ns < praia_tb_probe_pkg::write_clock_min_high_ns) begin
-        praia_tb_probe_pkg::write_clock_min_high_ns = width_ns;
-        praia_tb_probe_pkg::write_clock_min_instance = $sformatf("%m");
-      end
-      if (A_CLK == 1'b1 && width_ns < praia_tb_probe_pkg::write_clock_min_low_ns) begin
-        praia_tb_probe_pkg::write_clock_min_low_ns = width_ns;
-        praia_tb_probe_pkg::write_clock_min_instance = $sformatf("%m");
-      end
+      if (phy_index == -2)
+        phy_index = praia_tb_probe_pkg::place_write_clock($sformatf("%m"));
+      praia_tb_probe_pkg::note_write_clock(phy_index, A_CLK, $realtime - last_edge_ns);
     end
     last_edge_ns = $isunknown(A_CLK) ? -1.0 : $realtime;
   end
