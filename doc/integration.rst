@@ -187,12 +187,11 @@ rerun). A chip tree that places the router's or the PHYs' clock elsewhere
 must be checked against these budgets.
 
 Each recovered clock enters on its phy's south pin and passes a multiplexer
-and a latch-based gate inside its partition. The constraints give it a 50%
-waveform, and the shortest gated phase measured behind the gates is 46.94%
-of the period at the slow corner against the 45% that the interface asks
-(*Gated recovered-clock pulse*). That margin holds only while the PHY's clock
-is high for 48.06% to 52.30% of its period at the pin, which no document yet
-requires of the PHY.
+and a latch-based gate inside its partition. The interface requires the PHY to keep each phase of a clean cycle at
+48.5% of the period or more at the pin. With the phase at that bound, the
+shortest gated phase behind the gates is 45.44% of the period at the slow
+corner against the 45% that the interface asks (*Gated recovered-clock
+pulse*).
 
 ``hclk`` has its own tree in the west end. In shift its multiplexer takes the
 core tree's west tap, and ``scan_clk`` reaches every register through the
@@ -233,14 +232,14 @@ root multiplexer and the forced-open rx gates.
      - func
      - asynchronous, bounded
      - wire at most 6.666
-   * - ``scan_in``, ``scan_out``
-     - shift
-     - ``scan_clk`` at the mean arrival of the registers
-     - input 2.0 to 10.0, output 0.0 to 10.0
-   * - functional ports and resets
+   * - every input, ``scan_in`` and the resets included
      - shift
      - ``scan_clk`` at the tile's pin
-     - as *PRAIA-LL timing constraints*, section Shift timing
+     - input 18.0 to 22.0 (the falling edge)
+   * - every output, ``scan_out`` included
+     - shift
+     - ``scan_clk`` at the tile's pin
+     - output 0.0 to 10.0
 
 Every input is assumed driven by sg13g2_buf_2 and every output to drive
 20 fF.

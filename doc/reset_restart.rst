@@ -409,16 +409,16 @@ are covered by the partition's own run and by the flat check.
 The partition is timed before the top exists, so its constraints take
 ``core_rst_n`` 14.0 to 26.0 ns after the scan clock at its own ``core_clk``
 pin. The tile's window is moved later by the top's reset wire to the
-partition pin (0 to 2 ns) and earlier by the top's clock trunk to the
-partition's ``core_clk`` pin (1 to 4 ns, 2.335 to 2.384 ns at the slow corner
-in *R12: the top's centre pins and antennas*). That gives 14 to 23 ns, which
+partition pin (0 to 2.5 ns) and earlier by the top's clock trunk to the
+partition's ``core_clk`` pin (0.5 to 4 ns, 2.335 to 2.384 ns at the slow corner
+in *R12: the top's centre pins and antennas*). That gives 14 to 24.5 ns, which
 the constraints widen to 14 to 26 ns.
 
-Functional ports are timed in shift against the tester's edge at the
-``scan_clk`` pin. The tester drives every functional input to a constant for
-the whole load and masks every functional output, and the pin is the one
-reference that it has. The top's run, the partition's run (at its
-``core_clk`` pin) and the flat check therefore read these budgets alike. The
-scan ports keep their budget against the mean arrival of ``scan_clk`` at the
-registers. The windows are given in *PRAIA-LL timing constraints*, section
+Every port is timed in shift against the tester's edge at the ``scan_clk``
+pin. The tester drives every functional input to a constant for the whole
+load, moves ``scan_in`` on the same falling edge as the resets, strobes
+``scan_out`` 10 ns before the next rising edge and masks every functional
+output, and the pin is the one reference that it has. The top's run, the
+partition's run (at its ``core_clk`` pin) and the flat check therefore read
+these budgets alike. The windows are given in *PRAIA-LL timing constraints*, section
 Shift timing.
