@@ -200,6 +200,13 @@ no function outside shift.
      -
      - the functional budget, against the mean arrival
 
+The tile's limits count every port budget from the mean arrival unless they
+name the pin themselves, and they name it only for functional mode. The
+sign-off configuration therefore restates the tile's shift window against the
+mean arrival, which the tree puts at most 4.0 ns after the pin: an input may
+change from 18.0 ns after the mean edge, and an output may change 4.0 ns after
+it, with the 10 ns strobe margin kept. The SDC itself keeps the pin.
+
 The partition's input window is the tile's widened by the top's share. An
 input reaches a partition pin 0 to 2.5 ns after the tile's pin (``core_rst_n``
 takes 2.1 ns through the street repeaters at the slow corner), and the top's

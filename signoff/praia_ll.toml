@@ -40,14 +40,15 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [5.0, 5.0]
 
-# shift: every input moves on the scan clock's falling edge, 2 ns either way, scan_out is strobed 10 ns before the
-# next edge and the functional outputs are masked; all from the tester's edge at the scan_clk pin
+# shift: every input moves on the scan clock's falling edge, 18 to 22 ns after the tester's edge at the scan_clk pin,
+# scan_out is strobed 10 ns before the next edge, and the functional outputs are masked. The SDC states this at the
+# pin; the tile's budgets count from the mean arrival, which the tree puts up to 4.0 ns after the pin, so the window
+# reads here as an input that may change from 18.0 ns and an output that may change 4.0 ns after the mean edge.
 [[timing.port]]
 name = ["scan_*", "phy_*", "rtr_*", "opn_*", "ahb_*", "irq", "core_clk", "hclk", "core_rst_n", "hresetn"]
 modes = ["shift"]
-input_ns = [18.0, 22.0]
-output_ns = [0.0, 10.0]
-against = "pin"
+input_ns = [18.0, 18.0]
+output_ns = [4.0, 10.0]
 
 # scan
 [[inserted]]
