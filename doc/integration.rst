@@ -433,20 +433,6 @@ closing run will change are the current ones, with the run that made them.
        check reads as unrouted. The floorplan check that each such port lies
        over its partition pin stands in.
      - ``signoff/pending``, top's whole sign-off run
-   * - flat timing, shift hold
-     - -0.113 ns at the fast corner (TNS -9.381 ns) on ``irq`` and
-       ``ahb_hrdata``, whose shift budget counted from the mean arrival. The
-       changed constraints count functional ports in shift from the pin,
-       and the closing run will give the new figure.
-     - *Flat timing across the partitions*, rerun on the final layout
-   * - cell count
-     - 154,608 placed cells against the plan's 88,000, at the smallest
-       ``HOLD_DEPTH``
-     - ``signoff/pending``, RTL freeze
-   * - PHY duty cycle
-     - the gated-pulse margin holds for a PHY clock high 48.06% to 52.30% of
-       its period, which the interface does not yet bound
-     - *Gated recovered-clock pulse*
 
 The run records also list what they did not check.
 
