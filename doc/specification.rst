@@ -1356,60 +1356,24 @@ again.
 Sign-off
 ~~~~~~~~
 
-Both levels were taken through the sign-off items below on their routed and
-filled layouts. The top's figures are timed on the partitions' Liberty views,
-one a corner.
+Both levels are judged by the sign-off command's whole run on their routed
+and filled layouts, the partition first. The top is timed on the
+partitions' Liberty views, each written on its own corner's extraction in a
+session of its own. ``make signoff`` runs both whole runs and then the
+project's own checks (floorplan, scan shift of both routed levels, the
+four-state reset checks, flat timing, the tile clock targets, the gated
+pulse and the comparison of the tile's Liberty with flat timing). Its figures,
+the worst path of every check, mode and corner at each level and flat, and
+the verdicts are in *R13: closing run of both levels*.
 
-.. list-table:: Sign-off figures
-   :header-rows: 1
-
-   * - Item
-     - ``praia_quad`` (run R10)
-     - ``praia_ll`` (run R11)
-   * - setup
-     - +0.659 ns
-     - +0.025 ns, a port path into a partition (``rtr_tx_data[73]``), and
-       +0.615 ns on the top's register paths
-   * - hold
-     - +0.102 ns
-     - +0.015 ns, a partition output straight to a port in shift
-       (``phy_tx_data[173]``)
-   * - parasitics
-     - every loaded net extracted (39,125)
-     - not run
-   * - power
-     - 100.52 mW
-     - not run
-   * - static IR drop
-     - 0.060% on VDD, 0.046% on VSS, against 2.0%
-     - not run
-   * - DRC
-     - no marker on 862 rules
-     - the place-and-route DRC check only, 0 violations
-   * - LVS
-     - clean on the layout before the changes of run R10, not repeated
-     - not run
-   * - electrical
-     - pass
-     - fails ``port_buffers`` on 2,464 ports
-   * - equivalence, routed netlist to RTL
-     - equal with ``scan_en`` and ``test_mode`` at 0
-     - equal with the partitions as black boxes and scan held off
-
-In shift the partition has +17.51 ns of setup. The top's clock item passes,
-and so do hold and port skew in shift once the hclk multiplexer takes its
-shift clock from the west tap. The partition's crossings and structure items
-pass but for rows of their pending list that have nothing left to hold open.
-
-The top's ``port_buffers`` item fails because its ports lie on partition
-pins. The partitions reach both long die edges, so each such port sits on the
-pin itself and no cell of the top can stand between. Each partition buffers
-its own ports next to its pins (sg13g2_buf_2, 793 ports kept with their
-buffer from detailed placement on), and the top puts neither buffer nor diode
-on those ports.
-
-A whole sign-off run of the top has not yet been made. Timing flat across the
-hierarchy, the top's IR drop and the top's LVS are not yet run.
+The top's ``port_buffers`` and ``parasitics`` items fail because its ports
+lie on partition pins. The partitions reach both long die edges, so each such
+port sits on the pin itself and no cell or wire of the top can stand between.
+Each partition buffers its own ports next to its pins, which the partition's
+own electrical check passes. The floorplan check tests that every such port
+lies over its partition pin, and flat timing annotates those nets from the
+partitions' extraction. Both items stay open on the pending list as faults of
+the command.
 
 Receive input hold
 ~~~~~~~~~~~~~~~~~~
@@ -1449,8 +1413,8 @@ TopMetal1 pins to its rails. The top gets 1.0% from the TopMetal2 straps,
 which are fed only at the west and east die edges, to the partition pins. The
 longest strap run is to the middle of the die, about 3,300 um. The routed
 partition's static drop is 0.060% on VDD and 0.046% on VSS (run R10). The
-top's TopMetal2 straps are fed at their 44 ends on the two die edges, and the
-top's drop has not yet been run.
+top's TopMetal2 straps, 22 a net, are fed at both ends on the two die edges
+(44 feeds a net), and the top's drop is in *R13: closing run of both levels*.
 
 Placed cells and HOLD_DEPTH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
