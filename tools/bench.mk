@@ -1,0 +1,73 @@
+# restart run of the tile's testbench over several seeds, in the simulator
+BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+include $(BENCH_TOOLS_DIR)/tools.mk
+REPO_DIR := $(abspath $(BENCH_TOOLS_DIR)/..)
+
+DESIGN_FILE ?= $(REPO_DIR)/designs/praia_ll.json
+BENCH_DIR ?= $(REPO_DIR)/build/bench
+BENCH_TOP ?= praia_tb
+BENCH_TIMEOUT ?= 300
+CORE_PERIOD_NS ?= 6.666
+SEEDS ?= 1 2 3 4 5
+
+# bounds of the restart figures, the goals' own
+RESTART_STOPS_MIN ?= 200
+RESTART_WINDOW_MAX ?= 50000
+RESTART_LOST_MAX ?= 0
+RESTART_DUPLICATED_MAX ?= 0
+RESTART_PULSE_MIN ?= 45
+RESTART_RESUME_MAX ?= 60
+
+# the clock gate and clock mux are kit cells in the RTL
+CELL_DIR ?= /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_FILES = $(shell python3 -c "import json, os, sys; design = json.load(open(sys.argv[1])); \
+    print(' '.join(os.path.join(sys.argv[2], name) for name in design['files'] + design['bench']['files']))" \
+    $(DESIGN_FILE) $(REPO_DIR))
+BENCH_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 \
+    -I$(REPO_DIR)/tb -I$(REPO_DIR)/tb/models -I$(REPO_DIR)/rtl -I$(REPO_DIR)/model \
+    -v $(CELL_DIR)/sg13g2_udp.v -v $(CELL_DIR)/sg13g2_stdcell.v
+
+SEED_RESULTS := $(foreach seed,$(SEEDS),$(BENCH_DIR)/restart_seed_$(seed)/figures.txt)
+
+# one seed: a run that times out, crashes or ends without BENCH PASS leaves no figures
+$(BENCH_DIR)/restart_seed_%/figures.txt: FORCE
+	@test -n "$(BENCH_FILES)" || { echo "no bench files in $(DESIGN_FILE)"; exit 1; }
+	@rm -rf $(dir $@)
+	@mkdir -p $(dir $@)
+	@cd $(dir $@) && status=0; \
+	timeout $(BENCH_TIMEOUT) $(SIM_RUN) $(BENCH_OPTIONS) --seed $* $(BENCH_FILES) \
+	    +test=restart +seed=$* +period_ns=$(CORE_PERIOD_NS) > sim.log 2>&1 || status=$$?; \
+	[ $$status -ne 124 ] || echo "seed $*: stopped after $(BENCH_TIMEOUT) s"; \
+	[ "$$(grep -v '^ *$$' sim.log | grep -v '^ *Time:' | tail -1)" = "BENCH PASS" ] || { [ $$status -ne 0 ] || status=1; }; \
+	if [ $$status -ne 0 ]; then grep -E 'BENCH FAIL|^restart' sim.log | head -20; echo "seed $*: exit $$status, in $(dir $@)"; exit 1; fi; \
+	grep '^FIGURE restart_' sim.log | sed 's/^FIGURE //' > figures.tmp && mv figures.tmp figures.txt
+
+# every seed's figures against every bound; a figure that is missing fails as a miss does
+restart_seeds: $(SEED_RESULTS)
+	@status=0; \
+	printf '%-6s %7s %8s %6s %6s %7s %8s %8s %8s\n' seed stops window lost dup pulse resume 6g 3g | tee $(BENCH_DIR)/restart_seeds.txt; \
+	for seed in $(SEEDS); do \
+	  file=$(BENCH_DIR)/restart_seed_$$seed/figures.txt; \
+	  row=$$(awk -v seed=$$seed \
+	      -v stops=$(RESTART_STOPS_MIN) -v window=$(RESTART_WINDOW_MAX) -v lost=$(RESTART_LOST_MAX) \
+	      -v dup=$(RESTART_DUPLICATED_MAX) -v pulse=$(RESTART_PULSE_MIN) -v resume=$(RESTART_RESUME_MAX) ' \
+	    { value[$$1] = $$2 } \
+	    function need(name) { if (!(name in value)) { print "seed " seed ": no figure " name > "/dev/stderr"; bad = 1; return 0 } return 1 } \
+	    function atleast(name, bound) { if (need(name) && value[name] + 0 < bound) { print "seed " seed ": " name " " value[name] " below " bound > "/dev/stderr"; bad = 1 } } \
+	    function atmost(name, bound) { if (need(name) && value[name] + 0 > bound) { print "seed " seed ": " name " " value[name] " above " bound > "/dev/stderr"; bad = 1 } } \
+	    END { \
+	      atleast("restart_stops", stops); atmost("restart_window_cycles", window); \
+	      atmost("restart_lost_dwords", lost); atmost("restart_duplicated_dwords", dup); \
+	      atleast("restart_min_gated_pulse_pct", pulse); atmost("restart_resume_cycles", resume); \
+	      need("restart_resume_6g_cycles"); need("restart_resume_3g_cycles"); \
+	      printf "%-6s %7s %8s %6s %6s %7s %8s %8s %8s\n", seed, value["restart_stops"], value["restart_window_cycles"], \
+	          value["restart_lost_dwords"], value["restart_duplicated_dwords"], value["restart_min_gated_pulse_pct"], \
+	          value["restart_resume_cycles"], value["restart_resume_6g_cycles"], value["restart_resume_3g_cycles"]; \
+	      exit bad }' $$file) || status=1; \
+	  echo "$$row" | tee -a $(BENCH_DIR)/restart_seeds.txt; \
+	done; \
+	echo "restart_seeds: $(words $(SEEDS)) seeds, exit $$status"; \
+	exit $$status
+
+FORCE:
+.PHONY: restart_seeds FORCE
