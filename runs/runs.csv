@@ -36,3 +36,5 @@ r11,praia_ll,signoff slack+electrical+clocks,0.025,0,0.015,,,,,slack and clocks 
 r12,praia_ll,11_route_repair,,,,,0,,,pin drivers of partitions 0 and 2 moved to the channel of their clock leaf; both route stages closed in their first route with 0 antenna violations
 r12,praia_ll,12_fill,0.453,0,0.137,0,0,,,route stages fail on router or antenna violations; core skew 0.268 with centre pins at 2.335 to 2.384 ns
 r12,praia_ll,signoff routing+antenna+lvs+slack+clocks+electrical+ir,0.341,0,0.071,,0,,,routing antenna slack clocks ir pass; lvs 0 shorts with an error on the partition's clean record under its own --out; electrical fails port_buffers as in R11
+r13,praia_quad,signoff,0.659,0,0.102,,0,,39138,closing run at 332f4c9: SIGNOFF PASS; shift ports and reset release timed from the tester edge at the pin
+r13,praia_ll,signoff,0.341,0,0.091,,0,,15892,closing run at 332f4c9: SIGNOFF OPEN on the two tool rows only; levels, crossings and record pass; every own check passes
