@@ -363,7 +363,7 @@ does not derate the model sees up to 0.475 ns and 0.234 ns. That margin must
 be kept on the chip's side of these ports until the views are written on
 their own corner's extraction.
 
-Each Liberty is now written on the SPEF of its own corner (``LEVEL_slow.spef``
+The Liberty checksums in the table above are from before this change. Each Liberty is now written on the SPEF of its own corner (``LEVEL_slow.spef``
 and ``LEVEL_fast.spef``, built before the Liberty; typical stays on the
 nominal extraction). The comparison was run again on both views so written,
 at commit c7ad227 with the Liberty change applied. Every setup and hold arc now
