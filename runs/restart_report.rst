@@ -375,6 +375,13 @@ register are exercised by the runs ``contract``, ``errors``, ``registers`` and
 ``phy_enable`` low is not tried. Resume is not measured while the router
 withholds credit, since lock returns only after the pause.
 
+For 70 cycles after lock rises each phy sends idle dwords only, which the
+scoreboard may see dropped, because the dwords before the gate opens are not
+taken. A gate that reopens before the stop handshake is done therefore goes
+unseen. The top's mutant that drops the handshake from the reopen condition
+(``reopen`` in ``praia_rx_clock_ctrl``) survives this test, as it survived the
+earlier one.
+
 Only the restart run draws every stream from its seed. The other runs draw
 the phys' traffic from each process's own generator, which the seed does not
 reach, and in the team's simulator every phy agent then draws the same
