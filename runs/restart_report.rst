@@ -237,7 +237,10 @@ every figure of every seed against its limit::
     make -f tools/bench.mk -j 4 restart_seeds
 
 It fails on a figure out of its limit, a figure missing, a run without
-``BENCH PASS`` or a run that times out. The table is its output on commit
+``BENCH PASS`` or a run that times out. With the resume limit tightened on the
+command line (``RESTART_RESUME_MAX=28``) it failed with exit 2 and named seeds
+1, 2, 3 and 5 (``restart_resume_cycles 30.4 above 28`` for seed 1), and with
+``BENCH_TIMEOUT=2`` it failed on the time-out of seed 1. The table is its output on commit
 f74d158 (``build/bench/restart_seeds.txt``). Resume is the worst over both
 rates, and is also given for each rate.
 
