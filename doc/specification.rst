@@ -617,11 +617,11 @@ cycles at worst over 200 stops.
    * - sum of the stages
      - 20
      - 29
-   * - measured worst (restart run), against 60
-     - 23.2
-     - not measured
+   * - measured worst (restart run, seed 1, closing run R13), against 60
+     - 22.3
+     - 30.1
 
-The stages are estimates. The measured worst exceeds their sum at 6 Gb/s
+The stages are estimates, and the measured worst exceeds their sum at both rates (up to 32.1 cycles at 3 Gb/s over seeds 1 to 10). The measured worst exceeds their sum at 6 Gb/s
 by 3.2 cycles and stays well inside the limit.
 
 Contract breaches
