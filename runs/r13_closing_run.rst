@@ -113,8 +113,9 @@ partitions* and *Tile clock targets*); "after" is this run.
 
 The partition's drop reads 0.122% where *R10: sign-off findings on the
 routed partition* read 0.060%, with the same grid and about the same power
-(104.5 mW). The cause was not looked into; the figure stays far under the
-partition's 2.0% share.
+(104.5 mW). The figure stays far under the partition's 2.0% share. Its cause,
+the testbench's receive data toggling through the high phase, was found
+later (*Partition IR drop between R10 and R13*).
 
 Worst paths
 -----------
