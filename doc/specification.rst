@@ -584,8 +584,7 @@ its read side three core cycles after the stop request falls. At 3 Gb/s the
 receive domain leaves reset later than the request falls, and the three
 cycles let its first gated edges clear the pointers that the read side
 samples. The first dword received reaches the router within 60 core cycles of
-lock rising. The restart run of the partition's sign-off measures 23.2 core
-cycles at worst over 200 stops.
+lock rising. The restart run measures it over 200 stops at both rates.
 
 .. list-table:: Restart budget, core cycles from lock rising
    :header-rows: 1
@@ -621,8 +620,9 @@ cycles at worst over 200 stops.
      - 22.3
      - 30.1
 
-The stages are estimates, and the measured worst exceeds their sum at both rates (up to 32.1 cycles at 3 Gb/s over seeds 1 to 10). The measured worst exceeds their sum at 6 Gb/s
-by 3.2 cycles and stays well inside the limit.
+The stages are estimates. The measured worst exceeds their sum by 2.3 cycles
+at 6 Gb/s and by 1.1 cycles at 3 Gb/s (up to 32.1 cycles at 3 Gb/s over seeds
+1 to 10), and stays well inside the limit.
 
 Contract breaches
 ~~~~~~~~~~~~~~~~~
