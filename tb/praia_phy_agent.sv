@@ -44,7 +44,7 @@ module praia_phy_agent #(
   endtask
 
   function automatic int unsigned draw_word();
-    return lane.phy_draw != null ? lane.phy_draw.next() : $urandom;
+    return lane.phy_draw.next();
   endfunction
 
   task automatic glitch_pulses(int count);
@@ -71,7 +71,7 @@ module praia_phy_agent #(
   // lock falls in a low phase, at least four clean cycles follow
   task automatic lock_loss(int low_cycles, bit stop_clock, bit stop_high, int glitches,
                            real stopped_ns, bit certain);
-    wait_until(edge_ns - lane.period_ns / 2.0 + 0.1 + real'($urandom % 3000) / 1000.0);
+    wait_until(edge_ns - lane.period_ns / 2.0 + 0.1 + real'(lane.pick(0, 2999)) / 1000.0);
     lock = 1'b0;
     lane.lock = 0;
     fall_ns = $realtime;
@@ -226,7 +226,7 @@ module praia_phy_agent #(
             if (command.short_high_cycles > 0) begin
               repeat (command.short_high_cycles)
                 clean_cycle(1);
-              lock_loss(4 + int'($urandom % 4), 0, 0, 0, 0.0, 0);
+              lock_loss(4 + lane.pick(0, 3), 0, 0, 0, 0.0, 0);
             end
           end
           BREAK_STOP_TOGETHER:

@@ -207,7 +207,7 @@ module praia_tb;
   praia_draw router_draw;
 
   function automatic int router_pick(int low, int high);
-    return router_draw != null ? router_draw.range(low, high) : random_range(low, high);
+    return router_draw.range(low, high);
   endfunction
 
   // A request made this many cycles ago is surely held by the arbiter. The
@@ -377,6 +377,7 @@ module praia_tb;
   bit ahb_aborted = 0;
   bit ahb_start_now = 0;
   int ahb_last_waits = 0;
+  praia_draw ahb_draw;
 
   task automatic ahb_drive_idle();
     ahb_hsel = 1'b1;
@@ -436,7 +437,7 @@ module praia_tb;
       if (data_phase >= 0 && transfers[data_phase].write)
         ahb_hwdata = transfers[data_phase].wdata;
       else
-        ahb_hwdata = $urandom;
+        ahb_hwdata = ahb_draw.next();
       @(negedge hclk);
       ready = ahb_hreadyout;
       response = ahb_hresp;
@@ -621,6 +622,8 @@ module praia_tb;
     fail("no initial transmit credits after the core reset");
   endtask
 
+  praia_draw phase_draw;
+
   task automatic setup_lanes(bit spread, logic [15:0] rate_3g);
     foreach (lanes[phy]) begin
       lanes[phy].rate_3g = rate_3g[phy];
@@ -630,7 +633,7 @@ module praia_tb;
         lanes[phy].period_ns = 6.666 / (1.0 + (-100.0 + 200.0 * real'(phy) / 15.0) * 1.0e-6);
       else
         lanes[phy].period_ns = 6.666;
-      lanes[phy].phase_ns = real'($urandom % 6000) / 1000.0;
+      lanes[phy].phase_ns = real'(phase_draw.range(0, 5999)) / 1000.0;
     end
   endtask
 
@@ -708,7 +711,7 @@ module praia_tb;
     command.kind = LOCK_LOSS;
     command.low_cycles = low_cycles;
     command.stop_clock = stop_clock;
-    command.stop_high = $urandom % 2;
+    command.stop_high = random_range(0, 1);
     command.glitches = glitches;
     command.stopped_ns = real'(random_range(20, 400));
     command.short_high_cycles = short_high;
@@ -799,7 +802,11 @@ module praia_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    void'($urandom(seed));
+    bench_seed = seed;
+    router_draw = new(stream_seed(STREAM_ROUTER));
+    phase_draw = new(stream_seed(STREAM_PHASE));
+    ahb_draw = new(stream_seed(STREAM_AHB));
+    stop_draw = new(stream_seed(STREAM_STOP));
     self_test();
     foreach (lanes[phy])
       lanes[phy] = new(phy);

@@ -30,15 +30,9 @@ package praia_tb_pkg;
     return $realtime;
   endfunction
 
-  function automatic int random_range(int low, int high);
-    if (high <= low)
-      return low;
-    return low + int'($urandom % (high - low + 1));
-  endfunction
-
-  // A stream of its own for each process that draws in the restart run. $urandom
-  // of a module's process is seeded apart from +seed, and alike in every instance
-  // in some simulators, which would run all sixteen phys in step.
+  // A stream of its own for each process that draws, seeded from +seed and the
+  // stream's number. $urandom of a module's process is seeded apart from +seed, and
+  // alike in every instance in some simulators, which would run all sixteen phys in step.
   class praia_draw;
     int unsigned state;
 
@@ -64,6 +58,27 @@ package praia_tb_pkg;
       return low + int'(next() % (32'(high - low) + 32'd1));
     endfunction
   endclass
+
+  // stream numbers under each seed; the lanes take 16 and up, the restart cases 100 and up
+  localparam int STREAM_RESTART = 1;
+  localparam int STREAM_ROUTER = 2;
+  localparam int STREAM_PHASE = 3;
+  localparam int STREAM_AHB = 4;
+  localparam int STREAM_STOP = 5;
+  localparam int STREAM_RING = 6;
+
+  int bench_seed = 1;
+
+  function automatic int unsigned stream_seed(int number);
+    return 32'(bench_seed) * 1000 + 32'(number);
+  endfunction
+
+  // resets and stops drawn by the main process
+  praia_draw stop_draw;
+
+  function automatic int random_range(int low, int high);
+    return stop_draw.range(low, high);
+  endfunction
 
   // restart run: phase of each lock fall and clock stop, by tenth of the period
   int fall_tenths[10] = '{default: 0};
@@ -163,7 +178,7 @@ package praia_tb_pkg;
     int reject_percent = 30;
     bit open_3g = 0;
 
-    // own streams in the restart run: one for the phy's process, one for the router's
+    // own streams: one for the phy's process, one for the router's
     praia_draw phy_draw;
     praia_draw link_draw;
 
@@ -276,6 +291,8 @@ package praia_tb_pkg;
     function new(int phy);
       index = phy;
       model = new(phy);
+      phy_draw = new(stream_seed(16 + 2 * phy));
+      link_draw = new(stream_seed(17 + 2 * phy));
       command.valid = 0;
       command.kind = 0;
       command.low_cycles = 0;
@@ -298,11 +315,11 @@ package praia_tb_pkg;
     endfunction
 
     function int pick(int low, int high);
-      return phy_draw != null ? phy_draw.range(low, high) : random_range(low, high);
+      return phy_draw.range(low, high);
     endfunction
 
     function int link_pick(int low, int high);
-      return link_draw != null ? link_draw.range(low, high) : random_range(low, high);
+      return link_draw.range(low, high);
     endfunction
 
     // phy stream
@@ -374,8 +391,6 @@ package praia_tb_pkg;
 
     function logic [63:0] random_address();
       logic [31:0] high;
-      if (phy_draw == null)
-        return {32'h5000_0000 | 32'($urandom % 32'h0FFF_FFFF), 32'($urandom)};
       high = 32'h5000_0000 | 32'(phy_draw.next() % 32'h0FFF_FFFF);
       return {high, phy_draw.next()};
     endfunction

@@ -237,14 +237,11 @@
     logic [15:0] rate_3g;
 
     // one phy of each partition at 3 Gb/s, every stream drawn from the seed
-    draw = new(32'(seed) * 1000 + 1);
-    router_draw = new(32'(seed) * 1000 + 2);
+    draw = new(stream_seed(STREAM_RESTART));
     rate_3g = 16'h0;
     for (int quad = 0; quad < 4; quad++)
       rate_3g[4 * quad + draw.range(0, 3)] = 1'b1;
     foreach (lanes[phy]) begin
-      lanes[phy].phy_draw = new(32'(seed) * 1000 + 16 + 2 * phy);
-      lanes[phy].link_draw = new(32'(seed) * 1000 + 17 + 2 * phy);
       lanes[phy].rate_3g = rate_3g[phy];
       lanes[phy].period_ns = rate_3g[phy] ? 13.333
                              : 6.666 / (1.0 + (-100.0 + 200.0 * real'(phy) / 15.0) * 1.0e-6);
@@ -316,7 +313,7 @@
         int case_state;
         case_phy = candidates[draw.range(0, candidates.size() - 1)];
         case_state = state;
-        case_draw = new(32'(seed) * 1000 + 100 + slot);
+        case_draw = new(stream_seed(100 + slot));
         lanes[case_phy].restart_busy = 1;
         fork
           restart_case(case_phy, case_state, case_draw);
