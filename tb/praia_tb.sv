@@ -803,10 +803,10 @@ module praia_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     bench_seed = seed;
-    router_draw = new(stream_seed(STREAM_ROUTER));
-    phase_draw = new(stream_seed(STREAM_PHASE));
-    ahb_draw = new(stream_seed(STREAM_AHB));
-    stop_draw = new(stream_seed(STREAM_STOP));
+    router_draw = stream(STREAM_ROUTER);
+    phase_draw = stream(STREAM_PHASE);
+    ahb_draw = stream(STREAM_AHB);
+    stop_draw = stream(STREAM_STOP);
     self_test();
     foreach (lanes[phy])
       lanes[phy] = new(phy);

@@ -69,8 +69,14 @@ package praia_tb_pkg;
 
   int bench_seed = 1;
 
-  function automatic int unsigned stream_seed(int number);
-    return 32'(bench_seed) * 1000 + 32'(number);
+  // The seed goes to new() through a variable, because Verilator passed a wrong value
+  // when the argument of new() was a function call.
+  function automatic praia_draw stream(int number);
+    praia_draw draw;
+    int unsigned value;
+    value = 32'(bench_seed) * 1000 + 32'(number);
+    draw = new(value);
+    return draw;
   endfunction
 
   // resets and stops drawn by the main process
@@ -291,8 +297,8 @@ package praia_tb_pkg;
     function new(int phy);
       index = phy;
       model = new(phy);
-      phy_draw = new(stream_seed(16 + 2 * phy));
-      link_draw = new(stream_seed(17 + 2 * phy));
+      phy_draw = stream(16 + 2 * phy);
+      link_draw = stream(17 + 2 * phy);
       command.valid = 0;
       command.kind = 0;
       command.low_cycles = 0;

@@ -237,7 +237,7 @@
     logic [15:0] rate_3g;
 
     // one phy of each partition at 3 Gb/s, every stream drawn from the seed
-    draw = new(stream_seed(STREAM_RESTART));
+    draw = stream(STREAM_RESTART);
     rate_3g = 16'h0;
     for (int quad = 0; quad < 4; quad++)
       rate_3g[4 * quad + draw.range(0, 3)] = 1'b1;
@@ -313,7 +313,7 @@
         int case_state;
         case_phy = candidates[draw.range(0, candidates.size() - 1)];
         case_state = state;
-        case_draw = new(stream_seed(100 + slot));
+        case_draw = stream(100 + slot);
         lanes[case_phy].restart_busy = 1;
         fork
           restart_case(case_phy, case_state, case_draw);
