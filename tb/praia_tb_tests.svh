@@ -773,9 +773,16 @@
       lanes[phy].pause_left = 0;
     end
 
-    // OPEN address frame whose SOAF is at the pins as the router pauses
+    // OPEN address frame whose SOAF is at the pins as the router pauses. Each pause waits
+    // for the backlog of the pause before to fall, as the router's rules require, and an
+    // ALIGN every four dwords drains it in some 800 cycles.
     lanes[3].traffic = 0;
+    lanes[3].align_every = 4;
     for (int offset = -12; offset <= 6; offset += 6) begin
+      for (int guard = 0; guard < 4000 && lanes[3].backlog_seen; guard++)
+        core_cycles(1);
+      if (lanes[3].backlog_seen)
+        fail("phy 3: rtr_rx_backlog did not fall with credit given");
       core_cycles(100);
       lanes[3].put_open(lanes[3].random_address(), RATE_6G, 4'h1, 16'(offset + 100));
       if (offset > 0)
@@ -787,6 +794,7 @@
       if (lanes[3].model.state == CONN_CONNECTED)
         lanes[3].put_primitive(PRIM_CLOSE);
     end
+    lanes[3].align_every = 96;
 
     // CLOSE some 60 dwords after a frame while a backlog is queued
     lanes[4].traffic = 0;
