@@ -153,7 +153,8 @@
       "+test=credits",
       "+test=registers",
       "+test=errors",
-      "+test=contract"
+      "+test=contract",
+      "+test=ring"
     ],
     "files": [
       "model/praia_model_pkg.sv",

@@ -150,3 +150,38 @@ Figures are core cycles, from the register that sends a message to the register 
      - 800
 
 The error bound holds with every counter of every phy counting at once, from the second START on. One sweep of 64 non-zero counters takes at most 64 x 12 = 768 cycles in a partition limited to its own slots, since an ERROR is placed in every third owned slot. Transit, the top's increment queue (8 entries, of which a full load used 2) and the write add about 30 cycles. A PHY_STATUS access took 16 hclk wait states and other core registers 8.
+
+OPEN request delay
+~~~~~~~~~~~~~~~~~~
+
+The connection state machine makes a request when the EOAF of a good OPEN address frame is delivered, so the delay of an OPEN is counted from the clock edge that puts the EOAF on the router pins (``rtr_rx_data``) to the edge that puts the request on the OPEN bus. The worst case has all four phys of a partition requesting OPENs in the same cycle, a STATUS ready at every choice and an ERROR ready whenever its gap has run out. The partition then sends the three words of each of the four OPENs, so the last phy taken waits for twelve request words. Status and requests take turns, so a STATUS goes ahead of each request word, and an ERROR takes every third owned slot, because the next one is loaded 8 cycles after an ERROR is placed and the owned slots come every 4 cycles. Those 36 words fill 36 owned slots.
+
+.. list-table:: OPEN request delay, phy in partition q
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - EOAF on the router pins to the phy's request at the ring node (OPEN parser and state machine registers)
+     - 2
+   * - request sequencer takes the phy
+     - 1
+   * - first load into the offer register
+     - 1
+   * - first owned slot whose word is loaded after that, since a word is loaded one cycle after the previous owned slot
+     - at most 6
+   * - the 36 owned slots, 4 cycles apart
+     - 140
+   * - westbound insert in partition q to the top's arrival register
+     - q + 1
+   * - request table, one-hot grant and OPEN bus register
+     - 3
+   * - total, when the arbiter gives the request at once
+     - 154 + q
+   * - round robin behind the other 15 phys
+     - at most 15
+   * - total
+     - 169 + q
+
+The bound is 172 cycles for partition 3, and 187 cycles from the EOAF at the PHY pins while the router gives credit, since the receive latency is at most 15 cycles. It holds without status reads. Each PHY_STATUS read whose READ_DATA passes the partition during the wait may take one owned slot, and r such reads cost at most 4 x ceil(3r/2) cycles more, because a lost slot can let the next ERROR in one slot earlier. Four phys cannot keep a STATUS ready at every choice for long, so the bound is safe rather than tight. The ring run of the testbench, which gives every phy an OPEN in one cycle with error events, stops, status changes and status reads, measures 90 to 98 cycles over seeds 1 to 5.
+
+The arbiter gives only what has reached its table. A request that is on the bus 154 + q cycles or more after the EOAF of another phy's OPEN (plus the term for status reads) was chosen with that OPEN in the table, so the round robin must not have passed over it.

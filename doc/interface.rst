@@ -282,7 +282,7 @@ During a connection whose rate is 3 Gb/s on a phy at 6 Gb/s, the transmit path i
 OPEN bus
 ~~~~~~~~
 
-Requests of all phys go to the router over one bus at the west end. The block holds at most one request a phy, and gives one request a cycle at most, taking the phys with a request in round-robin order after the last one given. Two phys whose requests reach the arbiter in the same cycle are therefore both given, in that order. A BREAK or STOP request replaces an OPEN request of the same phy that has not yet been given.
+Requests of all phys go to the router over one bus at the west end. The block holds at most one request a phy, and gives one request a cycle at most, taking the phys with a request in round-robin order after the last one given. Two phys whose requests reach the arbiter in the same cycle are therefore both given, in that order. A BREAK or STOP request replaces an OPEN request of the same phy that has not yet been given. An OPEN of a phy in partition q is given at most 169 + q core cycles after its EOAF is on the router pins, with every phy requesting and status and error traffic at their worst, and up to 4 x ceil(3r/2) cycles later for r PHY_STATUS reads in flight meanwhile. The bound is derived in *Control ring*, section OPEN request delay.
 
 .. list-table:: OPEN bus
    :header-rows: 1

@@ -941,6 +941,10 @@ The testbench exercises the RTL of the tile in the runs below.
      - every error counter, a write and an increment of the same counter
    * - contract
      - a PHY that breaks its contract, forced stops, disable of a dead PHY
+   * - ring
+     - OPENs of all phys in one cycle and one cycle apart, with error events,
+       stops, status changes and status reads, against the control ring's
+       OPEN request delay
 
 Protocol models
 ~~~~~~~~~~~~~~~

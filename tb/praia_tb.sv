@@ -210,10 +210,31 @@ module praia_tb;
     return router_draw.range(low, high);
   endfunction
 
-  // A request made this many cycles ago is surely held by the arbiter. The
-  // ring's slots, status words and error flushes delay a request by a varying
-  // amount, so the bound carries a wide margin over the delays measured alone.
-  localparam real OPEN_REACH_CYCLES = 64.0;
+  // Cycles from an EOAF at the router pins to its OPEN on the bus when the arbiter gives
+  // it at once, for a phy of partition 0, with every phy requesting and status and error
+  // traffic at their worst. A partition further east adds one cycle each, a status read
+  // in flight can take an owned slot, and the round robin may hold the OPEN for 15 more.
+  localparam int OPEN_REACH_CYCLES = 154;
+  localparam int OPEN_ROUND_ROBIN_CYCLES = 15;
+
+  real status_read_start_ns[$];
+  real status_read_end_ns[$];
+
+  function automatic int status_reads_between(real from_ns, real to_ns);
+    int count;
+    count = 0;
+    foreach (status_read_start_ns[i])
+      if (status_read_start_ns[i] <= to_ns && status_read_end_ns[i] >= from_ns)
+        count++;
+    return count;
+  endfunction
+
+  // r reads cost ceil(3r/2) owned slots, since a lost slot can also let an error flush in earlier
+  function automatic int open_reach_bound(int phy, real made_ns, real now);
+    int reads;
+    reads = status_reads_between(made_ns, now);
+    return OPEN_REACH_CYCLES + phy / 4 + 4 * ((3 * reads + 1) / 2);
+  endfunction
 
   function automatic bit open_surely_held(int phy, real now);
     praia_lane lane;
@@ -221,7 +242,8 @@ module praia_tb;
     return lane.model.requests.size() > 0 && !lane.model.requests[0].optional
            && lane.model.requests[0].kind == REQ_OPEN && lane.model.state == CONN_REQUEST
            && !lane.stop_pending && !lane.broken
-           && now - lane.model.requests[0].made_ns > OPEN_REACH_CYCLES * core_period_ns;
+           && now - lane.model.requests[0].made_ns
+              >= (real'(open_reach_bound(phy, lane.model.requests[0].made_ns, now)) - 0.5) * core_period_ns;
   endfunction
 
   // round robin after the last phy given: none held between them may be passed over
@@ -247,6 +269,8 @@ module praia_tb;
     praia_lane lane;
     bit matched;
     int pick;
+    real delay;
+    int bound;
     response_t response;
     opn_rsp_valid = 1'b0;
     opn_rsp_phy = 4'h0;
@@ -261,8 +285,15 @@ module praia_tb;
       if (opn_req_kind == REQ_BREAK)
         lane.model.breaks_answered++;
       if (opn_req_kind == REQ_OPEN && lane.model.requests.size() > 0 && lane.model.requests[0].kind == REQ_OPEN
-          && !lane.model.requests[0].optional && now - lane.model.requests[0].made_ns > open_reach_max_cycles * core_period_ns)
-        open_reach_max_cycles = (now - lane.model.requests[0].made_ns) / core_period_ns;
+          && !lane.model.requests[0].optional) begin
+        delay = (now - lane.model.requests[0].made_ns) / core_period_ns;
+        bound = open_reach_bound(opn_req_phy, lane.model.requests[0].made_ns, now) + OPEN_ROUND_ROBIN_CYCLES;
+        if (delay > open_reach_max_cycles)
+          open_reach_max_cycles = delay;
+        if (delay > real'(bound) + 0.5)
+          fail($sformatf("phy %0d: OPEN given %0.1f cycles after its EOAF, above the ring's bound of %0d",
+                         opn_req_phy, delay, bound));
+      end
       matched = lane.model.take_request(opn_req_kind, opn_req_addr, opn_req_rate, opn_req_proto, opn_req_tag);
       if (!matched && !lane.broken)
         fail($sformatf("phy %0d: OPEN bus request kind %0d addr %016h rate %0d proto %0d tag %04h, expected %s",
@@ -507,8 +538,17 @@ module praia_tb;
 
   task automatic reg_read(logic [11:0] address, output logic [31:0] value, input bit may_fail = 0);
     ahb_transfer_t list[$];
+    int slot;
+    slot = -1;
+    if (address >= phy_status_address(0) && address <= phy_status_address(15)) begin
+      slot = status_read_start_ns.size();
+      status_read_start_ns.push_back($realtime);
+      status_read_end_ns.push_back(1.0e12);
+    end
     list.push_back(transfer(0, address));
     ahb_run(list);
+    if (slot >= 0)
+      status_read_end_ns[slot] = $realtime;
     if (list[0].error && !may_fail)
       fail($sformatf("AHB read of %03h got ERROR", address));
     ahb_last_waits = list[0].waits;
@@ -823,6 +863,7 @@ module praia_tb;
       "registers": test_registers();
       "errors": test_errors();
       "contract": test_contract();
+      "ring": test_ring();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", int'(($realtime - started_ns) / core_period_ns));
