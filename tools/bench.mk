@@ -1,4 +1,4 @@
-# restart run of the tile's testbench over several seeds, in the simulator
+# runs of the tile's testbench over several seeds, in the simulator
 BENCH_TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 include $(BENCH_TOOLS_DIR)/tools.mk
 REPO_DIR := $(abspath $(BENCH_TOOLS_DIR)/..)
@@ -23,7 +23,7 @@ CELL_DIR ?= /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 BENCH_FILES = $(shell python3 -c "import json, os, sys; design = json.load(open(sys.argv[1])); \
     print(' '.join(os.path.join(sys.argv[2], name) for name in design['files'] + design['bench']['files']))" \
     $(DESIGN_FILE) $(REPO_DIR))
-BENCH_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 \
+BENCH_OPTIONS = --top $(BENCH_TOP) --timescale 1ns/1ps --threads 1 --build-threads 1 \
     -I$(REPO_DIR)/tb -I$(REPO_DIR)/tb/models -I$(REPO_DIR)/rtl -I$(REPO_DIR)/model \
     -v $(CELL_DIR)/sg13g2_udp.v -v $(CELL_DIR)/sg13g2_stdcell.v
 
@@ -69,5 +69,52 @@ restart_seeds: $(SEED_RESULTS)
 	echo "restart_seeds: $(words $(SEEDS)) seeds, exit $$status"; \
 	exit $$status
 
+# every run of the bench over every seed: one folder a run and seed, then a table of test by seed
+# a run is named after its +test value, or after its plusargs where it has none
+BENCH_RUNS_PY = import json, sys; entries = json.load(open(sys.argv[1]))['bench']['plusargs']; \
+    named = lambda entry: dict(word[1:].split('=', 1) for word in entry.split() if '=' in word).get('test', \
+        entry.replace('+', '').replace('=', '-').replace(' ', '_')); \
+    runs = dict((named(entry), entry) for entry in entries); \
+    print(runs[sys.argv[2]] if len(sys.argv) > 2 else ' '.join(runs))
+BENCH_RUNS = $(shell python3 -c "$(BENCH_RUNS_PY)" $(DESIGN_FILE))
+BENCH_SEED_RESULTS := $(foreach run,$(BENCH_RUNS),$(foreach seed,$(SEEDS),$(BENCH_DIR)/seeds/$(run)/seed_$(seed)/result.txt))
+
+# one run and seed: the result is pass, fail, timeout or crash, and a rule that cannot run writes none
+$(BENCH_DIR)/seeds/%/result.txt: FORCE
+	@test -n "$(BENCH_FILES)" || { echo "no bench files in $(DESIGN_FILE)"; exit 1; }
+	@rm -rf $(dir $@)
+	@mkdir -p $(dir $@)
+	@run=$(patsubst %/,%,$(dir $*)); seed=$(patsubst seed_%,%,$(notdir $*)); \
+	plusargs=$$(python3 -c "$(BENCH_RUNS_PY)" $(DESIGN_FILE) $$run) || exit 1; \
+	cd $(dir $@) && status=0; \
+	timeout $(BENCH_TIMEOUT) $(SIM_RUN) $(BENCH_OPTIONS) --seed $$seed $(BENCH_FILES) \
+	    $$plusargs +seed=$$seed +period_ns=$(CORE_PERIOD_NS) > sim.log 2>&1 || status=$$?; \
+	last=$$(grep -v '^ *$$' sim.log | grep -v '^ *Time:' | tail -1); \
+	if [ $$status -eq 124 ]; then result=timeout; \
+	elif grep -q 'BENCH FAIL' sim.log; then result=fail; \
+	elif [ $$status -ne 0 ]; then result=crash; \
+	elif [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	else result=crash; fi; \
+	echo $$result > result.tmp && mv result.tmp result.txt; \
+	[ $$result = pass ] || echo "$$run seed $$seed: $$result $$(grep -m1 'BENCH FAIL' sim.log | sed 's/.*BENCH FAIL /- /')"
+
+bench_seeds: $(BENCH_SEED_RESULTS)
+	@test -n "$(BENCH_RUNS)" || { echo "no bench runs in $(DESIGN_FILE)"; exit 1; }
+	@status=0; \
+	{ printf '%-10s' test; for seed in $(SEEDS); do printf ' %8s' "seed $$seed"; done; echo; \
+	  for run in $(BENCH_RUNS); do \
+	    printf '%-10s' $$run; \
+	    for seed in $(SEEDS); do \
+	      file=$(BENCH_DIR)/seeds/$$run/seed_$$seed/result.txt; \
+	      result=$$(cat $$file 2>/dev/null || echo missing); \
+	      printf ' %8s' $$result; \
+	    done; \
+	    echo; \
+	  done; } > $(BENCH_DIR)/bench_seeds.txt; \
+	cat $(BENCH_DIR)/bench_seeds.txt; \
+	grep -v '^test ' $(BENCH_DIR)/bench_seeds.txt | grep -qvE '^[^ ]+( +pass)+$$' && status=1; \
+	echo "bench_seeds: $(words $(BENCH_RUNS)) runs, $(words $(SEEDS)) seeds, exit $$status"; \
+	exit $$status
+
 FORCE:
-.PHONY: restart_seeds FORCE
+.PHONY: restart_seeds bench_seeds FORCE
