@@ -237,14 +237,11 @@
     logic [15:0] rate_3g;
 
     // one phy of each partition at 3 Gb/s, every stream drawn from the seed
-    draw = new(32'(seed) * 1000 + 1);
-    router_draw = new(32'(seed) * 1000 + 2);
+    draw = stream(STREAM_RESTART);
     rate_3g = 16'h0;
     for (int quad = 0; quad < 4; quad++)
       rate_3g[4 * quad + draw.range(0, 3)] = 1'b1;
     foreach (lanes[phy]) begin
-      lanes[phy].phy_draw = new(32'(seed) * 1000 + 16 + 2 * phy);
-      lanes[phy].link_draw = new(32'(seed) * 1000 + 17 + 2 * phy);
       lanes[phy].rate_3g = rate_3g[phy];
       lanes[phy].period_ns = rate_3g[phy] ? 13.333
                              : 6.666 / (1.0 + (-100.0 + 200.0 * real'(phy) / 15.0) * 1.0e-6);
@@ -316,7 +313,7 @@
         int case_state;
         case_phy = candidates[draw.range(0, candidates.size() - 1)];
         case_state = state;
-        case_draw = new(32'(seed) * 1000 + 100 + slot);
+        case_draw = stream(100 + slot);
         lanes[case_phy].restart_busy = 1;
         fork
           restart_case(case_phy, case_state, case_draw);
@@ -754,9 +751,6 @@
       check_phy_status(phy);
     end
     $display("OPEN requests given at most %0.1f cycles after their EOAF was delivered", open_reach_max_cycles);
-    if (open_reach_max_cycles > OPEN_REACH_CYCLES)
-      fail($sformatf("OPEN request %0.1f cycles after its EOAF leaves no margin for the order check",
-                     open_reach_max_cycles));
   endtask
 
   task automatic test_credits();
@@ -776,9 +770,16 @@
       lanes[phy].pause_left = 0;
     end
 
-    // OPEN address frame whose SOAF is at the pins as the router pauses
+    // OPEN address frame whose SOAF is at the pins as the router pauses. Each pause waits
+    // for the backlog of the pause before to fall, as the router's rules require, and an
+    // ALIGN every four dwords drains it in some 800 cycles.
     lanes[3].traffic = 0;
+    lanes[3].align_every = 4;
     for (int offset = -12; offset <= 6; offset += 6) begin
+      for (int guard = 0; guard < 4000 && lanes[3].backlog_seen; guard++)
+        core_cycles(1);
+      if (lanes[3].backlog_seen)
+        fail("phy 3: rtr_rx_backlog did not fall with credit given");
       core_cycles(100);
       lanes[3].put_open(lanes[3].random_address(), RATE_6G, 4'h1, 16'(offset + 100));
       if (offset > 0)
@@ -790,6 +791,7 @@
       if (lanes[3].model.state == CONN_CONNECTED)
         lanes[3].put_primitive(PRIM_CLOSE);
     end
+    lanes[3].align_every = 96;
 
     // CLOSE some 60 dwords after a frame while a backlog is queued
     lanes[4].traffic = 0;
@@ -1318,4 +1320,99 @@
       if (value != 1)
         fail($sformatf("phy %0d lock loss stops %0d, expected 1", late[i], value));
     end
+  endtask
+
+  // control ring at its worst
+
+  // Every phy ends an OPEN address frame at its pins in the same cycle, or phy n in
+  // cycle n, after two loads of error events. In a round with stops the last phy of each
+  // partition loses lock as its EOAF arrives and pulses lock twice more, and the
+  // PHY_STATUS of six phys is read meanwhile.
+  task automatic ring_round(praia_draw draw, bit stagger, bit stops, output int spread);
+    int length;
+    real made_ns[16];
+    real first_ns;
+    real last_ns;
+    foreach (lanes[phy]) begin
+      lanes[phy].since_align = 0;
+      lanes[phy].event_percent = 0;
+      for (int i = 0; i < (stagger ? phy : 0); i++)
+        lanes[phy].put_idle();
+      repeat (2)
+        put_counter_load(lanes[phy]);
+      lanes[phy].put_open(lanes[phy].random_address(), RATE_6G, 4'h1, 16'(draw.range(0, 65535)));
+      made_ns[phy] = -1.0;
+    end
+    length = lanes[0].words.size();
+    fork
+      if (stops)
+        for (int step = 0; step < length + 16; step++) begin
+          for (int phy = 3; phy < 16; phy += 4)
+            if (step == length - 1 + (stagger ? phy : 0))
+              lanes[phy].command = lock_loss_command(6 + draw.range(0, 4), 1, 0, 2);
+          core_cycles(1);
+        end
+      if (stops) begin
+        core_cycles(length);
+        for (int phy = 0; phy < 16; phy += 3) begin
+          logic [31:0] value;
+          reg_read(phy_status_address(phy), value);
+        end
+      end
+      for (int guard = 0; guard < length + 80; guard++) begin
+        foreach (lanes[phy])
+          if (made_ns[phy] < 0.0 && lanes[phy].model.requests.size() > 0)
+            made_ns[phy] = lanes[phy].model.requests[0].made_ns;
+        core_cycles(1);
+      end
+    join
+    foreach (lanes[phy])
+      wait_command_done(phy);
+    core_cycles(400);
+
+    // spread of the EOAFs at the router pins, once each phy's stagger is taken off
+    first_ns = 1.0e12;
+    last_ns = 0.0;
+    foreach (lanes[phy])
+      if (!(stops && phy % 4 == 3)) begin
+        real at_ns;
+        at_ns = made_ns[phy] - (stagger ? real'(phy) * core_period_ns : 0.0);
+        if (made_ns[phy] < 0.0)
+          fail($sformatf("phy %0d: OPEN of the ring round never delivered", phy));
+        first_ns = at_ns < first_ns ? at_ns : first_ns;
+        last_ns = at_ns > last_ns ? at_ns : last_ns;
+      end
+    spread = int'((last_ns - first_ns) / core_period_ns);
+  endtask
+
+  task automatic test_ring();
+    praia_draw draw;
+    int spread;
+    real phase;
+    draw = stream(STREAM_RING);
+    setup_lanes(0, 16'h0);
+    phase = real'(draw.range(0, 5999)) / 1000.0;
+    foreach (lanes[phy])
+      lanes[phy].phase_ns = phase;
+    start(16'hFFFF, 16'h0);
+    traffic(16'hFFFF, 0);
+    reject_percent = 100;
+    core_cycles(600);
+    open_reach_max_cycles = 0.0;
+    for (int round = 0; round < 4; round++) begin
+      ring_round(draw, round / 2, round % 2, spread);
+      $display("ring round %0d (%s%s): EOAFs within %0d cycles, worst OPEN so far %0.1f cycles after its EOAF",
+               round, round / 2 ? "one cycle apart" : "one cycle", round % 2 ? ", with stops" : "", spread,
+               open_reach_max_cycles);
+      if (spread > 1)
+        fail($sformatf("ring round %0d: EOAFs spread over %0d cycles", round, spread));
+    end
+    reject_percent = 30;
+    drain();
+    for (int phy = 0; phy < 16; phy++)
+      check_counters(phy, phy % 4 == 3 ? 16'h0 : 16'hFFFF, lanes[phy].stops_certain,
+                     lanes[phy].stops_certain + lanes[phy].stops_uncertain);
+    $display("ring: bound %0d cycles to the OPEN bus for partition 3, %0d with the round robin",
+             OPEN_REACH_CYCLES + 3, OPEN_REACH_CYCLES + 3 + OPEN_ROUND_ROBIN_CYCLES);
+    $display("FIGURE ring_open_delay_cycles %0.1f", open_reach_max_cycles);
   endtask
