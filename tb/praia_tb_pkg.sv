@@ -93,6 +93,15 @@ package praia_tb_pkg;
   int stop_near_edge = 0;
   int stop_truncated = 0;
 
+  // SOF or SOAF when start is set, else EOF or EOAF
+  function automatic bit is_delimiter(delivery_t item, bit start);
+    int kind;
+    kind = item.k ? classify(item.data, K_PRIMITIVE) : -1;
+    if (start)
+      return kind == int'(PRIM_SOF) || kind == int'(PRIM_SOAF);
+    return kind == int'(PRIM_EOF) || kind == int'(PRIM_EOAF);
+  endfunction
+
   function automatic bit near_edge(real offset_ns, real period_ns);
     return offset_ns <= 0.1 || (offset_ns >= period_ns / 2.0 - 0.1 && offset_ns <= period_ns / 2.0 + 0.1)
            || offset_ns >= period_ns - 0.1;
@@ -239,6 +248,9 @@ package praia_tb_pkg;
     longint duplicated = 0;
     longint events_lost = 0;
     longint overflow_lost = 0;
+    // content of a frame whose SOF an overflow dropped reads as idle, so the idle drop may take it uncounted
+    bit orphaned = 0;
+    longint orphan_lost = 0;
     longint discarded_at_break = 0;
     // the interface leaves open whether a discarded dword's errors are counted
     int count_slack[16];
@@ -726,8 +738,16 @@ package praia_tb_pkg;
             if (item.counted[i])
               count_slack[i]++;
         end
-        else if (lossy || broken)
-          overflow_lost++;
+        else if (lossy || broken) begin
+          if (orphaned && !item.k)
+            orphan_lost++;
+          else
+            overflow_lost++;
+          if (is_delimiter(item, 1))
+            orphaned = 1;
+          else if (is_delimiter(item, 0))
+            orphaned = 0;
+        end
         else begin
           lost++;
           if (!stopped_ever)
@@ -736,6 +756,8 @@ package praia_tb_pkg;
         end
       end
       item = model.pop_expected();
+      if (is_delimiter(item, 1) || is_delimiter(item, 0))
+        orphaned = 0;
       if (item.break_serial > 0 && item.break_serial <= model.breaks_answered && !broken)
         fail($sformatf("phy %0d: dword %08h k %0d received before a BREAK delivered after the BREAK was taken",
                        index, data, k));

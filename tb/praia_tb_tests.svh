@@ -1,3 +1,15 @@
+  // Every dword missing at the router after an overflow is counted, except content after
+  // an SOF that the overflow took, which reads as idle and which the idle drop may remove
+  // uncounted. Where no events arrive, every counted dword is missing too.
+  function automatic void check_overflow_count(int phy, logic [31:0] value, bit no_events = 0);
+    praia_lane lane;
+    lane = lanes[phy];
+    if (value == 0 || longint'(value) < lane.overflow_lost
+        || (no_events && longint'(value) > lane.overflow_lost + lane.orphan_lost))
+      fail($sformatf("phy %0d overflow count %0d, %0d dwords lost and %0d more after a lost SOF", phy, value,
+                     lane.overflow_lost, lane.orphan_lost));
+  endfunction
+
   task automatic test_workload();
     longint first_dwords;
     longint first_cycle;
@@ -828,8 +840,7 @@
     core_cycles(1100);
     drain();
     reg_read(counter_address(2, ERR_OVERFLOW), value);
-    if (value == 0 || longint'(value) < lanes[2].overflow_lost)
-      fail($sformatf("phy 2 overflow count %0d, %0d dwords lost", value, lanes[2].overflow_lost));
+    check_overflow_count(2, value);
 
     // set point 12 and a fast phy with no idles: each 200-cycle pause starts as
     // soon as the backlog falls, the most the rules allow, and nothing may overflow
@@ -1218,8 +1229,7 @@
       // frames dropped by the overflow leave the frame count open
       check_counters(group[i], 16'hE3FB, lane.stops_certain, lane.stops_certain + lane.stops_uncertain);
       reg_read(counter_address(group[i], ERR_OVERFLOW), value);
-      if (value == 0 || longint'(value) < lane.overflow_lost)
-        fail($sformatf("phy %0d overflow count %0d, %0d dwords lost", group[i], value, lane.overflow_lost));
+      check_overflow_count(group[i], value);
       reg_read(counter_address(group[i], ERR_FORCED_STOP), value);
       if (int'(value) != lane.forced_stops_expected)
         fail($sformatf("phy %0d forced stops %0d, expected %0d", group[i], value, lane.forced_stops_expected));
@@ -1229,11 +1239,8 @@
       reg_write(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
       reg_expect(counter_address(group[i], ERR_NAK_RECEIVED), 32'hFFFF_FFF0);
     end
-    // Where an overflow drops an SOF and keeps the dwords after it, those are idle dwords
-    // as delivered and may be removed uncounted, so the count is bounded from above only.
     reg_read(counter_address(3, ERR_OVERFLOW), value);
-    if (value == 0 || longint'(value) > lanes[3].overflow_lost)
-      fail($sformatf("phy 3 overflow count %0d, %0d dwords lost", value, lanes[3].overflow_lost));
+    check_overflow_count(3, value, 1);
     for (int phy = 0; phy < 16; phy++)
       if (phy == 3)
         check_counters(phy, 16'hFBFB, 0, 0);
