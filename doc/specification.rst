@@ -1012,8 +1012,11 @@ The link model forced the rules for BREAK in IDLE, the discard of buffered
 dwords older than a taken BREAK, the clearing of pending transmit RRDYs by an
 OPEN response, and the router's own rules, all stated in *PRAIA-LL
 interface*, sections Connections and OPEN bus. The model also assumes that a
-BREAK or STOP request reaches the router (within the 16 cycles of the round
-robin) before the phy's link can carry another exchange. The buffer model
+BREAK or STOP request reaches the router before any later request of the same
+phy. This holds because a ring node holds one request of each phy at a time
+and the westbound ring keeps a partition's words in order. The delay itself
+can reach 169 + q cycles for a phy of partition q (*Control ring*, OPEN
+request delay), not the 16 cycles of the round robin. The buffer model
 needs an entry to be freed to the write side no earlier than two rx edges
 after its read is launched, which the two-flop read pointer synchronizer
 gives, and the memory read to finish within one rx period.
