@@ -44,11 +44,12 @@ TIE_LOW ?= sg13g2_tielo L_LO
 FORCE:
 .PHONY: FORCE
 
-# content stamps: rewritten only when an md5 changes, so a new date alone reruns nothing
+# content stamps: rewritten only when an md5 changes, so a new date alone reruns nothing; paths count from the
+# checkout, so a build folder copied into another checkout reruns nothing either
 define content_stamp
 $(STAMP_DIR)/$(1).md5: $(2) FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
+	@md5sum $(2) | sed 's|  $(ROOT_DIR)/|  |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "changed: $(1)"; fi
 endef
 
