@@ -567,3 +567,228 @@ proc join_fences {} {
         puts "fence: $joined cells joined"
     }
 }
+
+# sign-off's view of a routed stage: every mode of the constraints at the slow, typical and fast corners, each
+# corner on its own extraction of the stage (parasitics/STAGE/LEVEL_CORNER.spef, as the views take it)
+set ::timing_modes {func shift}
+set ::scene_corners {slow slow typical typ fast fast}
+
+proc partition_liberty {suffix} {
+    set file [file join [file dirname $::flow_dir] build $::partition_master views ${::partition_master}_$suffix.lib]
+    if {![file exists $file]} {
+        error "timing: no Liberty of $::partition_master at $file"
+    }
+    return $file
+}
+
+proc load_stage_scenes {name} {
+    read_lef [file join $::platform_dir lef sg13g2_tech.lef]
+    read_lef [file join $::platform_dir lef sg13g2_stdcell.lef]
+    foreach lef [macro_lefs] {
+        read_lef $lef
+    }
+    if {[info exists ::partition_master]} {
+        read_lef [partition_lef]
+    }
+    set libraries {}
+    foreach {corner suffix} $::scene_corners {
+        set files [list [file join $::platform_dir lib sg13g2_stdcell_[dict get $::corner_cells $corner].lib] \
+            {*}[macro_libs [dict get $::corner_macros $corner]]]
+        if {[info exists ::partition_master]} {
+            lappend files [partition_liberty $suffix]
+        }
+        foreach file $files {
+            read_liberty $file
+        }
+        dict set libraries $corner $files
+    }
+    read_db [file join $::build_dir $name.odb]
+    foreach {corner suffix} $::scene_corners {
+        read_spef -name $corner [file join $::build_dir parasitics $name ${::level}_$suffix.spef]
+    }
+
+    # the scenes come first, because the port delays take their reference pin from the clock arrival in every
+    # scene of their mode
+    foreach mode $::timing_modes {
+        set_mode $mode
+    }
+    foreach mode $::timing_modes {
+        foreach {corner suffix} $::scene_corners {
+            define_scene ${mode}_$suffix -mode $mode -liberty [dict get $libraries $corner] -spef $corner
+        }
+    }
+    foreach mode $::timing_modes {
+        set ::env(SIGNOFF_MODE) $mode
+        read_sdc_strict [flow_env SDC_FILE [file join $::build_dir synth $::level.sdc]] -mode $mode
+    }
+    source [file join $::platform_dir setRC.tcl]
+}
+
+# setup and hold of every scene with their failing endpoints, and the cells' limits; returns the number of
+# violations
+proc report_scene_timing {file title} {
+    set lines [list $title [format "  %-11s %9s %9s %6s %9s %9s %6s %6s %6s %6s" scene setup_wns setup_tns fails \
+        hold_wns hold_tns fails slew cap fanout]]
+    set violations 0
+    foreach scene [get_scenes] {
+        set row [list [$scene name]]
+        foreach delay {max min} {
+            set worst 1e30
+            foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
+                set worst [expr {min($worst, [$path_end slack])}]
+            }
+            set total 0.0
+            set failing 0
+            foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0.0] {
+                set total [expr {$total + [$path_end slack]}]
+                incr failing
+            }
+            lappend row [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing
+            incr violations $failing
+        }
+        foreach limit {max_slew max_capacitance max_fanout} {
+            set count [limit_violations $scene $limit]
+            lappend row $count
+            incr violations $count
+        }
+        lappend lines [format "  %-11s %9.3f %9.3f %6d %9.3f %9.3f %6d %6d %6d %6d" {*}$row]
+    }
+    set handle [open $file a]
+    foreach line $lines {
+        puts $handle $line
+        puts $line
+    }
+    close $handle
+    return $violations
+}
+
+proc limit_violations {scene limit} {
+    with_output_to_variable text {report_check_types -$limit -violators -scenes $scene}
+    return [regexp -all -line {\(VIOLATED\)\s*$} $text]
+}
+
+# macros, ports and clock-tree cells by name, with their master, place, orientation and status
+proc fixed_objects {} {
+    set block [ord::get_db_block]
+    set objects [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [drives_clock $inst]} {
+            dict set objects "cell [$inst getName]" [list [[$inst getMaster] getName] [$inst getLocation] \
+                [$inst getOrient] [$inst getPlacementStatus]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        set shapes {}
+        foreach pin [$bterm getBPins] {
+            lappend shapes [$pin getPlacementStatus]
+            foreach box [$pin getBoxes] {
+                lappend shapes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+            }
+        }
+        dict set objects "port [$bterm getName]" $shapes
+    }
+    return $objects
+}
+
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc check_fixed_objects {before} {
+    set after [fixed_objects]
+    set faults {}
+    dict for {name entry} $before {
+        if {![dict exists $after $name]} {
+            lappend faults "$name removed"
+        } elseif {[dict get $after $name] ne $entry} {
+            lappend faults "$name was {$entry}, is {[dict get $after $name]}"
+        }
+    }
+    foreach name [dict keys $after] {
+        if {![dict exists $before $name]} {
+            lappend faults "$name added"
+        }
+    }
+    if {[llength $faults] > 0} {
+        foreach fault [lrange $faults 0 19] {
+            puts "check: $fault"
+        }
+        error "check: [llength $faults] macros, ports or clock-tree cells moved or changed"
+    }
+    puts "check: [dict size $before] macros, ports and clock-tree cells in place and unchanged"
+}
+
+# every cell but the fillers, by name and master
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::filler_cells} {
+            dict set masters [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $masters
+}
+
+# only new and resized cells move in legalization, so the others are locked around it
+proc legalize_changed_cells {before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+                && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+proc report_cell_changes {before} {
+    set after [cell_masters]
+    set added 0
+    set resized 0
+    set removed 0
+    dict for {name master} $after {
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[dict get $before $name] ne $master} {
+            incr resized
+        }
+    }
+    foreach name [dict keys $before] {
+        if {![dict exists $after $name]} {
+            incr removed
+        }
+    }
+    puts "eco: $added cells added, $resized resized, $removed removed"
+    return [expr {$added + $resized + $removed}]
+}
+
+# hold repair can leave a few endpoints (RSZ-0064); each gets a delay cell in front of its pin
+proc buffer_hold_leftovers {buffer} {
+    set pins {}
+    foreach scene [get_scenes] {
+        foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0.0] {
+            set pin [get_full_name [$path_end pin]]
+            if {$pin ni $pins && [get_pins -quiet $pin] ne ""} {
+                lappend pins $pin
+            }
+        }
+    }
+    foreach pin $pins {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+    }
+    puts "eco: [llength $pins] hold endpoints left after repair, each given a $buffer"
+}

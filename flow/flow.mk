@@ -116,6 +116,65 @@ $(BUILD_DIR)/%.spef: $(STAMP_DIR)/%.md5 $(FLOW_DIR)/extract.tcl
 $(BUILD_DIR)/11_route_repair.odb: $(BUILD_DIR)/10_detail_route.spef
 $(BUILD_DIR)/12_fill.odb: $(BUILD_DIR)/11_route_repair.spef
 
+# a stage's wires at each corner, as sign-off and flat timing take them: the nominal extraction is the typical
+# corner, and slow and fast are extracted again and scaled
+VIEW_CORNERS := slow typ fast
+VIEW_EXTRACT := $(ROOT_DIR)/scripts/timing/flat_timing.tcl
+stage_parasitics = $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/parasitics/$(1)/$(LEVEL)_$(corner).spef)
+define corner_parasitics
+$(BUILD_DIR)/parasitics/$(1)/$(LEVEL)_typ.spef: $(BUILD_DIR)/$(1).spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+$(BUILD_DIR)/parasitics/$(1)/$(LEVEL)_slow.spef $(BUILD_DIR)/parasitics/$(1)/$(LEVEL)_fast.spef: \
+        $(BUILD_DIR)/parasitics/$(1)/$(LEVEL)_%.spef: $(STAMP_DIR)/$(1).md5 $(VIEW_EXTRACT)
+	mkdir -p $$(@D)
+	FLAT_STEP=extract FLAT_DIR=$$(@D) FLAT_CORNER=$$* FLAT_EXTRACT_LEVEL=$(LEVEL) FLAT_EXTRACT_DEF=$(BUILD_DIR)/$(1).def \
+	    FLAT_PARTITION=$(or $(BLACKBOXES),$(LEVEL)) FLAT_PARTITION_LEF="$(BLOCK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SRAM_DIR=$(SRAM_DIR) SRAM_MASTERS="$(SRAM_MASTERS)" FLAT_TOP=$(LEVEL) \
+	    $(EXTRACT_RUN) $(VIEW_EXTRACT) > $(BUILD_DIR)/logs/$(1)_$$*_spef.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/$(1)_$$*_spef.log; exit 1; }
+	@test -s $$@ || { echo "no parasitics written to $$@"; exit 1; }
+endef
+
+# a hardened partition is timed by its own Liberty of the same corner
+block_libs = $(foreach block,$(BLACKBOXES),$(ROOT_DIR)/build/$(block)/views/$(block)_$(1).lib)
+ifneq ($(BLACKBOXES),)
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,block_libs_$(corner),$(call block_libs,$(corner)))))
+endif
+block_libs_stamp = $(if $(BLACKBOXES),$(STAMP_DIR)/block_libs_$(1).md5)
+
+# timing ECO on the filled layout, timed at every mode and corner on the stage's own extraction; it passes the
+# layout on unchanged when nothing fails, and the result is extracted and timed again. ECO_INPUT and ECO_STAGE
+# take it onto another stage under another name
+ECO_INPUT ?= 12_fill
+ECO_STAGE ?= 13_eco
+# a copy of the constraints with tighter margins serves a what-if run under another ECO_STAGE
+ECO_SDC ?= $(SDC_FILE)
+$(eval $(call content_stamp,eco_script,$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_check.tcl $(FLOW_DIR)/common.tcl $(SETTINGS) \
+    $(CHECK_SCRIPTS) $(PNR_HOOKS)))
+$(eval $(call corner_parasitics,$(ECO_INPUT)))
+$(eval $(call corner_parasitics,$(ECO_STAGE)))
+ECO_PARTITION_LIBS := $(foreach corner,$(VIEW_CORNERS),$(call block_libs_stamp,$(corner)))
+
+$(BUILD_DIR)/$(ECO_STAGE).odb: $(STAMP_DIR)/eco_script.md5 $(STAMP_DIR)/libraries.md5 $(STAMP_DIR)/blocks.md5 \
+        $(STAMP_DIR)/$(ECO_INPUT).md5 $(call stage_parasitics,$(ECO_INPUT)) $(ECO_PARTITION_LIBS)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	ECO_INPUT=$(ECO_INPUT) ECO_STAGE=$(ECO_STAGE) SDC_FILE=$(ECO_SDC) \
+	    $(PNR_RUN) -log $(BUILD_DIR)/logs/$(ECO_STAGE).log $(FLOW_DIR)/eco.tcl
+$(eval $(call content_stamp,$(ECO_STAGE),$(BUILD_DIR)/$(ECO_STAGE).odb))
+
+ECO_CHECK := $(BUILD_DIR)/reports/$(ECO_STAGE)_check.txt
+$(ECO_CHECK): $(STAMP_DIR)/$(ECO_STAGE).md5 $(call stage_parasitics,$(ECO_STAGE)) $(STAMP_DIR)/eco_script.md5 $(ECO_PARTITION_LIBS)
+	ECO_STAGE=$(ECO_STAGE) SDC_FILE=$(ECO_SDC) $(PNR_RUN) -log $(BUILD_DIR)/logs/$(ECO_STAGE)_check.log \
+	    $(FLOW_DIR)/eco_check.tcl || { rm -f $@; exit 1; }
+	@test -s $@ || { echo "no timing check written to $@"; exit 1; }
+eco: $(ECO_CHECK)
+.PHONY: eco
+
+# what sign-off reads: the last stage as final.def and .odb, and the synthesized netlist
+FINAL_STAGE ?= 13_eco
+FINAL_CHECK := $(if $(filter $(FINAL_STAGE),$(ECO_STAGE)),$(ECO_CHECK))
+$(if $(filter $(FINAL_STAGE),$(ECO_STAGE) $(ECO_INPUT)),,$(eval $(call corner_parasitics,$(FINAL_STAGE))))
+
 place: detail_place
 route: final gds views
 
@@ -136,18 +195,11 @@ gds: $(BUILD_DIR)/final.gds
 # views for the level above and for the chip, each in a session of its own: abstract, routed netlist,
 # Liberty of each corner, constraints of each mode, parasitics of each corner and GDS
 VIEWS_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 $(eval $(call content_stamp,views_script,$(FLOW_DIR)/views.tcl $(FLOW_DIR)/common.tcl $(SETTINGS)))
-VIEW_LAYOUT := $(STAMP_DIR)/12_fill.md5 $(STAMP_DIR)/views_script.md5
-VIEW_TIMING := $(VIEW_LAYOUT) $(STAMP_DIR)/netlist.md5 $(BUILD_DIR)/11_route_repair.spef
-
-# a hardened partition is timed by its own Liberty of the same corner
-block_libs = $(foreach block,$(BLACKBOXES),$(ROOT_DIR)/build/$(block)/views/$(block)_$(1).lib)
-ifneq ($(BLACKBOXES),)
-$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,block_libs_$(corner),$(call block_libs,$(corner)))))
-endif
-block_libs_stamp = $(if $(BLACKBOXES),$(STAMP_DIR)/block_libs_$(1).md5)
+VIEW_LAYOUT := $(STAMP_DIR)/$(FINAL_STAGE).md5 $(STAMP_DIR)/views_script.md5 $(FINAL_CHECK)
+VIEW_TIMING := $(VIEW_LAYOUT) $(STAMP_DIR)/netlist.md5
+export VIEW_STAGE := $(FINAL_STAGE)
 
 VIEW_CORNER_slow := slow
 VIEW_CORNER_typ := typical
@@ -170,19 +222,10 @@ $(VIEWS_DIR)/$(LEVEL).v: $(VIEW_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
 	VIEW=netlist $(PNR_RUN) -log $(BUILD_DIR)/logs/views_netlist.log $(FLOW_DIR)/views.tcl
 
-# parasitics: the flow's own extraction at the kit's nominal rules is the typical corner, and fill adds cells
-# only, so route repair's is the final one; slow and fast are extracted again and scaled as flat timing does
-$(VIEWS_DIR)/$(LEVEL)_typ.spef: $(BUILD_DIR)/11_route_repair.spef
+# parasitics: the final stage's own extraction at each corner
+$(addprefix $(VIEWS_DIR)/$(LEVEL)_,$(addsuffix .spef,$(VIEW_CORNERS))): $(VIEWS_DIR)/%: $(BUILD_DIR)/parasitics/$(FINAL_STAGE)/%
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
-VIEW_EXTRACT := $(ROOT_DIR)/scripts/timing/flat_timing.tcl
-$(VIEWS_DIR)/$(LEVEL)_slow.spef $(VIEWS_DIR)/$(LEVEL)_fast.spef: $(VIEWS_DIR)/$(LEVEL)_%.spef: $(STAMP_DIR)/12_fill.md5 $(VIEW_EXTRACT)
-	mkdir -p $(VIEWS_DIR)
-	FLAT_STEP=extract FLAT_DIR=$(VIEWS_DIR) FLAT_CORNER=$* FLAT_EXTRACT_LEVEL=$(LEVEL) FLAT_EXTRACT_DEF=$(BUILD_DIR)/12_fill.def \
-	    FLAT_PARTITION=$(or $(BLACKBOXES),$(LEVEL)) FLAT_PARTITION_LEF="$(BLOCK_LEFS)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	    SRAM_DIR=$(SRAM_DIR) SRAM_MASTERS="$(SRAM_MASTERS)" FLAT_TOP=$(LEVEL) \
-	    $(EXTRACT_RUN) $(VIEW_EXTRACT) > $(BUILD_DIR)/logs/views_$*_spef.log 2>&1 || { tail -5 $(BUILD_DIR)/logs/views_$*_spef.log; exit 1; }
-	@test -s $@ || { echo "no parasitics written to $@"; exit 1; }
 
 # the top's GDS holds the partitions' own
 $(VIEWS_DIR)/$(LEVEL).gds: $(BUILD_DIR)/final.gds
@@ -193,10 +236,8 @@ VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(LEVEL),.gds .lef .v $(foreach corner,$(
     $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 views: $(VIEW_FILES)
 
-# what sign-off reads: the last stage as final.def and .odb, and the synthesized netlist
-FINAL_STAGE ?= 12_fill
 final: $(BUILD_DIR)/final.def
-$(BUILD_DIR)/final.def: $(STAMP_DIR)/$(FINAL_STAGE).md5
+$(BUILD_DIR)/final.def: $(STAMP_DIR)/$(FINAL_STAGE).md5 $(FINAL_CHECK)
 	cp $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/final.odb
 	cp $(BUILD_DIR)/$(FINAL_STAGE).def $@
 	cp $(NETLIST) $(BUILD_DIR)/synth.v

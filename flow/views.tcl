@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set view [flow_env VIEW liberty]
+set ::view_stage [flow_env VIEW_STAGE 13_eco]
 set folder [file join $::build_dir views]
 file mkdir $folder
 
@@ -20,7 +21,7 @@ proc load_timing {corner} {
         }
         read_liberty -corner $corner $partition_liberty
     }
-    read_db [file join $::build_dir 12_fill.odb]
+    read_db [file join $::build_dir $::view_stage.odb]
     read_constraints
 
     # wires at the corner's own RC, as flat timing reads them; the nominal extraction made the slow view's
@@ -46,7 +47,7 @@ switch $view {
     }
     abstract {
         read_corner_libraries slow
-        read_db [file join $::build_dir 12_fill.odb]
+        read_db [file join $::build_dir $::view_stage.odb]
         # the street's Metal5 belongs to the top; its obstruction only kept this level's router out
         if {[llength $street_pins] > 0} {
             lassign [street_box] left bottom right top
@@ -61,7 +62,7 @@ switch $view {
     }
     netlist {
         read_corner_libraries slow
-        read_db [file join $::build_dir 12_fill.odb]
+        read_db [file join $::build_dir $::view_stage.odb]
         write_verilog -remove_cells $filler_cells [file join $folder $::level.v]
     }
     default {

@@ -56,9 +56,9 @@ proc fed_by_unviewed_block {endpoint} {
 }
 
 # a constraint that names a missing object is only a warning to the reader, so its output is read back
-proc read_sdc_strict {file} {
+proc read_sdc_strict {file args} {
     utl::teeStringBegin
-    read_sdc $file
+    read_sdc {*}$args $file
     set text [utl::teeStringEnd]
     set unmatched [regexp -all -line -inline {^.*WARNING.* not found\..*$} $text]
     if {[llength $unmatched] > 0} {

@@ -42,7 +42,7 @@ check() {
     fi
 }
 
-# layouts and views of both levels
+# layouts, each with its timing ECO, and views of both levels
 for level in praia_quad praia_ll; do
     check "layout_$level" make -f flow/flow.mk LEVEL=$level route
     [ $failed -eq 0 ] || finish

@@ -111,6 +111,14 @@ set partition_clock_insertion {
 set setup_margin 0.0
 set hold_margin 0.1
 
+# timing ECO on the filled layout: no setup margin, since no estimate is left to cover once it is extracted
+# again, and delay cells for the hold endpoints that repair leaves
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+set eco_slew_margin 0
+set eco_cap_margin 0
+set eco_hold_buffer sg13g2_dlygate4sd3_1
+
 # antennas: diodes at the input pins, and a margin under the rules' ratios
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
