@@ -9,10 +9,13 @@ set summary [file join $reports ${stage}_timing.txt]
 file delete $summary
 set violations [report_scene_timing $summary "$input, extracted"]
 
-# the layout is passed on as it was read, so that the stages after it see the same content
+# the layout is passed on as it was read, so that the stages after it see the same content; the copy is dated
+# now, since it keeps the input's date and make would then find the stage out of date every time
 if {$violations == 0} {
     foreach suffix {odb def} {
-        file copy -force [file join $::build_dir $input.$suffix] [file join $::build_dir $stage.$suffix]
+        set file [file join $::build_dir $stage.$suffix]
+        file copy -force [file join $::build_dir $input.$suffix] $file
+        file mtime $file [clock seconds]
     }
     puts "eco: nothing to fix, $input passed on unchanged"
     exit 0
