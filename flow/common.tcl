@@ -725,6 +725,19 @@ proc check_fixed_objects {before} {
     puts "check: [dict size $before] macros, ports and clock-tree cells in place and unchanged"
 }
 
+# a top port on a partition pin has no wire of the top's own, and a cell on its net would pull one across the
+# partition, so repairs leave such nets alone
+proc partition_port_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [on_partition_only $net]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # every cell but the fillers, by name and master
 proc cell_masters {} {
     set masters [dict create]
@@ -775,20 +788,28 @@ proc report_cell_changes {before} {
     return [expr {$added + $resized + $removed}]
 }
 
-# hold repair can leave a few endpoints (RSZ-0064); each gets a delay cell in front of its pin
+# hold repair can leave a few endpoints (RSZ-0064); each gets a delay cell in front of its pin, unless its net
+# is kept as it is, which the router refuses to buffer (a synchronizer's first stage, a port buffer's net)
 proc buffer_hold_leftovers {buffer} {
     set pins {}
+    set kept {}
     foreach scene [get_scenes] {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max 0.0] {
             set pin [get_full_name [$path_end pin]]
-            if {$pin ni $pins && [get_pins -quiet $pin] ne ""} {
-                lappend pins $pin
+            if {$pin in $pins || $pin in $kept || [get_pins -quiet $pin] eq ""} {
+                continue
             }
+            set net [[[ord::get_db_block] findITerm $pin] getNet]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                lappend kept $pin
+                continue
+            }
+            lappend pins $pin
         }
     }
     foreach pin $pins {
         insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
     }
-    puts "eco: [llength $pins] hold endpoints left after repair, each given a $buffer"
+    puts "eco: [llength $pins] hold endpoints left after repair, each given a $buffer; [llength $kept] on kept nets left as they are"
 }

@@ -22,7 +22,7 @@ if {$violations == 0} {
 }
 puts "eco: $violations violations to fix"
 
-# repair in place, the clock tree held
+# repair in place, the clock tree and the nets of ports on partition pins held
 set fixed [fixed_objects]
 set masters [cell_masters]
 remove_fillers
@@ -34,20 +34,27 @@ read_guides [file join $::build_dir 9_global_route.guide]
 set before [net_signatures]
 global_route -start_incremental
 flow_hook repair
-set clock_cells {}
+set held {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[drives_clock $inst] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend clock_cells $inst
+        lappend held $inst
     }
+}
+foreach net [partition_port_nets] {
+    if {![$net isDoNotTouch]} {
+        lappend held $net
+    }
+}
+foreach object $held {
+    $object setDoNotTouch 1
 }
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_remap \
     -skip_cell_moves -skip_placing_again -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
 buffer_hold_leftovers $eco_hold_buffer
-foreach inst $clock_cells {
-    $inst setDoNotTouch 0
+foreach object $held {
+    $object setDoNotTouch 0
 }
 report_cell_changes $masters
 
