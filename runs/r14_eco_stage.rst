@@ -44,7 +44,9 @@ The settings are in ``flow/settings/LEVEL.tcl``:
 
 ``ECO_INPUT`` and ``ECO_STAGE`` run the stage on another input under another
 name, and ``ECO_SDC`` times it against another copy of the constraints. The
-runs below were made at commit 8cb542b with ``THREADS=6``.
+repair holds, besides the clock tree, the nets of top ports that lie on
+partition pins, since a buffer there pulls a wire across the partition. The
+runs below were made at commit 00fc7db with ``THREADS=6``.
 
 Detailed route of the partition
 -------------------------------
@@ -153,8 +155,8 @@ scenes met every endpoint, so no delay cell was added after it.
    * - macros, ports and clock-tree cells
      - 2,057, all in place and unchanged
    * - run time
-     - 74 s for the stage with the three extractions of the result; 17 s in the repair session, of which the
-       detailed route took 2.5 s, and 10 s in the check
+     - 74 s for the stage with the three extractions of the result at its first run, 30 s once the input's
+       were made; 17 s in the repair session, of which the detailed route took 2.5 s, and 10 s in the check
 
 .. code-block:: text
 
@@ -172,6 +174,70 @@ scenes met every endpoint, so no delay cell was added after it.
 ``RSZ-0064`` is the margin of 0.05 ns missed by 4 ps; every endpoint meets
 hold.
 
+Filled layout of the tile
+-------------------------
+
+The tile's release layout needs more than 0.1 ns of extra hold uncertainty to
+fail, so ``12_fill`` of ``praia_ll`` was timed against copies of its
+constraints with 0.200 ns and 0.250 ns of hold uncertainty
+(``build/praia_ll/eco_demo/``):
+
+.. code-block:: sh
+
+   make -f flow/flow.mk LEVEL=praia_ll THREADS=6 eco ECO_STAGE=13_eco_hold15 \
+       ECO_SDC=$PWD/build/praia_ll/eco_demo/praia_ll_hold15.sdc
+
+.. list-table:: Fast corner, both modes alike, hold in ns
+   :header-rows: 1
+
+   * - Hold uncertainty
+     - Worst before
+     - Failing before
+     - Cells added
+     - Worst after
+     - Failing after
+     - Stage
+   * - 0.200 ns
+     - -0.029
+     - 38
+     - 3,133
+     - -0.006
+     - 2
+     - fails, 44 s
+   * - 0.250 ns
+     - -0.079
+     - 2,440
+     - 3,179
+     - -0.057
+     - 14
+     - fails, 41 s
+
+In both the route closed with no violation, no antenna and no moved macro,
+port or clock-tree cell (3,203), and the check failed on the endpoints left:
+
+.. code-block:: text
+
+   eco: 0 hold endpoints left after repair, each given a sg13g2_dlygate4sd3_1; 2 on kept nets left as they are
+   u_ahb_regs.u_req_sync.sync_stage[1]$_DFF_PP0_/SCD (sg13g2_sdfrbpq_1)    1.60    1.59   -0.01 (VIOLATED)
+   Error: eco_check.tcl, 16 check: 4 timing and limit violations left in 13_eco_hold15 at some mode and corner
+
+Every endpoint left is the second stage of a synchronizer, whose first stage's
+output net is kept do-not-touch so that it drives the second stage alone. The
+stage cannot buffer that net and does not resize registers, so such a miss is
+left to a person. At 0.250 ns the repair also reached its buffer limit
+(``RSZ-0508``, 3,179 buffers).
+
+In the first run at 0.250 ns, before the port nets were held, hold repair
+buffered the nets from partition outputs to the tile's ports (``phy_tx_data``),
+and the incremental route ended with 420 violations, 373 of them shorts, on
+those nets; the stage failed on the router check.
+
+The margin of 0.05 ns pads every endpoint under it, not only those that fail:
+at 0.200 ns the 38 misses brought 3,133 buffers, since 2,443 endpoints lay
+under the margin. ``-hold_missed_only`` changed that little (2,446 buffers).
+The margin stays, because it covers the gap between the stage's hold and
+sign-off's at the top (see below).
+
 Release layouts
 ---------------
 
@@ -182,7 +248,9 @@ every stage's stamp, stages 1 to 12 ran again at commit 31f3c07, and each
 database came out with the MD5 of the release run's own stamp, at both levels.
 On these layouts the stage finds nothing to fix and passes them on unchanged:
 ``13_eco.odb`` and ``final.def`` have the MD5 of the release (f8e667e8 and
-cfb0cecc for the partition, 4e660403 and 42d7cae5 for the tile).
+cfb0cecc for the partition, 4e660403 and 42d7cae5 for the tile). The same
+held at commit 00fc7db, after another change of ``common.tcl`` ran stages 1 to
+12 once more (97 s for the partition's ``make route``, 215 s for the tile's).
 
 .. list-table:: 12_fill at both levels, worst slack in ns, setup with recovery and hold with removal
    :header-rows: 1
@@ -296,9 +364,9 @@ Not checked
 
 No sign-off run was made on the layouts of this record: the final DEF of both
 levels has the release's content, so its figures are those of *R13: closing
-run of both levels*. The repair was seen only on the partition and only for
-hold; setup, slew and capacitance repair, the delay cells for endpoints that
-hold repair leaves, and a repair at the top ran on no input that needed them.
+run of both levels*. The repair was seen only for hold; setup, slew and capacitance repair and the
+delay cells for endpoints that hold repair leaves ran on no input that needed
+them, and no repair at the top ended clean.
 A clock-tree cell is found as the driver of a net of type clock, so a cell
 that the tree reaches only through a register's output would not be held.
 Only new and resized cells were free to move in legalization, but the router

@@ -42,3 +42,5 @@ r14,praia_quad,10_eco (ECO on 10_detail_route),0.657,0,0.008,,,,38586,nothing to
 r14,praia_quad,10_eco_hold (ECO on 10_detail_route at 0.150 ns hold uncertainty),0.657,0,0.046,,0,,39646,266 hold endpoints from -0.092 ns to met; 1060 cells added and 210 resized; 2163 nets routed again; clock tree macros and ports unchanged
 r14,praia_quad,13_eco,0.657,0,0.103,,0,,39142,nothing to fix on the release layout; 13_eco and final.def equal 12_fill; stages 1 to 12 rebuilt to the release MD5 at 6 threads
 r14,praia_ll,13_eco,0.315,0,0.121,,0,,15897,nothing to fix on the release layout; hold at the partition pins reads 0.030 ns better than sign-off's 0.091
+r14,praia_ll,13_eco_hold15 (ECO on 12_fill at 0.200 ns hold uncertainty),0.315,0,-0.006,,0,,,38 hold misses to 2 left on synchronizer second stages behind kept nets; 3133 cells added; route clean; the check fails
+r14,praia_ll,13_eco_hold20 (ECO on 12_fill at 0.250 ns hold uncertainty),0.315,0,-0.057,,0,,,2440 hold misses to 14 on kept nets; buffer limit reached; first try without holding port nets on partition pins left 420 router violations
