@@ -350,14 +350,17 @@ the constraints with 0.150 ns of hold uncertainty exits 1:
 
    Error: eco_check.tcl, 11 check: 266 timing and limit violations left in 10_detail_route at some mode and corner
 
-A scratch script that loads ``12_fill`` of the partition, records the fixed
-objects, moves the first clock-tree cell by one site (0.48 um) and calls
-``check_fixed_objects`` exits 1:
+Scratch scripts that load ``12_fill`` of the partition, record the fixed
+objects, change one and call ``check_fixed_objects`` exit 1 for a clock-tree
+cell moved by one site (0.48 um), a memory turned to MY and a port pin moved
+by 0.48 um:
 
 .. code-block:: text
 
    check: cell g_phy\[0\].u_phy.u_rx_clock_ctrl.u_clock_gate.u_cell was {sg13g2_slgcp_1 {206880 359100} R0 PLACED}, is {sg13g2_slgcp_1 {207360 359100} R0 PLACED}
-   Error: moved.tcl, 12 check: 1 macros, ports or clock-tree cells moved or changed
+   check: cell g_phy\[0\].u_phy.u_elastic_buffer.u_sram.u_macro was {RM_IHPSG13_2P_256x32_c2_bm_bist {15360 306180} R90 FIRM}, is {RM_IHPSG13_2P_256x32_c2_bm_bist {-550500 306180} MY FIRM}
+   check: port core_clk was {FIRM Metal5 738960 657300 739440 658140}, is {FIRM Metal5 739440 657300 739920 658140}
+   Error: moved2.tcl, 24 check: 1 macros, ports or clock-tree cells moved or changed
 
 Not checked
 -----------
@@ -370,5 +373,4 @@ them, and no repair at the top ended clean.
 A clock-tree cell is found as the driver of a net of type clock, so a cell
 that the tree reaches only through a register's output would not be held.
 Only new and resized cells were free to move in legalization, but the router
-may still move the wires of nets that were not changed. The moved-cell check
-was seen to fail on a moved clock-tree cell, not on a moved macro or port.
+may still move the wires of nets that were not changed.
