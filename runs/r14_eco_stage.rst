@@ -53,8 +53,8 @@ Detailed route of the partition
 
 On the detailed route of ``praia_quad``, before route repair, the stage finds
 nothing to fix. Its worst hold is +0.008 ns (``shift``, fast) and +0.009 ns
-(``func``, fast), so the hold misses expected there are not misses on the
-sign-off extraction. Route repair finds 105 endpoints on that layout because
+(``func``, fast), so on this extraction the layout before route repair has
+no hold miss. Route repair finds 105 endpoints on that layout because
 it repairs to its own margin of 0.1 ns, on the nominal extraction at both of
 its corners. The stage copied the input (the same MD5 as
 ``10_detail_route.odb``) in 88 s with the extractions of its input and result,
