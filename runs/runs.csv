@@ -37,7 +37,7 @@ r12,praia_ll,11_route_repair,,,,,0,,,pin drivers of partitions 0 and 2 moved to 
 r12,praia_ll,12_fill,0.453,0,0.137,0,0,,,route stages fail on router or antenna violations; core skew 0.268 with centre pins at 2.335 to 2.384 ns
 r12,praia_ll,signoff routing+antenna+lvs+slack+clocks+electrical+ir,0.341,0,0.071,,0,,,routing antenna slack clocks ir pass; lvs 0 shorts with an error on the partition's clean record under its own --out; electrical fails port_buffers as in R11
 r13,praia_quad,signoff,0.659,0,0.102,,0,,39138,closing run at 332f4c9: SIGNOFF PASS; shift ports and reset release timed from the tester edge at the pin
-r13,praia_ll,signoff,0.341,0,0.091,,0,,15892,closing run at 332f4c9: SIGNOFF OPEN on the two tool rows only; levels, crossings and record pass; every own check passes
+r13,praia_ll,signoff,0.341,0,0.091,,0,,15892,closing run at 332f4c9: SIGNOFF OPEN on the two tool rows only; levels and crossings and record pass; every own check passes
 r14,praia_quad,10_eco (ECO on 10_detail_route),0.657,0,0.008,,,,38586,nothing to fix on the flow's per-corner extraction at both modes and three corners; input passed on unchanged
 r14,praia_quad,10_eco_hold (ECO on 10_detail_route at 0.150 ns hold uncertainty),0.657,0,0.046,,0,,39646,266 hold endpoints from -0.092 ns to met; 1060 cells added and 210 resized; 2163 nets routed again; clock tree macros and ports unchanged
 r14,praia_quad,13_eco,0.657,0,0.103,,0,,39142,nothing to fix on the release layout; 13_eco and final.def equal 12_fill; stages 1 to 12 rebuilt to the release MD5 at 6 threads
