@@ -416,7 +416,7 @@ If the recovered clock stops without the contract's clean cycles, the gate may n
 
 The restart needs lock high and the RUN bit set. The gate opens on a low phase of the recovered clock, the receive domain leaves reset two gated edges later, and the core side leaves reset. The first dword received after lock rose reaches the router within 60 core cycles of lock rising.
 
-Delivery across a stop: dwords still in the buffer or the receive pipeline when the stop is seen are lost. No dword received before a stop is delivered after it. Every dword that a phy receives while running, from its first after the restart, is delivered exactly once (idle dwords aside). A stop never disturbs another phy, its deliveries or its connection.
+Delivery across a stop: dwords still in the buffer or the receive pipeline when the stop is seen are lost. The dword delivered in the first cycle in which the core side holds its read side (step 2), the last before its deliveries end while credit is given in every cycle, reaches the router, but the phy takes no action on it and counts nothing for it (a CLOSE there is neither answered nor counted). No dword received before a stop is delivered after it. Every dword that a phy receives while running, from its first after the restart, is delivered exactly once (idle dwords aside). A stop never disturbs another phy, its deliveries or its connection.
 
 ``phy_enable`` rises when the RUN bit is set. It falls only after a cleared RUN bit has stopped the phy (step 4 done). The gated clock never has a high or low pulse shorter than 45% of the recovered clock's period, as long as the PHY keeps its contract. A PHY that breaks the contract gets no guarantee for its own phy's data and pulse widths, but the other phys and the core are undisturbed, and the phy recovers at its next restart.
 

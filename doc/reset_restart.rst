@@ -206,6 +206,14 @@ Raw lock feeds nothing but the raw-clock synchronizer, and the reset follows
 the gate, so a lock pulse too short for the synchronizer neither stops nor
 resets a running phy.
 
+The dword that stands in the phy's output register when its read side is
+held is still delivered in that cycle, the first of the stop, but the phy no
+longer acts on it. A CLOSE or DONE delivered there neither changes the
+connection state nor is counted, an EOAF makes no request and no address
+frame error, and no frame, CRC or delimiter error is counted for it. The stop
+ends the connection in any case. While the router gives credit in every
+cycle, this dword is the last that the phy delivers before the stop.
+
 Stop handshake
 ~~~~~~~~~~~~~~
 
