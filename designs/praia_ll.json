@@ -153,7 +153,8 @@
       "+test=credits",
       "+test=registers",
       "+test=errors",
-      "+test=contract"
+      "+test=contract",
+      "+test=corners"
     ],
     "files": [
       "model/praia_model_pkg.sv",

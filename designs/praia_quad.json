@@ -68,7 +68,8 @@
       "+test=credits",
       "+test=registers",
       "+test=errors",
-      "+test=contract"
+      "+test=contract",
+      "+test=corners"
     ],
     "files": [
       "rtl/praia_sram_1p256x32.sv",

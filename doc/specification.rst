@@ -941,6 +941,10 @@ The testbench exercises the RTL of the tile in the runs below.
      - every error counter, a write and an increment of the same counter
    * - contract
      - a PHY that breaks its contract, forced stops, disable of a dead PHY
+   * - corners
+     - stops at the shortest lock low with the gate's reopen checked at the
+       memory's write port, a CLOSE delivered just before and in the first
+       cycle of a stop, error flushes while every slot is taken by requests
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -747,6 +747,7 @@ module praia_tb;
   endtask
 
   `include "praia_tb_tests.svh"
+  `include "praia_tb_directed.svh"
 
   // watchdog
   initial begin
@@ -816,6 +817,7 @@ module praia_tb;
       "registers": test_registers();
       "errors": test_errors();
       "contract": test_contract();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", int'(($realtime - started_ns) / core_period_ns));

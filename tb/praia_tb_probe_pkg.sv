@@ -83,4 +83,37 @@ package praia_tb_probe_pkg;
     end
   endfunction
 
+  // gated clock at each buffer SRAM: its level, its reopen after a stop and the first write after that
+  bit write_clock_level[16] = '{default: 0};
+  real write_clock_rise_ns[16] = '{default: -1.0};
+  bit watch_reopen = 0;
+  int reopens[16] = '{default: 0};
+  real reopen_ns[16] = '{default: -1.0};
+  bit first_write_due[16] = '{default: 0};
+  int first_write_address[16] = '{default: -1};
+
+  function automatic void note_write_edge(int phy, logic level);
+    real now;
+    if (phy < 0)
+      return;
+    now = $realtime;
+    write_clock_level[phy] = level === 1'b1;
+    if (level !== 1'b1)
+      return;
+    if (watch_reopen && write_clock_rise_ns[phy] >= 0.0 && now - write_clock_rise_ns[phy] > 1.5 * phy_period_ns[phy]) begin
+      reopens[phy]++;
+      reopen_ns[phy] = now;
+      first_write_due[phy] = 1;
+      first_write_address[phy] = -1;
+    end
+    write_clock_rise_ns[phy] = now;
+  endfunction
+
+  function automatic void note_write(int phy, int address);
+    if (phy < 0 || !first_write_due[phy])
+      return;
+    first_write_due[phy] = 0;
+    first_write_address[phy] = address;
+  endfunction
+
 endpackage

@@ -38,6 +38,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 );
 
   logic [31:0] memory [0:255];
+  real last_edge_ns = -1.0;
+  int phy_index = -2;
 
   // port A
   wire a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -49,8 +51,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   wire [31:0] a_mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
   always @(posedge a_clock) begin
-    if (a_enable && a_write)
+    if (a_enable && a_write) begin
       memory[a_address] <= (memory[a_address] & ~a_mask) | (a_data & a_mask);
+      praia_tb_probe_pkg::note_write(phy_index, int'(a_address));
+    end
     if (a_enable && a_read)
       A_DOUT <= a_write ? ((memory[a_address] & ~a_mask) | (a_data & a_mask)) : memory[a_address];
   end
@@ -71,16 +75,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
       B_DOUT <= b_write ? ((memory[b_address] & ~b_mask) | (b_data & b_mask)) : memory[b_address];
   end
 
-  // write clock pulse widths
-  real last_edge_ns = -1.0;
-  int phy_index = -2;
-
+  // write clock pulse widths and phase
   always @(A_CLK) begin
-    if (praia_tb_probe_pkg::measure_write_clock && last_edge_ns >= 0.0 && !$isunknown(A_CLK)) begin
-      if (phy_index == -2)
-        phy_index = praia_tb_probe_pkg::place_write_clock($sformatf("%m"));
+    if (phy_index == -2)
+      phy_index = praia_tb_probe_pkg::place_write_clock($sformatf("%m"));
+    praia_tb_probe_pkg::note_write_edge(phy_index, A_CLK);
+    if (praia_tb_probe_pkg::measure_write_clock && last_edge_ns >= 0.0 && !$isunknown(A_CLK))
       praia_tb_probe_pkg::note_write_clock(phy_index, A_CLK, $realtime - last_edge_ns);
-    end
     last_edge_ns = $isunknown(A_CLK) ? -1.0 : $realtime;
   end
 
