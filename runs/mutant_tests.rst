@@ -1,0 +1,160 @@
+Mutant tests
+============
+
+The closing run left five mutants of the partition and four of the top
+alive. This record gives the test or check that now catches each, or the
+reason why no run of the testbench can. Both mutant checks were run again on
+commit b572838, with the same draw, since the RTL is unchanged.
+
+.. list-table:: Mutants caught
+   :header-rows: 1
+
+   * - Level and draw
+     - Closing run
+     - This run
+   * - partition, all modules
+     - 27 of 30
+     - 28 of 30
+   * - partition, control logic
+     - 18 of 20
+     - 20 of 20
+   * - top, all modules
+     - 29 of 30
+     - 29 of 30
+   * - top, control logic
+     - 17 of 20
+     - 18 of 20
+
+New checks
+----------
+
+The new run ``corners`` and one check in every run catch four of the nine.
+
+The write clock of each buffer memory is the phy's recovered clock through
+its gate, which passes the clock or holds it low. The testbench's model of the
+2P memory now records the level of ``A_CLK``, each reopen after a stop (a
+rising edge more than 1.5 periods after the last) and the address of the
+first write after it. In every run the testbench requires the write clock to
+be low 0.2 ns after each falling edge of the phy's recovered clock at the pin.
+Mutant 11 of the partition writes the memory on the falling edge, and the
+check fails at 64 ns in the first run that it meets::
+
+   BENCH FAIL phy 11: buffer write clock high while the recovered clock is low
+
+``corners`` stops every phy three times with lock low for four or five
+cycles and the clock running, one phy of each partition at 3 Gb/s. At every
+reopen of a write clock, lock and RUN must be set, the phy's deliveries at
+``rtr_rx_valid`` (credit is given in every cycle) must have stopped at least 3
+cycles before, because the read side is held from phase 1 and the gate opens
+only after the acknowledge has crossed back, and the first write must be at
+address 0. The closing RTL reopens at least 4.5 cycles after the last
+delivery. Mutant 93 of the top reopens the gate on lock alone::
+
+   BENCH FAIL phy 3: write clock reopened 1.8 cycles after the last delivery
+
+The same run then holds a CLOSE on phy 2 behind withheld credit, releases it
+and lets lock fall 0 to 8 cycles later. In one of the nine trials the CLOSE is
+the last dword delivered before the stop, in the stop's first cycle, which
+*PRAIA-LL resets, stop and restart* (Stop order) now defines as delivered but
+neither acted on nor counted. The counter of CLOSEs delivered must grow by
+exactly the CLOSEs delivered ahead of the stop, the run fails if no trial hits
+the first cycle, and no CLOSE may answer the one there. Partition mutant 93
+counts it::
+
+   corners: 5 CLOSEs acted on before a stop, 1 in its first cycle
+   BENCH FAIL phy 2: 6 CLOSEs counted around stops, expected 5
+
+Last, BREAKs every eight dwords on all phys but phy 1 keep requests in every
+slot that partitions 1 to 3 may take and keep partition 0 offering all the
+time. Five invalid dwords and a delimiter error on phy 1 must be counted within
+the interface's 1,000 cycles. Partition mutant 90 lets the ERROR gap run on
+past zero, so an ERROR that finds the offer register busy waits another 16
+cycles, and under this load it never finds it free::
+
+   BENCH FAIL phy 1: 0 of 5 invalid dwords counted 1,000 cycles after they were received
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - partition 12, core clock inverted at ``A1`` of phy 1's rx clock
+       multiplexer
+     - ``A1`` is selected only by ``test_mode``, which is 0 in functional
+       operation (*PRAIA-LL interface*, Clocks, resets and stop).
+   * - partition 21, bit 7 of ``pre_count[97]`` stuck at 0
+     - Bit 97 of the flat net is bit 7 of counter 54 (``$aldff`` cell
+       ``pre_count[54]`` drives bits 90 to 99 in the mutant check's
+       ``rtl.json``), the OPEN_REJECTs sent of the partition's phy 3. It is set
+       only by 128 rejects between two flushes of that counter. A reject
+       needs an address frame of 8 dwords and a request and response round
+       trip over the ring and the OPEN bus, some 15 cycles at least, while
+       the sweep reaches every counter within 768 cycles of its last flush,
+       so a flush carries about 50 at most.
+   * - top 21, ``test_mode`` inverted in partition 0's reset synchronizer
+     - In functional operation the partition's core registers leave reset at
+       the pin's release, two core cycles before the others. In those cycles
+       the top is still in reset and its ring slots are empty, RUN is 0, the
+       router gives neither credit nor transmit dwords before the initial
+       transmit credits. What the partition does in them (a disable timer and
+       the raw side's first stop request) settles to the same state before
+       START reaches it, 8 cycles after the top's release, and all ten runs
+       pass with the mutant, the resets run's core reset at every phase and in
+       every cycle of a stop included. The mutant differs at the ports only in
+       shift.
+   * - top 96, ``restart_pending`` forced to 0 at the end of a forced stop
+     - Equivalent. ``restart_pending`` is set only in ``CORE_RUNNING`` and
+       cleared on the edge that enters ``CORE_FORCE``, so it is 0 throughout
+       ``CORE_FORCE``. A k-induction proof of ``!(state == CORE_FORCE &&
+       restart_pending)`` on ``praia_rx_clock_ctrl`` from reset passes, and the
+       same setup does not prove the claim for ``CORE_RUNNING``, which is
+       false.
+   * - top 111, ``west_q`` (the arbiter's ``word_valid``) not reset
+     - Its readers (arbiter, error counters, sequencer, status read) share
+       the top's synchronized reset, which is released two core edges after
+       the pin. The first of those edges loads ``west_q`` from partition 0's
+       westbound register, which its own synchronizer still holds empty, so
+       no reader ever sees the old value. With the synchronizers bypassed in
+       shift a stale request would show.
+
+Bench time
+----------
+
+The sign-off command's bench check passes on both levels, with the
+figures of the closing run (restart run: 200 stops, worst resume 30.1 cycles,
+no dword lost or duplicated). It notes 53 s (partition) and 54 s (top) for
+all runs together, on a machine that ran other simulations at the same time.
+The same binaries of the closing run and of this commit, run one after the
+other, took the times below in seconds.
+
+.. list-table:: Run times, Verilator, seed 1, one run at a time
+   :header-rows: 1
+
+   * - Runs
+     - Closing run's bench
+     - This bench
+   * - the nine runs of the closing run, first round
+     - 47.7
+     - 46.7
+   * - the nine runs of the closing run, second round
+     - 47.1
+     - 50.2
+   * - ``corners``
+     -
+     - 1.2 and 1.3
+
+The nine runs took 33 s in the closing run, so the machine ran about 1.4
+times slower. ``corners`` adds about 1.3 s there, some 34 s in all, and the
+other checks add no time beyond the spread between rounds.
+
+Not checked
+-----------
+
+The reopen checks run only in ``corners``, not in the restart run with its
+clock stops and glitches. The first-cycle trial depends on the sweep of nine
+release delays covering the stop's onset at both phases of lock. The flush
+test measures one counter latency under one load, not the worst case of
+*Control ring* (Latency). None of the survivors above was tried in shift mode.
