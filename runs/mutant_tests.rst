@@ -52,6 +52,11 @@ delivery. Mutant 93 of the top reopens the gate on lock alone::
 
    BENCH FAIL phy 3: write clock reopened 1.8 cycles after the last delivery
 
+Its first write after the reopen is still at address 0, because the core
+side resets the receive domain before the first dword passes the pin register
+and the decoder, so the delivery gap alone catches it. The first-write check
+was seen to fail, on every phy, with its expected address changed to 1.
+
 The same run then holds a CLOSE on phy 2 behind withheld credit, releases it
 and lets lock fall 0 to 8 cycles later. In one of the nine trials the CLOSE is
 the last dword delivered before the stop, in the stop's first cycle, which
@@ -63,6 +68,12 @@ counts it::
 
    corners: 5 CLOSEs acted on before a stop, 1 in its first cycle
    BENCH FAIL phy 2: 6 CLOSEs counted around stops, expected 5
+
+With the sweep cut to delays of 6 to 8 cycles no trial reaches the first
+cycle, and the run fails with ``no CLOSE delivered in the first cycle of a
+stop``. Seeds 2 to 5 each hit the first cycle once, with 5 or 6 CLOSEs
+delivered ahead of the stop and reopens at least 4.5 cycles after the last
+delivery.
 
 Last, BREAKs every eight dwords on all phys but phy 1 keep requests in every
 slot that partitions 1 to 3 may take and keep partition 0 offering all the
