@@ -55,7 +55,7 @@ delivery. Mutant 93 of the top reopens the gate on lock alone::
 Its first write after the reopen is still at address 0, because the core
 side resets the receive domain before the first dword passes the pin register
 and the decoder, so the delivery gap alone catches it. The first-write check
-was seen to fail, on every phy, with its expected address changed to 1.
+was seen to fail with its expected address changed to 1.
 
 The same run then holds a CLOSE on phy 2 behind withheld credit, releases it
 and lets lock fall 0 to 8 cycles later. In one of the nine trials the CLOSE is
