@@ -80,7 +80,8 @@ slot that partitions 1 to 3 may take and keep partition 0 offering all the
 time. Five invalid dwords and a delimiter error on phy 1 must be counted within
 the interface's 1,000 cycles. Partition mutant 90 lets the ERROR gap run on
 past zero, so an ERROR that finds the offer register busy waits another 16
-cycles, and under this load it never finds it free::
+cycles, and under this load no ERROR of phy 1 is placed within 1,000
+cycles::
 
    BENCH FAIL phy 1: 0 of 5 invalid dwords counted 1,000 cycles after they were received
 
@@ -108,8 +109,8 @@ Survivors
    * - top 21, ``test_mode`` inverted in partition 0's reset synchronizer
      - In functional operation the partition's core registers leave reset at
        the pin's release, two core cycles before the others. In those cycles
-       the top is still in reset and its ring slots are empty, RUN is 0, the
-       router gives neither credit nor transmit dwords before the initial
+       the top is still in reset and its ring slots are empty, RUN is 0, and
+       the router gives neither credit nor transmit dwords before the initial
        transmit credits. What the partition does in them (a disable timer and
        the raw side's first stop request) settles to the same state before
        START reaches it, 8 cycles after the top's release, and all ten runs
