@@ -154,7 +154,8 @@
       "+test=registers",
       "+test=errors",
       "+test=contract",
-      "+test=ring"
+      "+test=ring",
+      "+test=corners"
     ],
     "files": [
       "model/praia_model_pkg.sv",

@@ -69,7 +69,8 @@
       "+test=registers",
       "+test=errors",
       "+test=contract",
-      "+test=ring"
+      "+test=ring",
+      "+test=corners"
     ],
     "files": [
       "rtl/praia_sram_1p256x32.sv",

@@ -945,6 +945,10 @@ The testbench exercises the RTL of the tile in the runs below.
      - OPENs of all phys in one cycle and one cycle apart, with error events,
        stops, status changes and status reads, against the control ring's
        OPEN request delay
+   * - corners
+     - stops at the shortest lock low with the gate's reopen checked at the
+       memory's write port, a CLOSE delivered just before and in the first
+       cycle of a stop, error flushes while every slot is taken by requests
 
 Protocol models
 ~~~~~~~~~~~~~~~

@@ -790,6 +790,7 @@ module praia_tb;
   endtask
 
   `include "praia_tb_tests.svh"
+  `include "praia_tb_directed.svh"
 
   // watchdog
   initial begin
@@ -864,6 +865,7 @@ module praia_tb;
       "errors": test_errors();
       "contract": test_contract();
       "ring": test_ring();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("FIGURE cycles %0d", int'(($realtime - started_ns) / core_period_ns));
