@@ -8,8 +8,9 @@ praia_ll,bench_restart_resume_6g_cycles,22.3
 praia_ll,bench_restart_resume_cycles,30.1
 praia_ll,bench_restart_stops,200
 praia_ll,bench_restart_window_cycles,47999
+praia_ll,bench_ring_open_delay_cycles,90
 praia_ll,bench_router_gbytes_per_s,9.601
-praia_ll,bench_rx_latency_cycles,9
+praia_ll,bench_rx_latency_cycles,9.01
 praia_ll,cell_area_um2,308844
 praia_ll,core_area_um2,8.64781e+06
 praia_ll,die_area_um2,8.64781e+06
@@ -32,8 +33,9 @@ praia_quad,bench_restart_resume_6g_cycles,22.3
 praia_quad,bench_restart_resume_cycles,30.1
 praia_quad,bench_restart_stops,200
 praia_quad,bench_restart_window_cycles,47999
+praia_quad,bench_ring_open_delay_cycles,90
 praia_quad,bench_router_gbytes_per_s,9.601
-praia_quad,bench_rx_latency_cycles,9
+praia_quad,bench_rx_latency_cycles,9.01
 praia_quad,cell_area_um2,735217
 praia_quad,core_area_um2,1.94361e+06
 praia_quad,die_area_um2,1.96874e+06
@@ -42,7 +44,7 @@ praia_quad,exceptions,15
 praia_quad,hold_slack_ns,0.101979
 praia_quad,max_delays_ns,6.666
 praia_quad,period_ns,6.666
-praia_quad,power_mw,104.541
+praia_quad,power_mw,104.591
 praia_quad,setup_slack_ns,0.659303
 praia_quad,synth_cells,30624
 praia_quad,timed_endpoints,35492
