@@ -413,9 +413,9 @@ needs the netlists and parasitics rather than the Liberty views.
 Not signed off
 --------------
 
-The tile's whole sign-off run passes 26 checks. The items below are open or
-were not checked, each with the record that states it. Figures that the
-closing run will change are the current ones, with the run that made them.
+The tile's whole sign-off run passes every check but the two items below,
+which are open as faults of the sign-off command. The items below are open or
+were not checked, each with the record that states it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -448,5 +448,6 @@ The run records also list what they did not check.
   ``scan_en`` at 0) is constrained, and no test patterns exist.
 - Four-state reset check: run on the RTL of both levels and the routed
   partition, not on a netlist of the top.
-- Restart test: run on the RTL without delays, with one seed and all phys at
-  6 Gb/s, so the 3 Gb/s resume time is not measured.
+- Restart test: run on the RTL without delays, over seeds 1 to 5 in the
+  simulator and seed 1 in the sign-off command's bench. The gated pulse on
+  the layout is measured at 6 Gb/s only.
