@@ -148,7 +148,7 @@ Clocks
      - west
      - 150 MHz
      - 3.858 to 4.185, skew 0.327
-     - 1.646 to 1.808, skew 0.162
+     - 1.611 to 1.832, skew 0.221
      - insertion 5.1, skew 0.7; port registers 4.0 +/- 0.5 at slow
    * - ``phy_rx_clk_0`` to ``phy_rx_clk_15``
      - south, in each phy's slice
@@ -159,8 +159,8 @@ Clocks
    * - ``hclk``
      - west
      - 100 MHz
-     - 0.586 to 0.596
-     - 0.248 to 0.262
+     - 0.645 to 0.657
+     - 0.279 to 0.284
      - insertion 2.7, skew 0.6
    * - ``scan_clk``
      - west
@@ -169,10 +169,8 @@ Clocks
      - not measured
      -
 
-The slow figures of ``core_clk`` and the recovered clocks are from the rerun
-of *Clock targets across the levels* on the final layout, and the fast and
-``hclk`` figures from its first run on the layouts of R10 and R11. The
-closing run will replace them.
+The figures are those of the clock targets check in the release run
+(*R15: release 1.1 run of both levels*).
 
 ``core_clk`` runs through a root multiplexer and a trunk along the street to
 each partition's centre pin, and from there through the partition's own tree.

@@ -616,7 +616,7 @@ lock rising. The restart run measures it over 200 stops at both rates.
    * - sum of the stages
      - 20
      - 29
-   * - measured worst (restart run, seed 1, closing run R13), against 60
+   * - measured worst (restart run, seed 1, release run R15), against 60
      - 22.3
      - 30.1
 
@@ -1375,7 +1375,7 @@ project's own checks (floorplan, scan shift of both routed levels, the
 four-state reset checks, flat timing, the tile clock targets, the gated
 pulse and the comparison of the tile's Liberty with flat timing). Its figures,
 the worst path of every check, mode and corner at each level and flat, and
-the verdicts are in *R13: closing run of both levels*.
+the verdicts are in *R15: release 1.1 run of both levels*.
 
 The top's ``port_buffers`` and ``parasitics`` items fail because its ports
 lie on partition pins. The partitions reach both long die edges, so each such
@@ -1423,9 +1423,10 @@ along the path from the die edge to a cell. A partition gets 2.0% from its
 TopMetal1 pins to its rails. The top gets 1.0% from the TopMetal2 straps,
 which are fed only at the west and east die edges, to the partition pins. The
 longest strap run is to the middle of the die, about 3,300 um. The routed
-partition's static drop is 0.060% on VDD and 0.046% on VSS (run R10). The
+partition's static drop is 0.122% on VDD and 0.083% on VSS (run R15), where
+R10 read 0.060% and 0.046% with less activity on the receive pins. The
 top's TopMetal2 straps, 22 a net, are fed at both ends on the two die edges
-(44 feeds a net), and the top's drop is in *R13: closing run of both levels*.
+(44 feeds a net), and the top's drop is in *R15: release 1.1 run of both levels*.
 
 Placed cells and HOLD_DEPTH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

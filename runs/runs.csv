@@ -44,3 +44,5 @@ r14,praia_quad,13_eco,0.657,0,0.103,,0,,39142,nothing to fix on the release layo
 r14,praia_ll,13_eco,0.315,0,0.121,,0,,15897,nothing to fix on the release layout; hold at the partition pins reads 0.030 ns better than sign-off's 0.091
 r14,praia_ll,13_eco_hold15 (ECO on 12_fill at 0.200 ns hold uncertainty),0.315,0,-0.006,,0,,,38 hold misses to 2 left on synchronizer second stages behind kept nets; 3133 cells added; route clean; the check fails
 r14,praia_ll,13_eco_hold20 (ECO on 12_fill at 0.250 ns hold uncertainty),0.315,0,-0.057,,0,,,2440 hold misses to 14 on kept nets; buffer limit reached; first try without holding port nets on partition pins left 420 router violations
+r15,praia_quad,signoff,0.659,0,0.102,,0,735217,39138,release 1.1 run at 2d564d7: SIGNOFF PASS; ECO stage found nothing to fix; mutants 28 of 30 and 20 of 20
+r15,praia_ll,signoff,0.341,0,0.091,,0,308844,15892,release 1.1 run at 2d564d7: SIGNOFF OPEN on the two tool rows only; every own check passes; mutants 29 of 30 and 18 of 20
