@@ -34,6 +34,11 @@ function:
 	    signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.function || exit 1; \
 	done
 
+# proofs of the mutants that the records call equivalent
+proofs:
+	$(MAKE) -f proofs/proofs.mk proofs
+.PHONY: proofs
+
 # every level to GDS, the whole sign-off of each with the partition first, and the own checks on the layouts
 signoff:
 	scripts/signoff.sh

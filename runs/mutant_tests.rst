@@ -120,10 +120,8 @@ Survivors
    * - top 96, ``restart_pending`` forced to 0 at the end of a forced stop
      - Equivalent. ``restart_pending`` is set only in ``CORE_RUNNING`` and
        cleared on the edge that enters ``CORE_FORCE``, so it is 0 throughout
-       ``CORE_FORCE``. A k-induction proof of ``!(state == CORE_FORCE &&
-       restart_pending)`` on ``praia_rx_clock_ctrl`` from reset passes, and the
-       same setup does not prove the claim for ``CORE_RUNNING``, which is
-       false.
+       ``CORE_FORCE``. The committed proof below shows the mutant equal to the
+       original at every output of ``praia_rx_clock_ctrl`` from reset.
    * - top 111, ``west_q`` (the arbiter's ``word_valid``) not reset
      - Its readers (arbiter, error counters, sequencer, status read) share
        the top's synchronized reset, which is released two core edges after
@@ -131,6 +129,71 @@ Survivors
        westbound register, which its own synchronizer still holds empty, so
        no reader ever sees the old value. With the synchronizers bypassed in
        shift a stale request would show.
+
+Equivalence proof of top 96
+---------------------------
+
+Top mutant 96 clears ``restart_pending`` in the last cycle of a forced stop,
+in the branch ``timer == FORCE_HOLD_CYCLES - 1`` of ``CORE_FORCE``
+(``rtl/praia_rx_clock_ctrl.sv``, line 210). The mutant check was run again on
+commit 3273c19 (``signoff run signoff/praia_ll.toml --only mutants``, 495 s).
+It passes with the same survivors, top 21, 96 and 111, and names 96 at the
+same line. The proof of 96 is committed as a make target::
+
+   make -f proofs/proofs.mk mutant_top_96
+
+Each mutant is a file in ``proofs/mutants`` that gives the RTL file, the
+line, the text expected on it and its replacement, the resets to hold in the
+first step and, where the file holds more than one module, the module. A
+mutant that a later draw leaves alive is proved by adding such a file, and
+``make -f proofs/proofs.mk proofs`` proves every mutant listed as equal in
+``proofs/proofs.mk``. The target fails, and names the line where the text
+now stands, when the RTL has moved it.
+
+Both versions are read with Yosys (``read_slang``) from the file list of the
+design description, and the module that holds the line is flattened. Every
+clocked register and latch is put on one global step (``clk2fflogic``), so
+that each clock is an input that may change in any step. A miter compares
+every output of the two versions in every step, with every input free. Both
+start from zeros, including the samples that ``clk2fflogic`` keeps of the
+clocks, and ``core_rst_n`` is low in the first step. The kit's clock gate and
+clock multiplexer are modelled in ``proofs/cells.sv``, the gate with its
+latch. PDR (``abc pdr`` under SymbiYosys) decides the proof, and the target
+passes only on its PASS: a counterexample, an undecided run or the time-out
+(600 s) fails it. Outputs equal under every input at the module give equal
+outputs of the tile. The sign-off command's own proof, which works on the
+whole design, stayed undecided.
+
+.. code-block:: text
+
+   proof top_96: PASS, the mutant (rtl/praia_rx_clock_ctrl.sv:210 in praia_rx_clock_ctrl, 9 outputs) equals the original at every output in every step from reset (12 s)
+
+The argument for 96 rests on ``restart_pending`` being 0 throughout
+``CORE_FORCE``. The same claim for ``CORE_RUNNING`` is false, since
+``ctl_restart`` sets the flag there. The mutant ``core_running_claim`` clears
+``restart_pending`` in every ``CORE_RUNNING`` cycle without ``ctl_restart``
+(line 164), so it would equal the original only if that claim held. Its proof
+fails with a counterexample of 30 steps::
+
+   make -f proofs/proofs.mk mutant_core_running_claim
+
+.. code-block:: text
+
+   proof core_running_claim: output rx_clk differs in step 30, trace /var/cache/praia-ll/wt_findings/proofs/core_running_claim/core_running_claim/engine_0/trace.vcd
+   proof core_running_claim: FAIL, the mutant (rtl/praia_rx_clock_ctrl.sv:164 in praia_rx_clock_ctrl, 9 outputs) is not proved equal (2 s), see /var/cache/praia-ll/wt_findings/proofs/core_running_claim/sby.log
+   make: *** [proofs/proofs.mk:12: mutant_core_running_claim] Error 1
+
+In the trace both versions enter ``CORE_RUNNING`` in step 19, and
+``ctl_restart`` in step 20 sets ``restart_pending`` in both. The mutant
+clears it in step 23 while the original holds it, so the stop command that
+the raw side receives differs from step 28, and the gate keeps ``rx_clk``
+running in the mutant where the original has closed it in step 30.
+
+The proof of 96 with a time limit of 3 s (``PROOF_SECONDS=3``) ends
+``TIMEOUT`` and fails the target, and a mutant file whose line no longer
+holds its text fails before any proof runs::
+
+   proof: rtl/praia_rx_clock_ctrl.sv:211 does not hold 'if (timer == 6'(FORCE_HOLD_CYCLES - 1)) begin' once; it stands on line 210
 
 Bench time
 ----------
@@ -169,4 +232,8 @@ The reopen checks run only in ``corners``, not in the restart run with its
 clock stops and glitches. The first-cycle trial depends on the sweep of nine
 release delays covering the stop's onset at both phases of lock. The flush
 test measures one counter latency under one load, not the worst case of
-*Control ring* (Latency). None of the survivors above was tried in shift mode.
+*Control ring* (Latency). None of the survivors above was tried in shift
+mode in the testbench. The proof of top 96 leaves ``test_mode`` free and so
+covers shift as well, but its models of the clock gate and clock multiplexer
+were not compared with the kit's own, and top 21 and 111 were not put to a
+proof.
