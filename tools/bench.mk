@@ -113,7 +113,8 @@ bench_seeds: $(BENCH_SEED_RESULTS)
 	  done; } > $(BENCH_DIR)/bench_seeds.txt; \
 	cat $(BENCH_DIR)/bench_seeds.txt; \
 	grep -v '^test ' $(BENCH_DIR)/bench_seeds.txt | grep -qvE '^[^ ]+( +pass)+$$' && status=1; \
-	echo "bench_seeds: $(words $(BENCH_RUNS)) runs, $(words $(SEEDS)) seeds, exit $$status"; \
+	passed=$$(grep -v '^test ' $(BENCH_DIR)/bench_seeds.txt | tr -s ' ' '\n' | grep -cx pass); \
+	echo "bench_seeds: $$passed of $(words $(BENCH_SEED_RESULTS)) passed, $(words $(BENCH_RUNS)) runs over seeds $(SEEDS), exit $$status"; \
 	exit $$status
 
 FORCE:
