@@ -1,6 +1,7 @@
 #!/bin/bash
 # both levels to GDS, the whole sign-off of each with the partition first, then the project's own checks on the
-# routed layouts; one line a level or check, and a non-zero exit when a verdict is FAIL or a check fails
+# routed layouts and the bench over five seeds; one line a level or check, and a non-zero exit when a verdict is
+# FAIL or a check fails
 set -u
 cd "$(dirname "$0")/.."
 
@@ -75,5 +76,16 @@ check flat_timing make -f tools/checks.mk flat_timing
 check clock_targets make -f tools/checks.mk clock_targets
 check gated_pulse make -f tools/checks.mk gated_pulse
 check liberty_vs_flat make -f tools/checks.mk liberty_vs_flat
+
+# every bench run over seeds 1 to 5 in the simulator; the verdict gives how many passed, and all must
+started=$SECONDS
+status=0
+make -f tools/bench.mk -j 4 bench_seeds > "$logs/bench_seeds.log" 2>&1 || status=$?
+seeds=$(grep -a '^bench_seeds: ' "$logs/bench_seeds.log" | tail -n 1 | sed 's/^bench_seeds: //; s/, exit [0-9]*$//')
+if [ $status -eq 0 ] && [ -n "$seeds" ]; then
+    verdict bench_seeds PASS "$seeds, $((SECONDS - started)) s, $logs/bench_seeds.log"
+else
+    verdict bench_seeds FAIL "${seeds:-no table}, exit $status after $((SECONDS - started)) s, $logs/bench_seeds.log"
+fi
 
 finish
