@@ -569,9 +569,38 @@ proc join_fences {} {
 }
 
 # sign-off's view of a routed stage: every mode of the constraints at the slow, typical and fast corners, each
-# corner on its own extraction of the stage (parasitics/STAGE/LEVEL_CORNER.spef, as the views take it)
+# corner on the stage's nominal extraction (parasitics/STAGE/LEVEL_typ.spef) as sign-off scales it
 set ::timing_modes {func shift}
 set ::scene_corners {slow slow typical typ fast fast}
+
+# Sign-off times slow and fast on the kit's nominal extraction with its capacitance alone scaled, by 1.12 and 0.88.
+# The corner files that the views and flat timing read scale resistance with capacitance, by 1.11 and 0.89, which
+# made the top's clock trunk 0.033 ns faster at fast and its hold at the partition pins 0.03 ns better.
+set ::scene_capacitance {slow 1.12 typical 1 fast 0.88}
+
+# On the same parasitics the router's timer still reads an input port's drive up to 2 ps short of sign-off's at
+# slow (phy_rx_clk_3 of the partition, 0.046 against 0.048 ns), so an endpoint counts as failing below 0.005 ns
+set ::scene_slack_margin 0.005
+
+proc scene_parasitics {name corner suffix} {
+    set nominal [file join $::build_dir parasitics $name ${::level}_typ.spef]
+    set factor [dict get $::scene_capacitance $corner]
+    if {$factor == 1} {
+        return $nominal
+    }
+    set handle [open $nominal]
+    set text [read $handle]
+    close $handle
+    set unit [string first "\n*C_UNIT 1 PF\n" $text]
+    if {$unit < 0} {
+        error "timing: $nominal holds no capacitance unit of 1 PF to scale"
+    }
+    set file [file join $::build_dir parasitics $name ${::level}_${suffix}_scene.spef]
+    set handle [open $file w]
+    puts -nonewline $handle [string replace $text $unit [expr {$unit + 13}] "\n*C_UNIT $factor PF\n"]
+    close $handle
+    return $file
+}
 
 proc partition_liberty {suffix} {
     set file [file join [file dirname $::flow_dir] build $::partition_master views ${::partition_master}_$suffix.lib]
@@ -604,7 +633,7 @@ proc load_stage_scenes {name} {
     }
     read_db [file join $::build_dir $name.odb]
     foreach {corner suffix} $::scene_corners {
-        read_spef -name $corner [file join $::build_dir parasitics $name ${::level}_$suffix.spef]
+        read_spef -name $corner [scene_parasitics $name $corner $suffix]
     }
 
     # the scenes come first, because the port delays take their reference pin from the clock arrival in every
@@ -640,8 +669,8 @@ proc report_scene_timing {file title} {
             set total 0.0
             set failing 0
             foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
-                    -endpoint_path_count 1 -slack_max 0.0] {
-                set total [expr {$total + [$path_end slack]}]
+                    -endpoint_path_count 1 -slack_max $::scene_slack_margin] {
+                set total [expr {$total + min([$path_end slack], 0.0)}]
                 incr failing
             }
             lappend row [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing
@@ -795,7 +824,7 @@ proc buffer_hold_leftovers {buffer} {
     set kept {}
     foreach scene [get_scenes] {
         foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max 0.0] {
+                -endpoint_path_count 1 -slack_max $::scene_slack_margin] {
             set pin [get_full_name [$path_end pin]]
             if {$pin in $pins || $pin in $kept || [get_pins -quiet $pin] eq ""} {
                 continue

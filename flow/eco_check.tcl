@@ -8,8 +8,8 @@ file delete $summary
 set violations [report_scene_timing $summary "$stage, extracted again"]
 if {$violations > 0} {
     foreach scene [get_scenes] {
-        report_checks -scenes $scene -path_delay min_max -slack_max 0.0 -group_path_count 10 -endpoint_path_count 1 \
-            -format end
+        report_checks -scenes $scene -path_delay min_max -slack_max $::scene_slack_margin -group_path_count 10 \
+            -endpoint_path_count 1 -format end
         report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators
     }
     error "check: $violations timing and limit violations left in $stage at some mode and corner"

@@ -338,7 +338,9 @@ on the flow's extraction than on sign-off's. The flow's extraction reads each
 partition as its abstract, and the two extractions were not compared net by
 net, so the cause is likely but not shown. A hold miss of less than about 0.03 ns at the top is therefore not
 seen by the stage. Its setup at the fast corner reads 0.026 ns worse than
-sign-off's.
+sign-off's. *R17: hold reading of the timing ECO stage at the top* traces
+both to the corner rule of the stage's parasitics and brings the stage to
+sign-off's figures.
 
 Checks seen to fail
 -------------------
