@@ -4,7 +4,7 @@ load_stage 5_scan_stitch
 set_routing_layers -signal $routing_layers
 estimate_parasitics -placement
 
-# one tie cell a load, next to it
+# one tie cell a load, next to it; repair below takes out the buffers behind the ties
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
@@ -19,6 +19,88 @@ if {[info exists port_buffer]} {
 # the library's own fanout limit, which the constraints do not repeat
 set_max_fanout $max_fanout [current_design]
 repair_design
+
+# tie cells shared: the loads of each master in groups of at most the fanout limit, each load within tie_reach of the
+# group's first one, on the tie of that load, which moves to the group's centre
+proc share_ties {master_name} {
+    set block [ord::get_db_block]
+    set loads {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [output_iterm_of $inst]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $output} {
+                lassign [$iterm getAvgXY] found x y
+                if {!$found} {
+                    lassign [[$iterm getInst] getLocation] x y
+                }
+                lappend loads [list $iterm $x $y]
+            }
+        }
+    }
+    set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
+    set reach [dbu $::tie_reach]
+    set taken [dict create]
+    set ties 0
+    set removed 0
+    for {set first 0} {$first < [llength $loads]} {incr first} {
+        if {[dict exists $taken $first]} {
+            continue
+        }
+        lassign [lindex $loads $first] seed seed_x seed_y
+        set near {}
+        for {set other [expr {$first + 1}]} {$other < [llength $loads]} {incr other} {
+            lassign [lindex $loads $other] iterm x y
+            if {$x - $seed_x > $reach} {
+                break
+            }
+            set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
+            if {$distance <= $reach && ![dict exists $taken $other]} {
+                lappend near [list $other $distance]
+            }
+        }
+        set group [list $first]
+        foreach entry [lrange [lsort -integer -index 1 $near] 0 [expr {$::max_fanout - 2}]] {
+            lappend group [lindex $entry 0]
+        }
+
+        set net [$seed getNet]
+        set tie [[output_iterm $net] getInst]
+        set sum_x 0
+        set sum_y 0
+        foreach index $group {
+            dict set taken $index 1
+            lassign [lindex $loads $index] iterm x y
+            incr sum_x $x
+            incr sum_y $y
+            set old [$iterm getNet]
+            if {$old eq $net} {
+                continue
+            }
+            set old_tie [[output_iterm $old] getInst]
+            $iterm disconnect
+            $iterm connect $net
+            if {[llength [$old getITerms]] == 1} {
+                odb::dbInst_destroy $old_tie
+                odb::dbNet_destroy $old
+                incr removed
+            }
+        }
+        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        # repair would part a shared tie net into a memory's pins again, one tie a pin
+        $net setDoNotTouch 1
+        incr ties
+    }
+    puts "ties: $master_name drives [llength $loads] loads from $ties cells, $removed removed"
+}
+share_ties sg13g2_tielo
+share_ties sg13g2_tiehi
 
 join_fences
 detailed_placement
