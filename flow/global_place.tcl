@@ -5,6 +5,36 @@ check_constrained_endpoints
 check_macros $sram_halo
 check_supplies
 
+# synthesis's buffers go, as the placer's own repair would take them out; repair after placement buffers again
+# where a limit asks for it
+set buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isDoNotTouch] || [$master isBlock]} {
+        continue
+    }
+    set inputs {}
+    set output ""
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] eq "INPUT"} {
+            lappend inputs [$mterm getName]
+        } elseif {[$mterm getIoType] eq "OUTPUT"} {
+            set output [$mterm getName]
+        }
+    }
+    if {[llength $inputs] == 1 && $output ne "" && [cell_function $master $output] eq [lindex $inputs 0]} {
+        lappend buffers [$inst getName]
+    }
+}
+# remove_buffers with no names would strip every buffer
+if {[llength $buffers] > 0} {
+    remove_buffers {*}$buffers
+}
+puts "place: [llength $buffers] buffers of synthesis removed"
+
 # street nets at the top: a repeater at the west end's east edge and one in each channel, each cell in a row
 # of its own below the street's middle; the east column hangs off the last repeater. On Metal5 alone a net
 # that both passes a partition's centre pins and joins one of them must cross the others' access, so no net
@@ -95,7 +125,9 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
     }
 }
 
+# placement is timed, but its trial buffering is not kept: it buffered constant nets and paths with over a
+# nanosecond to spare. Repair after placement buffers for the limits, and repair after the tree for timing
 set_routing_layers -signal $routing_layers
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
 
 save_stage 4_global_place

@@ -80,7 +80,7 @@ set utilization_window {0.52 0.56}
 set place_density 0.70
 set max_fanout 8
 # a shared tie cell holds loads within this distance of each other, so that its net stays short
-set tie_reach 20.0
+set tie_reach 40.0
 set port_buffer sg13g2_buf_2
 set routing_layers Metal2-TopMetal1
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

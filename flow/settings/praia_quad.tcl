@@ -63,7 +63,7 @@ set utilization_window {0.51 0.55}
 set place_density 0.62
 set max_fanout 8
 # a shared tie cell holds loads within this distance of each other, so that its net stays short
-set tie_reach 20.0
+set tie_reach 40.0
 set port_buffer sg13g2_buf_2
 set routing_layers Metal2-Metal5
 
