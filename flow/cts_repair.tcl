@@ -15,7 +15,12 @@ report_corner_timing $summary "after the tree"
 set_max_fanout $max_fanout [current_design]
 flow_hook repair
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# sizing first, and buffers only where sizing leaves a path short of the margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
+if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 # memory inputs ask up to 1.09 ns of hold at the slow corner and the rx inputs about the tree's fast insertion,
 # so hold is padded to a margin at both corners rather than to zero
