@@ -36,6 +36,7 @@ ADDED = (
     (re.compile(r"^hold\d"), "hold buffers"),
     (re.compile(r"^(clkbuf|clkload|clkinv|clone_clk|cts_|core_(delay|leaf|root|tap|trunk)_)"), "clock tree buffers"),
     (re.compile(r"^scan_lockup_\d+_\d+$"), "scan lock-up latches"),
+    (re.compile(r"^scan_enable_\d+_\d+$"), "scan enable tree"),
     (re.compile(r"^street_"), "street repeaters"),
     (re.compile(r"^(input_diode_|ANTENNA)"), "antenna diodes"),
 )
