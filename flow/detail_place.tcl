@@ -95,8 +95,6 @@ proc share_ties {master_name} {
         $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         # a tie takes its load's name with a suffix, which the synchronizer pattern would then match
         $tie rename "[string map {sg13g2_ ""} $master_name]_$ties"
-        # repair would part a shared tie net into a memory's pins again, one tie a pin
-        $net setDoNotTouch 1
         incr ties
     }
     puts "ties: $master_name drives [llength $loads] loads from $ties cells, $removed removed"
