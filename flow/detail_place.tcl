@@ -4,7 +4,7 @@ load_stage 5_scan_stitch
 set_routing_layers -signal $routing_layers
 estimate_parasitics -placement
 
-# one tie cell a load, next to it; repair below takes out the buffers behind the ties
+# one tie cell a load, next to it
 repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 
