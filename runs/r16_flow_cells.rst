@@ -6,7 +6,8 @@ places, both added by the flow itself: a tie cell for every constant pin, and
 the buffering that timing-driven global placement keeps. Both levels were
 built again from the release RTL and constraints with the changes below, at
 commit 98562f4 with ``THREADS=4``, through ``make route`` (the partition
-first, then the top on the partition's new views). The release 1.1 figures
+first, then the top on the partition's new views), and again at ef41437,
+which changes a comment, with the same figures. The release 1.1 figures
 come from a build of the release's RTL and flow in the same way. Cells are
 counted with ``scripts/cell_count.py`` on each stage's DEF (fill, decap and
 tap cells left out), and by unit with ``scripts/unit_count.py``.
