@@ -254,6 +254,10 @@ electrical checks (``--only slack,electrical``). The partition passed both with
 top passed slack with +0.365 and +0.078 ns (release 1.1: +0.341 and +0.091),
 and electrical left only ``port_buffers`` open, as in R15.
 
+At the partition's 6_detail_place the equivalence check against the RTL
+(``tools/equiv.mk``, with scan) and the scan shift check both pass, and so do
+the floorplan checks of both levels.
+
 Not run
 -------
 
