@@ -15,7 +15,56 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core_left [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
 set first_sram [lindex [sram_instances] 0]
 set sram_left [expr {[[$first_sram getBBox] xMin] / double($dbu)}]
-set topmetal1_strap_offset [expr {fmod($sram_left - $core_left + $topmetal1_sram_offset, $topmetal1_strap_pitch / 2.0)}]
+set sram_offset $topmetal1_sram_offset
+
+# turned memories repeat at the slice pitch, which is no multiple of the strap pitch: the offset is the one that
+# keeps the ends of the memories' supply pins and the row ends on their pin side farthest from a strap edge, since a
+# strap that straddles a pin end gets no via onto that pin (PDN-0110); straps are placed by their centres
+if {[lsearch -exact {R90 R270 MXR90 MYR90} $sram_orientation] >= 0} {
+    set core_right [expr {[[[ord::get_db_block] getCoreArea] xMax] / double($dbu)}]
+    set edges {}
+    foreach sram [sram_instances] {
+        set transform [$sram getTransform]
+        foreach mterm [[$sram getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    if {[[$shape getTechLayer] getName] ne "Metal4"} {
+                        continue
+                    }
+                    set rect [odb::Rect]
+                    $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                    $transform apply $rect
+                    lappend edges [expr {[$rect xMin] / double($dbu)}] [expr {[$rect xMax] / double($dbu)}]
+                }
+            }
+        }
+        set box [$sram getBBox]
+        lappend edges [expr {$sram_pin_edge eq "east" ? [$box xMax] / double($dbu) + $sram_halo : [$box xMin] / double($dbu) - $sram_halo}]
+    }
+    set half_pitch [expr {$topmetal1_strap_pitch / 2.0}]
+    set half_width [expr {$topmetal1_strap_width / 2.0}]
+    set best_clearance -1.0
+    for {set step 0} {$step < round($half_pitch * 100)} {incr step} {
+        set offset [expr {fmod($sram_left - $core_left + $step / 100.0, $half_pitch)}]
+        set clearance 1e9
+        for {set centre [expr {$core_left + $offset}]} {$centre < $core_right} {set centre [expr {$centre + $half_pitch}]} {
+            foreach x $edges {
+                set distance [expr {max(abs($x - $centre) - $half_width, 0.0)}]
+                set clearance [expr {min($clearance, $distance)}]
+            }
+        }
+        if {$clearance > $best_clearance + 1e-6} {
+            set best_clearance $clearance
+            set sram_offset [expr {$step / 100.0}]
+        }
+    }
+    puts [format "grid: TopMetal1 straps %.2f um from the first memory's west edge, %.2f um clear of memory pin ends and row ends" \
+        $sram_offset $best_clearance]
+}
+set topmetal1_strap_offset [expr {fmod($sram_left - $core_left + $sram_offset, $topmetal1_strap_pitch / 2.0)}]
 
 set partitions [partition_instances]
 if {[llength $partitions] == 0} {

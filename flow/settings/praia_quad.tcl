@@ -1,8 +1,8 @@
 # outline
 # one row at the top and bottom, and whole sites at the sides, which keep the cells' pins on the Metal2 and
 # Metal4 tracks
-set die_width 1496.64
-set die_height 1315.44
+set die_width 1449.60
+set die_height 1296.54
 set core_margin_x 5.28
 set core_margin_y 3.78
 
@@ -54,9 +54,8 @@ set metal5_core_strap_width 1.2
 set metal5_core_strap_offset [expr {1.89 + 7 * 3.78}]
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 37.8
-# the memories repeat at 371.52 um, 12.42 um off the strap pitch, and only an offset near 0.95 um keeps
-# every memory halo and row end about 1 um clear of a strap
-set topmetal1_sram_offset 0.95
+# the strap offset from the first memory is found by the grid step, which keeps straps clear of the memories' edges
+set topmetal1_sram_offset 0.0
 
 # placement and routing
 set utilization_window {0.51 0.55}
