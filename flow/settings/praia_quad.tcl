@@ -1,8 +1,8 @@
 # outline
 # one row at the top and bottom, and whole sites at the sides, which keep the cells' pins on the Metal2 and
 # Metal4 tracks
-set die_width 1449.60
-set die_height 1296.54
+set die_width 1496.64
+set die_height 1315.44
 set core_margin_x 5.28
 set core_margin_y 3.78
 
