@@ -69,6 +69,19 @@ proc read_constraints {} {
         foreach {clock latency} $::planned_clock_latency {
             set_clock_latency -clock $clock $latency [all_registers -clock $clock -clock_pins]
         }
+
+        # a bank's clock gate sits one subtree above its registers, so its enable is checked that much earlier
+        set gate_pins {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+                lappend gate_pins "[$inst getName]/CLK"
+            }
+        }
+        if {[llength $gate_pins] > 0} {
+            foreach {clock latency} $::planned_clock_latency {
+                set_clock_latency -clock $clock [expr {$latency - $::clock_gate_subtree}] [get_pins $gate_pins]
+            }
+        }
     }
     source [file join $::platform_dir setRC.tcl]
 }

@@ -201,12 +201,13 @@ foreach flop $ordered {
 }
 puts "scan: [dict size $sync_stages] synchronizer chains kept together"
 
-# a chain ends on a flop of the end domain, which the constraints time at scan_out; never on a synchronizer's
-# first stage, nor on a flop that already drives a port
+# a chain ends on a flop of the end domain, which the constraints time at scan_out, a bank gate's branch of it
+# included; never on a synchronizer's first stage, nor on a flop that already drives a port
 proc good_chain_end {unit} {
     set flop [lindex $unit end]
     set inst [lindex $flop 0]
-    if {[lindex $flop 1] ne $::scan_end_domain || [regexp $::sync_first_stage_pattern [$inst getName]]} {
+    if {[lindex $flop 1] ni [list $::scan_end_domain "$::scan_end_domain gated"] \
+            || [regexp $::sync_first_stage_pattern [$inst getName]]} {
         return 0
     }
     set net [[$inst findITerm Q] getNet]

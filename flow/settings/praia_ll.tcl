@@ -72,6 +72,9 @@ set topmetal2_feed_length 10.0
 # the top's port budgets count from its pins, so its registers are timed at the core tree's planned insertion
 # until the tree is built; the partition's count from the registers' mean arrival and need no such latency
 set planned_clock_latency {core_clk 4.0}
+# a bank gate's own subtree below it: at most 32 registers, two levels of leaf buffers
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_subtree 0.4
 
 # placement and routing
 set utilization_window {0.52 0.56}
