@@ -109,13 +109,21 @@ module praia_restart_seq
   end
 
   // a write and a stop in the same cycle both count, the write first
-  logic [31:0] stop_base [16];
+  logic [15:0] stop_write;
+  logic [15:0] stop_phy;
+  logic [31:0] stop_base;
+  logic [31:0] stop_sum;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      stop_base[n] = write && stop_count_access && stop_index == 4'(n) ? reg_wdata : stop_count[n];
+      stop_write[n] = write && stop_count_access && stop_index == 4'(n);
+      stop_phy[n] = stopped && status_phy == 4'(n);
     end
   end
+
+  // one adder serves every phy, since a cycle holds at most one STATUS
+  assign stop_base = write && stop_count_access && stop_index == status_phy ? reg_wdata : stop_count[status_phy];
+  assign stop_sum = stop_base + 32'(stops);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -124,7 +132,11 @@ module praia_restart_seq
       end
     end else begin
       for (int n = 0; n < 16; n++) begin
-        stop_count[n] <= stop_base[n] + (stopped && status_phy == 4'(n) ? 32'(stops) : 32'd0);
+        if (stop_phy[n]) begin
+          stop_count[n] <= stop_sum;
+        end else if (stop_write[n]) begin
+          stop_count[n] <= reg_wdata;
+        end
       end
     end
   end
