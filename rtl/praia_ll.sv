@@ -159,6 +159,7 @@ module praia_ll
     .core_clk(core_tree),
     .core_pin_rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .clear_done(clear_done),
     .reg_req(reg_req),

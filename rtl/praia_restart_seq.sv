@@ -4,6 +4,7 @@ module praia_restart_seq
   input logic core_clk,
   input logic core_pin_rst_n,
   input logic test_mode,
+  input logic scan_en,
   output logic rst_n,
   input logic clear_done,
 
@@ -125,18 +126,21 @@ module praia_restart_seq
   assign stop_base = write && stop_count_access && stop_index == status_phy ? reg_wdata : stop_count[status_phy];
   assign stop_sum = stop_base + 32'(stops);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 16; n++) begin
+  for (genvar n = 0; n < 16; n++) begin : g_stop_count
+    logic row_clk;
+
+    praia_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(stop_phy[n] || stop_write[n]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
         stop_count[n] <= '0;
-      end
-    end else begin
-      for (int n = 0; n < 16; n++) begin
-        if (stop_phy[n]) begin
-          stop_count[n] <= stop_sum;
-        end else if (stop_write[n]) begin
-          stop_count[n] <= reg_wdata;
-        end
+      end else begin
+        stop_count[n] <= stop_phy[n] ? stop_sum : reg_wdata;
       end
     end
   end
