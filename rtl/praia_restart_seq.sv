@@ -147,31 +147,78 @@ module praia_restart_seq
 
   // control registers
   logic control_write;
+  logic run_clk;
+  logic rate_clk;
+  logic irq_enable_clk;
+  logic setpoint_clk;
 
   assign control_write = write && (reg_addr == ADDR_SETPOINT || reg_addr == ADDR_RUN || reg_addr == ADDR_RATE);
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  praia_clock_gate u_run_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_RUN),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  praia_clock_gate u_rate_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_RATE),
+    .test_enable(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  praia_clock_gate u_irq_enable_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_IRQ_ENABLE),
+    .test_enable(scan_en),
+    .gated_clk(irq_enable_clk)
+  );
+
+  praia_clock_gate u_setpoint_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_SETPOINT),
+    .test_enable(scan_en),
+    .gated_clk(setpoint_clk)
+  );
+
+  always_ff @(posedge setpoint_clk or negedge rst_n) begin
     if (!rst_n) begin
       setpoint <= 4'd4;
+    end else begin
+      setpoint <= setpoint_written;
+    end
+  end
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
       run <= '0;
+    end else begin
+      run <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rate <= '0;
+    end else begin
+      rate <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq_enable <= '0;
+    end else begin
+      irq_enable <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq_status <= '0;
       irq_level <= 1'b0;
     end else begin
-      if (write && reg_addr == ADDR_SETPOINT) begin
-        setpoint <= setpoint_written;
-      end
-      if (write && reg_addr == ADDR_RUN) begin
-        run <= reg_wdata[15:0];
-      end
-      if (write && reg_addr == ADDR_RATE) begin
-        rate <= reg_wdata[15:0];
-      end
-      if (write && reg_addr == ADDR_IRQ_ENABLE) begin
-        irq_enable <= reg_wdata[15:0];
-      end
-
       // a stop in the cycle of a clearing write stays set
       for (int n = 0; n < 16; n++) begin
         if (stopped && status_phy == 4'(n)) begin
