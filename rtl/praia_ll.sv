@@ -208,6 +208,7 @@ module praia_ll
   praia_open_arbiter u_open_arbiter (
     .core_clk(core_tree),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_valid(word_valid),
     .word_kind(word_kind),
     .word_phy(word_phy),

@@ -4,6 +4,7 @@ module praia_open_arbiter
 (
   input logic core_clk,
   input logic rst_n,
+  input logic scan_en,
 
   input logic word_valid,
   input logic [3:0] word_kind,
@@ -47,31 +48,79 @@ module praia_open_arbiter
   assign new_open = word_valid && word_kind == KIND_REQUEST && word_request_kind == REQ_OPEN ? word_select : '0;
   assign new_stop = word_valid && word_kind == KIND_REQUEST && word_request_kind != REQ_OPEN ? word_select : '0;
 
+  // request table, a gate for each group of fields written together
+  logic [15:0] high_load;
+  logic [15:0] low_load;
+
+  assign high_load = word_valid && word_kind == KIND_ADDR_HIGH ? word_select : '0;
+  assign low_load = word_valid && word_kind == KIND_ADDR_LOW ? word_select : '0;
+
+  for (genvar n = 0; n < 16; n++) begin : g_entry
+    logic high_clk;
+    logic low_clk;
+    logic open_clk;
+
+    praia_clock_gate u_high_gate (
+      .clk(core_clk),
+      .enable(high_load[n]),
+      .test_enable(scan_en),
+      .gated_clk(high_clk)
+    );
+
+    praia_clock_gate u_low_gate (
+      .clk(core_clk),
+      .enable(low_load[n]),
+      .test_enable(scan_en),
+      .gated_clk(low_clk)
+    );
+
+    praia_clock_gate u_open_gate (
+      .clk(core_clk),
+      .enable(new_open[n]),
+      .test_enable(scan_en),
+      .gated_clk(open_clk)
+    );
+
+    always_ff @(posedge high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr[n][63:32] <= '0;
+      end else begin
+        addr[n][63:32] <= word_data;
+      end
+    end
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        addr[n][31:0] <= '0;
+      end else begin
+        addr[n][31:0] <= word_data;
+      end
+    end
+
+    always_ff @(posedge open_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        proto[n] <= '0;
+        rate[n] <= '0;
+        tag[n] <= '0;
+      end else begin
+        proto[n] <= word_data[27:24];
+        rate[n] <= word_data[23:20];
+        tag[n] <= word_data[15:0];
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int n = 0; n < 16; n++) begin
-        addr[n] <= '0;
-        rate[n] <= '0;
-        proto[n] <= '0;
-        tag[n] <= '0;
         stop_kind[n] <= '0;
       end
-    end else if (word_valid) begin
-      case (word_kind)
-        KIND_ADDR_HIGH: addr[word_phy][63:32] <= word_data;
-        KIND_ADDR_LOW: addr[word_phy][31:0] <= word_data;
-        KIND_REQUEST: begin
-          if (word_request_kind == REQ_OPEN) begin
-            proto[word_phy] <= word_data[27:24];
-            rate[word_phy] <= word_data[23:20];
-            tag[word_phy] <= word_data[15:0];
-          end else begin
-            stop_kind[word_phy] <= word_request_kind;
-          end
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        if (new_stop[n]) begin
+          stop_kind[n] <= word_request_kind;
         end
-        default: begin
-        end
-      endcase
+      end
     end
   end
 
@@ -108,12 +157,28 @@ module praia_open_arbiter
   logic [15:0] grant_stop;
   logic [1:0] grant_kind;
 
+  logic last_clk;
+
+  praia_clock_gate u_last_gate (
+    .clk(core_clk),
+    .enable(pending != '0),
+    .test_enable(scan_en),
+    .gated_clk(last_clk)
+  );
+
+  always_ff @(posedge last_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last <= 16'h8000;
+    end else begin
+      last <= grant_next;
+    end
+  end
+
   // a break or stop replaces an open that has not been given
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pending <= '0;
       stop_pending <= '0;
-      last <= 16'h8000;
       grant_valid <= 1'b0;
       grant_open <= '0;
       grant_stop <= '0;
@@ -121,9 +186,6 @@ module praia_open_arbiter
     end else begin
       open_pending <= ((open_pending & ~issued_open) | new_open) & ~new_stop;
       stop_pending <= (stop_pending & ~issued_stop) | new_stop;
-      if (pending != '0) begin
-        last <= grant_next;
-      end
       grant_valid <= pending != '0;
       grant_open <= issued_open;
       grant_stop <= issued_stop;
@@ -157,9 +219,25 @@ module praia_open_arbiter
   end
 
   // request pins
+  logic request_clk;
+
+  praia_clock_gate u_request_gate (
+    .clk(core_clk),
+    .enable(grant_valid),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       opn_req_valid <= 1'b0;
+    end else begin
+      opn_req_valid <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
       opn_req_phy <= '0;
       opn_req_kind <= '0;
       opn_req_addr <= '0;
@@ -167,15 +245,12 @@ module praia_open_arbiter
       opn_req_proto <= '0;
       opn_req_tag <= '0;
     end else begin
-      opn_req_valid <= grant_valid;
-      if (grant_valid) begin
-        opn_req_phy <= grant_phy;
-        opn_req_kind <= grant_kind;
-        opn_req_addr <= grant_addr;
-        opn_req_rate <= grant_rate;
-        opn_req_proto <= grant_proto;
-        opn_req_tag <= grant_tag;
-      end
+      opn_req_phy <= grant_phy;
+      opn_req_kind <= grant_kind;
+      opn_req_addr <= grant_addr;
+      opn_req_rate <= grant_rate;
+      opn_req_proto <= grant_proto;
+      opn_req_tag <= grant_tag;
     end
   end
 
