@@ -3,6 +3,7 @@ module praia_err_counters
 (
   input logic core_clk,
   input logic rst_n,
+  input logic scan_en,
   output logic clear_done,
 
   input logic increment_valid,
@@ -27,19 +28,34 @@ module praia_err_counters
   logic [2:0] fifo_tail;
   logic fifo_pop;
 
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic entry_clk;
+
+    praia_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(increment_valid && fifo_tail == 3'(e)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fifo_addr[e] <= '0;
+        fifo_amount[e] <= '0;
+      end else begin
+        fifo_addr[e] <= increment_addr;
+        fifo_amount[e] <= increment_amount;
+      end
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
       fifo_head <= '0;
       fifo_tail <= '0;
-      for (int e = 0; e < FIFO_DEPTH; e++) begin
-        fifo_addr[e] <= '0;
-        fifo_amount[e] <= '0;
-      end
     end else begin
       if (increment_valid) begin
-        fifo_addr[fifo_tail] <= increment_addr;
-        fifo_amount[fifo_tail] <= increment_amount;
         fifo_tail <= fifo_tail + 3'd1;
       end
       if (fifo_pop) begin
@@ -55,18 +71,36 @@ module praia_err_counters
   logic [7:0] access_addr;
   logic [31:0] access_wdata;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic access_load;
+  logic access_clk;
+
+  assign access_load = reg_req && reg_addr[11:10] == 2'b01;
+
+  praia_clock_gate u_access_gate (
+    .clk(core_clk),
+    .enable(access_load),
+    .test_enable(scan_en),
+    .gated_clk(access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_pending <= 1'b0;
       access_write <= 1'b0;
       access_addr <= '0;
       access_wdata <= '0;
     end else begin
-      if (reg_req && reg_addr[11:10] == 2'b01) begin
+      access_write <= reg_write;
+      access_addr <= reg_addr[9:2];
+      access_wdata <= reg_wdata;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_pending <= 1'b0;
+    end else begin
+      if (access_load) begin
         access_pending <= 1'b1;
-        access_write <= reg_write;
-        access_addr <= reg_addr[9:2];
-        access_wdata <= reg_wdata;
       end else if (reg_done) begin
         access_pending <= 1'b0;
       end
@@ -158,6 +192,27 @@ module praia_err_counters
     .read_data(sram_rdata)
   );
 
+  logic last_write_clk;
+
+  praia_clock_gate u_last_write_gate (
+    .clk(core_clk),
+    .enable(sram_enable && sram_write && clear_done),
+    .test_enable(scan_en),
+    .gated_clk(last_write_clk)
+  );
+
+  always_ff @(posedge last_write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_write_valid <= 1'b0;
+      last_write_addr <= '0;
+      last_write_data <= '0;
+    end else begin
+      last_write_valid <= 1'b1;
+      last_write_addr <= sram_addr;
+      last_write_data <= sram_wdata;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -169,9 +224,6 @@ module praia_err_counters
       capture_addr <= '0;
       capture_amount <= '0;
       capture_data <= '0;
-      last_write_valid <= 1'b0;
-      last_write_addr <= '0;
-      last_write_data <= '0;
       reg_done <= 1'b0;
       reg_rdata <= '0;
     end else begin
@@ -185,12 +237,6 @@ module praia_err_counters
       capture_addr <= read_addr;
       capture_amount <= read_amount;
       capture_data <= sram_rdata;
-
-      if (sram_enable && sram_write && clear_done) begin
-        last_write_valid <= 1'b1;
-        last_write_addr <= sram_addr;
-        last_write_data <= sram_wdata;
-      end
 
       reg_done <= (start_access && access_write) || (capture_valid && capture_is_access);
       reg_rdata <= capture_valid && capture_is_access ? capture_data : '0;

@@ -187,6 +187,7 @@ module praia_ll
   praia_err_counters u_err_counters (
     .core_clk(core_tree),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear_done(clear_done),
     .increment_valid(increment_valid),
     .increment_addr(increment_addr),
