@@ -4,6 +4,7 @@ module praia_ahb_regs (
   input logic core_clk,
   input logic core_rst_n,
   input logic core_pin_rst_n,
+  input logic scan_en,
 
   input logic ahb_hsel,
   input logic [11:0] ahb_haddr,
@@ -114,15 +115,49 @@ module praia_ahb_regs (
   assign core_ready_h = core_alive_h && ready_count == 3'(READY_DELAY);
 
   // address phase
-  always_ff @(posedge hclk or negedge hrst_n) begin
+  logic address_clk;
+
+  praia_clock_gate u_address_gate (
+    .clk(hclk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge hrst_n) begin
     if (!hrst_n) begin
       addr_q <= '0;
       write_q <= 1'b0;
       size_q <= '0;
-    end else if (accept) begin
+    end else begin
       addr_q <= ahb_haddr;
       write_q <= ahb_hwrite;
       size_q <= ahb_hsize;
+    end
+  end
+
+  // read data
+  logic local_read;
+  logic core_read;
+  logic hrdata_clk;
+
+  assign local_read = state == STATE_FIRST && !size_bad && !is_core && !write_q;
+  assign core_read = state == STATE_WAIT && core_ready_h && req_h && ack_h && !write_q;
+
+  praia_clock_gate u_hrdata_gate (
+    .clk(hclk),
+    .enable(local_read || core_read),
+    .test_enable(scan_en),
+    .gated_clk(hrdata_clk)
+  );
+
+  always_ff @(posedge hrdata_clk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      hrdata_q <= '0;
+    end else if (state == STATE_WAIT) begin
+      hrdata_q <= rdata_core;
+    end else begin
+      hrdata_q <= is_id ? ID_VALUE : is_version ? VERSION_VALUE : '0;
     end
   end
 
@@ -130,7 +165,6 @@ module praia_ahb_regs (
   always_ff @(posedge hclk or negedge hrst_n) begin
     if (!hrst_n) begin
       state <= STATE_IDLE;
-      hrdata_q <= '0;
       req_h <= 1'b0;
     end else begin
       case (state)
@@ -141,9 +175,6 @@ module praia_ahb_regs (
             state <= core_ready_h ? STATE_WAIT : STATE_ERROR_1;
           end else begin
             state <= STATE_DONE;
-            if (!write_q) begin
-              hrdata_q <= is_id ? ID_VALUE : is_version ? VERSION_VALUE : '0;
-            end
           end
         end
         STATE_WAIT: begin
@@ -153,9 +184,6 @@ module praia_ahb_regs (
           end else if (req_h && ack_h) begin
             req_h <= 1'b0;
             state <= STATE_DONE;
-            if (!write_q) begin
-              hrdata_q <= rdata_core;
-            end
           end else if (!req_h && !ack_h && !busy_h) begin
             req_h <= 1'b1;
           end
@@ -174,12 +202,19 @@ module praia_ahb_regs (
 
   // held for the core side while req_h is high; never reset, so that an hclk reset
   // cannot change them under a request the core side is still taking
-  always_ff @(posedge hclk) begin
-    if (state == STATE_WAIT && !req_h && !ack_h && !busy_h) begin
-      xfer_addr <= addr_q[11:2];
-      xfer_write <= write_q;
-      xfer_wdata <= ahb_hwdata;
-    end
+  logic xfer_clk;
+
+  praia_clock_gate u_xfer_gate (
+    .clk(hclk),
+    .enable(state == STATE_WAIT && !req_h && !ack_h && !busy_h),
+    .test_enable(scan_en),
+    .gated_clk(xfer_clk)
+  );
+
+  always_ff @(posedge xfer_clk) begin
+    xfer_addr <= addr_q[11:2];
+    xfer_write <= write_q;
+    xfer_wdata <= ahb_hwdata;
   end
 
   // interrupt
@@ -210,29 +245,61 @@ module praia_ahb_regs (
     .data_out(req_core)
   );
 
+  logic request_load;
+  logic request_clk;
+  logic rdata_clk;
+
+  assign request_load = req_core && !busy_core;
+
+  praia_clock_gate u_request_gate (
+    .clk(core_clk),
+    .enable(request_load),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  praia_clock_gate u_rdata_gate (
+    .clk(core_clk),
+    .enable(reg_done),
+    .test_enable(scan_en),
+    .gated_clk(rdata_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_addr <= '0;
+      reg_write <= 1'b0;
+      reg_wdata <= '0;
+    end else begin
+      reg_addr <= xfer_addr;
+      reg_write <= xfer_write;
+      reg_wdata <= xfer_wdata;
+    end
+  end
+
+  always_ff @(posedge rdata_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rdata_core <= '0;
+    end else begin
+      rdata_core <= reg_rdata;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy_core <= 1'b0;
       ack_core <= 1'b0;
       reg_req <= 1'b0;
-      reg_addr <= '0;
-      reg_write <= 1'b0;
-      reg_wdata <= '0;
-      rdata_core <= '0;
     end else begin
       reg_req <= 1'b0;
 
-      if (req_core && !busy_core) begin
+      if (request_load) begin
         busy_core <= 1'b1;
         reg_req <= 1'b1;
-        reg_addr <= xfer_addr;
-        reg_write <= xfer_write;
-        reg_wdata <= xfer_wdata;
       end
 
       if (reg_done) begin
         ack_core <= 1'b1;
-        rdata_core <= reg_rdata;
       end
 
       if (ack_core && !req_core) begin

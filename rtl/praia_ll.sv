@@ -122,6 +122,7 @@ module praia_ll
     .core_clk(core_tree),
     .core_rst_n(rst_n),
     .core_pin_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
