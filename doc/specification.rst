@@ -1674,8 +1674,9 @@ Partition and top units
      - STOP_COUNT 16 x 32 = 512, per-phy controls and status 8 x 16 = 128,
        read data 32, set point 4, start and interrupt state 7
      - 2,873
-     - 16 stop-count adders with write selection about 1,600, register read
-       selection about 500, control about 300
+     - one stop-count adder behind a 16:1 selection by phy about 600,
+       choice of the written value or the sum for each row about 500,
+       register read selection about 500, control about 300
    * - ring head
      - 126
      - ring registers 84, read data 32, read and start state 10
