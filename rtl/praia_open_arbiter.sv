@@ -157,28 +157,14 @@ module praia_open_arbiter
   logic [15:0] grant_stop;
   logic [1:0] grant_kind;
 
-  logic last_clk;
-
-  praia_clock_gate u_last_gate (
-    .clk(core_clk),
-    .enable(pending != '0),
-    .test_enable(scan_en),
-    .gated_clk(last_clk)
-  );
-
-  always_ff @(posedge last_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      last <= 16'h8000;
-    end else begin
-      last <= grant_next;
-    end
-  end
-
-  // a break or stop replaces an open that has not been given
+  // a break or stop replaces an open that has not been given. last resets to a
+  // non-zero value and stays ungated, because a two-state simulation that starts
+  // in reset gives a gated register no reset edge.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_pending <= '0;
       stop_pending <= '0;
+      last <= 16'h8000;
       grant_valid <= 1'b0;
       grant_open <= '0;
       grant_stop <= '0;
@@ -186,6 +172,9 @@ module praia_open_arbiter
     end else begin
       open_pending <= ((open_pending & ~issued_open) | new_open) & ~new_stop;
       stop_pending <= (stop_pending & ~issued_stop) | new_stop;
+      if (pending != '0) begin
+        last <= grant_next;
+      end
       grant_valid <= pending != '0;
       grant_open <= issued_open;
       grant_stop <= issued_stop;

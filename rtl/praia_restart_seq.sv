@@ -150,7 +150,6 @@ module praia_restart_seq
   logic run_clk;
   logic rate_clk;
   logic irq_enable_clk;
-  logic setpoint_clk;
 
   assign control_write = write && (reg_addr == ADDR_SETPOINT || reg_addr == ADDR_RUN || reg_addr == ADDR_RATE);
 
@@ -174,21 +173,6 @@ module praia_restart_seq
     .test_enable(scan_en),
     .gated_clk(irq_enable_clk)
   );
-
-  praia_clock_gate u_setpoint_gate (
-    .clk(core_clk),
-    .enable(write && reg_addr == ADDR_SETPOINT),
-    .test_enable(scan_en),
-    .gated_clk(setpoint_clk)
-  );
-
-  always_ff @(posedge setpoint_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      setpoint <= 4'd4;
-    end else begin
-      setpoint <= setpoint_written;
-    end
-  end
 
   always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -214,11 +198,18 @@ module praia_restart_seq
     end
   end
 
+  // the set point keeps core_clk because it resets to 4. A reset that is low from
+  // the start of a two-state simulation makes no edge, so a gated copy stays at 0.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      setpoint <= 4'd4;
       irq_status <= '0;
       irq_level <= 1'b0;
     end else begin
+      if (write && reg_addr == ADDR_SETPOINT) begin
+        setpoint <= setpoint_written;
+      end
+
       // a stop in the cycle of a clearing write stays set
       for (int n = 0; n < 16; n++) begin
         if (stopped && status_phy == 4'(n)) begin
