@@ -122,6 +122,7 @@ module praia_ll
     .core_clk(core_tree),
     .core_rst_n(rst_n),
     .core_pin_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .ahb_hsel(ahb_hsel),
     .ahb_haddr(ahb_haddr),
     .ahb_htrans(ahb_htrans),
@@ -159,6 +160,7 @@ module praia_ll
     .core_clk(core_tree),
     .core_pin_rst_n(core_rst_n),
     .test_mode(test_mode),
+    .scan_en(scan_en),
     .rst_n(rst_n),
     .clear_done(clear_done),
     .reg_req(reg_req),
@@ -186,6 +188,7 @@ module praia_ll
   praia_err_counters u_err_counters (
     .core_clk(core_tree),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear_done(clear_done),
     .increment_valid(increment_valid),
     .increment_addr(increment_addr),
@@ -207,6 +210,7 @@ module praia_ll
   praia_open_arbiter u_open_arbiter (
     .core_clk(core_tree),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .word_valid(word_valid),
     .word_kind(word_kind),
     .word_phy(word_phy),

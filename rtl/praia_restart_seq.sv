@@ -4,6 +4,7 @@ module praia_restart_seq
   input logic core_clk,
   input logic core_pin_rst_n,
   input logic test_mode,
+  input logic scan_en,
   output logic rst_n,
   input logic clear_done,
 
@@ -109,51 +110,104 @@ module praia_restart_seq
   end
 
   // a write and a stop in the same cycle both count, the write first
-  logic [31:0] stop_base [16];
+  logic [15:0] stop_write;
+  logic [15:0] stop_phy;
+  logic [31:0] stop_base;
+  logic [31:0] stop_sum;
 
   always_comb begin
     for (int n = 0; n < 16; n++) begin
-      stop_base[n] = write && stop_count_access && stop_index == 4'(n) ? reg_wdata : stop_count[n];
+      stop_write[n] = write && stop_count_access && stop_index == 4'(n);
+      stop_phy[n] = stopped && status_phy == 4'(n);
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 16; n++) begin
+  // one adder serves every phy, since a cycle holds at most one STATUS
+  assign stop_base = write && stop_count_access && stop_index == status_phy ? reg_wdata : stop_count[status_phy];
+  assign stop_sum = stop_base + 32'(stops);
+
+  for (genvar n = 0; n < 16; n++) begin : g_stop_count
+    logic row_clk;
+
+    praia_clock_gate u_clock_gate (
+      .clk(core_clk),
+      .enable(stop_phy[n] || stop_write[n]),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
         stop_count[n] <= '0;
-      end
-    end else begin
-      for (int n = 0; n < 16; n++) begin
-        stop_count[n] <= stop_base[n] + (stopped && status_phy == 4'(n) ? 32'(stops) : 32'd0);
+      end else begin
+        stop_count[n] <= stop_phy[n] ? stop_sum : reg_wdata;
       end
     end
   end
 
   // control registers
   logic control_write;
+  logic run_clk;
+  logic rate_clk;
+  logic irq_enable_clk;
 
   assign control_write = write && (reg_addr == ADDR_SETPOINT || reg_addr == ADDR_RUN || reg_addr == ADDR_RATE);
 
+  praia_clock_gate u_run_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_RUN),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
+  praia_clock_gate u_rate_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_RATE),
+    .test_enable(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  praia_clock_gate u_irq_enable_gate (
+    .clk(core_clk),
+    .enable(write && reg_addr == ADDR_IRQ_ENABLE),
+    .test_enable(scan_en),
+    .gated_clk(irq_enable_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run <= '0;
+    end else begin
+      run <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else begin
+      rate <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else begin
+      irq_enable <= reg_wdata[15:0];
+    end
+  end
+
+  // the set point keeps core_clk because it resets to 4. A reset that is low from
+  // the start of a two-state simulation makes no edge, so a gated copy stays at 0.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       setpoint <= 4'd4;
-      run <= '0;
-      rate <= '0;
-      irq_enable <= '0;
       irq_status <= '0;
       irq_level <= 1'b0;
     end else begin
       if (write && reg_addr == ADDR_SETPOINT) begin
         setpoint <= setpoint_written;
-      end
-      if (write && reg_addr == ADDR_RUN) begin
-        run <= reg_wdata[15:0];
-      end
-      if (write && reg_addr == ADDR_RATE) begin
-        rate <= reg_wdata[15:0];
-      end
-      if (write && reg_addr == ADDR_IRQ_ENABLE) begin
-        irq_enable <= reg_wdata[15:0];
       end
 
       // a stop in the cycle of a clearing write stays set
