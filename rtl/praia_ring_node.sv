@@ -235,14 +235,14 @@ module praia_ring_node
     end
   end
 
-  // error pre-counters
-  logic [ERR_AMOUNT_BITS-1:0] pre_count [64];
+  // error pre-counters, zero-extended to the amount field
+  logic [ERR_AMOUNT_BITS-1:0] pre_amount [64];
   logic [5:0] error_ptr;
   logic [3:0] error_gap;
   logic error_ready;
   logic [ERR_AMOUNT_BITS-1:0] error_amount;
 
-  assign error_amount = pre_count[error_ptr];
+  assign error_amount = pre_amount[error_ptr];
   assign error_ready = counting && error_amount != '0 && error_gap == '0;
 
   // class choice: an error flush goes first whenever its gap has run out, and the gap
@@ -318,7 +318,7 @@ module praia_ring_node
       if (load_error) begin
         offer_kind <= KIND_ERROR;
         offer_slot <= error_ptr[5:4];
-        offer_data <= {12'd0, error_ptr[3:0], 6'd0, error_amount};
+        offer_data <= {12'd0, error_ptr[3:0], 16'(error_amount)};
       end
     end
   end
@@ -376,23 +376,34 @@ module praia_ring_node
     end
   end
 
+  // pre-counters, each as wide as its kind
+  for (genvar k = 0; k < 64; k++) begin : g_pre_count
+    localparam int WIDTH = err_count_bits(k % 16);
+
+    logic flush;
+    logic [WIDTH-1:0] pre_count;
+
+    assign flush = load_error && error_ptr == 6'(k);
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pre_count <= '0;
+      end else if (flush) begin
+        pre_count <= WIDTH'(err_event[k]);
+      end else begin
+        pre_count <= pre_count + WIDTH'(err_event[k]);
+      end
+    end
+
+    assign pre_amount[k] = ERR_AMOUNT_BITS'(pre_count);
+  end
+
   // error sweep
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_ptr <= '0;
       error_gap <= '0;
-      for (int k = 0; k < 64; k++) begin
-        pre_count[k] <= '0;
-      end
     end else begin
-      for (int k = 0; k < 64; k++) begin
-        if (load_error && error_ptr == 6'(k)) begin
-          pre_count[k] <= ERR_AMOUNT_BITS'(err_event[k]);
-        end else begin
-          pre_count[k] <= pre_count[k] + ERR_AMOUNT_BITS'(err_event[k]);
-        end
-      end
-
       if (load_error || error_amount == '0) begin
         error_ptr <= error_ptr + 6'd1;
       end

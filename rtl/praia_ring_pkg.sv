@@ -26,9 +26,20 @@ package praia_ring_pkg;
   localparam logic [3:0] KIND_ADDR_LOW = 4'hC;
   localparam logic [3:0] KIND_REQUEST = 4'hD;
 
-  // error pre-counters in the partition
-  localparam int ERR_AMOUNT_BITS = 10;
+  // error pre-counters in the partition; the ERROR amount field holds the widest
+  localparam int ERR_AMOUNT_BITS = 11;
   localparam int ERR_GAP_CYCLES = 8;
+
+  // pre-counter width of each error kind, from its shortest repeat over the first flush window
+  function automatic int err_count_bits(int kind);
+    case (kind)
+      praia_pkg::ERR_CRC, praia_pkg::ERR_FRAME: return 10;
+      praia_pkg::ERR_OPEN_REQUEST, praia_pkg::ERR_OPEN_REJECT: return 8;
+      praia_pkg::ERR_LOCK_LOSS: return 7;
+      praia_pkg::ERR_FORCED_STOP: return 5;
+      default: return ERR_AMOUNT_BITS;
+    endcase
+  endfunction
 
   // status message stop count
   localparam int STOP_BITS = 3;
