@@ -134,6 +134,7 @@ module praia_quad
   praia_ring_node u_ring_node (
     .core_clk(core_clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .quad_id(quad_id),
     .ring_east_in(ring_east_in),
     .ring_east_out(ring_east_out),

@@ -4,6 +4,7 @@ module praia_ring_node
 (
   input logic core_clk,
   input logic rst_n,
+  input logic scan_en,
   input logic [1:0] quad_id,
 
   input logic [RING_BITS-1:0] ring_east_in,
@@ -376,22 +377,30 @@ module praia_ring_node
     end
   end
 
-  // pre-counters, each as wide as its kind
+  // pre-counters, clocked on their event or flush
   for (genvar k = 0; k < 64; k++) begin : g_pre_count
     localparam int WIDTH = err_count_bits(k % 16);
 
     logic flush;
+    logic count_clk;
     logic [WIDTH-1:0] pre_count;
 
     assign flush = load_error && error_ptr == 6'(k);
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    praia_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (err_event[k] | flush),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         pre_count <= '0;
       end else if (flush) begin
         pre_count <= WIDTH'(err_event[k]);
       end else begin
-        pre_count <= pre_count + WIDTH'(err_event[k]);
+        pre_count <= pre_count + WIDTH'(1);
       end
     end
 
