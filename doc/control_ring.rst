@@ -76,7 +76,7 @@ The top gives the slots owners 0, 1, 2, 3, 0, ... in turn, empty or not, and not
      - bit 0 running, bit 1 lock, bits 6:4 stops since the last STATUS of the phy
    * - 10
      - ERROR
-     - bits 19:16 counter index, bits 9:0 increment
+     - bits 19:16 counter index, bits 10:0 increment
    * - 11
      - ADDR_HIGH
      - destination SAS address bits 63:32
@@ -101,7 +101,7 @@ Messages on the ring have priority over a local insert. A partition holds one lo
 
 The offer register is loaded one cycle after it empties, from three sources:
 
-- An error flush, first whenever it is ready. The partition sweeps its 64 pre-counters (16 per phy, one per ``err_event`` bit), moving one counter a cycle past zero counters. A non-zero counter is flushed as one ERROR message carrying its count, and the counter restarts from the event of that cycle. After an ERROR message is placed, the next one waits 8 cycles, so a partition sends at most one ERROR in 9 cycles.
+- An error flush, first whenever it is ready. The partition sweeps its 64 pre-counters (16 per phy, one per ``err_event`` bit), moving one counter a cycle past zero counters. A non-zero counter is flushed as one ERROR message carrying its count, and the counter restarts from the event of that cycle. After an ERROR message is placed, the next one waits 8 cycles, so a partition sends at most one ERROR in 9 cycles. Each counter is as wide as its kind needs (see Error bound) and is clocked through its own clock gate, only in a cycle with its event or its flush.
 - A STATUS message for a phy whose running or lock level differs from the last one sent, or that has stops not yet reported. Stops are counted in the partition (3 bits a phy) and reported as a number.
 - The words of a request, taken from the phys in turn. An OPEN is sent as ADDR_HIGH, ADDR_LOW and REQUEST. BREAK and STOP are a single REQUEST. The phy's ``req_ready`` is raised when the REQUEST word is loaded, so a BREAK or STOP that replaces an untaken OPEN while its address is being sent simply becomes the REQUEST word.
 
@@ -119,7 +119,7 @@ Start after reset
 
 Each partition and the east column release ``core_rst_n`` through their own synchronizers, so neighbours can leave reset a cycle apart. The top sends the first START 8 cycles after its own reset release, when every partition is out of reset. A partition sends no westbound message before it has seen START, and it drives ``ctl_link_start`` of its four phys from it. The phys give their initial transmit credits after that, 15 cycles after ``core_rst_n`` rises in simulation.
 
-The top clears its error counters in the 256 cycles after reset. It then sends a second START with bit 0 set, and only from then on do the partitions flush their pre-counters. Events of the first 260 cycles wait in the pre-counters, which cannot overflow in that time.
+The top clears its error counters in the 256 cycles after reset. It then sends a second START with bit 0 set, and only from then on do the partitions flush their pre-counters. An OPEN response goes ahead of the sequencer, so every response that arrives in consecutive cycles from the end of the clear holds the second START back by one cycle. Events until then wait in the pre-counters, which are sized for it (see Error bound).
 
 Error counters
 --------------
@@ -147,9 +147,68 @@ Figures are core cycles, from the register that sends a message to the register 
    * - local insert, wait for an owned slot
      - at most 4
    * - error event to its counter in the SRAM, worst case
-     - 800
+     - 930, and in the first sweep until cycle 1,290 after reset
 
-The error bound holds with every counter of every phy counting at once, from the second START on. One sweep of 64 non-zero counters takes at most 64 x 12 = 768 cycles in a partition limited to its own slots, since an ERROR is placed in every third owned slot. Transit, the top's increment queue (8 entries, of which a full load used 2) and the write add about 30 cycles. A PHY_STATUS access took 16 hclk wait states and other core registers 8.
+Error bound
+~~~~~~~~~~~
+
+An event waits in its pre-counter until the sweep loads that counter, so both the error latency and the size of each counter follow from the longest time between two loads of one counter. The bound holds with every counter of every phy counting at once. Partition 3 is the worst case, because it may fill only slots of owner 3. Cycles are counted from the release of its reset, which can come one cycle before the top's.
+
+One sweep of 64 non-zero counters takes at most 64 x 12 = 768 cycles, since an ERROR is placed in every third owned slot. A READ_DATA slot is valid on its whole westbound pass, so a PHY_STATUS read can take the owned slot of an ERROR, or of the word loaded ahead of it, and cost 4 cycles. Only a read whose slot has owner 3 can do this. A PHY_STATUS access takes 16 hclk wait states at 100 MHz, so reads are at least 25 core cycles apart. The top gives owners in turn, so reads whose slots have owner 3 are a multiple of 4 cycles apart, and at least 28. With r such reads in a span of S cycles, r is at most S / 28 + 1 and S = 768 + 4r, which gives S at most 772 x 28 / 24 = 901 cycles. Transit, the top's increment queue (8 entries, of which a full load used 2) and the write add about 30 cycles, so an event reaches its counter in the SRAM within about 930 cycles.
+
+The first sweep after reset is longer:
+
+- The second START leaves the top 257 cycles after the top's reset release, plus D cycles when D OPEN responses arrive in consecutive cycles from the end of the clear. Partition 3 may flush from cycle 262 + D at the latest.
+- The first load waits up to 4 cycles for a message already in the offer register, and 4 more when the westbound pass of the second START takes the owned slot.
+- The other 63 counters follow at most 12 cycles apart. A counter that was zero when the pointer passed it and counts from then on is loaded last, with the events of the whole window.
+
+Without reads the last load of the first sweep comes at 262 + D + 8 + 63 x 12 = 1,026 + D. With the read term the 764 cycles after the start of flushing become at most 768 x 28 / 24 = 896, so the first window W ends by cycle 262 + D + 896 = 1,158 + D.
+
+D is bounded by the router's rules in *PRAIA-LL interface*: each OPEN is answered once, with at most one response a cycle, and an OPEN is left unanswered only after a BREAK or STOP request of its phy. Each response of the burst answers an OPEN that was unanswered at the end of the clear or was given during the burst. Westbound words reach the top at most one a cycle, and none carries a request before the phys give their initial transmit credits (cycle 15). An OPEN takes 3 words, and a phy can have a second OPEN unanswered only after a BREAK or STOP request of one more word. Of the 241 words that can arrive by cycle 256, at most 16 OPENs of 3 words and 48 of 4 words give 64 unanswered OPENs, and at most D / 3 more can be given during the burst. D is therefore at most 64 + D / 3, that is 96, and W at most 1,254 cycles. An event of the first sweep reaches the SRAM by about cycle 1,290.
+
+A counter of w bits holds 2\ :sup:`w` - 1 events. The amount sent at a load holds the events of the cycles before it, and the event of the load cycle starts the next window, so a kind whose events on one phy are at least R cycles apart has at most ceil(W / R) events in a window of W cycles. The table gives R for each kind and checks each width at W = 1,254. Later windows are at most 901 cycles.
+
+.. list-table:: Pre-counter widths
+   :header-rows: 1
+
+   * - kind (index)
+     - shortest repeat R (cycles)
+     - why
+     - events in 1,254 cycles
+     - bits
+     - longest window held, (2\ :sup:`w` - 1) x R
+   * - invalid dword, overflow, event overflow, address frame, BREAK received, BREAK sent, NAK received, CLOSE, DONE, delimiter (1 to 4, 7 to 9, 13 to 15)
+     - 1
+     - can occur in every cycle, and BREAK sent is counted for every BREAK received in every state
+     - 1,254
+     - 11
+     - 2,047
+   * - CRC, frame (0, 10)
+     - 2
+     - each needs its own SOF and EOF
+     - 627
+     - 10
+     - 2,046
+   * - OPEN request, OPEN reject (5, 6)
+     - 8
+     - each request needs its own good address frame of 8 dwords, and each reject its own request
+     - 157
+     - 8
+     - 2,040
+   * - lock loss (11)
+     - 10
+     - each leaves RUNNING once, and the quickest loop back through DISCARD, RESET and STOPPED takes 10 cycles with a raw clock of any speed
+     - 126
+     - 7
+     - 1,270
+   * - forced stop (12)
+     - 44
+     - 32 cycles of a wanted stop in RUNNING, 4 in FORCE and 8 for the raw reset, handshake and settle
+     - 29
+     - 5
+     - 1,364
+
+No counter can wrap, and a narrow counter is zero-extended into the 11 bits of the ERROR amount. Lock loss has the least room: its 7 bits hold while W stays within 1,270 cycles, that is D within 112. The repeats of lock loss and forced stop rest on ``SETTLE_CYCLES`` (3), ``FORCE_STOP_CYCLES`` (32), ``FORCE_HOLD_CYCLES`` (4) and the two-stage synchronizers, and those of the OPEN kinds on ``OPEN_FRAME_DWORDS`` (6). A change to any of them, or to the slot rules, must revisit the table.
 
 OPEN request delay
 ~~~~~~~~~~~~~~~~~~
