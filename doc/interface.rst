@@ -532,4 +532,4 @@ AHB-Lite registers
    * - 15
      - delimiter errors
 
-Counters are 32 bits and wrap. An event appears in its counter within 1,000 core cycles. An AHB write and an increment of the same counter both take effect, the write first. A read returns the count at some time during the access.
+Counters are 32 bits and wrap. An event appears in its counter within 950 core cycles, or by core cycle 1,300 after the core reset ends if that is later. An AHB write and an increment of the same counter both take effect, the write first. A read returns the count at some time during the access.

@@ -1692,17 +1692,24 @@ Partition and top units
      - 2
      - none
 
-The ring node's 861 flops are its function as the control ring specifies it.
-Three quarters of them are the 64 error pre-counters, one for every
-``err_event`` bit of its four phys. A partition may send one ERROR message in
-9 cycles, and a sweep of 64 non-zero counters takes up to 768 cycles, while
-the events of the first 260 cycles after reset wait for the second START.
-Every counter must therefore hold about 800 events, which takes 10 bits, and
-each needs its own incrementer because every counter can count in the same
-cycle. The open arbiter holds a full OPEN request for each of the 16
-phys, because a phy's request leaves the phy once its REQUEST word is on the
-ring. Its 1,676 buffers and inverters drive the table's write enables and
-the one-hot grant lines, each of which reaches 64 to 88 bits.
+The ring node's flops are its function as the control ring specifies it. Three
+quarters of them are the 64 error pre-counters, one for every ``err_event``
+bit of its four phys. A partition may send one ERROR message in 9 cycles. A
+later sweep of 64 non-zero counters takes up to 901 cycles with status reads,
+and the first one after reset can end 1,254 cycles after it, because the
+second START may wait behind OPEN responses (*Control ring*, Error bound).
+Every counter must hold the events of its kind in that window, so each is
+sized from the shortest repeat of its kind: 11 bits for the ten kinds that can
+occur in every cycle, 10 for CRC and frame errors, 8 for OPEN requests and
+rejects, 7 for lock loss and 5 for forced stops. That is 158 flops a phy and
+632 a partition, and the ring node holds 853 flops where the table counts 861
+for the frozen design's 64 ten-bit counters. Each counter needs its own
+incrementer because every counter can count in the same cycle, and each is
+clocked through its own clock gate only in a cycle with its event or its
+flush, 64 gates a partition. The open arbiter holds a full OPEN request for
+each of the 16 phys, because a phy's request leaves the phy once its REQUEST
+word is on the ring. Its 1,676 buffers and inverters drive the table's write
+enables and the one-hot grant lines, each of which reaches 64 to 88 bits.
 
 Placement additions
 -------------------
