@@ -6,6 +6,9 @@ concrete cases through it and recomputing its budgets. Each row below is a
 fault that was shown with a failing case, and the design as stated in
 *PRAIA-LL specification* and *PRAIA-LL interface* contains its fix. Later
 changes to the architecture are reviewed in the same way and added here.
+Rows E1 to E7 come from the review of the error pre-counter widths after
+release 1.1, checked against the RTL of the ring node, the ring head and the
+units that raise each ``err_event`` bit.
 
 The status is *landed* with the run that passed, *open* with the figure that
 failed, or *planned* where the covering test or run has not yet been made.
@@ -212,3 +215,91 @@ Budgets.
        forced stop. ``phy_enable`` falls after that.
      - contract run
      - landed: contract run
+   * - E1
+     - The first flush window left out the START delay. The top sends an
+       OPEN response ahead of every sequencer message, so D responses in
+       consecutive cycles from the end of the counter clear held the second
+       START back by D cycles. Partition 3 began to flush at cycle 261 + D
+       for D from 1 to 90, where the error bound took about 260 cycles.
+     - medium
+     - The START keeps its place behind responses. D is bounded at 96 by
+       the router's rules and one westbound word a cycle, and the error
+       bound and the pre-counter widths count it (*Control ring*, Error
+       bound).
+     - error bound, and a directed run with 16 or more responses in the
+       cycles of the second START, checking each partition's first flush
+       against the bound
+     - planned: directed run
+   * - E2
+     - A 10-bit pre-counter of a kind that can occur in every cycle wrapped
+       in the first sweep. Phy 15 received NAK in every dword from cycle 57
+       with the sweep pointer held one counter past its counter, the other
+       phys of partition 3 broke their contract, PHY_STATUS was polled and
+       26 responses held the second START back. The counter took 1,090
+       events and lost 1,024. A counter that wraps to exactly 0 is also
+       passed over for a whole sweep.
+     - medium
+     - The ten kinds that can occur in every cycle have 11-bit pre-counters,
+       which hold the 1,254 cycles of the longest first window, and ERROR
+       carries an 11-bit amount.
+     - error bound (1,254 events against 2,047), every bench run on the new
+       widths, and a directed run of this case checking ERR_COUNT 15, 9
+       exactly
+     - landed: every bench run passes, directed run planned
+   * - E3
+     - The promise that an event appears in its counter within 1,000 core
+       cycles failed in the first sweep. One NAK on phy 15 at cycle 57,
+       flushed last, reached the counter memory after 1,052 cycles with
+       PHY_STATUS polled. The latency of 800 cycles left out status reads,
+       which give about 910 in later sweeps.
+     - medium
+     - The promise is within 950 core cycles, or by core cycle 1,300 after
+       the core reset ends if that is later (*PRAIA-LL interface*, AHB-Lite
+       registers), from the error bound's 930 and 1,290 cycles.
+     - errors run (counts 1,000 cycles after the events, in a later sweep),
+       and a directed run reading the counter at the first-sweep bound
+     - planned: directed run
+   * - E4
+     - The status-read term took every PHY_STATUS read as costing a slot.
+       A READ_DATA costs 4 cycles only when it takes the owned slot of an
+       ERROR of partition 3, or of the word loaded ahead of it, and only a
+       read whose slot has owner 3 can do that.
+     - low
+     - Such reads are at least 28 cycles apart, so a span of S cycles grows
+       to at most S x 28 / 24 (*Control ring*, Error bound).
+     - error bound
+     - landed: error bound
+   * - E5
+     - The capacities of the narrowed counters were miscounted, since
+       (2\ :sup:`7` - 2) x 10 is 1,260 and not 1,250, and (2\ :sup:`5` - 2)
+       x 44 is 1,320 and not 1,276. The amount sent at a load holds the
+       events of exactly the window, so ceil(W / R) is exact and one more
+       event was counted needlessly.
+     - low
+     - The width table counts ceil(W / R) events against 2\ :sup:`w` - 1
+       and gives the longest window each width holds.
+     - error bound
+     - landed: error bound
+   * - E6
+     - BREAK sent was listed among the kinds that occur at most once a
+       connection. The connection state machine and the reference model
+       count one for every BREAK received, in every state, so a PHY that
+       sends BREAK in every dword gives one in every cycle.
+     - low
+     - BREAK sent keeps a full-width counter of 11 bits.
+     - error bound, and the errors run (every counter against the
+       reference model)
+     - landed: errors run
+   * - E7
+     - The narrowed widths rest on repeats that no bench run drives: an OPEN
+       request or reject every 8 cycles, and a lock loss every 10 cycles
+       through a first window, which needs a raw clock faster than the
+       PHY's contract allows. The change reopens the released design, so
+       both levels must be signed off again.
+     - low
+     - The widths and the constants they rest on are stated in the error
+       bound, which a change of those constants must revisit.
+     - a directed run at the shortest repeats of kinds 5, 6, 11 and 12,
+       with status polling and a response burst at the second START,
+       checking ERR_COUNT exactly, and sign-off of both levels
+     - planned: directed run and sign-off of both levels
