@@ -4,6 +4,7 @@ module praia_ring_node
 (
   input logic core_clk,
   input logic rst_n,
+  input logic scan_en,
   input logic [1:0] quad_id,
 
   input logic [RING_BITS-1:0] ring_east_in,
@@ -235,14 +236,14 @@ module praia_ring_node
     end
   end
 
-  // error pre-counters
-  logic [ERR_AMOUNT_BITS-1:0] pre_count [64];
+  // error pre-counters, zero-extended to the amount field
+  logic [ERR_AMOUNT_BITS-1:0] pre_amount [64];
   logic [5:0] error_ptr;
   logic [3:0] error_gap;
   logic error_ready;
   logic [ERR_AMOUNT_BITS-1:0] error_amount;
 
-  assign error_amount = pre_count[error_ptr];
+  assign error_amount = pre_amount[error_ptr];
   assign error_ready = counting && error_amount != '0 && error_gap == '0;
 
   // class choice: an error flush goes first whenever its gap has run out, and the gap
@@ -318,7 +319,7 @@ module praia_ring_node
       if (load_error) begin
         offer_kind <= KIND_ERROR;
         offer_slot <= error_ptr[5:4];
-        offer_data <= {12'd0, error_ptr[3:0], 6'd0, error_amount};
+        offer_data <= {12'd0, error_ptr[3:0], 16'(error_amount)};
       end
     end
   end
@@ -376,23 +377,42 @@ module praia_ring_node
     end
   end
 
+  // pre-counters, clocked on their event or flush
+  for (genvar k = 0; k < 64; k++) begin : g_pre_count
+    localparam int WIDTH = err_count_bits(k % 16);
+
+    logic flush;
+    logic count_clk;
+    logic [WIDTH-1:0] pre_count;
+
+    assign flush = load_error && error_ptr == 6'(k);
+
+    praia_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (err_event[k] | flush),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pre_count <= '0;
+      end else if (flush) begin
+        pre_count <= WIDTH'(err_event[k]);
+      end else begin
+        pre_count <= pre_count + WIDTH'(1);
+      end
+    end
+
+    assign pre_amount[k] = ERR_AMOUNT_BITS'(pre_count);
+  end
+
   // error sweep
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_ptr <= '0;
       error_gap <= '0;
-      for (int k = 0; k < 64; k++) begin
-        pre_count[k] <= '0;
-      end
     end else begin
-      for (int k = 0; k < 64; k++) begin
-        if (load_error && error_ptr == 6'(k)) begin
-          pre_count[k] <= ERR_AMOUNT_BITS'(err_event[k]);
-        end else begin
-          pre_count[k] <= pre_count[k] + ERR_AMOUNT_BITS'(err_event[k]);
-        end
-      end
-
       if (load_error || error_amount == '0) begin
         error_ptr <= error_ptr + 6'd1;
       end
