@@ -144,7 +144,8 @@ same line. The proof of 96 is committed as a make target::
 
 Each mutant is a file in ``proofs/mutants`` that gives the RTL file, the
 line, the text expected on it and its replacement, the resets to hold in the
-first step and, where the file holds more than one module, the module. A
+first step and, where needed, the module (for a file of several) and the
+design description (the tile's by default). A
 mutant that a later draw leaves alive is proved by adding such a file, and
 ``make -f proofs/proofs.mk proofs`` proves every mutant listed as equal in
 ``proofs/proofs.mk``. The target fails, and names the line where the text
