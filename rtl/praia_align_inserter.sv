@@ -3,6 +3,7 @@ module praia_align_inserter
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        read_hold,
   input  logic [3:0]  ctl_setpoint,
   input  logic [8:0]  write_pointer_gray,
@@ -31,12 +32,16 @@ module praia_align_inserter
   logic hold_space;
   logic read_now;
 
+  // verilator lint_off MULTIDRIVEN
   logic [31:0] hold_data [HOLD_DEPTH];
   logic hold_k [HOLD_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [HOLD_INDEX_WIDTH-1:0] hold_write_index;
   logic [HOLD_INDEX_WIDTH-1:0] hold_read_index;
   logic [3:0] hold_count;
   logic hold_empty;
+  logic [HOLD_DEPTH-1:0] hold_row_write;
+  logic [HOLD_DEPTH-1:0] hold_row_clk;
 
   logic in_frame;
   logic above_setpoint;
@@ -159,10 +164,20 @@ module praia_align_inserter
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (hold_push) begin
-      hold_data[hold_write_index] <= capture_data;
-      hold_k[hold_write_index] <= capture_k;
+  // one gated clock a holding row
+  for (genvar row = 0; row < HOLD_DEPTH; row++) begin : g_hold_row
+    assign hold_row_write[row] = hold_push & (hold_write_index == HOLD_INDEX_WIDTH'(row));
+
+    praia_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (hold_row_write[row]),
+      .test_enable(scan_en),
+      .gated_clk  (hold_row_clk[row])
+    );
+
+    always_ff @(posedge hold_row_clk[row]) begin
+      hold_data[row] <= capture_data;
+      hold_k[row] <= capture_k;
     end
   end
 

@@ -3,6 +3,7 @@ module praia_conn_fsm
 (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       scan_en,
   input  logic       open_good,
   input  logic       open_bad,
   input  logic [3:0] open_rate,
@@ -37,6 +38,10 @@ module praia_conn_fsm
   logic stop_waiting;
   logic response_taken;
   logic connection_broken;
+  logic send_load;
+  logic [7:0] send_type_next;
+  logic [7:0] send_parameter_next;
+  logic send_clk;
 
   // A BREAK is answered in IDLE too, where the called phy of a connection
   // sits. An overflow is not, because it pulses for every dword dropped.
@@ -49,6 +54,46 @@ module praia_conn_fsm
   assign rate_match = sts_conn_3g & (state == CONN_CONNECTED || state == CONN_DONE);
   assign sts_conn_state = state;
 
+  // primitive ordered to the transmitter, in the state machine's priority
+  always_comb begin
+    send_load = 1'b0;
+    send_type_next = PRIM_BREAK;
+    send_parameter_next = 8'h00;
+    if (!phy_stop) begin
+      if (connection_broken) begin
+        send_load = 1'b1;
+      end else if (response_taken) begin
+        send_load = 1'b1;
+        if (rsp_accept) begin
+          send_type_next = PRIM_OPEN_ACCEPT;
+        end else begin
+          send_type_next = PRIM_OPEN_REJECT;
+          send_parameter_next = {4'h0, rsp_reason};
+        end
+      end else if ((state == CONN_CONNECTED || state == CONN_DONE) && close_delivered) begin
+        send_load = 1'b1;
+        send_type_next = PRIM_CLOSE;
+      end
+    end
+  end
+
+  praia_clock_gate u_send_clock_gate (
+    .clk        (core_clk),
+    .enable     (send_load),
+    .test_enable(scan_en),
+    .gated_clk  (send_clk)
+  );
+
+  always_ff @(posedge send_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      send_type <= PRIM_BREAK;
+      send_parameter <= 8'h00;
+    end else begin
+      send_type <= send_type_next;
+      send_parameter <= send_parameter_next;
+    end
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= CONN_IDLE;
@@ -57,14 +102,12 @@ module praia_conn_fsm
       open_outstanding <= 1'b0;
       sts_conn_3g <= 1'b0;
       send_valid <= 1'b0;
-      send_type <= PRIM_BREAK;
-      send_parameter <= 8'h00;
       err_address_frame <= 1'b0;
       err_open_request <= 1'b0;
       err_open_reject <= 1'b0;
       err_break_sent <= 1'b0;
     end else begin
-      send_valid <= 1'b0;
+      send_valid <= send_load;
       err_address_frame <= open_bad | (open_good & ((state != CONN_IDLE) | stop_waiting));
       err_open_request <= request_taken & (req_kind == REQ_OPEN);
       err_open_reject <= 1'b0;
@@ -90,9 +133,6 @@ module praia_conn_fsm
         req_kind <= REQ_BREAK;
         open_outstanding <= 1'b0;
         sts_conn_3g <= 1'b0;
-        send_valid <= 1'b1;
-        send_type <= PRIM_BREAK;
-        send_parameter <= 8'h00;
         err_break_sent <= 1'b1;
       end else begin
         case (state)
@@ -109,16 +149,11 @@ module praia_conn_fsm
           CONN_REQUEST: begin
             if (response_taken) begin
               open_outstanding <= 1'b0;
-              send_valid <= 1'b1;
               if (rsp_accept) begin
                 state <= CONN_CONNECTED;
-                send_type <= PRIM_OPEN_ACCEPT;
-                send_parameter <= 8'h00;
               end else begin
                 state <= CONN_IDLE;
                 sts_conn_3g <= 1'b0;
-                send_type <= PRIM_OPEN_REJECT;
-                send_parameter <= {4'h0, rsp_reason};
                 err_open_reject <= 1'b1;
               end
             end
@@ -128,9 +163,6 @@ module praia_conn_fsm
             if (close_delivered) begin
               state <= CONN_IDLE;
               sts_conn_3g <= 1'b0;
-              send_valid <= 1'b1;
-              send_type <= PRIM_CLOSE;
-              send_parameter <= 8'h00;
             end else if (done_delivered) begin
               state <= CONN_DONE;
             end
@@ -140,9 +172,6 @@ module praia_conn_fsm
             if (close_delivered) begin
               state <= CONN_IDLE;
               sts_conn_3g <= 1'b0;
-              send_valid <= 1'b1;
-              send_type <= PRIM_CLOSE;
-              send_parameter <= 8'h00;
             end
           end
         endcase

@@ -3,6 +3,7 @@ module praia_elastic_buffer
 (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic [31:0] write_data,
   input  logic        write_k,
@@ -51,8 +52,11 @@ module praia_elastic_buffer
   logic break_event;
 
   logic [ERROR_KINDS-1:0] error_pulse;
+  logic [ERROR_KINDS-1:0] error_clk;
+  // verilator lint_off MULTIDRIVEN
   logic [3:0] error_count [ERROR_KINDS];
   logic [3:0] error_gray [ERROR_KINDS];
+  // verilator lint_on MULTIDRIVEN
   logic [4*ERROR_KINDS-1:0] error_gray_flat;
   logic [4*ERROR_KINDS-1:0] error_gray_core_flat;
   logic [3:0] error_count_core [ERROR_KINDS];
@@ -166,18 +170,21 @@ module praia_elastic_buffer
   // rx error counts, carried across as Gray counts
   assign error_pulse = {event_drop, overflow, invalid_dword};
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
-    if (!rx_rst_n) begin
-      for (int i = 0; i < ERROR_KINDS; i++) begin
-        error_count[i] <= '0;
-        error_gray[i] <= '0;
-      end
-    end else begin
-      for (int i = 0; i < ERROR_KINDS; i++) begin
-        if (error_pulse[i]) begin
-          error_count[i] <= error_count[i] + 4'd1;
-          error_gray[i] <= (error_count[i] + 4'd1) ^ ((error_count[i] + 4'd1) >> 1);
-        end
+  for (genvar kind = 0; kind < ERROR_KINDS; kind++) begin : g_error
+    praia_clock_gate u_clock_gate (
+      .clk        (rx_clk),
+      .enable     (error_pulse[kind]),
+      .test_enable(scan_en),
+      .gated_clk  (error_clk[kind])
+    );
+
+    always_ff @(posedge error_clk[kind] or negedge rx_rst_n) begin
+      if (!rx_rst_n) begin
+        error_count[kind] <= '0;
+        error_gray[kind] <= '0;
+      end else begin
+        error_count[kind] <= error_count[kind] + 4'd1;
+        error_gray[kind] <= (error_count[kind] + 4'd1) ^ ((error_count[kind] + 4'd1) >> 1);
       end
     end
   end

@@ -3,6 +3,7 @@ module praia_open_parser
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        read_hold,
   input  logic        dword_valid,
   input  logic        dword_k,
@@ -11,7 +12,9 @@ module praia_open_parser
   input  logic        fields_frozen,
   output logic        open_good,
   output logic        open_bad,
+  // verilator lint_off MULTIDRIVEN
   output logic [63:0] open_address,
+  // verilator lint_on MULTIDRIVEN
   output logic [3:0]  open_rate,
   output logic [3:0]  open_protocol,
   output logic [15:0] open_tag,
@@ -33,6 +36,11 @@ module praia_open_parser
   logic [3:0] frame_type;
   logic [3:0] frame_rate;
   logic frame_good;
+  logic frame_load;
+  logic frame_clk;
+  logic fields_load;
+  logic [2:0] field_write;
+  logic [2:0] field_clk;
 
   assign primitive_type = dword_data[15:8];
   assign is_primitive = dword_valid & dword_k;
@@ -48,8 +56,6 @@ module praia_open_parser
     if (!core_rst_n) begin
       in_address_frame <= 1'b0;
       content_count <= '0;
-      frame_type <= '0;
-      frame_rate <= '0;
       open_good <= 1'b0;
       open_bad <= 1'b0;
     end else if (read_hold) begin
@@ -76,37 +82,70 @@ module praia_open_parser
         if (content_count != 3'd7) begin
           content_count <= content_count + 3'd1;
         end
-        if (content_count == 3'd0) begin
-          frame_type <= dword_data[31:28];
-          frame_rate <= dword_data[23:20];
-        end
       end
     end
   end
 
-  // Request fields stay put while an OPEN request waits for the ring node.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // frame type and rate from the first content dword
+  assign frame_load = ~read_hold & content & (content_count == 3'd0);
+
+  praia_clock_gate u_frame_clock_gate (
+    .clk        (core_clk),
+    .enable     (frame_load),
+    .test_enable(scan_en),
+    .gated_clk  (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      open_address <= '0;
-      open_rate <= '0;
+      frame_type <= '0;
+      frame_rate <= '0;
+    end else begin
+      frame_type <= dword_data[31:28];
+      frame_rate <= dword_data[23:20];
+    end
+  end
+
+  // Request fields stay put while an OPEN request waits for the ring node.
+  // Each of the first three content dwords loads its own fields.
+  assign fields_load = content & ~fields_frozen;
+
+  for (genvar field = 0; field < 3; field++) begin : g_field
+    assign field_write[field] = fields_load & (content_count == 3'(field));
+
+    praia_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (field_write[field]),
+      .test_enable(scan_en),
+      .gated_clk  (field_clk[field])
+    );
+  end
+
+  always_ff @(posedge field_clk[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       open_protocol <= '0;
+      open_rate <= '0;
       open_tag <= '0;
-    end else if (content && !fields_frozen) begin
-      case (content_count)
-        3'd0: begin
-          open_protocol <= dword_data[27:24];
-          open_rate <= dword_data[23:20];
-          open_tag <= dword_data[15:0];
-        end
-        3'd1: begin
-          open_address[63:32] <= dword_data;
-        end
-        3'd2: begin
-          open_address[31:0] <= dword_data;
-        end
-        default: begin
-        end
-      endcase
+    end else begin
+      open_protocol <= dword_data[27:24];
+      open_rate <= dword_data[23:20];
+      open_tag <= dword_data[15:0];
+    end
+  end
+
+  always_ff @(posedge field_clk[1] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      open_address[63:32] <= '0;
+    end else begin
+      open_address[63:32] <= dword_data;
+    end
+  end
+
+  always_ff @(posedge field_clk[2] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      open_address[31:0] <= '0;
+    end else begin
+      open_address[31:0] <= dword_data;
     end
   end
 

@@ -5,9 +5,7 @@ module praia_phy
   input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic [1:0]  quad_id,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
-  // verilator lint_on UNUSEDSIGNAL
 
   input  logic        phy_rx_clk,
   input  logic        phy_rx_lock,
@@ -170,6 +168,7 @@ module praia_phy
   praia_rx_decoder u_rx_decoder (
     .rx_clk       (rx_clk),
     .rx_rst_n     (rx_rst_n),
+    .scan_en      (scan_en),
     .pin_valid    (pin_valid),
     .pin_data     (pin_data),
     .pin_k        (pin_k),
@@ -185,6 +184,7 @@ module praia_phy
   praia_elastic_buffer u_elastic_buffer (
     .rx_clk            (rx_clk),
     .rx_rst_n          (rx_rst_n),
+    .scan_en           (scan_en),
     .write_valid       (write_valid),
     .write_data        (write_data),
     .write_k           (write_k),
@@ -212,6 +212,7 @@ module praia_phy
   praia_align_inserter u_align_inserter (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
+    .scan_en           (scan_en),
     .read_hold         (read_hold),
     .ctl_setpoint      (ctl_setpoint),
     .write_pointer_gray(write_pointer_gray),
@@ -233,6 +234,7 @@ module praia_phy
   praia_open_parser u_open_parser (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .read_hold      (read_hold),
     .dword_valid    (rtr_rx_valid),
     .dword_k        (rtr_rx_k),
@@ -271,6 +273,7 @@ module praia_phy
   praia_conn_fsm u_conn_fsm (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
+    .scan_en          (scan_en),
     .open_good        (open_good),
     .open_bad         (open_bad),
     .open_rate        (req_rate),
@@ -302,6 +305,7 @@ module praia_phy
   praia_tx_scheduler u_tx_scheduler (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .ctl_run       (ctl_run),
     .ctl_rate_3g   (ctl_rate_3g),
     .ctl_link_start(ctl_link_start),

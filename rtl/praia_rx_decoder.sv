@@ -3,6 +3,7 @@ module praia_rx_decoder
 (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
+  input  logic        scan_en,
   input  logic        pin_valid,
   input  logic [31:0] pin_data,
   input  logic [3:0]  pin_k,
@@ -30,6 +31,8 @@ module praia_rx_decoder
   logic in_frame;
   logic frame_is_sof;
   logic [15:0] scrambler;
+  logic scrambler_load;
+  logic scrambler_clk;
 
   logic decoded_valid;
   logic [31:0] decoded_data;
@@ -47,6 +50,10 @@ module praia_rx_decoder
   logic [31:0] crc;
   logic [31:0] last_content;
   logic have_last;
+  logic crc_load;
+  logic crc_clk;
+  logic last_load;
+  logic last_clk;
   logic crc_error;
   logic [7:0] flags;
 
@@ -100,19 +107,35 @@ module praia_rx_decoder
   assign is_break = is_primitive && primitive_type == PRIM_BREAK;
   assign content = is_data & in_frame;
 
-  // frame state and descrambler
+  // frame state
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       in_frame <= 1'b0;
       frame_is_sof <= 1'b0;
-      scrambler <= SCRAMBLER_SEED;
     end else if (is_start) begin
       in_frame <= 1'b1;
       frame_is_sof <= primitive_type == PRIM_SOF;
-      scrambler <= SCRAMBLER_SEED;
     end else if (is_finish) begin
       in_frame <= 1'b0;
-    end else if (content) begin
+    end
+  end
+
+  // descrambler, reseeded by a start primitive and advanced by content
+  assign scrambler_load = is_start | content;
+
+  praia_clock_gate u_scrambler_clock_gate (
+    .clk        (rx_clk),
+    .enable     (scrambler_load),
+    .test_enable(scan_en),
+    .gated_clk  (scrambler_clk)
+  );
+
+  always_ff @(posedge scrambler_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      scrambler <= SCRAMBLER_SEED;
+    end else if (is_start) begin
+      scrambler <= SCRAMBLER_SEED;
+    end else begin
       scrambler <= scrambler_next(scrambler);
     end
   end
@@ -159,18 +182,46 @@ module praia_rx_decoder
   // crc over all content but the last dword, which is held aside
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
-      crc <= CRC_INIT;
-      last_content <= '0;
       have_last <= 1'b0;
     end else if (decoded_start) begin
-      crc <= CRC_INIT;
       have_last <= 1'b0;
     end else if (decoded_content) begin
-      if (have_last) begin
-        crc <= crc32_next(crc, last_content);
-      end
-      last_content <= decoded_data;
       have_last <= 1'b1;
+    end
+  end
+
+  assign crc_load = decoded_start | (decoded_content & have_last);
+  assign last_load = ~decoded_start & decoded_content;
+
+  praia_clock_gate u_crc_clock_gate (
+    .clk        (rx_clk),
+    .enable     (crc_load),
+    .test_enable(scan_en),
+    .gated_clk  (crc_clk)
+  );
+
+  praia_clock_gate u_last_clock_gate (
+    .clk        (rx_clk),
+    .enable     (last_load),
+    .test_enable(scan_en),
+    .gated_clk  (last_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      crc <= CRC_INIT;
+    end else if (decoded_start) begin
+      crc <= CRC_INIT;
+    end else begin
+      crc <= crc32_next(crc, last_content);
+    end
+  end
+
+  always_ff @(posedge last_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      last_content <= '0;
+    end else begin
+      last_content <= decoded_data;
     end
   end
 

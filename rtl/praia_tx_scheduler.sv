@@ -3,6 +3,7 @@ module praia_tx_scheduler
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        ctl_run,
   input  logic        ctl_rate_3g,
   input  logic        ctl_link_start,
@@ -23,8 +24,10 @@ module praia_tx_scheduler
   output logic        rtr_tx_credit
 );
 
+  // verilator lint_off MULTIDRIVEN
   logic [31:0] queue_data [TX_QUEUE_DEPTH];
   logic queue_k [TX_QUEUE_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [3:0] queue_write_pointer;
   logic [3:0] queue_read_pointer;
   logic queue_ready;
@@ -32,8 +35,14 @@ module praia_tx_scheduler
   logic head_k;
   logic [7:0] head_type;
   logic head_content;
+  logic head_start;
+  logic head_end;
   logic in_frame;
   logic [15:0] scrambler;
+  logic scrambler_load;
+  logic scrambler_clk;
+  logic [TX_QUEUE_DEPTH-1:0] queue_row_write;
+  logic [TX_QUEUE_DEPTH-1:0] queue_row_clk;
 
   logic [3:0] credit_owed;
   logic [7:0] rrdy_count;
@@ -43,11 +52,14 @@ module praia_tx_scheduler
   logic primitive_pending;
   logic [7:0] primitive_type;
   logic [7:0] primitive_parameter;
+  logic primitive_clk;
 
   logic enable_next;
   logic slot_phase;
   logic slot;
   logic [10:0] since_align;
+  logic since_align_load;
+  logic since_align_clk;
   logic align_due;
   logic matching;
   logic align_owed;
@@ -111,20 +123,37 @@ module praia_tx_scheduler
   assign head_k = queue_k[queue_read_pointer[2:0]];
   assign head_type = head_data[15:8];
   assign head_content = ~head_k & in_frame;
+  assign head_start = head_k & (head_type == PRIM_SOF || head_type == PRIM_SOAF);
+  assign head_end = head_k & (head_type == PRIM_EOF || head_type == PRIM_EOAF);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       in_frame <= 1'b0;
-      scrambler <= SCRAMBLER_SEED;
     end else if (send_queue) begin
-      if (head_k && (head_type == PRIM_SOF || head_type == PRIM_SOAF)) begin
+      if (head_start) begin
         in_frame <= 1'b1;
-        scrambler <= SCRAMBLER_SEED;
-      end else if (head_k && (head_type == PRIM_EOF || head_type == PRIM_EOAF)) begin
+      end else if (head_end) begin
         in_frame <= 1'b0;
-      end else if (head_content) begin
-        scrambler <= scrambler_next(scrambler);
       end
+    end
+  end
+
+  // A start primitive reseeds and content advances the scrambler. The two
+  // never meet, so the head's k bit picks between them.
+  assign scrambler_load = send_queue & (head_start | head_content);
+
+  praia_clock_gate u_scrambler_clock_gate (
+    .clk        (core_clk),
+    .enable     (scrambler_load),
+    .test_enable(scan_en),
+    .gated_clk  (scrambler_clk)
+  );
+
+  always_ff @(posedge scrambler_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      scrambler <= SCRAMBLER_SEED;
+    end else begin
+      scrambler <= head_k ? SCRAMBLER_SEED : scrambler_next(scrambler);
     end
   end
 
@@ -168,16 +197,28 @@ module praia_tx_scheduler
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_phase <= 1'b1;
-      since_align <= '0;
     end else begin
       slot_phase <= ~(enable_next & slot_phase);
-      if (slot) begin
-        if (slot_is_align) begin
-          since_align <= '0;
-        end else if (!align_due) begin
-          since_align <= since_align + 11'd1;
-        end
-      end
+    end
+  end
+
+  // the count stops at the due slot until an ALIGN goes out
+  assign since_align_load = slot & (slot_is_align | ~align_due);
+
+  praia_clock_gate u_since_align_clock_gate (
+    .clk        (core_clk),
+    .enable     (since_align_load),
+    .test_enable(scan_en),
+    .gated_clk  (since_align_clk)
+  );
+
+  always_ff @(posedge since_align_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      since_align <= '0;
+    end else if (slot_is_align) begin
+      since_align <= '0;
+    end else begin
+      since_align <= since_align + 11'd1;
     end
   end
 
@@ -212,14 +253,27 @@ module praia_tx_scheduler
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       primitive_pending <= 1'b0;
-      primitive_type <= PRIM_BREAK;
-      primitive_parameter <= 8'h00;
     end else if (send_valid) begin
       primitive_pending <= 1'b1;
-      primitive_type <= send_type;
-      primitive_parameter <= send_parameter;
     end else if (send_primitive || !phy_enable) begin
       primitive_pending <= 1'b0;
+    end
+  end
+
+  praia_clock_gate u_primitive_clock_gate (
+    .clk        (core_clk),
+    .enable     (send_valid),
+    .test_enable(scan_en),
+    .gated_clk  (primitive_clk)
+  );
+
+  always_ff @(posedge primitive_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      primitive_type <= PRIM_BREAK;
+      primitive_parameter <= 8'h00;
+    end else begin
+      primitive_type <= send_type;
+      primitive_parameter <= send_parameter;
     end
   end
 
@@ -267,10 +321,20 @@ module praia_tx_scheduler
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (tx_valid) begin
-      queue_data[queue_write_pointer[2:0]] <= tx_data;
-      queue_k[queue_write_pointer[2:0]] <= tx_k;
+  // one gated clock a queue row
+  for (genvar row = 0; row < TX_QUEUE_DEPTH; row++) begin : g_queue_row
+    assign queue_row_write[row] = tx_valid & (queue_write_pointer[2:0] == 3'(row));
+
+    praia_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (queue_row_write[row]),
+      .test_enable(scan_en),
+      .gated_clk  (queue_row_clk[row])
+    );
+
+    always_ff @(posedge queue_row_clk[row]) begin
+      queue_data[row] <= tx_data;
+      queue_k[row] <= tx_k;
     end
   end
 
