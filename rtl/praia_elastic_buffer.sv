@@ -39,7 +39,11 @@ module praia_elastic_buffer
   logic full;
   logic write_accept;
   logic overflow;
+  // verilator lint_off MULTIDRIVEN
   logic [255:0] primitive_flag;
+  // verilator lint_on MULTIDRIVEN
+  logic [15:0] flag_group_write;
+  logic [15:0] flag_group_clk;
 
   logic [1:0] event_memory [EVENT_DEPTH];
   logic [3:0] event_write_pointer;
@@ -87,9 +91,20 @@ module praia_elastic_buffer
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (write_accept) begin
-      primitive_flag[write_pointer[7:0]] <= write_k;
+  // The flag column has one flop a row, so a gate serves a group of sixteen
+  // rows and the low address bits still pick the row within it.
+  for (genvar group = 0; group < 16; group++) begin : g_flag_group
+    assign flag_group_write[group] = write_accept & (write_pointer[7:4] == 4'(group));
+
+    praia_clock_gate u_clock_gate (
+      .clk        (rx_clk),
+      .enable     (flag_group_write[group]),
+      .test_enable(scan_en),
+      .gated_clk  (flag_group_clk[group])
+    );
+
+    always_ff @(posedge flag_group_clk[group]) begin
+      primitive_flag[{4'(group), write_pointer[3:0]}] <= write_k;
     end
   end
 
