@@ -23,6 +23,7 @@ module praia_align_inserter
 );
 
   logic [8:0] read_pointer;
+  logic read_pointer_clk;
   logic read_issued;
   logic read_k_stage;
   logic [31:0] capture_data;
@@ -76,22 +77,35 @@ module praia_align_inserter
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_pointer <= '0;
-      read_pointer_gray <= '0;
       read_issued <= 1'b0;
       capture_valid <= 1'b0;
     end else if (read_hold) begin
-      read_pointer <= '0;
-      read_pointer_gray <= '0;
       read_issued <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      if (read_now) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_pointer_gray <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
-      end
       read_issued <= read_now;
       capture_valid <= read_issued;
+    end
+  end
+
+  // read pointer, cleared while the read side is held
+  praia_clock_gate u_read_pointer_clock_gate (
+    .clk        (core_clk),
+    .enable     (read_hold | read_now),
+    .test_enable(scan_en),
+    .gated_clk  (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+    end else if (read_hold) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+    end else begin
+      read_pointer <= read_pointer + 9'd1;
+      read_pointer_gray <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
     end
   end
 

@@ -34,6 +34,7 @@ module praia_elastic_buffer
 
   logic [8:0] write_pointer;
   logic [8:0] write_gray;
+  logic write_clk;
   logic [8:0] read_gray_rx;
   logic [8:0] read_pointer_rx;
   logic full;
@@ -45,9 +46,14 @@ module praia_elastic_buffer
   logic [15:0] flag_group_write;
   logic [15:0] flag_group_clk;
 
+  // verilator lint_off MULTIDRIVEN
   logic [1:0] event_memory [EVENT_DEPTH];
+  // verilator lint_on MULTIDRIVEN
+  logic [EVENT_DEPTH-1:0] event_row_write;
+  logic [EVENT_DEPTH-1:0] event_row_clk;
   logic [3:0] event_write_pointer;
   logic [3:0] event_write_gray;
+  logic event_write_clk;
   logic [3:0] event_read_gray_rx;
   logic [3:0] event_read_pointer_rx;
   logic event_full;
@@ -69,6 +75,7 @@ module praia_elastic_buffer
   logic [3:0] event_write_gray_core;
   logic [3:0] event_read_pointer;
   logic [3:0] event_read_gray;
+  logic event_read_clk;
   logic event_ready;
   logic [1:0] event_head;
 
@@ -81,11 +88,18 @@ module praia_elastic_buffer
   assign write_accept = write_valid & ~full & ~(write_mark & event_full);
   assign overflow = write_valid & full;
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+  praia_clock_gate u_write_clock_gate (
+    .clk        (rx_clk),
+    .enable     (write_accept),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_pointer <= '0;
       write_gray <= '0;
-    end else if (write_accept) begin
+    end else begin
       write_pointer <= write_pointer + 9'd1;
       write_gray <= (write_pointer + 9'd1) ^ ((write_pointer + 9'd1) >> 1);
     end
@@ -151,19 +165,36 @@ module praia_elastic_buffer
   assign event_accept = event_valid & ~event_full & ~(break_event & full);
   assign event_drop = event_valid & event_full;
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+  praia_clock_gate u_event_write_clock_gate (
+    .clk        (rx_clk),
+    .enable     (event_accept),
+    .test_enable(scan_en),
+    .gated_clk  (event_write_clk)
+  );
+
+  always_ff @(posedge event_write_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       event_write_pointer <= '0;
       event_write_gray <= '0;
-    end else if (event_accept) begin
+    end else begin
       event_write_pointer <= event_write_pointer + 4'd1;
       event_write_gray <= (event_write_pointer + 4'd1) ^ ((event_write_pointer + 4'd1) >> 1);
     end
   end
 
-  always_ff @(posedge rx_clk) begin
-    if (event_accept) begin
-      event_memory[event_write_pointer[2:0]] <= event_code;
+  // one gated clock an event word
+  for (genvar row = 0; row < EVENT_DEPTH; row++) begin : g_event_row
+    assign event_row_write[row] = event_accept & (event_write_pointer[2:0] == 3'(row));
+
+    praia_clock_gate u_clock_gate (
+      .clk        (rx_clk),
+      .enable     (event_row_write[row]),
+      .test_enable(scan_en),
+      .gated_clk  (event_row_clk[row])
+    );
+
+    always_ff @(posedge event_row_clk[row]) begin
+      event_memory[row] <= event_code;
     end
   end
 
@@ -262,24 +293,37 @@ module praia_elastic_buffer
   assign event_ready = (event_write_gray_core != event_read_gray) & ~read_hold;
   assign event_head = event_memory[event_read_pointer[2:0]];
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // read pointer, cleared while the read side is held
+  praia_clock_gate u_event_read_clock_gate (
+    .clk        (core_clk),
+    .enable     (read_hold | event_ready),
+    .test_enable(scan_en),
+    .gated_clk  (event_read_clk)
+  );
+
+  always_ff @(posedge event_read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       event_read_pointer <= '0;
       event_read_gray <= '0;
+    end else if (read_hold) begin
+      event_read_pointer <= '0;
+      event_read_gray <= '0;
+    end else begin
+      event_read_pointer <= event_read_pointer + 4'd1;
+      event_read_gray <= (event_read_pointer + 4'd1) ^ ((event_read_pointer + 4'd1) >> 1);
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       rtr_rx_event <= EVENT_NONE;
       break_received <= 1'b0;
       err_nak_received <= 1'b0;
     end else if (read_hold) begin
-      event_read_pointer <= '0;
-      event_read_gray <= '0;
       rtr_rx_event <= EVENT_NONE;
       break_received <= 1'b0;
       err_nak_received <= 1'b0;
     end else begin
-      if (event_ready) begin
-        event_read_pointer <= event_read_pointer + 4'd1;
-        event_read_gray <= (event_read_pointer + 4'd1) ^ ((event_read_pointer + 4'd1) >> 1);
-      end
       if (event_ready && event_head != EVENT_CODE_BREAK) begin
         rtr_rx_event <= event_head;
       end else begin
