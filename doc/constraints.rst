@@ -68,6 +68,19 @@ pins straight to the core and hclk registers and holds the rx-side resets
 released, so the pins' release is timed against ``scan_clk`` (see Shift
 timing below) and recovery and removal are checked in both modes.
 
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Each phy clocks its wide register banks through their own ``praia_clock_gate``
+instead of giving every flop an enable: 22 gates on ``core_clk`` (transmit
+queue rows, holding FIFO rows, request fields and others) and 32 on the
+recovered clock behind the rx gate (flag column groups, event words, CRC and
+others). No constraint names them. A gated clock is timed as the clock of its
+source, so each register still sees exactly one clock, and each gate's enable
+is checked at the gate's clock pin by the cell's setup and hold arcs. The
+gates' test enable is ``scan_en``, so in ``shift`` they are held open and
+``scan_clk`` reaches those banks through them as well.
+
 Port budgets
 ------------
 
