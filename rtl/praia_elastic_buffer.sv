@@ -49,6 +49,7 @@ module praia_elastic_buffer
   // verilator lint_off MULTIDRIVEN
   logic [1:0] event_memory [EVENT_DEPTH];
   // verilator lint_on MULTIDRIVEN
+  logic [1:0] event_words [EVENT_DEPTH];
   logic [EVENT_DEPTH-1:0] event_row_write;
   logic [EVENT_DEPTH-1:0] event_row_clk;
   logic [3:0] event_write_pointer;
@@ -291,7 +292,9 @@ module praia_elastic_buffer
   );
 
   assign event_ready = (event_write_gray_core != event_read_gray) & ~read_hold;
-  assign event_head = event_memory[event_read_pointer[2:0]];
+  // event words are read through a copy, each having its own write clock
+  assign event_words = event_memory;
+  assign event_head = event_words[event_read_pointer[2:0]];
 
   // read pointer, cleared while the read side is held
   praia_clock_gate u_event_read_clock_gate (
