@@ -119,7 +119,11 @@ module praia_elastic_buffer
     );
 
     always_ff @(posedge flag_group_clk[group]) begin
-      primitive_flag[{4'(group), write_pointer[3:0]}] <= write_k;
+      for (int row = 0; row < 16; row++) begin
+        if (write_pointer[3:0] == 4'(row)) begin
+          primitive_flag[16 * group + row] <= write_k;
+        end
+      end
     end
   end
 
