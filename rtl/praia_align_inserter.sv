@@ -35,10 +35,9 @@ module praia_align_inserter
 
   // verilator lint_off MULTIDRIVEN
   logic [31:0] hold_data [HOLD_DEPTH];
-  logic hold_k [HOLD_DEPTH];
+  logic [HOLD_DEPTH-1:0] hold_k;
   // verilator lint_on MULTIDRIVEN
   logic [31:0] hold_rows [HOLD_DEPTH];
-  logic hold_row_k [HOLD_DEPTH];
   logic [HOLD_INDEX_WIDTH-1:0] hold_write_index;
   logic [HOLD_INDEX_WIDTH-1:0] hold_read_index;
   logic [3:0] hold_count;
@@ -123,7 +122,7 @@ module praia_align_inserter
   assign hold_empty = hold_count == 4'd0;
   assign capture_keep = capture_valid & ~(~capture_k & ~in_frame & above_setpoint);
   assign head_data = hold_empty ? capture_data : hold_rows[hold_read_index];
-  assign head_k = hold_empty ? capture_k : hold_row_k[hold_read_index];
+  assign head_k = hold_empty ? capture_k : hold_k[hold_read_index];
   assign head_valid = ~hold_empty | capture_keep;
   assign head_mark = head_k & head_data[FLAG_BREAK_MARK];
 
@@ -182,7 +181,6 @@ module praia_align_inserter
 
   // one gated clock a holding row, read through a copy as in the transmit queue
   assign hold_rows = hold_data;
-  assign hold_row_k = hold_k;
 
   for (genvar row = 0; row < HOLD_DEPTH; row++) begin : g_hold_row
     assign hold_row_write[row] = hold_push & (hold_write_index == HOLD_INDEX_WIDTH'(row));

@@ -26,10 +26,9 @@ module praia_tx_scheduler
 
   // verilator lint_off MULTIDRIVEN
   logic [31:0] queue_data [TX_QUEUE_DEPTH];
-  logic queue_k [TX_QUEUE_DEPTH];
+  logic [TX_QUEUE_DEPTH-1:0] queue_k;
   // verilator lint_on MULTIDRIVEN
   logic [31:0] queue_rows [TX_QUEUE_DEPTH];
-  logic queue_row_k [TX_QUEUE_DEPTH];
   logic [3:0] queue_write_pointer;
   logic [3:0] queue_read_pointer;
   logic queue_ready;
@@ -124,11 +123,10 @@ module praia_tx_scheduler
   // of the whole queue, so that no tool infers a memory written on several
   // clocks.
   assign queue_rows = queue_data;
-  assign queue_row_k = queue_k;
 
   // queue head and scrambler
   assign head_data = queue_rows[queue_read_pointer[2:0]];
-  assign head_k = queue_row_k[queue_read_pointer[2:0]];
+  assign head_k = queue_k[queue_read_pointer[2:0]];
   assign head_type = head_data[15:8];
   assign head_content = ~head_k & in_frame;
   assign head_start = head_k & (head_type == PRIM_SOF || head_type == PRIM_SOAF);
