@@ -3,6 +3,7 @@ module praia_align_inserter
 (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        read_hold,
   input  logic [3:0]  ctl_setpoint,
   input  logic [8:0]  write_pointer_gray,
@@ -22,6 +23,7 @@ module praia_align_inserter
 );
 
   logic [8:0] read_pointer;
+  logic read_pointer_clk;
   logic read_issued;
   logic read_k_stage;
   logic [31:0] capture_data;
@@ -31,12 +33,17 @@ module praia_align_inserter
   logic hold_space;
   logic read_now;
 
+  // verilator lint_off MULTIDRIVEN
   logic [31:0] hold_data [HOLD_DEPTH];
-  logic hold_k [HOLD_DEPTH];
+  logic [HOLD_DEPTH-1:0] hold_k;
+  // verilator lint_on MULTIDRIVEN
+  logic [31:0] hold_rows [HOLD_DEPTH];
   logic [HOLD_INDEX_WIDTH-1:0] hold_write_index;
   logic [HOLD_INDEX_WIDTH-1:0] hold_read_index;
   logic [3:0] hold_count;
   logic hold_empty;
+  logic [HOLD_DEPTH-1:0] hold_row_write;
+  logic [HOLD_DEPTH-1:0] hold_row_clk;
 
   logic in_frame;
   logic above_setpoint;
@@ -71,22 +78,35 @@ module praia_align_inserter
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      read_pointer <= '0;
-      read_pointer_gray <= '0;
       read_issued <= 1'b0;
       capture_valid <= 1'b0;
     end else if (read_hold) begin
-      read_pointer <= '0;
-      read_pointer_gray <= '0;
       read_issued <= 1'b0;
       capture_valid <= 1'b0;
     end else begin
-      if (read_now) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_pointer_gray <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
-      end
       read_issued <= read_now;
       capture_valid <= read_issued;
+    end
+  end
+
+  // read pointer, cleared while the read side is held
+  praia_clock_gate u_read_pointer_clock_gate (
+    .clk        (core_clk),
+    .enable     (read_hold | read_now),
+    .test_enable(scan_en),
+    .gated_clk  (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+    end else if (read_hold) begin
+      read_pointer <= '0;
+      read_pointer_gray <= '0;
+    end else begin
+      read_pointer <= read_pointer + 9'd1;
+      read_pointer_gray <= (read_pointer + 9'd1) ^ ((read_pointer + 9'd1) >> 1);
     end
   end
 
@@ -101,7 +121,7 @@ module praia_align_inserter
   assign deliver = ~read_hold & ((credit_count != 5'd0) | credit_in);
   assign hold_empty = hold_count == 4'd0;
   assign capture_keep = capture_valid & ~(~capture_k & ~in_frame & above_setpoint);
-  assign head_data = hold_empty ? capture_data : hold_data[hold_read_index];
+  assign head_data = hold_empty ? capture_data : hold_rows[hold_read_index];
   assign head_k = hold_empty ? capture_k : hold_k[hold_read_index];
   assign head_valid = ~hold_empty | capture_keep;
   assign head_mark = head_k & head_data[FLAG_BREAK_MARK];
@@ -159,10 +179,22 @@ module praia_align_inserter
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (hold_push) begin
-      hold_data[hold_write_index] <= capture_data;
-      hold_k[hold_write_index] <= capture_k;
+  // one gated clock a holding row, read through a copy as in the transmit queue
+  assign hold_rows = hold_data;
+
+  for (genvar row = 0; row < HOLD_DEPTH; row++) begin : g_hold_row
+    assign hold_row_write[row] = hold_push & (hold_write_index == HOLD_INDEX_WIDTH'(row));
+
+    praia_clock_gate u_clock_gate (
+      .clk        (core_clk),
+      .enable     (hold_row_write[row]),
+      .test_enable(scan_en),
+      .gated_clk  (hold_row_clk[row])
+    );
+
+    always_ff @(posedge hold_row_clk[row]) begin
+      hold_data[row] <= capture_data;
+      hold_k[row] <= capture_k;
     end
   end
 
