@@ -149,6 +149,49 @@ if {[llength $partitions] == 0} {
             lappend tree_nets [[$driver getNet] getName]
         }
     }
+    # a listed net's tree stops at a clock gate, so each bank gate's own net is listed too; the tree builder
+    # does not balance a gate's branch against its neighbours, so the registers free of a gate move to a branch
+    # of their own, which takes delay stages below until they come level with the gated ones
+    set free_branches {}
+    foreach net_name $tree_nets {
+        set net [$block findNet $net_name]
+        set gates {}
+        set free {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
+                lappend gates $iterm
+            } else {
+                lappend free $iterm
+            }
+        }
+        if {[llength $gates] == 0 || [llength $free] == 0} {
+            continue
+        }
+        set driver [[output_iterm $net] getInst]
+        set x [microns [lindex [$driver getLocation] 0]]
+        set row [expr {int(round([microns [lindex [$driver getLocation] 1]] / $row_height)) + 1}]
+        set branch [new_clock_buffer ${net_name}_free $tap_buffer $net $x $row]
+        foreach iterm $free {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+        lappend free_branches [list $net_name $branch $free $x $row]
+        puts "tree: [llength $free] registers of $net_name on a branch beside [llength $gates] bank gates"
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $clock_gate_cell} {
+            set gated_net [[[$inst findITerm CLK] getNet] getName]
+            if {$gated_net in $tree_nets} {
+                lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+            }
+        }
+    }
+    foreach entry $free_branches {
+        lappend tree_nets [[lindex $entry 1] getName]
+    }
     clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 
     # in shift the hclk mux takes the core clock; from the west tree's root its registers come out level with
@@ -226,7 +269,63 @@ if {[llength $partitions] == 0} {
     for {set row [expr {$street_row - 2 * [llength $street_nets] - 1}]} {$row > $street_row - 40} {incr row -1} {
         lappend places [list $west_x $row]
     }
-    add_delay [[$block findInst core_tap_west] findITerm X] $west_sinks $register_target core_delay_west $places
+    # registers below a clock, the gated ones counted through their gate
+    proc registers_below {root_name gated} {
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set pin [$inst findITerm CLK]
+            if {$pin eq "NULL" || [[$inst getMaster] getName] eq $::clock_gate_cell} {
+                continue
+            }
+            set iterm $pin
+            set through_gate 0
+            for {set depth 0} {$depth < 30} {incr depth} {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    break
+                }
+                if {[$net getName] eq $root_name} {
+                    if {$through_gate == $gated} {
+                        lappend found $pin
+                    }
+                    break
+                }
+                set driver [output_iterm $net]
+                if {$driver eq ""} {
+                    break
+                }
+                set owner [$driver getInst]
+                if {[[$owner getMaster] getName] eq $::clock_gate_cell} {
+                    set through_gate 1
+                    set iterm [$owner findITerm CLK]
+                } elseif {[$owner findITerm A] ne "NULL"} {
+                    set iterm [$owner findITerm A]
+                } else {
+                    break
+                }
+            }
+        }
+        return $found
+    }
+    set west_name [$west_tap getName]
+    set west_registers [registers_below $west_name 1]
+    if {[llength $west_registers] == 0} {
+        set west_registers $west_sinks
+    }
+    add_delay [[$block findInst core_tap_west] findITerm X] $west_registers $register_target core_delay_west $places
+    foreach entry $free_branches {
+        lassign $entry net_name branch free x row
+        set gated [registers_below $net_name 1]
+        if {[llength $gated] == 0} {
+            continue
+        }
+        set target [expr {$net_name eq $west_name ? $register_target : [mean_arrival $gated]}]
+        set places {}
+        for {set step 1} {$step < 30} {incr step} {
+            lappend places [list $x [expr {$row + $step}]]
+        }
+        add_delay [output_iterm $branch] $free $target ${net_name}_free_delay $places
+    }
     set places {}
     for {set row [expr {$street_row + 1}]} {$row < $street_row + 30} {incr row} {
         lappend places [list $east_x $row]

@@ -192,6 +192,18 @@ if {[llength $street_pins] > 0} {
             [expr {round($right * $dbu)}] [expr {round(($street_top - $street_edge_clearance) * $dbu)}]
     }
 
+    # in the pin gap the partition's wires keep off Metal5 above and below the pins' own track, so that the top
+    # can pass one pin to reach the next from either side; a partition wire that rose there closed the street to
+    # the top's core clock from the east
+    set pin_track [expr {($street_bottom + $street_top) / 2.0}]
+    foreach band [list [list [expr {$street_bottom + $street_edge_clearance}] [expr {$pin_track - 0.84}]] \
+                       [list [expr {$pin_track + 0.84}] [expr {$street_top - $street_edge_clearance}]]] {
+        lassign $band bottom top
+        odb::dbObstruction_create $block $metal5 \
+            [expr {round(($street_middle - $pin_gap) * $dbu)}] [expr {round($bottom * $dbu)}] \
+            [expr {round(($street_middle + $pin_gap) * $dbu)}] [expr {round($top * $dbu)}]
+    }
+
     # street pins at the centre, side by side on Metal5
     set pin_index 0
     foreach name $street_pins {

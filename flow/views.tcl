@@ -58,7 +58,8 @@ switch $view {
                 }
             }
         }
-        write_abstract_lef [file join $folder $::level.lef]
+        # shapes grow only a little to merge, or the wires beside the street close it over the pins
+        write_abstract_lef -bloat_factor 2 [file join $folder $::level.lef]
     }
     netlist {
         read_corner_libraries slow
