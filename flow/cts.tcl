@@ -141,6 +141,29 @@ if {[llength $partitions] == 0} {
     }
     set east_sinks [lmap entry $east_sinks {lindex $entry 0}]
 
+    # a bank gate stands at the centre of its registers, since the placer, which sees no clock, left one 1.2 ns
+    # of wire from its flops
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count > 0} {
+            $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+        }
+    }
+    detailed_placement
+
     # the top's own tree below the west tap, and hclk's below its mux
     set tree_nets [list [$west_tap getName]]
     foreach iterm [[[$block findBTerm hclk] getNet] getITerms] {

@@ -304,8 +304,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
             set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
             [$latch findITerm Q] connect $net
+            # beside the launching flop, whose clock it shares; halfway to a far capture flop it drew that clock
+            # net across the die
             lassign [centre $launch] launch_x launch_y
-            $latch setLocation {*}[off_street [expr {($launch_x + $x) / 2.0}] [expr {($launch_y + $y) / 2.0}] $latch_master]
+            $latch setLocation {*}[off_street $launch_x $launch_y $latch_master]
             $latch setPlacementStatus PLACED
             incr lockups
         }
