@@ -21,7 +21,9 @@ set_max_fanout $max_fanout [current_design]
 repair_design
 
 # tie cells shared: the loads of each master in groups of at most the fanout limit, each load within tie_reach of the
-# group's first one, on the tie of that load, which moves to the group's centre
+# group's first one, on the tie of that load, which moves to the group's centre; memory pins share only among
+# themselves and closer, because their small gate area let a 40 um Metal2 wire along the pin row break the antenna
+# rule (ratio 216 against 200)
 proc share_ties {master_name} {
     set block [ord::get_db_block]
     set loads {}
@@ -40,12 +42,13 @@ proc share_ties {master_name} {
                 if {!$found} {
                     lassign [[$iterm getInst] getLocation] x y
                 }
-                lappend loads [list $iterm $x $y]
+                lappend loads [list $iterm $x $y [[[$iterm getInst] getMaster] isBlock]]
             }
         }
     }
     set loads [lsort -integer -index 1 [lsort -integer -index 2 $loads]]
     set reach [dbu $::tie_reach]
+    set memory_reach [dbu $::tie_reach_memory]
     set taken [dict create]
     set ties 0
     set removed 0
@@ -53,15 +56,16 @@ proc share_ties {master_name} {
         if {[dict exists $taken $first]} {
             continue
         }
-        lassign [lindex $loads $first] seed seed_x seed_y
+        lassign [lindex $loads $first] seed seed_x seed_y seed_memory
+        set limit [expr {$seed_memory ? $memory_reach : $reach}]
         set near {}
         for {set other [expr {$first + 1}]} {$other < [llength $loads]} {incr other} {
-            lassign [lindex $loads $other] iterm x y
+            lassign [lindex $loads $other] iterm x y memory
             if {$x - $seed_x > $reach} {
                 break
             }
             set distance [expr {abs($x - $seed_x) + abs($y - $seed_y)}]
-            if {$distance <= $reach && ![dict exists $taken $other]} {
+            if {$distance <= $limit && $memory == $seed_memory && ![dict exists $taken $other]} {
                 lappend near [list $other $distance]
             }
         }

@@ -111,3 +111,13 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset asserts asynchronously and releases through reset synchronizers at the top and in each partition; the hclk side watches it through its own"
+
+# outline of release 2.0, derived at 53% and 54% by scripts/outline.py
+[[goal]]
+figure = "die_area_um2"
+max = 8242965
+
+# the tile's power on the workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 400

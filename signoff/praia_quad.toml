@@ -124,3 +124,8 @@ reason = "the core reset into the partition's reset synchronizer, and the stop a
 scheme = "static"
 from = ["quad_id"]
 reason = "tied at the top"
+
+# outline of release 2.0, derived at 53% and 54% by scripts/outline.py
+[[goal]]
+figure = "die_area_um2"
+max = 1885852

@@ -1,10 +1,10 @@
 # outline: west end, four partitions with channels between them, east column
-set die_width 6574.08
-set die_height 1315.44
+set die_width 6413.76
+set die_height 1285.20
 # the partitions abut both long edges, so the core is the whole die
 set core_margin_x 0.0
 set core_margin_y 0.0
-set west_end_width 468.48
+set west_end_width 425.28
 set channel_width 30.0
 set east_column_limit 30.0
 # the ring's closure is the only logic beside the west end
@@ -23,7 +23,8 @@ set partition_halo 2.0
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set sram_orientation MX
 set sram_pin_edge north
-set sram_west_gap 20.0
+# the west end is only 8.6 um wider than the memory and its halo, so the memory stands 2.4 um from the die edge
+set sram_west_gap 2.4
 set sram_south_gap 10.0
 set sram_halo 6.0
 
@@ -84,6 +85,7 @@ set place_density 0.70
 set max_fanout 8
 # a shared tie cell holds loads within this distance of each other, so that its net stays short
 set tie_reach 40.0
+set tie_reach_memory 12.0
 set port_buffer sg13g2_buf_2
 set routing_layers Metal2-TopMetal1
 set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -108,8 +110,8 @@ set clock_root_row 3
 set core_clock_target 4.0
 # from the partition's centre pin to its registers, on its extracted wires at the slow corner
 set partition_clock_insertion {
-    core_clk {1.57 1.69}
-    rx_clk_* {1.44 1.73}
+    core_clk {1.50 1.72}
+    rx_clk_* {1.33 1.82}
 }
 
 # repair after the tree

@@ -1,8 +1,8 @@
 # outline
 # one row at the top and bottom, and whole sites at the sides, which keep the cells' pins on the Metal2 and
 # Metal4 tracks
-set die_width 1496.64
-set die_height 1315.44
+set die_width 1467.36
+set die_height 1285.20
 set core_margin_x 5.28
 set core_margin_y 3.78
 
@@ -63,6 +63,7 @@ set place_density 0.62
 set max_fanout 8
 # a shared tie cell holds loads within this distance of each other, so that its net stays short
 set tie_reach 40.0
+set tie_reach_memory 12.0
 set port_buffer sg13g2_buf_2
 set routing_layers Metal2-Metal5
 
