@@ -71,15 +71,65 @@ timing below) and recovery and removal are checked in both modes.
 Bank clock gates
 ~~~~~~~~~~~~~~~~
 
-Each phy clocks its wide register banks through their own ``praia_clock_gate``
-instead of giving every flop an enable: 22 gates on ``core_clk`` (transmit
-queue rows, holding FIFO rows, request fields and others) and 32 on the
-recovered clock behind the rx gate (flag column groups, event words, CRC and
-others). No constraint names them. A gated clock is timed as the clock of its
-source, so each register still sees exactly one clock, and each gate's enable
-is checked at the gate's clock pin by the cell's setup and hold arcs. The
-gates' test enable is ``scan_en``, so in ``shift`` they are held open and
-``scan_clk`` reaches those banks through them as well.
+Wide register banks with a load enable are clocked through their own
+``praia_clock_gate`` (sg13g2_slgcp_1) instead of giving every flop an enable
+multiplexer. No constraint names them.
+
+.. list-table:: Bank clock gates
+   :header-rows: 1
+
+   * - Place
+     - Gates
+     - Source clock
+     - Banks
+   * - each phy
+     - 22
+     - ``core_clk``
+     - transmit queue rows, holding FIFO rows, OPEN request fields and frame
+       type, read pointer, event read pointer, send register, transmit
+       scrambler, primitive register, ALIGN timer
+   * - each phy
+     - 32
+     - ``rx_clk_N``, behind the rx gate
+     - flag column groups of 16 rows, event words, write pointer, event write
+       pointer, error counts, CRC, last dword, descrambler
+   * - ring node, each partition
+     - 64
+     - ``core_clk``
+     - one for each error pre-counter, enabled by its event or its flush
+   * - top
+     - 80
+     - ``core_clk``
+     - open arbiter request table (48) and request pins, restart sequencer
+       stop counts (16), RUN, RATE and IRQ_ENABLE, error counter increment
+       queue (8), access and last-write registers, AHB request and read data
+   * - top
+     - 3
+     - ``hclk``
+     - AHB address, read data and transfer registers
+
+A partition thus holds 280 bank gates and the top 83. A gated clock is timed
+as the clock of its source, so each register still sees exactly one clock.
+The cell's Liberty gives its ``GATE`` pin setup and hold arcs to the rising
+edge at its ``CLK`` pin, and the timer checks each enable there as it checks a
+flop's D pin, in both modes and at every corner, with the clock's uncertainty
+and the derates. No ``set_clock_gating_check`` is used. The test
+enable ``SCE`` of every bank gate is ``scan_en``, which case analysis holds at
+0 in ``func`` and at 1 in ``shift``, so it is never timed. In ``shift`` it
+holds every bank gate open, and ``scan_clk`` reaches those banks through
+them as well. The enables are still checked there, against ``scan_clk``.
+
+Before the core tree is built, the top's ``core_clk`` registers are timed
+with the tree's planned insertion of 4.0 ns on their clock pins (*PRAIA-LL
+specification*, section Placed timing). The flow sets the ``CLK`` pin of each
+of the top's ``core_clk`` bank gates 0.4 ns earlier, at 3.6 ns, because a
+gate sits one subtree above its registers (at most 32 registers under two
+levels of leaf buffers). Without it the gate's pin would stand at the ideal
+edge, 4 ns ahead of the registers that launch its enable, and every enable
+would be timed 4 ns short. The partition's budgets count from the registers'
+mean arrival, so it needs no planned insertion, and its gates and registers
+share the ideal edge until the tree is built. Once the tree is built, the
+clocks are propagated and each check uses the gate's own arrival.
 
 Port budgets
 ------------
