@@ -175,6 +175,53 @@ Ports during reset
 The recovered clocks, ``core_clk`` and ``hclk`` may run or stop during
 either reset.
 
+Gated register banks
+~~~~~~~~~~~~~~~~~~~~
+
+Wide register banks are clocked through bank clock gates (*PRAIA-LL timing
+constraints*, section Bank clock gates). A gate passes an edge only in a cycle
+in which its enable is high, so it is closed whenever its bank does not load.
+The gate itself has no reset.
+
+Every gated register that has a reset keeps its asynchronous reset, on the
+reset of its domain, so a reset clears it whether its gate is open or not.
+The data rows of the transmit queue, the holding FIFO, the flag column, the
+event words and the AHB transfer registers have no reset, because they are
+read only behind pointers, counts or a handshake that are reset. After a
+reset each bank is next clocked in the first cycle in which its enable is
+high.
+
+SETPOINT (4 after reset) and the open arbiter's round-robin pointer stay on
+the ungated core clock, because their reset values are not zero. In silicon
+the asynchronous reset sets them in either case. A two-state simulation that
+holds the reset low from time zero, however, gives the reset no edge, and a
+gated copy would keep 0 until its first load. On the ungated clock they take
+their reset values at the first clock edge. The phys' scramblers, CRC, send
+register and primitive register also reset to values that are not zero
+behind their gates, but each is loaded before it is used. The scramblers and
+the CRC are loaded at every start primitive, and the send and primitive
+registers with every primitive that they hold.
+
+The receive banks' gates take the gated recovered clock, behind the phy's rx
+gate. While a stop or a core reset holds the rx gate closed they see no edge,
+and no receive bank changes but by its reset. The receive-domain reset clears
+the write pointer, the event write pointer, the error counts, the CRC, the
+last dword and the descrambler without a clock. The flag column and the event
+words keep stale contents, which lie behind the cleared pointers and are
+written again before they are read. When the rx gate opens, the domain stays in reset
+for two gated edges, and every receive bank's enable stays low during them,
+because each comes from a register of that domain (the pin registers among
+them) that is still in reset.
+
+On the core side a stop holds the read side synchronously (see Stop order
+below). The read pointer and the event read pointer are cleared by that hold
+on core clock edges, so their gates are enabled by the hold as well as by a
+read and stay open while the read side is held. The holding FIFO's rows are
+not cleared, but their indices and count are, so nothing in them is read.
+The transmit queue keeps running through a stop. At the top a stop reaches
+STOP_COUNT through the phy's STATUS message, which opens the gate of that
+phy's row for the one cycle in which the count is added.
+
 Stop and restart
 ----------------
 
