@@ -299,8 +299,8 @@ Core clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``core_clk`` and ``core_rst_n`` enter at the west end and must reach 16 read
-ports spread over 5.7 mm. Each partition reserves a street of 15.12 um (four
-rows, 650.16 to 665.28 um) at mid-height, which holds no cells and no supply
+ports spread over 5.6 mm. Each partition reserves a street of 15.12 um (four
+rows, 635.04 to 650.16 um) at mid-height, which holds no cells and no supply
 vias. Its Metal5 belongs to the top, except within 24 um of the partition's
 centre, where the partition wires its street pins (``core_clk``,
 ``core_rst_n``, ``scan_en`` and ``test_mode``). The four pins sit side by side
@@ -652,7 +652,7 @@ path crosses a partition boundary. Message formats and timing are given in
 Floorplan
 ---------
 
-The die is a strip of 5.00 : 1. From west to east it holds the west end (top
+The die is a strip of 4.99 : 1. From west to east it holds the west end (top
 logic, error memory, AHB-Lite port and clock root), partition 0, a channel,
 partition 1, a channel, partition 2, a channel, partition 3 and the east
 column. The partitions abut the north and south die edges, so their north
@@ -669,27 +669,27 @@ and outline`_ and is fixed at `RTL freeze`_.
    * - Item
      - Size
    * - die
-     - 6,574.08 x 1,315.44 um
+     - 6,413.76 x 1,285.20 um
    * - west end
-     - 468.48 um wide
+     - 425.28 um wide
    * - partition
-     - 1,496.64 x 1,315.44 um
+     - 1,467.36 x 1,285.20 um
    * - partition core
-     - 1,486.08 x 1,307.88 um (346 rows)
+     - 1,456.80 x 1,277.64 um (338 rows)
    * - partition core margins
      - 3.78 um (one row) south and north, 5.28 um west and east
    * - channels (3) and east column
      - 29.76 um wide each
    * - phy slice
-     - 371.52 um of the partition's core width
+     - 364.20 um of the partition's core width
    * - 2P memory column (turned)
      - 136.97 x 702.83 um
    * - slice logic column
-     - about 218 um
+     - about 211 um
    * - street
-     - 15.12 um at mid-height, 650.16 to 665.28 um
+     - 15.12 um at mid-height, 635.04 to 650.16 um
    * - 1P memory, west end's south corner (MX)
-     - 416.64 x 118.78 um, 20 um from the west edge and 10 um from the south
+     - 416.64 x 118.78 um, 2.4 um from the west edge and 10 um from the south
        edge
 
 The top has no core margin, since the partitions reach the die edges. The
@@ -698,7 +698,9 @@ at the die origin, and its west edge on the 0.48 um site grid, so that the
 cells' pins lie on the Metal2 and Metal4 tracks.
 
 The 1P memory is mirrored (MX) so that its pin edge faces north onto its
-logic. At mid-height it split the west end's logic in two halves, joined only
+logic. The west end is only 8.64 um wider than the memory, which leaves its
+6 um halo on the east side and 2.4 um between the memory and the west die
+edge. At mid-height the memory split the west end's logic in two halves, joined only
 through the gaps of 20 and 25 um beside it, and the top's global route did not
 close (run R11). With the memory in the south corner the logic above it is
 one block, and the top routes globally without overflow.
@@ -725,11 +727,11 @@ its 372 signal pins routed and no detailed route violation (run R1). The
 fallback, one column of four upright memories at the partition's west side
 and a wider partition, was not needed.
 
-The partition routes globally without overflow at the outline above (run
-R6). Routed with its clock trees and repair, Metal2 is 44% used and the
-tightest gcell 83% full, and detailed routing ends with no violation, the
-turned memories' pins included (run R8). The rebuilt partition routes without
-violation as well (run R10).
+At the release 1.1 outline (1,496.64 x 1,315.44 um) the partition routed
+globally without overflow (run R6). Routed there with its clock trees and
+repair, Metal2 was 44% used and the tightest gcell 83% full, and detailed
+routing ended with no violation, the turned memories' pins included (run R8),
+as it did for the rebuilt partition (run R10).
 
 .. list-table:: Pin sides
    :header-rows: 1
@@ -784,7 +786,7 @@ Power grid
      - signals, the street over the partitions, supply straps (2.0 um at
        50.4 um pitch) over the 1P memory
    * - TopMetal1
-     - supply straps (2.2 um at 37.8 um pitch, 0.95 um off the first
+     - supply straps (2.2 um at 37.8 um pitch, 2.98 um off the first
        memory's west edge), power pins, via stacks down to the rails, to the
        Metal5 straps and to the turned memories' Metal4 supply pins
      - signals, supply straps (2.2 um at 37.8 um pitch) in the west end and
@@ -810,9 +812,14 @@ ends without violation (run R9).
 The Metal5 straps are cut at the memories' grids and halos, so each slice's
 logic column has its own pieces, each crossing several TopMetal1 straps. The
 street has no Metal5 supply and no supply via, since its Metal5 is the top's.
-The TopMetal1 strap offset keeps every memory halo and row end about 1 um
-clear of a strap, since the memories repeat every 371.52 um, 12.42 um off the
-strap pitch.
+A strap that straddles the end of a memory's Metal4 supply pin gets no via
+onto that pin, so the grid step derives the TopMetal1 strap offset from those
+pin ends and from the row ends on the memories' pin side. It takes the offset
+that keeps all of them farthest from a strap edge. The memories repeat about
+every 364.20 um, 5.1 um off a whole number of half pitches (18.9 um), so no
+offset clears them all by much. At this outline the offset is 2.98 um from the
+first memory's west edge, and the nearest pin or row end lies 0.15 um clear of
+a strap.
 
 The grid meets the requirement of a Metal5 and TopMetal1 grid in the
 partition. No rail joins the Metal5 straps, so they carry no rail current, and
@@ -1085,8 +1092,9 @@ Utilization is the standard-cell area after scan insertion, before the clock
 tree and repair, plus the macro area, over the core area. The goal is 53% in
 a partition (window 51 to 55%). At the top it is 54% of the west end alone
 (window 52 to 56%), because the channels and the east column hold only
-repeaters. The cell areas are those of the scan-inserted netlists at
-``HOLD_DEPTH`` = 4 (run R6).
+repeaters. The areas are those of the scan-swapped layouts of the release 2.0
+freeze, with each master's size from its LEF, and ``scripts/outline.py``
+derives the outline from them as in the table below.
 
 .. list-table:: Partition and die outline
    :header-rows: 1
@@ -1096,44 +1104,45 @@ repeaters. The cell areas are those of the scan-inserted netlists at
      - Result
    * - partition cells
      - after scan insertion
-     - 645,135 um2
+     - 601,201 um2
    * - partition memories
      - 4 x 702.83 x 136.97 um
      - 385,067 um2
    * - partition core at 53%
-     - (645,135 + 385,067) / 0.53
-     - 1.944 mm2
+     - (601,201 + 385,067) / 0.53
+     - 1.861 mm2
    * - height
-     - 5 h = west end + 4 partitions + 4 x 29.76 um, with a core h - 7.56 um
-       tall in whole rows of 3.78 um
-     - core 346 rows, 1,307.88 um, outline 1,315.44 um
+     - the row count whose die comes nearest 5 : 1, with a partition core
+       7.56 um less than the die height, in whole rows of 3.78 um
+     - core 338 rows, 1,277.64 um, outline 1,285.20 um
    * - partition width
-     - 1.944 mm2 / 1,307.88 um, in whole sites of 0.48 um
-     - core 1,486.08 um, outline 1,496.64 um
+     - 1.861 mm2 / 1,277.64 um, in whole sites of 0.48 um
+     - core 1,456.80 um, outline 1,467.36 um
    * - top cells and memory
-     - 283,469 + 416.64 x 118.78 um
-     - 332,957 um2
+     - 245,443 + 416.64 x 118.78 um
+     - 294,931 um2
    * - west end at 54%
-     - 332,957 um2 / 0.54 / 1,315.44 um, in whole sites
-     - 468.48 um
+     - 294,931 um2 / 0.54 / 1,285.20 um, in whole sites
+     - 425.28 um
    * - die
-     - 468.48 + 4 x 1,496.64 + 4 x 29.76
-     - 6,574.08 um, 5.00 : 1
+     - 425.28 + 4 x 1,467.36 + 4 x 29.76
+     - 6,413.76 um, 4.99 : 1
    * - partition utilization
-     - (645,293 + 385,067) / (1,486.08 x 1,307.88 um)
+     - (601,201 + 385,067) / (1,456.80 x 1,277.64 um)
      - 53.0%
    * - west end utilization
-     - (283,520 + 49,488) / (468.48 x 1,315.44 um)
+     - (245,443 + 49,488) / (425.28 x 1,285.20 um)
      - 54.0%
 
-The utilizations are those of the floorplan check (run R6), which takes
-master areas from the LEF and so reads about 160 um2 more cells than the
-Liberty areas above. The outline is fixed at RTL freeze (see `RTL freeze`_),
-where the same check reads 53.7% in the partition and 54.5% in the west end.
+The floorplan check takes its areas from the LEF as well, and reads the same
+53.0% and 54.0%. The outline is fixed at the release 2.0 freeze (see `RTL
+freeze`_). The release 1.1 outline of 1,496.64 x 1,315.44 um (die 6,574.08 x
+1,315.44 um) was derived in the same way from the ungated RTL (run R6), whose
+partition needed 645,135 um2 of cells after scan insertion.
 
 In the slice the turned memory, its 10 um gap from the slice's west edge and
-its halo take about 153 um, which leaves a logic column of about 218 um. That
-is 2 x 218 / 0.48 = 910 tracks on Metal2 and Metal4 for about 170
+its halo take about 153 um, which leaves a logic column of about 211 um. That
+is 2 x 211 / 0.48 = 879 tracks on Metal2 and Metal4 for about 170
 north-south wires a slice.
 
 Pin pitch
@@ -1148,35 +1157,35 @@ Pin pitch
      - Pitch
    * - partition south
      - 4 x 76 (phy) + 16 (scan) = 320
-     - 1,497 um
-     - 4.59 um within a slice
+     - 1,467 um
+     - 4.50 um within a slice
    * - partition north
      - 4 x 75 (router links) = 300
-     - 1,497 um
-     - 4.90 um within a slice
+     - 1,467 um
+     - 4.80 um within a slice
    * - west end north
      - 105 (OPEN bus)
-     - 468 um
-     - 4.5 um on average
+     - 425 um
+     - 4.0 um on average
    * - tile south
      - 1,280, and 8 more if the top's chains were moved there
-     - 6,574 um
-     - 5.1 um on average
+     - 6,414 um
+     - 5.0 um on average
    * - tile north
      - 1,305
-     - 6,574 um
-     - 5.0 um on average
+     - 6,414 um
+     - 4.9 um on average
 
 A phy has 38 receive pins (32 data, 4 K, clock, lock) and 38 transmit pins
 (32 data, 4 K, valid, enable) on the south edge, and 38 receive pins and 37
 transmit pins on the north edge. Each phy's pins are spread evenly over its
 slice's quarter of the edge, 2 um in from its ends, one pin to a slot in name
-order, alternating between Metal2 and Metal4. A slot is (371.52 - 4) / 80 =
-4.59 um on the south edge and (371.52 - 4) / 75 = 4.90 um on the north edge,
+order, alternating between Metal2 and Metal4. A slot is (364.20 - 4) / 80 =
+4.50 um on the south edge and (364.20 - 4) / 75 = 4.80 um on the north edge,
 with each pin on the 0.48 um track nearest its slot's centre. The west edge
-carries 102 pins on Metal3 over 1,315 um. On the west end's north edge the
+carries 102 pins on Metal3 over 1,285 um. On the west end's north edge the
 clearance beside the TopMetal1 straps (see `Partition`_) takes 6.2 um of every
-18.9 um, which leaves about 315 um for the 105 pins, about 3.0 um a pin.
+18.9 um, which leaves about 286 um for the 105 pins, about 2.7 um a pin.
 
 Memory timing
 ~~~~~~~~~~~~~
@@ -1422,11 +1431,13 @@ The limit of 3% per rail is shared between the levels, since their drops add
 along the path from the die edge to a cell. A partition gets 2.0% from its
 TopMetal1 pins to its rails. The top gets 1.0% from the TopMetal2 straps,
 which are fed only at the west and east die edges, to the partition pins. The
-longest strap run is to the middle of the die, about 3,300 um. The routed
-partition's static drop is 0.122% on VDD and 0.083% on VSS (run R15), where
-R10 read 0.060% and 0.046% with less activity on the receive pins. The
-top's TopMetal2 straps, 22 a net, are fed at both ends on the two die edges
-(44 feeds a net), and the top's drop is in *R15: release 1.1 run of both levels*.
+longest strap run is to the middle of the die, about 3,200 um. The top's
+TopMetal2 straps, 21 for VDD and 22 for VSS on the 1,285.20 um die, are fed
+at both ends on the two die edges (42 and 44 feeds). At the release 1.1
+outline the routed partition's static drop was 0.122% on VDD and 0.083% on
+VSS (run R15), where R10 read 0.060% and 0.046% with less activity on the
+receive pins. The top's drop at that outline, with 22 straps a net, is in
+*R15: release 1.1 run of both levels*.
 
 Placed cells and HOLD_DEPTH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1486,39 +1497,93 @@ RTL freeze
 
 The RTL is frozen at the commit that declares it in this section. From then
 on every RTL change needs a reason from a report, a review or a failing test,
-and coverage runs with every landing. The frozen design has these figures.
+and coverage runs with every landing.
 
-.. list-table:: Frozen design
+Release 1.1 froze the RTL at commit c536382. Release 2.0 freezes it at commit
+963f6b3, with the RTL and bench files as they are at that commit, and the
+rule above holds for every RTL change after it. The testbench and the
+reference model are those of release 1.1, unchanged. The RTL differs from
+release 1.1 in three ways:
+
+- Wide register banks with a load enable are clocked through their own
+  ``praia_clock_gate`` (sg13g2_slgcp_1, test enable ``scan_en``) in place of
+  an enable multiplexer at every flop. A partition holds 216 such gates in its
+  phys and 64 in its ring node, one for each error pre-counter. The top holds
+  83, on the open arbiter's request table and request pins, the restart
+  sequencer's stop counts and its RUN, RATE and IRQ_ENABLE registers, the
+  error counters' increment queue, access and last-write registers, and the
+  AHB registers on both clocks. SETPOINT and the arbiter's round-robin
+  pointer, whose reset values are not zero, stay on the ungated core clock.
+  The gates are timed as described in *PRAIA-LL timing constraints*, section
+  Bank clock gates, and their behaviour in a reset and a stop is given in
+  *PRAIA-LL resets, stop and restart*, section Gated register banks.
+- Each error pre-counter of the ring node is sized from the shortest repeat
+  of its kind, 5 to 11 bits and 632 flops a partition in place of 64 ten-bit
+  counters, and ERROR carries an 11-bit amount (*Control ring*, Error bound).
+  The counters of the ten kinds that can occur in every cycle no longer wrap
+  in the first sweep after reset.
+- The restart sequencer's 16 stop-count adders are one adder behind a 16:1
+  selection by phy, since at most one STATUS message arrives in a cycle.
+
+.. list-table:: Frozen designs
    :header-rows: 1
 
    * - Figure
-     - ``praia_quad``
-     - ``praia_ll`` (own cells)
-     - tile
+     - Level
+     - Release 1.1 (c536382)
+     - Release 2.0 (963f6b3)
    * - ``HOLD_DEPTH``
+     - tile
      - 4
-     -
-     -
+     - 4
    * - synthesized cells
+     - ``praia_quad``
      - 30,624
+     - 22,397
+   * - synthesized cells
+     - ``praia_ll`` (own cells)
      - 13,446
+     - 8,544
+   * - synthesized cells
+     - tile
      - 135,942
+     - 98,132
    * - placed cells (after scan insertion and placement repair)
+     - ``praia_quad``
      - 34,834
+     - 26,535
+   * - placed cells (after scan insertion and placement repair)
+     - ``praia_ll`` (own cells)
      - 15,272
+     - 10,230
+   * - placed cells (after scan insertion and placement repair)
+     - tile
      - 154,608
+     - 116,370
    * - utilization by the rule of `Utilization and outline`_
+     - ``praia_quad``
      - 53.7%
-     - 54.5% of the west end
-     -
+     - 53.0%
+   * - utilization by the rule of `Utilization and outline`_
+     - ``praia_ll``, west end
+     - 54.5%
+     - 54.0%
    * - outline
+     - ``praia_quad``
      - 1,496.64 x 1,315.44 um
-     - west end 468.48 um wide
-     - die 6,574.08 x 1,315.44 um, 5.00 : 1
+     - 1,467.36 x 1,285.20 um
+   * - outline
+     - ``praia_ll``
+     - west end 468.48 um wide, die 6,574.08 x 1,315.44 um, 5.00 : 1
+     - west end 425.28 um wide, die 6,413.76 x 1,285.20 um, 4.99 : 1
 
 The cell counts are those of the flow's count at synthesis and after
-detailed placement of the frozen RTL. Coverage of the RTL by all bench runs
-is 99.7% of lines and 98.8% of branches.
+detailed placement of each frozen RTL, for release 2.0 on a build of commit
+963f6b3 with the flow of that commit (shared tie cells and placement without
+its own rebuffering, *R16: shared tie cells and placement's buffers*). The
+release 1.1 placed counts predate that flow. At release 1.1 the bench runs
+covered 99.7% of the RTL's lines and 98.8% of its branches (*R15: release 1.1
+run of both levels*).
 
 Cells by unit
 =============
