@@ -1,8 +1,8 @@
 PRAIA-LL integration
 ====================
 
-PRAIA-LL is delivered as one hardened tile, ``praia_ll``, of 6,574.08 x
-1,315.44 um in IHP SG13G2. It lies between the SerDes row on its south edge
+PRAIA-LL is delivered as one hardened tile, ``praia_ll``, of 6,413.76 x
+1,285.20 um in IHP SG13G2. It lies between the SerDes row on its south edge
 and the connection router on its north edge, with its clock, reset, AHB-Lite
 and test pins on the west edge. The tile holds a west end (top logic, error
 memory, AHB-Lite port and clock root), four partitions ``praia_quad`` of four
@@ -10,8 +10,10 @@ phys each, three channels between them and an east column. Its behaviour at
 the ports is given in *PRAIA-LL interface*, its resets in *PRAIA-LL resets,
 stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
 
-The partition is signed off. The tile is not yet signed off, for the reasons
-listed under `Not signed off`_.
+The figures of a sign-off run below are those of the release 1.1 run (*R15:
+release 1.1 run of both levels*), made at the release 1.1 outline of 6,574.08
+x 1,315.44 um. There the partition signed off and the tile did not, for the
+reasons listed under `Not signed off`_.
 
 Outline and pins
 ----------------
@@ -22,15 +24,15 @@ Outline and pins
    * - Item
      - Size (um)
    * - tile
-     - 6,574.08 x 1,315.44
+     - 6,413.76 x 1,285.20
    * - west end
-     - 468.48 wide
+     - 425.28 wide
    * - partition, four in one orientation (R0)
-     - 1,496.64 x 1,315.44, at 468.48 + 1,526.40 q
+     - 1,467.36 x 1,285.20, at 425.28 + 1,497.12 q
    * - channels (3) and east column
      - 29.76 wide
    * - street of the partitions, on Metal5
-     - 650.16 to 665.28 from the south edge
+     - 635.04 to 650.16 from the south edge
 
 The partitions reach both long edges, so the tile's pins over them are the
 partitions' own pins, buffered inside each partition next to the pin. In
@@ -38,7 +40,7 @@ the west end and the channels the rows reach the tile's edge, so a
 neighbouring block must be legal against standard-cell rows at the boundary.
 The east edge has no pin.
 
-.. list-table:: Pins, from the abstract of the final layout (R12)
+.. list-table:: Pins, from the routed layout of the release 2.0 freeze
    :header-rows: 1
 
    * - Edge
@@ -50,7 +52,7 @@ The east edge has no pin.
      - 1,280: ``phy_*`` and partitions' ``scan_in``, ``scan_out``
      - Metal2 and Metal4, alternating
      - 0.20 x 0.72
-     - 4.32 um, each phy's pins spread over its 371.52 um slice
+     - 4.32 um, each phy's pins spread over its 364.20 um slice
    * - north, over the partitions
      - 1,200: ``rtr_*``
      - Metal2 and Metal4, alternating
@@ -68,11 +70,52 @@ The east edge has no pin.
      - 0.72 x 0.20 (``core_clk`` 0.84 x 0.48)
      - 1.26 um
 
+The ``opn_*`` pins lie 77.76 to 395.52 um from the west edge, and the west
+pins 1.68 to 1,283.10 um from the south edge. The ``core_clk`` pin sits on
+the west edge at 655.62 um, three rows above the street's middle, beside the
+root multiplexer, and its wire into the tile is the start of the core tree.
+
 The tile routes signals on Metal2 to TopMetal1 and carries its supply on
-TopMetal2. Its abstract obstructs TopMetal1 and TopMetal2 over nearly the
-whole tile, so the chip routes nothing across it. The ``core_clk`` pin sits on the west edge three
-rows above the street's middle, beside the root multiplexer, and its wire
-into the tile is the start of the core tree.
+TopMetal2. Its abstract is written with little bloat, so that shapes merge
+only where they nearly touch. It obstructs TopMetal2 over the whole tile, but
+TopMetal1 only over part of it, about a third of its area. A chip that is to
+route nothing across the tile must block TopMetal1 over it itself.
+
+Inside the tile the top reads the partition's own abstract, written in the
+same way, of 1,467.36 x 1,285.20 um with its supply pins on TopMetal1.
+
+.. list-table:: Pins of the partition abstract
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layers
+   * - south
+     - 320: ``phy_*``, ``scan_in``, ``scan_out``
+     - Metal2 and Metal4, alternating, 4.32 um apart at the closest
+   * - north
+     - 300: ``rtr_*``
+     - Metal2 and Metal4, alternating, 4.80 um apart at the closest
+   * - west
+     - 88: ``ring_east_in``, ``ring_west_out``, ``quad_id``
+     - Metal3, 246.12 to 1,225.14 um from the south edge
+   * - east
+     - 86: ``ring_east_out``, ``ring_west_in``
+     - Metal3, 247.38 to 1,227.66 um from the south edge
+   * - street, at 642.60 um
+     - 4: ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``, at 724.80,
+       730.56, 736.80 and 742.56 um from the west edge
+     - Metal5, 0.48 x 0.84 um
+   * - supply
+     - 38 VDD and 39 VSS straps, 2.2 um wide at 37.8 um pitch, the whole
+       height of the core
+     - TopMetal1
+
+The street's Metal5 belongs to the top. Within 24 um of the partition's
+centre the partition keeps its own Metal5 wires off the street above and
+below the pins' track, and the abstract leaves the street open along the
+partition's whole width but for the four pins, so the top's trunk can reach
+each pin from the east or the west.
 
 Power
 -----
@@ -85,11 +128,15 @@ Power
    * - layer
      - TopMetal2, east-west straps the length of the tile
    * - straps
-     - 22 for VDD and 22 for VSS, 20 um wide, alternating every 30 um
+     - 21 for VDD and 22 for VSS, 20 um wide, alternating every 30 um
    * - first strap from the south edge
      - VSS at 5 to 25 um, then VDD at 35 to 55 um
+   * - last strap
+     - VSS at 1,265 to 1,285 um
    * - pins
-     - 10 um of each strap end at the west and east edges, 44 a net
+     - 10 um of each strap end at the west and east edges, 42 for VDD and
+       44 for VSS, and the Metal1 rail ends on those edges, which the tile's
+       own grid feeds
    * - nominal supply
      - 1.20 V (slow corner 1.08 V, fast 1.32 V)
 
@@ -108,29 +155,27 @@ pins takes 1.0% of it, and the partition's grid from its TopMetal1 pins to
 its rails takes 2.0%. The chip's own drop up to the strap ends is not part of
 this budget.
 
-.. list-table:: IR drop and power
+.. list-table:: IR drop and power, release 1.1 run
    :header-rows: 1
 
    * - Figure
      - Limit
      - Measured
-     - Run
    * - static drop, top
      - 1.0%
-     - 0.77% on VDD, 0.67% on VSS
-     - top's whole sign-off run
+     - 0.792% on VDD, 0.696% on VSS
    * - static drop, partition
      - 2.0%
-     - 0.060% on VDD, 0.046% on VSS
-     - *R10: sign-off findings on the routed partition*
+     - 0.122% on VDD, 0.083% on VSS
    * - power, tile, bench workload
      -
-     - 429.5 mW
-     - top's whole sign-off run
+     - 445.8 mW
    * - power, one partition
      -
      - 104.6 mW
-     - partition's sign-off rerun on the frozen RTL
+
+The figures are those of the two whole sign-off runs in *R15: release 1.1 run
+of both levels*, on the release 1.1 outline with 22 straps a net.
 
 Clocks
 ------
@@ -169,7 +214,7 @@ Clocks
      - not measured
      -
 
-The figures are those of the clock targets check in the release run
+The figures are those of the clock targets check in the release 1.1 run
 (*R15: release 1.1 run of both levels*).
 
 ``core_clk`` runs through a root multiplexer and a trunk along the street to
@@ -181,19 +226,20 @@ port budget is stated against the edge at the tile's pin on that assumption.
 The constraints keep the far devices at 4.0 ns at both corners. At the fast
 corner the tile's own tree reaches its registers after about 1.7 ns, and the
 router inputs have the least setup margin there (+0.315 ns in the flat timing
-rerun). A chip tree that places the router's or the PHYs' clock elsewhere
-must be checked against these budgets.
+of the release 1.1 run). A chip tree that places the router's or the PHYs'
+clock elsewhere must be checked against these budgets.
 
 Each recovered clock enters on its phy's south pin and passes a multiplexer
 and a latch-based gate inside its partition. The interface requires the PHY to keep each phase of a clean cycle at
 48.5% of the period or more at the pin. With the phase at that bound, the
-shortest gated phase behind the gates is 45.44% of the period at the slow
-corner against the 45% that the interface asks (*Gated recovered-clock
-pulse*).
+shortest gated phase behind the rx gates of the release 1.1 layout is 45.44%
+of the period at the slow corner against the 45% that the interface asks
+(*Gated recovered-clock pulse*).
 
 ``hclk`` has its own tree in the west end. In shift its multiplexer takes the
 core tree's west tap, and ``scan_clk`` reaches every register through the
-root multiplexer and the forced-open rx gates.
+root multiplexer, the forced-open rx gates and the bank clock gates, which
+``scan_en`` holds open.
 
 .. list-table:: References of the port budgets
    :header-rows: 1
@@ -309,17 +355,21 @@ A chain that passes from one clock tree to another passes a lockup latch
      - Lockup latches
    * - 3:0
      - top
-     - 755, 756, 755, 755
-     - 1 (chain 0, hclk to core)
+     - 758, 758, 757, 758
+     - 3, 0, 0, 1
    * - 4+8q to 11+8q, for q = 0 to 3
      - partition q
-     - 862, 862, 862, 862, 861, 863, 861, 862
-     - 2, 0, 0, 2, 9, 0, 0, 3
+     - 861, 861, 861, 861, 860, 861, 861, 861
+     - 2, 2, 0, 7, 3, 3, 0, 2
 
-The tile has 30,601 scan flops and 65 lockup latches. The longest chain has
-863 flops, so a load takes 863 shifts, 34.5 us at 25 MHz. The scan shift
-check passes all 36 chains of the routed top with the routed partition (*Scan
-shift through the partition's chains*, section Scan shift through the top).
+The chains are those stitched in the layouts of the release 2.0 freeze. A
+bank clock gate's branch counts as a clock tree of its own, so a chain that
+passes between a gated and an ungated branch of one clock passes a lockup
+latch as well. The tile has 30,579 scan flops and 80 lockup latches. The
+longest chain has 861 flops, so a load takes 861 shifts, 34.4 us at 25 MHz.
+At release 1.1 the scan shift check passed all 36 chains of the routed top
+with the routed partition (*Scan shift through the partition's chains*,
+section Scan shift through the top).
 
 Resets
 ------
@@ -342,8 +392,8 @@ The views target of the flow writes the hand-off views of each level to
    * - File
      - Content
    * - ``praia_ll.lef``
-     - abstract: outline, signal pins, supply pins on TopMetal2 and
-       obstructions
+     - abstract: outline, signal pins, supply pins on TopMetal2 and the
+       Metal1 rail ends, and obstructions
    * - ``praia_ll_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing model of each corner, in func, without the board's drivers
    * - ``praia_ll.v``
@@ -411,9 +461,9 @@ needs the netlists and parasitics rather than the Liberty views.
 Not signed off
 --------------
 
-The tile's whole sign-off run passes every check but the two items below,
-which are open as faults of the sign-off command. The items below are open or
-were not checked, each with the record that states it.
+The tile's whole sign-off run of release 1.1 passes every check but the two
+items below, which are open as faults of the sign-off command. The items below
+are open or were not checked, each with the record that states it.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -440,7 +490,8 @@ The run records also list what they did not check.
   capture registers across the levels, the shift clock and the typical
   corner.
 - Gated pulse: 3 Gb/s, clock uncertainty, the typical corner, shift, and the
-  top's wire to the partition's clock pins.
+  top's wire to the partition's clock pins. It was measured at the rx gates of
+  the release 1.1 layout, which had no bank clock gates behind them.
 - Scan: the shift check proves connection and order, not timing, which is
   left to the shift-mode analysis. No capture mode (``test_mode`` at 1 and
   ``scan_en`` at 0) is constrained, and no test patterns exist.
