@@ -1524,25 +1524,23 @@ Cells by unit
 =============
 
 The placed cells of each level are counted by unit from the placed layout
-with ``scripts/unit_count.py``. The figures below are that script's run at
-commit 77280a1 on the layouts placed from the freeze commit c536382 (run
-record *Placed cells by unit*). The netlist is flat, so a
-gate is counted in the unit whose registers or memory inputs it feeds. Cells
-that placement adds are counted apart by their names, and tie cells in the
-unit of the pin that they hold.
+with ``scripts/unit_count.py``. The figures below are those of run R19, the
+layouts of the release 2.0 freeze at commit 963f6b3, beside those of release
+1.1 (run R15, commit 2d564d7), both counted as in the run record *Placed
+cells by unit*. The netlist is flat, so a gate is counted in the unit whose
+registers or memory inputs it feeds. A bank clock gate is counted in the unit
+of its bank. Cells that placement adds are counted apart by their names, and
+tie cells in the unit of the pin that they hold.
 
-The layouts of that run hold 36,284 cells in a partition and 15,228 at the
-top, 160,364 for the tile. The freeze table above quotes the counts of run R7
-(34,834 and 15,272), taken before the port buffers and scan lock-up latches
-of runs R10 and R11 were added at detailed placement.
+The release 2.0 layouts hold 26,535 cells in a partition and 10,230 at the
+top, 116,370 for the tile, against 36,284, 15,228 and 160,364 in release 1.1.
 
 Phy units
 ---------
 
 One phy's share is a quarter of the partition's count, since the four phys
-differ by at most 24 cells in a unit. Other cells are logic, buffers and
-inverters, and clock cells. The datapath figures are estimates in two-input
-gate equivalents of the kit's cells.
+differ by at most 20 cells in a unit. Other cells are logic, buffers and
+inverters, and clock cells, and they include the unit's bank gates.
 
 .. list-table:: Placed cells of one phy against its function
    :header-rows: 1
@@ -1550,81 +1548,89 @@ gate equivalents of the kit's cells.
    * - Unit
      - Flops
      - Registers that the function holds
-     - Other cells
-     - Datapath that the function needs (estimate)
+     - Bank gates
+     - Other cells, release 1.1
+     - Other cells, release 2.0
    * - rx clock control
      - 38
      - synchronizers 14, stop state and settle count 5, forced-stop timer 6,
        handshake and control flags 13
+     - 0
      - 111
-     - stop handshake and timer, about 100
+     - 115
    * - rx decoder
      - 166
      - decode stage 44 and write stage 35 of the receive latency, CRC 32,
        last dword held for the CRC 32, scrambler 16, state 7
+     - 3
      - 684
-     - parallel CRC-32 over a dword about 450, scrambler key and step about
-       150, primitive decode about 80
+     - 573
    * - elastic buffer
      - 438
      - primitive flag column 256, write pointer and Gray copy 18, pointer
        synchronizers 36, read pointer in the rx domain 9, event FIFO 16 with
        pointers 20 and synchronizers 16, error counts across the domains 60,
        outputs 7
+     - 30
      - 1,217
-     - column write decode and hold multiplexers about 550, 256:1 flag
-       selection about 350, pointers, Gray conversion and full tests about
-       150, error counts about 60
+     - 634
    * - align inserter
      - 258
      - holding FIFO 4 x 33 with indices and count 140, capture register 34,
        read pointer and Gray copy 20, router output 35, level and backlog 10,
        BREAK balance 10, credits 5, flags 4
+     - 5
      - 976
-     - holding FIFO write and read about 270, head and output selection with
-       ALIGN insertion about 100, level arithmetic and compare about 150,
-       pointers, counts and control about 180
+     - 673
    * - open parser
      - 107
      - address 64, tag 16, rate, protocol and frame fields 16, word count 3,
        flags 8
+     - 4
      - 249
-     - field capture about 110, frame checks about 60
+     - 58
    * - connection FSM
      - 28
      - state, request and send registers 28
+     - 1
      - 78
-     - state machine, about 80
+     - 61
    * - tx scheduler
      - 387
      - transmit queue 8 x 33 with pointers 272, event counts 24, credits owed
        4, scrambler 16, ALIGN timer 11, pending primitive 17, PHY output
        register 37, flags 6
+     - 11
      - 1,296
-     - queue write about 270 and 8:1 read about 230, scrambler about 130,
-       slot priority selection about 200, counts and timers about 100
+     - 689
    * - phy wrapper
      - 86
      - PHY pin registers 37, router transmit input register 34, event lines
        12, BREAK delay 2, credit 1
+     - 0
      - 2
-     - none
+     - 3
    * - phy
      - 1,508
      -
+     - 54
      - 4,613
-     -
+     - 2,806
 
 Every register counted is one that the unit's function holds, so no phy unit
-has a flop to spare. The flag column is the elastic buffer's 33rd bit, which
-the kit's 2P memories (8, 16 and 32 bits wide) cannot hold. A 2P 256 x 8
-memory of 38,147 um2 would be larger than the column and its selection
-(about 25,000 um2). The phy's other cells are within 15% of the datapath
-estimates in every unit but the open parser (249 against about 170), the
-align inserter (976 against about 700) and the tx scheduler (1,296 against
-about 950). In these three the excess lies mostly in buffers and inverters
-(107, 214 and 365 a phy), which drive the load enables of the captured
-fields, the holding FIFO and the transmit queue.
+has a flop to spare. In release 1.1 each of these registers that loads on an
+enable had its own hold multiplexer, and a buffered enable reached each bank.
+Of a phy's 1,508 flops, 979 are now clocked through its 54 bank gates, 22 on
+the core clock and 32 on the recovered clock behind the rx gate. The open
+parser fell to a quarter of its cells, because its captured fields are
+nearly all of its logic, and the elastic buffer, align inserter and tx
+scheduler to between half and 70% of theirs. The rx clock control's two clock
+cells are its rx multiplexer and rx gate.
+
+The flag column is the elastic buffer's 33rd bit, which the kit's 2P
+memories (8, 16 and 32 bits wide) cannot hold. A 2P 256 x 8 memory of
+38,147 um2 would be larger than the column and its selection (about
+25,000 um2 in release 1.1, less with the column's 16 gates).
 
 Partition and top units
 -----------------------
@@ -1635,63 +1641,69 @@ Partition and top units
    * - Unit
      - Flops
      - Registers that the function holds
-     - Other cells
-     - Datapath that the function needs (estimate)
+     - Bank gates
+     - Other cells, release 1.1
+     - Other cells, release 2.0
    * - ring node
-     - 861
-     - error pre-counters 64 x 10 = 640, ring registers 2 x 43, offer
-       register 41, phy controls 28, OPEN responses 24, status bookkeeping
-       22, request and sweep state 20
+     - 853
+     - error pre-counters 632, ring registers 2 x 43, offer register 41,
+       phy controls 28, OPEN responses 24, status bookkeeping 22, request
+       and sweep state 20
+     - 64
      - 3,503
-     - 64 ten-bit incrementers with flush load about 1,900, 64:1 amount
-       selection about 450, insert, drop and offer sources about 600
+     - 3,543
    * - reset synchronizer (partition)
      - 2
      - synchronizer 2
+     - 0
      - 2
-     - none
+     - 2
    * - AHB registers
      - 187
      - hclk side address, data and transfer registers 98, synchronizers 10,
        core side request and read data 79
+     - 5
      - 410
-     - register decode and read selection, about 400
+     - 158
    * - error counters
-     - 351
-     - increment queue 8 x 18 with pointers 154, read, capture and
-       last-write stages 113, AHB access 42, clear 9, read data 33
+     - 361
+     - increment queue 8 x 19 with pointers 162, read, capture and
+       last-write stages 115, AHB access 42, clear 9, read data 33
+     - 10
      - 914
-     - read-modify-write with forwarding, about 800
+     - 468
    * - open arbiter
      - 1,627
      - request table 16 x 88 = 1,408, STOP and BREAK kinds 32, pending 32,
        grants 34, round robin 16, OPEN bus outputs 95, responses 10
+     - 49
      - 4,722
-     - table writes about 1,400, AND-OR selection of 16 entries of 88 bits
-       about 1,000, grant about 150
+     - 1,434
    * - restart sequencer
      - 683
      - STOP_COUNT 16 x 32 = 512, per-phy controls and status 8 x 16 = 128,
        read data 32, set point 4, start and interrupt state 7
+     - 19
      - 2,873
-     - one stop-count adder behind a 16:1 selection by phy about 600,
-       choice of the written value or the sum for each row about 500,
-       register read selection about 500, control about 300
+     - 2,601
    * - ring head
      - 126
      - ring registers 84, read data 32, read and start state 10
+     - 0
      - 162
-     - slot selection, about 150
+     - 203
    * - ring turn
      - 43
      - turn register 43
      - 0
-     - none
+     - 0
+     - 0
    * - reset synchronizers (top)
      - 4
      - two synchronizers 4
+     - 0
      - 2
-     - none
+     - 2
 
 The ring node's flops are its function as the control ring specifies it. Three
 quarters of them are the 64 error pre-counters, one for every ``err_event``
@@ -1703,14 +1715,20 @@ Every counter must hold the events of its kind in that window, so each is
 sized from the shortest repeat of its kind: 11 bits for the ten kinds that can
 occur in every cycle, 10 for CRC and frame errors, 8 for OPEN requests and
 rejects, 7 for lock loss and 5 for forced stops. That is 158 flops a phy and
-632 a partition, and the ring node holds 853 flops where the table counts 861
-for the frozen design's 64 ten-bit counters. Each counter needs its own
-incrementer because every counter can count in the same cycle, and each is
-clocked through its own clock gate only in a cycle with its event or its
-flush, 64 gates a partition. The open arbiter holds a full OPEN request for
-each of the 16 phys, because a phy's request leaves the phy once its REQUEST
-word is on the ring. Its 1,676 buffers and inverters drive the table's write
-enables and the one-hot grant lines, each of which reaches 64 to 88 bits.
+632 a partition, 8 fewer than the 64 ten-bit counters of release 1.1. Each
+counter needs its own incrementer because every counter can count in the same
+cycle, and each is clocked through its own clock gate only in a cycle with
+its event or its flush, 64 gates a partition.
+
+The open arbiter holds a full OPEN request for each of the 16 phys, because a
+phy's request leaves the phy once its REQUEST word is on the ring. Its request
+table is written through bank gates, so the 1,676 buffers and inverters that
+drove the table's write enables in release 1.1 are down to 104. The error
+counters hold 10 flops more than in release 1.1, because ERROR carries an
+11-bit amount. The restart sequencer has one stop-count adder behind a 16:1
+selection by phy, where release 1.1 had one for each STOP_COUNT row.
+SETPOINT and the round-robin pointer reset to values other than zero and stay
+on the ungated clock.
 
 Placement additions
 -------------------
@@ -1719,116 +1737,189 @@ Placement additions
    :header-rows: 1
 
    * - Cells
-     - ``praia_quad``
-     - ``praia_ll``
-   * - tie cells, one a constant pin
-     - 1,041 (1,018 on memory pins)
-     - 121 (110 on memory pins)
-   * - repair buffers (``rebuffer`` of the timing-driven global placement
-       5,106 and 2,548, then ``repair_design``)
+     - ``praia_quad``, release 1.1
+     - ``praia_quad``, release 2.0
+     - ``praia_ll``, release 1.1
+     - ``praia_ll``, release 2.0
+   * - tie cells of the units (on memory pins)
+     - 1,021 (1,016)
+     - 806 (316)
+     - 118 (110)
+     - 66 (42)
+   * - repair buffers
      - 5,594
+     - 2,228
      - 2,770
+     - 1,588
+   * - scan enable tree
+     - (in repair buffers)
+     - 1,024
+     - (in repair buffers)
+     - 438
    * - port buffers
      - 791
+     - 793
+     - 205
      - 205
    * - scan lock-up latches and their ties
      - 32
+     - 28
      - 2
+     - 7
    * - street repeaters
      -
+     -
      - 27
+     - 27
+   * - all
+     - 7,438
+     - 4,879
+     - 3,122
+     - 2,331
 
-Repair also takes out about 1,800 of synthesis's buffers and inverters in a
-partition, so placement adds 5,660 cells to the 30,624 of synthesis (18%),
-and 1,782 to the top's 13,446 (13%). The plan allowed 6,100 for the whole
-tile.
+Synthesis's buffers are now removed before placement, and placement no
+longer keeps its own rebuffering, so repair buffers for the fanout and slew
+limits and the scan stitch's enable tree take their place (*R16: shared tie
+cells and placement's buffers*). Ties are shared by up to eight loads,
+memory pins only with each other and within 12 um. Placement adds 18% of the
+partition's placed cells and 23% of the top's, against about 20% at both
+levels in release 1.1.
 
 Corrected planned size
 ----------------------
 
-The RTL is frozen, so the planned size is corrected to the placed count of
-the frozen design. The estimate's flops were near the mark. It missed the
-units' datapaths, which are about 1.8 times its logic, and placement's own
-cells, 32,874 for the tile against its allowance of 6,100.
+The planned size is corrected to the placed count of the release 2.0 freeze
+(run R19). The estimate's flops were near the mark. Its logic was 12,500
+cells a partition, and the units' other cells are now 14,769, 18% over it,
+where release 1.1 was 76% over. Placement's own cells come to 21,847 for the
+tile against an allowance of 6,100, mostly repair buffers for the fanout and
+slew limits, the scan enable trees and the port buffers.
 
 .. list-table:: Planned placed cells
    :header-rows: 1
 
    * - Part
      - Plan
-     - Corrected
+     - Release 1.1
+     - Release 2.0
    * - flops and latches of the units, partition
      - 6,500
      - 6,895
+     - 6,887
    * - other cells of the units, partition
      - 12,500
      - 21,951
+     - 14,769
    * - cells added at placement, partition
      - 6,100 for the tile
      - 7,438
+     - 4,879
    * - partition
      - 19,000
      - 36,284
+     - 26,535
    * - top, own cells
      - 12,000
      - 15,228
+     - 10,230
    * - tile
      - 88,000
      - 160,364
+     - 116,370
+
+The tile is 28,370 placed cells (32%) over the plan. With the clock trees,
+hold buffers and antenna diodes of the routed layout it holds 4 x 30,376 +
+11,916 = 133,420 cells at ``13_eco``, against 172,444 in release 1.1.
 
 Area to recover after release
 -----------------------------
 
-The units below are larger than their function needs. Each figure is an
-estimate of the cells that the change would remove, and none has been tried.
+Release 1.1 listed five places where the design was larger than its
+function needs. All five were taken in release 2.0, and the shared
+stop-count adder gave nothing net.
+The before and after figures are placed cells at ``6_detail_place``, from
+the build that made each change (runs R16 and R18) and from the freeze
+(run R19).
 
-.. list-table::
+.. list-table:: Items of release 1.1
    :header-rows: 1
 
    * - Item
-     - Reason it is larger
-     - Partition
-     - Top
-     - Tile
+     - Release 1.1 estimate (partition, top, tile)
+     - Outcome
+     - Before
+     - After
    * - tie cells
-     - the flow places one tie cell at every constant pin, about 254 at
-       each memory, where one cell a value and memory would hold them
-     - 1,030
-     - 108
-     - 4,228
+     - 1,030, 108, 4,228
+     - taken: one tie holds up to eight loads within 40 um, and memory pins
+       share only among themselves within 12 um, since a 40 um Metal2 wire
+       along a memory's pin row broke the antenna rule (R16, R19)
+     - 1,041 and 121 ties, 4,285 for the tile
+     - 815 and 69 ties, 3,329 for the tile
    * - enable multiplexers
-     - clock gates are not inferred (``sg13g2_lgcp_1`` is not used), so each
-       of the 4,277 enabled flops of a partition and 2,095 of the top has a
-       multiplexer and shares a buffered enable; gating the wide banks
-       (flag column, holding FIFO, transmit queue, request table, stop counts)
-       removes up to one cell a flop, less one gate a bank
-     - up to 4,277
-     - up to 2,095
-     - up to 19,203
+     - up to 4,277, 2,095, 19,203
+     - taken: 216 bank gates in a partition's phys and 83 at the top clock
+       the wide banks (R18)
+     - 36,284 and 15,270 cells
+     - 27,638 and 10,711 cells on the branch builds
    * - stop-count adders in the restart sequencer
-     - each of the 16 STOP_COUNT registers has its own 32-bit adder, but at
-       most one STATUS message arrives in a cycle, so one adder behind a
-       16:1 selection would serve all
-     - 0
-     - about 500
-     - about 500
+     - 0, about 500, about 500
+     - taken, nothing net: one adder behind a 16:1 selection by phy, but
+       placement rebuffered the selection's decoded lines (R18)
+     - 3,556 cells and 455 repair buffers, 4,011 in all
+     - 3,219 cells and 803 repair buffers, 4,022 in all
    * - repair buffers
-     - the timing-driven global placement's rebuffering is kept whole, 5,106
-       cells a partition, although the partition signs off with 0.659 ns of
-       setup slack
      - not estimated
-     - not estimated
-     - not estimated
+     - taken: placement no longer keeps its own rebuffering, and synthesis's
+       buffers are removed before it (R16)
+     - 5,594 and 2,770
+     - 2,228 and 1,588, with 1,024 and 438 in the scan enable tree (R19)
    * - error pre-counters in the ring node
-     - all 64 counters are 10 bits wide, sized for an event in every cycle,
-       but lock loss and forced stop occur at most once a stop, and OPEN
-       request, OPEN reject and BREAK sent at most once an address frame or
-       a connection, so their counters can be narrower, each sized from the
-       kind's shortest repeat
      - not estimated
-     - 0
-     - not estimated
+     - taken: each sized from its kind's shortest repeat, 5 to 11 bits, and
+       clocked through its own gate (R18)
+     - 861 flops, 4,364 cells
+     - 853 flops, 4,335 cells on the branch build, 4,396 at R19
 
-With every estimate taken at its bound the tile would hold about 136,400
-placed cells, still far above 88,000, because most of the excess over the
-plan is the units' function and not their implementation.
+The tie cells saved far less than the estimate, because synthesis's
+buffers behind its two ties are now removed, and the reset pins of flops
+without a reset then need tie-high cells near them. The enable multiplexers
+gave more than their estimate, since the buffers that drove the enables went
+with them as well. The ring node at R19 holds its 64 gates and 428 buffers
+and inverters, against 379 in release 1.1, and so 32 cells more than in
+release 1.1.
+
+Some enabled registers were tried on a gate and left on their multiplexers:
+
+.. list-table:: Not taken
+   :header-rows: 1
+
+   * - Registers
+     - Figure
+     - Reason
+   * - ``error_count_core`` of the elastic buffer
+     - one cell more a phy with a gate
+     - no saving
+   * - transmit queue pointers
+     - 3 cells fewer a phy with a gate
+     - too small a saving for a gate
+   * - ``content_count`` of the open parser
+     - 3 flops
+     - too small a bank
+   * - SETPOINT and the round-robin pointer ``last``
+     - ungated
+     - their reset values are not zero, and in the bench's two-state
+       simulation the reset makes no edge, so a gated register never took
+       its reset value (SETPOINT read 0 and five runs failed)
+   * - clear sweep, ``stop_kind``, ``running`` and ``lock`` at the top
+     - no cell saved, or two flops a gate
+     - too small a saving for a gate
+
+Two items are open. At the top, setup repair after the tree removed 546
+buffers and inserted 920 for one scan path from a lock-up latch in the west
+end to the ring turn's reset synchronizer in the east column, which met from
+global route on (run R19). The top's repair buffers rose from 1,588 to 2,167
+in that stage. The restart sequencer's selection by phy keeps 803 repair
+buffers on its decoded lines. The tile's excess of 28,370 placed cells over
+the plan now lies mostly in the units' function, and in the placement cells
+that the plan did not count.
