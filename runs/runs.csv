@@ -46,3 +46,21 @@ r14,praia_ll,13_eco_hold15 (ECO on 12_fill at 0.200 ns hold uncertainty),0.315,0
 r14,praia_ll,13_eco_hold20 (ECO on 12_fill at 0.250 ns hold uncertainty),0.315,0,-0.057,,0,,,2440 hold misses to 14 on kept nets; buffer limit reached; first try without holding port nets on partition pins left 420 router violations
 r15,praia_quad,signoff,0.659,0,0.102,,0,735217,39138,release 1.1 run at 2d564d7: SIGNOFF PASS; ECO stage found nothing to fix; mutants 28 of 30 and 20 of 20
 r15,praia_ll,signoff,0.341,0,0.091,,0,308844,15892,release 1.1 run at 2d564d7: SIGNOFF OPEN on the two tool rows only; every own check passes; mutants 29 of 30 and 18 of 20
+r16,praia_quad,6_detail_place,,,,,,,34775,shared ties within 40 um and placement without its own buffering: 36284 to 34775 placed cells; 1041 to 655 ties
+r16,praia_quad,13_eco,0.421,0,0.101,1 track,,733968,37506,nothing to fix; setup repair after the tree sizes first; 36614 cells at 8_cts_repair against 36977 with the full repair
+r16,praia_ll,13_eco,0.358,0,0.110,1 track,,309740,15535,nothing to fix; 15228 to 14837 placed cells; tile 172444 to 165559 cells at 13_eco
+r16,praia_quad,signoff slack+electrical,0.413,0,0.103,,,,,both pass
+r16,praia_ll,signoff slack+electrical,0.365,0,0.078,,,,,slack passes; electrical fails port_buffers as in R15
+r17,praia_ll,13_eco,0.342,0,0.091,,0,308783,15892,stage times slow and fast on the nominal extraction with capacitance alone scaled as sign-off does: hold at fast 0.121 to 0.091; layouts keep the release MD5
+r17,praia_quad,13_eco,0.659,0,0.103,,0,736198,39138,every scene within 2 ps of sign-off; endpoints under 0.005 ns count as failing
+r17,praia_ll,13_eco check at 0.160 ns hold uncertainty,0.342,0,-0.019,,,,,check fails on 6 ring_east_in endpoints in each mode where the released stage passed
+r18,praia_quad,0_synth,,,,,,,22373,gate_quad 4669f8b: 216 bank gates before 3916 flops of the phys; 30624 to 22373
+r18,praia_quad,6_detail_place,,,,,,,27638,gate_quad on the release 1.1 flow: 36284 to 27638 placed cells; bench 11 of 11; mutants 28 of 30 and 20 of 20; placed netlist equivalent
+r18,praia_ll,0_synth,,,,,,,8559,gate_top 412d023: 83 bank gates and one stop-count adder; 13446 to 8559
+r18,praia_ll,6_detail_place,,,,,,,10711,gate_top: 15270 to 10711 placed cells; SETPOINT and last stay ungated; mutants 29 of 30 and 16 of 20
+r18,praia_quad,6_detail_place ring node,,,,,,,4335,precount 600d305: pre-counters sized by kind with 64 gates; 640 to 632 flops; ring node 4364 to 4335; mutants 29 of 30 and 19 of 20
+r19,praia_quad,6_detail_place,0.077,0,-0.54,,,643844,26535,release 2.0 freeze 963f6b3 on 1467.36 x 1285.20 um at 53.0%; memory pins share ties within 12 um; 815 ties
+r19,praia_quad,13_eco,0.417,0,0.090,0,0,683768,30376,nothing to fix; core skew 0.221 and rx skew up to 0.275
+r19,praia_ll,6_detail_place,-2.798,-2.80,-0.23,,,261658,10230,die 6413.76 x 1285.20 um with west end 425.28 um at 54.0%; miss on one scan path from scan_lockup_3_0 to the ring turn
+r19,praia_ll,8_cts_repair,-0.663,-0.663,0.100,,,278822,11525,repair removed 546 buffers and inserted 920 for that scan path; met from global route on
+r19,praia_ll,13_eco,0.312,0,0.112,2 tracks,0,281647,11916,one hold endpoint at +0.002 in shift fast: 36 cells added; core skew 0.532; tile 133420 cells against 172444
