@@ -22,8 +22,8 @@ repair_design
 
 # tie cells shared: the loads of each master in groups of at most the fanout limit, each load within tie_reach of the
 # group's first one, on the tie of that load, which moves to the group's centre; memory pins share only among
-# themselves and closer, because their small gate area let a 40 um Metal2 wire along the pin row break the antenna
-# rule (ratio 216 against 200)
+# themselves and within tie_reach_memory, because their small gate area let a 40 um Metal2 wire along the pin row
+# break the antenna rule (ratio 216 against 200)
 proc share_ties {master_name} {
     set block [ord::get_db_block]
     set loads {}

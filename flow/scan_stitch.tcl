@@ -387,7 +387,8 @@ while {[llength $items] > $scan_enable_fanout} {
         set loads [lrange $keyed $start [expr {$start + $scan_enable_fanout - 1}]]
         set name "scan_enable_${level}_[llength $next]"
         set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # the net takes a name of its own, since a netlist cannot hold a wire and a cell of one name
+        set net [odb::dbNet_create $block ${name}_out]
         [$buffer findITerm X] connect $net
         set sum_x 0.0
         set sum_y 0.0

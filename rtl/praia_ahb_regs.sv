@@ -120,7 +120,7 @@ module praia_ahb_regs (
   praia_clock_gate u_address_gate (
     .clk(hclk),
     .enable(accept),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !hrst_n),
     .gated_clk(address_clk)
   );
 
@@ -147,7 +147,7 @@ module praia_ahb_regs (
   praia_clock_gate u_hrdata_gate (
     .clk(hclk),
     .enable(local_read || core_read),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !hrst_n),
     .gated_clk(hrdata_clk)
   );
 
@@ -254,14 +254,14 @@ module praia_ahb_regs (
   praia_clock_gate u_request_gate (
     .clk(core_clk),
     .enable(request_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk(request_clk)
   );
 
   praia_clock_gate u_rdata_gate (
     .clk(core_clk),
     .enable(reg_done),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk(rdata_clk)
   );
 

@@ -93,7 +93,7 @@ module praia_align_inserter
   praia_clock_gate u_read_pointer_clock_gate (
     .clk        (core_clk),
     .enable     (read_hold | read_now),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (read_pointer_clk)
   );
 

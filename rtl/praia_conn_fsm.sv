@@ -80,7 +80,7 @@ module praia_conn_fsm
   praia_clock_gate u_send_clock_gate (
     .clk        (core_clk),
     .enable     (send_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (send_clk)
   );
 

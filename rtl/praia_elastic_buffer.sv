@@ -92,7 +92,7 @@ module praia_elastic_buffer
   praia_clock_gate u_write_clock_gate (
     .clk        (rx_clk),
     .enable     (write_accept),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rx_rst_n),
     .gated_clk  (write_clk)
   );
 
@@ -173,7 +173,7 @@ module praia_elastic_buffer
   praia_clock_gate u_event_write_clock_gate (
     .clk        (rx_clk),
     .enable     (event_accept),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rx_rst_n),
     .gated_clk  (event_write_clk)
   );
 
@@ -225,7 +225,7 @@ module praia_elastic_buffer
     praia_clock_gate u_clock_gate (
       .clk        (rx_clk),
       .enable     (error_pulse[kind]),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rx_rst_n),
       .gated_clk  (error_clk[kind])
     );
 
@@ -304,7 +304,7 @@ module praia_elastic_buffer
   praia_clock_gate u_event_read_clock_gate (
     .clk        (core_clk),
     .enable     (read_hold | event_ready),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (event_read_clk)
   );
 

@@ -34,7 +34,7 @@ module praia_err_counters
     praia_clock_gate u_clock_gate (
       .clk(core_clk),
       .enable(increment_valid && fifo_tail == 3'(e)),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rst_n),
       .gated_clk(entry_clk)
     );
 
@@ -79,7 +79,7 @@ module praia_err_counters
   praia_clock_gate u_access_gate (
     .clk(core_clk),
     .enable(access_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rst_n),
     .gated_clk(access_clk)
   );
 
@@ -197,7 +197,7 @@ module praia_err_counters
   praia_clock_gate u_last_write_gate (
     .clk(core_clk),
     .enable(sram_enable && sram_write && clear_done),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rst_n),
     .gated_clk(last_write_clk)
   );
 

@@ -63,21 +63,21 @@ module praia_open_arbiter
     praia_clock_gate u_high_gate (
       .clk(core_clk),
       .enable(high_load[n]),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rst_n),
       .gated_clk(high_clk)
     );
 
     praia_clock_gate u_low_gate (
       .clk(core_clk),
       .enable(low_load[n]),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rst_n),
       .gated_clk(low_clk)
     );
 
     praia_clock_gate u_open_gate (
       .clk(core_clk),
       .enable(new_open[n]),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rst_n),
       .gated_clk(open_clk)
     );
 
@@ -213,7 +213,7 @@ module praia_open_arbiter
   praia_clock_gate u_request_gate (
     .clk(core_clk),
     .enable(grant_valid),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rst_n),
     .gated_clk(request_clk)
   );
 

@@ -92,7 +92,7 @@ module praia_open_parser
   praia_clock_gate u_frame_clock_gate (
     .clk        (core_clk),
     .enable     (frame_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (frame_clk)
   );
 
@@ -116,7 +116,7 @@ module praia_open_parser
     praia_clock_gate u_clock_gate (
       .clk        (core_clk),
       .enable     (field_write[field]),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !core_rst_n),
       .gated_clk  (field_clk[field])
     );
   end

@@ -132,7 +132,7 @@ module praia_restart_seq
     praia_clock_gate u_clock_gate (
       .clk(core_clk),
       .enable(stop_phy[n] || stop_write[n]),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rst_n),
       .gated_clk(row_clk)
     );
 
@@ -156,21 +156,21 @@ module praia_restart_seq
   praia_clock_gate u_run_gate (
     .clk(core_clk),
     .enable(write && reg_addr == ADDR_RUN),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rst_n),
     .gated_clk(run_clk)
   );
 
   praia_clock_gate u_rate_gate (
     .clk(core_clk),
     .enable(write && reg_addr == ADDR_RATE),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rst_n),
     .gated_clk(rate_clk)
   );
 
   praia_clock_gate u_irq_enable_gate (
     .clk(core_clk),
     .enable(write && reg_addr == ADDR_IRQ_ENABLE),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rst_n),
     .gated_clk(irq_enable_clk)
   );
 

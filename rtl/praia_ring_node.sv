@@ -390,7 +390,7 @@ module praia_ring_node
     praia_clock_gate u_clock_gate (
       .clk        (core_clk),
       .enable     (err_event[k] | flush),
-      .test_enable(scan_en),
+      .test_enable(scan_en | !rst_n),
       .gated_clk  (count_clk)
     );
 

@@ -126,7 +126,7 @@ module praia_rx_decoder
   praia_clock_gate u_scrambler_clock_gate (
     .clk        (rx_clk),
     .enable     (scrambler_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rx_rst_n),
     .gated_clk  (scrambler_clk)
   );
 
@@ -196,14 +196,14 @@ module praia_rx_decoder
   praia_clock_gate u_crc_clock_gate (
     .clk        (rx_clk),
     .enable     (crc_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rx_rst_n),
     .gated_clk  (crc_clk)
   );
 
   praia_clock_gate u_last_clock_gate (
     .clk        (rx_clk),
     .enable     (last_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !rx_rst_n),
     .gated_clk  (last_clk)
   );
 

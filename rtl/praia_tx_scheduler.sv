@@ -151,7 +151,7 @@ module praia_tx_scheduler
   praia_clock_gate u_scrambler_clock_gate (
     .clk        (core_clk),
     .enable     (scrambler_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (scrambler_clk)
   );
 
@@ -214,7 +214,7 @@ module praia_tx_scheduler
   praia_clock_gate u_since_align_clock_gate (
     .clk        (core_clk),
     .enable     (since_align_load),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (since_align_clk)
   );
 
@@ -269,7 +269,7 @@ module praia_tx_scheduler
   praia_clock_gate u_primitive_clock_gate (
     .clk        (core_clk),
     .enable     (send_valid),
-    .test_enable(scan_en),
+    .test_enable(scan_en | !core_rst_n),
     .gated_clk  (primitive_clk)
   );
 

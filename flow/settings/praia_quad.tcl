@@ -63,7 +63,9 @@ set place_density 0.62
 set max_fanout 8
 # a shared tie cell holds loads within this distance of each other, so that its net stays short
 set tie_reach 40.0
-set tie_reach_memory 12.0
+# a memory pin keeps a tie of its own: wires joining neighbouring pins along the memory's edge left Metal2
+# notches against the memory's own pin shapes (M2.b) that the router's checker does not see
+set tie_reach_memory 0.0
 set port_buffer sg13g2_buf_2
 set routing_layers Metal2-Metal5
 
