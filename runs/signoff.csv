@@ -11,19 +11,19 @@ praia_ll,bench_restart_window_cycles,47999
 praia_ll,bench_ring_open_delay_cycles,90
 praia_ll,bench_router_gbytes_per_s,9.601
 praia_ll,bench_rx_latency_cycles,9.01
-praia_ll,cell_area_um2,308844
-praia_ll,core_area_um2,8.64781e+06
-praia_ll,die_area_um2,8.64781e+06
-praia_ll,excepted_endpoints,258
+praia_ll,cell_area_um2,280034
+praia_ll,core_area_um2,8.24296e+06
+praia_ll,die_area_um2,8.24296e+06
+praia_ll,excepted_endpoints,260
 praia_ll,exceptions,14
-praia_ll,hold_slack_ns,0.090722
+praia_ll,hold_slack_ns,0.118743
 praia_ll,max_delays_ns,6.666
 praia_ll,period_ns,6.666
-praia_ll,power_mw,445.567
-praia_ll,setup_slack_ns,0.341115
-praia_ll,synth_cells,13446
-praia_ll,timed_endpoints,23277
-praia_ll,wire_length_um,889903
+praia_ll,power_mw,305.649
+praia_ll,setup_slack_ns,0.339618
+praia_ll,synth_cells,8575
+praia_ll,timed_endpoints,23589
+praia_ll,wire_length_um,782335
 praia_quad,bench_cycles,16192
 praia_quad,bench_restart_duplicated_dwords,0
 praia_quad,bench_restart_lost_dwords,0
@@ -36,16 +36,16 @@ praia_quad,bench_restart_window_cycles,47999
 praia_quad,bench_ring_open_delay_cycles,90
 praia_quad,bench_router_gbytes_per_s,9.601
 praia_quad,bench_rx_latency_cycles,9.01
-praia_quad,cell_area_um2,735217
-praia_quad,core_area_um2,1.94361e+06
-praia_quad,die_area_um2,1.96874e+06
-praia_quad,excepted_endpoints,934
+praia_quad,cell_area_um2,687872
+praia_quad,core_area_um2,1.86127e+06
+praia_quad,die_area_um2,1.88585e+06
+praia_quad,excepted_endpoints,944
 praia_quad,exceptions,15
-praia_quad,hold_slack_ns,0.101979
+praia_quad,hold_slack_ns,0.088872
 praia_quad,max_delays_ns,6.666
 praia_quad,period_ns,6.666
-praia_quad,power_mw,104.591
-praia_quad,setup_slack_ns,0.659303
-praia_quad,synth_cells,30624
-praia_quad,timed_endpoints,35492
-praia_quad,wire_length_um,2.21513e+06
+praia_quad,power_mw,74.0375
+praia_quad,setup_slack_ns,0.123847
+praia_quad,synth_cells,22391
+praia_quad,timed_endpoints,36076
+praia_quad,wire_length_um,2.04728e+06
