@@ -114,10 +114,13 @@ The cell's Liberty gives its ``GATE`` pin setup and hold arcs to the rising
 edge at its ``CLK`` pin, and the timer checks each enable there as it checks a
 flop's D pin, in both modes and at every corner, with the clock's uncertainty
 and the derates. No ``set_clock_gating_check`` is used. The test
-enable ``SCE`` of every bank gate is ``scan_en``, which case analysis holds at
-0 in ``func`` and at 1 in ``shift``, so it is never timed. In ``shift`` it
-holds every bank gate open, and ``scan_clk`` reaches those banks through
-them as well. The enables are still checked there, against ``scan_clk``.
+enable ``SCE`` of a bank gate is ``scan_en``, which case analysis holds at
+0 in ``func`` and at 1 in ``shift``, or, where the gate's registers have a
+reset, ``scan_en`` or the inverted reset of their domain. In ``func`` that
+second kind is timed from the reset synchronizer's output like ``GATE``, and
+in ``shift`` both kinds are held at 1. So ``shift`` holds every bank gate
+open, and ``scan_clk`` reaches those banks through them as well. The enables
+are still checked there, against ``scan_clk``.
 
 Before the core tree is built, the top's ``core_clk`` registers are timed
 with the tree's planned insertion of 4.0 ns on their clock pins (*PRAIA-LL

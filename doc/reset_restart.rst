@@ -181,7 +181,12 @@ Gated register banks
 Wide register banks are clocked through bank clock gates (*PRAIA-LL timing
 constraints*, section Bank clock gates). A gate passes an edge only in a cycle
 in which its enable is high, so it is closed whenever its bank does not load.
-The gate itself has no reset.
+The gate itself has no reset. A gate whose registers have a reset is held
+open while that reset is asserted, because its test enable takes the inverted
+reset beside ``scan_en``. Its registers then see clock edges during the reset,
+which a simulation needs when the reset is already low at time zero and so
+never makes an edge. The gates of the data rows and the AHB transfer
+registers, which have no reset, stay closed during a reset.
 
 Every gated register that has a reset keeps its asynchronous reset, on the
 reset of its domain, so a reset clears it whether its gate is open or not.

@@ -1525,6 +1525,17 @@ release 1.1 in three ways:
 - The restart sequencer's 16 stop-count adders are one adder behind a 16:1
   selection by phy, since at most one STATUS message arrives in a cycle.
 
+One RTL change followed the freeze, at commit 50d1f49, for a failing test.
+The sign-off command's netlist runs of the top from a random start failed in
+every run on a receive event that no phy had received: a gated event pointer
+held its random start value, because a reset held low from time zero gives
+the flop no reset edge and its gate gave it no clock edge. Every bank gate
+whose registers have a reset now takes ``scan_en`` or the inverted reset of
+its registers' domain at its test enable, so it stays open while that reset
+is asserted. Gates of registers without a reset (the data rows and the AHB
+transfer registers) keep ``scan_en`` alone, since their registers would load
+while the reset is held.
+
 .. list-table:: Frozen designs
    :header-rows: 1
 
