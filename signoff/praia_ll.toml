@@ -14,6 +14,12 @@ sdc = ["constraints/praia_ll.sdc"]
 name = "shift"
 sdc = ["constraints/praia_ll.sdc"]
 
+# register map and AHB responses, beside the project's testbench
+[[extra_bench]]
+top = "praia_regs_tb"
+files = ["tests/regs/praia_regs_tb.sv"]
+plusargs = ["+seed=1"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
