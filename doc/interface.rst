@@ -423,7 +423,7 @@ Delivery across a stop: dwords still in the buffer or the receive pipeline when 
 AHB-Lite registers
 ------------------
 
-``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and ``ahb_hresp`` outputs, all on ``hclk``, following AHB-Lite. An IDLE or BUSY transfer gets a zero-wait OKAY. A read or write of a core-domain register is served through a handshake to the core clock and takes wait states. Only word transfers (``ahb_hsize`` 2) at word-aligned addresses are supported. Another size gets an ERROR response. An unmapped address reads 0 and ignores writes. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
+``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]`` and ``ahb_hready`` are inputs, ``ahb_hrdata[31:0]``, ``ahb_hreadyout`` and ``ahb_hresp`` outputs, all on ``hclk``, following AHB-Lite. An IDLE or BUSY transfer gets a zero-wait OKAY. A read or write of a core-domain register is served through a handshake to the core clock and takes wait states. Only word transfers (``ahb_hsize`` 2) at word-aligned addresses are supported. Another size gets an ERROR response. ``ahb_hrdata`` changes only at the end of a read that gets an OKAY response, and keeps its value through writes, IDLE transfers and ERROR responses. An unmapped address reads 0 and ignores writes. ``irq`` is high while any bit of IRQ_STATUS and IRQ_ENABLE is set in both.
 
 .. list-table:: Registers
    :header-rows: 1
