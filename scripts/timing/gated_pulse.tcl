@@ -136,17 +136,13 @@ set recovered [lsort -dictionary [lmap clock [get_clocks -quiet rx_clk_*] {get_n
 if {[llength $recovered] == 0} {
     error "gated pulse: no recovered clock in the constraints"
 }
-foreach clock $recovered {
-    if {![dict exists $rx_gates $clock] || [llength [dict get $rx_gates $clock]] != 1} {
-        lappend failures "$clock passes [expr {[dict exists $rx_gates $clock] ? [llength [dict get $rx_gates $clock]] : 0}] clock gates, 1 expected"
-    }
-}
 
 # Sinks are found by following the gated net through buffers, inverters and further clock gates. Any other
 # load that is not a register or memory clock pin cannot be judged and fails the session.
 proc gated_sinks {gclk} {
     set sinks {}
     set others {}
+    set passed {}
     set front [list $gclk]
     while {[llength $front]} {
         set next {}
@@ -157,6 +153,9 @@ proc gated_sinks {gclk} {
                 }
                 set cell [get_cells -of_objects $load]
                 set master [get_property $cell liberty_cell]
+                if {[get_property $master is_clock_gate] && [get_property $load is_clock]} {
+                    lappend passed $cell
+                }
                 if {[get_property $master is_buffer] || [get_property $master is_inverter] ||
                     ([get_property $master is_clock_gate] && [get_property $load is_clock])} {
                     foreach pin [get_pins -of_objects $cell] {
@@ -176,7 +175,34 @@ proc gated_sinks {gclk} {
         }
         set front $next
     }
-    return [list $sinks $others]
+    return [list $sinks $others $passed]
+}
+
+# bank gates behind a phy's rx gate pass its pulse on to their banks, whose sinks count as the rx gate's; the rx
+# gate is the one gate of its clock that no other gate feeds
+set nested {}
+dict for {clock members} $rx_gates {
+    foreach gate $members {
+        foreach cell [lindex [gated_sinks [gate_pin $gate output]] 2] {
+            lappend nested [get_full_name $cell]
+        }
+    }
+}
+dict for {clock members} $rx_gates {
+    set first {}
+    foreach gate $members {
+        if {[get_full_name $gate] ni $nested} {
+            lappend first $gate
+        }
+    }
+    dict set rx_gates $clock $first
+    puts $report [format "%-10s %d rx gate, %d bank gates behind it" $clock [llength $first] \
+        [expr {[llength $members] - [llength $first]}]]
+}
+foreach clock $recovered {
+    if {![dict exists $rx_gates $clock] || [llength [dict get $rx_gates $clock]] != 1} {
+        lappend failures "$clock passes [expr {[dict exists $rx_gates $clock] ? [llength [dict get $rx_gates $clock]] : 0}] clock gates, 1 expected"
+    }
 }
 
 # Each phase is the early closing edge against the late opening edge at the sink, so the derates count in full
