@@ -85,8 +85,50 @@ cycles::
 
    BENCH FAIL phy 1: 0 of 5 invalid dwords counted 1,000 cycles after they were received
 
-Survivors
----------
+Survivors of release 2.0
+------------------------
+
+The release 2.0 run (*R21*, commit 05d04fe) drew its mutants from the gated
+RTL. The partition caught 29 of 30 and 19 of 20, the top 26 of 30 and 16 of 20,
+each at or above its bar (85% and 70%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run catches it
+   * - partition 13, core clock inverted at ``A1`` of an rx clock multiplexer
+     - as partition 12 of release 1.1 below: ``A1`` is selected only by
+       ``test_mode``.
+   * - partition 109, ``err_event_overflow`` never reset
+     - the register loads in every core cycle, so only its value in the
+       first cycle after reset differs. The mutant check starts from zeros,
+       where the two agree; from another start value the pre-counter would
+       count one event. Not tested.
+   * - top 7, ``head_type == PRIM_EOAF`` stuck at 0 in the transmit
+       scheduler's ``head_end``
+     - ``head_end`` ends the scrambler's frame at EOAF. No run checks the
+       transmitted dwords after an address frame against a descrambler, so a
+       frame that the scrambler does not see end goes unnoticed. A better test
+       is open.
+   * - top 21, ``test_mode`` inverted in a reset synchronizer
+     - as top 21 of release 1.1 below.
+   * - top 25 and 28, a constant bit of ``error_count + 1`` and bit 1 of
+       ``error_count`` stuck at 1 in the elastic buffer
+     - the receive error counts cross to the core as four-bit Gray counts;
+       both mutants change the count only after several errors of one kind
+       within the core's sampling window, which the errors run does not
+       produce. A better test is open.
+   * - top 96, ``restart_pending`` at the end of a forced stop
+     - equivalent, by the committed proof below (``make proofs``).
+   * - top 100, HRDATA loaded during an ERROR response
+     - not tested by the project's testbench. The register bench
+       ``tests/regs``, added after the release run, catches it and a
+       STOP_COUNT write that loads a neighbouring row; in its own mutant run
+       on 963f6b3 both were caught (26 of 30 and 18 of 20).
+
+Survivors of release 1.1
+------------------------
 
 .. list-table::
    :header-rows: 1

@@ -64,3 +64,7 @@ r19,praia_quad,13_eco,0.417,0,0.090,0,0,683768,30376,nothing to fix; core skew 0
 r19,praia_ll,6_detail_place,-2.798,-2.80,-0.23,,,261658,10230,die 6413.76 x 1285.20 um with west end 425.28 um at 54.0%; miss on one scan path from scan_lockup_3_0 to the ring turn
 r19,praia_ll,8_cts_repair,-0.663,-0.663,0.100,,,278822,11525,repair removed 546 buffers and inserted 920 for that scan path; met from global route on
 r19,praia_ll,13_eco,0.312,0,0.112,2 tracks,0,281647,11916,one hold endpoint at +0.002 in shift fast: 36 cells added; core skew 0.532; tile 133420 cells against 172444
+r20,praia_quad,power,,,,,,,,74.04 mW against 104.59: registers 45.73 to 22.73 and clock 17.42 to 10.79 mW; memories 33.74 unchanged
+r20,praia_ll,power,,,,,,,,tile 305.6 mW against 445.8: top own cells 27.39 to 9.50 mW
+r21,praia_quad,signoff,0.124,0,0.089,0,0,687872,30957,SIGNOFF PASS at 05d04fe; first run at 963f6b3 failed on a cell and net of one name and 12 M2.b at a memory edge
+r21,praia_ll,signoff,0.340,0,0.119,2 tracks,0,280030,11808,SIGNOFF OPEN on the two tool items; gated_pulse own check failed on bank gates and passes after its fix; tile 135636 cells
