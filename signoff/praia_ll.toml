@@ -20,6 +20,12 @@ top = "praia_regs_tb"
 files = ["tests/regs/praia_regs_tb.sv"]
 plusargs = ["+seed=1"]
 
+# test mode, resets with every clock stopped, transmit scrambling and receive error counts
+[[extra_bench]]
+top = "praia_survivors_tb"
+files = ["model/praia_model_pkg.sv", "tests/survivors/praia_survivors_tb.sv"]
+plusargs = ["+test=capture", "+test=link"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]

@@ -14,6 +14,16 @@ sdc = ["constraints/praia_quad.sdc"]
 name = "shift"
 sdc = ["constraints/praia_quad.sdc"]
 
+# the tile's bench of test mode, resets with every clock stopped, transmit scrambling and receive error counts,
+# which reaches the partition as the main bench does, through praia_ll
+[[extra_bench]]
+top = "praia_survivors_tb"
+files = ["rtl/praia_sram_1p256x32.sv", "rtl/praia_ahb_regs.sv", "rtl/praia_err_counters.sv", "rtl/praia_open_arbiter.sv",
+         "rtl/praia_restart_seq.sv", "rtl/praia_ring_head.sv", "rtl/praia_ring_turn.sv", "rtl/praia_ll.sv",
+         "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "model/praia_model_pkg.sv",
+         "tests/survivors/praia_survivors_tb.sv"]
+plusargs = ["+test=capture", "+test=link"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
