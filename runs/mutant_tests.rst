@@ -127,6 +127,166 @@ each at or above its bar (85% and 70%).
        STOP_COUNT write that loads a neighbouring row; in its own mutant run
        on 963f6b3 both were caught (26 of 30 and 18 of 20).
 
+Tests after release 2.0
+-----------------------
+
+The bench ``tests/survivors`` (top ``praia_survivors_tb``) drives the tile
+from its ports, as the register bench does, and is an extra bench of both
+levels, the partition's through the tile as its main bench is. It adds two
+runs to every mutant.
+
+``capture`` runs the tile in test mode with ``scan_en`` at 0. There every rx
+multiplexer takes the core tree and every rx gate is held open (*PRAIA-LL
+specification*, Clocks and modes), and every reset synchronizer passes its pin
+(*PRAIA-LL resets, stop and restart*, Shift mode). Test mode never resets the
+raw and receive sides of a phy, so the run first runs and stops every phy in
+functional mode to clear them. All clocks then stop low, ``test_mode`` rises
+and ``scan_clk`` (40 ns) runs the tile. The write clock at each phy's buffer
+memory, as its model reports it, must rise and fall with ``scan_clk``. With
+the phys stopped, each event queue fills and drops the last 9 of 17 RRDYs.
+The phys then run one partition at a time. A phy's core side signals its first
+dropped RRDY in the cycle in which it gives its first RRDY, so the clock stops
+as the last phy of the partition gives one, and ``core_rst_n`` is pulsed with
+the clock stopped. Every register that the reset reaches is cleared
+asynchronously (*PRAIA-LL resets, stop and restart*, Resets), so the
+partition's 64 counters must read 0 after the sweep. The last reset is
+released with ACK on every phy's ``rtr_tx_event`` for two edges. Events need
+no credit and are taken in every cycle (*PRAIA-LL interface*, Transmit path),
+so every phy must send exactly two ACKs once RUN is set.
+
+``link`` runs in functional mode with every recovered clock 25% fast, as the
+errors run of the testbench does for phy 15, so that RRDYs outrun the core's
+reads of the event queue. Phy n receives a burst of 5 + n invalid dwords,
+40 + 3n RRDYs back to back and, with credit withheld, a frame of 240 + n
+dwords and 40 more with two ALIGNs after each, so that the dwords dropped by
+the full buffer reach the core side one at a time. Its counters of invalid
+dwords, buffer overflow and dropped events must equal what the router did not
+receive. On the transmit link the router sends idle dwords, an address frame
+and a data frame. Content must leave scrambled from ``16'hFFFF`` at each start
+delimiter, computed with the reference model's scrambler, and idle dwords,
+those after EOAF included, as given.
+
+Each mutant was applied by hand to a copy of the RTL at the instance that the
+draw names (not by the sign-off command's draw), and the bench was built with
+the sign-off command's simulator options and run from zeros and from all ones,
+as the bench and mutant checks do. Every mutant but top 109 fails a run, the
+same line from both starts, and the other run passes.
+
+.. list-table:: Release 2.0 survivors against the new runs (copies of the RTL)
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Check
+     - Result
+   * - partition 13, core clock inverted at ``A1`` of phy 1's rx clock
+       multiplexer
+     - ``capture``
+     - the buffer write clock rises with ``scan_clk``
+     - ``BENCH FAIL phy 1: buffer write clock did not rise with scan_clk at
+       1437.7 ns in test mode``
+   * - partition 109, ``err_event_overflow`` of phy 3 never reset
+     - ``capture``
+     - no count after a reset with the clock stopped
+     - ``BENCH FAIL phy 3: ERR_COUNT 3 reads 1 after a reset in test mode,
+       expected 0``
+   * - top 7, ``head_type == PRIM_EOAF`` stuck at 0 in ``head_end`` (phy 2)
+     - ``link``
+     - idle dwords after EOAF leave unscrambled
+     - ``BENCH FAIL phy 2: transmitted dword 10 (idle dword after EOAF) is
+       6bed25c7 k 0000, expected 5a020a74 k 0000``
+   * - top 21, ``test_mode`` inverted in partition 0's reset synchronizer
+     - ``capture``
+     - ACKs given at the release are taken
+     - ``BENCH FAIL phy 0: 0 ACKs sent for 2 given in the first cycles after
+       a reset in test mode``
+   * - top 25, constant bit 0 of the first ``error_count[kind] + 4'd1`` of
+       ``error_gray`` inverted (phy 4)
+     - ``link``
+     - exact count of dropped events
+     - ``BENCH FAIL phy 4: ERR_COUNT 3 reads 18, expected 8 RRDYs dropped by
+       the event queue``
+   * - top 28, bit 1 of ``error_count`` stuck at 1 (phy 6)
+     - ``link``
+     - exact count of dropped events
+     - ``BENCH FAIL phy 6: ERR_COUNT 3 reads 19, expected 9 RRDYs dropped by
+       the event queue``
+   * - top 109, the valid bit of the ring head's west register never reset
+     - none
+     - equivalent (below)
+     - both runs pass
+
+The netlists of the release run's own mutant check (its ``mutated.v`` with
+``+signoff_mutant``, run from all ones as that check runs them) give the same
+lines for top 7, 21, 25 and 28 and partition 109, and pass both runs with no
+mutant and with top 109. There partition 13 fails on phys 1, 5, 9 and 13,
+because that netlist stands for every partition of the tile.
+
+These findings correct the survivors table above, which also leaves out top
+109.
+
+- Top 25 and 28 sit on the count of dropped events (kind 2). In the release
+  run's netlist the changed bit is on the register clocked by the gate of
+  ``g_error[2]``, although the description of 28 names ``error_count[1]``, and
+  the runs on that netlist fail on ``ERR_COUNT 3``. A single dropped event
+  already shows. Top 25 leaves the Gray count at 0 for the first event and
+  top 28 turns it into 3. They survived because only phy 15 drops events in
+  the testbench. The copies were made for every kind, and each fails
+  ``link``, for example ``BENCH FAIL phy 6: ERR_COUNT 2 reads 55, expected 27
+  dwords dropped by the buffer`` for top 28 on the buffer overflow count.
+  On that count top 28 passed an earlier version of the run, whose dropped
+  dwords came back to back. The mutant's count then ran ahead of the core side
+  by more than a four-bit Gray count holds, and the total happened to match,
+  so the frame now ends with spaced dwords.
+- Partition 109 does not change the ports in functional operation. The
+  register loads 0 on every core edge while ``read_hold`` is 1, which the
+  core reset sets, and the partition's reset synchronizer holds the
+  pre-counters in reset for the two edges after the pin's release. Only in
+  test mode, where the pin releases them at once, is a value held from before
+  the reset counted at the first edge. The mutant check's runs start from all
+  ones (``+verilator+rand+reset+1``), not from zeros.
+- Top 109 is equivalent. Only the valid bit of ``west_q`` loses its reset, so
+  it can differ from the original only while the reset is asserted and up to
+  the first edge after its release. In that time the rest of ``west_q`` holds
+  its reset value, kind 0. Every reader (the open arbiter, and the ring
+  head's status, error and read-data paths) takes a word only with one of the
+  westbound kinds, 8 to 13. The committed proof flow compares the outputs of
+  the mutated module, where ``word_valid`` itself differs, so this argument
+  was not put to a proof.
+
+.. list-table:: Run times, Verilator, one run at a time beside the release run
+   :header-rows: 1
+
+   * - Run
+     - Simulated
+     - RTL
+     - Release run's mutant netlists
+   * - ``capture``
+     - 233.3 us
+     - 0.9 to 1.3 s
+     - 1.0 to 2.7 s
+   * - ``link``
+     - 18.5 us
+     - 0.4 to 0.7 s
+     - 0.6 to 0.9 s
+
+``capture`` spends most of its time reading 256 counters through the bus at
+40 ns. ``link`` stops the recovered clocks before it reads the counters. Both
+runs pass from zeros, from all ones and from random starts (seeds 3 to 5). The
+sign-off command's lock, design and bench checks pass on this commit (bench
+143 s), and its coverage check builds and passes the new bench on both levels
+(all benches, lines 99.8% and 99.7%, branches 99.4% and 99.2%).
+
+Some things remain unchecked. Test mode is run with ``scan_en`` at 0 and only
+for clocking, reset release and the clearing of error events. A core reset in test mode
+does not reset a phy whose restart handshake is in flight, because its raw
+side is held released. Such a phy was seen to restart by itself after the
+reset, with RUN at 0, and to count its receive side's stale errors, so the
+run stops the clock only once every phy of the partition runs. Overflowing
+the event queue needs recovered clocks faster than the PHY contract allows,
+and the buffer overflow is tried in IDLE only. Neither level's mutant check
+was rerun.
+
 Survivors of release 1.1
 ------------------------
 
