@@ -10,10 +10,10 @@ phys each, three channels between them and an east column. Its behaviour at
 the ports is given in *PRAIA-LL interface*, its resets in *PRAIA-LL resets,
 stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
 
-The figures of a sign-off run below are those of the release 1.1 run (*R15:
-release 1.1 run of both levels*), made at the release 1.1 outline of 6,574.08
-x 1,315.44 um. There the partition signed off and the tile did not, for the
-reasons listed under `Not signed off`_.
+The figures of a sign-off run below are those of the release 2.0 run (*R22:
+clean release 2.0 run*), on the outline given here. There the partition
+signed off and the tile did not, for the reasons listed under `Not signed
+off`_.
 
 Outline and pins
 ----------------
@@ -155,7 +155,7 @@ pins takes 1.0% of it, and the partition's grid from its TopMetal1 pins to
 its rails takes 2.0%. The chip's own drop up to the strap ends is not part of
 this budget.
 
-.. list-table:: IR drop and power, release 1.1 run
+.. list-table:: IR drop and power, release 2.0 run
    :header-rows: 1
 
    * - Figure
@@ -163,19 +163,19 @@ this budget.
      - Measured
    * - static drop, top
      - 1.0%
-     - 0.792% on VDD, 0.696% on VSS
+     - 0.586% on VDD, 0.495% on VSS
    * - static drop, partition
      - 2.0%
-     - 0.122% on VDD, 0.083% on VSS
+     - 0.084% on VDD, 0.080% on VSS
    * - power, tile, bench workload
      -
-     - 445.8 mW
+     - 305.6 mW
    * - power, one partition
      -
-     - 104.6 mW
+     - 74.0 mW
 
-The figures are those of the two whole sign-off runs in *R15: release 1.1 run
-of both levels*, on the release 1.1 outline with 22 straps a net.
+The figures are those of the two whole sign-off runs in *R22: clean release
+2.0 run*.
 
 Clocks
 ------
@@ -192,20 +192,20 @@ Clocks
    * - ``core_clk``
      - west
      - 150 MHz
-     - 3.858 to 4.185, skew 0.327
-     - 1.611 to 1.832, skew 0.221
+     - 3.848 to 4.348, skew 0.500
+     - 1.605 to 1.834, skew 0.229
      - insertion 5.1, skew 0.7; port registers 4.0 +/- 0.5 at slow
    * - ``phy_rx_clk_0`` to ``phy_rx_clk_15``
      - south, in each phy's slice
      - 150 MHz +/- 100 ppm (6 Gb/s), 75 MHz (3 Gb/s)
-     - at most 1.775, skew at most 0.127
-     - 0.599 to 0.733
+     - at most 1.851, skew at most 0.245
+     - 0.587 to 0.775
      - insertion 2.7, skew 0.5
    * - ``hclk``
      - west
      - 100 MHz
-     - 0.645 to 0.657
-     - 0.279 to 0.284
+     - 0.742 to 0.905
+     - 0.303 to 0.376
      - insertion 2.7, skew 0.6
    * - ``scan_clk``
      - west
@@ -214,8 +214,8 @@ Clocks
      - not measured
      -
 
-The figures are those of the clock targets check in the release 1.1 run
-(*R15: release 1.1 run of both levels*).
+The figures are those of the clock targets check in the release 2.0 run
+(*R22: clean release 2.0 run*).
 
 ``core_clk`` runs through a root multiplexer and a trunk along the street to
 each partition's centre pin, and from there through the partition's own tree.
@@ -225,16 +225,16 @@ assumed to see ``core_clk`` 4.0 ns after the tile's pin too, and every core
 port budget is stated against the edge at the tile's pin on that assumption.
 The constraints keep the far devices at 4.0 ns at both corners. At the fast
 corner the tile's own tree reaches its registers after about 1.7 ns, and the
-router inputs have the least setup margin there (+0.315 ns in the flat timing
-of the release 1.1 run). A chip tree that places the router's or the PHYs'
+router inputs have the least setup margin there (+0.316 ns in the flat timing
+of the release 2.0 run). A chip tree that places the router's or the PHYs'
 clock elsewhere must be checked against these budgets.
 
 Each recovered clock enters on its phy's south pin and passes a multiplexer
 and a latch-based gate inside its partition. The interface requires the PHY to keep each phase of a clean cycle at
 48.5% of the period or more at the pin. With the phase at that bound, the
-shortest gated phase behind the rx gates of the release 1.1 layout is 45.44%
-of the period at the slow corner against the 45% that the interface asks
-(*Gated recovered-clock pulse*).
+shortest gated phase behind the rx gates and the bank gates after them in the
+release 2.0 layout is 45.11% of the period at the slow corner, against the
+45% that the interface asks (*Gated recovered-clock pulse*).
 
 ``hclk`` has its own tree in the west end. In shift its multiplexer takes the
 core tree's west tap, and ``scan_clk`` reaches every register through the
@@ -367,8 +367,8 @@ bank clock gate's branch counts as a clock tree of its own, so a chain that
 passes between a gated and an ungated branch of one clock passes a lockup
 latch as well. The tile has 30,579 scan flops and 80 lockup latches. The
 longest chain has 861 flops, so a load takes 861 shifts, 34.4 us at 25 MHz.
-At release 1.1 the scan shift check passed all 36 chains of the routed top
-with the routed partition (*Scan shift through the partition's chains*,
+In the release 2.0 run the scan shift check passed all 36 chains of the
+routed top with the routed partition (*Scan shift through the partition's chains*,
 section Scan shift through the top).
 
 Resets
@@ -461,7 +461,7 @@ needs the netlists and parasitics rather than the Liberty views.
 Not signed off
 --------------
 
-The tile's whole sign-off run of release 1.1 passes every check but the two
+The tile's whole sign-off run of release 2.0 passes every check but the two
 items below, which are open as faults of the sign-off command. The items below
 are open or were not checked, each with the record that states it.
 
@@ -490,8 +490,7 @@ The run records also list what they did not check.
   capture registers across the levels, the shift clock and the typical
   corner.
 - Gated pulse: 3 Gb/s, clock uncertainty, the typical corner, shift, and the
-  top's wire to the partition's clock pins. It was measured at the rx gates of
-  the release 1.1 layout, which had no bank clock gates behind them.
+  top's wire to the partition's clock pins.
 - Scan: the shift check proves connection and order, not timing, which is
   left to the shift-mode analysis. No capture mode (``test_mode`` at 1 and
   ``scan_en`` at 0) is constrained, and no test patterns exist.

@@ -68,3 +68,5 @@ r20,praia_quad,power,,,,,,,,74.04 mW against 104.59: registers 45.73 to 22.73 an
 r20,praia_ll,power,,,,,,,,tile 305.6 mW against 445.8: top own cells 27.39 to 9.50 mW
 r21,praia_quad,signoff,0.124,0,0.089,0,0,687872,30957,SIGNOFF PASS at 05d04fe; first run at 963f6b3 failed on a cell and net of one name and 12 M2.b at a memory edge
 r21,praia_ll,signoff,0.340,0,0.119,2 tracks,0,280030,11808,SIGNOFF OPEN on the two tool items; gated_pulse own check failed on bank gates and passes after its fix; tile 135636 cells
+r22,praia_quad,signoff,0.124,0,0.089,0,0,687872,30957,SIGNOFF PASS at c9d48e0 in a clean clone; layouts equal to R21
+r22,praia_ll,signoff,0.340,0,0.119,2 tracks,0,280030,11808,SIGNOFF OPEN on the two tool items; every own check passes (gated_pulse 45.11%); top mutants 26/30 and 18/20 with the register bench
