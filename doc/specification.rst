@@ -616,7 +616,7 @@ lock rising. The restart run measures it over 200 stops at both rates.
    * - sum of the stages
      - 20
      - 29
-   * - measured worst (restart run, seed 1, release run R15), against 60
+   * - measured worst (restart run, seed 1, release runs R15 and R22), against 60
      - 22.3
      - 30.1
 
@@ -1384,7 +1384,8 @@ project's own checks (floorplan, scan shift of both routed levels, the
 four-state reset checks, flat timing, the tile clock targets, the gated
 pulse and the comparison of the tile's Liberty with flat timing). Its figures,
 the worst path of every check, mode and corner at each level and flat, and
-the verdicts are in *R15: release 1.1 run of both levels*.
+the verdicts are in *R22: clean release 2.0 run*, and those of release 1.1
+in *R15: release 1.1 run of both levels*.
 
 The top's ``port_buffers`` and ``parasitics`` items fail because its ports
 lie on partition pins. The partitions reach both long die edges, so each such
@@ -1433,11 +1434,11 @@ TopMetal1 pins to its rails. The top gets 1.0% from the TopMetal2 straps,
 which are fed only at the west and east die edges, to the partition pins. The
 longest strap run is to the middle of the die, about 3,200 um. The top's
 TopMetal2 straps, 21 for VDD and 22 for VSS on the 1,285.20 um die, are fed
-at both ends on the two die edges (42 and 44 feeds). At the release 1.1
-outline the routed partition's static drop was 0.122% on VDD and 0.083% on
-VSS (run R15), where R10 read 0.060% and 0.046% with less activity on the
-receive pins. The top's drop at that outline, with 22 straps a net, is in
-*R15: release 1.1 run of both levels*.
+at both ends on the two die edges (42 and 44 feeds). On the release 2.0
+outline the routed partition's static drop is 0.084% on VDD and 0.080% on VSS,
+and the top's 0.586% and 0.495% (run R22). At the release 1.1 outline, with
+more power in the registers, the partition read 0.122% and 0.083% and the top
+0.792% and 0.696% (run R15).
 
 Placed cells and HOLD_DEPTH
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1594,7 +1595,10 @@ detailed placement of each frozen RTL, for release 2.0 on a build of commit
 its own rebuffering, *R16: shared tie cells and placement's buffers*). The
 release 1.1 placed counts predate that flow. At release 1.1 the bench runs
 covered 99.7% of the RTL's lines and 98.8% of its branches (*R15: release 1.1
-run of both levels*).
+run of both levels*). At release 2.0 they cover 99.8% and 99.1% of the
+partition's, and 99.7% and 99.1% of the top's with the register bench, whose
+branches the testbench alone covers to 98.9% (*R22: clean release 2.0
+run*).
 
 Cells by unit
 =============
