@@ -284,8 +284,45 @@ side is held released. Such a phy was seen to restart by itself after the
 reset, with RUN at 0, and to count its receive side's stale errors, so the
 run stops the clock only once every phy of the partition runs. Overflowing
 the event queue needs recovered clocks faster than the PHY contract allows,
-and the buffer overflow is tried in IDLE only. Neither level's mutant check
-was rerun.
+and the buffer overflow is tried in IDLE only.
+
+Both levels' mutant checks were then run with the new bench, by the
+project's test command in a clean clone of commit 5eeaa5f with an empty
+``HOME`` (55 minutes in all). The draws are those of the release run, so
+the sign-off command's own mutants now stand in for the copies above.
+
+.. list-table:: Mutant checks with the register and survivors' benches
+   :header-rows: 1
+
+   * - Level and draw
+     - Release run (R22)
+     - With the survivors' bench
+     - Survivors
+   * - partition, all modules
+     - 29 of 30
+     - 30 of 30
+     -
+   * - partition, control logic
+     - 19 of 20
+     - 20 of 20
+     -
+   * - top, all modules
+     - 26 of 30
+     - 30 of 30
+     -
+   * - top, control logic
+     - 18 of 20
+     - 18 of 20
+     - 96 (proved equivalent) and 109 (argued equivalent)
+
+Top 7, 21, 25 and 28 are caught by ``link`` and ``capture`` as above. Top
+103 of the control draw (``test_mode`` stuck in the rx clock control), which
+the release run set aside by rule as showing only in scan mode, is now caught
+by ``capture`` and counts in the draw, so the redrawn 112 is not drawn. By
+the project's testbench alone, which is what binds at a release, the top
+catches 86.7% and 75.0%, and the partition 96.7% and 95.0%. Coverage with
+every bench is 99.8% of lines and 99.4% of branches in the partition and
+99.7% and 99.2% at the top.
 
 Survivors of release 1.1
 ------------------------
