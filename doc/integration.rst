@@ -494,8 +494,8 @@ The run records also list what they did not check.
 - Scan: the shift check proves connection and order, not timing, which is
   left to the shift-mode analysis. No capture mode (``test_mode`` at 1 and
   ``scan_en`` at 0) is constrained, and no test patterns exist.
-- Four-state reset check: run on the RTL of both levels and the routed
-  partition, not on a netlist of the top.
+- Four-state reset check: run on the RTL of both levels, the routed
+  partition and, by hand on the release layouts, the routed tile.
 - Restart test: run on the RTL without delays, over seeds 1 to 5 in the
   simulator and seed 1 in the sign-off command's bench. The gated pulse on
   the layout is measured at 6 Gb/s only.

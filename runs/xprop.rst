@@ -103,9 +103,41 @@ Bad inputs
    * - no netlist
      - fails before simulation
 
+Routed tile
+-----------
+
+The check was then run on the routed tile, the top's final netlist with the
+routed partition's beside it, on the layouts of the clean release 2.0 run
+(*R22*, commit c9d48e0)::
+
+   make -f tools/checks.mk xprop LEVEL=praia_ll NETLIST=build/praia_ll/final.odb \
+       PARTITION_NETLIST=build/praia_quad/final.odb
+
+.. code-block:: text
+
+                     output  samples  nonzero  unknown first x (ns)
+              ahb_hreadyout      400      400        0            -
+                  ahb_hresp      400        0        0            -
+                        irq      400        0        0            -
+              opn_req_valid      600        0        0            -
+                 phy_enable      600        0        0            -
+               phy_tx_valid      600        0        0            -
+             rtr_rx_backlog      600        0        0            -
+               rtr_rx_event      600        0        0            -
+               rtr_rx_valid      600        0        0            -
+              rtr_tx_credit      600       11        0            -
+   xprop passed: 600 core cycles from 49.995 ns
+
+A copy of that netlist with the reset pins of the AHB block's 177 flops tied
+high fails, with ``ahb_hreadyout`` and ``ahb_hresp`` unknown in all 400
+samples and ``phy_enable`` in 592 of 600. Tying only the three flops of
+``ready_count`` left every output known, since the counter is loaded before
+it is read. ``make signoff`` runs the routed tile's check as
+``xprop_praia_ll_routed`` from the next release run on.
+
 Not checked
 -----------
 
-No netlist of ``praia_ll`` has been run yet. With RUN at 0 the phys never
+With RUN at 0 the phys never
 start, so the data qualifiers of the PHY and router links are not exercised
 here, which the testbench runs cover.

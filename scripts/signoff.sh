@@ -71,6 +71,8 @@ check scan_shift_praia_quad make -f tools/checks.mk scan_shift LEVEL=praia_quad 
 check scan_shift_praia_ll make -f tools/checks.mk scan_shift LEVEL=praia_ll NETLIST=build/praia_ll/final.odb \
     PARTITION_NETLIST=build/praia_quad/final.odb
 check xprop_praia_ll make -f tools/checks.mk xprop LEVEL=praia_ll
+check xprop_praia_ll_routed make -f tools/checks.mk xprop LEVEL=praia_ll NETLIST=build/praia_ll/final.odb \
+    PARTITION_NETLIST=build/praia_quad/final.odb
 check xprop_praia_quad make -f tools/checks.mk xprop LEVEL=praia_quad NETLIST=build/praia_quad/final.odb
 check flat_timing make -f tools/checks.mk flat_timing
 check clock_targets make -f tools/checks.mk clock_targets
