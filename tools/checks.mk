@@ -114,6 +114,7 @@ FLAT_DIR ?= $(REPO_DIR)/build/flat
 FLAT_PARTITION ?= praia_quad
 FLAT_TOP ?= praia_ll
 FLAT_CORNERS ?= slow fast
+FLAT_TIMING_CORNERS ?= slow typ fast
 FLAT_MODES ?= func shift
 FLAT_SRAMS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 FLAT_PARTITION_NETLIST ?= $(REPO_DIR)/build/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).v
@@ -123,7 +124,7 @@ FLAT_SCRIPT := $(REPO_DIR)/scripts/timing/flat_timing.tcl
 FLAT_SETTINGS = FLAT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MASTERS="$(FLAT_SRAMS)" \
     FLAT_PARTITION=$(FLAT_PARTITION) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
     FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SDC=$(FLAT_TOP_SDC)
-FLAT_SPEF := $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(level)_$(corner).spef))
+FLAT_SPEF := $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_DIR)/$(level)_$(corner).spef))
 
 # the routed netlists are the views', written from the filled layout; synth.v is the synthesized one
 $(FLAT_SPEF): $(FLAT_DIR)/%.spef: $(REPO_DIR)/build/$(FLAT_PARTITION)/final.def $(REPO_DIR)/build/$(FLAT_TOP)/final.def $(FLAT_SCRIPT)
@@ -150,10 +151,10 @@ endef
 
 flat_timing: $(FLAT_SPEF)
 	@status=0; \
-	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_TIMING_CORNERS); do \
 	  $(call flat_session,$(FLAT_SCRIPT),$(FLAT_DIR)/timing_$${mode}_$${corner}.rpt,$(FLAT_SECTIONS),SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner); \
 	done; done; \
-	grep -h -E '^(func|shift) ' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/timing_$(mode)_$(corner).rpt)) 2>/dev/null; \
+	grep -h -E '^(func|shift) ' $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_DIR)/timing_$(mode)_$(corner).rpt)) 2>/dev/null; \
 	echo "flat_timing: exit $$status"; exit $$status
 
 clock_targets: $(FLAT_SPEF)
