@@ -484,7 +484,7 @@ are open or were not checked, each with the record that states it.
 
 The run records also list what they did not check.
 
-- Flat timing: the typical corner, crosstalk, and a comparison of the views
+- Flat timing: crosstalk, and a comparison of the views
   with the flat figures. The scaled wires stand in for corner rules.
 - Clock targets: clock slew, the memories' clock arrival against their
   capture registers across the levels, the shift clock and the typical

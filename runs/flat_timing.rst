@@ -169,3 +169,23 @@ on the AHB-side outputs, a little worse at fast.
    func   fast  setup   0.315 tns     0.000 hold   0.118 tns     0.000 boundary setup   0.315 hold   0.120 PASS
    shift  slow  setup  17.628 tns     0.000 hold  -0.022 tns    -0.072 boundary setup  25.319 hold   0.266 FAIL
    shift  fast  setup  18.353 tns     0.000 hold  -0.113 tns    -9.381 boundary setup  27.368 hold   0.084 FAIL
+
+Typical corner
+--------------
+
+The check now also runs at the typical corner, on each level extracted at the
+kit's nominal RC without scaling and with the typical cell and memory
+Liberty. On the layouts of the clean release 2.0 run (*R22*, the same DEF
+files) it passes in every mode and corner, and slow and fast read as in that
+run::
+
+   func   slow  setup   0.309 tns     0.000 hold   0.299 tns     0.000 boundary setup   1.646 hold   0.299 PASS
+   func   typ   setup   0.820 tns     0.000 hold   0.203 tns     0.000 boundary setup   0.820 hold   0.316 PASS
+   func   fast  setup   0.316 tns     0.000 hold   0.120 tns     0.000 boundary setup   0.316 hold   0.296 PASS
+   shift  slow  setup  13.693 tns     0.000 hold   0.310 tns     0.000 boundary setup  13.693 hold   0.797 PASS
+   shift  typ   setup  14.940 tns     0.000 hold   0.174 tns     0.000 boundary setup  14.940 hold   0.499 PASS
+   shift  fast  setup  15.717 tns     0.000 hold   0.094 tns     0.000 boundary setup  15.717 hold   0.296 PASS
+
+The six sessions and three extractions took 63 s. Crosstalk and a
+comparison of the views with these figures at the typical corner remain
+unchecked.

@@ -24,8 +24,8 @@ set partition [setting FLAT_PARTITION praia_quad]
 set top [setting FLAT_TOP praia_ll]
 file mkdir $flat_dir
 
-# the kit's rules hold one nominal corner, so max and min RC are that extraction scaled by 11%
-set rc_scale [dict get {slow 1.11 fast 0.89} $corner]
+# the kit's rules hold one nominal corner, the typical one, so max and min RC are that extraction scaled by 11%
+set rc_scale [dict get {slow 1.11 typ 1.0 fast 0.89} $corner]
 
 # extraction of one level at the corner's RC
 if {[setting FLAT_STEP timing] eq "extract"} {
@@ -47,8 +47,8 @@ if {[setting FLAT_STEP timing] eq "extract"} {
 }
 
 # corner libraries; the memories' fast view is characterized at -55 C
-set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_liberty [need_file [file join $platform_dir lib sg13g2_stdcell_$cell_corner.lib]]
 foreach master $sram_masters {
     read_liberty [need_file [file join $sram_dir lib ${master}_$sram_corner.lib]]
