@@ -98,6 +98,20 @@ once a path meets, and it left this gate at its size. The margin is therefore
 what the repair target leaves, not a limit of the slot decode; the release
 1.1 layout was not compared with it gate by gate.
 
+Antennas across the partition edge
+-----------------------------------
+
+The top reads each partition through an abstract without antenna figures,
+so a net that crosses the partition's edge is judged by neither level's
+antenna check. Each partition input has a diode beside its pin. To see
+whether any such net still breaks the rule, the tile's final GDS of this run
+(the partitions' own included, 62.7 million shapes) was run through a copy of
+the kit's antenna deck, by hand, in which a gate counts as protected only by
+a diode on its own net and not by a driver that a higher metal joins later.
+It took 13 minutes and reported no item in any of its 31 rules (Ant.a to
+Ant.i on every layer). That copy was not run on a bad input, so its zero is
+a reading rather than a check.
+
 Not run
 -------
 
