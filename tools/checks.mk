@@ -138,7 +138,7 @@ $(FLAT_SPEF): $(FLAT_DIR)/%.spef: $(REPO_DIR)/build/$(FLAT_PARTITION)/final.def 
 
 # every session must leave each section of its report, or it fails as a miss does
 FLAT_SECTIONS := annotation setup hold boundary_setup boundary_hold summary
-CLOCK_SECTIONS := annotation core partitions ports rx hclk summary
+CLOCK_SECTIONS := annotation core branches partitions ports rx hclk summary
 # $(call flat_session,SCRIPT,REPORT,SECTIONS,SETTINGS)
 define flat_session
 	rm -f $(2); \
