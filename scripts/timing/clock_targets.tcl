@@ -88,6 +88,56 @@ foreach pin [dict keys $core] {
 }
 judge core "top registers" $top_sinks "" ""
 
+# the top's registers by the branch of the core tree that clocks them: behind a bank gate, on the branch
+# beside the gates, in the east column, or below some other net
+proc clock_branch {pin} {
+    for {set depth 0} {$depth < 60} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        if {$net eq ""} {
+            return other
+        }
+        set name [get_full_name $net]
+        if {[regexp {_free(_|$)} $name]} {
+            return free
+        }
+        if {[regexp {^core_(tap|leaf|delay)_east} $name]} {
+            return east
+        }
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return other
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+            return gated
+        }
+        set input [get_pins -quiet [get_full_name $cell]/A]
+        if {$input eq ""} {
+            return other
+        }
+        set pin $input
+    }
+    return other
+}
+
+heading branches
+set branches {}
+foreach pin [dict keys $top_sinks] {
+    dict lappend branches [clock_branch [get_pins $pin]] $pin [dict get $top_sinks $pin]
+}
+if {![dict exists $branches gated] || ![dict exists $branches free]} {
+    lappend failures "no gated or no free branch found among the top registers"
+}
+foreach branch [lsort [dict keys $branches]] {
+    set arrivals [dict get $branches $branch]
+    judge branch $branch $arrivals "" ""
+    set sum 0.0
+    foreach {pin time} $arrivals {
+        set sum [expr {$sum + $time}]
+    }
+    puts $report [format "branch     %-22s mean %.3f" $branch [expr {$sum / [dict size $arrivals]}]]
+}
+
 # core clock inside each partition
 heading partitions
 foreach quad $quads {
