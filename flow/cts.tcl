@@ -173,8 +173,9 @@ if {[llength $partitions] == 0} {
         }
     }
     # a listed net's tree stops at a clock gate, so each bank gate's own net is listed too; the tree builder
-    # does not balance a gate's branch against its neighbours, so the registers free of a gate move to a branch
-    # of their own, which takes delay stages below until they come level with the gated ones
+    # does not balance a gate's branch against its neighbours, so the registers free of a gate and the gates
+    # each move to a branch of their own, and whichever branch arrives first takes delay stages until the two
+    # come level
     set free_branches {}
     foreach net_name $tree_nets {
         set net [$block findNet $net_name]
@@ -201,8 +202,14 @@ if {[llength $partitions] == 0} {
             $iterm disconnect
             $iterm connect $branch
         }
-        lappend free_branches [list $net_name $branch $free $x $row]
-        puts "tree: [llength $free] registers of $net_name on a branch beside [llength $gates] bank gates"
+        set gated_branch [new_clock_buffer ${net_name}_gated $tap_buffer $net $x [expr {$row + 1}]]
+        foreach iterm $gates {
+            $iterm disconnect
+            $iterm connect $gated_branch
+        }
+        lappend free_branches [list $net_name $branch $free $x $row $gated_branch]
+        lappend tree_nets [$gated_branch getName]
+        puts "tree: [llength $free] registers of $net_name on a branch beside one of [llength $gates] bank gates"
     }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $clock_gate_cell} {
@@ -330,24 +337,48 @@ if {[llength $partitions] == 0} {
         }
         return $found
     }
+    # the west tap brings the later of its two branches to the register target, and the earlier branch then
+    # takes stages of its own until its mean meets the later one's
     set west_name [$west_tap getName]
     set west_registers [registers_below $west_name 1]
     if {[llength $west_registers] == 0} {
         set west_registers $west_sinks
     }
+    foreach entry $free_branches {
+        lassign $entry net_name branch free
+        if {$net_name eq $west_name && [llength $west_registers] > 0 && [mean_arrival $free] > [mean_arrival $west_registers]} {
+            set west_registers $free
+        }
+    }
     add_delay [[$block findInst core_tap_west] findITerm X] $west_registers $register_target core_delay_west $places
     foreach entry $free_branches {
-        lassign $entry net_name branch free x row
+        lassign $entry net_name branch free x row gated_branch
         set gated [registers_below $net_name 1]
         if {[llength $gated] == 0} {
             continue
         }
-        set target [expr {$net_name eq $west_name ? $register_target : [mean_arrival $gated]}]
+        set free_mean [mean_arrival $free]
+        set gated_mean [mean_arrival $gated]
+        puts [format "tree: %s free branch at %.3f ns, gated at %.3f ns, before their stages" $net_name $free_mean $gated_mean]
+        if {$free_mean <= $gated_mean} {
+            set first_row [expr {$row + 1}]
+            set early_branch $branch
+            set early_sinks $free
+            set target $gated_mean
+            set suffix free_delay
+        } else {
+            set first_row [expr {$row + 2}]
+            set early_branch $gated_branch
+            set early_sinks $gated
+            set target $free_mean
+            set suffix gated_delay
+        }
         set places {}
         for {set step 1} {$step < 30} {incr step} {
-            lappend places [list $x [expr {$row + $step}]]
+            lappend places [list $x [expr {$first_row + $step}]]
         }
-        add_delay [output_iterm $branch] $free $target ${net_name}_free_delay $places
+        add_delay [output_iterm $early_branch] $early_sinks $target ${net_name}_$suffix $places
+        puts [format "tree: %s free branch at %.3f ns, gated at %.3f ns" $net_name [mean_arrival $free] [mean_arrival $gated]]
     }
     set places {}
     for {set row [expr {$street_row + 1}]} {$row < $street_row + 30} {incr row} {

@@ -110,9 +110,10 @@ set clock_root_port core_clk
 set clock_root_row 3
 # the PHYs and the router see core_clk this long after the tile's pin
 set core_clock_target 4.0
-# from the partition's centre pin to its registers, on its extracted wires at the slow corner
+# from the partition's centre pin to its registers, on its extracted wires at the slow corner; core_clk is
+# as flat timing read it behind the bank gates
 set partition_clock_insertion {
-    core_clk {1.50 1.72}
+    core_clk {1.63 1.80}
     rx_clk_* {1.33 1.82}
 }
 
