@@ -78,6 +78,10 @@ if {$::clock_tree_built} {
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 
+# transition limit on every net, 15% of the core period: a slower edge costs the gate that drives it and the
+# gate that it drives about half its own length again, and the kit's own limit of 2.5 ns leaves such nets alone
+set_max_transition 1.0 [current_design]
+
 # board
 if {$drivers} {
     set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]

@@ -14,7 +14,10 @@ report_corner_timing $summary "after the tree"
 
 set_max_fanout $max_fanout [current_design]
 flow_hook repair
-repair_design
+if {![info exists repair_slew_margin]} {
+    set repair_slew_margin 0
+}
+repair_design -slew_margin $repair_slew_margin
 
 # sizing first, and buffers only where sizing leaves a path short of the margin
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal

@@ -11,7 +11,15 @@ set violations [report_scene_timing $summary "$input, extracted"]
 
 # the layout is passed on as it was read, so that the stages after it see the same content; the copy is dated
 # now, since it keeps the input's date and make would then find the stage out of date every time
-if {$violations == 0} {
+# a path that meets but falls short of the setup margin is repaired as a violation is
+set short 0
+foreach scene [get_scenes] {
+    foreach path_end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $eco_setup_margin] {
+        incr short
+    }
+}
+if {$violations == 0 && $short == 0} {
     foreach suffix {odb def} {
         set file [file join $::build_dir $stage.$suffix]
         file copy -force [file join $::build_dir $input.$suffix] $file
@@ -20,7 +28,7 @@ if {$violations == 0} {
     puts "eco: nothing to fix, $input passed on unchanged"
     exit 0
 }
-puts "eco: $violations violations to fix"
+puts "eco: $violations violations and $short endpoints short of the setup margin to fix"
 
 # repair in place, the clock tree and the nets of ports on partition pins held
 set fixed [fixed_objects]

@@ -80,14 +80,18 @@ set clock_limits {
     rx_clk_* {insertion 2.7 skew 0.5}
 }
 set clock_mend_buffer sg13g2_buf_4
+set clock_gate_cell sg13g2_slgcp_1
 
-# repair after the tree
-set setup_margin 0.0
+# repair after the tree works on placement estimates; between them and sign-off's extraction at the slow corner
+# the partition's endpoints lost 0.34 ns at the median and 0.42 ns at the 95th percentile, so repair aims at
+# the 0.30 ns target plus that loss. Slews grew by up to a quarter, which the slew margin (in percent) covers
+set setup_margin 0.72
 set hold_margin 0.1
+set repair_slew_margin 25
 
-# timing ECO on the filled layout: no setup margin, since no estimate is left to cover once it is extracted
-# again, and delay cells for the hold endpoints that repair leaves
-set eco_setup_margin 0.0
+# timing ECO on the filled layout, timed as sign-off times it: the setup margin is the partition's 0.30 ns
+# target, with no estimate left to cover, and delay cells for the hold endpoints that repair leaves
+set eco_setup_margin 0.30
 set eco_hold_margin 0.05
 set eco_slew_margin 0
 set eco_cap_margin 0
