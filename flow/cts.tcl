@@ -13,8 +13,67 @@ set_max_fanout $max_fanout [current_design]
 set clock_tree_options {}
 flow_hook cts
 
+# a clock gate stands at the centre of its loads, since the placer, which sees no clock, left one 1.2 ns of wire
+# from its flops; the bank gates are moved first, as they are loads of the gates above them
+proc load_centre {inst pin} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    return [list [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]]
+}
+
+proc fed_by_mux {gate} {
+    set driver [output_iterm [[$gate findITerm CLK] getNet]]
+    if {$driver eq "" || ![string match sg13g2_mux2_* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [$driver getInst]
+}
+
+proc centre_bank_gates {with_muxes} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+            lappend gates $inst
+        }
+    }
+    # the bank gates first, then a gate fed straight from a clock mux (a recovered clock's) together with its
+    # mux, which the placer left beside the core side's synchronizers, a millimetre from the gate's loads
+    set muxed {}
+    foreach inst $gates {
+        if {$with_muxes && [fed_by_mux $inst] ne ""} {
+            lappend muxed $inst
+            continue
+        }
+        set centre [load_centre $inst GCLK]
+        if {$centre ne ""} {
+            $inst setLocation {*}$centre
+        }
+    }
+    foreach inst $muxed {
+        set centre [load_centre $inst GCLK]
+        if {$centre ne ""} {
+            $inst setLocation {*}$centre
+            [fed_by_mux $inst] setLocation {*}$centre
+        }
+    }
+    detailed_placement
+}
+
 set partitions [partition_instances]
 if {[llength $partitions] == 0} {
+    centre_bank_gates 1
     clock_tree_synthesis -sink_clustering_size $clock_cluster_size -apply_ndr none {*}$clock_tree_options
 } else {
     set block [ord::get_db_block]
@@ -141,28 +200,7 @@ if {[llength $partitions] == 0} {
     }
     set east_sinks [lmap entry $east_sinks {lindex $entry 0}]
 
-    # a bank gate stands at the centre of its registers, since the placer, which sees no clock, left one 1.2 ns
-    # of wire from its flops
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-            continue
-        }
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lassign [[$iterm getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-        if {$count > 0} {
-            $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-        }
-    }
-    detailed_placement
+    centre_bank_gates 0
 
     # the top's own tree below the west tap, and hclk's below its mux
     set tree_nets [list [$west_tap getName]]
