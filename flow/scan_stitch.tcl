@@ -125,9 +125,7 @@ foreach flop $flops {
 # order: slice by slice; in each, a domain at a time, so that a chain changes domain seldom, with the
 # largest domain at the slice boundaries; in each domain, a serpentine over bands of rows
 set common_domain [lindex [lsort -stride 2 -index 1 -integer -decreasing $domain_size] 0]
-set band_height [expr {$scan_row_band * $row_height}]
-set ordered {}
-set group 0
+set slice_domains {}
 for {set slice 0} {$slice < $slices} {incr slice} {
     set others {}
     dict for {key members} $by_slice {
@@ -142,10 +140,32 @@ for {set slice 0} {$slice < $slices} {incr slice} {
     } else {
         set domains [concat $others [list $common_domain]]
     }
-    foreach domain $domains {
+    lappend slice_domains [lmap domain $domains {
         if {![dict exists $by_slice [list $slice $domain]]} {
             continue
         }
+        set domain
+    }]
+}
+
+# a slice ends on the domain that the next slice begins with, where it has that domain, so that no lockup
+# sits at a slice boundary. A lockup's output is a half-cycle path even in func, since the scan data pins'
+# checks do not depend on SCE, and at the top the hop into the east column runs the length of the strip
+for {set slice 0} {$slice < $slices - 1} {incr slice} {
+    set domains [lindex $slice_domains $slice]
+    set next_first [lindex $slice_domains [expr {$slice + 1}] 0]
+    set position [lsearch -exact $domains $next_first]
+    if {$position >= 0} {
+        set domains [concat [lreplace $domains $position $position] [list $next_first]]
+        lset slice_domains $slice $domains
+    }
+}
+
+set band_height [expr {$scan_row_band * $row_height}]
+set ordered {}
+set group 0
+for {set slice 0} {$slice < $slices} {incr slice} {
+    foreach domain [lindex $slice_domains $slice] {
         set keyed {}
         set bands [expr {int(ceil(($die_height - $core_bottom) / $band_height))}]
         foreach flop [dict get $by_slice [list $slice $domain]] {
