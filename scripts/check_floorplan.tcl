@@ -310,6 +310,52 @@ foreach inst [$block getInsts] {
 if {$plain > 0} {
     fail "$plain flops have no scan input"
 }
+# scan hops: the Manhattan distance between consecutive chain elements, ports included. A hop stays within
+# its region's half perimeter (a partition's core, the top's west end); at the top only the chain that holds
+# the east column crosses the strip, once out and once back, and never from a lockup, whose output is a
+# half-cycle path in func
+proc centre_of {object} {
+    set box [$object getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+proc far_side {point} {
+    return [expr {[llength $::partitions] > 0 && [lindex $point 0] > $::west_end_width}]
+}
+set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+if {[llength $partitions] > 0} {
+    set hop_limit [expr {$west_end_width - $core_left + $core_height}]
+} else {
+    set hop_limit [expr {$core_width + $core_height}]
+}
+set longest_hop {0.0 "" "" ""}
+set longest_local_hop {0.0 "" "" ""}
+set far_elements 0
+set far_chains 0
+set hop_from [list "" ""]
+
+proc scan_hop {chain point name lockup} {
+    lassign $::hop_from from_point from_name from_lockup
+    set ::hop_from [list $point $name $lockup]
+    if {$from_point eq ""} {
+        return
+    }
+    set distance [expr {abs([lindex $point 0] - [lindex $from_point 0]) + abs([lindex $point 1] - [lindex $from_point 1])}]
+    set hop [list $distance $chain $from_name $name]
+    if {$distance > [lindex $::longest_hop 0]} {
+        set ::longest_hop $hop
+    }
+    if {[far_side $point] == [far_side $from_point]} {
+        if {$distance > [lindex $::longest_local_hop 0]} {
+            set ::longest_local_hop $hop
+        }
+        return
+    }
+    incr ::chain_crossings
+    if {$from_lockup} {
+        fail [format "chain %d crosses the strip from the lockup %s to %s (%.1f um)" $chain $from_name $name $distance]
+    }
+}
+
 set lengths {}
 set on_chains 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -319,6 +365,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         continue
     }
     set net [$scan_in getNet]
+    set hop_from [list "" "" 0]
+    set chain_crossings 0
+    scan_hop $chain [centre_of $scan_in] [$scan_in getName] 0
     set length 0
     set lockups 0
     set previous_domain ""
@@ -333,6 +382,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
         }
         if {$scan_out_here} {
+            scan_hop $chain [centre_of [$block findBTerm "scan_out\[$chain\]"]] "scan_out\[$chain\]" 0
             set ended 1
             break
         }
@@ -349,6 +399,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             break
         }
         set inst [$next getInst]
+        set point [centre_of $inst]
+        scan_hop $chain $point [$inst getName] [expr {[[$next getMTerm] getName] eq "D"}]
+        incr far_elements [far_side $point]
         if {[[$next getMTerm] getName] eq "D"} {
             incr lockups
             set latched 1
@@ -374,6 +427,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$last ne "" && [regexp $sync_first_stage_pattern [$last getName]]} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
     }
+    if {$chain_crossings > 0} {
+        incr far_chains
+        if {$chain_crossings != 2} {
+            fail "chain $chain crosses the strip $chain_crossings times"
+        }
+    }
     puts [format "chain %d: %d flops, %d lockups" $chain $length $lockups]
     lappend lengths $length
     incr on_chains $length
@@ -384,6 +443,17 @@ if {[llength $lengths] > 0} {
     if {$longest > 0 && ($longest - $shortest) > 0.05 * $longest} {
         fail "chain lengths $shortest to $longest differ by more than 5%"
     }
+}
+if {$far_chains > 0 && $far_chains > ceil($far_elements / ceil(double($scan_flops) / $scan_chains))} {
+    fail "the east column's $far_elements scan elements lie on $far_chains chains"
+}
+lassign $longest_hop distance chain from to
+puts [format "scan hops: longest %.1f um on chain %s, %s to %s" $distance $chain $from $to]
+lassign $longest_local_hop distance chain from to
+puts [format "scan hops: longest within a region %.1f um on chain %s, %s to %s; limit %.1f um" $distance $chain $from $to $hop_limit]
+puts "scan hops: east column $far_elements elements on $far_chains chains"
+if {$distance > $hop_limit} {
+    fail [format "scan hop of %.1f um from %s to %s is above %.1f um" $distance $from $to $hop_limit]
 }
 if {$on_chains != $scan_flops} {
     fail "[expr {$scan_flops - $on_chains}] of $scan_flops scan flops are on no chain"
