@@ -269,6 +269,10 @@ abstract: $(BUILD_DIR)/3_pdn.odb
 check_floorplan: $(BUILD_DIR)/5_scan_stitch.odb
 	$(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
 
+# repair cells on the final layout's scan data paths; SCAN_COUNT_DB names another database
+scan_repair_count: $(BUILD_DIR)/final.def
+	$(CHECK_RUN) $(FLOW_DIR)/../scripts/scan_repair_count.tcl
+
 # cells as swapped for scan (the utilization rule) and as placed
 counts: $(BUILD_DIR)/6_detail_place.odb
 	mkdir -p $(BUILD_DIR)/reports
@@ -277,4 +281,5 @@ counts: $(BUILD_DIR)/6_detail_place.odb
 	python3 $(ROOT_DIR)/scripts/cell_count.py --def $(BUILD_DIR)/6_detail_place.def --lib $(CELL_LIB) --macro-lib $(SRAM_LIBS) \
 	    > $(BUILD_DIR)/reports/6_detail_place_count.txt
 
-.PHONY: place route final gds views ci_place picture picture_placed picture_congestion abstract check_floorplan counts
+.PHONY: place route final gds views ci_place picture picture_placed picture_congestion abstract check_floorplan counts \
+    scan_repair_count
