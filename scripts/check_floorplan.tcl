@@ -154,6 +154,7 @@ if {[llength $partitions] > 0} {
             fail "channel $i is $channel um"
         }
     }
+    set east_column_left [microns [lindex $lefts end 1]]
     set east_column [microns [expr {[$die xMax] - [lindex $lefts end 1]}]]
     if {$east_column > $east_column_limit} {
         fail "east column is $east_column um"
@@ -313,13 +314,13 @@ if {$plain > 0} {
 # scan hops: the Manhattan distance between consecutive chain elements, ports included. A hop stays within
 # its region's half perimeter (a partition's core, the top's west end); at the top only the chain that holds
 # the east column crosses the strip, once out and once back, and never from a lockup, whose output is a
-# half-cycle path in func
+# half-cycle path in func. Any other hop along the strip is above the limit
 proc centre_of {object} {
     set box [$object getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 proc far_side {point} {
-    return [expr {[llength $::partitions] > 0 && [lindex $point 0] > $::west_end_width}]
+    return [expr {[info exists ::east_column_left] && [lindex $point 0] > $::east_column_left}]
 }
 set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 if {[llength $partitions] > 0} {
