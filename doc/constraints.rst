@@ -250,6 +250,16 @@ In ``func`` the scan ports are not timed: ``scan_in`` reaches only
 scan-multiplexer inputs that ``scan_en`` = 0 deselects, and ``scan_out`` has
 no function outside shift.
 
+The scan paths inside a level are timed in ``func`` all the same. In the
+kit's Liberty the ``SCD`` setup and hold checks of the scan flops
+(sg13g2_sdfrbpq, sg13g2_sdfrbp and sg13g2_sdfbbp) carry no ``when`` or
+``sdf_cond``. Only their internal power and the clock-to-output arcs depend
+on ``SCE``. Case analysis on ``scan_en`` therefore leaves every ``SCD`` check
+in place. A lockup latch (sg13g2_dllrq_1) is gated by its launching flop's
+clock, so in ``func`` its output is a half-cycle path to the next flop's
+``SCD``. No exception covers these paths. The chain order keeps them short
+(see the specification, section Test).
+
 .. list-table:: Shift mode
    :header-rows: 1
 

@@ -836,8 +836,51 @@ west edge. A partition's chains hold 861 to 863 flops each, with 16 lockup
 latches in all (run R10). Each chain runs as a serpentine over bands of eight
 rows within one slice and one clock domain, so only the chain ends reach far.
 The top orders its flops through the west end first and its fenced east
-column last, so that a chain crosses the die once rather than in every band of
-rows.
+column last. The scan ports sit on the west edge, so the chain that holds the
+east column crosses the strip twice, once out and once back, and no other
+chain crosses it. The 45 elements of the east column (the ring turn) lie on
+chain 3 and are taken in one visit. Each slice, and the west end at the top,
+ends on the clock domain that the next slice begins with, so a chain passes
+into the next slice without a lockup. At the top the west end's ``core_clk``
+flops come last, ahead of the ring turn's ``core_clk`` flops.
+
+.. list-table:: Top scan chains (run R23)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Lockups
+     - Domains in order
+   * - 0
+     - 758
+     - 2
+     - hclk, hclk gated, core gated
+   * - 1, 2
+     - 758, 757
+     - 0
+     - core gated
+   * - 3
+     - 758
+     - 1
+     - core gated, core (west end, then east column)
+
+Every stitched hop is a timed path in ``func`` as well as in ``shift``. The
+scan flops' setup and hold checks on ``SCD`` carry no condition on ``SCE``,
+so holding ``scan_en`` at 0 does not remove them, and a lockup's clock is the
+functional clock of its launching flop. A hop from a flop is therefore a
+full-cycle path at 6.666 ns, and a hop from a lockup, which opens on the
+falling edge, is a half-cycle path at 3.333 ns. Only the first hop of each
+chain, from ``scan_in``, is constant in ``func``. The stitch places a lockup
+beside its launching flop, so its output hop must stay short. The hop into the
+east column leaves a ``core_clk`` flop and is a full-cycle path of 6.9 mm.
+
+The floorplan check traces every chain and measures each hop as the Manhattan
+distance between consecutive elements, ports included. A hop must stay within
+the half perimeter of its region, 425.28 + 1,285.2 = 1,710.5 um for the top's
+west end and 1,456.8 + 1,277.6 = 2,734.4 um for a partition's core. At the
+top, only hops into or out of the east column are exempt from that limit.
+There must be exactly two of them on one chain, and neither may leave a
+lockup.
 
 In shift every domain runs on ``scan_clk``, but through different trees. A
 chain that passes from one clock domain to another therefore passes a lockup
@@ -1995,11 +2038,11 @@ Some enabled registers were tried on a gate and left on their multiplexers:
      - no cell saved, or two flops a gate
      - too small a saving for a gate
 
-Two items are open. At the top, setup repair after the tree removed 546
-buffers and inserted 920 for one scan path from a lock-up latch in the west
-end to the ring turn's reset synchronizer in the east column, which met from
-global route on (run R19). The top's repair buffers rose from 1,588 to 2,167
-in that stage. The restart sequencer's selection by phy keeps 803 repair
+Two items were open. The first was at the top, where setup repair after the
+tree removed 546 buffers and inserted 920 for one scan path from a lock-up
+latch in the west end to the ring turn's reset synchronizer in the east
+column (run R19). Run R23 closed it by chain order (see `Test`_). The top's
+repair buffers fell from 2,003 to 1,676 in the final layout. The restart sequencer's selection by phy keeps 803 repair
 buffers on its decoded lines. The tile's excess of 28,370 placed cells over
 the plan now lies mostly in the units' function, and in the placement cells
 that the plan did not count.
