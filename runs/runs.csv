@@ -70,3 +70,5 @@ r21,praia_quad,signoff,0.124,0,0.089,0,0,687872,30957,SIGNOFF PASS at 05d04fe; f
 r21,praia_ll,signoff,0.340,0,0.119,2 tracks,0,280030,11808,SIGNOFF OPEN on the two tool items; gated_pulse own check failed on bank gates and passes after its fix; tile 135636 cells
 r22,praia_quad,signoff,0.124,0,0.089,0,0,687872,30957,SIGNOFF PASS at c9d48e0 in a clean clone; layouts equal to R21
 r22,praia_ll,signoff,0.340,0,0.119,2 tracks,0,280030,11808,SIGNOFF OPEN on the two tool items; every own check passes (gated_pulse 45.11%); top mutants 26/30 and 18/20 with the register bench
+r23,praia_quad,13_eco,0.124,0,0.089,,,688410,30957,scan chains unchanged; 416 scan repair cells; longest hop 1675.4 um
+r23,praia_ll,13_eco,0.210,0,0.106,,,282147,11563,chain 3 enters the east column from a core_clk flop; scan repair cells 232 to 167, repair buffers 2003 to 1676
