@@ -8,8 +8,9 @@ column, and repair kept several hundred buffers for it. This run finds why a
 scan data pin is timed in ``func``, changes the chain order so that no lockup
 sits at the crossing, and measures both levels before and after. Both levels
 were laid out to the ECO stage with the stitch of commit f678c94 and
-``THREADS=4``, on one placement seed. The partition's scan chains and timing
-came out equal to the release layout's.
+``THREADS=4``, on one placement seed, and again at commit f868ce4 with the
+same figures. The partition's scan chains and timing came out equal to the
+release layout's.
 
 Cause
 -----
@@ -143,7 +144,9 @@ Worst setup and hold are the smallest of the six scenes in
 into the error counter memory (``u_sram.u_macro/A_DIN[31]``, +0.21 ns at
 ``func_slow``), which the new placement of the west end lengthened. The
 repair after the tree no longer removes and inserts buffers for setup at the
-top, so the scan enable tree keeps its 427 buffers. The scan shift check
+top (the release layout's repairs removed 633 and inserted 737), so the scan
+enable tree keeps its 427 buffers. Hold repair inserted 348 buffers against
+330. The scan shift check
 passes on both final layouts: the partition's 8 chains and the top's 36 (its
 4 and the partitions' 32), 1,851 shifts each.
 
