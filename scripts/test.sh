@@ -1,50 +1,124 @@
 #!/bin/bash
-# continuous-integration checks: each step runs, a failure is counted, and the summary closes the log
+# continuous-integration checks: four groups of steps run side by side, each
+# with its own folder and thread count, and the log prints their steps in a
+# fixed order once all have ended
 set -u
 cd "$(dirname "$0")/.."
 
-THREADS=${THREADS:-4}
-export THREADS
 out=build/test
+rm -rf "$out"
 mkdir -p "$out"
+
+# threads of each group, 15 in all by default; the top's function checks are
+# the longest step, so they take the most
+LL_FUNCTION_THREADS=${LL_FUNCTION_THREADS:-8}
+QUAD_FUNCTION_THREADS=${QUAD_FUNCTION_THREADS:-4}
+QUAD_FLOW_THREADS=${QUAD_FLOW_THREADS:-2}
+LL_FLOW_THREADS=${LL_FLOW_THREADS:-1}
+function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
+
+# one step of a group: its log, then a verdict line that the summary reads
+step() {
+    local group=$1 name=$2
+    shift 2
+    local started=$SECONDS status=0
+    "$@" > "$out/$group/$name.log" 2>&1 || status=$?
+    echo "$name $status $((SECONDS - started))" >> "$out/$group/steps"
+    return $status
+}
+
+ll_function() {
+    step ll_function ll_function signoff run signoff/praia_ll.toml --only "$function_checks" --out "$out/ll_function/signoff"
+}
+
+quad_function() {
+    step quad_function quad_function signoff run signoff/praia_quad.toml --only "$function_checks" --out "$out/quad_function/signoff"
+}
+
+# partition through placement, its floorplan, equivalence, scan shift and early run
+quad_flow() {
+    local netlist=build/praia_quad/6_detail_place.odb
+    step quad_flow quad_place make -f flow/flow.mk LEVEL=praia_quad place || return
+    step quad_flow quad_floorplan make -f flow/flow.mk LEVEL=praia_quad check_floorplan
+    step quad_flow quad_equiv make -f tools/equiv.mk LEVEL=praia_quad NETLIST=$netlist SCAN=1 equiv
+    step quad_flow quad_scan_shift make -f tools/checks.mk scan_shift LEVEL=praia_quad NETLIST=$netlist
+    step quad_flow quad_early signoff run signoff/praia_quad.toml --early build/praia_quad/6_detail_place.def --out "$out/quad_flow/early"
+}
+
+# the tile's reset check, synthesis and early run
+ll_flow() {
+    step ll_flow ll_xprop make -f tools/checks.mk xprop LEVEL=praia_ll
+    step ll_flow ll_synth make -f flow/flow.mk LEVEL=praia_ll synth
+    step ll_flow ll_early signoff run signoff/praia_ll.toml --early build/praia_ll/synth/praia_ll.v --out "$out/ll_flow/early"
+}
+
+groups=(ll_function quad_function quad_flow ll_flow)
+expected_quad_flow="quad_place quad_floorplan quad_equiv quad_scan_shift quad_early"
+expected_ll_flow="ll_xprop ll_synth ll_early"
+expected_ll_function=ll_function
+expected_quad_function=quad_function
+
+# start every group in the background
+declare -A pids
+started=$SECONDS
+for group in "${groups[@]}"; do
+    mkdir -p "$out/$group"
+    threads_name=${group^^}_THREADS
+    (
+        export THREADS=${!threads_name}
+        group_started=$SECONDS
+        "$group" || true
+        echo "$((SECONDS - group_started))" > "$out/$group/time"
+    ) > "$out/$group/group.log" 2>&1 &
+    pids[$group]=$!
+    echo "started $group with $((${!threads_name})) threads"
+done
+
+# a group that exits non-zero or is killed fails, whatever its steps say
+declare -A group_status
+for group in "${groups[@]}"; do
+    status=0
+    wait "${pids[$group]}" || status=$?
+    group_status[$group]=$status
+done
+echo "all groups ended after $((SECONDS - started)) s"
+
+# steps in a fixed order, each with its verdict, time and log's end
 passed=0
 failed=0
 failures=()
-
-step() {
-    local name=$1
-    shift
-    local started=$SECONDS
-    echo "=== $name"
-    if "$@" > "$out/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "pass $name ($((SECONDS - started)) s)"
-    else
+for group in "${groups[@]}"; do
+    echo
+    group_time=$(cat "$out/$group/time" 2>/dev/null || echo "?")
+    echo "### group $group: exit ${group_status[$group]}, $group_time s"
+    expected_name=expected_$group
+    for name in ${!expected_name}; do
+        echo "=== $name"
+        line=$(grep "^$name " "$out/$group/steps" 2>/dev/null | tail -n 1)
+        if [ -z "$line" ]; then
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name (no verdict: the step did not run or its group ended first)"
+            continue
+        fi
+        read -r _ status seconds <<< "$line"
+        if [ "$status" -eq 0 ] && [ -s "$out/$group/$name.log" ]; then
+            passed=$((passed + 1))
+            echo "pass $name ($seconds s)"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "FAIL $name ($seconds s, exit $status)"
+        fi
+        tail -n 25 "$out/$group/$name.log" 2>/dev/null || echo "missing log $out/$group/$name.log"
+    done
+    if [ "${group_status[$group]}" -ne 0 ]; then
         failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL $name ($((SECONDS - started)) s)"
+        failures+=("group:$group")
+        echo "FAIL group $group exited ${group_status[$group]}"
+        tail -n 10 "$out/$group/group.log"
     fi
-    tail -n 25 "$out/$name.log"
-}
-
-# function: lock, design files, bench runs and mutants
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
-step quad_function signoff run signoff/praia_quad.toml --only "$function_checks" --out "$out/quad_function"
-step ll_function signoff run signoff/praia_ll.toml --only "$function_checks" --out "$out/ll_function"
-
-# partition flow through global placement, with its own checks
-step quad_place make -f flow/flow.mk LEVEL=praia_quad place
-step quad_floorplan make -f flow/flow.mk LEVEL=praia_quad check_floorplan
-step quad_equiv make -f tools/equiv.mk LEVEL=praia_quad NETLIST=build/praia_quad/6_detail_place.odb SCAN=1 equiv
-
-# own checks: scan shift through every chain, and no unknown control output after reset
-step quad_scan_shift make -f tools/checks.mk scan_shift LEVEL=praia_quad NETLIST=build/praia_quad/6_detail_place.odb
-step ll_xprop make -f tools/checks.mk xprop LEVEL=praia_ll
-
-# constraints and taps of every level
-step quad_early signoff run signoff/praia_quad.toml --early build/praia_quad/6_detail_place.def --out "$out/quad_early"
-step ll_synth make -f flow/flow.mk LEVEL=praia_ll synth
-step ll_early signoff run signoff/praia_ll.toml --early build/praia_ll/synth/praia_ll.v --out "$out/ll_early"
+done
 
 echo
 if [ $failed -gt 0 ]; then
