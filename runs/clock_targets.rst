@@ -168,7 +168,7 @@ fails on annotation and on every recovered clock::
 
 A missing netlist stops the session before any section is written::
 
-   Error: clock_targets.tcl, 3 flat timing: missing or empty /work/main/build/flat/none.v
+   Error: clock_targets.tcl, 3 flat timing: missing or empty build/flat/none.v
    clocks_slow.rpt: no section annotation
    clock_targets: exit 1
 

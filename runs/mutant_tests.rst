@@ -419,8 +419,8 @@ fails with a counterexample of 30 steps::
 
 .. code-block:: text
 
-   proof core_running_claim: output rx_clk differs in step 30, trace /var/cache/praia-ll/wt_findings/proofs/core_running_claim/core_running_claim/engine_0/trace.vcd
-   proof core_running_claim: FAIL, the mutant (rtl/praia_rx_clock_ctrl.sv:164 in praia_rx_clock_ctrl, 9 outputs) is not proved equal (2 s), see /var/cache/praia-ll/wt_findings/proofs/core_running_claim/sby.log
+   proof core_running_claim: output rx_clk differs in step 30, trace build/proofs/core_running_claim/core_running_claim/engine_0/trace.vcd
+   proof core_running_claim: FAIL, the mutant (rtl/praia_rx_clock_ctrl.sv:164 in praia_rx_clock_ctrl, 9 outputs) is not proved equal (2 s), see build/proofs/core_running_claim/sby.log
    make: *** [proofs/proofs.mk:12: mutant_core_running_claim] Error 1
 
 In the trace both versions enter ``CORE_RUNNING`` in step 19, and

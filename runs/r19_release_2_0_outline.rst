@@ -37,12 +37,12 @@ swap from their LEF sizes, sizes the partition's core at 53% and the west
 end at 54%, and picks the whole number of rows that brings the die nearest
 5 : 1. Run again on the DEFs of this build::
 
-    P=/opt/orfs/flow/platforms/ihp-sg13g2
-    S=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+    PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2
+    SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
     python3 scripts/outline.py --partition-def build/praia_quad/2_scan_swap.def \
         --top-def build/praia_ll/2_scan_swap.def \
-        --lef $P/lef/sg13g2_stdcell.lef $S/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-              $S/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
+        --lef $PLATFORM_DIR/lef/sg13g2_stdcell.lef $SRAM_DIR/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+              $SRAM_DIR/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef \
         --memories RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 it gives the outline in the settings:

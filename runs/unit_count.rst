@@ -9,12 +9,12 @@ commit 3273c19, which changes no RTL, constraint, flow or script file. Both
 stages were counted, ``6_detail_place`` (after scan insertion and placement
 repair) and ``13_eco`` (the final layout). The commands were::
 
-    P=/opt/orfs/flow/platforms/ihp-sg13g2
-    S=/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+    PLATFORM_DIR=$FLOW_HOME/platforms/ihp-sg13g2
+    SRAM_DIR=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
     python3 scripts/unit_count.py --def build/praia_quad/6_detail_place.def \
-        --lib $P/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-        --lef $P/lef/sg13g2_stdcell.lef $S/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
-              $S/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/praia_quad/views/praia_quad.lef
+        --lib $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        --lef $PLATFORM_DIR/lef/sg13g2_stdcell.lef $SRAM_DIR/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+              $SRAM_DIR/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef build/praia_quad/views/praia_quad.lef
 
 and the same for ``build/praia_ll/6_detail_place.def``, both levels'
 ``13_eco.def`` and the four DEFs of release 1.1, each with its own
@@ -549,13 +549,13 @@ The script was run on three bad inputs made from the partition's
 
 .. code-block:: text
 
-    $ python3 scripts/unit_count.py --def /tmp/uq_empty.def ...
-    /tmp/uq_empty.def: no components
-    $ python3 scripts/unit_count.py --def /tmp/uq_renamed.def ...
-    /tmp/uq_renamed.def: 1578 cells in no unit:
+    $ python3 scripts/unit_count.py --def build/uq_empty.def ...
+    build/uq_empty.def: no components
+    $ python3 scripts/unit_count.py --def build/uq_renamed.def ...
+    build/uq_renamed.def: 1578 cells in no unit:
       _17118_ sg13g2_and3_1
       ...
-    $ python3 scripts/unit_count.py --def /tmp/uq_partial.def ...
+    $ python3 scripts/unit_count.py --def build/uq_partial.def ...
     nets name 696 instances that are not components, such as u_ring_node.g_pre_count[0].pre_count[0]$_DFF_PP0_
 
 The second is the DEF with the pre-counters and their gates renamed from
