@@ -26,14 +26,15 @@ def load_mutant(path):
             fail(f"{path} has no {key}")
     source = ROOT / spec["file"]
     lines = source.read_text().splitlines(keepends=True)
-    number = spec["line"]
 
-    # line numbers move with the RTL, so the line must still hold the text, once
-    if number < 1 or number > len(lines) or lines[number - 1].count(spec["text"]) != 1:
-        found = [str(index + 1) for index, line in enumerate(lines) if spec["text"] in line]
-        fail(f"{spec['file']}:{number} does not hold '{spec['text']}' once; "
-             f"it stands on line {', '.join(found) if found else 'none'}")
-    lines[number - 1] = lines[number - 1].replace(spec["text"], spec["replacement"])
+    # line numbers move with the RTL, so each line must still hold its text, once
+    for change in [spec] + spec.get("also", []):
+        number = change["line"]
+        if number < 1 or number > len(lines) or lines[number - 1].count(change["text"]) != 1:
+            found = [str(index + 1) for index, line in enumerate(lines) if change["text"] in line]
+            fail(f"{spec['file']}:{number} does not hold '{change['text']}' once; "
+                 f"it stands on line {', '.join(found) if found else 'none'}")
+        lines[number - 1] = lines[number - 1].replace(change["text"], change["replacement"])
 
     if "top" not in spec:
         modules = re.findall(r"^\s*module\s+(\w+)", source.read_text(), re.M)
@@ -67,9 +68,11 @@ def main():
     mutated = folder / "mutated" / spec["file"]
     mutated.parent.mkdir(parents=True, exist_ok=True)
     mutated.write_text(mutated_text)
+    # files of the proofs alone, such as a wrapper that gives the mutated module its readers
+    extra = [str(ROOT / file) for file in spec.get("files", [])]
     versions = {
-        "original": [str(ROOT / file) for file in design["files"]],
-        "mutant": [str(mutated) if file == spec["file"] else str(ROOT / file) for file in design["files"]],
+        "original": [str(ROOT / file) for file in design["files"]] + extra,
+        "mutant": [str(mutated) if file == spec["file"] else str(ROOT / file) for file in design["files"]] + extra,
     }
     cells = ROOT / "proofs" / "cells.sv"
     includes = " ".join(f"-I {ROOT / include}" for include in design.get("inc") or [])
