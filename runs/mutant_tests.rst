@@ -250,9 +250,37 @@ These findings correct the survivors table above, which also leaves out top
   the first edge after its release. In that time the rest of ``west_q`` holds
   its reset value, kind 0. Every reader (the open arbiter, and the ring
   head's status, error and read-data paths) takes a word only with one of the
-  westbound kinds, 8 to 13. The committed proof flow compares the outputs of
-  the mutated module, where ``word_valid`` itself differs, so this argument
-  was not put to a proof.
+  westbound kinds, 8 to 13. It stays argued, not proved (below).
+
+Top 109 was put to the proof flow at commit 6a5e5fb, with the valid bit as a
+flip-flop without reset that loads the ring's valid bit at every edge, reset
+or not. The ring's input is free in every step, so the bit may take any value
+while the reset is asserted. Judged at the ring head's own outputs the claim
+is false, and the proof rejects it at once::
+
+   make -f proofs/proofs.mk mutant_top_109_head_alone
+
+.. code-block:: text
+
+   proof top_109_head_alone: output word_valid differs in step 1, trace build/proofs/top_109_head_alone/top_109_head_alone/engine_0/trace.vcd
+   proof top_109_head_alone: FAIL, the mutant (rtl/praia_ring_head.sv:96 in praia_ring_head, 12 outputs) is not proved equal (3 s)
+
+The claim itself is made on a wrapper of the proofs that holds the ring head
+and the open arbiter, its one reader of ``word_valid``, wired as the tile
+wires them, with every other output of both compared. It ended undecided at
+the time limit of 900 s, one engine on a shared machine::
+
+   make -f proofs/proofs.mk mutant_top_109 PROOF_SECONDS=900
+
+.. code-block:: text
+
+   proof top_109: TIMEOUT, the mutant (rtl/praia_ring_head.sv:96 in praia_ring_head_reader, 17 outputs) is not proved equal (901 s)
+
+The arbiter's sixteen address, rate, protocol and tag registers make the
+state space far larger than that of mutant 96, and an output comparison
+gives the engine no invariant that pairs the two copies' registers. Top 109
+therefore stays argued and out of ``make proofs``. A longer limit or an
+invariant that states the registers equal was not tried.
 
 .. list-table:: Run times, Verilator, one run at a time beside the release run
    :header-rows: 1
