@@ -58,20 +58,33 @@ expected_ll_flow="ll_xprop ll_synth ll_early"
 expected_ll_function=ll_function
 expected_quad_function=quad_function
 
+# each group is bound to cores of its own, taken in turn from those this run may use, because the sign-off
+# command starts more bench runs at once than THREADS says
+cpus=($(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))'))
+next_cpu=0
+
 # start every group in the background
 declare -A pids
 started=$SECONDS
 for group in "${groups[@]}"; do
     mkdir -p "$out/$group"
     threads_name=${group^^}_THREADS
+    count=${!threads_name}
+    if [ $((next_cpu + count)) -le ${#cpus[@]} ]; then
+        group_cpus=$(IFS=,; echo "${cpus[*]:next_cpu:count}")
+        next_cpu=$((next_cpu + count))
+    else
+        group_cpus=$(IFS=,; echo "${cpus[*]}")
+    fi
     (
-        export THREADS=${!threads_name}
+        export THREADS=$count
+        taskset -p -c "$group_cpus" $BASHPID > /dev/null
         group_started=$SECONDS
         "$group" || true
         echo "$((SECONDS - group_started))" > "$out/$group/time"
     ) > "$out/$group/group.log" 2>&1 &
     pids[$group]=$!
-    echo "started $group with $((${!threads_name})) threads"
+    echo "started $group with $count threads on cores $group_cpus"
 done
 
 # a group that exits non-zero or is killed fails, whatever its steps say
