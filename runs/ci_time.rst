@@ -31,6 +31,13 @@ flow 1. Each count can be set with ``LL_FUNCTION_THREADS``,
 run time is bound by the top's function checks, since the other three groups
 together took 910 s in the run before.
 
+THREADS alone does not hold a group to its share. In the run after, the
+partition's function group at ``THREADS=2`` had six bench runs of its mutant
+check going at once. The script therefore binds each group to cores of its
+own (``taskset``), taken in turn from the cores that the run may use, and
+gives a group all of them where too few are left. The binding came in after
+the clean run below had started, so that run went without it.
+
 .. list-table:: Step times, s
    :header-rows: 1
 
@@ -104,6 +111,10 @@ run failed with exit 1 and listed each fault:
    failed: ll_function group:ll_function quad_function quad_scan_shift
    7 passed, 4 failed
 
-The partition's function step failed there too, because a clone outside the
+The same forced failure with the binding, each group on one core of six
+and the function checks cut to ``lock,design``, again ended with exit 1 and
+``failed: quad_scan_shift``, ``9 passed, 1 failed``.
+
+In the first scratch run the partition's function step failed too, because a clone outside the
 project's folder has no lock file to compare and a lock-only run then judges
 nothing.
