@@ -86,7 +86,9 @@ under ``taskset -c 0-5`` with 4, 2, 1 and 1 threads for the groups, on a
 shared machine whose load average stood at 8.7 to 11 during it. In the
 function groups the bench took 479 s (top) and 568 s (partition) against 146
 and 149 s before, and coverage ended at 625 and 488 s. Neither level's mutant
-check had ended when this record was written, so the whole run's time with
+check had ended at 14:52 UTC, 34 minutes in, when the run was stopped for
+want of time (22 of the top's mutant runs and 54 of the partition's logged,
+against 55 and 54 in the run before). The whole run's time with
 the default split of 15 threads is not measured, and the open item on CI
 duration keeps the figure of the run before.
 
