@@ -26,6 +26,12 @@ top = "praia_survivors_tb"
 files = ["model/praia_model_pkg.sv", "tests/survivors/praia_survivors_tb.sv"]
 plusargs = ["+test=capture", "+test=link"]
 
+# the design review's directed runs of the first error sweep after reset
+[[extra_bench]]
+top = "praia_review_tb"
+files = ["tests/review/praia_review_tb.sv"]
+plusargs = ["+test=bound", "+test=nak"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]

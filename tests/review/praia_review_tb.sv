@@ -1,0 +1,485 @@
+`timescale 1ns / 1ps
+
+module praia_review_tb;
+
+  import praia_pkg::*;
+
+  localparam real HCLK_PERIOD_NS = 10.0;
+  localparam logic [11:0] REG_RUN = 12'h010;
+  localparam logic [11:0] REG_PHY_STATE = 12'h01C;
+  localparam logic [11:0] REG_PHY_STATUS = 12'h080;
+  localparam int COUNT_WAIT_CYCLES = 950;
+  localparam int INVALID_DWORDS = 3;
+
+  typedef struct {
+    logic [31:0] data;
+    logic [3:0] k;
+  } word_t;
+
+  real core_period_ns = 6.666;
+  string test_name = "bound";
+  int failures = 0;
+
+  // the first-sweep bound and the response burst, from core_rst_n's release
+  int bound_cycle = 1300;
+  int burst_first = 250;
+  int burst_length = 26;
+  int nak_until = 1400;
+  int expect_offset = 0;
+
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic scan_clk = 1'b0;
+  wire [15:0] rx_clk;
+  logic core_rst_n = 1'b1;
+  logic hresetn = 1'b1;
+
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic irq;
+
+  logic [15:0] phy_rx_lock = '0;
+  logic [511:0] phy_rx_data = '0;
+  logic [63:0] phy_rx_k = '0;
+  logic [35:0] scan_out;
+  logic [511:0] phy_tx_data;
+  logic [63:0] phy_tx_k;
+  logic [15:0] phy_tx_valid;
+  logic [15:0] phy_enable;
+  logic [511:0] rtr_rx_data;
+  logic [15:0] rtr_rx_k;
+  logic [15:0] rtr_rx_valid;
+  logic [31:0] rtr_rx_event;
+  logic [15:0] rtr_rx_backlog;
+  logic [15:0] rtr_rx_credit = '0;
+  logic [511:0] rtr_tx_data = '0;
+  logic [15:0] rtr_tx_k = '0;
+  logic [15:0] rtr_tx_valid = '0;
+  logic [31:0] rtr_tx_event = '0;
+  logic [15:0] rtr_tx_credit;
+  logic opn_req_valid;
+  logic [3:0] opn_req_phy;
+  logic [1:0] opn_req_kind;
+  logic [63:0] opn_req_addr;
+  logic [3:0] opn_req_rate;
+  logic [3:0] opn_req_proto;
+  logic [15:0] opn_req_tag;
+  logic rsp_valid = 1'b0;
+  logic [3:0] rsp_phy = '0;
+
+  praia_ll dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .scan_clk(scan_clk),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in('0),
+    .scan_out(scan_out),
+    .irq(irq),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .phy_rx_clk_0(rx_clk[0]),
+    .phy_rx_clk_1(rx_clk[1]),
+    .phy_rx_clk_2(rx_clk[2]),
+    .phy_rx_clk_3(rx_clk[3]),
+    .phy_rx_clk_4(rx_clk[4]),
+    .phy_rx_clk_5(rx_clk[5]),
+    .phy_rx_clk_6(rx_clk[6]),
+    .phy_rx_clk_7(rx_clk[7]),
+    .phy_rx_clk_8(rx_clk[8]),
+    .phy_rx_clk_9(rx_clk[9]),
+    .phy_rx_clk_10(rx_clk[10]),
+    .phy_rx_clk_11(rx_clk[11]),
+    .phy_rx_clk_12(rx_clk[12]),
+    .phy_rx_clk_13(rx_clk[13]),
+    .phy_rx_clk_14(rx_clk[14]),
+    .phy_rx_clk_15(rx_clk[15]),
+    .phy_rx_lock(phy_rx_lock),
+    .phy_rx_data(phy_rx_data),
+    .phy_rx_k(phy_rx_k),
+    .phy_tx_data(phy_tx_data),
+    .phy_tx_k(phy_tx_k),
+    .phy_tx_valid(phy_tx_valid),
+    .phy_enable(phy_enable),
+    .rtr_rx_data(rtr_rx_data),
+    .rtr_rx_k(rtr_rx_k),
+    .rtr_rx_valid(rtr_rx_valid),
+    .rtr_rx_event(rtr_rx_event),
+    .rtr_rx_backlog(rtr_rx_backlog),
+    .rtr_rx_credit(rtr_rx_credit),
+    .rtr_tx_data(rtr_tx_data),
+    .rtr_tx_k(rtr_tx_k),
+    .rtr_tx_valid(rtr_tx_valid),
+    .rtr_tx_event(rtr_tx_event),
+    .rtr_tx_credit(rtr_tx_credit),
+    .opn_req_valid(opn_req_valid),
+    .opn_req_phy(opn_req_phy),
+    .opn_req_kind(opn_req_kind),
+    .opn_req_addr(opn_req_addr),
+    .opn_req_rate(opn_req_rate),
+    .opn_req_proto(opn_req_proto),
+    .opn_req_tag(opn_req_tag),
+    .opn_rsp_valid(rsp_valid),
+    .opn_rsp_phy(rsp_phy),
+    .opn_rsp_accept(1'b0),
+    .opn_rsp_reason(4'd0)
+  );
+
+  function automatic void fail(string reason);
+    failures++;
+    $error("BENCH FAIL %s", reason);
+  endfunction
+
+  function automatic logic [11:0] counter_address(int phy, int counter);
+    return 12'h400 + 12'(64 * phy) + 12'(4 * counter);
+  endfunction
+
+  function automatic word_t primitive_word(logic [7:0] kind);
+    word_t word;
+    word.data = {16'h0000, kind, K28_5};
+    word.k = K_PRIMITIVE;
+    return word;
+  endfunction
+
+  function automatic word_t invalid_word(logic [31:0] value);
+    word_t word;
+    word.data = value;
+    word.k = 4'b0011;
+    return word;
+  endfunction
+
+  // clocks; the recovered clocks run 100 ppm slow, so that a NAK in every dword never fills the event queue
+  bit running = 0;
+  real rx_period_ns;
+  logic rx_clock = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 6.666;
+    forever begin
+      wait (running);
+      #(core_period_ns / 2.0);
+      core_clk = 1'b1;
+      #(core_period_ns / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      wait (running);
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b1;
+      #(HCLK_PERIOD_NS / 2.0);
+      hclk = 1'b0;
+    end
+  end
+
+  initial begin
+    #2.3;
+    forever begin
+      wait (running);
+      #(rx_period_ns / 2.0);
+      rx_clock = 1'b1;
+      #(rx_period_ns / 2.0);
+      rx_clock = 1'b0;
+    end
+  end
+
+  assign rx_clk = {16{rx_clock}};
+
+  // core cycles since core_rst_n rose at the pin, counted at each rising edge
+  int cycle = 0;
+  bit counting = 0;
+
+  always @(posedge core_clk)
+    if (counting)
+      cycle++;
+
+  // phy receive data, one dword a clock, ALIGN when none waits
+  word_t rx_words[16][$];
+  int first_word_cycle[16];
+
+  always @(negedge rx_clock)
+    foreach (rx_words[phy]) begin
+      word_t word;
+      if (rx_words[phy].size() > 0)
+        word = rx_words[phy].pop_front();
+      else
+        word = primitive_word(PRIM_ALIGN);
+      phy_rx_data[32 * phy +: 32] = word.data;
+      phy_rx_k[4 * phy +: 4] = word.k;
+    end
+
+  function automatic bit rx_idle();
+    foreach (rx_words[phy])
+      if (rx_words[phy].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // router: credit in every cycle up to 16 outstanding, NAK events counted, and the response burst
+  bit router_on = 0;
+  int outstanding[16] = '{default: 0};
+  int naks_given[16] = '{default: 0};
+  int other_events[16] = '{default: 0};
+  int responses_sent = 0;
+
+  always @(negedge core_clk) begin
+    logic [15:0] credit;
+    credit = '0;
+    if (!router_on || !core_rst_n) begin
+      foreach (outstanding[phy])
+        outstanding[phy] = 0;
+    end else begin
+      foreach (outstanding[phy]) begin
+        if (rtr_rx_valid[phy])
+          outstanding[phy]--;
+        if (rtr_rx_event[2 * phy +: 2] == EVENT_NAK)
+          naks_given[phy]++;
+        else if (rtr_rx_event[2 * phy +: 2] != EVENT_NONE)
+          other_events[phy]++;
+        if (outstanding[phy] < 16) begin
+          credit[phy] = 1'b1;
+          outstanding[phy]++;
+        end
+      end
+    end
+    rtr_rx_credit = credit;
+
+    // One response a cycle, each to a phy in IDLE, which ignores it. Every
+    // response still goes on the ring ahead of the sequencer, so the burst
+    // holds the second START back by its length.
+    if (router_on && cycle + 1 >= burst_first && cycle + 1 < burst_first + burst_length) begin
+      rsp_valid = 1'b1;
+      rsp_phy = 4'(responses_sent);
+      responses_sent++;
+    end else begin
+      rsp_valid = 1'b0;
+    end
+  end
+
+  task automatic core_cycles(int count);
+    repeat (count)
+      @(negedge core_clk);
+  endtask
+
+  task automatic wait_cycle(int target);
+    while (cycle < target)
+      @(negedge core_clk);
+  endtask
+
+  // ahb master, one transfer at a time
+  task automatic ahb_transfer(bit write, logic [11:0] address, logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit error);
+    bit ready;
+    int waits;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    #1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = wdata;
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      ready = ahb_hreadyout;
+      error = ahb_hresp;
+      rdata = ahb_hrdata;
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("transfer at %03h never completed", address));
+        ready = 1;
+      end
+      @(posedge hclk);
+      #1;
+    end while (!ready);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    bit error;
+    ahb_transfer(1, address, value, rdata, error);
+    if (error)
+      fail($sformatf("write of %03h got ERROR", address));
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    bit error;
+    ahb_transfer(0, address, 32'h0, value, error);
+    if (error)
+      fail($sformatf("read of %03h got ERROR", address));
+  endtask
+
+  // watchdog
+  initial begin
+    #400us;
+    fail("watchdog: run did not finish");
+    $finish;
+  end
+
+  task automatic reset_tile();
+    rx_period_ns = core_period_ns * 1.0001;
+    running = 1;
+    #2.0;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    phy_rx_lock = 16'hFFFF;
+    repeat (8)
+      @(posedge core_clk);
+    @(posedge hclk);
+    #1.0;
+    hresetn = 1'b1;
+    @(posedge core_clk);
+    #1.0;
+    core_rst_n = 1'b1;
+    counting = 1;
+    router_on = 1;
+  endtask
+
+  // every phy runs as early as the bus allows
+  task automatic run_every_phy();
+    logic [31:0] value;
+    repeat (12)
+      @(posedge hclk);
+    reg_write(REG_RUN, 32'h0000_FFFF);
+    for (int guard = 0; guard < 40; guard++) begin
+      reg_read(REG_PHY_STATE, value);
+      if (value[15:0] == 16'hFFFF)
+        break;
+    end
+    if (value[15:0] != 16'hFFFF)
+      fail($sformatf("PHY_STATE reads %08h after RUN, expected every phy running", value));
+  endtask
+
+  // per phy: invalid dwords, an EOF outside a frame and, unless the phy gets a NAK in every dword, one NAK
+  int expected[16][16];
+
+  task automatic queue_errors(int nak_phy);
+    foreach (rx_words[phy]) begin
+      for (int i = 0; i < INVALID_DWORDS; i++)
+        rx_words[phy].push_back(invalid_word({8'(i), 8'(phy), 8'h00, K28_5}));
+      rx_words[phy].push_back(primitive_word(PRIM_EOF));
+      expected[phy][ERR_INVALID_DWORD] = INVALID_DWORDS;
+      expected[phy][ERR_DELIMITER] = 1;
+      if (phy != nak_phy) begin
+        rx_words[phy].push_back(primitive_word(PRIM_NAK));
+        expected[phy][ERR_NAK_RECEIVED] = 1;
+      end
+    end
+  endtask
+
+  // PHY_STATUS of partition 3's phys in turn, so that read data takes owned slots of partition 3
+  int status_reads = 0;
+
+  task automatic poll_status(int until_cycle);
+    logic [31:0] value;
+    while (cycle < until_cycle) begin
+      reg_read(REG_PHY_STATUS + 12'(4 * (12 + status_reads % 4)), value);
+      status_reads++;
+    end
+  endtask
+
+  task automatic check_count(int phy, int counter, int count, string when);
+    logic [31:0] value;
+    int start;
+    start = cycle;
+    reg_read(counter_address(phy, counter), value);
+    if (value != 32'(count))
+      fail($sformatf("phy %0d: ERR_COUNT %0d reads %0d %s (read from cycle %0d), expected %0d", phy, counter,
+                     value, when, start, count));
+  endtask
+
+  task automatic check_every_count();
+    foreach (expected[phy, counter])
+      if (expected[phy][counter] != 0 || counter == ERR_EVENT_OVERFLOW)
+        check_count(phy, counter, expected[phy][counter] + expect_offset, "after the run");
+    foreach (other_events[phy])
+      if (other_events[phy] != 0)
+        fail($sformatf("phy %0d: %0d events other than NAK given", phy, other_events[phy]));
+  endtask
+
+  // E1 and E3: one NAK on every phy in the first cycles, read at the first-sweep bound, partition 3 first
+  task automatic test_bound();
+    int nak_cycle;
+    reset_tile();
+    run_every_phy();
+    nak_cycle = cycle;
+    queue_errors(-1);
+    poll_status(bound_cycle - 40);
+    wait_cycle(bound_cycle);
+    for (int quad = 3; quad >= 0; quad--)
+      check_count(4 * quad + 3, ERR_NAK_RECEIVED, 1 + expect_offset, "at the first-sweep bound");
+    $display("bound: NAKs queued at cycle %0d, %0d responses from cycle %0d, %0d PHY_STATUS reads, bound read at cycle %0d",
+             nak_cycle, burst_length, burst_first, status_reads, bound_cycle);
+    core_cycles(COUNT_WAIT_CYCLES);
+    check_every_count();
+  endtask
+
+  // E2: NAK in every dword on phy 15 through the first sweep, with the burst and status polling
+  task automatic test_nak();
+    int naks_sent;
+    int nak_first;
+    reset_tile();
+    run_every_phy();
+    queue_errors(15);
+    nak_first = cycle;
+    naks_sent = nak_until - cycle;
+    for (int i = 0; i < naks_sent; i++)
+      rx_words[15].push_back(primitive_word(PRIM_NAK));
+    expected[15][ERR_NAK_RECEIVED] = naks_sent;
+    poll_status(nak_until);
+    for (int guard = 0; guard < 2000 && !rx_idle(); guard++)
+      core_cycles(1);
+    core_cycles(COUNT_WAIT_CYCLES);
+    $display("nak: %0d NAKs on phy 15 from cycle %0d, %0d given on the event port, %0d responses from cycle %0d, %0d PHY_STATUS reads",
+             naks_sent, nak_first, naks_given[15], burst_length, burst_first, status_reads);
+    if (naks_given[15] != naks_sent)
+      fail($sformatf("phy 15: %0d NAKs given on the event port, %0d received", naks_given[15], naks_sent));
+    check_every_count();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "bound";
+    void'($value$plusargs("bound=%d", bound_cycle));
+    void'($value$plusargs("burst_first=%d", burst_first));
+    void'($value$plusargs("burst=%d", burst_length));
+    void'($value$plusargs("nak_until=%d", nak_until));
+    void'($value$plusargs("expect_offset=%d", expect_offset));
+    case (test_name)
+      "bound": test_bound();
+      "nak": test_nak();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("run %s: %0.1f us simulated, %0d failures", test_name, $realtime / 1000.0, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
