@@ -117,5 +117,48 @@ bench_seeds: $(BENCH_SEED_RESULTS)
 	echo "bench_seeds: $$passed of $(words $(BENCH_SEED_RESULTS)) passed, $(words $(BENCH_RUNS)) runs over seeds $(SEEDS), exit $$status"; \
 	exit $$status
 
+# the review's directed bench at both levels: each level's design files, then the files and macro models that its
+# sign-off configuration gives the bench, one run a test
+REVIEW_TESTS ?= bound nak
+LEVELS_REVIEW ?= praia_quad praia_ll
+REVIEW_PLUSARGS ?=
+REVIEW_FILES_PY = import json, sys, tomllib; level = sys.argv[1]; \
+    config = tomllib.load(open('signoff/%s.toml' % level, 'rb')); \
+    bench = [entry for entry in config['extra_bench'] if entry['top'] == 'praia_review_tb'][0]; \
+    files = json.load(open(config['design']))['files'] + ['tb/praia_tb_probe_pkg.sv'] + bench['files']; \
+    files += [model for macro in config.get('macro', []) for model in macro.get('model', []) if model not in files]; \
+    print(' '.join(files))
+REVIEW_RESULTS := $(foreach level,$(LEVELS_REVIEW),$(foreach test,$(REVIEW_TESTS),$(BENCH_DIR)/review/$(level)/$(test)/result.txt))
+
+$(BENCH_DIR)/review/%/result.txt: FORCE
+	@rm -rf $(dir $@)
+	@mkdir -p $(dir $@)
+	@level=$(patsubst %/,%,$(dir $*)); test=$(notdir $*); \
+	files=$$(cd $(REPO_DIR) && python3 -c "$(REVIEW_FILES_PY)" $$level) || exit 1; \
+	cd $(dir $@) && status=0; start=$$(date +%s.%N); \
+	timeout $(BENCH_TIMEOUT) $(SIM_RUN) $(BENCH_OPTIONS:$(BENCH_TOP)=praia_review_tb) --seed 1 \
+	    $$(for file in $$files; do echo $(REPO_DIR)/$$file; done) \
+	    +test=$$test +period_ns=$(CORE_PERIOD_NS) $(REVIEW_PLUSARGS) > sim.log 2>&1 || status=$$?; \
+	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	last=$$(grep -v '^ *$$' sim.log | grep -v '^ *Time:' | tail -1); \
+	if [ $$status -eq 124 ]; then result=timeout; \
+	elif grep -q 'BENCH FAIL' sim.log; then result=fail; \
+	elif [ $$status -ne 0 ]; then result=crash; \
+	elif [ "$$last" = "BENCH PASS" ]; then result=pass; \
+	else result=crash; fi; \
+	echo "$$result $$seconds" > result.tmp && mv result.tmp result.txt; \
+	grep -E '^(bound|nak):' sim.log | sed "s/^/$$level /"; \
+	echo "$$level $$test: $$result in $$seconds s"; \
+	grep 'BENCH FAIL' sim.log | head -6 | sed 's/.*BENCH FAIL /  - /'
+
+# a missing or unreadable result fails as a failing run does
+review_bench: $(REVIEW_RESULTS)
+	@failed=0; \
+	for file in $(REVIEW_RESULTS); do \
+	  [ "$$(cut -d' ' -f1 $$file 2>/dev/null)" = pass ] || failed=$$((failed + 1)); \
+	done; \
+	echo "review_bench: $$(( $(words $(REVIEW_RESULTS)) - failed )) of $(words $(REVIEW_RESULTS)) passed"; \
+	[ $$failed -eq 0 ]
+
 FORCE:
-.PHONY: restart_seeds bench_seeds FORCE
+.PHONY: restart_seeds bench_seeds review_bench FORCE
