@@ -14,8 +14,9 @@ The status is *landed* with the run that passed, *open* with the figure that
 failed, or *planned* where the covering test or run has not yet been made.
 The testbench runs and the two Murphi models (link messages, buffer pointer
 pipeline) are described in *PRAIA-LL specification*, section Test. The run
-records, cited here as run R1 to run R11, are listed by title in its section
-Budgets.
+records, cited here as run R1 to run R22, are listed by title in its section
+Budgets. The directed runs ``bound`` and ``nak`` are those of the review's
+bench (*Directed runs of the design review*).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -137,7 +138,10 @@ Budgets.
        The outline follows the measured area by the utilization rule.
      - first synthesis and placement counts (runs R2 and R3), cell area
        after scan insertion
-     - open: 0.645 mm2 of cells against 0.54 (run R3)
+     - open: release 2.0's partition places 687,872 um2 in the run table
+       against 732,173 um2 at run R3 (run R22), still over the 0.54 mm2
+       budget; the outline follows it at 53% as 1,467.36 x 1,285.20 um
+       (run R22)
    * - R12
      - The 88,000 cells are counted as placed, and placement adds about 6,000
        scan-enable and reset buffers. ``HOLD_DEPTH`` set from the
@@ -147,7 +151,10 @@ Budgets.
        ``HOLD_DEPTH`` is set once from the placed count.
      - first synthesis and placement counts (runs R2 and R3), with the
        chosen ``HOLD_DEPTH``
-     - open: 154,830 placed cells against 88,000 (run R3)
+     - open: 135,636 cells after clock tree and repair (4 x 30,957 +
+       11,808) against the plan's 88,000 and the limit of 140,000 (run R22),
+       and 116,370 placed (4 x 26,535 + 10,230, layouts of run R19), with
+       ``HOLD_DEPTH`` 4
    * - R13
      - Metal5 straps laid over the partition's rails and joined to them made
        via walls on Metal2 to Metal4 along each strap. North-south wires
@@ -229,7 +236,9 @@ Budgets.
      - error bound, and a directed run with 16 or more responses in the
        cycles of the second START, checking each partition's first flush
        against the bound
-     - planned: directed run
+     - landed: directed run ``bound`` passes at both levels (26 responses,
+       ERR_COUNT 9 of phys 15, 11, 7 and 3 read from core cycle 1,300), with
+       only 12 of partition 3's 64 counters loaded
    * - E2
      - A 10-bit pre-counter of a kind that can occur in every cycle wrapped
        in the first sweep. Phy 15 received NAK in every dword from cycle 57
@@ -245,7 +254,11 @@ Budgets.
      - error bound (1,254 events against 2,047), every bench run on the new
        widths, and a directed run of this case checking ERR_COUNT 15, 9
        exactly
-     - landed: every bench run passes, directed run planned
+     - open: every bench run passes, and directed run ``nak`` passes at
+       both levels with ERR_COUNT 15, 9 exact at 1,307 NAKs, but its first
+       window stays short of 1,024 events, since a copy with a 10-bit NAK
+       pre-counter also passes. The run does not place phy 15's counter last
+       in the sweep.
    * - E3
      - The promise that an event appears in its counter within 1,000 core
        cycles failed in the first sweep. One NAK on phy 15 at cycle 57,
@@ -258,7 +271,8 @@ Budgets.
        registers), from the error bound's 930 and 1,290 cycles.
      - errors run (counts 1,000 cycles after the events, in a later sweep),
        and a directed run reading the counter at the first-sweep bound
-     - planned: directed run
+     - landed: directed run ``bound`` passes at both levels (one NAK at
+       cycle 93, read from cycle 1,300), and fails when read at cycle 300
    * - E4
      - The status-read term took every PHY_STATUS read as costing a slot.
        A READ_DATA costs 4 cycles only when it takes the owned slot of an
@@ -302,4 +316,5 @@ Budgets.
      - a directed run at the shortest repeats of kinds 5, 6, 11 and 12,
        with status polling and a response burst at the second START,
        checking ERR_COUNT exactly, and sign-off of both levels
-     - planned: directed run and sign-off of both levels
+     - planned: directed run and sign-off of both levels (the review's
+       bench does not drive kinds 5, 6, 11 or 12)
