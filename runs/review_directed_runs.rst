@@ -75,6 +75,12 @@ All four took 3.1 s with two at a time. The runs print::
     bound: NAKs queued at cycle 93, 26 responses from cycle 250, 43 PHY_STATUS reads, bound read at cycle 1300
     nak: 1307 NAKs on phy 15 from cycle 93, 1307 given on the event port, 26 responses from cycle 250, 48 PHY_STATUS reads
 
+The sign-off command runs its benches in Verilator, so the bench was also
+built there by hand on ``praia_ll``'s files with the kit's cell models
+(``verilator --binary --timing``) and run from all ones
+(``+verilator+rand+reset+1``). Both runs pass there with the same lines, in
+1.3 s each.
+
 Bad inputs
 ----------
 
