@@ -204,7 +204,24 @@ module praia_review_tb;
     end
   end
 
-  assign rx_clk = {16{rx_clock}};
+  // A phy can run on a clock 10% faster than the core clock, outside the PHY's
+  // contract, so that its event queue overflows. Its clock can also stop.
+  logic fast_clock = 1'b0;
+  logic [15:0] rx_fast = '0;
+  logic [15:0] rx_clock_on = '1;
+
+  initial begin
+    #3.1;
+    forever begin
+      wait (running);
+      #(core_period_ns * 0.45);
+      fast_clock = 1'b1;
+      #(core_period_ns * 0.45);
+      fast_clock = 1'b0;
+    end
+  end
+
+  assign rx_clk = (({16{fast_clock}} & rx_fast) | ({16{rx_clock}} & ~rx_fast)) & rx_clock_on;
 
   // core cycles since core_rst_n rose at the pin, counted at each rising edge
   int cycle = 0;
@@ -218,16 +235,25 @@ module praia_review_tb;
   word_t rx_words[16][$];
   int first_word_cycle[16];
 
+  task automatic drive_word(int phy);
+    word_t word;
+    if (rx_words[phy].size() > 0)
+      word = rx_words[phy].pop_front();
+    else
+      word = primitive_word(PRIM_ALIGN);
+    phy_rx_data[32 * phy +: 32] = word.data;
+    phy_rx_k[4 * phy +: 4] = word.k;
+  endtask
+
   always @(negedge rx_clock)
-    foreach (rx_words[phy]) begin
-      word_t word;
-      if (rx_words[phy].size() > 0)
-        word = rx_words[phy].pop_front();
-      else
-        word = primitive_word(PRIM_ALIGN);
-      phy_rx_data[32 * phy +: 32] = word.data;
-      phy_rx_k[4 * phy +: 4] = word.k;
-    end
+    foreach (rx_words[phy])
+      if (!rx_fast[phy])
+        drive_word(phy);
+
+  always @(negedge fast_clock)
+    foreach (rx_words[phy])
+      if (rx_fast[phy])
+        drive_word(phy);
 
   function automatic bit rx_idle();
     foreach (rx_words[phy])
@@ -242,6 +268,10 @@ module praia_review_tb;
   int naks_given[16] = '{default: 0};
   int other_events[16] = '{default: 0};
   int responses_sent = 0;
+  logic [15:0] credit_hold = '0;
+  bit rejected[16];
+  logic [3:0] open_requests[$];
+  int rejects_sent = 0;
 
   always @(negedge core_clk) begin
     logic [15:0] credit;
@@ -257,13 +287,16 @@ module praia_review_tb;
           naks_given[phy]++;
         else if (rtr_rx_event[2 * phy +: 2] != EVENT_NONE)
           other_events[phy]++;
-        if (outstanding[phy] < 16) begin
+        if (outstanding[phy] < 16 && !credit_hold[phy]) begin
           credit[phy] = 1'b1;
           outstanding[phy]++;
         end
       end
     end
     rtr_rx_credit = credit;
+
+    if (router_on && opn_req_valid && opn_req_kind == REQ_OPEN)
+      open_requests.push_back(opn_req_phy);
 
     // One response a cycle, each to a phy in IDLE, which ignores it. Every
     // response still goes on the ring ahead of the sequencer, so the burst
@@ -272,6 +305,11 @@ module praia_review_tb;
       rsp_valid = 1'b1;
       rsp_phy = 4'(responses_sent);
       responses_sent++;
+    end else if (router_on && open_requests.size() > 0) begin
+      rsp_valid = 1'b1;
+      rsp_phy = open_requests.pop_front();
+      rejected[rsp_phy] = 1;
+      rejects_sent++;
     end else begin
       rsp_valid = 1'b0;
     end
@@ -463,6 +501,192 @@ module praia_review_tb;
     check_every_count();
   endtask
 
+  // frames, scrambled, with their crc dword
+  task automatic push_frame(int phy, bit address, logic [31:0] content[$], bit bad_crc);
+    logic [15:0] lfsr = SCRAMBLER_SEED;
+    logic [31:0] crc = CRC_INIT;
+    rx_words[phy].push_back(primitive_word(address ? PRIM_SOAF : PRIM_SOF));
+    foreach (content[i]) begin
+      word_t word;
+      crc = crc32_next(crc, content[i]);
+      word.data = content[i] ^ scrambler_key(lfsr);
+      word.k = 4'b0000;
+      rx_words[phy].push_back(word);
+      lfsr = scrambler_next(lfsr);
+    end
+    if (!bad_crc || content.size() > 0) begin
+      word_t word;
+      word.data = (~crc ^ (bad_crc ? 32'h0000_0100 : 32'h0)) ^ scrambler_key(lfsr);
+      word.k = 4'b0000;
+      rx_words[phy].push_back(word);
+    end
+    rx_words[phy].push_back(primitive_word(address ? PRIM_EOAF : PRIM_EOF));
+  endtask
+
+  task automatic push_open(int phy);
+    logic [31:0] content[$];
+    content.push_back({FRAME_TYPE_OPEN, 4'h1, RATE_6G, 4'h0, 16'(phy)});
+    content.push_back(32'h5000_0000 | 32'(phy));
+    content.push_back(32'h0000_1000 | 32'(phy));
+    content.push_back(32'h5A5A_0123 | 32'(phy << 12));
+    content.push_back(32'h0BAD_F00D ^ 32'(phy));
+    push_frame(phy, 1, content, 0);
+  endtask
+
+  // partition 3's ring node, watched for the sweep's figures only
+  `define REVIEW_NODE3 dut.g_quad[3].u_quad.u_ring_node
+
+  int sweep_loads = 0;
+  int sweep_first = -1;
+  int nak_flush_cycle = -1;
+  int nak_flush_amount = -1;
+  int nak_flush_loads = 0;
+  int naks_at_flush = -1;
+
+  always @(negedge core_clk)
+    if (router_on && `REVIEW_NODE3.load_error) begin
+      if (sweep_loads == 0)
+        sweep_first = `REVIEW_NODE3.error_ptr;
+      sweep_loads++;
+      if (`REVIEW_NODE3.error_ptr == 6'd57 && nak_flush_cycle < 0) begin
+        nak_flush_cycle = cycle;
+        nak_flush_amount = `REVIEW_NODE3.error_amount;
+        nak_flush_loads = sweep_loads;
+        naks_at_flush = naks_given[15];
+      end
+    end
+
+  int lock_wait = 20;
+  int fast_naks = 120;
+  int overflow_dwords = 280;
+
+  // every kind the bench can raise on a phy of partition 3 other than 15
+  task automatic drain(int phy);
+    while (rx_words[phy].size() > 0)
+      core_cycles(1);
+  endtask
+
+  task automatic load_phy(int phy, bit overflow);
+    logic [31:0] none[$];
+    rx_words[phy].push_back(invalid_word({8'h00, 8'(phy), 8'h00, K28_5}));
+    rx_words[phy].push_back(primitive_word(PRIM_EOF));
+    rx_words[phy].push_back(primitive_word(PRIM_NAK));
+    rx_words[phy].push_back(primitive_word(PRIM_CLOSE));
+    rx_words[phy].push_back(primitive_word(PRIM_DONE));
+    push_frame(phy, 0, none, 1);
+    push_frame(phy, 1, none, 1);
+    push_open(phy);
+
+    // NAKs faster than the core side takes them
+    for (int i = 0; i < fast_naks; i++)
+      rx_words[phy].push_back(primitive_word(PRIM_NAK));
+    drain(phy);
+
+    // a BREAK would end the OPEN request before its reject
+    for (int guard = 0; guard < 600 && !rejected[phy]; guard++)
+      core_cycles(1);
+    rx_words[phy].push_back(primitive_word(PRIM_BREAK));
+    drain(phy);
+
+
+    // frame data with the credit withheld until the buffer overflows; idle dwords would be dropped
+    if (overflow) begin
+      credit_hold[phy] = 1'b1;
+      rx_words[phy].push_back(primitive_word(PRIM_SOF));
+      for (int i = 0; i < overflow_dwords; i++) begin
+        word_t word;
+        word.data = {16'h0D00 | 16'(phy), 16'(i)};
+        word.k = 4'b0000;
+        rx_words[phy].push_back(word);
+      end
+      rx_words[phy].push_back(primitive_word(PRIM_EOF));
+      drain(phy);
+      credit_hold[phy] = 1'b0;
+    end
+
+    core_cycles(lock_wait);
+    phy_rx_lock[phy] = 1'b0;
+    core_cycles(8);
+    phy_rx_lock[phy] = 1'b1;
+    core_cycles(lock_wait);
+    phy_rx_lock[phy] = 1'b0;
+    rx_clock_on[phy] = 1'b0;
+    core_cycles(60);
+    rx_clock_on[phy] = 1'b1;
+    phy_rx_lock[phy] = 1'b1;
+  endtask
+
+  // E2 as the review states it: phy 15's NAK counter last in a sweep of partition 3's loaded counters
+
+  task automatic test_nak_last();
+    logic [31:0] none[$];
+    logic [31:0] content[$];
+    int naks_sent;
+    int nak_first;
+    int park_cycle;
+    int loaded;
+    rx_fast[14:12] = '1;
+    reset_tile();
+    run_every_phy();
+
+    // a good frame on phy 15 parks the pointer on its frame counter, one past its NAK counter
+    content.push_back(32'hC0DE_0015);
+    push_frame(15, 0, content, 0);
+    while (!(`REVIEW_NODE3.error_ptr == 6'd58 && `REVIEW_NODE3.error_amount != '0))
+      core_cycles(1);
+    park_cycle = cycle;
+
+    for (int phy = 12; phy < 15; phy++)
+      fork
+        automatic int p = phy;
+        load_phy(p, p != 12);
+      join_none
+    rx_words[15].push_back(invalid_word({8'h00, 8'd15, 8'h00, K28_5}));
+    rx_words[15].push_back(primitive_word(PRIM_CLOSE));
+    rx_words[15].push_back(primitive_word(PRIM_DONE));
+    rx_words[15].push_back(primitive_word(PRIM_EOF));
+    push_frame(15, 0, none, 1);
+    push_frame(15, 1, none, 1);
+    push_open(15);
+    nak_first = cycle + rx_words[15].size();
+    naks_sent = nak_until - nak_first;
+    for (int i = 0; i < naks_sent; i++)
+      rx_words[15].push_back(primitive_word(PRIM_NAK));
+
+    // phy 15's BREAK goes into its NAKs once its OPEN is rejected
+    fork
+      begin
+        for (int guard = 0; guard < 600 && !rejected[15]; guard++)
+          core_cycles(1);
+        rx_words[15].push_front(primitive_word(PRIM_BREAK));
+      end
+    join_none
+
+    poll_status(nak_until);
+    for (int guard = 0; guard < 2000 && !rx_idle(); guard++)
+      core_cycles(1);
+    core_cycles(COUNT_WAIT_CYCLES);
+
+    loaded = 0;
+    for (int k = 0; k < 64; k++) begin
+      logic [31:0] value;
+      reg_read(counter_address(12 + k / 16, k % 16), value);
+      if (value != 0)
+        loaded++;
+      else
+        $display("nak_last: counter %0d of phy %0d not loaded", k % 16, 12 + k / 16);
+    end
+    $display("nak_last: pointer parked on counter 58 at cycle %0d, %0d NAKs on phy 15 from cycle %0d, %0d given on the event port, %0d responses from cycle %0d, %0d rejects, %0d PHY_STATUS reads",
+             park_cycle, naks_sent, nak_first, naks_given[15], burst_length, burst_first, rejects_sent, status_reads);
+    $display("nak_last: %0d of partition 3's 64 counters loaded, first load counter %0d, NAK counter loaded at cycle %0d as load %0d with amount %0d, %0d NAKs given by then",
+             loaded, sweep_first, nak_flush_cycle, nak_flush_loads, nak_flush_amount, naks_at_flush);
+    if (sweep_first != 58)
+      fail($sformatf("partition 3's first load is counter %0d, expected 58", sweep_first));
+    if (naks_given[15] != naks_sent)
+      fail($sformatf("phy 15: %0d NAKs given on the event port, %0d received", naks_given[15], naks_sent));
+    check_count(15, ERR_NAK_RECEIVED, naks_sent + expect_offset, "after the run");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bound";
@@ -474,6 +698,7 @@ module praia_review_tb;
     case (test_name)
       "bound": test_bound();
       "nak": test_nak();
+      "nak_last": test_nak_last();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0.1f us simulated, %0d failures", test_name, $realtime / 1000.0, failures);
