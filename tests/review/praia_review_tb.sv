@@ -270,6 +270,10 @@ module praia_review_tb;
   int responses_sent = 0;
   logic [15:0] credit_hold = '0;
   bit rejected[16];
+  int burst_phys = 16;
+  int requests_seen[16] = '{default: 0};
+  int last_request[16] = '{default: -1};
+  int shortest_request[16] = '{default: 1000000};
   logic [3:0] open_requests[$];
   int rejects_sent = 0;
 
@@ -295,15 +299,20 @@ module praia_review_tb;
     end
     rtr_rx_credit = credit;
 
-    if (router_on && opn_req_valid && opn_req_kind == REQ_OPEN)
+    if (router_on && opn_req_valid && opn_req_kind == REQ_OPEN) begin
       open_requests.push_back(opn_req_phy);
+      requests_seen[opn_req_phy]++;
+      if (last_request[opn_req_phy] >= 0 && cycle - last_request[opn_req_phy] < shortest_request[opn_req_phy])
+        shortest_request[opn_req_phy] = cycle - last_request[opn_req_phy];
+      last_request[opn_req_phy] = cycle;
+    end
 
     // One response a cycle, each to a phy in IDLE, which ignores it. Every
     // response still goes on the ring ahead of the sequencer, so the burst
     // holds the second START back by its length.
     if (router_on && cycle + 1 >= burst_first && cycle + 1 < burst_first + burst_length) begin
       rsp_valid = 1'b1;
-      rsp_phy = 4'(responses_sent);
+      rsp_phy = 4'(responses_sent % burst_phys);
       responses_sent++;
     end else if (router_on && open_requests.size() > 0) begin
       rsp_valid = 1'b1;
@@ -687,6 +696,80 @@ module praia_review_tb;
     check_count(15, ERR_NAK_RECEIVED, naks_sent + expect_offset, "after the run");
   endtask
 
+  // E7: the shortest repeats of OPEN request and reject (phys 12 and 15), lock loss (13) and forced stop (14)
+  int repeat_until = 1200;
+  int lock_low = 4;
+  int lock_high = 10;
+  int stop_low = 36;
+  int stop_high = 12;
+
+  task automatic repeat_opens(int phy, output int frames);
+    frames = 0;
+    while (cycle < repeat_until) begin
+      if (rx_words[phy].size() < 8) begin
+        push_open(phy);
+        frames++;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  task automatic repeat_lock_loss(int phy, output int drops);
+    drops = 0;
+    while (cycle < repeat_until) begin
+      phy_rx_lock[phy] = 1'b0;
+      drops++;
+      core_cycles(lock_low);
+      phy_rx_lock[phy] = 1'b1;
+      core_cycles(lock_high);
+    end
+  endtask
+
+  // the clock stops together with lock, which the PHY's contract does not allow
+  task automatic repeat_forced_stop(int phy, output int stops);
+    stops = 0;
+    while (cycle < repeat_until) begin
+      phy_rx_lock[phy] = 1'b0;
+      rx_clock_on[phy] = 1'b0;
+      stops++;
+      core_cycles(stop_low);
+      rx_clock_on[phy] = 1'b1;
+      phy_rx_lock[phy] = 1'b1;
+      core_cycles(stop_high);
+    end
+  endtask
+
+  task automatic test_repeats();
+    int frames[16];
+    int drops;
+    int stops;
+    burst_phys = 12;
+    reset_tile();
+    run_every_phy();
+    fork
+      repeat_opens(12, frames[12]);
+      repeat_opens(15, frames[15]);
+      repeat_lock_loss(13, drops);
+      repeat_forced_stop(14, stops);
+      poll_status(repeat_until);
+    join
+    for (int guard = 0; guard < 2000 && !rx_idle(); guard++)
+      core_cycles(1);
+    core_cycles(COUNT_WAIT_CYCLES);
+    $display("repeats: until cycle %0d, %0d and %0d OPEN frames on phys 12 and 15, %0d and %0d requests rejected, shortest request repeat %0d and %0d cycles",
+             repeat_until, frames[12], frames[15], requests_seen[12], requests_seen[15], shortest_request[12], shortest_request[15]);
+    $display("repeats: %0d lock drops on phy 13 (low %0d, high %0d cycles), %0d clock stops on phy 14 (low %0d, high %0d cycles), %0d responses from cycle %0d, %0d PHY_STATUS reads",
+             drops, lock_low, lock_high, stops, stop_low, stop_high, burst_length, burst_first, status_reads);
+    foreach (frames[phy])
+      if (phy == 12 || phy == 15) begin
+        check_count(phy, ERR_OPEN_REQUEST, requests_seen[phy] + expect_offset, "after the run");
+        check_count(phy, ERR_OPEN_REJECT, requests_seen[phy] + expect_offset, "after the run");
+        check_count(phy, ERR_ADDRESS_FRAME, frames[phy] - requests_seen[phy] + expect_offset, "after the run");
+      end
+    check_count(13, ERR_LOCK_LOSS, drops + expect_offset, "after the run");
+    check_count(14, ERR_FORCED_STOP, stops + expect_offset, "after the run");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bound";
@@ -695,10 +778,16 @@ module praia_review_tb;
     void'($value$plusargs("burst=%d", burst_length));
     void'($value$plusargs("nak_until=%d", nak_until));
     void'($value$plusargs("expect_offset=%d", expect_offset));
+    void'($value$plusargs("repeat_until=%d", repeat_until));
+    void'($value$plusargs("lock_low=%d", lock_low));
+    void'($value$plusargs("lock_high=%d", lock_high));
+    void'($value$plusargs("stop_low=%d", stop_low));
+    void'($value$plusargs("stop_high=%d", stop_high));
     case (test_name)
       "bound": test_bound();
       "nak": test_nak();
       "nak_last": test_nak_last();
+      "repeats": test_repeats();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0.1f us simulated, %0d failures", test_name, $realtime / 1000.0, failures);
