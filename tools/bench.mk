@@ -119,7 +119,7 @@ bench_seeds: $(BENCH_SEED_RESULTS)
 
 # the review's directed bench at both levels: each level's design files, then the files and macro models that its
 # sign-off configuration gives the bench, one run a test
-REVIEW_TESTS ?= bound nak
+REVIEW_TESTS ?= bound nak nak_last repeats
 LEVELS_REVIEW ?= praia_quad praia_ll
 REVIEW_PLUSARGS ?=
 REVIEW_FILES_PY = import json, sys, tomllib; level = sys.argv[1]; \
@@ -147,7 +147,7 @@ $(BENCH_DIR)/review/%/result.txt: FORCE
 	elif [ "$$last" = "BENCH PASS" ]; then result=pass; \
 	else result=crash; fi; \
 	echo "$$result $$seconds" > result.tmp && mv result.tmp result.txt; \
-	grep -E '^(bound|nak):' sim.log | sed "s/^/$$level /"; \
+	grep -E '^(bound|nak|nak_last|repeats):' sim.log | sed "s/^/$$level /"; \
 	echo "$$level $$test: $$result in $$seconds s"; \
 	grep 'BENCH FAIL' sim.log | head -6 | sed 's/.*BENCH FAIL /  - /'
 
