@@ -30,7 +30,7 @@ plusargs = ["+test=capture", "+test=link"]
 [[extra_bench]]
 top = "praia_review_tb"
 files = ["tests/review/praia_review_tb.sv"]
-plusargs = ["+test=bound", "+test=nak"]
+plusargs = ["+test=bound", "+test=nak", "+test=nak_last", "+test=repeats"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
