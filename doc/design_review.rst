@@ -15,8 +15,8 @@ failed, or *planned* where the covering test or run has not yet been made.
 The testbench runs and the two Murphi models (link messages, buffer pointer
 pipeline) are described in *PRAIA-LL specification*, section Test. The run
 records, cited here as run R1 to run R22, are listed by title in its section
-Budgets. The directed runs ``bound`` and ``nak`` are those of the review's
-bench (*Directed runs of the design review*).
+Budgets. The directed runs ``bound``, ``nak``, ``nak_last`` and ``repeats``
+are those of the review's bench (*Directed runs of the design review*).
 
 .. list-table:: Findings
    :header-rows: 1
@@ -254,11 +254,12 @@ bench (*Directed runs of the design review*).
      - error bound (1,254 events against 2,047), every bench run on the new
        widths, and a directed run of this case checking ERR_COUNT 15, 9
        exactly
-     - open: every bench run passes, and directed run ``nak`` passes at
-       both levels with ERR_COUNT 15, 9 exact at 1,307 NAKs, but its first
-       window stays short of 1,024 events, since a copy with a 10-bit NAK
-       pre-counter also passes. The run does not place phy 15's counter last
-       in the sweep.
+     - open: every bench run passes, and directed runs ``nak`` and
+       ``nak_last`` pass at both levels with ERR_COUNT 15, 9 exact (1,307
+       and 1,260 NAKs). ``nak_last`` loads phy 15's NAK counter last, after
+       58 other counters of partition 3, from a pointer held one past it,
+       but at cycle 983 with 835 events, short of 1,024. A copy with a
+       9-bit NAK pre-counter fails it, and one with 10 bits still passes.
    * - E3
      - The promise that an event appears in its counter within 1,000 core
        cycles failed in the first sweep. One NAK on phy 15 at cycle 57,
@@ -316,5 +317,10 @@ bench (*Directed runs of the design review*).
      - a directed run at the shortest repeats of kinds 5, 6, 11 and 12,
        with status polling and a response burst at the second START,
        checking ERR_COUNT exactly, and sign-off of both levels
-     - planned: directed run and sign-off of both levels (the review's
-       bench does not drive kinds 5, 6, 11 or 12)
+     - planned: sign-off of both levels, which the release run will make
+       with ``repeats`` among the bench's runs. Directed run ``repeats``
+       passes at both levels with ERR_COUNT of kinds 4, 5, 6, 11 and 12
+       exact, with OPEN requests and rejects 56 cycles apart at the
+       shortest (the ring's round trip under the router's rules), a lock
+       loss every 14 cycles within the PHY's contract and a forced stop
+       every 48 cycles outside it. The repeats of 8 and 10 cycles were not reached.
