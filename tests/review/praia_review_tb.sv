@@ -542,15 +542,18 @@ module praia_review_tb;
     push_frame(phy, 1, content, 0);
   endtask
 
-  // partition 3's ring node, watched for the sweep's figures only
-  `define REVIEW_NODE3 dut.g_quad[3].u_quad.u_ring_node
-
+  // Partition 3's sweep is read inside the RTL for the figures of nak_last
+  // only, under PRAIA_REVIEW_PROBE, because a netlist keeps none of these names.
+  int park_after = 125;
   int sweep_loads = 0;
   int sweep_first = -1;
   int nak_flush_cycle = -1;
   int nak_flush_amount = -1;
   int nak_flush_loads = 0;
   int naks_at_flush = -1;
+
+`ifdef PRAIA_REVIEW_PROBE
+  `define REVIEW_NODE3 dut.g_quad[3].u_quad.u_ring_node
 
   always @(negedge core_clk)
     if (router_on && `REVIEW_NODE3.load_error) begin
@@ -564,6 +567,7 @@ module praia_review_tb;
         naks_at_flush = naks_given[15];
       end
     end
+`endif
 
   int lock_wait = 20;
   int fast_naks = 120;
@@ -638,12 +642,18 @@ module praia_review_tb;
     reset_tile();
     run_every_phy();
 
-    // a good frame on phy 15 parks the pointer on its frame counter, one past its NAK counter
+    // A good frame on phy 15 parks the pointer on its frame counter, one past
+    // its NAK counter. The pointer steps one counter a cycle from reset until it
+    // meets a non-zero counter, so it stands there from cycle 124 on.
     content.push_back(32'hC0DE_0015);
     push_frame(15, 0, content, 0);
-    while (!(`REVIEW_NODE3.error_ptr == 6'd58 && `REVIEW_NODE3.error_amount != '0))
-      core_cycles(1);
+    wait_cycle(park_after);
     park_cycle = cycle;
+`ifdef PRAIA_REVIEW_PROBE
+    if (`REVIEW_NODE3.error_ptr != 6'd58 || `REVIEW_NODE3.error_amount == '0)
+      fail($sformatf("partition 3's sweep pointer stands on counter %0d with %0d events at cycle %0d, expected counter 58",
+                     `REVIEW_NODE3.error_ptr, `REVIEW_NODE3.error_amount, cycle));
+`endif
 
     for (int phy = 12; phy < 15; phy++)
       fork
@@ -685,12 +695,15 @@ module praia_review_tb;
       else
         $display("nak_last: counter %0d of phy %0d not loaded", k % 16, 12 + k / 16);
     end
-    $display("nak_last: pointer parked on counter 58 at cycle %0d, %0d NAKs on phy 15 from cycle %0d, %0d given on the event port, %0d responses from cycle %0d, %0d rejects, %0d PHY_STATUS reads",
+    $display("nak_last: other events from cycle %0d, %0d NAKs on phy 15 from cycle %0d, %0d given on the event port, %0d responses from cycle %0d, %0d rejects, %0d PHY_STATUS reads",
              park_cycle, naks_sent, nak_first, naks_given[15], burst_length, burst_first, rejects_sent, status_reads);
-    $display("nak_last: %0d of partition 3's 64 counters loaded, first load counter %0d, NAK counter loaded at cycle %0d as load %0d with amount %0d, %0d NAKs given by then",
-             loaded, sweep_first, nak_flush_cycle, nak_flush_loads, nak_flush_amount, naks_at_flush);
+    $display("nak_last: %0d of partition 3's 64 counters loaded", loaded);
+`ifdef PRAIA_REVIEW_PROBE
+    $display("nak_last: first load counter %0d, NAK counter loaded at cycle %0d as load %0d with amount %0d, %0d NAKs given by then",
+             sweep_first, nak_flush_cycle, nak_flush_loads, nak_flush_amount, naks_at_flush);
     if (sweep_first != 58)
       fail($sformatf("partition 3's first load is counter %0d, expected 58", sweep_first));
+`endif
     if (naks_given[15] != naks_sent)
       fail($sformatf("phy 15: %0d NAKs given on the event port, %0d received", naks_given[15], naks_sent));
     check_count(15, ERR_NAK_RECEIVED, naks_sent + expect_offset, "after the run");
@@ -778,6 +791,7 @@ module praia_review_tb;
     void'($value$plusargs("burst=%d", burst_length));
     void'($value$plusargs("nak_until=%d", nak_until));
     void'($value$plusargs("expect_offset=%d", expect_offset));
+    void'($value$plusargs("park_after=%d", park_after));
     void'($value$plusargs("repeat_until=%d", repeat_until));
     void'($value$plusargs("lock_low=%d", lock_low));
     void'($value$plusargs("lock_high=%d", lock_high));
