@@ -122,6 +122,8 @@ bench_seeds: $(BENCH_SEED_RESULTS)
 REVIEW_TESTS ?= bound nak nak_last repeats
 LEVELS_REVIEW ?= praia_quad praia_ll
 REVIEW_PLUSARGS ?=
+# nak_last reads partition 3's sweep inside the RTL for its figures; the sign-off runs build the bench without it
+REVIEW_DEFINES ?= -DPRAIA_REVIEW_PROBE
 REVIEW_FILES_PY = import json, sys, tomllib; level = sys.argv[1]; \
     config = tomllib.load(open('signoff/%s.toml' % level, 'rb')); \
     bench = [entry for entry in config['extra_bench'] if entry['top'] == 'praia_review_tb'][0]; \
@@ -136,7 +138,7 @@ $(BENCH_DIR)/review/%/result.txt: FORCE
 	@level=$(patsubst %/,%,$(dir $*)); test=$(notdir $*); \
 	files=$$(cd $(REPO_DIR) && python3 -c "$(REVIEW_FILES_PY)" $$level) || exit 1; \
 	cd $(dir $@) && status=0; start=$$(date +%s.%N); \
-	timeout $(BENCH_TIMEOUT) $(SIM_RUN) $(BENCH_OPTIONS:$(BENCH_TOP)=praia_review_tb) --seed 1 \
+	timeout $(BENCH_TIMEOUT) $(SIM_RUN) $(BENCH_OPTIONS:$(BENCH_TOP)=praia_review_tb) $(REVIEW_DEFINES) --seed 1 \
 	    $$(for file in $$files; do echo $(REPO_DIR)/$$file; done) \
 	    +test=$$test +period_ns=$(CORE_PERIOD_NS) $(REVIEW_PLUSARGS) > sim.log 2>&1 || status=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
