@@ -256,9 +256,9 @@ are those of the review's bench (*Directed runs of the design review*).
        exactly
      - open: every bench run passes, and directed runs ``nak`` and
        ``nak_last`` pass at both levels with ERR_COUNT 15, 9 exact (1,307
-       and 1,260 NAKs). ``nak_last`` loads phy 15's NAK counter last, after
+       and 1,259 NAKs). ``nak_last`` loads phy 15's NAK counter last, after
        58 other counters of partition 3, from a pointer held one past it,
-       but at cycle 983 with 835 events, short of 1,024. A copy with a
+       but at cycle 983 with 834 events, short of 1,024. A copy with a
        9-bit NAK pre-counter fails it, and one with 10 bits still passes.
    * - E3
      - The promise that an event appears in its counter within 1,000 core
