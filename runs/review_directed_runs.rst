@@ -10,14 +10,15 @@ release 2.0 with its one change after the freeze, unchanged.
 Every run releases ``hresetn`` and then ``core_rst_n``, writes RUN for every
 phy 12 hclk cycles later and polls PHY_STATE until every phy runs, which was
 at core cycle 93 after the reset's release. In ``bound`` and ``nak`` every
-phy then receives 3 invalid dwords and an EOF outside a frame. The router gives credit in every cycle and
-sends 26 OPEN responses in consecutive cycles from cycle 250, one a phy in
-turn, so that the burst covers the end of the counter clear (*Control ring*,
-Start after reset). Each phy is in IDLE and ignores its response, but every
-response still goes on the ring ahead of the sequencer and holds the second
-START back. PHY_STATUS of phys 12 to 15 is read in turn until the checks
-begin, so that read data takes owned slots of partition 3. The recovered
-clocks run 100 ppm slower than the core clock.
+phy then receives 3 invalid dwords and an EOF outside a frame. The router
+gives credit in every cycle and sends 26 OPEN responses in consecutive
+cycles from cycle 250, one a phy in turn, so that the burst covers the end
+of the counter clear (*Control ring*, Start after reset). Each phy is in
+IDLE and ignores its response, but every response still goes on the ring
+ahead of the sequencer and holds the second START back. PHY_STATUS of phys
+12 to 15 is read in turn until the checks begin, so that read data takes
+owned slots of partition 3. The recovered clocks run 100 ppm slower than the
+core clock.
 
 ``bound`` (rows E1 and E3) sends one NAK on every phy with the other errors.
 At core cycle 1,300 after the reset's release it reads ERR_COUNT 9 of phy 15,
@@ -30,27 +31,28 @@ counter given an event, and the event overflow counter, must read exactly.
 on ``rtr_rx_event``, ERR_COUNT 15, 9 must read 1,307 and ERR_COUNT 15, 3 must
 read 0, with every other count exact.
 
-``nak_last`` (row E2) follows the row's case as far as the bench reaches
-it. A good data frame on phy 15 is sent first, alone, so that partition 3's
+``nak_last`` (row E2) follows the row's case as far as the bench reaches it.
+A good data frame on phy 15 is sent first, alone, so that partition 3's
 sweep pointer stops on phy 15's frame counter (counter 58 of the partition),
 one past its NAK counter, and stays there until flushing begins. The pointer
 steps one counter a cycle from reset until it meets a non-zero counter, so
 it stands there from cycle 124. From cycle 125, phys 12 to 14 receive an
-invalid dword, an EOF outside a frame, a NAK, CLOSE, DONE, an empty frame and an empty address frame, a good
-OPEN frame that the router rejects at once, 120 NAKs on a recovered clock
-10% faster than the core clock (outside the PHY's contract, so that the
-event queue overflows), a BREAK after the reject, a lock low for 8 cycles
-and a lock low with the clock stopped for 60 cycles. Phys 13 and 14 also get
-280 frame dwords with credit withheld, until their buffers overflow. Phy 15
-receives an invalid dword, CLOSE, DONE, an EOF, the two empty frames and an
-OPEN frame, then a NAK in every dword to cycle 1,400, with one BREAK after
-its reject. The burst and the polling are those of the other runs. The run
-checks that every NAK is given on ``rtr_rx_event`` and that ERR_COUNT 15, 9
-reads exactly the NAKs sent. Built with ``PRAIA_REVIEW_PROBE`` defined, as
-``make review_bench`` builds it, it also reads partition 3's ring node inside
-the RTL, checks that the pointer stands on counter 58 at cycle 125 and that
-the sweep begins there, and prints the load of the NAK counter. The sign-off
-configurations give the bench no define, so that it also builds on a netlist.
+invalid dword, an EOF outside a frame, a NAK, CLOSE, DONE, an empty frame
+and an empty address frame, a good OPEN frame that the router rejects at
+once, 120 NAKs on a recovered clock 10% faster than the core clock (outside
+the PHY's contract, so that the event queue overflows), a BREAK after the
+reject, a lock low for 8 cycles and a lock low with the clock stopped for 60
+cycles. Phys 13 and 14 also get 280 frame dwords with credit withheld, until
+their buffers overflow. Phy 15 receives an invalid dword, CLOSE, DONE, an
+EOF, the two empty frames and an OPEN frame, then a NAK in every dword to
+cycle 1,400, with one BREAK after its reject. The burst and the polling are
+those of the other runs. The run checks that every NAK is given on
+``rtr_rx_event`` and that ERR_COUNT 15, 9 reads exactly the NAKs sent. Built
+with ``PRAIA_REVIEW_PROBE`` defined, as ``make review_bench`` builds it, it
+also reads partition 3's ring node inside the RTL, checks that the pointer
+stands on counter 58 at cycle 125 and that the sweep begins there, and
+prints the load of the NAK counter. The sign-off configurations give the
+bench no define, so that it also builds on a netlist.
 
 ``repeats`` (row E7) drives kinds 5, 6, 11 and 12 of partition 3 at their
 shortest repeats to cycle 1,200. Phys 12 and 15 receive good OPEN frames
