@@ -113,8 +113,8 @@ set core_clock_target 4.0
 # from the partition's centre pin to its registers, on its extracted wires at the slow corner; core_clk is
 # as flat timing read it behind the bank gates
 set partition_clock_insertion {
-    core_clk {1.63 1.80}
-    rx_clk_* {1.33 1.82}
+    core_clk {1.72 1.91}
+    rx_clk_* {1.28 1.58}
 }
 
 # repair after the tree

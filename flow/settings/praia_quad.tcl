@@ -79,7 +79,9 @@ set clock_limits {
     core_clk {insertion 5.1 skew 0.3}
     rx_clk_* {insertion 2.7 skew 0.5}
 }
-set clock_mend_buffer sg13g2_buf_4
+# a register clock net that a gate drives alone takes this buffer, and the smallest has the shortest rising edge at
+# the few flops of a bank, where the gated recovered-clock pulse is shortest
+set clock_mend_buffer sg13g2_buf_2
 set clock_gate_cell sg13g2_slgcp_1
 
 # repair after the tree works on placement estimates; between them and sign-off's extraction at the slow corner
