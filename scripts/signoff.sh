@@ -67,6 +67,8 @@ done
 # own checks on the routed layouts
 check floorplan_praia_quad make -f flow/flow.mk LEVEL=praia_quad check_floorplan
 check floorplan_praia_ll make -f flow/flow.mk LEVEL=praia_ll check_floorplan
+check scan_repair_praia_quad make -f flow/flow.mk LEVEL=praia_quad scan_repair_count
+check scan_repair_praia_ll make -f flow/flow.mk LEVEL=praia_ll scan_repair_count
 check scan_shift_praia_quad make -f tools/checks.mk scan_shift LEVEL=praia_quad NETLIST=build/praia_quad/final.odb
 check scan_shift_praia_ll make -f tools/checks.mk scan_shift LEVEL=praia_ll NETLIST=build/praia_ll/final.odb \
     PARTITION_NETLIST=build/praia_quad/final.odb
