@@ -134,6 +134,59 @@ mean arrival, so it needs no planned insertion, and its gates and registers
 share the ideal edge until the tree is built. Once the tree is built, the
 clocks are propagated and each check uses the gate's own arrival.
 
+Repair margins and transition limit
+-----------------------------------
+
+Timing repair after the clock tree works on placement estimates, while
+sign-off times extracted wires at the slow corner with the kit's RC scaled by
+11% and the capacitance of the timing scene by 12%. The 5% early and late
+derates are in the SDC, so the flow and sign-off both carry them. The timer of
+the flow's last check and sign-off read the partition's worst setup path
+alike (+0.124 ns in both on the release 2.0 layout), so the difference to
+cover lies between the estimate and the extraction. On the release 2.0
+partition, the 1,244 endpoints within 1.5 ns of failing at sign-off lost
+0.34 ns of setup slack at the median between the repair stage and sign-off,
+0.42 ns at the 95th percentile and 0.56 ns at worst.
+
+The partition's repair after the tree therefore aims at a setup margin of
+0.72 ns, the 0.30 ns that the partition keeps at sign-off plus the 0.42 ns
+loss. The timing ECO on the filled layout is timed as sign-off times it, so
+its setup margin is the 0.30 ns alone, and it repairs a path that meets but
+falls short of that margin as it repairs a violation.
+
+The partition's SDC sets a transition limit of 1.0 ns on every net, 15% of
+the core period. The kit's own limit is 2.5 ns. The release 2.0 partition's worst path
+ran through an sg13g2_nor2_1 that drove 106 fF of slot decode at a 1.35 ns
+edge. The gate lost 1.08 ns and the gate after it 0.67 ns. A slow edge costs
+both the gate that drives it and the gate that it drives about half its
+length again. At the repair stage that net's estimated edge was 1.09 ns, and
+edges grew by up to a quarter between estimate and extraction. The repair of
+the limit therefore works with a slew margin of 25%.
+
+.. list-table:: Repair settings of the partition
+   :header-rows: 1
+
+   * - Setting
+     - Release 2.0
+     - Release 2.1
+   * - setup margin after the tree
+     - 0 ns
+     - 0.72 ns
+   * - slew margin of that repair
+     - 0%
+     - 25%
+   * - setup margin of the timing ECO
+     - 0 ns
+     - 0.30 ns
+   * - transition limit (SDC)
+     - 2.5 ns (Liberty)
+     - 1.0 ns
+
+The top keeps a setup margin of 0 ns and the kit's transition limit. Its
+worst setup path, an input budget at the fast corner, kept +0.29 ns or more
+in every layout made for this release, and no transition limit was tried on
+its nets.
+
 Port budgets
 ------------
 

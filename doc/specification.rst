@@ -397,6 +397,57 @@ partitions' registers on average. In shift the hclk multiplexer takes its
 clock from the west tap's tree. Taken from the root, the hclk registers
 shifted 1.7 ns ahead of the core registers and failed hold.
 
+The west tap drives two branches of its own, one for the registers free of
+a bank gate and one for the 80 bank gates. The tree builder builds a tree
+below each branch and below each gate, but does not balance a gate's branch
+against its neighbours. After the tap's delay stages have brought the later
+branch to the register target, the earlier branch takes sg13g2_buf_4 stages
+until the mean arrivals of the two meet. hclk's three gates and 17 free
+registers are balanced in the same way. With the free registers hung on the
+tap beside the gates, as in release 2.0, they came 0.35 ns after the gated
+ones, and the tile's core skew was 0.500 ns.
+
+.. list-table:: Top core registers by branch, slow corner, flat timing
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Release 2.0 (run R22)
+     - Release 2.1 (run R25)
+   * - behind a bank gate
+     - 2,371
+     - 3.848 to 4.103 ns, mean 3.971
+     - 3.836 to 4.065 ns, mean 3.971
+   * - free of a gate
+     - 508
+     - 4.293 to 4.348 ns, mean 4.325
+     - 3.893 to 3.954 ns, mean 3.926
+   * - east column
+     - 45
+     - 3.904 to 3.936 ns, mean 3.920
+     - 4.040 to 4.072 ns, mean 4.056
+   * - partition registers
+     - 18,332
+     - 3.953 to 4.153 ns
+     - 3.942 to 4.141 ns
+   * - every core sink of the tile
+     - 21,256
+     - 3.848 to 4.348 ns, skew 0.500
+     - 3.836 to 4.141 ns, skew 0.305
+
+The root's and the taps' delay stages are set against the partition's own
+insertion from its centre pin to its registers, which the top's settings take
+from flat timing of the partition in place (1.72 to 1.91 ns for release 2.1).
+
+In both levels a clock gate is placed at the centre of the cells that it
+clocks before the tree is built, because the placer sees no clock. In the
+partition each recovered clock's multiplexer and gate are placed together at
+the centre of the gate's loads. The placer had left them beside the core
+side's synchronizers, about a millimetre from the gate's loads, and the
+recovered clock crossed the slice twice. The partition's lone gated clock
+nets, behind a bank gate with no tree of its own, are buffered with
+sg13g2_buf_2, whose rising edge at a bank's few flops is the shortest.
+
 .. list-table:: Top clock figures, slow corner, extracted wires (run R11)
    :header-rows: 1
 

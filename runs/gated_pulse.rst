@@ -200,3 +200,72 @@ Not checked
 - The typical corner, mode ``shift``, and the top's own wire to the
   partition's clock pins, for which the constraints' driving cell
   (``sg13g2_buf_2``) stands.
+
+Release 2.1
+-----------
+
+Release 2.0 (run R22) read 45.11% at the slow corner, with the PHY's phase
+taken at 48.5% at the pin. The check and its method are unchanged. The loss
+below is the high phase that each stage takes from the worst sink, the late
+rising arrival's growth less the early falling arrival's, from
+``report_arrival`` on the filled partition at the slow corner in mode
+``func``.
+
+.. list-table:: Loss of high phase by stage at the worst sink, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Release 2.0, ``rx_clk_0`` (ns)
+     - Release 2.1, ``rx_clk_2`` (ns)
+   * - pin to the multiplexer
+     - 0.026
+     - 0.016
+   * - multiplexer, with the wire to the gate
+     - 0.001
+     - -0.017
+   * - recovered-clock gate
+     - 0.047
+     - 0.054
+   * - tree from the gate to the bank gate
+     - 0.070
+     - 0.092
+   * - bank gate
+     - 0.043
+     - 0.036
+   * - buffer after the bank gate
+     - 0.039
+     - 0.013
+   * - total
+     - 0.226 (3.39 points)
+     - 0.194 (2.91 points)
+   * - latest rising arrival at the sink
+     - 1.846
+     - 1.473
+   * - shortest high phase
+     - 45.11%
+     - 45.59%
+
+Three changes were tried, each on a whole layout of the partition.
+
+#. The multiplexer and the gate of each recovered clock were placed together
+   at the centre of the gate's loads, and every bank gate at the centre of
+   its registers. The placer had left the multiplexer and gate of phy 0 at
+   (550, 586) um, beside the core side's synchronizers, while the gate's
+   loads centre on (160, 239) um and the pin is at (14, 0) um. The latest
+   recovered-clock arrival fell from 1.851 to 1.552 ns, but the shortest high
+   phase moved only from 45.11% to 45.18%. The derate's spread shrank with
+   the path, and the buffers' slower rising edges were left.
+#. The tree's first buffer below each recovered-clock gate was moved beside
+   the gate, so that the gate's weak output would drive no long wire:
+   45.16%. This change was taken out again.
+#. A register clock net that a bank gate drives alone gets a buffer from the
+   flow, so that every register hangs on a built tree. sg13g2_buf_4 there
+   rose 0.024 ns slower than it fell. sg13g2_buf_2, with less input
+   capacitance on the bank gate and a closer match of its edges, gave
+   45.59% at slow and 47.28% at fast, which release 2.1 keeps.
+
+The figures come from ``make -f tools/checks.mk gated_pulse`` on the layouts
+of each change, and the table from the filled stage of release 2.0 (run R22)
+and of release 2.1 (run R25). A first reading of change 3 took parasitics
+extracted from another layout, and the check failed it on 6,888 loaded nets
+without parasitics. Read with its own extraction, it passed.
