@@ -85,9 +85,11 @@ set clock_mend_buffer sg13g2_buf_2
 set clock_gate_cell sg13g2_slgcp_1
 
 # repair after the tree works on placement estimates; between them and sign-off's extraction at the slow corner
-# the partition's endpoints lost 0.34 ns at the median and 0.42 ns at the 95th percentile, so repair aims at
-# the 0.30 ns target plus that loss. Slews grew by up to a quarter, which the slew margin (in percent) covers
-set setup_margin 0.72
+# the partition's endpoints lost 0.34 ns at the median, so repair aims at the 0.30 ns target plus that loss, and
+# the ECO takes the endpoints that lose more. Aimed at the 95th percentile (0.42 ns) instead, the buffering pass
+# rebuilt the logic and added 1,466 cells a partition. Slews grew by up to a quarter, which the slew margin (in
+# percent) covers
+set setup_margin 0.64
 set hold_margin 0.1
 set repair_slew_margin 25
 
