@@ -375,6 +375,73 @@ if {[llength $partitions] == 0} {
         }
         return $found
     }
+    # bank gates below the west tap differ in their subtrees' depth, so each gate whose registers arrive early
+    # takes delay stages ahead of its clock pin until its mean comes level with the latest gate's
+    proc reaches_net {iterm root_name} {
+        for {set depth 0} {$depth < 30} {incr depth} {
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                return 0
+            }
+            if {[$net getName] eq $root_name} {
+                return 1
+            }
+            set driver [output_iterm $net]
+            if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+                return 0
+            }
+            set iterm [[$driver getInst] findITerm A]
+        }
+        return 0
+    }
+    set bank_registers [dict create]
+    foreach inst [$block getInsts] {
+        set pin [$inst findITerm CLK]
+        if {$pin eq "NULL" || [[$inst getMaster] getName] eq $clock_gate_cell} {
+            continue
+        }
+        set iterm $pin
+        for {set depth 0} {$depth < 30} {incr depth} {
+            set driver [output_iterm [$iterm getNet]]
+            if {$driver eq ""} {
+                break
+            }
+            set owner [$driver getInst]
+            if {[[$owner getMaster] getName] eq $clock_gate_cell} {
+                dict lappend bank_registers [$owner getName] $pin
+                break
+            }
+            if {[$owner findITerm A] eq "NULL"} {
+                break
+            }
+            set iterm [$owner findITerm A]
+        }
+    }
+    set gate_means {}
+    dict for {gate_name pins} $bank_registers {
+        set gate [$block findInst $gate_name]
+        if {[reaches_net [$gate findITerm CLK] [$west_tap getName]]} {
+            lappend gate_means [list $gate [mean_arrival $pins]]
+        }
+    }
+    if {[llength $gate_means] > 0} {
+        set latest [tcl::mathfunc::max {*}[lmap entry $gate_means {lindex $entry 1}]]
+        set inserted 0
+        foreach entry $gate_means {
+            lassign $entry gate mean
+            set stages [expr {int(floor(($latest - $mean) / $bank_delay_step + 0.5))}]
+            lassign [$gate getLocation] x y
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins "[$gate getName]/CLK"] \
+                    -location [list [microns $x] [microns $y]] -buffer_name bank_delay_$inserted -net_name bank_delay_${inserted}_out
+                incr inserted
+            }
+        }
+        estimate_parasitics -placement
+        puts [format "tree: %d bank gates below the west tap, latest mean %.3f ns, %d delay stages ahead of gates" \
+            [llength $gate_means] $latest $inserted]
+    }
+
     # the west tap brings the later of its two branches to the register target, and the earlier branch then
     # takes stages of its own until its mean meets the later one's
     set west_name [$west_tap getName]

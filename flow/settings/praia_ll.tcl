@@ -76,6 +76,8 @@ set planned_clock_latency {core_clk 4.0}
 # a bank gate's own subtree below it: at most 32 registers, two levels of leaf buffers
 set clock_gate_cell sg13g2_slgcp_1
 set clock_gate_subtree 0.4
+# about one sg13g2_buf_4 delay stage on the west end's short wires at the slow corner
+set bank_delay_step 0.12
 
 # placement and routing
 set utilization_window {0.52 0.56}
