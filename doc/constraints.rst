@@ -149,10 +149,13 @@ partition, the 1,244 endpoints within 1.5 ns of failing at sign-off lost
 0.42 ns at the 95th percentile and 0.56 ns at worst.
 
 The partition's repair after the tree therefore aims at a setup margin of
-0.72 ns, the 0.30 ns that the partition keeps at sign-off plus the 0.42 ns
-loss. The timing ECO on the filled layout is timed as sign-off times it, so
-its setup margin is the 0.30 ns alone, and it repairs a path that meets but
-falls short of that margin as it repairs a violation.
+0.64 ns, the 0.30 ns that the partition keeps at sign-off plus the median
+loss. The endpoints that lose more are left to the timing ECO on the filled
+layout, which is timed as sign-off times it. Its setup margin is the 0.30 ns
+alone, and it repairs a path that meets but falls short of that margin as it
+repairs a violation. A margin at the 95th percentile (0.72 ns) met the
+target too, but its buffering pass rebuilt the logic and added 1,466 cells a
+partition, which took the tile over its 140,000 cells.
 
 The partition's SDC sets a transition limit of 1.0 ns on every net, 15% of
 the core period. The kit's own limit is 2.5 ns. The release 2.0 partition's worst path
@@ -168,10 +171,10 @@ the limit therefore works with a slew margin of 25%.
 
    * - Setting
      - Release 2.0
-     - Release 2.1
+     - Since run R24
    * - setup margin after the tree
      - 0 ns
-     - 0.72 ns
+     - 0.64 ns
    * - slew margin of that repair
      - 0%
      - 25%

@@ -403,7 +403,11 @@ below each branch and below each gate, but does not balance a gate's branch
 against its neighbours. After the tap's delay stages have brought the later
 branch to the register target, the earlier branch takes sg13g2_buf_4 stages
 until the mean arrivals of the two meet. hclk's three gates and 17 free
-registers are balanced in the same way. With the free registers hung on the
+registers are balanced in the same way. Before that, each of the 80 gates
+takes sg13g2_buf_4 stages ahead of its clock pin, one for about 0.12 ns,
+until the mean arrival of its registers comes level with the latest gate's.
+The gates' subtrees differ in depth, and a bank of 94 arbiter registers had
+arrived 0.2 ns after the others (174 stages in run R24). With the free registers hung on the
 tap beside the gates, as in release 2.0, they came 0.35 ns after the gated
 ones, and the tile's core skew was 0.500 ns.
 
@@ -413,31 +417,31 @@ ones, and the tile's core skew was 0.500 ns.
    * - Branch
      - Registers
      - Release 2.0 (run R22)
-     - Release 2.1 (run R25)
+     - Commit 938d070 (run R24)
    * - behind a bank gate
      - 2,371
      - 3.848 to 4.103 ns, mean 3.971
-     - 3.836 to 4.065 ns, mean 3.971
+     - 3.933 to 4.138 ns, mean 4.033
    * - free of a gate
      - 508
      - 4.293 to 4.348 ns, mean 4.325
-     - 3.893 to 3.954 ns, mean 3.926
+     - 3.910 to 3.971 ns, mean 3.953
    * - east column
      - 45
      - 3.904 to 3.936 ns, mean 3.920
-     - 4.040 to 4.072 ns, mean 4.056
+     - 4.038 to 4.069 ns, mean 4.053
    * - partition registers
      - 18,332
      - 3.953 to 4.153 ns
-     - 3.942 to 4.141 ns
+     - 3.945 to 4.143 ns
    * - every core sink of the tile
      - 21,256
      - 3.848 to 4.348 ns, skew 0.500
-     - 3.836 to 4.141 ns, skew 0.305
+     - 3.910 to 4.143 ns, skew 0.232
 
 The root's and the taps' delay stages are set against the partition's own
 insertion from its centre pin to its registers, which the top's settings take
-from flat timing of the partition in place (1.72 to 1.91 ns for release 2.1).
+from flat timing of the partition in place (1.72 to 1.91 ns since run R24).
 
 In both levels a clock gate is placed at the centre of the cells that it
 clocks before the tree is built, because the placer sees no clock. In the

@@ -201,8 +201,8 @@ Not checked
   partition's clock pins, for which the constraints' driving cell
   (``sg13g2_buf_2``) stands.
 
-Release 2.1
------------
+After release 2.0
+-----------------
 
 Release 2.0 (run R22) read 45.11% at the slow corner, with the PHY's phase
 taken at 48.5% at the pin. The check and its method are unchanged. The loss
@@ -216,7 +216,7 @@ rising arrival's growth less the early falling arrival's, from
 
    * - Stage
      - Release 2.0, ``rx_clk_0`` (ns)
-     - Release 2.1, ``rx_clk_2`` (ns)
+     - Run R24, ``rx_clk_2`` (ns)
    * - pin to the multiplexer
      - 0.026
      - 0.016
@@ -262,10 +262,12 @@ Three changes were tried, each on a whole layout of the partition.
    flow, so that every register hangs on a built tree. sg13g2_buf_4 there
    rose 0.024 ns slower than it fell. sg13g2_buf_2, with less input
    capacitance on the bank gate and a closer match of its edges, gave
-   45.59% at slow and 47.28% at fast, which release 2.1 keeps.
+   45.59% at slow and 47.28% at fast, which is kept. On the final layout of
+   run R24, with the partition's setup margin at 0.64 ns, the check reads
+   45.60% at slow and 47.28% at fast.
 
 The figures come from ``make -f tools/checks.mk gated_pulse`` on the layouts
 of each change, and the table from the filled stage of release 2.0 (run R22)
-and of release 2.1 (run R25). A first reading of change 3 took parasitics
+and of the layout of change 3 (run R24). A first reading of change 3 took parasitics
 extracted from another layout, and the check failed it on 6,888 loaded nets
 without parasitics. Read with its own extraction, it passed.

@@ -4,11 +4,12 @@ Run R24: partition setup margin and the top's clock branches
 Release 2.0 met its targets with thin margins at three places: the
 partition's setup slack (+0.124 ns), the tile's core clock skew (0.500 ns)
 and the gated recovered-clock pulse (45.11%). This record covers the first
-two. The pulse is in *Gated recovered-clock pulse*, section Release 2.1, and
-the scan chains in run R23. Every layout here was made from the frozen RTL,
+two. The pulse is in *Gated recovered-clock pulse*, section After release
+2.0, and the scan chains in run R23. Every layout here was made from the frozen RTL,
 at 8 threads, and timed by the flow's ECO check (the sign-off's timing at
 every mode and corner) and by the flat checks of ``tools/checks.mk``. The
-release run that follows is run R25.
+final layouts are those of commit 938d070. A release run of an earlier
+state is run R25.
 
 Partition setup
 ---------------
@@ -33,11 +34,19 @@ kit's 2.5 ns asked for the net to be buffered. The 1,244 endpoints within
 1.5 ns of failing lost 0.34 ns at the median between the repair stage and
 sign-off, 0.42 ns at the 95th percentile and 0.56 ns at worst. *PRAIA-LL
 timing constraints*, section Repair margins and transition limit, derives
-the settings from those figures: a setup margin of 0.72 ns after the tree
-with a slew margin of 25%, 0.30 ns in the timing ECO, and a transition limit
-of 1.0 ns in the partition's SDC.
+the settings from those figures.
 
-With them the same pair of pins reads +1.082 ns::
+A first setting aimed repair at the 95th percentile, a setup margin of 0.72
+ns, with a slew margin of 25%, 0.30 ns in the timing ECO and a transition
+limit of 1.0 ns in the partition's SDC. The partition read +0.758 ns, but the
+repair's buffering pass had rebuilt much of the logic (1,917 buffers
+inserted, 1,351 removed, and 1,829 cells of rewritten logic), and the
+partition grew from 30,957 to 32,423 cells. With the top, the tile came to
+141,173 cells against its 140,000. Aimed at the median instead (0.64 ns),
+sizing alone served, the partition kept 31,863 cells and read +0.523 ns,
+and the ECO found nothing to repair.
+
+With the 0.72 ns setting the same pair of pins read +1.082 ns::
 
         2 0.029   0.105   0.070   5.256 ^ ring_east_in[33] (in)
         1 0.011   0.054   0.166   5.422 ^ input30007/X (sg13g2_buf_2)
@@ -47,13 +56,16 @@ With them the same pair of pins reads +1.082 ns::
                                   6.736   data arrival time
                                   1.082   slack (MET)
 
-The ten worst ``core_clk`` endpoints are now all memory reads, the elastic
-buffer's ``B_DOUT`` into ``u_align_inserter.capture_data``, at +0.758 to
-+0.77 ns. The memory's access takes 5.563 ns of the 6.666 ns period at the
-slow corner, so the partition is limited by the memory read again, as in
-release 1.1 (+0.659 ns). The ring inputs come next, ``east_q[12]`` at
-+0.95 ns. The worst recovered-clock paths are the CRC registers of
-``u_rx_decoder`` at +1.37 ns and more.
+With the 0.72 ns setting the ten worst ``core_clk`` endpoints were all
+memory reads, the elastic buffer's ``B_DOUT`` into
+``u_align_inserter.capture_data``, at +0.758 to +0.77 ns. The memory's
+access takes 5.563 ns of the 6.666 ns period at the slow corner, so the
+partition was limited by the memory read again, as in release 1.1 (+0.659
+ns). With the 0.64 ns setting the ring inputs limit it again: the worst
+endpoint is ``u_ring_node.east_q[2]`` at +0.523 ns, and the next ten are ring
+input endpoints too (``east_q``, ``offer_slot``, ``offer_data``) at +0.56 to
++0.66 ns. The path from ``ring_east_in[33]`` to ``east_q[12]`` reads +0.609
+ns.
 
 Top core skew
 -------------
@@ -98,19 +110,76 @@ at the centre of their loads.
      - 3.709 to 4.022
      - 3.918 to 4.129
      - 0.420
-   * - new partition, insertion 1.72 to 1.91 ns (release 2.1)
+   * - new partition, insertion 1.72 to 1.91 ns
      - 3.836 to 4.072
      - 3.942 to 4.141
      - 0.305
+   * - partition at 0.64 ns, same top
+     - 3.814 to 4.254
+     - 3.951 to 4.149
+     - 0.440
+   * - each bank gate delayed to the latest (commit 938d070)
+     - 3.910 to 4.138
+     - 3.945 to 4.143
+     - 0.232
 
-At the fast corner the last layout reads 1.552 to 1.815 ns, a skew of 0.263
-ns. The port registers stay inside 4.0 +/- 0.5 ns.
+The partition at 0.64 ns changed the top's layout as well, and 94 registers
+of one arbiter bank (``opn_req_addr`` and ``opn_req_rate``) came out at
+4.25 ns, 0.2 ns after the other banks, because their gate's subtree is one
+level deeper. The tree stage now measures each bank gate's mean below the
+west tap and puts sg13g2_buf_4 stages ahead of the early gates' clock pins
+until they come level with the latest (174 stages). At the fast corner the
+final layout reads 1.632 to 1.825 ns, a skew of 0.193 ns. The port
+registers stay inside 4.0 +/- 0.5 ns.
+
+.. list-table:: Final layouts (commit 938d070) against release 2.0 (run R22)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Commit 938d070
+   * - partition setup, hold (ECO check, every mode and corner)
+     - +0.124 ns, +0.089 ns
+     - +0.523 ns, +0.094 ns
+   * - top setup, hold (ECO check)
+     - +0.340 ns, +0.119 ns
+     - +0.331 ns, +0.127 ns
+   * - flat func setup, hold
+     - +0.309 ns, +0.120 ns
+     - +0.306 ns, +0.096 ns
+   * - flat shift setup, hold
+     - +13.693 ns, +0.094 ns
+     - +13.582 ns, +0.096 ns
+   * - core skew over every core sink, slow
+     - 0.500 ns
+     - 0.232 ns
+   * - gated pulse, slow and fast
+     - 45.11%, 47.08%
+     - 45.60%, 47.28%
+   * - placed cells, partition and top
+     - 30,957 and 11,808
+     - 31,863 and 11,979
+   * - placed cells of the tile
+     - 135,636
+     - 139,431
+   * - scan repair cells, partition and top
+     - 416 and 232
+     - 343 and 495
+   * - utilization, floorplan check
+     - 53.0% and 54.0%
+     - 53.0% and 54.1%
+
+The cells are counted from the final DEFs, less fill, taps, antenna diodes
+and macros, with the release's own count of diodes added. The tile keeps 569
+cells below its limit. The top's hold repair inserted 587 buffers, of which
+480 sg13g2_buf_1 sit on scan data paths, so the top's scan repair cells rose
+although the half-cycle crossing is gone (run R23). Their cause was not
+traced.
 
 Not checked
 -----------
 
 - Each figure comes from one placement seed.
 - The top has no transition limit below the kit's, and no setup margin.
-- The skew still rests on placement estimates for the delay stages. The
-  top's registers came out about 0.08 ns earlier in flat timing than on the
-  estimates in every layout here.
+- The skew still rests on placement estimates for the delay stages.
+- Power, IR drop and the whole sign-off of the final layouts were not run.
