@@ -72,3 +72,7 @@ r22,praia_quad,signoff,0.124,0,0.089,0,0,687872,30957,SIGNOFF PASS at c9d48e0 in
 r22,praia_ll,signoff,0.340,0,0.119,2 tracks,0,280030,11808,SIGNOFF OPEN on the two tool items; every own check passes (gated_pulse 45.11%); top mutants 26/30 and 18/20 with the register bench
 r23,praia_quad,13_eco,0.124,0,0.089,,,688410,30957,scan chains unchanged; 416 scan repair cells; longest hop 1675.4 um
 r23,praia_ll,13_eco,0.210,0,0.106,,,282147,11563,chain 3 enters the east column from a core_clk flop; scan repair cells 232 to 167, repair buffers 2003 to 1676
+r24,praia_quad,13_eco,0.523,0,0.094,,,,31863,setup margin 0.64 ns with 25% slew margin and 1.0 ns transition limit; 0.72 ns had given +0.758 ns at 32423 cells; gated pulse 45.60%
+r24,praia_ll,13_eco,0.331,0,0.127,,,,11979,bank gates delayed to the latest and branches balanced; core skew 0.500 to 0.232 ns; tile 139431 cells
+r25,praia_quad,signoff,0.758,0,0.100,0,0,697074,32423,release run of 07dee5f: SIGNOFF FAIL on record alone (setup figure not renewed); superseded by r24
+r25,praia_ll,signoff,,,,,,,,release run of 07dee5f stopped in the top sign-off; drc failed on two M5.e spacings between street nets
