@@ -11,6 +11,15 @@ every mode and corner) and by the flat checks of ``tools/checks.mk``. The
 final layouts are those of commit 938d070. A release run of an earlier
 state is run R25.
 
+.. image:: img/r24_praia_quad_routed.png
+   :width: 45%
+
+.. image:: img/r24_praia_ll_routed.png
+   :width: 100%
+
+The pictures show the final partition and tile (``make -f flow/flow.mk
+LEVEL=... picture`` on the filled stage of commit 938d070).
+
 Partition setup
 ---------------
 
