@@ -185,10 +185,25 @@ cells below its limit. The top's hold repair inserted 587 buffers, of which
 although the half-cycle crossing is gone (run R23). Their cause was not
 traced.
 
+Partition sign-off
+------------------
+
+The whole sign-off of the final partition ran once with ``--record``, which
+renews ``runs/signoff.csv``, from the working checkout at commit 938d070's
+layouts (2,211 s)::
+
+   SIGNOFF PASS praia_quad: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It read setup +0.523 ns, hold +0.094 ns, 31,863 placed cells, 701,021 um2 of
+cells, 73.93 mW, an IR drop of 0.088%, mutants 100% (96.7% by the project's
+testbench alone), lines 99.8% and branches 99.4%. Since it recorded its own
+figures, its ``record`` check is not applicable, so it is no release run.
+
 Not checked
 -----------
 
 - Each figure comes from one placement seed.
 - The top has no transition limit below the kit's, and no setup margin.
 - The skew still rests on placement estimates for the delay stages.
-- Power, IR drop and the whole sign-off of the final layouts were not run.
+- The top's whole sign-off, and power and IR drop of the tile, were not run
+  on the final layouts. The top's ``drc`` is recorded in *R25*.
