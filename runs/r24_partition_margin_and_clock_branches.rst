@@ -182,8 +182,31 @@ The cells are counted from the final DEFs, less fill, taps, antenna diodes
 and macros, with the release's own count of diodes added. The tile keeps 569
 cells below its limit. The top's hold repair inserted 587 buffers, of which
 480 sg13g2_buf_1 sit on scan data paths, so the top's scan repair cells rose
-although the half-cycle crossing is gone (run R23). Their cause was not
-traced.
+although the half-cycle crossing is gone (run R23).
+
+Their cause was traced afterwards on the final top, in shift at the fast
+corner. Of the 373 scan data pins with repair cells in front of them, 350 (465
+of the 495 cells) take their data from a register behind another bank gate.
+Once the common clock path is removed, the capturing register's clock comes
+after the launching one's, by 0.071 ns at the median and 0.087 ns at the 90th
+percentile, and the 0.05 ns clock uncertainty is added to that. Release 2.0's
+top (R22), read the same way, had 120 such pins with 168 cells, at a median of
+0.049 ns. The per-gate delay stages spread the banks' arrivals in steps, and
+the repair after the tree pads every hold path to the top's 0.1 ns hold
+margin, so a short hop from an earlier bank into a later one takes one or two
+hold cells, nearly all sg13g2_buf_1. For example::
+
+   Startpoint: u_ahb_regs.rdata_core[31]$_DFF_PP0_      (rdata gate)
+   Endpoint: u_ahb_regs.reg_addr[7]$_DFF_PP0_           (request gate)
+      1.550    1.550   clock network delay (propagated)
+      0.085    1.765 ^ hold25748/X (sg13g2_dlygate4sd1_1)
+      1.778    1.778   clock network delay (propagated)
+     -0.126    1.702   clock reconvergence pessimism
+            0.162   slack (MET)
+
+Stitching each chain in the order of its banks' delay stages, latest first,
+would leave most of these hops without repair. It was not tried, because the
+stages are set by the tree script after the chains are stitched.
 
 Partition sign-off
 ------------------
