@@ -1,7 +1,7 @@
 #!/bin/bash
-# continuous-integration checks: four groups of steps run side by side, each
-# with its own folder and thread count, and the log prints their steps in a
-# fixed order once all have ended
+# continuous-integration checks: groups of steps run side by side, each with
+# its own folder and thread count, and the log prints their steps in a fixed
+# order once all have ended
 set -u
 cd "$(dirname "$0")/.."
 
@@ -9,13 +9,9 @@ out=build/test
 rm -rf "$out"
 mkdir -p "$out"
 
-# threads of each group, 15 in all by default; the top's function checks are
-# the longest step, so they take the most
-LL_FUNCTION_THREADS=${LL_FUNCTION_THREADS:-8}
-QUAD_FUNCTION_THREADS=${QUAD_FUNCTION_THREADS:-4}
-QUAD_FLOW_THREADS=${QUAD_FLOW_THREADS:-2}
-LL_FLOW_THREADS=${LL_FLOW_THREADS:-1}
-function_checks=${FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}
+# threads of each group, 15 in all; the mutant checks are the longest steps, so they take the most
+declare -A default_threads=([ll_mutants]=4 [quad_mutants]=3 [ll_bench]=2 [ll_coverage]=2 [quad_bench]=1
+    [quad_coverage]=1 [quad_flow]=1 [ll_flow]=1)
 
 # one step of a group: its log, then a verdict line that the summary reads
 step() {
@@ -27,13 +23,18 @@ step() {
     return $status
 }
 
-ll_function() {
-    step ll_function ll_function signoff run signoff/praia_ll.toml --only "$function_checks" --out "$out/ll_function/signoff"
+# each level's function checks run as three sign-off runs side by side, because within one run they follow
+# each other; a mutant's bench runs follow each other too, so a survivor's whole bench sets the mutant check's time
+function_run() {
+    local group=$1 config=$2 checks=$3
+    step $group $group signoff run $config --only "$checks" --out "$out/$group/signoff"
 }
-
-quad_function() {
-    step quad_function quad_function signoff run signoff/praia_quad.toml --only "$function_checks" --out "$out/quad_function/signoff"
-}
+ll_bench() { function_run ll_bench signoff/praia_ll.toml lock,design,bench; }
+ll_coverage() { function_run ll_coverage signoff/praia_ll.toml coverage; }
+ll_mutants() { function_run ll_mutants signoff/praia_ll.toml mutants; }
+quad_bench() { function_run quad_bench signoff/praia_quad.toml lock,design,bench; }
+quad_coverage() { function_run quad_coverage signoff/praia_quad.toml coverage; }
+quad_mutants() { function_run quad_mutants signoff/praia_quad.toml mutants; }
 
 # partition through placement, its floorplan, equivalence, scan shift and early run
 quad_flow() {
@@ -52,11 +53,20 @@ ll_flow() {
     step ll_flow ll_early signoff run signoff/praia_ll.toml --early build/praia_ll/synth/praia_ll.v --out "$out/ll_flow/early"
 }
 
-groups=(ll_function quad_function quad_flow ll_flow)
+all_groups=(ll_mutants quad_mutants ll_bench ll_coverage quad_bench quad_coverage quad_flow ll_flow)
+groups=(${TEST_GROUPS:-${all_groups[@]}})
 expected_quad_flow="quad_place quad_floorplan quad_equiv quad_scan_shift quad_early"
 expected_ll_flow="ll_xprop ll_synth ll_early"
-expected_ll_function=ll_function
-expected_quad_function=quad_function
+for group in "${groups[@]}"; do
+    if [ -z "${default_threads[$group]:-}" ]; then
+        echo "unknown group $group"
+        exit 1
+    fi
+    expected_name=expected_$group
+    if [ -z "${!expected_name:-}" ]; then
+        declare "expected_$group=$group"
+    fi
+done
 
 # each group is bound to cores of its own, taken in turn from those this run may use, because the sign-off
 # command starts more bench runs at once than THREADS says
@@ -69,7 +79,7 @@ started=$SECONDS
 for group in "${groups[@]}"; do
     mkdir -p "$out/$group"
     threads_name=${group^^}_THREADS
-    count=${!threads_name}
+    count=${!threads_name:-${default_threads[$group]}}
     if [ $((next_cpu + count)) -le ${#cpus[@]} ]; then
         group_cpus=$(IFS=,; echo "${cpus[*]:next_cpu:count}")
         next_cpu=$((next_cpu + count))
