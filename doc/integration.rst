@@ -10,8 +10,8 @@ phys each, three channels between them and an east column. Its behaviour at
 the ports is given in *PRAIA-LL interface*, its resets in *PRAIA-LL resets,
 stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
 
-The figures of a sign-off run below are those of the release 2.0 run (*R22:
-clean release 2.0 run*), on the outline given here. There the partition
+The figures of a sign-off run below are those of the release 2.1 run (*R26:
+release 2.1 run*), on the outline given here. There the partition
 signed off and the tile did not, for the reasons listed under `Not signed
 off`_.
 
@@ -40,7 +40,7 @@ the west end and the channels the rows reach the tile's edge, so a
 neighbouring block must be legal against standard-cell rows at the boundary.
 The east edge has no pin.
 
-.. list-table:: Pins, from the routed layout of the release 2.0 freeze
+.. list-table:: Pins, from the routed layout of release 2.1
    :header-rows: 1
 
    * - Edge
@@ -155,7 +155,7 @@ pins takes 1.0% of it, and the partition's grid from its TopMetal1 pins to
 its rails takes 2.0%. The chip's own drop up to the strap ends is not part of
 this budget.
 
-.. list-table:: IR drop and power, release 2.0 run
+.. list-table:: IR drop and power, release 2.1 run
    :header-rows: 1
 
    * - Figure
@@ -163,19 +163,19 @@ this budget.
      - Measured
    * - static drop, top
      - 1.0%
-     - 0.586% on VDD, 0.495% on VSS
+     - 0.585% on VDD, 0.495% on VSS
    * - static drop, partition
      - 2.0%
-     - 0.084% on VDD, 0.080% on VSS
+     - 0.081% on VDD, 0.088% on VSS
    * - power, tile, bench workload
      -
-     - 305.6 mW
+     - 306.5 mW
    * - power, one partition
      -
-     - 74.0 mW
+     - 73.9 mW
 
-The figures are those of the two whole sign-off runs in *R22: clean release
-2.0 run*.
+The figures are those of the two whole sign-off runs in *R26: release 2.1
+run*.
 
 Clocks
 ------
@@ -192,20 +192,20 @@ Clocks
    * - ``core_clk``
      - west
      - 150 MHz
-     - 3.848 to 4.348, skew 0.500
-     - 1.605 to 1.834, skew 0.229
+     - 3.910 to 4.143, skew 0.232
+     - 1.632 to 1.825, skew 0.193
      - insertion 5.1, skew 0.7; port registers 4.0 +/- 0.5 at slow
    * - ``phy_rx_clk_0`` to ``phy_rx_clk_15``
      - south, in each phy's slice
      - 150 MHz +/- 100 ppm (6 Gb/s), 75 MHz (3 Gb/s)
-     - at most 1.851, skew at most 0.245
-     - 0.587 to 0.775
+     - at most 1.558, skew at most 0.197
+     - 0.512 to 0.650
      - insertion 2.7, skew 0.5
    * - ``hclk``
      - west
      - 100 MHz
-     - 0.742 to 0.905
-     - 0.303 to 0.376
+     - 0.845 to 0.991
+     - 0.350 to 0.414
      - insertion 2.7, skew 0.6
    * - ``scan_clk``
      - west
@@ -214,8 +214,8 @@ Clocks
      - not measured
      -
 
-The figures are those of the clock targets check in the release 2.0 run
-(*R22: clean release 2.0 run*).
+The figures are those of the clock targets check in the release 2.1 run
+(*R26: release 2.1 run*).
 
 ``core_clk`` runs through a root multiplexer and a trunk along the street to
 each partition's centre pin, and from there through the partition's own tree.
@@ -225,15 +225,15 @@ assumed to see ``core_clk`` 4.0 ns after the tile's pin too, and every core
 port budget is stated against the edge at the tile's pin on that assumption.
 The constraints keep the far devices at 4.0 ns at both corners. At the fast
 corner the tile's own tree reaches its registers after about 1.7 ns, and the
-router inputs have the least setup margin there (+0.316 ns in the flat timing
-of the release 2.0 run). A chip tree that places the router's or the PHYs'
+router inputs have the least setup margin there (+0.305 ns at the partitions'
+router input registers in the flat timing of the release 2.1 run). A chip tree that places the router's or the PHYs'
 clock elsewhere must be checked against these budgets.
 
 Each recovered clock enters on its phy's south pin and passes a multiplexer
 and a latch-based gate inside its partition. The interface requires the PHY to keep each phase of a clean cycle at
 48.5% of the period or more at the pin. With the phase at that bound, the
 shortest gated phase behind the rx gates and the bank gates after them in the
-release 2.0 layout is 45.11% of the period at the slow corner, against the
+release 2.1 layout is 45.60% of the period at the slow corner, against the
 45% that the interface asks (*Gated recovered-clock pulse*).
 
 ``hclk`` has its own tree in the west end. In shift its multiplexer takes the
@@ -356,20 +356,21 @@ A chain that passes from one clock tree to another passes a lockup latch
    * - 3:0
      - top
      - 758, 758, 757, 758
-     - 3, 0, 0, 1
+     - 2, 0, 0, 1
    * - 4+8q to 11+8q, for q = 0 to 3
      - partition q
      - 861, 861, 861, 861, 860, 861, 861, 861
-     - 2, 2, 0, 7, 3, 3, 0, 2
+     - 2, 2, 2, 4, 4, 3, 0, 3
 
-The chains are those stitched in the layouts of the release 2.0 freeze. A
-bank clock gate's branch counts as a clock tree of its own, so a chain that
-passes between a gated and an ungated branch of one clock passes a lockup
-latch as well. The tile has 30,579 scan flops and 80 lockup latches. The
-longest chain has 861 flops, so a load takes 861 shifts, 34.4 us at 25 MHz.
-In the release 2.0 run the scan shift check passed all 36 chains of the
-routed top with the routed partition (*Scan shift through the partition's chains*,
-section Scan shift through the top).
+The chains are those stitched in the layouts of release 2.1, ordered by region
+(*R23: scan chain order at the strip crossing*). A bank clock gate's branch
+counts as a clock tree of its own, so a chain that passes between a gated and
+an ungated branch of one clock passes a lockup latch as well. The tile has
+30,579 scan flops and 83 lockup latches. The longest chain has 861 flops, so a
+load takes 861 shifts, 34.4 us at 25 MHz. In the release 2.1 run the scan
+shift check passed all 36 chains of the routed top with the routed partition
+(*Scan shift through the partition's chains*, section Scan shift through the
+top).
 
 Resets
 ------
@@ -461,7 +462,7 @@ needs the netlists and parasitics rather than the Liberty views.
 Not signed off
 --------------
 
-The tile's whole sign-off run of release 2.0 passes every check but the two
+The tile's whole sign-off run of release 2.1 passes every check but the two
 items below, which are open as faults of the sign-off command. The items below
 are open or were not checked, each with the record that states it.
 
@@ -495,7 +496,7 @@ The run records also list what they did not check.
   left to the shift-mode analysis. No capture mode (``test_mode`` at 1 and
   ``scan_en`` at 0) is constrained, and no test patterns exist.
 - Four-state reset check: run on the RTL of both levels, the routed
-  partition and, by hand on the release layouts, the routed tile.
+  partition and the routed tile.
 - Restart test: run on the RTL without delays, over seeds 1 to 5 in the
   simulator and seed 1 in the sign-off command's bench. The gated pulse on
   the layout is measured at 6 Gb/s only.

@@ -76,3 +76,5 @@ r24,praia_quad,13_eco,0.523,0,0.094,,,,31863,setup margin 0.64 ns with 25% slew 
 r24,praia_ll,13_eco,0.331,0,0.127,,,,11979,bank gates delayed to the latest and branches balanced; core skew 0.500 to 0.232 ns; tile 139431 cells
 r25,praia_quad,signoff,0.758,0,0.100,0,0,697074,32423,release run of 07dee5f: SIGNOFF FAIL on record alone (setup figure not renewed); superseded by r24
 r25,praia_ll,signoff,,,,,,,,release run of 07dee5f stopped in the top sign-off; drc failed on two M5.e spacings between street nets
+r26,praia_quad,signoff,0.523,0,0.094,17 tracks,0,701020,31863,release 2.1 run of fc7b7d8: SIGNOFF PASS (30 passed); gated pulse 45.60%; scan repair cells 343
+r26,praia_ll,signoff,0.329,0,0.127,1 track,0,286330,11979,release 2.1 run of fc7b7d8: SIGNOFF OPEN on the two tool rows; M5.e removed by wide-shape obstructions; core skew 0.232 ns; tile 139431 cells
