@@ -9,8 +9,9 @@ out=build/test
 rm -rf "$out"
 mkdir -p "$out"
 
-# threads of each group, 15 in all; the mutant checks are the longest steps, so they take the most
-declare -A default_threads=([ll_mutants]=4 [quad_mutants]=3 [ll_bench]=2 [ll_coverage]=2 [quad_bench]=1
+# threads of each group, 15 in all; the mutant checks are the longest steps, so they take the most, and the
+# top's the more, because six of its mutants run the whole bench before a later bench catches them or none does
+declare -A default_threads=([ll_mutants]=6 [quad_mutants]=3 [ll_bench]=1 [ll_coverage]=1 [quad_bench]=1
     [quad_coverage]=1 [quad_flow]=1 [ll_flow]=1)
 
 # one step of a group: its log, then a verdict line that the summary reads
