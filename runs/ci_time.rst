@@ -120,3 +120,67 @@ and the function checks cut to ``lock,design``, again ended with exit 1 and
 In the first scratch run the partition's function step failed too, because a clone outside the
 project's folder has no lock file to compare and a lock-only run then judges
 nothing.
+
+Function checks split
+---------------------
+
+The CI run at the landing of the grouped script passed in 3,375 s, no better
+than before. Inside one sign-off run the checks follow each other, so the
+top's function group still ran its bench, coverage and mutant checks one
+after another. Each level's function checks now run as three sign-off runs
+side by side (lock, design and bench; coverage; mutants), each in a group of
+its own, eight groups in all.
+
+The first split gave the top's mutant check four threads, the partition's
+three, and the top's bench and coverage two each. A clean ``.ci/run`` of
+commit fc7b7d8 with an empty ``HOME``, started at 22:46 UTC while the last
+eleven minutes of the release run R26 were still running, gave these step
+times:
+
+.. list-table:: Step times of the first split, s
+   :header-rows: 1
+
+   * - Step
+     - Threads
+     - Time
+   * - ll_bench
+     - 2
+     - 263
+   * - ll_coverage
+     - 2
+     - 371
+   * - quad_bench
+     - 1
+     - 477
+   * - quad_coverage
+     - 1
+     - 670
+   * - quad_mutants
+     - 3
+     - 2,255
+   * - ll_mutants
+     - 4
+     - not ended after 47 minutes (stopped)
+   * - quad flow, five steps
+     - 1
+     - 110
+   * - ll flow, three steps
+     - 1
+     - 54
+
+The top's mutant check binds. Six of its mutants are caught by no run of the
+project's testbench: 7, 21, 25 and 28 are caught by the survivors' bench,
+which runs after it, and 96 and 109 survive as equivalent. Each of them
+therefore runs the whole testbench first, about twelve minutes on one core,
+and at four threads they queued behind each other. The bench and coverage
+runs ended in 4 to 11 minutes. The top's mutant check now gets six threads
+and every bench and coverage run one.
+
+A clean ``.ci/run`` of commit 37aa015 with this split and an empty ``HOME``
+started at 23:34 UTC on an otherwise idle machine. Its bench and coverage
+runs took 454 s and 694 s (top) and 464 s and 636 s (partition) on one
+thread each, the flows 121 s and 42 s, and the partition's mutant check
+2,223 s at three threads. The top's mutant check had logged 48 of its 55
+mutant runs and had not ended at 00:19 UTC, 45 minutes in, when this record
+was written. The limit of 30 minutes is therefore missed by the mutant
+checks alone, after two attempts, and stays open with the cause above.
