@@ -179,7 +179,7 @@ and every bench and coverage run one.
 A clean ``.ci/run`` of commit 37aa015 with this split and an empty ``HOME``
 started at 23:34 UTC on an otherwise idle machine. Its bench and coverage
 runs took 454 s and 694 s (top) and 464 s and 636 s (partition) on one
-thread each, the flows 121 s and 42 s, and the partition's mutant check
+thread each, the flows 85 s and 42 s, and the partition's mutant check
 2,223 s at three threads. The top's mutant check had logged 48 of its 55
 mutant runs and had not ended at 00:19 UTC, 45 minutes in, when this record
 was written. The limit of 30 minutes is therefore missed by the mutant
