@@ -9,10 +9,17 @@ out=build/test
 rm -rf "$out"
 mkdir -p "$out"
 
-# threads of each group, 15 in all; the mutant checks are the longest steps, so they take the most, and the
-# top's the more, because six of its mutants run the whole bench before a later bench catches them or none does
-declare -A default_threads=([ll_mutants]=6 [quad_mutants]=3 [ll_bench]=1 [ll_coverage]=1 [quad_bench]=1
+# threads of each group; the mutant checks are the longest steps, and the top's the longer, because 14 of its 55
+# mutants run the whole testbench before a later bench catches them or a proof replaces them, about 15 minutes each
+declare -A default_threads=([ll_mutants]=11 [quad_mutants]=4 [ll_bench]=1 [ll_coverage]=1 [quad_bench]=1
     [quad_coverage]=1 [quad_flow]=1 [ll_flow]=1)
+
+# each level's groups share cores, 11 for the top and 4 for the partition, in the ratio of the mutant checks' core
+# time; the bench, coverage and flow groups end while their level's mutant check builds and runs its reference
+# runs, which leave most of its threads idle
+declare -A pool_of=([ll_mutants]=ll [ll_bench]=ll [ll_coverage]=ll [ll_flow]=ll [quad_mutants]=quad
+    [quad_bench]=quad [quad_coverage]=quad [quad_flow]=quad)
+declare -A default_pool_cores=([ll]=11 [quad]=4)
 
 # one step of a group: its log, then a verdict line that the summary reads
 step() {
@@ -69,10 +76,21 @@ for group in "${groups[@]}"; do
     fi
 done
 
-# each group is bound to cores of its own, taken in turn from those this run may use, because the sign-off
-# command starts more bench runs at once than THREADS says
+# each pool is bound to cores of its own, taken in turn from those this run may use, because the sign-off
+# command starts more bench runs at once than THREADS says; with too few cores every pool gets them all
 cpus=($(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))'))
 next_cpu=0
+declare -A pool_cpus
+for pool in ll quad; do
+    cores_name=${pool^^}_CORES
+    count=${!cores_name:-${default_pool_cores[$pool]}}
+    if [ $((next_cpu + count)) -le ${#cpus[@]} ]; then
+        pool_cpus[$pool]=$(IFS=,; echo "${cpus[*]:next_cpu:count}")
+        next_cpu=$((next_cpu + count))
+    else
+        pool_cpus[$pool]=$(IFS=,; echo "${cpus[*]}")
+    fi
+done
 
 # start every group in the background
 declare -A pids
@@ -81,12 +99,7 @@ for group in "${groups[@]}"; do
     mkdir -p "$out/$group"
     threads_name=${group^^}_THREADS
     count=${!threads_name:-${default_threads[$group]}}
-    if [ $((next_cpu + count)) -le ${#cpus[@]} ]; then
-        group_cpus=$(IFS=,; echo "${cpus[*]:next_cpu:count}")
-        next_cpu=$((next_cpu + count))
-    else
-        group_cpus=$(IFS=,; echo "${cpus[*]}")
-    fi
+    group_cpus=${pool_cpus[${pool_of[$group]}]}
     (
         export THREADS=$count
         taskset -p -c "$group_cpus" $BASHPID > /dev/null
