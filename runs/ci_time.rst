@@ -184,3 +184,83 @@ thread each, the flows 85 s and 42 s, and the partition's mutant check
 mutant runs and had not ended at 00:19 UTC, 45 minutes in, when this record
 was written. The limit of 30 minutes is therefore missed by the mutant
 checks alone, after two attempts, and stays open with the cause above.
+
+The landing CI run of commit 36673fa, with this split, passed in 3,818 s.
+
+Core pools
+----------
+
+The idle run of commit 37aa015 showed where the top's mutant check spends its
+time. Its build and reference runs took 10.5 minutes, mostly the ``restart``
+run and its repeat one after the other. After that, 14 of its 55 mutants ran
+the whole testbench, about 15 minutes on one core each: 7, 21, 25, 28, 100,
+103 and 110 are caught only by a later bench, and 9, 13, 20, 92, 93, 96 and
+109 pass every run, after which a proof replaces five of them and two
+survive. The other 41 are caught within seconds to a few minutes. The mutant
+runs took 233 core-minutes at the top against 79 in the partition.
+
+The groups now share two pools of cores in that ratio. The top's groups get
+11 cores, with the mutant check at 11 threads, and the partition's get 4,
+with its mutant check at 4. Each level's bench, coverage and flow groups run
+in its pool at one thread each, because they end while the mutant check of
+their level is still building and running its reference runs, which leave
+most of its threads idle. ``LL_CORES`` and ``QUAD_CORES`` change the pools.
+
+A clean ``.ci/run`` of commit c75a85d with an empty ``HOME`` ran from 01:39
+to 02:25 UTC on an otherwise idle machine and passed, 14 of 14 steps:
+
+.. list-table:: Step times with core pools, s
+   :header-rows: 1
+
+   * - Step
+     - Pool, threads
+     - Time
+   * - ll_mutants
+     - top, 11
+     - 2,729
+   * - quad_mutants
+     - partition, 4
+     - 2,079
+   * - ll_bench
+     - top, 1
+     - 262
+   * - ll_coverage
+     - top, 1
+     - 271
+   * - quad_bench
+     - partition, 1
+     - 459
+   * - quad_coverage
+     - partition, 1
+     - 524
+   * - quad flow, five steps
+     - partition, 1
+     - 255
+   * - ll flow, three steps
+     - top, 1
+     - 60
+   * - whole run
+     - 15 cores
+     - 2,729
+
+The run took 45.5 minutes, against 63.6 at the landing before. The top's
+mutant check still binds it. Its build and reference runs took 11.8 minutes.
+Ten of the 14 long mutants are among the first drawn and held ten of the 11
+threads for 15 minutes. Mutants 100, 103, 109 and 110 come late in the draw
+and started only as those threads came free, so the long mutants ran in two
+waves, and the last ended 31.7 minutes into the mutant runs. The partition's
+check took 10.8 minutes to build and run its reference runs beside its
+level's bench and coverage runs, and 23.8 minutes of mutant runs.
+
+Limit
+-----
+
+Three attempts have missed the limit of 30 minutes: the grouped script
+(3,375 s), the split function checks (3,818 s at landing) and the core pools
+(2,729 s). With the locked testbench at its cost, the top's mutant check
+alone needs about 12 minutes of build and reference runs and then 15 minutes
+for each mutant that the testbench does not catch, and 14 of them need 14
+threads to run in one wave. On the machine's 15 cores that leaves one for
+the partition's mutant check, whose mutant runs take about 76 core-minutes.
+No split of 15 cores brings the run under about 40 minutes, so the limit
+stays open with the best figure of 2,729 s.
