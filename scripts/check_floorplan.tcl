@@ -292,7 +292,8 @@ if {[$tech findLayer $bottom_layer] eq "NULL" || [[$tech findLayer $bottom_layer
 }
 puts "routing layers: $routing_layers"
 
-# scan chains, traced from each scan_in port through the scan data pins and lockups to scan_out
+# scan chains, traced from each scan_in port through the scan data pins and lockups to scan_out, past any
+# buffers and inverters of repair
 proc is_flop {master} {
     return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"}]
 }
@@ -360,50 +361,26 @@ proc scan_hop {chain point name lockup} {
 set lengths {}
 set on_chains 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
-        fail "chain $chain has no scan_in port"
+    lassign [trace_scan_chain $chain] elements fault
+    if {[llength $elements] == 0 && $fault ne ""} {
+        fail $fault
         continue
     }
-    set net [$scan_in getNet]
     set hop_from [list "" "" 0]
     set chain_crossings 0
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
     scan_hop $chain [centre_of $scan_in] [$scan_in getName] 0
     set length 0
     set lockups 0
     set previous_domain ""
     set latched 0
     set last ""
-    set ended 0
-    while {$length <= $scan_flops} {
-        set scan_out_here 0
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                set scan_out_here 1
-            }
-        }
-        if {$scan_out_here} {
-            scan_hop $chain [centre_of [$block findBTerm "scan_out\[$chain\]"]] "scan_out\[$chain\]" 0
-            set ended 1
-            break
-        }
-        set next ""
-        foreach iterm [$net getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            set master [[$iterm getInst] getMaster]
-            if {$pin eq "SCD" || ($pin eq "D" && ![is_flop $master] && [$master findMTerm RESET_B] ne "NULL" && [$iterm getInst] ne $last)} {
-                set next $iterm
-                break
-            }
-        }
-        if {$next eq ""} {
-            break
-        }
-        set inst [$next getInst]
+    foreach element $elements {
+        lassign $element inst pin
         set point [centre_of $inst]
-        scan_hop $chain $point [$inst getName] [expr {[[$next getMTerm] getName] eq "D"}]
+        scan_hop $chain $point [$inst getName] [expr {$pin eq "D"}]
         incr far_elements [far_side $point]
-        if {[[$next getMTerm] getName] eq "D"} {
+        if {$pin eq "D"} {
             incr lockups
             set latched 1
         } else {
@@ -416,15 +393,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             incr length
         }
         set last $inst
-        set net [[$inst findITerm Q] getNet]
-        if {$net eq "NULL"} {
-            break
-        }
     }
-    if {!$ended} {
-        fail "chain $chain does not reach scan_out\[$chain\] (broken after $length flops)"
+    if {$fault ne ""} {
+        fail $fault
         continue
     }
+    scan_hop $chain [centre_of [$block findBTerm "scan_out\[$chain\]"]] "scan_out\[$chain\]" 0
     if {$last ne "" && [regexp $sync_first_stage_pattern [$last getName]]} {
         fail "chain $chain ends on the synchronizer stage [$last getName]"
     }

@@ -426,3 +426,97 @@ proc check_no_antennas {report} {
     }
     puts "check: no antenna violation"
 }
+
+# a buffer's or an inverter's output pin, else ""
+proc repeater_output {inst} {
+    set master [$inst getMaster]
+    set inputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            incr inputs
+        }
+    }
+    set output [output_iterm_of $inst]
+    if {$inputs != 1 || $output eq "" || ![regexp {^!?\(?[A-Z][0-9]*\)?$} [cell_function $master [[$output getMTerm] getName]]]} {
+        return ""
+    }
+    return $output
+}
+
+# what a scan source's net feeds, through any buffers and inverters that repair put on it: scan data pins,
+# lockup inputs and scan_out ports, as {pin ITERM} and {port BTERM}
+proc scan_loads {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            set latch [expr {[$master findMTerm CLK] eq "NULL" && ([$master findMTerm GATE] ne "NULL" || [$master findMTerm GATE_N] ne "NULL")}]
+            if {$pin eq "SCD" || ($pin eq "D" && $latch)} {
+                lappend found [list pin $iterm]
+                continue
+            }
+            set output [repeater_output $inst]
+            if {$output ne "" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# a chain from scan_in to scan_out: its scan flops and lockup latches in order, each as {INST PIN}, and the
+# fault that ended the trace early, or "" when it reached its own scan_out
+proc trace_scan_chain {chain} {
+    set block [ord::get_db_block]
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+        return [list {} "chain $chain has no scan_in port"]
+    }
+    set net [$scan_in getNet]
+    set elements {}
+    set seen [dict create]
+    while {1} {
+        set loads [scan_loads $net]
+        set flops [llength [lsearch -all -index 1 $elements SCD]]
+        if {[llength $loads] != 1} {
+            set names [lmap load $loads {
+                expr {[lindex $load 0] eq "port" ? [[lindex $load 1] getName] : "[[[lindex $load 1] getInst] getName]/[[[lindex $load 1] getMTerm] getName]"}
+            }]
+            if {[llength $loads] == 0} {
+                return [list $elements "chain $chain does not reach scan_out\[$chain\] (broken after $flops flops)"]
+            }
+            return [list $elements "chain $chain branches after $flops flops to [join $names {, }]"]
+        }
+        lassign [lindex $loads 0] kind load
+        if {$kind eq "port"} {
+            if {[$load getName] ne "scan_out\[$chain\]"} {
+                return [list $elements "chain $chain reaches [$load getName] after $flops flops"]
+            }
+            return [list $elements ""]
+        }
+        set inst [$load getInst]
+        if {[dict exists $seen [$inst getName]]} {
+            return [list $elements "chain $chain returns to [$inst getName]"]
+        }
+        dict set seen [$inst getName] 1
+        lappend elements [list $inst [[$load getMTerm] getName]]
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set flops [llength [lsearch -all -index 1 $elements SCD]]
+            return [list $elements "chain $chain does not reach scan_out\[$chain\] (broken after $flops flops)"]
+        }
+    }
+}
