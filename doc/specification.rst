@@ -929,8 +929,26 @@ chain, from ``scan_in``, is constant in ``func``. The stitch places a lockup
 beside its launching flop, so its output hop must stay short. The hop into the
 east column leaves a ``core_clk`` flop and is a full-cycle path of 6.9 mm.
 
-The floorplan check traces every chain and measures each hop as the Manhattan
-distance between consecutive elements, ports included. A hop must stay within
+At the top the bank gates' delay stages leave the banks' mean arrivals up to
+0.07 ns apart at the fast corner, while the registers of one bank lie mostly
+within 0.01 ns of each other. A hop into a register whose clock comes later
+than its launching register's loses that difference from its hold slack, and
+the repair after the tree pads every hold path to 0.1 ns. Once the tree is
+built, the top therefore orders its chains again by the registers' early
+clock arrival on placement estimates. Each run of a chain, the flops of one
+domain and region between lockups, the strip and the chain ends, is taken
+latest clock first. The next flop is the nearest of those within 0.005 ns of
+the latest arrival left, and single flops then move wherever that shortens
+the run and every hop stays within the window. A run keeps its last flop and
+the net that feeds its first, so the lockups, the crossing, the scan ports and
+each chain's flops stay as stitched. Every hop then enters a register clocked
+at most 0.005 ns after its launching register, except a hop into a run's last
+flop (5 at the top). The partition keeps the stitched order.
+
+The floorplan check traces every chain, past the buffers and inverters that
+repair puts on it, and measures each hop as the Manhattan distance between
+consecutive elements, ports included. At the top it reads the chains as
+ordered after the tree, and in the partition as stitched. A hop must stay within
 the half perimeter of its region, 425.28 + 1,285.2 = 1,710.5 um for the top's
 west end and 1,456.8 + 1,277.6 = 2,734.4 um for a partition's core. At the
 top, only hops into or out of the east column are exempt from that limit.

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # the port budgets refer to the registers' mean arrival, which the constraints take from the built tree
 set ::clock_tree_built 1
-load_stage_corners 7_cts {slow fast}
+load_stage_corners 7_scan_order {slow fast}
 
 set_routing_layers -signal $routing_layers
 estimate_parasitics -placement

@@ -87,9 +87,11 @@ synth 0_synth: $(NETLIST)
 
 $(eval $(call content_stamp,netlist,$(NETLIST) $(SDC_FILE)))
 
-# the scan swap comes before the grid, and the chains are stitched on the first placement
+# the scan swap comes before the grid, the chains are stitched on the first placement and ordered again by clock
+# arrival once the tree is built
 STAGES := 1_floorplan:floorplan 2_scan_swap:scan_swap 3_pdn:pdn 4_global_place:global_place \
-          5_scan_stitch:scan_stitch 6_detail_place:detail_place 7_cts:cts 8_cts_repair:cts_repair \
+          5_scan_stitch:scan_stitch 6_detail_place:detail_place 7_cts:cts 7_scan_order:scan_order \
+          8_cts_repair:cts_repair \
           9_global_route:global_route 10_detail_route:detail_route 11_route_repair:route_repair \
           12_fill:fill
 
@@ -265,9 +267,11 @@ picture_congestion: $(BUILD_DIR)/6_detail_place.odb
 abstract: $(BUILD_DIR)/3_pdn.odb
 	$(PNR_RUN) -log $(BUILD_DIR)/logs/abstract.log $(FLOW_DIR)/abstract.tcl
 
-# floorplan and scan targets, on the stitched placement
-check_floorplan: $(BUILD_DIR)/5_scan_stitch.odb
-	$(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
+# floorplan and scan targets, on the stitched placement; a level whose settings give a scan order window has its
+# chains ordered again on the built tree, and is checked on that order
+CHAIN_STAGE := $(if $(shell grep -s '^set scan_order_window ' $(SETTINGS)),7_scan_order,5_scan_stitch)
+check_floorplan: $(BUILD_DIR)/$(CHAIN_STAGE).odb
+	CHECK_DEF=$(or $(CHECK_DEF),$(BUILD_DIR)/$(CHAIN_STAGE).def) $(CHECK_RUN) $(FLOW_DIR)/../scripts/check_floorplan.tcl
 
 # repair cells on the final layout's scan data paths; SCAN_COUNT_DB names another database
 scan_repair_count: $(BUILD_DIR)/final.def

@@ -58,6 +58,9 @@ set sync_flop_pattern {^(.*u_[^.]*sync[^.]*)\.sync_stage\\?\[([0-9]+)\\?\]((\\?\
 # scan_out is timed on the core clock
 set scan_end_domain core_clk
 set scan_row_band 8
+# once the tree is built each run of a chain is ordered latest clock first, and a hop may enter a register whose
+# clock comes up to this much later than its launching register's (fast corner, placement estimates)
+set scan_order_window 0.005
 
 # grid: TopMetal2 straps fed at their ends on the west and east die edges
 set rail_width 0.44
