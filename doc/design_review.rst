@@ -254,12 +254,16 @@ are those of the review's bench (*Directed runs of the design review*).
      - error bound (1,254 events against 2,047), every bench run on the new
        widths, and a directed run of this case checking ERR_COUNT 15, 9
        exactly
-     - open: every bench run passes, and directed runs ``nak`` and
+     - landed: every bench run passes, and directed runs ``nak`` and
        ``nak_last`` pass at both levels with ERR_COUNT 15, 9 exact (1,307
-       and 1,259 NAKs). ``nak_last`` loads phy 15's NAK counter last, after
-       58 other counters of partition 3, from a pointer held one past it,
-       but at cycle 983 with 834 events, short of 1,024. A copy with a
-       9-bit NAK pre-counter fails it, and one with 10 bits still passes.
+       and 1,271 NAKs). ``nak_last`` loads phy 15's NAK counter last in the
+       first sweep, after 59 other counters of partition 3, from a pointer
+       held one past it, at cycle 1,183 with 1,046 events. It has D = 96,
+       status reads taking owned slots every 28 cycles and phys 12 to 14
+       outside the PHY's contract (recovered clock 10% fast, clock stopped
+       as lock falls), and its NAKs start at cycle 129. A copy
+       with a 10-bit NAK pre-counter fails it at both levels (ERR_COUNT 15,
+       9 reads 247, 1,024 lost).
    * - E3
      - The promise that an event appears in its counter within 1,000 core
        cycles failed in the first sweep. One NAK on phy 15 at cycle 57,

@@ -4,7 +4,6 @@ module praia_review_tb;
 
   import praia_pkg::*;
 
-  localparam real HCLK_PERIOD_NS = 10.0;
   localparam logic [11:0] REG_RUN = 12'h010;
   localparam logic [11:0] REG_PHY_STATE = 12'h01C;
   localparam logic [11:0] REG_PHY_STATUS = 12'h080;
@@ -17,6 +16,7 @@ module praia_review_tb;
   } word_t;
 
   real core_period_ns = 6.666;
+  real hclk_period_ns = 10.0;
   string test_name = "bound";
   int failures = 0;
 
@@ -171,8 +171,6 @@ module praia_review_tb;
   logic rx_clock = 1'b0;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", core_period_ns))
-      core_period_ns = 6.666;
     forever begin
       wait (running);
       #(core_period_ns / 2.0);
@@ -186,9 +184,9 @@ module praia_review_tb;
     #1.7;
     forever begin
       wait (running);
-      #(HCLK_PERIOD_NS / 2.0);
+      #(hclk_period_ns / 2.0);
       hclk = 1'b1;
-      #(HCLK_PERIOD_NS / 2.0);
+      #(hclk_period_ns / 2.0);
       hclk = 1'b0;
     end
   end
@@ -451,6 +449,42 @@ module praia_review_tb;
     end
   endtask
 
+  // PHY_STATUS of partition 3's phys every read_hclks bus cycles, on a bus clock
+  // of read_hclks cycles to 28 core cycles, so that every read leaves the top in
+  // the same phase of the slot owners. Reads whose slots have owner 3 can come
+  // no closer than 28 core cycles.
+  int hclk_edges = 0;
+  int read_hclks = 18;
+  int read_phase = 0;
+  int late_reads = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
+  task automatic poll_status_locked(int until_cycle);
+    logic [31:0] value;
+    int next_edge;
+    next_edge = read_phase;
+    while (next_edge < hclk_edges + 2)
+      next_edge += read_hclks;
+    while (cycle < until_cycle) begin
+      @(negedge hclk);
+      while (hclk_edges >= next_edge) begin
+        late_reads++;
+        next_edge += read_hclks;
+      end
+      while (hclk_edges < next_edge - 1)
+        @(negedge hclk);
+      next_edge += read_hclks;
+
+      // a read that the burst holds back would leave late, in another phase
+      if (cycle + 16 >= burst_first && cycle + 10 < burst_first + burst_length)
+        continue;
+      reg_read(REG_PHY_STATUS + 12'(4 * (12 + status_reads % 4)), value);
+      status_reads++;
+    end
+  endtask
+
   task automatic check_count(int phy, int counter, int count, string when);
     logic [31:0] value;
     int start;
@@ -544,16 +578,28 @@ module praia_review_tb;
 
   // Partition 3's sweep is read inside the RTL for the figures of nak_last
   // only, under PRAIA_REVIEW_PROBE, because a netlist keeps none of these names.
-  int park_after = 125;
+  int park_after = 116;
   int sweep_loads = 0;
   int sweep_first = -1;
   int nak_flush_cycle = -1;
   int nak_flush_amount = -1;
   int nak_flush_loads = 0;
   int naks_at_flush = -1;
+  int flush_first = -1;
+  int reads_in_way = 0;
 
 `ifdef PRAIA_REVIEW_PROBE
   `define REVIEW_NODE3 dut.g_quad[3].u_quad.u_ring_node
+
+  // a read costs the sweep a slot when its answer takes an owned slot while a message waits
+  always @(negedge core_clk)
+    if (router_on && `REVIEW_NODE3.counting && nak_flush_cycle < 0) begin
+      if (flush_first < 0)
+        flush_first = cycle;
+      if (`REVIEW_NODE3.west_in.valid && `REVIEW_NODE3.west_in.kind == praia_ring_pkg::KIND_READ_DATA &&
+          `REVIEW_NODE3.west_in.owner == 2'd3 && `REVIEW_NODE3.offer_valid)
+        reads_in_way++;
+    end
 
   always @(negedge core_clk)
     if (router_on && `REVIEW_NODE3.load_error) begin
@@ -570,7 +616,7 @@ module praia_review_tb;
 `endif
 
   int lock_wait = 20;
-  int fast_naks = 120;
+  int fast_naks = 60;
   int overflow_dwords = 280;
 
   // every kind the bench can raise on a phy of partition 3 other than 15
@@ -579,7 +625,7 @@ module praia_review_tb;
       core_cycles(1);
   endtask
 
-  task automatic load_phy(int phy, bit overflow);
+  task automatic load_phy(int phy);
     logic [31:0] none[$];
     rx_words[phy].push_back(invalid_word({8'h00, 8'(phy), 8'h00, K28_5}));
     rx_words[phy].push_back(primitive_word(PRIM_EOF));
@@ -589,33 +635,33 @@ module praia_review_tb;
     push_frame(phy, 0, none, 1);
     push_frame(phy, 1, none, 1);
     push_open(phy);
+    drain(phy);
+
+    // frame data with the credit withheld until the buffer overflows; idle dwords would be dropped
+    credit_hold[phy] = 1'b1;
+    rx_words[phy].push_back(primitive_word(PRIM_SOF));
+    for (int i = 0; i < overflow_dwords; i++) begin
+      word_t word;
+      word.data = {16'h0D00 | 16'(phy), 16'(i)};
+      word.k = 4'b0000;
+      rx_words[phy].push_back(word);
+    end
+    rx_words[phy].push_back(primitive_word(PRIM_EOF));
+    drain(phy);
+    credit_hold[phy] = 1'b0;
 
     // NAKs faster than the core side takes them
     for (int i = 0; i < fast_naks; i++)
       rx_words[phy].push_back(primitive_word(PRIM_NAK));
     drain(phy);
 
-    // a BREAK would end the OPEN request before its reject
+    // A BREAK would end the OPEN request before its reject, and the full event
+    // queue would drop it.
+    core_cycles(16);
     for (int guard = 0; guard < 600 && !rejected[phy]; guard++)
       core_cycles(1);
     rx_words[phy].push_back(primitive_word(PRIM_BREAK));
     drain(phy);
-
-
-    // frame data with the credit withheld until the buffer overflows; idle dwords would be dropped
-    if (overflow) begin
-      credit_hold[phy] = 1'b1;
-      rx_words[phy].push_back(primitive_word(PRIM_SOF));
-      for (int i = 0; i < overflow_dwords; i++) begin
-        word_t word;
-        word.data = {16'h0D00 | 16'(phy), 16'(i)};
-        word.k = 4'b0000;
-        rx_words[phy].push_back(word);
-      end
-      rx_words[phy].push_back(primitive_word(PRIM_EOF));
-      drain(phy);
-      credit_hold[phy] = 1'b0;
-    end
 
     core_cycles(lock_wait);
     phy_rx_lock[phy] = 1'b0;
@@ -639,31 +685,32 @@ module praia_review_tb;
     int park_cycle;
     int loaded;
     rx_fast[14:12] = '1;
+
+    // the bus runs below its 100 MHz, at 96.4 MHz for 18 hclk cycles a read
+    hclk_period_ns = core_period_ns * 28.0 / real'(read_hclks);
     reset_tile();
     run_every_phy();
 
     // A good frame on phy 15 parks the pointer on its frame counter, one past
     // its NAK counter. The pointer steps one counter a cycle from reset until it
-    // meets a non-zero counter, so it stands there from cycle 124 on.
+    // meets a non-zero counter, so it leaves counter 57 at cycle 123 and stands on
+    // counter 58 from cycle 124 on. CLOSE, DONE and an EOF land behind it.
     content.push_back(32'hC0DE_0015);
     push_frame(15, 0, content, 0);
-    wait_cycle(park_after);
-    park_cycle = cycle;
-`ifdef PRAIA_REVIEW_PROBE
-    if (`REVIEW_NODE3.error_ptr != 6'd58 || `REVIEW_NODE3.error_amount == '0)
-      fail($sformatf("partition 3's sweep pointer stands on counter %0d with %0d events at cycle %0d, expected counter 58",
-                     `REVIEW_NODE3.error_ptr, `REVIEW_NODE3.error_amount, cycle));
-`endif
-
-    for (int phy = 12; phy < 15; phy++)
-      fork
-        automatic int p = phy;
-        load_phy(p, p != 12);
-      join_none
-    rx_words[15].push_back(invalid_word({8'h00, 8'd15, 8'h00, K28_5}));
     rx_words[15].push_back(primitive_word(PRIM_CLOSE));
     rx_words[15].push_back(primitive_word(PRIM_DONE));
     rx_words[15].push_back(primitive_word(PRIM_EOF));
+
+    // An event reaches its counter some cycles after the pins, so the other
+    // events can start at cycle 116 and still land behind the pointer.
+    wait_cycle(park_after);
+    park_cycle = cycle;
+    for (int phy = 12; phy < 15; phy++)
+      fork
+        automatic int p = phy;
+        load_phy(p);
+      join_none
+    rx_words[15].push_back(invalid_word({8'h00, 8'd15, 8'h00, K28_5}));
     push_frame(15, 0, none, 1);
     push_frame(15, 1, none, 1);
     push_open(15);
@@ -671,6 +718,13 @@ module praia_review_tb;
     naks_sent = nak_until - nak_first;
     for (int i = 0; i < naks_sent; i++)
       rx_words[15].push_back(primitive_word(PRIM_NAK));
+
+    wait_cycle(125);
+`ifdef PRAIA_REVIEW_PROBE
+    if (`REVIEW_NODE3.error_ptr != 6'd58 || `REVIEW_NODE3.error_amount == '0)
+      fail($sformatf("partition 3's sweep pointer stands on counter %0d with %0d events at cycle %0d, expected counter 58",
+                     `REVIEW_NODE3.error_ptr, `REVIEW_NODE3.error_amount, cycle));
+`endif
 
     // phy 15's BREAK goes into its NAKs once its OPEN is rejected
     fork
@@ -681,7 +735,7 @@ module praia_review_tb;
       end
     join_none
 
-    poll_status(nak_until);
+    poll_status_locked(nak_until);
     for (int guard = 0; guard < 2000 && !rx_idle(); guard++)
       core_cycles(1);
     core_cycles(COUNT_WAIT_CYCLES);
@@ -695,10 +749,13 @@ module praia_review_tb;
       else
         $display("nak_last: counter %0d of phy %0d not loaded", k % 16, 12 + k / 16);
     end
-    $display("nak_last: other events from cycle %0d, %0d NAKs on phy 15 from cycle %0d, %0d given on the event port, %0d responses from cycle %0d, %0d rejects, %0d PHY_STATUS reads",
-             park_cycle, naks_sent, nak_first, naks_given[15], burst_length, burst_first, rejects_sent, status_reads);
+    $display("nak_last: other events from cycle %0d, %0d NAKs on phy 15 from cycle %0d, %0d given on the event port, %0d responses from cycle %0d, %0d rejects, %0d PHY_STATUS reads %0d hclk apart, %0d late",
+             park_cycle, naks_sent, nak_first, naks_given[15], burst_length, burst_first, rejects_sent, status_reads,
+             read_hclks, late_reads);
     $display("nak_last: %0d of partition 3's 64 counters loaded", loaded);
 `ifdef PRAIA_REVIEW_PROBE
+    $display("nak_last: flushing from cycle %0d, %0d status reads in an owned slot with a message waiting before the NAK counter's load",
+             flush_first, reads_in_way);
     $display("nak_last: first load counter %0d, NAK counter loaded at cycle %0d as load %0d with amount %0d, %0d NAKs given by then",
              sweep_first, nak_flush_cycle, nak_flush_loads, nak_flush_amount, naks_at_flush);
     if (sweep_first != 58)
@@ -784,8 +841,18 @@ module praia_review_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "bound";
+    // D = 96, the most the bound allows, from the cycle the second START would leave
+    // in; reads at hclk edge 12 and every 18th after it answer in owner-3 slots,
+    // from the first ERROR on
+    if (test_name == "nak_last") begin
+      burst_first = 258;
+      burst_length = 96;
+      burst_phys = 12;
+      read_phase = 12;
+    end
     void'($value$plusargs("bound=%d", bound_cycle));
     void'($value$plusargs("burst_first=%d", burst_first));
     void'($value$plusargs("burst=%d", burst_length));
@@ -797,6 +864,8 @@ module praia_review_tb;
     void'($value$plusargs("lock_high=%d", lock_high));
     void'($value$plusargs("stop_low=%d", stop_low));
     void'($value$plusargs("stop_high=%d", stop_high));
+    void'($value$plusargs("read_phase=%d", read_phase));
+    void'($value$plusargs("read_hclks=%d", read_hclks));
     case (test_name)
       "bound": test_bound();
       "nak": test_nak();
