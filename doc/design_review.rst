@@ -321,10 +321,15 @@ are those of the review's bench (*Directed runs of the design review*).
      - a directed run at the shortest repeats of kinds 5, 6, 11 and 12,
        with status polling and a response burst at the second START,
        checking ERR_COUNT exactly, and sign-off of both levels
-     - planned: sign-off of both levels, which the release run will make
-       with ``repeats`` among the bench's runs. Directed run ``repeats``
-       passes at both levels with ERR_COUNT of kinds 4, 5, 6, 11 and 12
-       exact, with OPEN requests and rejects 56 cycles apart at the
-       shortest (the ring's round trip under the router's rules), a lock
+     - landed: sign-off of both levels in run R26 (*R26: release 2.1
+       run*), praia_quad SIGNOFF PASS and praia_ll SIGNOFF OPEN only on its
+       two rows that are faults of the sign-off command (parasitics,
+       electrical). Its coverage and mutant checks ran the review's bench,
+       ``repeats`` included, at both levels, and every run passed. Directed
+       run ``repeats`` passes at both levels with ERR_COUNT of kinds 4, 5,
+       6, 11 and 12 exact, with OPEN requests and rejects 56 cycles apart at
+       the shortest (the ring's round trip under the router's rules), a lock
        loss every 14 cycles within the PHY's contract and a forced stop
-       every 48 cycles outside it. The repeats of 8 and 10 cycles were not reached.
+       every 48 cycles outside it. The repeats of 8 and 10 cycles were not
+       reached, because the router's rules and the PHY's contract do not
+       allow them.
