@@ -248,7 +248,11 @@ built there by hand on ``praia_ll``'s files with the kit's cell models
 1.3 s each. The bench with ``nak_last`` and ``repeats`` was built there
 again in the same way, without ``PRAIA_REVIEW_PROBE``, and both new runs pass
 from all ones with the same lines (the probe's line aside), in 1.9 s and
-1.1 s.
+1.1 s. The bench of this record was built there once more, on two threads,
+and all four runs pass from all ones with the same lines, in 1.7 to 2.2 s.
+``nak_last`` also passes from random values (``+verilator+rand+reset+2``,
+seeds 1 to 3). Built there from the copy with a 10-bit NAK pre-counter, it
+fails with the same line as in the simulator.
 
 Bad inputs
 ----------
@@ -364,5 +368,9 @@ The bursts answer no OPEN, so they stand outside the router's rules, which
 let a response follow only an OPEN request. Their cost on the ring is that
 of the same number of real responses. Run R26 (*R26: release 2.1 run*) ran
 the bench, with the previous ``nak_last``, in both levels' coverage and
-mutant checks, where every run passed. The ``nak_last`` of this record has
-not been through the sign-off command.
+mutant checks, where every run passed. The bench of this record was run by
+the sign-off command's coverage check alone at both levels
+(``signoff run signoff/LEVEL.toml --only coverage -j 2`` with its own
+``--out``), where all four runs pass and the coverage is that of run R26
+(lines 99.8% and 99.7%, branches 99.4% and 99.2%, partition and tile). Its
+mutant and whole sign-off checks have not been run.
