@@ -5,7 +5,7 @@ PROOF_BUILD ?= $(REPO_DIR)/build/proofs
 PROOF_SECONDS ?= 600
 
 # mutants that the records call equivalent
-EQUAL_MUTANTS ?= top_96
+EQUAL_MUTANTS ?= top_96 top_109
 
 mutant_%: FORCE
 	@test -f $(PROOFS_DIR)/mutants/$*.toml || { echo "no mutant $* in $(PROOFS_DIR)/mutants"; exit 1; }
