@@ -250,7 +250,7 @@ These findings correct the survivors table above, which also leaves out top
   the first edge after its release. In that time the rest of ``west_q`` holds
   its reset value, kind 0. Every reader (the open arbiter, and the ring
   head's status, error and read-data paths) takes a word only with one of the
-  westbound kinds, 8 to 13. It stays argued, not proved (below).
+  westbound kinds, 8 to 13. ``make proofs`` now proves it (below).
 
 Top 109 was put to the proof flow at commit 6a5e5fb, with the valid bit as a
 flip-flop without reset that loads the ring's valid bit at every edge, reset
@@ -278,9 +278,9 @@ the time limit of 900 s, one engine on a shared machine::
 
 The arbiter's sixteen address, rate, protocol and tag registers make the
 state space far larger than that of mutant 96, and an output comparison
-gives the engine no invariant that pairs the two copies' registers. Top 109
-therefore stays argued and out of ``make proofs``. A longer limit or an
-invariant that states the registers equal was not tried.
+gives the engine no invariant that pairs the two copies' registers. ABC's
+signal correspondence later closed it (Equivalence proof of top 109).
+
 
 .. list-table:: Run times, Verilator, one run at a time beside the release run
    :header-rows: 1
@@ -462,6 +462,120 @@ The proof of 96 with a time limit of 3 s (``PROOF_SECONDS=3``) ends
 holds its text fails before any proof runs::
 
    proof: rtl/praia_rx_clock_ctrl.sv:211 does not hold 'if (timer == 6'(FORCE_HOLD_CYCLES - 1)) begin' once; it stands on line 210
+
+Equivalence proof of top 109
+----------------------------
+
+Top 109 is proved on the wrapper of the ring head and the open arbiter
+(Tests after release 2.0), where PDR on the outputs alone stayed undecided.
+A mutant file can claim more than equal outputs. Each claim is one more
+assertion of the miter, proved with the outputs and never assumed, and a
+failing claim is named with its step, as a failing output is.
+
+.. list-table:: Claims and prover of a mutant file
+   :header-rows: 1
+
+   * - Key
+     - Effect
+   * - ``pair_registers``
+     - every flip-flop and latch of the original is claimed equal, in every
+       step, to the one of the mutant that drives the flat wire of the same
+       name; a register of one version alone is left out and listed
+   * - ``unpaired``
+     - registers (flat wire names) left out of the pairing
+   * - ``invariants``
+     - expressions over signals of both versions, written
+       ``original.NAME`` and ``mutant.NAME`` with the flat name
+   * - ``engine``
+     - the prover under SymbiYosys, ``abc pdr`` when not given
+   * - ``depth``
+     - the depth of a bounded engine or of k-induction (``smtbmc``)
+
+The file of top 109 pairs 180 registers, of which ``west_q`` is one, and
+leaves out only the mutant's ``u_ring_head.west_valid``. Its one invariant
+states the argument above, that the valid bits differ only while the
+original's ``west_q`` holds ``RING_EMPTY`` (bit 42 is the valid bit)::
+
+   mutant.u_ring_head.west_valid == original.u_ring_head.west_q[42] || original.u_ring_head.west_q == 0
+
+Its engine, ``abc scorr; pdr``, runs ABC's signal correspondence ahead of
+PDR. ``scorr`` proves by induction from the initial state which signals of
+the model are equal in every step and merges them. Here it leaves no latch
+and no AND node, so PDR finds every assertion constant. Run by itself on the
+same model (``scorr -v``), it took the 4544 latches and 33,500 AND nodes to
+none in 6.7 s. At commit 722286f::
+
+   make proofs
+
+.. code-block:: text
+
+   proof top_96: PASS, the mutant (rtl/praia_rx_clock_ctrl.sv:210 in praia_rx_clock_ctrl, 9 outputs) equals the original at every output in every step from reset (17 s)
+   proof top_109: 180 registers paired; left out: u_ring_head.west_valid (mutant)
+   proof top_109: PASS, the mutant (rtl/praia_ring_head.sv:96 in praia_ring_head_reader, 17 outputs, 180 register pairs, 1 invariants) equals the original at every output in every step from reset (13 s)
+
+The target took 32 s in all. The table gives every proof run of top 109,
+each with its time limit. The first is the run at commit 6a5e5fb (Tests after
+release 2.0), and the second the same file with ``smtbmc yices`` as its
+engine, run by ``make -f proofs/proofs.mk mutant_top_109``. The third and
+fourth were run from copies of the file under ``build/``, which are not
+committed.
+
+.. list-table:: Proofs of top 109 on the ring head with its reader
+   :header-rows: 1
+
+   * - Engine
+     - Claims
+     - Result
+     - Time
+   * - ``abc pdr``
+     - outputs
+     - TIMEOUT
+     - 901 s of 900
+   * - ``smtbmc yices``, depth 4
+     - outputs, pairs, invariant
+     - TIMEOUT, base case passed, induction over one step undecided
+     - 602 s of 600
+   * - ``abc pdr``
+     - outputs, pairs, invariant
+     - TIMEOUT, 186 of 187 assertions proved, ``opn_req_addr`` undecided
+     - 302 s of 300
+   * - ``abc scorr; pdr``
+     - outputs
+     - PASS
+     - 14 s
+   * - ``abc scorr; pdr``
+     - outputs, pairs, invariant
+     - PASS
+     - 13 s
+
+Signal correspondence alone closes the proof, then, and the stated claims are
+not needed for it. They are kept because with them the proof also checks the
+argument of the records, which the outputs alone do not state.
+
+A false claim fails. The file ``top_109_valid_claim`` claims that the
+mutant's valid bit always equals the original's, which the reset breaks, with
+the same pairs and engine::
+
+   make -f proofs/proofs.mk mutant_top_109_valid_claim
+
+.. code-block:: text
+
+   proof top_109_valid_claim: invariant 'mutant.u_ring_head.west_valid == original.u_ring_head.west_q[42]' fails in step 1, trace build/proofs/top_109_valid_claim/top_109_valid_claim/engine_0/trace.vcd
+   proof top_109_valid_claim: FAIL, the mutant (rtl/praia_ring_head.sv:96 in praia_ring_head_reader, 17 outputs, 180 register pairs, 1 invariants) is not proved equal (12 s), see build/proofs/top_109_valid_claim/sby.log
+
+SymbiYosys replays ABC's trace on the whole model, and the assertion fails
+there at the same step. ``top_109_head_alone`` still fails at step 1 (1 s).
+Two more runs from files under ``build/`` failed as they must. The mutant
+``core_running_claim`` with ``pair_registers`` fails on ``register
+restart_pending differs in step 17`` (2 s), and with ``abc scorr; pdr`` on
+``output rx_clk differs in step 26`` (2 s). An invariant that names a signal
+the design does not have stops the run before any proof.
+
+A pass rests on ABC alone, since no second engine decided the claims of top
+109. The claims were proved on the wrapper of the ring head and the open
+arbiter with the models of ``proofs/cells.sv``, not on the tile. The proof does not
+change the sign-off command's mutant check, which draws and judges its
+mutants itself.
 
 Bench time
 ----------
