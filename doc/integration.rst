@@ -363,7 +363,10 @@ A chain that passes from one clock tree to another passes a lockup latch
      - 2, 2, 2, 4, 4, 3, 0, 3
 
 The chains are those stitched in the layouts of release 2.1, ordered by region
-(*R23: scan chain order at the strip crossing*). A bank clock gate's branch
+(*R23: scan chain order at the strip crossing*). After release 2.1 the top
+orders each of its chains again by clock arrival once the tree is built
+(*R27: scan chains ordered by clock arrival*), which keeps every chain's
+length, ports, lockups and end. A bank clock gate's branch
 counts as a clock tree of its own, so a chain that passes between a gated and
 an ungated branch of one clock passes a lockup latch as well. The tile has
 30,579 scan flops and 83 lockup latches. The longest chain has 861 flops, so a

@@ -8,7 +8,9 @@ later than its launching register's. The top was laid out from the
 synthesized netlist of release 2.1 to global routing at commit 5d46c6b with
 ``THREADS=4``, on the same placement seed. Stages 1 to 7 came out identical to
 the release layout of run R26, database for database, so every difference
-below comes from the new order. The top was not routed in detail.
+below comes from the new order. It was then routed, repaired, filled and
+given its timing ECO, and the whole top sign-off ran on it (Routed layout,
+below).
 
 Cause
 -----
@@ -91,7 +93,7 @@ Results
      - 14 and 14
    * - scan repair cells in the final layout (project's count)
      - 495
-     - not routed
+     - 247 (below)
    * - hold buffers on scan data paths at 8_cts_repair
      - 27
      - 0
@@ -175,6 +177,96 @@ stitch report that gives chain 1 as 759 flops, and on a tree stage whose
 chain 3 is cut. A copy of the stage that skips one pin's new connection stops
 on chain 0, which then no longer reads as ordered.
 
+Routed layout
+-------------
+
+The rest of the top's flow ran on the ordered stage with ``THREADS=4``
+(``make -f flow/flow.mk LEVEL=praia_ll route``, 4 minutes), with the release
+2.1 partition. The route repair found 11 hold endpoints under its margin,
+against 23 in the release layout, and inserted 283 hold buffers against
+467::
+
+   [INFO RSZ-0046] Found 11 endpoints with hold violations.
+       0 |       0 |       0 |            0 |    +0.0% |   0.034 |   0.000 | u_err_counters.u_sram.u_macro/A_DIN[1]
+   final |      10 |     283 |            0 |    +0.0% |   0.128 |   0.000 | scan_lockup_3_0/D
+   [INFO RSZ-0032] Inserted 283 hold buffers.
+
+The scan repair count reads 14 after detailed routing and 247 after the
+route repair, of which 235 are sg13g2_buf_1. Of the 247, 243 feed scan data
+pins alone. Plain timing of ``10_detail_route`` on its extraction, at the fast
+corner, finds none of the 3,026 scan data pins below 0.1 ns of hold slack,
+while the route repair reads hold with the router's own allowance for
+coupling, which speeds early edges on short nets, so most scan hops still
+fall under its margin there. That allowance was not traced further. The
+timing ECO then inserted 56 hold buffers for 44 shift hold endpoints, against
+53 in the release layout.
+
+The whole top sign-off ran once with ``--record`` and ``THREADS=4`` on this
+layout and the release 2.1 partition (66 minutes, the command at 1.6d)::
+
+   PASS  drc          3 of 3 items passed, 1456 s
+   PASS  mutants      2 of 2 items passed, 4029 s
+   SIGNOFF OPEN praia_ll (not signed off): 28 passed; open: parasitics, electrical; not applicable: frozen, rebuilt, faults, record
+
+The two open rows are the two tool rows, with the same counts as in run
+R26 (2,464 ports, 2,480 nets a corner). Since the run recorded its own
+figures, its ``record`` check is not applicable. The project's own checks of
+the top then passed on the same layout: floorplan, scan repair count, scan
+shift of the routed tile (36 chains, 1,851 shifts), the four-state check of
+the routed tile, flat timing at three corners, clock targets and Liberty
+against flat timing.
+
+.. list-table:: Routed top, release 2.1 (run R26) and this run
+   :header-rows: 1
+
+   * - Figure
+     - R26
+     - R27
+   * - top setup, hold (sign-off, worst corner, ns)
+     - +0.329, +0.127
+     - +0.329, +0.120
+   * - top setup slow, hold fast in func (the ECO stage's check, ns)
+     - +0.610, +0.127
+     - +0.632, +0.126
+   * - flat func setup, hold (ns)
+     - +0.305, +0.096
+     - +0.305, +0.096
+   * - flat shift setup, hold (ns)
+     - +13.582, +0.096
+     - +13.540, +0.096
+   * - core_clk over every core sink, slow (ns)
+     - 3.910 to 4.143, skew 0.232
+     - 3.919 to 4.142, skew 0.223
+   * - core_clk over every core sink, fast (ns)
+     - 1.632 to 1.825, skew 0.193
+     - 1.635 to 1.825, skew 0.190
+   * - hold buffers of the route repair, of the ECO
+     - 467, 53
+     - 283, 56
+   * - scan repair cells at the top
+     - 495
+     - 247
+   * - placed cells of the top, of the tile
+     - 11,979, 139,431
+     - 11,777, 139,229
+   * - top cell area (um2)
+     - 286,330
+     - 284,904
+   * - top wire length (um)
+     - 822,602
+     - 846,434
+   * - top power (mW)
+     - 306.49
+     - 306.49
+   * - IR drop
+     - 0.585%
+     - 0.585%
+   * - mutants, all modules and control
+     - 100% and 90%
+     - 100% and 90%
+
+The layout picture is ``runs/img/r27_praia_ll_routed.png``.
+
 Partition
 ---------
 
@@ -192,8 +284,10 @@ by roughly half its scan repair cells, but it was not taken here.
 Not checked
 -----------
 
-- The top was not routed in detail, so route repair, the ECO, the final scan
-  repair count and sign-off were not run on the new order.
+- The partition keeps its stitched order, so a whole ``make signoff`` with
+  the new order has not run. No release is made from this layout.
+- Why the route repair still pads 243 scan-only pins that plain timing puts
+  above its margin was not traced.
 - The order reads the fast corner's arrivals in ``func`` on placement
   estimates. Arrivals on extracted wires, and hold in ``shift``, were not
   compared.

@@ -11,19 +11,19 @@ praia_ll,bench_restart_window_cycles,47999
 praia_ll,bench_ring_open_delay_cycles,90
 praia_ll,bench_router_gbytes_per_s,9.601
 praia_ll,bench_rx_latency_cycles,9.01
-praia_ll,cell_area_um2,286330
+praia_ll,cell_area_um2,284904
 praia_ll,core_area_um2,8.24296e+06
 praia_ll,die_area_um2,8.24296e+06
 praia_ll,excepted_endpoints,258
 praia_ll,exceptions,14
-praia_ll,hold_slack_ns,0.127372
+praia_ll,hold_slack_ns,0.120045
 praia_ll,max_delays_ns,6.666
 praia_ll,period_ns,6.666
-praia_ll,power_mw,306.486
-praia_ll,setup_slack_ns,0.330041
+praia_ll,power_mw,306.494
+praia_ll,setup_slack_ns,0.329134
 praia_ll,synth_cells,8575
 praia_ll,timed_endpoints,23587
-praia_ll,wire_length_um,822602
+praia_ll,wire_length_um,846434
 praia_quad,bench_cycles,16192
 praia_quad,bench_restart_duplicated_dwords,0
 praia_quad,bench_restart_lost_dwords,0
