@@ -264,3 +264,9 @@ threads to run in one wave. On the machine's 15 cores that leaves one for
 the partition's mutant check, whose mutant runs take about 76 core-minutes.
 No split of 15 cores brings the run under about 40 minutes, so the limit
 stays open with the best figure of 2,729 s.
+
+A later clean ``.ci/run`` of commit a68cd99, with the review bench's new
+``nak_last``, ran on 11 cores beside a layout run, with pools of 8 and 3
+cores (``LL_CORES=8 QUAD_CORES=3``, mutant checks at 8 and 3 threads). It
+passed 14 of 14 steps in 4,234 s. That figure shows the pass, not the time
+of the default split.
