@@ -284,8 +284,9 @@ by roughly half its scan repair cells, but it was not taken here.
 Not checked
 -----------
 
-- The partition keeps its stitched order, so a whole ``make signoff`` with
-  the new order has not run. No release is made from this layout.
+- The partition keeps its stitched order. No release is made from this
+  layout. A whole ``make signoff`` of the merged commit later rebuilt it
+  and passed (*R28: whole sign-off run with the top's scan order*).
 - Why the route repair still pads 243 scan-only pins that plain timing puts
   above its margin was not traced.
 - The order reads the fast corner's arrivals in ``func`` on placement

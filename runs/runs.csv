@@ -81,3 +81,5 @@ r26,praia_ll,signoff,0.329,0,0.127,1 track,0,286330,11979,release 2.1 run of fc7
 r27,praia_ll,8_cts_repair,0.753,0,0.102,,,,11365,chains ordered latest clock first after the tree (window 0.005 ns); hold buffers on scan paths 27 to 0; scan repair cells 68 to 14
 r27,praia_ll,9_global_route,0.885,0,0.075,0,,,11438,same order; wire 1098709 to 1124653 um; not routed in detail
 r27,praia_ll,signoff,0.329,0,0.120,1 track,0,284904,11777,chains ordered by clock arrival after the tree on the release 2.1 partition: SIGNOFF OPEN on the two tool rows; scan repair cells 495 to 247; route repair hold buffers 467 to 283; tile 139229 cells
+r28,praia_quad,signoff,0.523,0,0.094,17 tracks,0,701020,31863,whole make signoff of 4714831: SIGNOFF PASS (30 passed); layout equal to r26
+r28,praia_ll,signoff,0.329,0,0.120,1 track,0,284904,11777,whole make signoff of 4714831: SIGNOFF OPEN on the two tool rows; layout equal to r27; every own check and bench_seeds 55 of 55 pass
