@@ -110,15 +110,17 @@ endif
 
 # flat timing and clock targets across the top and its four partitions, on routed netlists and on wires extracted
 # at each corner's RC
-FLAT_DIR ?= $(REPO_DIR)/build/flat
+# LAYOUT_BUILD names another build of both levels, such as a functional ECO's
+LAYOUT_BUILD ?= $(REPO_DIR)/build
+FLAT_DIR ?= $(LAYOUT_BUILD)/flat
 FLAT_PARTITION ?= praia_quad
 FLAT_TOP ?= praia_ll
 FLAT_CORNERS ?= slow fast
 FLAT_TIMING_CORNERS ?= slow typ fast
 FLAT_MODES ?= func shift
 FLAT_SRAMS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-FLAT_PARTITION_NETLIST ?= $(REPO_DIR)/build/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).v
-FLAT_TOP_NETLIST ?= $(REPO_DIR)/build/$(FLAT_TOP)/views/$(FLAT_TOP).v
+FLAT_PARTITION_NETLIST ?= $(LAYOUT_BUILD)/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).v
+FLAT_TOP_NETLIST ?= $(LAYOUT_BUILD)/$(FLAT_TOP)/views/$(FLAT_TOP).v
 FLAT_TOP_SDC ?= $(REPO_DIR)/constraints/$(FLAT_TOP).sdc
 FLAT_SCRIPT := $(REPO_DIR)/scripts/timing/flat_timing.tcl
 FLAT_SETTINGS = FLAT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MASTERS="$(FLAT_SRAMS)" \
@@ -127,12 +129,12 @@ FLAT_SETTINGS = FLAT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRA
 FLAT_SPEF := $(foreach level,$(FLAT_PARTITION) $(FLAT_TOP),$(foreach corner,$(FLAT_TIMING_CORNERS),$(FLAT_DIR)/$(level)_$(corner).spef))
 
 # the routed netlists are the views', written from the filled layout; synth.v is the synthesized one
-$(FLAT_SPEF): $(FLAT_DIR)/%.spef: $(REPO_DIR)/build/$(FLAT_PARTITION)/final.def $(REPO_DIR)/build/$(FLAT_TOP)/final.def $(FLAT_SCRIPT)
+$(FLAT_SPEF): $(FLAT_DIR)/%.spef: $(LAYOUT_BUILD)/$(FLAT_PARTITION)/final.def $(LAYOUT_BUILD)/$(FLAT_TOP)/final.def $(FLAT_SCRIPT)
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $@
 	$(FLAT_SETTINGS) FLAT_STEP=extract FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_EXTRACT_LEVEL=$(patsubst %_$(lastword $(subst _, ,$*)),%,$*) \
-	    FLAT_EXTRACT_DEF=$(REPO_DIR)/build/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*)/final.def \
-	    FLAT_PARTITION_LEF=$(REPO_DIR)/build/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).lef \
+	    FLAT_EXTRACT_DEF=$(LAYOUT_BUILD)/$(patsubst %_$(lastword $(subst _, ,$*)),%,$*)/final.def \
+	    FLAT_PARTITION_LEF=$(LAYOUT_BUILD)/$(FLAT_PARTITION)/views/$(FLAT_PARTITION).lef \
 	    $(EXTRACT_RUN) $(FLAT_SCRIPT) > $(FLAT_DIR)/$*_extract.log 2>&1 || { tail -5 $(FLAT_DIR)/$*_extract.log; exit 1; }
 	@test -s $@ || { echo "no parasitics written to $@"; exit 1; }
 
@@ -170,7 +172,7 @@ clock_targets: $(FLAT_SPEF)
 # partition alone at each corner
 # A session passes only with exit 0, every section and a verdict line that reads PASS.
 GATED_PULSE_LIMIT ?= 45
-GATED_DEF ?= $(REPO_DIR)/build/$(FLAT_PARTITION)/final.def
+GATED_DEF ?= $(LAYOUT_BUILD)/$(FLAT_PARTITION)/final.def
 GATED_SDC ?= $(REPO_DIR)/constraints/$(FLAT_PARTITION).sdc
 GATED_SCRIPT := $(REPO_DIR)/scripts/timing/gated_pulse.tcl
 GATED_SECTIONS := annotation gates sinks worst gating summary
@@ -189,9 +191,9 @@ gated_pulse: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_PARTITION)_$(co
 
 # the tile's Liberty against flat timing, at each corner in func mode, with the constraints that the views were
 # written from
-LIBERTY_VIEWS ?= $(REPO_DIR)/build/$(FLAT_TOP)/views
+LIBERTY_VIEWS ?= $(LAYOUT_BUILD)/$(FLAT_TOP)/views
 LIBERTY_SECTIONS := liberty inputs outputs summary
-LIBERTY_SETTINGS = SIGNOFF_MODE=func FLAT_TOP_SDC=$(REPO_DIR)/build/$(FLAT_TOP)/synth/$(FLAT_TOP).sdc
+LIBERTY_SETTINGS = SIGNOFF_MODE=func FLAT_TOP_SDC=$(LAYOUT_BUILD)/$(FLAT_TOP)/synth/$(FLAT_TOP).sdc
 
 liberty_vs_flat: $(FLAT_SPEF)
 	@status=0; \

@@ -83,3 +83,45 @@ equiv:
 	exit $$status
 
 .PHONY: equiv
+
+# two netlists of one level, register by register, such as a layout before and after a functional ECO. GOLDEN and
+# NETLIST are databases, DEFs or Verilog; CUT_NETS become inputs of both, with their drivers dropped; EXPECT is the
+# exit that passes, 0 for a proof and 1 for a difference
+GOLDEN ?=
+HELD ?= test_mode: 0, scan_en: 0
+CUT_NETS ?=
+EXPECT ?= 0
+netlist_equiv:
+	$(if $(GOLDEN),,$(error no GOLDEN netlist))
+	$(if $(CLOCK_PORTS),,$(error no clocks in $(DESIGN_FILE)))
+	rm -rf $(EQUIV_REAL)
+	mkdir -p $(EQUIV_REAL)/in
+	for pair in golden:$(abspath $(GOLDEN)) netlist:$(abspath $(NETLIST)); do \
+	  name=$${pair%%:*}; source=$${pair#*:}; \
+	  case "$$source" in \
+	    *.odb|*.def) cd $(EQUIV_REAL) && LAYOUT=$$source LAYOUT_NETLIST=$(EQUIV_REAL)/$$name.v LEF_FILES="$(LEF_FILES)" \
+	        $(PNR_RUN) -log $${name}_netlist.log $(abspath $(EQUIV_TOOLS_DIR))/equiv/write_netlist.tcl > /dev/null || exit 1 ;; \
+	    *.v) cp $$source $(EQUIV_REAL)/$$name.v ;; \
+	    *) echo "not a netlist: $$source"; exit 1 ;; \
+	  esac; \
+	  test -s $(EQUIV_REAL)/$$name.v || { echo "no netlist written from $$source"; exit 1; }; \
+	  if [ -n "$(CUT_NETS)" ]; then \
+	    python3 $(REPO_DIR)/scripts/cut_nets.py $(EQUIV_REAL)/$$name.v $(EQUIV_REAL)/in/$$name.v $(CUT_NETS) || exit 1; \
+	  else \
+	    cp $(EQUIV_REAL)/$$name.v $(EQUIV_REAL)/in/$$name.v; \
+	  fi; \
+	done
+	{ echo "input_paths: ['in/golden.v', 'in/netlist.v']"; \
+	  echo "verilog_design1_top: '$(TOP)'"; echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(call yaml_list,$(LIBERTY_FILES))]"; echo "registers: paired"; \
+	  echo "clock: [$(call yaml_list,$(CLOCK_PORTS))]"; echo "control_rule: off"; echo "constants: {$(HELD)}"; \
+	  echo "threads: $(THREADS)"; echo "budget_wall_s: $(EQUIV_WALL)"; echo "max_reported_differences: 5000"; \
+	  echo "report_json: 'report.json'"; echo "log_file: 'eqcheck.log'"; } > $(EQUIV_REAL)/job.yaml
+	cd $(EQUIV_REAL) || exit 1; start=$$(date +%s); status=0; \
+	$(EQUIVALENCE_RUN) job.yaml > eqcheck.out 2>&1 || status=$$?; \
+	grep -E 'Verdict|diagnosis: points' eqcheck.out | sed 's/^\[[^]]*\] \[[a-z]*\] \[eqcheck\] //' | cut -c1-400; \
+	echo "equivalence $(EQUIV_NAME): exit $$status after $$(( $$(date +%s) - start )) s, $(EXPECT) expected, in $(EQUIV_REAL)" \
+	    | tee result.txt; \
+	[ $$status -eq $(EXPECT) ]
+
+.PHONY: netlist_equiv
