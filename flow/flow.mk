@@ -65,9 +65,14 @@ $(eval $(call content_stamp,constraints,$(CONSTRAINTS)))
 $(eval $(call content_stamp,libraries,$(CELL_LIB) $(SRAM_LIBS) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)))
 $(eval $(call content_stamp,synth_script,$(SYNTH_SCRIPT)))
 
-# a partition's own views once it is hardened, else the abstract of its floorplan; build that first
-BLOCK_LEFS := $(foreach block,$(BLACKBOXES),$(firstword $(wildcard $(ROOT_DIR)/build/$(block)/views/$(block).lef) \
-    $(ROOT_DIR)/build/$(block)/abstract/$(block).lef))
+# a partition's own views once it is hardened, else the abstract of its floorplan; build that first.
+# BLOCK_BUILD names another build of the partitions, such as a functional ECO's
+BLOCK_BUILD ?= $(ROOT_DIR)/build
+BLOCK_LEFS := $(foreach block,$(BLACKBOXES),$(firstword $(wildcard $(BLOCK_BUILD)/$(block)/views/$(block).lef) \
+    $(BLOCK_BUILD)/$(block)/abstract/$(block).lef))
+ifneq ($(abspath $(BLOCK_BUILD)),$(ROOT_DIR)/build)
+export PARTITION_LEF := $(firstword $(BLOCK_LEFS))
+endif
 $(eval $(call content_stamp,blocks,$(CELL_LEF) $(BLOCK_LEFS)))
 
 # stage 0_synth: func-mode constraints, slow corner, memories' Liberty last
@@ -138,7 +143,7 @@ $(BUILD_DIR)/parasitics/$(1)/$(LEVEL)_slow.spef $(BUILD_DIR)/parasitics/$(1)/$(L
 endef
 
 # a hardened partition is timed by its own Liberty of the same corner
-block_libs = $(foreach block,$(BLACKBOXES),$(ROOT_DIR)/build/$(block)/views/$(block)_$(1).lib)
+block_libs = $(foreach block,$(BLACKBOXES),$(BLOCK_BUILD)/$(block)/views/$(block)_$(1).lib)
 ifneq ($(BLACKBOXES),)
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,block_libs_$(corner),$(call block_libs,$(corner)))))
 endif
@@ -172,9 +177,38 @@ $(ECO_CHECK): $(STAMP_DIR)/$(ECO_STAGE).md5 $(call stage_parasitics,$(ECO_STAGE)
 eco: $(ECO_CHECK)
 .PHONY: eco
 
+# functional ECO: a script stage that edits a signed-off layout of another build, its start, into this build,
+# whose netlist comes from the patched RTL; FINAL_STAGE = 14_func_eco makes it what sign-off and the views read.
+# Its check times every mode and corner on its own extraction, the partitions on this build's views
+FUNC_ECO_START ?=
+FUNC_ECO_STAGE := 14_func_eco
+FUNC_ECO_CHECK := $(BUILD_DIR)/reports/$(FUNC_ECO_STAGE)_check.txt
+ifneq ($(FUNC_ECO_START),)
+$(eval $(call content_stamp,func_eco_start,$(abspath $(FUNC_ECO_START))))
+$(eval $(call content_stamp,func_eco_script,$(FLOW_DIR)/func_eco.tcl $(FLOW_DIR)/func_eco_check.tcl \
+    $(FLOW_DIR)/common.tcl $(SETTINGS) $(CHECK_SCRIPTS) $(PNR_HOOKS)))
+$(BUILD_DIR)/$(FUNC_ECO_STAGE).odb: $(addprefix $(STAMP_DIR)/,func_eco_script.md5 func_eco_start.md5 libraries.md5 blocks.md5)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	FUNC_ECO_START=$(abspath $(FUNC_ECO_START)) $(PNR_RUN) -log $(BUILD_DIR)/logs/$(FUNC_ECO_STAGE).log $(FLOW_DIR)/func_eco.tcl
+$(eval $(call content_stamp,$(FUNC_ECO_STAGE),$(BUILD_DIR)/$(FUNC_ECO_STAGE).odb))
+
+$(FUNC_ECO_CHECK): $(STAMP_DIR)/$(FUNC_ECO_STAGE).md5 $(call stage_parasitics,$(FUNC_ECO_STAGE)) \
+        $(STAMP_DIR)/func_eco_script.md5 $(STAMP_DIR)/netlist.md5 $(ECO_PARTITION_LIBS)
+	PARTITION_VIEWS=$(BLOCK_BUILD) $(PNR_RUN) -log $(BUILD_DIR)/logs/$(FUNC_ECO_STAGE)_check.log \
+	    $(FLOW_DIR)/func_eco_check.tcl || { rm -f $@; exit 1; }
+	@test -s $@ || { echo "no timing check written to $@"; exit 1; }
+func_eco: $(FUNC_ECO_CHECK)
+
+# the new cells highlighted on the whole level, and named on each side close up
+eco_picture: $(STAMP_DIR)/$(FUNC_ECO_STAGE).md5
+	PICTURE_FILE=$(BUILD_DIR)/$(LEVEL)_eco.png PICTURE_DETAIL=$(BUILD_DIR)/$(LEVEL)_eco_detail \
+	    PICTURE_RESOLUTION=$(or $(PICTURE_RESOLUTION_$(LEVEL)),1.0) $(PICTURE_RUN) $(FLOW_DIR)/eco_picture.tcl
+.PHONY: func_eco eco_picture
+endif
+
 # what sign-off reads: the last stage as final.def and .odb, and the synthesized netlist
 FINAL_STAGE ?= 13_eco
-FINAL_CHECK := $(if $(filter $(FINAL_STAGE),$(ECO_STAGE)),$(ECO_CHECK))
+FINAL_CHECK := $(if $(filter $(FINAL_STAGE),$(ECO_STAGE)),$(ECO_CHECK),$(if $(filter $(FINAL_STAGE),$(FUNC_ECO_STAGE)),$(FUNC_ECO_CHECK)))
 $(if $(filter $(FINAL_STAGE),$(ECO_STAGE) $(ECO_INPUT)),,$(eval $(call corner_parasitics,$(FINAL_STAGE))))
 
 place: detail_place
@@ -186,7 +220,7 @@ SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(master).gds)
 # the memories' GDS holds empty placeholder cells of the bit-cell kit
 GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_.*
 # a hardened partition comes in as its own GDS
-BLOCK_GDS := $(foreach block,$(BLACKBOXES),$(wildcard $(ROOT_DIR)/build/$(block)/views/$(block).gds))
+BLOCK_GDS := $(foreach block,$(BLACKBOXES),$(wildcard $(BLOCK_BUILD)/$(block)/views/$(block).gds))
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def $(FLOW_DIR)/gds.py $(BLOCK_GDS)
 	$(PYTHON_EXE) $(FLOW_DIR)/gds.py --def $< --top $(TOP) --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(BLOCK_LEFS) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS) --blocks $(BLOCK_GDS) \
