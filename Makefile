@@ -20,10 +20,12 @@ synth place route check_floorplan:
 	$(MAKE) -f flow/flow.mk LEVEL=$(LEVEL) $@
 
 # the functional ECO of release 2.2: a copy of the RTL and tests with the patches in eco/, and each level's ECO on
-# its frozen layout, which the committed flow rebuilds first; the partition comes first, since the top reads its views
+# its frozen layout, which the committed flow rebuilds first. The partition's ECO keeps clear of the frozen top's
+# wires over it, and the top's ECO reads the partition's new views
 ECO_BUILD := $(CURDIR)/build/eco
 eco_level = $(MAKE) -f flow/flow.mk LEVEL=$(1) BUILD_DIR=$(ECO_BUILD)/$(1) DESIGN=$(CURDIR)/designs/$(1)_eco.json \
-    FINAL_STAGE=14_func_eco FUNC_ECO_START=build/$(1)/final.odb BLOCK_BUILD=$(ECO_BUILD)
+    FINAL_STAGE=14_func_eco FUNC_ECO_START=build/$(1)/final.odb BLOCK_BUILD=$(ECO_BUILD) \
+    $(if $(filter praia_quad,$(1)),FUNC_ECO_ABOVE_DEF=build/praia_ll/final.def)
 
 eco_tree:
 	scripts/eco_tree.sh $(ECO_BUILD)/tree
@@ -31,8 +33,9 @@ eco_tree:
 eco: eco_tree
 	for level in $(LEVELS); do \
 	    $(MAKE) -f flow/flow.mk LEVEL=$$level route || exit 1; \
-	    $(call eco_level,$${level}) route || exit 1; \
 	done
+	$(call eco_level,praia_quad) route
+	$(call eco_level,praia_ll) route
 
 # hand-off views of both levels after the ECO
 views: eco

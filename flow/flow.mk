@@ -186,10 +186,21 @@ FUNC_ECO_CHECK := $(BUILD_DIR)/reports/$(FUNC_ECO_STAGE)_check.txt
 ifneq ($(FUNC_ECO_START),)
 $(eval $(call content_stamp,func_eco_start,$(abspath $(FUNC_ECO_START))))
 $(eval $(call content_stamp,func_eco_script,$(FLOW_DIR)/func_eco.tcl $(FLOW_DIR)/func_eco_check.tcl \
-    $(FLOW_DIR)/common.tcl $(SETTINGS) $(CHECK_SCRIPTS) $(PNR_HOOKS)))
-$(BUILD_DIR)/$(FUNC_ECO_STAGE).odb: $(addprefix $(STAMP_DIR)/,func_eco_script.md5 func_eco_start.md5 libraries.md5 blocks.md5)
+    $(FLOW_DIR)/common.tcl $(SETTINGS) $(CHECK_SCRIPTS) $(PNR_HOOKS) $(ROOT_DIR)/scripts/wires_above.py))
+# a partition's ECO keeps clear of the wires that the frozen level above routes over it, FUNC_ECO_ABOVE_DEF,
+# which must exist first; Metal5's width and spacing are the kit's
+FUNC_ECO_ABOVE_DEF ?=
+FUNC_ECO_ABOVE := $(if $(FUNC_ECO_ABOVE_DEF),$(BUILD_DIR)/above.txt)
+$(eval $(call content_stamp,func_eco_above,$(if $(FUNC_ECO_ABOVE_DEF),$(abspath $(FUNC_ECO_ABOVE_DEF)),$(FUNC_ECO_START))))
+$(BUILD_DIR)/above.txt: $(STAMP_DIR)/func_eco_above.md5 $(STAMP_DIR)/func_eco_start.md5 $(ROOT_DIR)/scripts/wires_above.py
+	python3 $(ROOT_DIR)/scripts/wires_above.py --top-def $(FUNC_ECO_ABOVE_DEF) --master $(LEVEL) \
+	    --partition-def $(basename $(FUNC_ECO_START)).def --layer Metal5 --width 0.20 --spacing 0.21 --lef $(TECH_LEF) --out $@
+
+$(BUILD_DIR)/$(FUNC_ECO_STAGE).odb: $(addprefix $(STAMP_DIR)/,func_eco_script.md5 func_eco_start.md5 libraries.md5 blocks.md5) \
+        $(FUNC_ECO_ABOVE)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
-	FUNC_ECO_START=$(abspath $(FUNC_ECO_START)) $(PNR_RUN) -log $(BUILD_DIR)/logs/$(FUNC_ECO_STAGE).log $(FLOW_DIR)/func_eco.tcl
+	FUNC_ECO_START=$(abspath $(FUNC_ECO_START)) FUNC_ECO_ABOVE=$(FUNC_ECO_ABOVE) $(PNR_RUN) \
+	    -log $(BUILD_DIR)/logs/$(FUNC_ECO_STAGE).log $(FLOW_DIR)/func_eco.tcl
 $(eval $(call content_stamp,$(FUNC_ECO_STAGE),$(BUILD_DIR)/$(FUNC_ECO_STAGE).odb))
 
 $(FUNC_ECO_CHECK): $(STAMP_DIR)/$(FUNC_ECO_STAGE).md5 $(call stage_parasitics,$(FUNC_ECO_STAGE)) \

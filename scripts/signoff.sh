@@ -1,7 +1,7 @@
 #!/bin/bash
-# both levels to GDS, the whole sign-off of each with the partition first, then the project's own checks on the
-# routed layouts and the bench over five seeds; one line a level or check, and a non-zero exit when a verdict is
-# FAIL or a check fails
+# both frozen levels to GDS and the functional ECO on each, the whole sign-off of each ECO configuration with the
+# partition first, then the project's own checks on the ECO's layouts and the bench over five seeds; one line a
+# level or check, and a non-zero exit when a verdict is FAIL or a check fails
 set -u
 cd "$(dirname "$0")/.."
 
@@ -58,18 +58,23 @@ check_fails() {
     fi
 }
 
-# the frozen layouts, each with its timing ECO, and the functional ECO on each: synthesis of the patched RTL,
-# then the ECO stage to its GDS and views
+# the frozen layouts, each with its timing ECO, then the functional ECO on each: synthesis of the patched RTL,
+# and the ECO stage to its GDS and views, the partition's clear of the frozen top's wires
 eco=build/eco
 eco_level() {
     local level=$1
     shift
+    local above=
+    [ $level != praia_quad ] || above=FUNC_ECO_ABOVE_DEF=build/praia_ll/final.def
     make -f flow/flow.mk LEVEL=$level BUILD_DIR=$PWD/$eco/$level DESIGN=$PWD/designs/${level}_eco.json \
-        FINAL_STAGE=14_func_eco FUNC_ECO_START=build/$level/final.odb BLOCK_BUILD=$PWD/$eco "$@"
+        FINAL_STAGE=14_func_eco FUNC_ECO_START=build/$level/final.odb BLOCK_BUILD=$PWD/$eco $above "$@"
 }
 check eco_tree scripts/eco_tree.sh $eco/tree
 for level in praia_quad praia_ll; do
     check "layout_$level" make -f flow/flow.mk LEVEL=$level route
+    [ $failed -eq 0 ] || finish
+done
+for level in praia_quad praia_ll; do
     check "eco_synth_$level" eco_level $level synth
     check "eco_$level" eco_level $level route
     [ $failed -eq 0 ] || finish
