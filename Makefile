@@ -3,7 +3,7 @@ LEVELS := praia_quad praia_ll
 THREADS ?= 4
 export THREADS
 
-.PHONY: all test model synth place route views equiv check_floorplan function signoff clean eco_tree eco eco_equiv
+.PHONY: all test model synth place route views equiv check_floorplan function signoff clean eco_tree eco eco_equiv eco_abstract
 
 all: place
 
@@ -35,7 +35,16 @@ eco: eco_tree
 	    $(MAKE) -f flow/flow.mk LEVEL=$$level route || exit 1; \
 	done
 	$(call eco_level,praia_quad) route
+	$(MAKE) eco_abstract
 	$(call eco_level,praia_ll) route
+
+# the ECO'd partition's abstract meets the frozen top's Metal5 wires only where the frozen abstract does
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/ihp-sg13g2
+eco_abstract:
+	python3 scripts/wires_above.py --top-def build/praia_ll/final.def --master praia_quad \
+	    --partition-def build/praia_quad/final.def --layer Metal5 --width 0.20 --spacing 0.21 \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --abstract $(ECO_BUILD)/praia_quad/views/praia_quad.lef \
+	    --frozen-abstract build/praia_quad/views/praia_quad.lef
 
 # hand-off views of both levels after the ECO
 views: eco

@@ -261,9 +261,12 @@ $(VIEWS_DIR)/$(LEVEL)_%.sdc: $(VIEW_TIMING) $(VIEWS_DIR)/$(LEVEL)_slow.spef $(ca
 	VIEW=constraints SIGNOFF_MODE=$* PARTITION_LIBERTY="$(call block_libs,slow)" \
 	    $(PNR_RUN) -log $(BUILD_DIR)/logs/views_$*_sdc.log $(FLOW_DIR)/views.tcl
 
+# An ECO'd partition's abstract merges less. The top's wires were routed against the frozen abstract, and at a bloat
+# of 2 the merge bridged two of a rerouted net's via pads across a top wire that clears each pad by 0.22 um.
+ABSTRACT_BLOAT ?= $(if $(filter $(FUNC_ECO_STAGE),$(FINAL_STAGE)),1,2)
 $(VIEWS_DIR)/$(LEVEL).lef: $(VIEW_LAYOUT)
 	mkdir -p $(VIEWS_DIR)
-	VIEW=abstract $(PNR_RUN) -log $(BUILD_DIR)/logs/views_lef.log $(FLOW_DIR)/views.tcl
+	VIEW=abstract ABSTRACT_BLOAT=$(ABSTRACT_BLOAT) $(PNR_RUN) -log $(BUILD_DIR)/logs/views_lef.log $(FLOW_DIR)/views.tcl
 
 $(VIEWS_DIR)/$(LEVEL).v: $(VIEW_LAYOUT)
 	mkdir -p $(VIEWS_DIR)

@@ -252,13 +252,10 @@ check_fixed_objects $fixed
 
 save_stage $stage
 
-# the changed nets, read back from the stage's DEF, keep clear of the level above
+# every net, read back from the stage's DEF, keeps clear of the level above, since the router also moves
+# neighbours of the changed nets
 if {$above ne ""} {
-    set nets_file [file join $reports ${stage}_nets.txt]
-    set handle [open $nets_file w]
-    puts $handle [join $rerouted \n]
-    close $handle
     puts [exec python3 [file join [file dirname $::flow_dir] scripts wires_above.py] --boxes $above --layer Metal5 \
         --width 0.20 --spacing 0.21 --lef [file join $::platform_dir lef sg13g2_tech.lef] \
-        --check-def [file join $::build_dir $stage.def] --nets $nets_file]
+        --check-def [file join $::build_dir $stage.def]]
 }

@@ -59,7 +59,7 @@ switch $view {
             }
         }
         # shapes grow only a little to merge, or the wires beside the street close it over the pins
-        write_abstract_lef -bloat_factor 2 [file join $folder $::level.lef]
+        write_abstract_lef -bloat_factor [flow_env ABSTRACT_BLOAT 2] [file join $folder $::level.lef]
     }
     netlist {
         read_corner_libraries slow

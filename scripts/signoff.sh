@@ -77,6 +77,7 @@ done
 for level in praia_quad praia_ll; do
     check "eco_synth_$level" eco_level $level synth
     check "eco_$level" eco_level $level route
+    [ $level != praia_quad ] || check eco_abstract make eco_abstract
     [ $failed -eq 0 ] || finish
 done
 
