@@ -8,7 +8,12 @@ fault that was shown with a failing case, and the design as stated in
 changes to the architecture are reviewed in the same way and added here.
 Rows E1 to E7 come from the review of the error pre-counter widths after
 release 1.1, checked against the RTL of the ring node, the ring head and the
-units that raise each ``err_event`` bit.
+units that raise each ``err_event`` bit. Rows T1 to T22 come from the review
+of the functional ECO of release 2.2 before its patch was written, which
+worked each case through the plan, the RTL, the routed partition and short
+simulations of a scratch copy (*PRAIA-LL specification*, Functional ECO of
+release 2.2). Rows with severity none record a case that was worked and
+held.
 
 The status is *landed* with the run that passed, *open* with the figure that
 failed, or *planned* where the covering test or run has not yet been made.
@@ -333,3 +338,189 @@ are those of the review's bench (*Directed runs of the design review*).
        every 48 cycles outside it. The repeats of 8 and 10 cycles were not
        reached, because the router's rules and the PHY's contract do not
        allow them.
+   * - T1
+     - The survivors' capture run fails on the patched RTL: "partition 1 (and
+       2, 3): no RRDY given on every phy after RUN was set in test mode". It
+       fills every phy's event queue once, and the first core reset in test
+       mode now clears the receive sides of the later partitions.
+     - high
+     - Patch ``tests-survivors-capture.patch``: before RUN is set for
+       partition 1 to 3, that partition's four phys get their RRDYs again.
+       The frozen RTL passes the patched run as well.
+     - survivors' bench, ``capture`` and ``link``, in the ECO
+       configurations' bench, mutant and coverage checks
+     - landed: see run R29
+   * - T2
+     - The plan took A1 from the RESET_B net of the phy's ``u_core_sync``,
+       which is two or three nets a phy. Phy 3's two such nets and one of
+       phy 1's already had 8 loads, the kit's fanout limit, and a first
+       trial of the stage broke it on one net with 10.
+     - medium
+     - A1 is the nearest net of the core reset tree, traced from the
+       multiplexer after ``u_reset_sync``, that has a load to spare,
+       counting the multiplexers already placed. Every net of that tree is
+       the pin in test mode.
+     - the ECO stage's change list and check, sign-off ``electrical``
+     - landed: see run R29
+   * - T3
+     - The sign-off's equivalence holds ``test_mode`` and ``scan_en`` at 0, so
+       nothing planned proved the new test-mode function. An A1 on a wrong
+       net would pass every planned formal run.
+     - medium
+     - An equivalence run of the ECO'd partition against the patched RTL
+       with ``test_mode`` at 1 and ``scan_en`` at 0, and a run with the eight
+       reset nets cut, which must be equal with ``test_mode`` free.
+     - ``make eco_equiv``
+     - landed: see run R29
+   * - T4
+     - A forced stop cannot be reached in test mode from the pins, since the
+       raw side runs on the core clock and answers within 6 cycles. With the
+       clock running through the reset, the frozen RTL fails only on
+       internal state, and the recorded failure shows at the pins only with
+       the clock stopped around the reset.
+     - medium
+     - The ECO reset bench reaches the forced stop in functional mode and
+       carries it into test mode, and applies the reset with the clock
+       running and stopped. It checks registers by name on the RTL and the
+       pins and registers over the bus on a netlist.
+     - ECO reset bench, failing on the frozen RTL, passing on the patched
+       RTL and the routed tile
+     - landed: see run R29
+   * - T5
+     - At RTL an unknown ``if`` takes the else branch, and on the frozen RTL
+       ``stop_request`` stays unknown for ever in test mode while every
+       output is known, so a count by outputs finds nothing. The receive
+       side holds 766 flops a phy without a reset by design.
+     - low
+     - The test-mode four-state check counts flops by name against the list
+       of flops without a reset, at RTL and on the routed tile.
+     - test-mode four-state check
+     - landed: see run R29
+   * - T6
+     - With the scan clock at 150 MHz in test mode the release of
+       ``core_rst_n`` is not timed, and flops leave reset on different edges.
+     - low
+     - The integration notes ask for the release at the shift rate or with
+       the scan clock stopped. The pulse length itself holds at any rate.
+     - *PRAIA-LL integration*, Resets
+     - landed
+   * - T7
+     - ``test_mode`` changing under a running recovered clock switches the
+       clock multiplexers. The new multiplexer has no hazard with both data
+       inputs at 1, as each input drives the output node through a clocked
+       inverter.
+     - low
+     - The integration notes ask for ``test_mode`` to change only with
+       ``core_rst_n`` low, released at least 3 cycles after.
+     - *PRAIA-LL integration*, Resets
+     - landed
+   * - T8
+     - A stop or forced stop in test mode still does not reset the raw and
+       receive sides, since their requests stay masked by ``test_mode``.
+     - low
+     - Stated in *PRAIA-LL resets, stop and restart*, Test mode. The ECO
+       reset bench applies a core reset after each handshake.
+     - documents and the ECO reset bench
+     - landed
+   * - T9
+     - The receive reset tree also drives one gate a phy that feeds the test
+       enable of 8 receive bank clock gates. Those pins are timed in no mode.
+     - low
+     - Noted in the ECO run's record. The ECO stage's check reports the new
+       reset endpoints and their slack in every scene.
+     - the ECO stage's check, the partition's sign-off in shift
+     - landed: see run R29
+   * - T10
+     - Two OR places with their fillers are narrower than the multiplexer,
+       and one ``test_mode`` net feeds six of the eight ORs across the
+       partition and is routed again whole.
+     - low
+     - The record gives each multiplexer's place and the nets routed again.
+     - ``[frozen]`` ``cells_moved`` 0 and ``cells_added`` at most 16
+     - landed: see run R29
+   * - T11
+     - The synchronizers' last-stage nets are also scan hops, and routing
+       them again moves those hops' timing a little.
+     - low
+     - Name any slack that moves by more than 0.010 ns.
+     - timing in both modes, scan shift check
+     - landed: see run R29
+   * - T12
+     - The plan left out the documents, CI, the stage's time and the frozen
+       four-state record.
+     - low
+     - Added to the job.
+     - records and CI
+     - landed: see run R29
+   * - T13
+     - Shift with ``core_rst_n`` held released keeps A1 at 1, so the raw and
+       receive resets stay released as before.
+     - none
+     - none needed
+     - scan shift check at both levels
+     - landed: see run R29
+   * - T14
+     - A core reset of 3 cycles in test mode with ``scan_en`` at 0 asserts
+       asynchronously and is far longer than the flops' minimum pulse.
+     - none
+     - none needed
+     - ECO reset bench
+     - landed: see run R29
+   * - T15
+     - Handshakes in flight at every step (RUN cleared, restart, lock loss
+       and relock, RUN set, forced stop) at each cycle offset: the patched
+       RTL clears everything, and with RUN at 0 no phy runs.
+     - none
+     - none needed
+     - ECO reset bench
+     - landed: see run R29
+   * - T16
+     - The multiplexer against an AND after each OR: the AND would take
+       ``rst_n`` to flops that are not synchronizers in func.
+     - none
+     - The multiplexer is kept.
+     - functional equivalence, sign-off ``crossings``
+     - landed: see run R29
+   * - T17
+     - Power-up in test mode followed by a core reset: frozen, the raw side
+       stays unknown and no phy can start; patched, nothing stays unknown.
+     - none
+     - none needed
+     - test-mode four-state check
+     - landed: see run R29
+   * - T18
+     - Recovery and removal of the new endpoints were estimated at 8.5 to
+       9.5 ns and at least 12.5 ns at the partition, slow.
+     - none
+     - Quote the measured figures.
+     - partition and flat timing in shift, slow and fast
+     - landed: see run R29
+   * - T19
+     - In func the A1 arc is cut by the case analysis, and the
+       multiplexer's A0 to X is 0.02 to 0.05 ns slower than the OR.
+     - none
+     - Name any slack that moves by more than 0.010 ns.
+     - partition and flat timing in func
+     - landed: see run R29
+   * - T20
+     - After the ECO no raw or receive flop escapes the test-mode reset but
+       those without a reset by design. The 16 reset synchronizer flops
+       hang on gates that equal ``rst_n`` in test mode.
+     - none
+     - none needed
+     - test-mode four-state check
+     - landed: see run R29
+   * - T21
+     - Crossings in func: A1 is deselected, so the reset entry still sees
+       ``rst_n`` reach only synchronizers. Shift has one clock.
+     - none
+     - The entry is unchanged.
+     - sign-off ``crossings``
+     - landed: see run R29
+   * - T22
+     - No flop or latch is added, moved or stitched again, and the lockup
+       latches' resets are tied high.
+     - none
+     - none needed
+     - scan shift check, scan repair count
+     - landed: see run R29

@@ -13,7 +13,11 @@ stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
 The figures of a sign-off run below are those of the release 2.1 run (*R26:
 release 2.1 run*), on the outline given here. There the partition
 signed off and the tile did not, for the reasons listed under `Not signed
-off`_.
+off`_. Release 2.2 is a functional ECO of that layout with the top's scan
+order (*R27*). It keeps the outline, pins, power grid and clock trees, adds
+eight cells to each partition and none to the top, and changes only the
+test-mode resets (`Resets`_). Its release run (*R30: release 2.2 run*) gave
+the same verdicts.
 
 Outline and pins
 ----------------
@@ -384,11 +388,34 @@ on an hclk edge, 5.0 ns after it. In shift the tester moves both on the
 falling edge of ``scan_clk``. The derivations, the release sequence and the
 ports' behaviour are given in *PRAIA-LL resets, stop and restart*.
 
+In test mode ``core_rst_n`` reaches every flop of the tile that has a reset
+directly, through the bypass of each reset synchronizer and, since release
+2.2, through each phy's raw-clock and receive reset multiplexers (*PRAIA-LL
+resets, stop and restart*, Test mode). Chip DFT may rely on the following:
+
+- A core reset of at least 3 scan clock cycles with ``test_mode`` at 1 and
+  ``scan_en`` at 0, with the scan clock running or stopped, leaves every flop
+  that has a reset in its reset state, and every phy stopped with its gate
+  closed until RUN is set. The four-state check of the routed tile finds no
+  flop with a reset unknown after it.
+- The flops without a reset by design are listed in *PRAIA-LL resets, stop
+  and restart*, Test mode. They and the memories hold unknown values after a
+  power-up until written.
+- ``core_rst_n`` is held released in shift. Its release is timed against
+  ``scan_clk`` only in the shift window of 18.0 to 22.0 ns at 25 MHz, so the
+  tester releases it at the shift rate or with the scan clock stopped.
+- ``test_mode`` changes only while ``core_rst_n`` is low, and ``core_rst_n``
+  is released at least 3 cycles after it. The clock multiplexers then switch
+  while every flop behind them is held in reset.
+- A stop or forced stop in test mode does not reset a phy's raw and receive
+  sides. A core reset does.
+
 Timing views
 ------------
 
-The views target of the flow writes the hand-off views of each level to
-``build/LEVEL/views``.
+The views target writes the hand-off views of each level after the ECO of
+release 2.2 to ``build/eco/LEVEL/views``, and the flow's own views target
+those of the frozen layout to ``build/LEVEL/views``.
 
 .. list-table:: Views of praia_ll
    :header-rows: 1
@@ -411,7 +438,7 @@ The views target of the flow writes the hand-off views of each level to
    * - ``praia_ll.gds``
      - the layout, with the partitions' GDS in it
 
-The partitions' netlist and parasitics are in ``build/praia_quad/views``
+The partitions' netlist and parasitics are in ``build/eco/praia_quad/views``
 under the same names. A flat analysis of the tile reads both netlists and
 the partition's parasitics once for each instance.
 
@@ -465,8 +492,8 @@ needs the netlists and parasitics rather than the Liberty views.
 Not signed off
 --------------
 
-The tile's whole sign-off run of release 2.1 passes every check but the two
-items below, which are open as faults of the sign-off command. The items below
+The tile's whole sign-off runs of release 2.1 and 2.2 pass every check but
+the two items below, which are open as faults of the sign-off command. The items below
 are open or were not checked, each with the record that states it.
 
 .. list-table:: Open items

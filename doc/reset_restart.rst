@@ -425,9 +425,9 @@ Reset timing
      - recovery and removal of every flop reset reached
    * - per-phy resets
      - shift
-     - held released by ``test_mode``
-     -
-     - none
+     - ``core_rst_n`` as above, through each phy's reset multiplexers
+     - as ``core_rst_n``
+     - recovery and removal of every flop reset reached
 
 Functional mode
 ~~~~~~~~~~~~~~~
@@ -445,15 +445,37 @@ The per-phy resets cross from the core clock to a recovered clock. Their
 assertion is bounded by one rx period like the other crossings of the phy,
 and their release is synchronized on the raw or gated clock.
 
-Shift mode
-~~~~~~~~~~
+Test mode
+~~~~~~~~~
 
 With ``test_mode`` at 1 every ``praia_reset_sync`` passes its input straight
 to its output, so the pins drive every core-domain and hclk-domain reset
-directly and the tester controls them. The raw-clock and receive-domain
-resets of the phys are held released by ``test_mode``. Their requests come
-from chain flops, which would otherwise clear the synchronizers on the chains
-while shifting.
+directly and the tester controls them. Since release 2.2 the raw-clock and
+receive-domain resets of each phy follow the same core reset in test mode:
+
+.. code-block:: systemverilog
+
+   assign raw_rst_n = test_mode ? core_rst_n : raw_reset_sync_n;
+   assign rx_rst_n  = test_mode ? core_rst_n : rx_reset_sync_n;
+
+Here ``core_rst_n`` is the partition's reset after ``praia_reset_sync``, which
+in test mode is the pin. A core reset in test mode therefore clears every
+flop of the tile that has a reset, the phys' gate control, stop request,
+lock synchronizer, decoder, write pointers and receive error counts
+included. The flops without a reset by design (the elastic buffer's flag
+column and event words, decoded and write data, the align inserter's and
+transmit scheduler's data stages) and the memories are not cleared. Before
+release 2.2 both resets were held released in test mode, so a core reset left
+these sides as they were, and a phy whose restart handshake was in flight
+could restart by itself with RUN at 0 and count stale receive errors.
+
+The synchronizers' own reset requests are unchanged. A stop or a forced stop
+still does not reset the raw and receive sides in test mode, because their
+requests come from chain flops, which would otherwise clear the
+synchronizers on the chains while shifting. A stop and restart in test mode
+without a core reset therefore restarts with the receive side as it was. In
+shift the tester holds ``core_rst_n`` released, so the raw and receive resets
+stay released as before.
 
 The tester moves ``core_rst_n`` and ``hresetn`` on the falling edge of the
 25 MHz scan clock, which has a 50% duty, with 2 ns of edge placement either
@@ -462,7 +484,8 @@ way. That puts both edges 18.0 to 22.0 ns after the rising edge of
 about 18 ns before the next edge for recovery and about 18 ns after the last
 edge for removal, less the reset's path and the clock's insertion. Recovery
 and removal are timed against ``scan_clk`` in shift at the slow and fast
-corners, at the partition, the top and flat. The top's run sees each
+corners, at the partition, the top and flat, the phys' raw and receive
+flops included. The top's run sees each
 partition through timing views written in func, so the partition's registers
 are covered by the partition's own run and by the flat check.
 

@@ -138,9 +138,9 @@ runs to every mutant.
 ``capture`` runs the tile in test mode with ``scan_en`` at 0. There every rx
 multiplexer takes the core tree and every rx gate is held open (*PRAIA-LL
 specification*, Clocks and modes), and every reset synchronizer passes its pin
-(*PRAIA-LL resets, stop and restart*, Shift mode). Test mode never resets the
-raw and receive sides of a phy, so the run first runs and stops every phy in
-functional mode to clear them. All clocks then stop low, ``test_mode`` rises
+(*PRAIA-LL resets, stop and restart*, Test mode). Before release 2.2 test mode
+never reset the raw and receive sides of a phy, so the run first runs and
+stops every phy in functional mode to clear them. All clocks then stop low, ``test_mode`` rises
 and ``scan_clk`` (40 ns) runs the tile. The write clock at each phy's buffer
 memory, as its model reports it, must rise and fall with ``scan_clk``. With
 the phys stopped, each event queue fills and drops the last 9 of 17 RRDYs.
@@ -310,7 +310,11 @@ for clocking, reset release and the clearing of error events. A core reset in te
 does not reset a phy whose restart handshake is in flight, because its raw
 side is held released. Such a phy was seen to restart by itself after the
 reset, with RUN at 0, and to count its receive side's stale errors, so the
-run stops the clock only once every phy of the partition runs. Overflowing
+run stops the clock only once every phy of the partition runs. The
+functional ECO of release 2.2 removes this weakness (*R29: functional ECO of
+the test-mode resets*), and its patch of this run fills each later
+partition's event queues again, since the core reset in test mode now clears
+them. Overflowing
 the event queue needs recovered clocks faster than the PHY contract allows,
 and the buffer overflow is tried in IDLE only.
 
