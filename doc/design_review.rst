@@ -349,7 +349,7 @@ are those of the review's bench (*Directed runs of the design review*).
        The frozen RTL passes the patched run as well.
      - survivors' bench, ``capture`` and ``link``, in the ECO
        configurations' bench, mutant and coverage checks
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T2
      - The plan took A1 from the RESET_B net of the phy's ``u_core_sync``,
        which is two or three nets a phy. Phy 3's two such nets and one of
@@ -361,7 +361,7 @@ are those of the review's bench (*Directed runs of the design review*).
        counting the multiplexers already placed. Every net of that tree is
        the pin in test mode.
      - the ECO stage's change list and check, sign-off ``electrical``
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T3
      - The sign-off's equivalence holds ``test_mode`` and ``scan_en`` at 0, so
        nothing planned proved the new test-mode function. An A1 on a wrong
@@ -371,7 +371,7 @@ are those of the review's bench (*Directed runs of the design review*).
        with ``test_mode`` at 1 and ``scan_en`` at 0, and a run with the eight
        reset nets cut, which must be equal with ``test_mode`` free.
      - ``make eco_equiv``
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T4
      - A forced stop cannot be reached in test mode from the pins, since the
        raw side runs on the core clock and answers within 6 cycles. With the
@@ -385,7 +385,7 @@ are those of the review's bench (*Directed runs of the design review*).
        pins and registers over the bus on a netlist.
      - ECO reset bench, failing on the frozen RTL, passing on the patched
        RTL and the routed tile
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T5
      - At RTL an unknown ``if`` takes the else branch, and on the frozen RTL
        ``stop_request`` stays unknown for ever in test mode while every
@@ -395,7 +395,7 @@ are those of the review's bench (*Directed runs of the design review*).
      - The test-mode four-state check counts flops by name against the list
        of flops without a reset, at RTL and on the routed tile.
      - test-mode four-state check
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T6
      - With the scan clock at 150 MHz in test mode the release of
        ``core_rst_n`` is not timed, and flops leave reset on different edges.
@@ -429,7 +429,7 @@ are those of the review's bench (*Directed runs of the design review*).
      - Noted in the ECO run's record. The ECO stage's check reports the new
        reset endpoints and their slack in every scene.
      - the ECO stage's check, the partition's sign-off in shift
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T10
      - Two OR places with their fillers are narrower than the multiplexer,
        and one ``test_mode`` net feeds six of the eight ORs across the
@@ -437,35 +437,35 @@ are those of the review's bench (*Directed runs of the design review*).
      - low
      - The record gives each multiplexer's place and the nets routed again.
      - ``[frozen]`` ``cells_moved`` 0 and ``cells_added`` at most 16
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T11
      - The synchronizers' last-stage nets are also scan hops, and routing
        them again moves those hops' timing a little.
      - low
      - Name any slack that moves by more than 0.010 ns.
      - timing in both modes, scan shift check
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T12
      - The plan left out the documents, CI, the stage's time and the frozen
        four-state record.
      - low
      - Added to the job.
      - records and CI
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T13
      - Shift with ``core_rst_n`` held released keeps A1 at 1, so the raw and
        receive resets stay released as before.
      - none
      - none needed
      - scan shift check at both levels
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T14
      - A core reset of 3 cycles in test mode with ``scan_en`` at 0 asserts
        asynchronously and is far longer than the flops' minimum pulse.
      - none
      - none needed
      - ECO reset bench
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T15
      - Handshakes in flight at every step (RUN cleared, restart, lock loss
        and relock, RUN set, forced stop) at each cycle offset: the patched
@@ -473,35 +473,35 @@ are those of the review's bench (*Directed runs of the design review*).
      - none
      - none needed
      - ECO reset bench
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T16
      - The multiplexer against an AND after each OR: the AND would take
        ``rst_n`` to flops that are not synchronizers in func.
      - none
      - The multiplexer is kept.
      - functional equivalence, sign-off ``crossings``
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T17
      - Power-up in test mode followed by a core reset: frozen, the raw side
        stays unknown and no phy can start; patched, nothing stays unknown.
      - none
      - none needed
      - test-mode four-state check
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T18
      - Recovery and removal of the new endpoints were estimated at 8.5 to
        9.5 ns and at least 12.5 ns at the partition, slow.
      - none
      - Quote the measured figures.
      - partition and flat timing in shift, slow and fast
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T19
      - In func the A1 arc is cut by the case analysis, and the
        multiplexer's A0 to X is 0.02 to 0.05 ns slower than the OR.
      - none
      - Name any slack that moves by more than 0.010 ns.
      - partition and flat timing in func
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T20
      - After the ECO no raw or receive flop escapes the test-mode reset but
        those without a reset by design. The 16 reset synchronizer flops
@@ -509,18 +509,18 @@ are those of the review's bench (*Directed runs of the design review*).
      - none
      - none needed
      - test-mode four-state check
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T21
      - Crossings in func: A1 is deselected, so the reset entry still sees
        ``rst_n`` reach only synchronizers. Shift has one clock.
      - none
      - The entry is unchanged.
      - sign-off ``crossings``
-     - landed: see run R29
+     - landed: runs R29 and R30
    * - T22
      - No flop or latch is added, moved or stitched again, and the lockup
        latches' resets are tied high.
      - none
      - none needed
      - scan shift check, scan repair count
-     - landed: see run R29
+     - landed: runs R29 and R30

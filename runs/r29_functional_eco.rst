@@ -8,8 +8,13 @@ The frozen layouts were rebuilt from committed files with ``THREADS=8`` and
 came out equal to run R28, the partition's ``13_eco`` database byte for byte
 and both final DEFs line for line. ``make eco`` then ran the patched RTL's
 synthesis and the stage ``14_func_eco`` at both levels, with the views and
-GDS, with the flow files of commit f36274b. The whole sign-off of both ECO configurations ran with
-``--record``, and every own check ran on the ECO's layouts.
+GDS. The whole sign-off of both ECO configurations ran with ``--record`` on
+the first ECO'd layout, and the top's run found a short with its street
+wires (below). The fixed layout, commit a1896b5, was signed off again on the
+layout, logic, timing and deck checks at the partition with ``--record``, and
+on ``routing``, ``frozen`` and ``macros`` at the top, and every own check ran
+on it. The release run R30 then built and signed off that commit from a
+clean clone.
 
 Before the patch was written, the requirements and the plan went to one
 reviewer who had no part in them. The review's 22 findings are rows T1 to
@@ -44,7 +49,10 @@ its first round, with no antenna.
 Places are in database units (nm). The multiplexers lie at most 9.6 um from
 their ORs, two of them in the OR's own place. The 24 nets routed again are the eight reset nets, the
 eight synchronizer outputs (seven, and one load buffer's output in phy 2),
-the two ``test_mode`` nets and six nets of the core reset tree. One
+the two ``test_mode`` nets and six nets of the core reset tree. The router
+also moved the wires of 38 neighbouring nets to make room, 15 of them clock
+nets, with every cell, place and sink of the trees kept, so the sign-off
+counts 62 nets rerouted. One
 ``test_mode`` net feeds six of the multiplexers across all four phys and was
 routed again whole. The receive reset tree of each phy also drives one gate
 whose output is the test enable of 8 receive bank clock gates. Those 32 pins
@@ -76,10 +84,9 @@ The partition's ``[frozen]`` check in its sign-off:
            pass placement: 0 changes
            pass listed: 0 frozen.except names that match no change
            note: placement: frozen.except allows 8 changes
-   figures: cells_added=8 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=29
+   figures: cells_added=8 cells_removed=8 cells_resized=0 cells_moved=0 nets_rerouted=62
 
-The sign-off counts 29 nets rerouted, five more than the stage's list. Those
-five were not traced. At the top the stage found no OR and passed the layout
+At the top the stage found no OR and passed the layout
 on unchanged. The partition's cell count stays 31,863 and the tile's 139,229.
 
 A short with the top's street
@@ -109,12 +116,24 @@ already used Metal5, routed them all again and left 2,165 timing violations,
 so it was dropped. The stage now takes the frozen top's Metal5 wires and vias
 over all four instances (``scripts/wires_above.py``, 473 shapes), grows them
 by the layer's spacing of 0.21 um and blocks Metal5 with them while it
-routes, leaving out the 31 shapes that land on the partition's own street
-pins. Afterwards it reads the changed nets back from its DEF and fails if
-any of their Metal5 shapes comes within 0.21 um of a top wire. On the first
-ECO'd layout that check fails on two shapes, and on the fixed one 26 shapes
-of the 24 changed nets keep clear. The frozen partition's own Metal5 wires
-already keep clear, so the blockages move nothing else.
+routes, with a hole of a micron around each of the partition's own street
+pins, where the top's wires land. Afterwards it reads every net back from
+its DEF and fails if any Metal5 shape comes within 0.21 um of a top wire.
+On the first ECO'd layout that check fails on two shapes, and on the fixed
+one all 20,602 keep clear. The frozen partition's own Metal5 wires already
+keep clear, and the route was clean in its first round.
+
+The top's ``routing`` check on that layout still found one short, between
+partition 1 and ``street_scan_en_pin_1_out`` at (2149.44, 610.26) um. The
+router had moved a neighbouring net, ``u_write_pointer_sync.sync_stage[1][0]``
+of phy 0, whose two Via4 pads stand 0.22 um on either side of that top wire.
+The real layout keeps the spacing, but the partition's abstract, written with
+a bloat factor of 2, merged the two pads into one obstruction across the
+wire. The ECO'd partition's abstract is now written with a bloat factor of 1,
+and ``make eco_abstract`` checks that the top's wires meet its Metal5
+obstructions only where they met the frozen abstract's, 13 of the top's
+shapes in both. It fails on the abstract of bloat 2. The top's
+``routing``, ``frozen`` and ``macros`` checks then passed on the new views.
 
 Sign-off also refuses a ``[frozen]`` start equal byte for byte to the final
 layout ("frozen.start is the final layout itself"), which the top's
@@ -133,10 +152,10 @@ four gates of row T9:
 
    new reset endpoints: 948
      scene        recovery   removal  worst recovery endpoint
-     func_slow       3.246     0.842  g_phy[0].u_phy.pin_data[29]$_DFF_PP0_/RESET_B
-     func_fast       5.229     0.296  g_phy[0].u_phy.pin_data[29]$_DFF_PP0_/RESET_B
-     shift_slow      7.860    14.972  g_phy[2].u_phy.pin_data[19]$_DFF_PP0_/RESET_B
-     shift_fast     11.055    14.255  g_phy[2].u_phy.pin_data[22]$_DFF_PP0_/RESET_B
+     func_slow       3.245     0.847  g_phy[0].u_phy.pin_data[29]$_DFF_PP0_/RESET_B
+     func_fast       5.229     0.297  g_phy[0].u_phy.pin_data[29]$_DFF_PP0_/RESET_B
+     shift_slow      7.899    14.940  g_phy[2].u_phy.pin_data[19]$_DFF_PP0_/RESET_B
+     shift_fast     11.068    14.245  g_phy[2].u_phy.pin_data[22]$_DFF_PP0_/RESET_B
 
 .. list-table:: Before and after (ns)
    :header-rows: 1
@@ -149,7 +168,7 @@ four gates of row T9:
      - +0.523 / +0.092
    * - partition recovery, shift, slow and fast (sign-off)
      - +9.106 / +11.471
-     - +7.853 / +11.054
+     - +7.892 / +11.067
    * - partition removal, shift, slow and fast (sign-off)
      - +12.870 / +13.421
      - +12.870 / +13.421
@@ -161,10 +180,10 @@ four gates of row T9:
      - +0.305 / +0.094
    * - flat shift setup and hold
      - +13.540 / +0.096
-     - +12.294 / +0.094
+     - +12.333 / +0.094
    * - flat shift worst recovery, fast
      - +15.653
-     - +15.234
+     - +15.247
 
 Shift recovery is worse because its worst endpoints are now the new ones,
 ``pin_data`` of phy 2 in the partition and of partition 3's phy 2 flat, which
@@ -181,9 +200,14 @@ insertion 4.142 ns, rx 1.558 and 0.197 ns, pulse 45.60% and 47.28%).
 Sign-off and own checks
 -----------------------
 
-``praia_quad_eco``: SIGNOFF PASS, 30 passed, in 30 minutes. Its
-equivalence proved 6,891 registers and 390 outputs against the patched RTL's
-synthesis, held in functional mode. ``make eco_equiv`` ran the four
+On the first ECO'd layout ``praia_quad_eco`` gave SIGNOFF PASS, 30 passed,
+in 30 minutes, and ``praia_ll_eco`` failed ``routing`` and ``lvs`` on the
+short above (and ``frozen`` on its equal start). On the fixed layout the
+partition's layout, logic, timing and deck checks passed again, and the
+top's ``routing``, ``frozen`` and ``macros`` passed. Its ``lvs`` then
+stopped only on the partition's stale report, which the whole runs of R30
+renew in order. The partition's equivalence proved 6,891 registers and 390
+outputs against the patched RTL's synthesis, held in functional mode. ``make eco_equiv`` ran the four
 equivalence runs of the plan, each in a few seconds:
 
 .. code-block:: text

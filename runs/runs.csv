@@ -83,3 +83,7 @@ r27,praia_ll,9_global_route,0.885,0,0.075,0,,,11438,same order; wire 1098709 to 
 r27,praia_ll,signoff,0.329,0,0.120,1 track,0,284904,11777,chains ordered by clock arrival after the tree on the release 2.1 partition: SIGNOFF OPEN on the two tool rows; scan repair cells 495 to 247; route repair hold buffers 467 to 283; tile 139229 cells
 r28,praia_quad,signoff,0.523,0,0.094,17 tracks,0,701020,31863,whole make signoff of 4714831: SIGNOFF PASS (30 passed); layout equal to r26
 r28,praia_ll,signoff,0.329,0,0.120,1 track,0,284904,11777,whole make signoff of 4714831: SIGNOFF OPEN on the two tool rows; layout equal to r27; every own check and bench_seeds 55 of 55 pass
+r29,praia_quad,14_func_eco,0.523,0,0.092,,0,701093,31863,functional ECO of the test-mode resets on the r28 partition: 8 ORs replaced by muxes clear of the top's street wires; 8 added 8 removed 0 moved; new reset endpoints recovery +7.892 and removal +12.870 or more in shift at slow
+r29,praia_ll,14_func_eco,0.329,0,0.120,,0,284904,11777,the r28 top passed on unchanged and timed on the ECO'd partition's views; the first ECO'd partition shorted its street wires on Metal5 and was fixed by blocking them
+r30,praia_quad,signoff,0.523,0,0.092,,0,701093,31863,release 2.2 run of a1896b5: praia_quad_eco SIGNOFF PASS (31 passed); frozen 8 added 8 removed 0 moved
+r30,praia_ll,signoff,0.329,0,0.120,,0,284904,11777,release 2.2 run of a1896b5: praia_ll_eco SIGNOFF OPEN on the two tool rows; frozen 0 added; every own check and bench_seeds 55 of 55 pass
