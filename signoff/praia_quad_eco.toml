@@ -165,3 +165,8 @@ max = 16
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the partition's setup margin of release 2.1, which the ECO keeps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.30
