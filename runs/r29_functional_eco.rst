@@ -290,6 +290,16 @@ Each new check was seen to fail on a bad input:
    * - ``scripts/cut_nets.py``, the picture
      - a net with no driver, a layout with no ECO cell
      - failed each
+   * - the stage's check of every net against the top's wires
+     - the first ECO'd layout
+     - two shapes within 0.21 um, failed
+   * - ``make eco_abstract``
+     - the ECO'd abstract written with a bloat of 2
+     - one top wire meets a new obstruction, failed
+   * - the expected failures of ``make signoff`` (``eco_reset_frozen``,
+       ``xprop_test_mode_frozen``)
+     - the ECO reset bench on the patched tree, which passes
+     - "exit 0, expected a failure", failed
 
 Not checked here: the clock trees' and gated pulse's own figures are equal
 because the trees are kept, not because the change was analysed for them.
