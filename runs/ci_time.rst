@@ -270,3 +270,10 @@ A later clean ``.ci/run`` of commit a68cd99, with the review bench's new
 cores (``LL_CORES=8 QUAD_CORES=3``, mutant checks at 8 and 3 threads). It
 passed 14 of 14 steps in 4,234 s. That figure shows the pass, not the time
 of the default split.
+
+Release 2.2 adds three steps to the top's flow group: the patched copy of the
+RTL and tests, the ECO reset bench and the test-mode four-state check at
+RTL, about 4 s together. A clean ``.ci/run`` of commit a38a59d with an empty
+HOME, on an idle machine and the default pools, passed 17 of 17 steps in
+2,565 s, with the partition's mutant check at 1,912 s. The limit stays open
+with this best figure.
