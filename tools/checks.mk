@@ -106,7 +106,43 @@ endif
 	$(call simulate,$(XPROP_WORK),xprop passed,-nospecify -F $(REPO_DIR)/tests/xprop/$(LEVEL).f \
 	    $(SRAM_MODELS) $(CELL_MODELS) -f design.f)
 
-.PHONY: scan_shift xprop
+# the tile in test mode: core resets with handshakes in flight, and four states after a core reset; both on the RTL,
+# or on the routed top beside its partition when NETLIST names it. The RTL runs also read the phys' raw and receive
+# sides by name, and on a netlist the four-state run reads every flop of the phys through an include written from
+# the partition's netlist.
+TEST_MODE_NAME = $(if $(XPROP_NETLIST),$(basename $(notdir $(XPROP_NETLIST))),rtl)
+TEST_MODE_OPTIONS = --threads 1 --build-threads 1 -nospecify
+
+define test_mode_design
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(if $(XPROP_NETLIST),$(call netlist,$(XPROP_NETLIST),$(1)/netlist.v))
+	$(if $(XPROP_NETLIST),$(call netlist,$(PARTITION_NETLIST),$(1)/partition.v))
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_FILE)"; exit 1; }
+	@printf '%s\n' $(if $(XPROP_NETLIST),netlist.v partition.v,$(RTL_FILES)) > $(1)/design.f
+endef
+
+RESET_TEST_MODE_WORK = $(CHECKS_DIR)/reset_test_mode_$(TEST_MODE_NAME)
+reset_test_mode: SIM_TIMEOUT = 300
+reset_test_mode:
+	$(call test_mode_design,$(RESET_TEST_MODE_WORK))
+	$(call simulate,$(RESET_TEST_MODE_WORK),reset test mode passed,$(TEST_MODE_OPTIONS) \
+	    $(if $(XPROP_NETLIST),,-DRESET_RTL_PROBES) -F $(REPO_DIR)/tests/reset_test_mode/praia_ll.f \
+	    $(SRAM_MODELS) $(CELL_MODELS) -f design.f)
+
+XPROP_TEST_MODE_WORK = $(CHECKS_DIR)/xprop_test_mode_$(TEST_MODE_NAME)
+xprop_test_mode: SIM_TIMEOUT = 300
+xprop_test_mode:
+	$(call test_mode_design,$(XPROP_TEST_MODE_WORK))
+ifneq ($(XPROP_NETLIST),)
+	python3 $(REPO_DIR)/scripts/phy_flop_probes.py --top $(XPROP_TEST_MODE_WORK)/netlist.v \
+	    --partition $(XPROP_TEST_MODE_WORK)/partition.v --output $(XPROP_TEST_MODE_WORK)/phy_flop_probes.svh
+endif
+	$(call simulate,$(XPROP_TEST_MODE_WORK),xprop test mode passed,$(TEST_MODE_OPTIONS) \
+	    $(if $(XPROP_NETLIST),-DXPROP_NETLIST_PROBES -I $(XPROP_TEST_MODE_WORK),-DXPROP_RTL_PROBES) \
+	    -F $(REPO_DIR)/tests/xprop/praia_ll_test_mode.f $(SRAM_MODELS) $(CELL_MODELS) -f design.f)
+
+.PHONY: scan_shift xprop reset_test_mode xprop_test_mode
 
 # flat timing and clock targets across the top and its four partitions, on routed netlists and on wires extracted
 # at each corner's RC
