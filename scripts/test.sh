@@ -54,13 +54,11 @@ quad_flow() {
     step quad_flow quad_early signoff run signoff/praia_quad.toml --early build/praia_quad/6_detail_place.def --out "$out/quad_flow/early"
 }
 
-# the tile's reset check, the ECO's tests at RTL on a copy with every patch in eco/, synthesis and early run; a
-# patch that no longer applies fails the tree and both tests after it
+# the tile's reset checks, functional and in test mode, synthesis and early run
 ll_flow() {
     step ll_flow ll_xprop make -f tools/checks.mk xprop LEVEL=praia_ll
-    step ll_flow ll_eco_tree make -f tools/eco.mk eco_tree
-    step ll_flow ll_eco_reset make -f tools/eco.mk eco_reset
-    step ll_flow ll_xprop_test_mode make -f tools/eco.mk xprop_test_mode
+    step ll_flow ll_reset_test_mode make -f tools/checks.mk reset_test_mode LEVEL=praia_ll
+    step ll_flow ll_xprop_test_mode make -f tools/checks.mk xprop_test_mode LEVEL=praia_ll
     step ll_flow ll_synth make -f flow/flow.mk LEVEL=praia_ll synth
     step ll_flow ll_early signoff run signoff/praia_ll.toml --early build/praia_ll/synth/praia_ll.v --out "$out/ll_flow/early"
 }
@@ -68,7 +66,7 @@ ll_flow() {
 all_groups=(ll_mutants quad_mutants ll_bench ll_coverage quad_bench quad_coverage quad_flow ll_flow)
 groups=(${TEST_GROUPS:-${all_groups[@]}})
 expected_quad_flow="quad_place quad_floorplan quad_equiv quad_scan_shift quad_early"
-expected_ll_flow="ll_xprop ll_eco_tree ll_eco_reset ll_xprop_test_mode ll_synth ll_early"
+expected_ll_flow="ll_xprop ll_reset_test_mode ll_xprop_test_mode ll_synth ll_early"
 for group in "${groups[@]}"; do
     if [ -z "${default_threads[$group]:-}" ]; then
         echo "unknown group $group"

@@ -1,0 +1,1 @@
+praia_reset_test_mode_tb.sv
