@@ -98,30 +98,32 @@ if {$mode eq "func"} {
         set_input_delay -clock rx_clk_$phy -max 2.7 $rx_inputs
     }
 
-    # phy transmit ports: 2.7 ns at the PHY, whose core_clk is 4.0 ns after this pin
-    set_output_delay -clock core_clk -min -1.3 $phy_outputs
+    # phy transmit ports: 2.7 ns at the PHY, whose core_clk is 4.0 ns after this pin; for hold the PHY needs no
+    # hold time, so an output may change from that clock edge on
+    set_output_delay -clock core_clk -min -4.0 $phy_outputs
     set_output_delay -clock core_clk -max -1.3 $phy_outputs
 
-    # router links and OPEN bus: 3.3 ns at the router, whose core_clk is 4.0 ns after this pin
-    set_input_delay -clock core_clk -min 7.3 $rtr_inputs
+    # router links and OPEN bus: 3.3 ns at the router, whose core_clk is 4.0 ns after this pin; for hold the
+    # router has no clock-to-output delay and no hold time, so its side changes at that clock edge
+    set_input_delay -clock core_clk -min 4.0 $rtr_inputs
     set_input_delay -clock core_clk -max 7.3 $rtr_inputs
-    set_output_delay -clock core_clk -min -0.7 $rtr_outputs
+    set_output_delay -clock core_clk -min -4.0 $rtr_outputs
     set_output_delay -clock core_clk -max -0.7 $rtr_outputs
 
-    # AHB-Lite
-    set_input_delay -clock hclk -min 5.0 $ahb_inputs
+    # AHB-Lite: 5.0 ns on each side of hclk; for hold the bus has no clock-to-output delay and no hold time
+    set_input_delay -clock hclk -min 0.0 $ahb_inputs
     set_input_delay -clock hclk -max 5.0 $ahb_inputs
-    set_output_delay -clock hclk -min 5.0 $ahb_outputs
+    set_output_delay -clock hclk -min 0.0 $ahb_outputs
     set_output_delay -clock hclk -max 5.0 $ahb_outputs
 
     # the bus releases hresetn on an hclk edge, so its release is timed (recovery and removal) from the
     # hclk registers' mean arrival
     set hclk_edge [at_mean_arrival hclk]
-    set_input_delay {*}$hclk_edge -min 5.0 [get_ports hresetn]
+    set_input_delay {*}$hclk_edge -min 0.0 [get_ports hresetn]
     set_input_delay {*}$hclk_edge -max 5.0 [get_ports hresetn]
 
     # interrupt, registered on hclk
-    set_output_delay {*}$hclk_edge -min 5.0 [get_ports irq]
+    set_output_delay {*}$hclk_edge -min 0.0 [get_ports irq]
     set_output_delay {*}$hclk_edge -max 5.0 [get_ports irq]
 
     # the scan clock pin is held low in functional operation, where the root mux deselects it

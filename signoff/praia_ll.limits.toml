@@ -41,28 +41,44 @@ modes = ["func"]
 input_ns = [0.4, 2.7]
 against = "pin"
 
-# PHY transmit and control, 2.7 ns at the PHY, whose core_clk is 4.0 ns after this pin
+# PHY transmit and control, 2.7 ns at the PHY, whose core_clk is 4.0 ns after this pin; for hold the PHY is
+# taken to need no hold time, so an output may change no earlier than that clock (4.0 ns after this pin)
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]
-output_ns = [-1.3, -1.3]
+output_ns = [-4.0, -1.3]
 against = "pin"
 
-# router links and OPEN bus, 3.3 ns at the router, whose core_clk is 4.0 ns after this pin
+# router links and OPEN bus, 3.3 ns at the router, whose core_clk is 4.0 ns after this pin; for hold the router
+# is taken to have no clock-to-output delay and no hold time, so its outputs may change at its clock edge
 [[timing.port]]
 name = ["rtr_*", "opn_*"]
 modes = ["func"]
-input_ns = [7.3, 7.3]
-output_ns = [-0.7, -0.7]
+input_ns = [4.0, 7.3]
+output_ns = [-4.0, -0.7]
 against = "pin"
 
-# AHB-Lite, 5.0 ns on each side of hclk
+# AHB-Lite, 5.0 ns on each side of hclk; for hold the bus is taken to have no clock-to-output delay and no hold
+# time, as the budget gives only the latest arrival
 [[timing.port]]
 name = "ahb_*"
 modes = ["func"]
-input_ns = [5.0, 5.0]
-output_ns = [5.0, 5.0]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 against = "pin"
+
+# the bus's reset and the interrupt, on hclk like the AHB-Lite port
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+against = "mean"
+
+[[timing.port]]
+name = "irq"
+modes = ["func"]
+output_ns = [0.0, 5.0]
+against = "mean"
 
 [[goal]]
 figure = "bench_router_gbytes_per_s"

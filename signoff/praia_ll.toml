@@ -46,18 +46,6 @@ lef = "build/praia_quad/views/praia_quad.lef"
 gds = "build/praia_quad/views/praia_quad.gds"
 lib = { slow = "build/praia_quad/views/praia_quad_slow.lib", typical = "build/praia_quad/views/praia_quad_typ.lib", fast = "build/praia_quad/views/praia_quad_fast.lib" }
 
-# port budgets beyond the specification's
-[[timing.port]]
-name = "irq"
-modes = ["func"]
-output_ns = [5.0, 5.0]
-
-# the bus releases hresetn on an hclk edge, so its release is timed as an AHB input
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [5.0, 5.0]
-
 # shift: every input moves on the scan clock's falling edge, 18 to 22 ns after the tester's edge at the scan_clk pin,
 # scan_out is strobed 10 ns before the next edge, and the functional outputs are masked. The SDC states this at the
 # pin; the tile's budgets count from the mean arrival, which the tree puts up to 4.0 ns after the pin, so the window
