@@ -207,13 +207,13 @@ The tile's budgets are stated against the clock pin, as the tile's limits
 require. The partition is timed before the top's tree exists, so its core
 ports count from the mean clock arrival at its own registers, which stands in
 for the PHY's and the router's clock. There the far devices' own figures
-apply, and the setup slack equals the tile's at ``L`` = 4.0 ns. The tile's
-limits use each far-device figure as both the minimum and the maximum delay.
-Moved by 4.0 ns, the minimum lets an output change up to 3.3 ns (router) or
-2.7 ns (PHY) before the far device's edge, and lets an input be stable until
-3.3 ns after it. The partition's minimum delays are 0 ns instead, which
-assumes no hold time and no clock-to-output delay at the far device, so hold
-at the core ports is checked with no credit from the other side.
+apply, and the setup slack equals the tile's at ``L`` = 4.0 ns. The budgets
+give only the latest arrival, so for hold the far devices are taken to have
+no clock-to-output delay and no hold time. At the tile's pin a core input may
+therefore change 4.0 ns after the edge and a core output 4.0 ns after it
+(minimum output delay -4.0 ns), and an AHB-Lite port, ``hresetn`` or ``irq``
+at the edge itself. The partition's minimum delays of 0 ns against the mean
+arrival state the same for its core ports.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -228,27 +228,27 @@ at the core ports is checked with no credit from the other side.
      - input 0.4 to 2.7 ns, against the pin
    * - ``phy_tx_*``, ``phy_enable``
      - ``core_clk``
-     - output -1.3 ns (minimum and maximum)
+     - output -4.0 to -1.3 ns
      - output 0.0 to 2.7 ns, against the mean arrival
    * - ``rtr_*`` inputs, ``opn_rsp_*``
      - ``core_clk``
-     - input 7.3 ns
+     - input 4.0 to 7.3 ns
      - input 0.0 to 3.3 ns, against the mean arrival
    * - ``rtr_*`` outputs, ``opn_req_*``
      - ``core_clk``
-     - output -0.7 ns
+     - output -4.0 to -0.7 ns
      - output 0.0 to 3.3 ns, against the mean arrival
    * - ``ahb_*``
      - ``hclk``
-     - input and output 5.0 ns
+     - input and output 0.0 to 5.0 ns
      -
    * - ``irq``
      - ``hclk``
-     - output 5.0 ns, against the mean arrival
+     - output 0.0 to 5.0 ns, against the mean arrival
      -
    * - ``hresetn``
      - ``hclk``
-     - input 5.0 ns, against the mean arrival
+     - input 0.0 to 5.0 ns, against the mean arrival
      -
    * - ``ring_*_in``
      - ``core_clk``

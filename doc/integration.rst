@@ -259,23 +259,23 @@ root multiplexer, the forced-open rx gates and the bank clock gates, which
    * - ``phy_tx_*``, ``phy_enable``
      - func
      - ``core_clk`` at the tile's pin
-     - output -1.3 (2.7 at the PHY)
+     - output -4.0 to -1.3 (2.7 at the PHY, no hold time)
    * - ``rtr_*`` inputs, ``opn_rsp_*``
      - func
      - ``core_clk`` at the tile's pin
-     - input 7.3 (3.3 after the router's clock)
+     - input 4.0 to 7.3 (0.0 to 3.3 after the router's clock)
    * - ``rtr_*`` outputs, ``opn_req_*``
      - func
      - ``core_clk`` at the tile's pin
-     - output -0.7 (3.3 at the router)
+     - output -4.0 to -0.7 (3.3 at the router, no hold time)
    * - ``ahb_*``
      - func
      - ``hclk`` at its pin
-     - input and output 5.0
+     - input and output 0.0 to 5.0
    * - ``irq``, ``hresetn``
      - func
      - ``hclk`` at the mean arrival of the hclk registers
-     - output and input 5.0
+     - output and input 0.0 to 5.0
    * - ``core_rst_n``, ``phy_rx_lock``
      - func
      - asynchronous, bounded
