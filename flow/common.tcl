@@ -672,22 +672,43 @@ proc report_scene_timing {file title} {
     set lines [list $title [format "  %-11s %9s %9s %6s %9s %9s %6s %6s %6s %6s" scene setup_wns setup_tns fails \
         hold_wns hold_tns fails slew cap fanout]]
     set violations 0
+    set open_ports [hold_open_ports]
+    set open_lines {}
     foreach scene [get_scenes] {
         set row [list [$scene name]]
+        set functional [string match func_* [$scene name]]
         foreach delay {max min} {
             set worst 1e30
-            foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1] {
-                set worst [expr {min($worst, [$path_end slack])}]
-            }
             set total 0.0
             set failing 0
+            set open_worst 1e30
+            set open_failing 0
+            # each group's worst endpoints, enough of them to reach past every open output
+            set is_open [expr {$delay eq "min" && $functional}]
+            set count [expr {$is_open ? [llength $open_ports] + 1 : 1}]
+            foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count $count \
+                    -endpoint_path_count 1] {
+                if {!($is_open && [get_full_name [$path_end pin]] in $open_ports)} {
+                    set worst [expr {min($worst, [$path_end slack])}]
+                }
+            }
             foreach path_end [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $::scene_slack_margin] {
-                set total [expr {$total + min([$path_end slack], 0.0)}]
+                set slack [$path_end slack]
+                if {$is_open && [get_full_name [$path_end pin]] in $open_ports} {
+                    set open_worst [expr {min($open_worst, $slack)}]
+                    incr open_failing
+                    continue
+                }
+                set total [expr {$total + min($slack, 0.0)}]
                 incr failing
             }
             lappend row [expr {$worst * 1e9}] [expr {$total * 1e9}] $failing
             incr violations $failing
+            if {$open_failing > 0} {
+                lappend open_lines [format "  %-11s hold open at %d core outputs, worst %.3f" [$scene name] $open_failing \
+                    [expr {$open_worst * 1e9}]]
+            }
         }
         foreach limit {max_slew max_capacitance max_fanout} {
             set count [limit_violations $scene $limit]
@@ -696,6 +717,7 @@ proc report_scene_timing {file title} {
         }
         lappend lines [format "  %-11s %9.3f %9.3f %6d %9.3f %9.3f %6d %6d %6d %6d" {*}$row]
     }
+    lappend lines {*}$open_lines
     set handle [open $file a]
     foreach line $lines {
         puts $handle $line
@@ -703,6 +725,73 @@ proc report_scene_timing {file title} {
     }
     close $handle
     return $violations
+}
+
+# Core outputs whose hold the tile cannot meet at the typical and fast corners (settings: hold_open_outputs). The
+# nets from each port back to the cell that is not a buffer are held while hold is repaired, so that the repair
+# spends no setup margin on them, and their hold misses in functional mode are reported apart.
+proc hold_open_ports {} {
+    set ports {}
+    if {[info exists ::hold_open_outputs]} {
+        foreach pattern $::hold_open_outputs {
+            foreach port [get_ports -quiet $pattern] {
+                if {[get_property $port direction] eq "output"} {
+                    lappend ports [get_full_name $port]
+                }
+            }
+        }
+        if {[llength $ports] == 0} {
+            error "hold_open_outputs matches no output port"
+        }
+    }
+    return $ports
+}
+
+proc hold_open_nets {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [hold_open_ports] {
+        set net [[$block findBTerm $name] getNet]
+        while {$net ne "NULL" && $net ni $nets} {
+            lappend nets $net
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "NULL"} {
+                break
+            }
+            set inst [$driver getInst]
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend inputs $iterm
+                }
+            }
+            if {[llength $inputs] != 1 || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+                break
+            }
+            set net [[lindex $inputs 0] getNet]
+        }
+    }
+    return $nets
+}
+
+# hold repair with the open outputs' nets held
+proc repair_hold {args} {
+    set held {}
+    foreach net [hold_open_nets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    repair_timing -hold {*}$args
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
 }
 
 proc limit_violations {scene limit} {

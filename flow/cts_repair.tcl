@@ -27,7 +27,7 @@ if {[worst_slack -max] < $setup_margin} {
 
 # memory inputs ask up to 1.09 ns of hold at the slow corner and the rx inputs about the tree's fast insertion,
 # so hold is padded to a margin at both corners rather than to zero
-repair_timing -hold -hold_margin $hold_margin
+repair_hold -hold_margin $hold_margin
 report_corner_timing $summary "after repair"
 
 join_fences

@@ -59,7 +59,7 @@ foreach object $held {
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin [expr {max($eco_setup_margin, $::scene_slack_margin)}] -skip_pin_swap \
     -skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again -skip_last_gasp
-repair_timing -hold -hold_margin [expr {max($eco_hold_margin, $::scene_slack_margin)}] -skip_cell_moves \
+repair_hold -hold_margin [expr {max($eco_hold_margin, $::scene_slack_margin)}] -skip_cell_moves \
     -skip_placing_again
 buffer_hold_leftovers $eco_hold_buffer
 foreach object $held {

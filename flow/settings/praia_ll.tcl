@@ -126,6 +126,12 @@ set partition_clock_insertion {
 set setup_margin 0.0
 set hold_margin 0.1
 
+# Core outputs may change no earlier than 4.05 ns after the pin at every corner, and the router's no later than
+# 7.17 ns at the slow corner. The tree reaches the port registers 1.7 ns after the pin at the fast corner and 4.0
+# ns at the slow one, and the kit's cells slow down about as much, so no delay meets both. Hold repair leaves these
+# ports alone, and their misses at the typical and fast corners stay open.
+set hold_open_outputs {opn_req_* phy_tx_* phy_enable* rtr_rx_* rtr_tx_credit*}
+
 # timing ECO on the filled layout: no setup margin, since no estimate is left to cover once it is extracted
 # again, and delay cells for the hold endpoints that repair leaves
 set eco_setup_margin 0.0
