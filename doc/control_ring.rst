@@ -148,6 +148,10 @@ Figures are core cycles, from the register that sends a message to the register 
      - at most 4
    * - error event to its counter in the SRAM, worst case
      - 930, and in the first sweep until cycle 1,290 after reset
+   * - write to SETPOINT, RUN or RATE to the controls of every phy, worst case
+     - 75
+   * - lock at the pin to PHY_STATE, worst case
+     - 56 + q, and 79 with status reads
 
 Error bound
 ~~~~~~~~~~~
@@ -244,3 +248,57 @@ The connection state machine makes a request when the EOAF of a good OPEN addres
 The bound is 172 cycles for partition 3, and 187 cycles from the EOAF at the PHY pins while the router gives credit, since the receive latency is at most 15 cycles. It holds without status reads. Each PHY_STATUS read whose READ_DATA passes the partition during the wait may take one owned slot, and r such reads cost at most 4 x ceil(3r/2) cycles more, because a lost slot can let the next ERROR in one slot earlier. Four phys cannot keep a STATUS ready at every choice for long, so the bound is safe rather than tight. The ring run of the testbench, which gives every phy an OPEN in one cycle with error events, stops, status changes and status reads, measures 90 to 98 cycles over seeds 1 to 5.
 
 The arbiter gives only what has reached its table. A request that is on the bus 154 + q cycles or more after the EOAF of another phy's OPEN (plus the term for status reads) was chosen with that OPEN in the table, so the round robin must not have passed over it.
+
+Control message delay
+~~~~~~~~~~~~~~~~~~~~~
+
+A write to SETPOINT, RUN or RATE is counted from the core edge at which the sequencer's register takes it, which comes before the transfer ends on the AHB-Lite bus. At that edge every phy is marked for a CONTROL message. From the next cycle the sequencer sends one message a cycle in order of phy number, each with the values that the registers hold when it is sent, and a later write starts again from phy 0. Every cycle with an OPEN response holds the next message back by one, and the second START after a reset does so once.
+
+.. list-table:: Control message delay, phy 15
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - write edge to the CONTROL of phy 15 in the top's slot register
+     - 16
+   * - top slot register to the controls of a phy in partition 3
+     - 4
+   * - second START after a reset
+     - at most 1
+   * - OPEN responses meanwhile
+     - R
+   * - total
+     - 21 + R
+
+Without responses phy n has its new controls n + q + 2 cycles after the write edge, phy 15 after 20, and ``phy_enable`` follows ``ctl_run`` one cycle later.
+
+R is bounded by the router's rules in *PRAIA-LL interface*, OPEN bus. Each response answers a different OPEN. The bound takes the router to answer an OPEN, if at all, before the next OPEN of its phy is given, so each phy has at most one given OPEN that can still be answered. The top holds at most one more OPEN of the phy in its request table or partly received, because the REQUEST of the BREAK or STOP that must come between the two clears an OPEN that has not been given. At most 32 OPENs that can be answered therefore have a word at the top before the write. Any other OPEN needs three westbound words after the write, which reach the top at most one a cycle, and its response holds the sequencer back 4 cycles after its REQUEST word at the earliest (request table, grant, OPEN bus register and response register). The responses that delay phy 15 thus answer OPENs whose REQUEST reached the top within 12 + R cycles of the write edge, so R is at most 32 + (12 + R) / 3, that is 54, and every phy has its new controls within 75 cycles.
+
+Status delay
+~~~~~~~~~~~~
+
+PHY_STATE takes the running and lock bits of each phy from its STATUS messages. The worst case for a lock change is the traffic of the OPEN request delay: the other phys of the partition have status changes ready, a request word is ready at every choice and an ERROR whenever its gap has run out. The new level is seen in the cycle after the offer register was loaded with the phy's STATUS of the old level. The round robin then sends the other three phys' STATUS first, each behind a request word, so the phy's own STATUS is the eighth word loaded after that. With an ERROR in every third owned slot the eight words take 12 owned slots.
+
+.. list-table:: Status delay, phy in partition q
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - lock at the pin to the core-side synchronizer output, one cycle more for a metastable first stage
+     - 3
+   * - first load that sees the new level
+     - 1
+   * - first owned slot whose word is loaded after that
+     - at most 6
+   * - the 12 owned slots, 4 cycles apart
+     - 44
+   * - westbound insert in partition q to the top's arrival register
+     - q + 1
+   * - PHY_STATE register
+     - 1
+   * - total
+     - 56 + q
+
+The bound is 59 cycles for partition 3 without status reads. Each PHY_STATUS read whose READ_DATA passes the partition during the wait can take one owned slot, and r such reads cost at most 4 x ceil(3r/2) cycles more, as for the OPEN request delay. Reads whose slots have owner q are at least 28 cycles apart (see Error bound), so at most three fall in the wait, and a lock change reaches PHY_STATE within 79 cycles. The running bit takes the same path without the synchronizer.
+
+After a core reset a partition sends no STATUS before START, so the lock bits read 0 until each phy's first STATUS arrives. The first START leaves the top 10 cycles after ``core_rst_n`` rises and reaches partition 3 four cycles later. Its westbound pass takes the partition's first owned slot after that, and the four STATUS messages of the partition take the next four, so phy 15's lock bit is set 37 cycles after the rise. Phy 0's is set after 15 cycles.

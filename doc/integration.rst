@@ -297,16 +297,18 @@ Interfaces
 
 The PHY must keep the receive contract of *PRAIA-LL interface*, section PHY
 receive contract: lock falls while the clock still runs cleanly, stays low for
-at least four cycles, and rises only on a clean clock. A breach affects only
-that phy until its next restart (*PRAIA-LL resets, stop and restart*, section
-Contract breaches).
+at least four cycles and rises only on a clean clock, and the stream holds an
+ALIGN or NOTIFY in every 2,048 dwords. A breach affects only that phy until
+its next restart (*PRAIA-LL resets, stop and restart*, section Contract
+breaches).
 
 The router must keep the credit rules of *PRAIA-LL interface*, section Credit
-(at most 16 credits outstanding, at most 200 cycles withheld, 200 cycles in
-total while the backlog flag is high), its transmit credits (section Transmit
-path), and the connection rules of section OPEN bus. The buffer cannot
-overflow within those rules. The router must also reset its link state with
-``core_rst_n`` and wait for the tile's initial transmit credits.
+(at most 16 credits outstanding and at least four outside a pause, at most 200
+cycles withheld, 200 cycles in total while the backlog flag is high), its
+transmit credits (section Transmit path), and the connection rules of section
+OPEN bus. The buffer cannot overflow within those rules. The router must also
+reset its link state with ``core_rst_n`` and wait for the tile's initial
+transmit credits.
 
 The AHB-Lite port is a slave on ``hclk`` with a 4 KB address space (section
 AHB-Lite registers), and ``irq`` is a level, registered on ``hclk``.

@@ -11,7 +11,7 @@ Dwords and primitives
 A dword on a PHY link is 32 data bits with 4 K flags, one a byte. Byte 0 is bits 7:0.
 
 - A *data dword* has all K flags 0.
-- A *primitive* has K flags ``0001`` and byte 0 equal to K28.5 (``8'hBC``). Byte 1 is its type. Bytes 2 and 3 are its parameter, zero unless the type says otherwise.
+- A *primitive* has K flags ``0001`` and byte 0 equal to K28.5 (``8'hBC``). Byte 1 is its type. Bytes 2 and 3 are its parameter, zero unless the type says otherwise. Parameter bytes that the type does not use are not checked, and a delivered primitive carries them as received.
 - Every other combination is an *invalid dword*. It is counted, is not written to the buffer and has no other effect.
 
 .. list-table:: Primitive types
@@ -89,7 +89,7 @@ Content dwords are scrambled on the link. The scrambler is a 16-bit LFSR ``s`` w
 
 The CRC is CRC-32 with polynomial ``32'h04C11DB7``, set to ``32'hFFFFFFFF`` at the start delimiter, fed one descrambled content dword at a time, bit 31 first, without reflection. The CRC dword of a good frame equals the bitwise complement of the CRC over the content before it. A frame with another CRC dword has a CRC error. It is still delivered, and the error is counted.
 
-A data dword outside any frame is an *idle dword*. It is not scrambled. An EOF or EOAF outside a frame, or an SOF or SOAF inside one, is a delimiter error. It is counted, and the delimiter is delivered as received. An SOF or SOAF inside a frame ends the open frame without a CRC check and starts a new one.
+A data dword outside any frame is an *idle dword*. It is not scrambled. An EOF or EOAF outside a frame, or an SOF or SOAF inside one, is a delimiter error. It is counted, and the delimiter is delivered as received. An SOF or SOAF inside a frame ends the open frame without a CRC check and starts a new one. The CRC is checked at whichever of EOF and EOAF ends a frame. Error counter 10 counts SOF to EOF only, and an address frame that any delimiter but its own EOAF ends is an address frame error.
 
 Address frames
 ~~~~~~~~~~~~~~
@@ -178,7 +178,7 @@ Credit
 
 The block counts the credit that the router has given each phy, up by one in each cycle with ``rtr_rx_credit`` high and down by one in each cycle with ``rtr_rx_valid`` high. It drives ``rtr_rx_valid`` only while the count is above zero. The router must never have more than 16 credits outstanding. A credit pulse counts from the cycle after it is seen at the pin. The count is cleared only by the core reset. A phy stop leaves it as it is, and credit returned during a stop is kept.
 
-The router returns each credit within two cycles of the dword at its pins unless it withholds credit. It may withhold credit from a phy (return none) for at most 200 core cycles at a time. While ``rtr_rx_backlog`` is high it may withhold credit for at most 200 cycles in total, counted from the start of the pause that raised the backlog, until ``rtr_rx_backlog`` falls. Within these rules the buffer never overflows. Past them, the buffer can fill. It then drops dwords, counts them as overflow and breaks the connection.
+The router returns each credit within two cycles of the dword at its pins unless it withholds credit. Outside a pause the router keeps at least four credits outstanding. It may withhold credit from a phy (return none) for at most 200 core cycles at a time. While ``rtr_rx_backlog`` is high it may withhold credit for at most 200 cycles in total, counted from the start of the pause that raised the backlog, until ``rtr_rx_backlog`` falls. Within these rules the buffer never overflows. Past them, the buffer can fill. It then drops dwords, counts them as overflow and breaks the connection.
 
 Events
 ~~~~~~
@@ -378,6 +378,7 @@ PHY receive contract
 - ``phy_rx_lock`` falls while the recovered clock still runs cleanly for at least four cycles, and then stays low for at least four cycles.
 - While lock is low the clock may stop at any phase and may glitch.
 - Lock rises only on a clean clock, which then runs cleanly until lock falls again.
+- The stream holds an ALIGN or NOTIFY in every 2,048 dwords.
 - A clean cycle of the recovered clock is high for at least 48.5% and low for at least 48.5% of its period at the pin (3.233 ns at 6 Gb/s). The gate, the tree and the derates take up to 3.1 points from a phase at the slow corner, and the remainder keeps the 45% below.
 
 .. list-table:: Resets
@@ -418,7 +419,7 @@ The restart needs lock high and the RUN bit set. The gate opens on a low phase o
 
 Delivery across a stop: dwords still in the buffer or the receive pipeline when the stop is seen are lost. The dword delivered in the first cycle in which the core side holds its read side (step 2), the last before its deliveries end while credit is given in every cycle, reaches the router, but the phy takes no action on it and counts nothing for it (a CLOSE there is neither answered nor counted). No dword received before a stop is delivered after it. Every dword that a phy receives while running, from its first after the restart, is delivered exactly once (idle dwords aside). A stop never disturbs another phy, its deliveries or its connection.
 
-``phy_enable`` rises when the RUN bit is set. It falls only after a cleared RUN bit has stopped the phy (step 4 done). The gated clock never has a high or low pulse shorter than 45% of the recovered clock's period, as long as the PHY keeps its contract. A PHY that breaks the contract gets no guarantee for its own phy's data and pulse widths, but the other phys and the core are undisturbed, and the phy recovers at its next restart.
+``phy_enable`` rises when a set RUN bit reaches the phy, and falls only after a cleared RUN bit has stopped the phy (step 4 done). A write to SETPOINT, RUN or RATE reaches every phy within 75 core cycles of its end (*Control ring*, Control message delay). Until then the phy acts on the old value, so a disable whose stop has completed may still drop ``phy_enable`` once before the new RUN raises it. The gated clock never has a high or low pulse shorter than 45% of the recovered clock's period, as long as the PHY keeps its contract. A PHY that breaks the contract gets no guarantee for its own phy's data and pulse widths, but the other phys and the core are undisturbed, and the phy recovers at its next restart.
 
 AHB-Lite registers
 ------------------
@@ -447,17 +448,17 @@ AHB-Lite registers
      - SETPOINT
      - RW
      - 4
-     - bits 3:0, the buffer set point in dwords, 2 to 12; a write of another value stores the nearest of 2 and 12
+     - bits 3:0, the buffer set point in dwords, 2 to 12; a written word outside 2 to 12 stores the nearest of them
    * - ``12'h010``
      - RUN
      - RW
      - 0
-     - bit n runs phy n
+     - bit n runs phy n; bits 31:16 read 0
    * - ``12'h014``
      - RATE
      - RW
      - 0
-     - bit n set for a phy at 3 Gb/s; change only while the phy's RUN bit is 0
+     - bit n set for a phy at 3 Gb/s; change only while the phy's RUN bit is 0; bits 31:16 read 0
    * - ``12'h018``
      - RESTART
      - W1
@@ -467,17 +468,17 @@ AHB-Lite registers
      - PHY_STATE
      - RO
      - 0
-     - bit n: phy n running; bit 16+n: phy n's lock, as synchronized
+     - bit n: phy n running; bit 16+n: phy n's lock, as synchronized, at most 79 core cycles late (*Control ring*, Status delay)
    * - ``12'h020``
      - IRQ_STATUS
      - W1C
      - 0
-     - bit n set when phy n stops
+     - bit n set when phy n stops; bits 31:16 read 0
    * - ``12'h024``
      - IRQ_ENABLE
      - RW
      - 0
-     -
+     - bits 31:16 read 0
    * - ``12'h040`` + 4n
      - STOP_COUNT n
      - RW
@@ -504,13 +505,13 @@ AHB-Lite registers
    * - 1
      - invalid dwords
    * - 2
-     - dwords dropped because the buffer was full
+     - dwords that the write side dropped because the buffer was full; the rest of a frame whose start delimiter was dropped may then be removed as idle dwords, uncounted
    * - 3
      - events dropped because the event queue was full
    * - 4
      - address frame errors
    * - 5
-     - OPEN requests made
+     - OPEN requests sent from the phy to the arbiter; one that a BREAK or STOP replaces in the phy is not counted
    * - 6
      - OPEN_REJECTs sent
    * - 7
@@ -524,7 +525,7 @@ AHB-Lite registers
    * - 11
      - stops on lock loss
    * - 12
-     - forced stops
+     - forced stops; one on lock loss is counted in 11 as well
    * - 13
      - CLOSEs delivered
    * - 14

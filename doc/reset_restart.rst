@@ -368,12 +368,13 @@ stopped has no effect.
    * - ``rtr_tx_*``, ``rtr_tx_credit``
      - the transmit queue keeps running and returning credit
    * - ``phy_tx_*``
-     - idle dwords and ALIGNs, no BREAK because the link is down
+     - as while running, but no BREAK, because the link is down
    * - ``phy_enable``
      - high, low only after a disable
    * - PHY_STATE, STOP_COUNT, IRQ_STATUS, error counters 11 and 12
-     - running bit cleared, count and interrupt bit set on the stop, lock
-       loss or forced stop counted
+     - running bit cleared, count and interrupt bit set on the stop, a stop
+       on lock loss counted in 11, a forced stop in 12 and, on lock loss, in
+       11 as well
 
 Contract breaches
 ~~~~~~~~~~~~~~~~~
