@@ -9,6 +9,10 @@ module praia_regs_tb;
   localparam logic [11:0] ADDR_STOP_COUNT = 12'h040;
   localparam logic [31:0] ID_VALUE = 32'h5052_4C4C;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [11:0] ADDR_RESET_PROBE = ADDR_STOP_COUNT + 12'h0C;
+  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_READY_WAIT_CYCLES = 16;
+  localparam real RESET_LEADS_NS [2] = '{0.3, 4.7};
 
   real core_period_ns = 6.666;
   int failures = 0;
@@ -240,6 +244,58 @@ module praia_regs_tb;
     return pass ? ~value : value;
   endfunction
 
+  // A core reset falls lead_ns before the end of data phase cycle `cycle` of a
+  // core-register access, and is held for CORE_RESET_CYCLES core cycles.
+  task automatic core_reset_in_access(bit write, int cycle, real lead_ns, logic [31:0] stored,
+                                      output response_t response);
+    fork
+      ahb_transfer(write, ADDR_RESET_PROBE, 3'd2, ~stored, '0, response);
+      begin
+        repeat (cycle + 2)
+          @(posedge hclk);
+        #(HCLK_PERIOD_NS - lead_ns);
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES)
+          @(posedge core_clk);
+        #1;
+        core_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic core_reset_accesses();
+    response_t response;
+    int length [2];
+    logic [31:0] stored;
+
+    for (int write = 0; write < 2; write++) begin
+      reg_write(ADDR_RESET_PROBE, 32'h0F1E_2D3C);
+      ahb_transfer(write[0], ADDR_RESET_PROBE, 3'd2, 32'h0F1E_2D3C, '0, response);
+      length[write] = response.cycles;
+    end
+
+    for (int write = 0; write < 2; write++) begin
+      for (int cycle = 0; cycle < length[write]; cycle++) begin
+        foreach (RESET_LEADS_NS[lead]) begin
+          stored = {8'(cycle), 8'(lead), 16'hA55A ^ 16'(write)};
+          reg_write(ADDR_RESET_PROBE, stored);
+          core_reset_in_access(write[0], cycle, RESET_LEADS_NS[lead], stored, response);
+          if (!response.error && !write && response.rdata !== stored)
+            fail($sformatf("read with a core reset in cycle %0d (%.1f ns before its end) returned %08h, held %08h",
+                           cycle, RESET_LEADS_NS[lead], response.rdata, stored));
+
+          // the next access is served while the core is still in reset or just out of it
+          reg_expect(ADDR_VERSION, VERSION_VALUE);
+          repeat (CORE_READY_WAIT_CYCLES)
+            @(posedge hclk);
+          reg_expect(ADDR_RESET_PROBE, 32'h0);
+          reg_write(ADDR_RESET_PROBE, ~stored);
+          reg_expect(ADDR_RESET_PROBE, ~stored);
+        end
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     #100us;
@@ -285,6 +341,9 @@ module praia_regs_tb;
     bad_read_holds(ADDR_ID, 3'd3, stop_value(5, 1));
     bad_read_holds(ADDR_VERSION + 12'h1, 3'd0, stop_value(5, 1));
     reg_expect(ADDR_VERSION, VERSION_VALUE);
+
+    // core reset in every cycle of a core-register read and write
+    core_reset_accesses();
 
     $display("run regs: %0.1f us simulated, %0d failures", $realtime / 1000.0, failures);
     if (failures == 0)
