@@ -204,3 +204,20 @@ liberty_vs_flat: $(FLAT_SPEF)
 	echo "liberty_vs_flat: exit $$status"; exit $$status
 
 .PHONY: liberty_vs_flat
+
+# asynchronous reset edges that reach logic of another clock domain, on the level's RTL; each reset port belongs to
+# the clock whose synchronizers release it
+RESET_DOMAINS ?= core_rst_n=core_clk hresetn=hclk
+RESET_LIBERTY ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                 $(wildcard $(SRAM_DIR)/lib/RM_IHPSG13_*P_256x32_c2_bm_bist_typ_1p20V_25C.lib)
+
+RESET_REPORT = $(CHECKS_DIR)/reset_data_paths_$(LEVEL).txt
+
+reset_data_paths:
+	@mkdir -p $(CHECKS_DIR)
+	@status=0; python3 $(REPO_DIR)/scripts/reset_data_paths.py $(DESIGN_FILE) --work $(CHECKS_DIR)/reset_data_paths \
+	    $(foreach lib,$(RESET_LIBERTY),--liberty $(lib)) $(foreach reset,$(RESET_DOMAINS),--reset $(reset)) \
+	    > $(RESET_REPORT) 2>&1 || status=$$?; \
+	cat $(RESET_REPORT); exit $$status
+
+.PHONY: reset_data_paths
