@@ -398,7 +398,7 @@ PHY receive contract
 
 Both external resets assert asynchronously and release synchronously in their own domains. ``core_rst_n`` is released through the block's own reset synchronizers. ``hresetn`` must be released on an hclk edge by the bus, as AHB-Lite's HRESETn is, and a transfer may start in the first cycle after it rises.
 
-- A ``core_rst_n`` alone ends every connection without requests, stops every phy, clears the credit counts on both router links, and returns every register to its reset value. The router must reset its state of these links with it. While the core domain is in reset, and for up to 8 hclk cycles after ``core_rst_n`` rises, an AHB access to a register other than ID and VERSION gets an ERROR response. The error counters are cleared by a sweep of 256 core cycles after the core reset ends, and an access to a counter during the sweep is held with wait states until it is done. The receive and transmit links start again when the block gives its initial transmit credits. The router gives no receive credit before it has seen the first of them.
+- A ``core_rst_n`` alone ends every connection without requests, stops every phy, clears the credit counts on both router links, and returns every register to its reset value. The router must reset its state of these links with it. While the core domain is in reset, and for up to 8 hclk cycles after ``core_rst_n`` rises, an AHB access to a register other than ID and VERSION gets an ERROR response. An access in progress when ``core_rst_n`` falls ends with ERROR, or with OKAY and the register's data if the core side has already answered it. The error counters are cleared by a sweep of 256 core cycles after the core reset ends, and an access to a counter during the sweep is held with wait states until it is done. The receive and transmit links start again when the block gives its initial transmit credits. The router gives no receive credit before it has seen the first of them.
 - A ``hresetn`` alone abandons the AHB transfer in progress. A register write already handed to the core side may or may not take effect. The core side is not disturbed, and the next transfer is served correctly, with wait states if the core side is still finishing the abandoned one.
 - A phy's receive domain is reset only by a stop. It never disturbs the other phys or the core.
 

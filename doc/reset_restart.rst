@@ -91,13 +91,16 @@ the control ring tolerates (*Control ring*, section Start after reset).
        and receive-domain resets
    * - ``u_ahb_regs.u_alive_sync``
      - west end, on hclk
-     - the hclk side's view of the core domain, which refuses core-register
-       accesses until the core is out of reset
+     - the hclk side's view of the core domain, taken through a second hclk
+       synchronizer that no reset clears, which refuses core-register accesses
+       until the core is out of reset
 
 A core reset clears every core register, the credit counts of both router
 links, every phy's stop and restart state, and the raw-clock and receive
 domains of all phys. The 1P error memory is not reset. It is cleared by a
-sweep after release. The receive domain's clock is gated off during the core
+sweep after release. The register that holds read data for the hclk side is
+not reset either, so that a core reset cannot change it while the hclk side
+takes it. The receive domain's clock is gated off during the core
 reset, so after release the core side holds the receive-domain reset request
 low until the raw side first asks to restart. The domain is thus reset even
 when its clock never ran.

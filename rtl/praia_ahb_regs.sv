@@ -29,7 +29,7 @@ module praia_ahb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5052_4C4C;
   localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
-  localparam int READY_DELAY = 5;
+  localparam int READY_DELAY = 3;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
@@ -55,6 +55,7 @@ module praia_ahb_regs (
   logic busy_core;
   logic ack_h;
   logic busy_h;
+  logic core_released_h;
   logic core_alive_h;
   logic [2:0] ready_count;
   logic core_ready_h;
@@ -84,6 +85,15 @@ module praia_ahb_regs (
     .clk(hclk),
     .rst_n(core_pin_rst_n),
     .data_in(1'b1),
+    .data_out(core_released_h)
+  );
+
+  // The raw pin clears u_alive_sync at any point of an hclk cycle, so its
+  // output feeds only a second synchronizer, which no reset clears.
+  praia_sync u_alive_hold_sync (
+    .clk(hclk),
+    .rst_n(1'b1),
+    .data_in(core_released_h),
     .data_out(core_alive_h)
   );
 
@@ -102,8 +112,7 @@ module praia_ahb_regs (
   );
 
   // Cleared through the synchronized core reset only, so that an hclk reset
-  // alone does not refuse accesses. The raw reset pin reaches nothing here but
-  // the synchronizer.
+  // alone does not refuse accesses.
   always_ff @(posedge hclk) begin
     if (!core_alive_h) begin
       ready_count <= '0;
@@ -261,7 +270,7 @@ module praia_ahb_regs (
   praia_clock_gate u_rdata_gate (
     .clk(core_clk),
     .enable(reg_done),
-    .test_enable(scan_en | !core_rst_n),
+    .test_enable(scan_en),
     .gated_clk(rdata_clk)
   );
 
@@ -277,12 +286,10 @@ module praia_ahb_regs (
     end
   end
 
-  always_ff @(posedge rdata_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      rdata_core <= '0;
-    end else begin
-      rdata_core <= reg_rdata;
-    end
+  // never reset, so that a core reset cannot change the data while the hclk
+  // side takes it on an acknowledge it has already seen
+  always_ff @(posedge rdata_clk) begin
+    rdata_core <= reg_rdata;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
