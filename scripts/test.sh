@@ -44,9 +44,11 @@ quad_bench() { function_run quad_bench signoff/praia_quad.toml lock,design,bench
 quad_coverage() { function_run quad_coverage signoff/praia_quad.toml coverage; }
 quad_mutants() { function_run quad_mutants signoff/praia_quad.toml mutants; }
 
-# partition through placement, its floorplan, equivalence, scan shift and early run
+# the partition's reset paths into logic, the partition through placement, its floorplan, equivalence, scan shift
+# and early run
 quad_flow() {
     local netlist=build/praia_quad/6_detail_place.odb
+    step quad_flow quad_reset_paths make -f tools/checks.mk reset_data_paths LEVEL=praia_quad
     step quad_flow quad_place make -f flow/flow.mk LEVEL=praia_quad place || return
     step quad_flow quad_floorplan make -f flow/flow.mk LEVEL=praia_quad check_floorplan
     step quad_flow quad_equiv make -f tools/equiv.mk LEVEL=praia_quad NETLIST=$netlist SCAN=1 equiv
@@ -54,19 +56,20 @@ quad_flow() {
     step quad_flow quad_early signoff run signoff/praia_quad.toml --early build/praia_quad/6_detail_place.def --out "$out/quad_flow/early"
 }
 
-# the tile's reset checks, functional and in test mode, synthesis and early run
+# the tile's reset checks, functional and in test mode, its reset paths into logic, synthesis and early run
 ll_flow() {
     step ll_flow ll_xprop make -f tools/checks.mk xprop LEVEL=praia_ll
     step ll_flow ll_reset_test_mode make -f tools/checks.mk reset_test_mode LEVEL=praia_ll
     step ll_flow ll_xprop_test_mode make -f tools/checks.mk xprop_test_mode LEVEL=praia_ll
+    step ll_flow ll_reset_paths make -f tools/checks.mk reset_data_paths LEVEL=praia_ll
     step ll_flow ll_synth make -f flow/flow.mk LEVEL=praia_ll synth
     step ll_flow ll_early signoff run signoff/praia_ll.toml --early build/praia_ll/synth/praia_ll.v --out "$out/ll_flow/early"
 }
 
 all_groups=(ll_mutants quad_mutants ll_bench ll_coverage quad_bench quad_coverage quad_flow ll_flow)
 groups=(${TEST_GROUPS:-${all_groups[@]}})
-expected_quad_flow="quad_place quad_floorplan quad_equiv quad_scan_shift quad_early"
-expected_ll_flow="ll_xprop ll_reset_test_mode ll_xprop_test_mode ll_synth ll_early"
+expected_quad_flow="quad_reset_paths quad_place quad_floorplan quad_equiv quad_scan_shift quad_early"
+expected_ll_flow="ll_xprop ll_reset_test_mode ll_xprop_test_mode ll_reset_paths ll_synth ll_early"
 for group in "${groups[@]}"; do
     if [ -z "${default_threads[$group]:-}" ]; then
         echo "unknown group $group"
