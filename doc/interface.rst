@@ -178,7 +178,7 @@ Credit
 
 The block counts the credit that the router has given each phy, up by one in each cycle with ``rtr_rx_credit`` high and down by one in each cycle with ``rtr_rx_valid`` high. It drives ``rtr_rx_valid`` only while the count is above zero. The router must never have more than 16 credits outstanding. A credit pulse counts from the cycle after it is seen at the pin. The count is cleared only by the core reset. A phy stop leaves it as it is, and credit returned during a stop is kept.
 
-The router returns each credit within two cycles of the dword at its pins unless it withholds credit. It may withhold credit from a phy (return none) for at most 200 core cycles at a time. While ``rtr_rx_backlog`` is high it may withhold credit for at most 200 cycles in total, counted from the start of the pause that raised the backlog, until ``rtr_rx_backlog`` falls. Within these rules the buffer never overflows. Past them, the buffer can fill. It then drops dwords, counts them as overflow and breaks the connection.
+The router returns each credit within two cycles of the dword at its pins unless it withholds credit. It may withhold credit from a phy (return none) for at most 200 core cycles at a time. While ``rtr_rx_backlog`` is high it may withhold credit for at most 200 cycles in total, counted from the start of the pause that raised the backlog, until ``rtr_rx_backlog`` falls. Within these rules the buffer never overflows. Past them, the buffer can fill. It then drops dwords, counts them as overflow and breaks the connection. A BREAK received while it is full still takes effect, unless seven earlier BREAKs still wait for room in it, and is then dropped and counted as an event that finds the event queue full.
 
 Events
 ~~~~~~

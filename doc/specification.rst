@@ -136,7 +136,11 @@ event. When the connection logic takes the BREAK from the event FIFO, the
 read side discards the dwords ahead of the mark and the mark itself, without
 spending credit. No dword received before a BREAK is therefore delivered
 after the BREAK has been acted on, and an address frame that the BREAK
-overtook never becomes a request.
+overtook never becomes a request. A mark that finds the memory full is
+written to the first row that frees, ahead of any later dword, and the dwords
+received meanwhile are dropped as overflow. Up to seven marks can wait so, and
+a BREAK that finds the memory full with seven waiting is dropped with its event
+and counted as an event overflow.
 
 The write pointer is a 9-bit Gray counter. Its ninth bit tells a full buffer
 from an empty one. It is synchronized into the core domain by two flops. The

@@ -38,6 +38,12 @@ module praia_elastic_buffer
   logic [8:0] read_gray_rx;
   logic [8:0] read_pointer_rx;
   logic full;
+  logic [2:0] marks_owed;
+  logic mark_owed;
+  logic break_accept;
+  logic store_mark;
+  logic store_dword;
+  logic [31:0] store_data;
   logic write_accept;
   logic overflow;
   // verilator lint_off MULTIDRIVEN
@@ -81,13 +87,31 @@ module praia_elastic_buffer
   logic [1:0] event_head;
 
   // buffer write
-  // A BREAK goes into the event queue and, as its mark, into the buffer. If
-  // either is full, both are dropped, so that every BREAK taken on the core
-  // side has a mark to discard up to.
+  // A BREAK goes into the event queue and, as its mark, into the buffer, so
+  // that every BREAK taken on the core side has a mark to discard up to. A
+  // mark that finds the buffer full is owed, and the next free row takes it
+  // ahead of any later dword, which is dropped meanwhile. The BREAK itself
+  // still goes out at once, since its discard is what frees the buffer.
   assign full = (write_pointer[8] != read_pointer_rx[8]) && (write_pointer[7:0] == read_pointer_rx[7:0]);
   assign break_event = event_valid && event_code == EVENT_CODE_BREAK;
-  assign write_accept = write_valid & ~full & ~(write_mark & event_full);
-  assign overflow = write_valid & full;
+  assign mark_owed = marks_owed != 3'd0;
+  assign break_accept = break_event & event_accept;
+  assign store_mark = ~full & (mark_owed | break_accept);
+  assign store_dword = write_valid & ~write_mark & ~full & ~mark_owed;
+  assign write_accept = store_mark | store_dword;
+  // an owed mark also reads as in frame, so that no dword behind it is dropped as idle
+  assign store_data = write_data | ({32{mark_owed}} & ((32'd1 << FLAG_BREAK_MARK) | (32'd1 << FLAG_IN_FRAME)));
+  assign overflow = write_valid & ~write_mark & ~store_dword;
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      marks_owed <= '0;
+    end else if (break_accept & ~store_mark) begin
+      marks_owed <= marks_owed + 3'd1;
+    end else if (store_mark & ~break_accept) begin
+      marks_owed <= marks_owed - 3'd1;
+    end
+  end
 
   praia_clock_gate u_write_clock_gate (
     .clk        (rx_clk),
@@ -121,7 +145,7 @@ module praia_elastic_buffer
     always_ff @(posedge flag_group_clk[group]) begin
       for (int row = 0; row < 16; row++) begin
         if (write_pointer[3:0] == 4'(row)) begin
-          primitive_flag[16 * group + row] <= write_k;
+          primitive_flag[16 * group + row] <= write_k | mark_owed;
         end
       end
     end
@@ -131,7 +155,7 @@ module praia_elastic_buffer
     .write_clk    (rx_clk),
     .write_enable (write_accept),
     .write_address(write_pointer[7:0]),
-    .write_data   (write_data),
+    .write_data   (store_data),
     .read_clk     (core_clk),
     .read_enable  (read_enable),
     .read_address (read_address),
@@ -167,8 +191,9 @@ module praia_elastic_buffer
 
   // event queue write
   assign event_full = (event_write_pointer[3] != event_read_pointer_rx[3]) && (event_write_pointer[2:0] == event_read_pointer_rx[2:0]);
-  assign event_accept = event_valid & ~event_full & ~(break_event & full);
-  assign event_drop = event_valid & event_full;
+  // a BREAK that finds the buffer full with seven marks owed is dropped as if the queue were full
+  assign event_accept = event_valid & ~event_full & ~(break_event & full & (&marks_owed));
+  assign event_drop = event_valid & ~event_accept;
 
   praia_clock_gate u_event_write_clock_gate (
     .clk        (rx_clk),

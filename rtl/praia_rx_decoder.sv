@@ -240,7 +240,7 @@ module praia_rx_decoder
 
   // write register
   // A BREAK is also written to the buffer as a mark, in the same edge as its
-  // event, so that the buffer can take both or neither.
+  // event, so that the mark lands behind every dword received before it.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       write_valid <= 1'b0;
