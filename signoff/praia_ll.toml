@@ -32,6 +32,12 @@ top = "praia_review_tb"
 files = ["tests/review/praia_review_tb.sv"]
 plusargs = ["+test=bound", "+test=nak", "+test=nak_last", "+test=repeats"]
 
+# a BREAK received while the receive buffer is full, alone and in bursts
+[[extra_bench]]
+top = "praia_break_full_tb"
+files = ["tests/break_full/praia_break_full_tb.sv"]
+plusargs = ["+test=full", "+test=repeat", "+test=flood"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
