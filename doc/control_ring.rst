@@ -59,8 +59,8 @@ The top gives the slots owners 0, 1, 2, 3, 0, ... in turn, empty or not, and not
      - the slot is rewritten in place as READ_DATA
    * - 5
      - RESPONSE
-     - bit 0 accept, bits 7:4 reason
-     - one-cycle ``rsp_valid`` to the phy
+     - bit 0 accept, bit 1 sequence bit, bit 2 stale, bits 7:4 reason
+     - one-cycle ``rsp_valid`` to the phy, none when stale
 
 .. list-table:: Westbound kinds
    :header-rows: 1
@@ -85,7 +85,7 @@ The top gives the slots owners 0, 1, 2, 3, 0, ... in turn, empty or not, and not
      - destination SAS address bits 31:0
    * - 13
      - REQUEST
-     - bits 29:28 request kind (0 OPEN, 1 BREAK, 2 STOP), bits 27:24 protocol, bits 23:20 rate, bits 15:0 tag
+     - bits 29:28 request kind (0 OPEN, 1 BREAK, 2 STOP), bits 27:24 protocol, bits 23:20 rate, bit 16 sequence bit (OPEN only), bits 15:0 tag
 
 Eastbound rules
 ---------------
@@ -113,6 +113,8 @@ OPEN requests at the top
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ADDR_HIGH and ADDR_LOW write the address of the phy's table entry. Only REQUEST commits a request. An OPEN entry and a BREAK or STOP entry are kept per phy. A BREAK or STOP clears an OPEN of the same phy that has not been given, and is given before any later OPEN of that phy. If a second BREAK or STOP of a phy arrives before the first has been given, the two are given as one request of the later kind. A request waits at most 15 cycles on the bus, against at least one stop sequence between two stops, so this does not happen in operation.
+
+A phy toggles its sequence bit for each OPEN that it passes to the ring, and the REQUEST word carries the new bit. The top marks a phy from the cycle that puts its OPEN on the bus until its next REQUEST word arrives. An OPEN whose BREAK or STOP arrives before the OPEN reaches the bus leaves the phy unmarked. A response at the pins for an unmarked phy is sent as stale, and every response carries the sequence bit of the phy's last OPEN at the top. The partition drops a stale response. The phy takes a response only in REQUEST once its OPEN has left it, and only with its own sequence bit. The bit rejects an answer that left the top just before the phy's BREAK or STOP request arrived and reaches the phy after its next OPEN has left it, as when read data delays that request in the ring.
 
 Start after reset
 -----------------

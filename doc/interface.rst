@@ -275,14 +275,14 @@ Each phy has a connection state machine that answers OPEN address frames receive
      - 3
      - CLOSE delivered: send CLOSE, go to IDLE
 
-In every state, a BREAK received or a phy stop, and in every state other than IDLE a buffer overflow, ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. A buffer overflow in IDLE is counted and has no other effect. A good OPEN address frame delivered while a BREAK or STOP request of the same phy still waits for the OPEN bus is not acted on, and is counted as an address frame error. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
+In every state, a BREAK received or a phy stop, and in every state other than IDLE a buffer overflow, ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. A buffer overflow in IDLE is counted and has no other effect. A good OPEN address frame delivered while the phy's own BREAK or STOP request is still in the phy, not yet passed to the control ring, is not acted on, and is counted as an address frame error. One delivered after that request has left the phy is requested as usual, even while the BREAK or STOP request still waits for the OPEN bus, and the phy acts only on the router's answer to this new OPEN. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
 
 During a connection whose rate is 3 Gb/s on a phy at 6 Gb/s, the transmit path inserts rate-matching ALIGNs.
 
 OPEN bus
 ~~~~~~~~
 
-Requests of all phys go to the router over one bus at the west end. The block holds at most one request a phy, and gives one request a cycle at most, taking the phys with a request in round-robin order after the last one given. Two phys whose requests reach the arbiter in the same cycle are therefore both given, in that order. A BREAK or STOP request replaces an OPEN request of the same phy that has not yet been given. An OPEN of a phy in partition q is given at most 169 + q core cycles after its EOAF is on the router pins, with every phy requesting and status and error traffic at their worst, and up to 4 x ceil(3r/2) cycles later for r PHY_STATUS reads in flight meanwhile. The bound is derived in *Control ring*, section OPEN request delay.
+Requests of all phys go to the router over one bus at the west end. The arbiter at the top keeps at most one OPEN and one BREAK or STOP request a phy, and gives one request a cycle at most, taking the phys with a request in round-robin order after the last one given. Two phys whose requests reach the arbiter in the same cycle are therefore both given, in that order. A BREAK or STOP request replaces an OPEN request of the same phy that has not yet been given, and is given before any later OPEN of that phy. An OPEN of a phy in partition q is given at most 169 + q core cycles after its EOAF is on the router pins, with every phy requesting and status and error traffic at their worst, and up to 4 x ceil(3r/2) cycles later for r PHY_STATUS reads in flight meanwhile. The bound is derived in *Control ring*, section OPEN request delay.
 
 .. list-table:: OPEN bus
    :header-rows: 1
@@ -336,7 +336,7 @@ Requests of all phys go to the router over one bus at the west end. The block ho
      - in
      - reject reason, sent as byte 2 of OPEN_REJECT
 
-The router answers each OPEN request once, in any order, at most one response a cycle. After a BREAK or STOP request of that phy it may leave an earlier OPEN unanswered. BREAK and STOP requests get no response. A response takes effect in the cycle it reaches the phy, and it clears the phy's pending transmit RRDY events, so that no RRDY of an ended connection follows an OPEN_ACCEPT.
+The router answers each OPEN request once, in any order, at most one response a cycle. After a BREAK or STOP request of that phy it may leave an earlier OPEN unanswered, and it answers that OPEN, if at all, before the cycle in which the phy's next OPEN request is given. BREAK and STOP requests get no response. An answer to an OPEN that the phy has already left through a BREAK or a stop has no effect, whether the router gives it before, with or after the BREAK or STOP request. Any other response takes effect in the cycle it reaches the phy, and it clears the phy's pending transmit RRDY events, so that no RRDY of an ended connection follows an OPEN_ACCEPT.
 
 The router keeps these rules, which the link model checks the protocol against:
 

@@ -15,9 +15,11 @@ module praia_conn_fsm
   input  logic       rsp_valid,
   input  logic       rsp_accept,
   input  logic [3:0] rsp_reason,
+  input  logic       rsp_sequence,
   input  logic       req_ready,
   output logic       req_valid,
   output logic [1:0] req_kind,
+  output logic       req_sequence,
   output logic       fields_frozen,
   output logic       send_valid,
   output logic [7:0] send_type,
@@ -34,6 +36,7 @@ module praia_conn_fsm
 
   logic [1:0] state;
   logic open_outstanding;
+  logic open_sequence;
   logic request_taken;
   logic stop_waiting;
   logic response_taken;
@@ -45,9 +48,13 @@ module praia_conn_fsm
 
   // A BREAK is answered in IDLE too, where the called phy of a connection
   // sits. An overflow is not, because it pulses for every dword dropped.
+  // Each OPEN that leaves the phy toggles its sequence bit, and a response
+  // counts only with the bit of the outstanding OPEN, because an answer to the
+  // OPEN before a BREAK or STOP may still be on the ring.
   assign request_taken = req_valid & req_ready;
   assign stop_waiting = req_valid & ~req_ready & (req_kind != REQ_OPEN);
-  assign response_taken = rsp_valid & (state == CONN_REQUEST) & open_outstanding;
+  assign req_sequence = ~open_sequence;
+  assign response_taken = rsp_valid & (rsp_sequence == open_sequence) & (state == CONN_REQUEST) & open_outstanding;
   assign connection_broken = break_received | ((state != CONN_IDLE) & overflow);
   assign fields_frozen = req_valid & (req_kind == REQ_OPEN);
   assign clear_rrdy = response_taken | phy_stop;
@@ -100,6 +107,7 @@ module praia_conn_fsm
       req_valid <= 1'b0;
       req_kind <= REQ_OPEN;
       open_outstanding <= 1'b0;
+      open_sequence <= 1'b0;
       sts_conn_3g <= 1'b0;
       send_valid <= 1'b0;
       err_address_frame <= 1'b0;
@@ -117,6 +125,7 @@ module praia_conn_fsm
         req_valid <= 1'b0;
         if (req_kind == REQ_OPEN) begin
           open_outstanding <= 1'b1;
+          open_sequence <= req_sequence;
         end
       end
 

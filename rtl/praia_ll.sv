@@ -206,6 +206,8 @@ module praia_ll
   logic [3:0] rsp_phy;
   logic rsp_accept;
   logic [3:0] rsp_reason;
+  logic rsp_stale;
+  logic rsp_sequence;
 
   praia_open_arbiter u_open_arbiter (
     .core_clk(core_tree),
@@ -229,7 +231,9 @@ module praia_ll
     .rsp_valid(rsp_valid),
     .rsp_phy(rsp_phy),
     .rsp_accept(rsp_accept),
-    .rsp_reason(rsp_reason)
+    .rsp_reason(rsp_reason),
+    .rsp_stale(rsp_stale),
+    .rsp_sequence(rsp_sequence)
   );
 
   // control ring: east[q] enters partition q, west[q] leaves it
@@ -245,6 +249,8 @@ module praia_ll
     .rsp_phy(rsp_phy),
     .rsp_accept(rsp_accept),
     .rsp_reason(rsp_reason),
+    .rsp_stale(rsp_stale),
+    .rsp_sequence(rsp_sequence),
     .msg_valid(msg_valid),
     .msg_kind(msg_kind),
     .msg_phy(msg_phy),

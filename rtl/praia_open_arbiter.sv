@@ -26,13 +26,16 @@ module praia_open_arbiter
   output logic rsp_valid,
   output logic [3:0] rsp_phy,
   output logic rsp_accept,
-  output logic [3:0] rsp_reason
+  output logic [3:0] rsp_reason,
+  output logic rsp_stale,
+  output logic rsp_sequence
 );
 
   logic [63:0] addr [16];
   logic [3:0] rate [16];
   logic [3:0] proto [16];
   logic [15:0] tag [16];
+  logic [15:0] open_sequence;
   logic [1:0] stop_kind [16];
   logic [15:0] open_pending;
   logic [15:0] stop_pending;
@@ -102,10 +105,12 @@ module praia_open_arbiter
         proto[n] <= '0;
         rate[n] <= '0;
         tag[n] <= '0;
+        open_sequence[n] <= 1'b0;
       end else begin
         proto[n] <= word_data[27:24];
         rate[n] <= word_data[23:20];
         tag[n] <= word_data[15:0];
+        open_sequence[n] <= word_data[16];
       end
     end
   end
@@ -243,6 +248,23 @@ module praia_open_arbiter
     end
   end
 
+  // open_given: the phy's latest request is an OPEN that is or was on the bus.
+  // It is set in the cycle that puts the OPEN on the pins, unless a BREAK or
+  // STOP of the phy arrived after the grant, and cleared when the phy's next
+  // request arrives. An answer for a phy without it is sent as stale.
+  logic [15:0] open_given;
+  logic [15:0] new_request;
+
+  assign new_request = new_open | new_stop;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_given <= '0;
+    end else begin
+      open_given <= (open_given | (grant_open & ~stop_pending)) & ~new_request;
+    end
+  end
+
   // response pins
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -250,11 +272,15 @@ module praia_open_arbiter
       rsp_phy <= '0;
       rsp_accept <= 1'b0;
       rsp_reason <= '0;
+      rsp_stale <= 1'b0;
+      rsp_sequence <= 1'b0;
     end else begin
       rsp_valid <= opn_rsp_valid;
       rsp_phy <= opn_rsp_phy;
       rsp_accept <= opn_rsp_accept;
       rsp_reason <= opn_rsp_reason;
+      rsp_stale <= !open_given[opn_rsp_phy];
+      rsp_sequence <= open_sequence[opn_rsp_phy];
     end
   end
 

@@ -65,12 +65,14 @@ module praia_quad
   logic [3:0] rsp_valid;
   logic [3:0] rsp_accept;
   logic [15:0] rsp_reason;
+  logic [3:0] rsp_sequence;
   logic [3:0] req_valid;
   logic [7:0] req_kind;
   logic [255:0] req_addr;
   logic [15:0] req_rate;
   logic [15:0] req_proto;
   logic [63:0] req_tag;
+  logic [3:0] req_sequence;
   logic [3:0] req_ready;
   logic [3:0] sts_running;
   logic [3:0] sts_lock;
@@ -114,12 +116,14 @@ module praia_quad
       .rsp_valid(rsp_valid[j]),
       .rsp_accept(rsp_accept[j]),
       .rsp_reason(rsp_reason[4*j +: 4]),
+      .rsp_sequence(rsp_sequence[j]),
       .req_valid(req_valid[j]),
       .req_kind(req_kind[2*j +: 2]),
       .req_addr(req_addr[64*j +: 64]),
       .req_rate(req_rate[4*j +: 4]),
       .req_proto(req_proto[4*j +: 4]),
       .req_tag(req_tag[16*j +: 16]),
+      .req_sequence(req_sequence[j]),
       .req_ready(req_ready[j]),
       .sts_running(sts_running[j]),
       .sts_lock(sts_lock[j]),
@@ -148,12 +152,14 @@ module praia_quad
     .rsp_valid(rsp_valid),
     .rsp_accept(rsp_accept),
     .rsp_reason(rsp_reason),
+    .rsp_sequence(rsp_sequence),
     .req_valid(req_valid),
     .req_kind(req_kind),
     .req_addr(req_addr),
     .req_rate(req_rate),
     .req_proto(req_proto),
     .req_tag(req_tag),
+    .req_sequence(req_sequence),
     .req_ready(req_ready),
     .sts_running(sts_running),
     .sts_lock(sts_lock),

@@ -11,6 +11,8 @@ module praia_ring_head
   input logic [3:0] rsp_phy,
   input logic rsp_accept,
   input logic [3:0] rsp_reason,
+  input logic rsp_stale,
+  input logic rsp_sequence,
 
   input logic msg_valid,
   input logic [3:0] msg_kind,
@@ -65,7 +67,7 @@ module praia_ring_head
         east_q.valid <= 1'b1;
         east_q.kind <= KIND_RESPONSE;
         east_q.phy <= rsp_phy;
-        east_q.data <= {24'd0, rsp_reason, 3'd0, rsp_accept};
+        east_q.data <= {24'd0, rsp_reason, 1'b0, rsp_stale, rsp_sequence, rsp_accept};
       end else if (msg_valid) begin
         east_q.valid <= 1'b1;
         east_q.kind <= msg_kind;

@@ -21,6 +21,7 @@ module praia_ring_node
   output logic [3:0] rsp_valid,
   output logic [3:0] rsp_accept,
   output logic [15:0] rsp_reason,
+  output logic [3:0] rsp_sequence,
 
   input logic [3:0] req_valid,
   input logic [7:0] req_kind,
@@ -28,6 +29,7 @@ module praia_ring_node
   input logic [15:0] req_rate,
   input logic [15:0] req_proto,
   input logic [63:0] req_tag,
+  input logic [3:0] req_sequence,
   output logic [3:0] req_ready,
 
   input logic [3:0] sts_running,
@@ -94,6 +96,7 @@ module praia_ring_node
       rsp_valid <= '0;
       rsp_accept <= '0;
       rsp_reason <= '0;
+      rsp_sequence <= '0;
     end else begin
       ctl_restart <= '0;
       rsp_valid <= '0;
@@ -117,9 +120,11 @@ module praia_ring_node
           KIND_RESTART: begin
             ctl_restart[east_slot] <= 1'b1;
           end
+          // stale responses are dropped
           KIND_RESPONSE: begin
-            rsp_valid[east_slot] <= 1'b1;
+            rsp_valid[east_slot] <= !east_in.data[2];
             rsp_accept[east_slot] <= east_in.data[0];
+            rsp_sequence[east_slot] <= east_in.data[1];
             for (int slot = 0; slot < 4; slot++) begin
               if (east_slot == 2'(slot)) begin
                 rsp_reason[4*slot +: 4] <= east_in.data[7:4];
@@ -212,8 +217,8 @@ module praia_ring_node
 
   always_comb begin
     request_kind_word = KIND_REQUEST;
-    request_data = {2'd0, request_kind_sel, req_proto[4*request_sel +: 4], req_rate[4*request_sel +: 4], 4'd0,
-                    req_tag[16*request_sel +: 16]};
+    request_data = {2'd0, request_kind_sel, req_proto[4*request_sel +: 4], req_rate[4*request_sel +: 4], 3'd0,
+                    req_sequence[request_sel], req_tag[16*request_sel +: 16]};
     if (!request_final) begin
       if (request_step == 2'd1) begin
         request_kind_word = KIND_ADDR_HIGH;
