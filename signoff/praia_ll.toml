@@ -38,6 +38,12 @@ top = "praia_break_full_tb"
 files = ["tests/break_full/praia_break_full_tb.sv"]
 plusargs = ["+test=full", "+test=repeat", "+test=flood"]
 
+# late answers to an OPEN that a BREAK or stop has ended
+[[extra_bench]]
+top = "praia_open_answer_tb"
+files = ["tests/open_answer/praia_open_answer_tb.sv"]
+plusargs = ["+test=break", "+test=credit", "+test=stop", "+test=early"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
