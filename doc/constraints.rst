@@ -215,6 +215,18 @@ therefore change 4.0 ns after the edge and a core output 4.0 ns after it
 at the edge itself. The partition's minimum delays of 0 ns against the mean
 arrival state the same for its core ports.
 
+At the tile's pin these minimums hold the far devices' clock at 4.0 ns at
+every corner, while the tile's tree reaches its port registers about 1.7 ns
+after the pin at the fast corner. A core output there changes about 1.8 ns
+after the pin, against the 4.05 ns that hold asks, and the slow corner bounds
+a router output at 7.17 ns and a PHY output at 7.77 ns. An output's arrival
+could grow at most 1.77 times from the fast corner to the slow one to meet
+both, and the kit's cells and the tree slow down about 2.35 times, so no
+delay closes the gap. Hold at the core outputs is therefore open at the
+typical and fast corners. The layout's hold repair leaves these ports alone
+(``hold_open_outputs`` in the top's settings), so that it spends no setup
+margin on them. Hold at every input and removal of ``hresetn`` are repaired.
+
 .. list-table:: Functional mode
    :header-rows: 1
 

@@ -19,9 +19,13 @@ if {![info exists repair_slew_margin]} {
 }
 repair_design -slew_margin $repair_slew_margin
 
-# sizing first, and buffers only where sizing leaves a path short of the margin
+# sizing first, and buffers only where sizing leaves a path short of the floor
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
-if {[worst_slack -max] < $setup_margin} {
+if {![info exists setup_buffer_floor]} {
+    set setup_buffer_floor $setup_margin
+}
+puts "repair: worst setup slack [format %.3f [worst_slack -max]] ns after sizing, buffering below $setup_buffer_floor ns"
+if {[worst_slack -max] < $setup_buffer_floor} {
     repair_timing -setup -setup_margin $setup_margin
 }
 

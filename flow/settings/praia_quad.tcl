@@ -93,6 +93,11 @@ set setup_margin 0.64
 set hold_margin 0.1
 set repair_slew_margin 25
 
+# Sizing alone left the worst endpoints 0.04 ns short of the margin on the RTL of release 2.3, and the buffering
+# pass after it added 2,401 buffers a partition, which took the tile over its cell limit. Endpoints within 0.10 ns
+# of the margin are left to the timing ECO, which repairs them on extracted wires.
+set setup_buffer_floor 0.54
+
 # timing ECO on the filled layout, timed as sign-off times it: the setup margin is the partition's 0.30 ns
 # target, with no estimate left to cover, and delay cells for the hold endpoints that repair leaves
 set eco_setup_margin 0.30
