@@ -114,7 +114,7 @@ OPEN requests at the top
 
 ADDR_HIGH and ADDR_LOW write the address of the phy's table entry. Only REQUEST commits a request. An OPEN entry and a BREAK or STOP entry are kept per phy. A BREAK or STOP clears an OPEN of the same phy that has not been given, and is given before any later OPEN of that phy. If a second BREAK or STOP of a phy arrives before the first has been given, the two are given as one request of the later kind. A request waits at most 15 cycles on the bus, against at least one stop sequence between two stops, so this does not happen in operation.
 
-A phy toggles its sequence bit for each OPEN that it passes to the ring, and the REQUEST word carries the new bit. The top marks a phy from the cycle that puts its OPEN on the bus until its next REQUEST word arrives. An OPEN whose BREAK or STOP arrives before the OPEN reaches the bus leaves the phy unmarked. A response at the pins for an unmarked phy is sent as stale, and every response carries the sequence bit of the phy's last OPEN at the top. The partition drops a stale response. The phy takes a response only in REQUEST once its OPEN has left it, and only with its own sequence bit. The bit rejects an answer that left the top just before the phy's BREAK or STOP request arrived and reaches the phy after its next OPEN has left it, as when read data delays that request in the ring.
+A phy toggles its sequence bit for each OPEN that it passes to the ring, and the REQUEST word carries the new bit. The top marks a phy from the cycle that puts its OPEN on the bus until its next REQUEST word arrives. If a BREAK or STOP of the phy arrives after its OPEN is granted but before the OPEN reaches the bus, the phy stays unmarked. A response at the pins for an unmarked phy is sent as stale, and every response carries the sequence bit of the last OPEN of the phy that reached the top. The partition drops a stale response. The phy takes a response only in REQUEST once its OPEN has left it, and only with its own sequence bit. The bit rejects an answer that left the top just before the phy's BREAK or STOP request arrived and reaches the phy after its next OPEN has left it, as when read data delays that request in the ring.
 
 Start after reset
 -----------------
