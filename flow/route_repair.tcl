@@ -18,7 +18,10 @@ read_guides [file join $::build_dir 9_global_route.guide]
 set before [net_signatures]
 global_route -start_incremental
 flow_hook repair
-repair_hold -hold_margin $hold_margin
+if {![info exists route_hold_margin]} {
+    set route_hold_margin $hold_margin
+}
+repair_hold -hold_margin $route_hold_margin
 join_fences
 detailed_placement
 check_placement -verbose

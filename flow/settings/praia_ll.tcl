@@ -125,6 +125,8 @@ set partition_clock_insertion {
 # repair after the tree
 set setup_margin 0.0
 set hold_margin 0.1
+# on the routed and extracted wires, as in the partition
+set route_hold_margin 0.05
 
 # Core outputs may change no earlier than 4.05 ns after the pin at every corner, and the router's no later than
 # 7.17 ns at the slow corner. The tree reaches the port registers 1.7 ns after the pin at the fast corner and 4.0

@@ -98,6 +98,11 @@ set repair_slew_margin 25
 # of the margin are left to the timing ECO, which repairs them on extracted wires.
 set setup_buffer_floor 0.54
 
+# Hold is repaired once more on the routed and extracted wires, which the timing ECO and sign-off time alike, so
+# there the margin only covers the ECO's changes and flat timing's few picoseconds, as the ECO's own margin does.
+# At the placement margin it added about 800 hold buffers a partition.
+set route_hold_margin 0.05
+
 # timing ECO on the filled layout, timed as sign-off times it: the setup margin is the partition's 0.30 ns
 # target, with no estimate left to cover, and delay cells for the hold endpoints that repair leaves
 set eco_setup_margin 0.30
