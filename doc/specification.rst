@@ -532,6 +532,41 @@ therefore drives the receive domain's reset request low once more, until the
 raw side first asks to restart. The gated domain is thus reset although its
 clock never ran.
 
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With ``test_mode`` at 1 every ``praia_reset_sync`` passes ``core_rst_n``
+straight through, and each phy's raw-clock and receive-domain resets take the
+partition's core reset in place of their synchronizers:
+
+.. code-block:: systemverilog
+
+   assign raw_rst_n = test_mode ? core_rst_n : raw_reset_sync_n;
+   assign rx_rst_n  = test_mode ? core_rst_n : rx_reset_sync_n;
+
+A core reset in test mode therefore clears every flop of the tile that has a
+reset. A stop or forced stop does not reset the raw and receive sides in test
+mode, because their reset requests come from chain flops. In ``func`` each
+reset comes from its synchronizer. In shift these resets are timed as
+``core_rst_n`` is, by recovery and removal against ``scan_clk``. The rules
+for the tester are given in *PRAIA-LL resets, stop and restart*, Test mode.
+
+The test-mode reset bench (``tests/reset_test_mode``) applies core resets of
+three cycles in test mode with ``scan_en`` at 0, with restart handshakes in
+flight at each of their steps, the recovered clock running and stopped, and
+forced stops carried into test mode. The test-mode four-state check starts
+every flop unknown and requires every phy flop with a reset to be known after
+a core reset in test mode. Both run on the RTL in CI, and on the RTL and the
+routed tile in ``make signoff``. Because that reset clears the receive sides,
+the survivors' capture run fills each later partition's queues again after
+it.
+
+Release 2.2 made this change as a functional ECO of the routed layouts of
+release 2.1 with the top's scan order (commit 4714831). The ECO's stage,
+patches and sign-off configurations remain in the tree and run at commit
+fc0e08d (*R29: functional ECO of the test-mode resets* and *R30: release 2.2
+run*).
+
 Stop and restart
 ----------------
 
@@ -2123,112 +2158,3 @@ repair buffers fell from 2,003 to 1,676 in the final layout. The restart sequenc
 buffers on its decoded lines. The tile's excess of 28,370 placed cells over
 the plan now lies mostly in the units' function, and in the placement cells
 that the plan did not count.
-
-Functional ECO of release 2.2
------------------------------
-
-Release 2.2 changes the design late, as a functional ECO on the routed
-layouts of release 2.1 with the top's scan order (commit 4714831), rather
-than as a new implementation. In test mode each phy's raw-clock and receive
-resets now follow the core reset (*PRAIA-LL resets, stop and restart*, Test
-mode). Functional mode, with ``test_mode`` and ``scan_en`` at 0, is unchanged.
-
-``rtl/`` and the flow's stage scripts stay as frozen, so ``make`` rebuilds
-the frozen layouts from committed files first. The change and every new or
-changed test are patches in ``eco/``, which ``scripts/eco_tree.sh`` applies
-to a copy of ``rtl/`` and ``tests/`` in ``build/eco/tree``. A patch that no
-longer applies exactly stops the copy, and CI with it.
-
-.. list-table:: Patches
-   :header-rows: 1
-
-   * - Patch
-     - Content
-   * - ``rtl-reset-test-mode.patch``
-     - ``raw_rst_n`` and ``rx_rst_n`` of ``praia_rx_clock_ctrl`` take the
-       core reset in test mode in place of being held released
-   * - ``tests-eco-reset-bench.patch``
-     - the ECO reset bench ``tests/eco_reset``: core resets of 3 cycles in
-       test mode with ``scan_en`` at 0, with restart handshakes in flight at
-       each of their steps, the clock running and stopped, and forced stops
-       carried into test mode
-   * - ``tests-xprop-test-mode.patch``
-     - the test-mode four-state check: every flop starts unknown, and after a
-       core reset in test mode no phy flop with a reset may stay unknown; on a
-       netlist every phy flop is read by name
-   * - ``tests-survivors-capture.patch``
-     - the survivors' capture run fills each later partition's event queues
-       again, since the core reset in test mode now clears them
-
-The ECO is the script stage ``14_func_eco`` (``flow/func_eco.tcl``). It
-reads the frozen ``final.odb`` of a level into ``build/eco/LEVEL`` and finds
-its objects by query. From each reset synchronizer's last stage it follows
-the output through buffers to the two-input OR whose other input lies on
-the ``test_mode`` buffer tree, and it stops unless it finds exactly eight in
-the partition and none at the top. Each OR is replaced by a kit multiplexer:
-
-.. list-table:: Multiplexer pins
-   :header-rows: 1
-
-   * - Pin
-     - Net
-   * - A0
-     - the OR's synchronizer input
-   * - A1
-     - the net of the partition's core reset tree nearest to the OR that
-       has a load to spare under the kit's fanout limit of 8
-   * - S
-     - the OR's ``test_mode`` input
-   * - X
-     - the OR's output, the reset tree, unchanged
-
-The multiplexer passes A0 with ``test_mode`` at 0, so the functional netlist
-is equal gate for gate. The core reset tree is traced from the multiplexer
-after ``u_reset_sync``, whose output is the pin in test mode. An AND gate
-after each OR was weighed and not taken. It would add cells and remove none,
-it would be only sequentially equal in functional mode, and it would take
-``rst_n`` to flops that are not synchronizers, which the crossings check
-fails.
-
-Fillers are removed, every start cell is locked, and the eight
-multiplexers, 4.8 um wide against the OR's 2.4 um, are legalized into the
-nearest free sites. Two OR places are narrower than a multiplexer with
-their fillers, so those land a little further off. Fillers are then placed
-again. Global routing runs incrementally. The wires of every net whose pins
-changed are destroyed and routed again, and the detailed route, antennas,
-DRC, supply connection and the fixed macros, ports and clock-tree cells
-are checked as in the timing ECO stage. The top routes its street wires on
-Metal5 across each partition, over tracks that the partition's abstract
-shows as free, so the partition's ECO must keep clear of them although the
-partition alone cannot see them. The stage takes the frozen top's Metal5
-wires and vias over all four instances, grown by the layer's spacing, as
-blockages while it routes, and fails if a changed net comes within that
-spacing of one afterwards. At the top the stage finds no OR
-and passes the layout on unchanged, and the top is timed again on the ECO'd
-partition's views and merged with its GDS. Its DEF opens with a comment
-that names its start, since sign-off refuses a frozen start equal byte for
-byte to the final layout.
-
-The new reset paths run in shift from the pin ``core_rst_n`` through
-``praia_reset_sync``'s multiplexer, the core reset tree, the new multiplexer
-and the raw or receive reset tree to the raw-side and receive-domain flops,
-which the scan clock reaches through the clock multiplexer and the gate's
-test enable. Their recovery and removal are timed against ``scan_clk`` in the
-shift windows of *PRAIA-LL resets, stop and restart* at the partition, by
-the ECO stage's check and the partition's sign-off, and flat. The top sees
-the partitions through views written in func and does not see them. In func
-the multiplexer's A1 is cut by the case analysis of ``test_mode``, and the
-synchronizer-to-reset paths see a multiplexer in place of an OR.
-
-Each ECO'd level has its own sign-off configuration,
-``signoff/praia_quad_eco.toml`` and ``signoff/praia_ll_eco.toml``, with the
-same locked limits. Its ``[frozen]`` table starts from the rebuilt frozen
-DEF. At the partition it keeps ports, pins, pin order, outline, clock tree
-and placement, with the eight replaced ORs listed under ``except``, and the
-goals hold ``cells_added`` to 16 and ``cells_moved`` to 0. At the top it
-keeps the netlist as well, with ``cells_added`` at 0. ``make eco_equiv``
-proves the ECO'd partition equal to its frozen netlist with ``test_mode``
-and ``scan_en`` at 0, shows it different with ``test_mode`` free, and proves
-it equal again with ``test_mode`` free once the eight reset nets are cut in
-both. It then proves it equal to the patched RTL in test mode, which the
-sign-off's own equivalence, held in functional mode, leaves out.
