@@ -71,8 +71,8 @@ multiplexers and synchronizers are used only through the wrappers
      - phy
      - rx write, core read
      - 2P memory and a 256 x 1 flop column for the primitive flag, deletion of
-       ALIGN and NOTIFY, 9-bit Gray write pointer, overflow detection, event
-       FIFO with Gray pointers
+       ALIGN and NOTIFY, 9-bit Gray write pointer, overflow detection, owed
+       BREAK marks, event FIFO with Gray pointers
    * - ``praia_align_inserter``
      - phy
      - core
@@ -86,8 +86,8 @@ multiplexers and synchronizers are used only through the wrappers
    * - ``praia_conn_fsm``
      - phy
      - core
-     - connection state machine, OPEN request and response, CLOSE, DONE and
-       BREAK, STOP request on a phy stop
+     - connection state machine, OPEN request and response with a sequence
+       bit, CLOSE, DONE and BREAK, STOP request on a phy stop
    * - ``praia_tx_scheduler``
      - phy
      - core
@@ -110,7 +110,8 @@ multiplexers and synchronizers are used only through the wrappers
    * - ``praia_open_arbiter``
      - top
      - core
-     - OPEN request table and round-robin arbiter toward the router
+     - OPEN request table and round-robin arbiter toward the router, stale
+       mark on OPEN responses (*Control ring*, OPEN requests at the top)
    * - ``praia_restart_seq``
      - top
      - core
@@ -531,6 +532,21 @@ synchronizer sees no clock then. After the core reset the core side
 therefore drives the receive domain's reset request low once more, until the
 raw side first asks to restart. The gated domain is thus reset although its
 clock never ran.
+
+The AHB-Lite port refuses core-register accesses while the core is in reset.
+It sees the core reset through a synchronizer on hclk that the
+``core_rst_n`` pin clears, followed by a second hclk synchronizer that no
+reset clears, because the pin clears the first at any point of an hclk
+cycle. The core side's read data for the port has no reset, so that a core
+reset cannot change it while the hclk side takes it.
+
+A flop whose reset is asynchronous to the clock of a register that its
+output reaches can move that register's input at any time. Every such path
+must end at a synchronizer's first stage that the flop feeds directly, or at
+a register that the same assertion resets. The reset-path check
+(``scripts/reset_data_paths.py``) traces every reset to its clock on the RTL
+of each level in ``func``, with ``core_rst_n`` on ``core_clk`` and
+``hresetn`` on ``hclk``, and runs in CI and in ``make signoff``.
 
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
@@ -1536,11 +1552,13 @@ and filled layouts, the partition first. The top is timed on the
 partitions' Liberty views, each written on its own corner's extraction in a
 session of its own. ``make signoff`` runs both whole runs and then the
 project's own checks (floorplan, scan shift of both routed levels, the
-four-state reset checks, flat timing, the tile clock targets, the gated
-pulse and the comparison of the tile's Liberty with flat timing). Its figures,
-the worst path of every check, mode and corner at each level and flat, and
-the verdicts are in *R22: clean release 2.0 run*, and those of release 1.1
-in *R15: release 1.1 run of both levels*.
+four-state reset checks, the reset-path check of both levels, the test-mode
+reset bench and four-state check at RTL and on the routed tile, flat timing,
+the tile clock targets, the gated pulse and the comparison of the tile's
+Liberty with flat timing). Its figures, the worst path of every check, mode
+and corner at each level and flat, and the verdicts are in *R22: clean
+release 2.0 run*, and those of release 1.1 in *R15: release 1.1 run of both
+levels*.
 
 The top's ``port_buffers`` and ``parasitics`` items fail because its ports
 lie on partition pins. The partitions reach both long die edges, so each such
