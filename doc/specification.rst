@@ -1080,13 +1080,17 @@ and memory at x, releases the resets and requires every control output to be
      - ``praia_quad``, placed and routed
      - all 8 chains at their stitched lengths, 1,855 shifts, 16 lockups
        (run R10)
+   * - scan shift
+     - ``praia_ll`` routed, with the routed ``praia_quad``
+     - all 36 chains at their stitched lengths, 1,855 shifts (*Scan shift
+       through the partition's chains*, Scan shift through the top)
    * - four-state
      - RTL of ``praia_ll`` and ``praia_quad``, ``praia_quad`` placed and
        routed
      - every control output known from 4 core cycles after the release
-
-Neither check has yet been run on a netlist of the top. The scan shift check
-has no file list for it.
+   * - four-state
+     - ``praia_ll`` routed, with the routed ``praia_quad``
+     - every control output known for 600 core cycles (run R22)
 
 The testbench exercises the RTL of the tile in the runs below.
 
