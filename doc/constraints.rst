@@ -150,12 +150,28 @@ partition, the 1,244 endpoints within 1.5 ns of failing at sign-off lost
 
 The partition's repair after the tree therefore aims at a setup margin of
 0.64 ns, the 0.30 ns that the partition keeps at sign-off plus the median
-loss. The endpoints that lose more are left to the timing ECO on the filled
-layout, which is timed as sign-off times it. Its setup margin is the 0.30 ns
-alone, and it repairs a path that meets but falls short of that margin as it
-repairs a violation. A margin at the 95th percentile (0.72 ns) met the
-target too, but its buffering pass rebuilt the logic and added 1,466 cells a
-partition, which took the tile over its 140,000 cells.
+loss. It sizes cells first and buffers only when the worst setup slack after
+sizing is below 0.54 ns, 0.10 ns short of the margin. On the release 2.3 RTL
+sizing alone came within 0.04 ns of the margin, and the buffering pass after
+it added 2,401 buffers a partition. A margin at the 95th percentile
+(0.72 ns) met the target too, but its buffering pass rebuilt the logic and
+added 1,466 cells a partition. Either took the tile over its limit of 140,000
+cells. The endpoints that lose more than the median, or that sizing leaves short, are
+left to the timing ECO on the filled layout, which is timed as sign-off times
+it. Its setup margin is the 0.30 ns alone, and it repairs a path that meets
+but falls short of that margin as it repairs a violation.
+
+Hold is repaired to 0.1 ns at the slow and fast corners after the tree,
+rather than to zero, because the memories' inputs ask up to 1.09 ns of hold
+at the slow corner and the rx inputs about the tree's fast insertion (see
+*PRAIA-LL specification*, Memory timing and Receive input hold). The routed
+wires are faster than the estimates, so hold is repaired once more on the
+routed and extracted wires. The timing ECO and sign-off time those wires
+alike, so there the margin is 0.05 ns, which covers only the ECO's changes
+and the few picoseconds of flat timing. At 0.1 ns that repair added about 800
+hold buffers a partition. The timing ECO repairs hold to the same 0.05 ns and
+puts delay cells (sg13g2_dlygate4sd3_1) on the hold endpoints that repair
+leaves.
 
 The partition's SDC sets a transition limit of 1.0 ns on every net, 15% of
 the core period. The kit's own limit is 2.5 ns. The release 2.0 partition's worst path
@@ -166,29 +182,48 @@ length again. At the repair stage that net's estimated edge was 1.09 ns, and
 edges grew by up to a quarter between estimate and extraction. The repair of
 the limit therefore works with a slew margin of 25%.
 
-.. list-table:: Repair settings of the partition
+The top keeps a setup margin of 0 ns after the tree and in the timing ECO,
+and the kit's transition limit. Its worst setup path, an input budget at the
+fast corner, kept +0.29 ns or more in every layout made for release 2.1, and
+no transition limit was tried on its nets. Its hold margins are the
+partition's. Hold repair leaves the core outputs of ``hold_open_outputs``
+alone (see `Port budgets`_).
+
+.. list-table:: Repair settings
    :header-rows: 1
 
    * - Setting
-     - Release 2.0
-     - Since run R24
-   * - setup margin after the tree
-     - 0 ns
+     - Stage
+     - Partition
+     - Top
+   * - setup margin
+     - after the tree
      - 0.64 ns
-   * - slew margin of that repair
-     - 0%
-     - 25%
-   * - setup margin of the timing ECO
      - 0 ns
-     - 0.30 ns
-   * - transition limit (SDC)
-     - 2.5 ns (Liberty)
+   * - worst setup slack below which buffers are added after sizing
+     - after the tree
+     - 0.54 ns
+     - 0 ns
+   * - slew margin
+     - after the tree
+     - 25%
+     - 0%
+   * - hold margin
+     - after the tree
+     - 0.1 ns
+     - 0.1 ns
+   * - hold margin
+     - routed wires
+     - 0.05 ns
+     - 0.05 ns
+   * - setup and hold margins
+     - timing ECO
+     - 0.30 and 0.05 ns
+     - 0 and 0.05 ns
+   * - transition limit
+     - SDC
      - 1.0 ns
-
-The top keeps a setup margin of 0 ns and the kit's transition limit. Its
-worst setup path, an input budget at the fast corner, kept +0.29 ns or more
-in every layout made for this release, and no transition limit was tried on
-its nets.
+     - 2.5 ns (Liberty)
 
 Port budgets
 ------------

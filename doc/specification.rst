@@ -1518,11 +1518,12 @@ Hold repair
 Hold is repaired at the slow and fast corners after the clock tree, on
 placement estimates, to a margin of 0.1 ns. The routed wires are faster than
 the estimates, so the routed layout is repaired once more on wires extracted
-with the kit's rules, and the changed nets are routed again. Before repair the
-partition's worst hold is the memories' input hold (``A_DIN``, ``A_ADDR``,
-``B_ADDR``) at the slow corner, and the rx pin registers and ring outputs at
-the fast corner. The routed repair adds 427 hold buffers and routes 748 nets
-again.
+with the kit's rules, to 0.05 ns, and the changed nets are routed again (see
+*PRAIA-LL timing constraints*, Repair margins and transition limit). Before
+repair the partition's worst hold is the memories' input hold (``A_DIN``,
+``A_ADDR``, ``B_ADDR``) at the slow corner, and the rx pin registers and ring
+outputs at the fast corner. In run R8, with the routed repair at 0.1 ns, it
+added 427 hold buffers and routed 748 nets again.
 
 .. list-table:: Partition hold and setup through the flow (run R8)
    :header-rows: 1
