@@ -13,11 +13,10 @@ stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
 The figures of a sign-off run below are those of the release 2.1 run (*R26:
 release 2.1 run*), on the outline given here. There the partition
 signed off and the tile did not, for the reasons listed under `Not signed
-off`_. Release 2.2 is a functional ECO of that layout with the top's scan
-order (*R27*). It keeps the outline, pins, power grid and clock trees, adds
-eight cells to each partition and none to the top, and changes only the
-test-mode resets (`Resets`_). Its release run (*R30: release 2.2 run*) gave
-the same verdicts.
+off`_. Release 2.2 changed only the test-mode resets (`Resets`_), as a
+functional ECO of that layout with the top's scan order, and its release run
+(*R30: release 2.2 run*) gave the same verdicts. Release 2.3 is laid out
+again from the RTL on the same outline.
 
 Outline and pins
 ----------------
@@ -415,9 +414,9 @@ resets, stop and restart*, Test mode). Chip DFT may rely on the following:
 Timing views
 ------------
 
-The views target writes the hand-off views of each level after the ECO of
-release 2.2 to ``build/eco/LEVEL/views``, and the flow's own views target
-those of the frozen layout to ``build/LEVEL/views``.
+``make views`` writes the hand-off views of each level to
+``build/LEVEL/views``, the partition's first, since the top is built on
+them.
 
 .. list-table:: Views of praia_ll
    :header-rows: 1
@@ -440,7 +439,7 @@ those of the frozen layout to ``build/LEVEL/views``.
    * - ``praia_ll.gds``
      - the layout, with the partitions' GDS in it
 
-The partitions' netlist and parasitics are in ``build/eco/praia_quad/views``
+The partitions' netlist and parasitics are in ``build/praia_quad/views``
 under the same names. A flat analysis of the tile reads both netlists and
 the partition's parasitics once for each instance.
 
