@@ -188,8 +188,8 @@ The gate itself has no reset. A gate whose registers have a reset is held
 open while that reset is asserted, because its test enable takes the inverted
 reset beside ``scan_en``. Its registers then see clock edges during the reset,
 which a simulation needs when the reset is already low at time zero and so
-never makes an edge. The gates of the data rows and the AHB transfer
-registers, which have no reset, stay closed during a reset.
+never makes an edge. The gates of the data rows, the AHB transfer registers
+and the core-side read data, which have no reset, stay closed during a reset.
 
 Every gated register that has a reset keeps its asynchronous reset, on the
 reset of its domain, so a reset clears it whether its gate is open or not.
@@ -454,8 +454,8 @@ Test mode
 
 With ``test_mode`` at 1 every ``praia_reset_sync`` passes its input straight
 to its output, so the pins drive every core-domain and hclk-domain reset
-directly and the tester controls them. Since release 2.2 the raw-clock and
-receive-domain resets of each phy follow the same core reset in test mode:
+directly and the tester controls them. The raw-clock and receive-domain
+resets of each phy follow the same core reset in test mode:
 
 .. code-block:: systemverilog
 
@@ -468,18 +468,19 @@ flop of the tile that has a reset, the phys' gate control, stop request,
 lock synchronizer, decoder, write pointers and receive error counts
 included. The flops without a reset by design (the elastic buffer's flag
 column and event words, decoded and write data, the align inserter's and
-transmit scheduler's data stages) and the memories are not cleared. Before
-release 2.2 both resets were held released in test mode, so a core reset left
-these sides as they were, and a phy whose restart handshake was in flight
-could restart by itself with RUN at 0 and count stale receive errors.
+transmit scheduler's data stages, and the AHB-Lite block's transfer
+registers, its core-side read data and its second core-alive synchronizer)
+and the memories are not cleared. Were the two resets held released in test
+mode, a core reset would leave the raw and receive sides as they were, and a
+phy whose restart handshake was in flight could restart by itself with RUN at
+0 and count stale receive errors.
 
-The synchronizers' own reset requests are unchanged. A stop or a forced stop
-still does not reset the raw and receive sides in test mode, because their
-requests come from chain flops, which would otherwise clear the
-synchronizers on the chains while shifting. A stop and restart in test mode
-without a core reset therefore restarts with the receive side as it was. In
-shift the tester holds ``core_rst_n`` released, so the raw and receive resets
-stay released as before.
+A stop or a forced stop does not reset the raw and receive sides in test
+mode, because ``test_mode`` masks the synchronizers' own reset requests. Those
+requests come from chain flops, which would otherwise clear the synchronizers
+on the chains while shifting. A stop and restart in test mode without a core
+reset therefore restarts with the receive side as it was. In shift the tester
+holds ``core_rst_n`` released, so the raw and receive resets stay released.
 
 The tester moves ``core_rst_n`` and ``hresetn`` on the falling edge of the
 25 MHz scan clock, which has a 50% duty, with 2 ns of edge placement either
