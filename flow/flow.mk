@@ -177,9 +177,10 @@ $(ECO_CHECK): $(STAMP_DIR)/$(ECO_STAGE).md5 $(call stage_parasitics,$(ECO_STAGE)
 eco: $(ECO_CHECK)
 .PHONY: eco
 
-# functional ECO: a script stage that edits a signed-off layout of another build, its start, into this build,
-# whose netlist comes from the patched RTL; FINAL_STAGE = 14_func_eco makes it what sign-off and the views read.
-# Its check times every mode and corner on its own extraction, the partitions on this build's views
+# functional ECO of release 2.2, outside the build since release 2.3 and run at commit fc0e08d: a script stage
+# that edits a signed-off layout of another build, its start, into this build, whose netlist comes from the patched
+# RTL; FINAL_STAGE = 14_func_eco makes it what sign-off and the views read. Its check times every mode and corner
+# on its own extraction, the partitions on this build's views
 FUNC_ECO_START ?=
 FUNC_ECO_STAGE := 14_func_eco
 FUNC_ECO_CHECK := $(BUILD_DIR)/reports/$(FUNC_ECO_STAGE)_check.txt

@@ -2,7 +2,7 @@ R29: functional ECO of the test-mode resets
 ===========================================
 
 This run applies the functional ECO of release 2.2 to the routed layouts of
-commit 4714831 (*PRAIA-LL specification*, Functional ECO of release 2.2). In
+commit 4714831 (*PRAIA-LL specification*, Resets in test mode). In
 test mode each phy's raw-clock and receive resets now follow the core reset.
 The frozen layouts were rebuilt from committed files with ``THREADS=8`` and
 came out equal to run R28, the partition's ``13_eco`` database byte for byte
