@@ -100,14 +100,16 @@ if {$mode eq "func"} {
     }
 
     # phy transmit ports, against the PHY's clock, which the port registers' mean arrival stands for
-    # hold takes no credit for the far side: zero hold time there, zero clock to output from the router
-    set_output_delay {*}$core_edge -min 0.0 $phy_outputs
+    # hold takes no credit for the far side: zero hold time there, zero clock to output from the router. The
+    # top's trunk puts this mean up to 0.1 ns before the far devices' edge at the slow corner, so an output keeps
+    # 0.1 ns more
+    set_output_delay {*}$core_edge -min -0.1 $phy_outputs
     set_output_delay {*}$core_edge -max 2.7 $phy_outputs
 
     # router links, against the router's clock, likewise
     set_input_delay {*}$core_edge -min 0.0 $rtr_inputs
     set_input_delay {*}$core_edge -max 3.3 $rtr_inputs
-    set_output_delay {*}$core_edge -min 0.0 $rtr_outputs
+    set_output_delay {*}$core_edge -min -0.1 $rtr_outputs
     set_output_delay {*}$core_edge -max 3.3 $rtr_outputs
 
     # control ring, half a cycle on each side of the partition edge

@@ -676,7 +676,8 @@ proc report_scene_timing {file title} {
     set open_lines {}
     foreach scene [get_scenes] {
         set row [list [$scene name]]
-        set functional [string match func_* [$scene name]]
+        # the slow corner's window can be met, so only the typical and fast corners' misses are open
+        set functional [expr {[$scene name] in {func_typ func_fast}}]
         foreach delay {max min} {
             set worst 1e30
             set total 0.0
@@ -777,6 +778,42 @@ proc hold_open_nets {} {
         }
     }
     return $nets
+}
+
+# open outputs that a delay can still mend at the slow corner, driven from this level's cells, get a delay cell
+# ahead of their port buffer
+proc pad_open_outputs {buffer scene} {
+    set block [ord::get_db_block]
+    set pins {}
+    set left 0
+    set open_ports [hold_open_ports]
+    if {[llength $open_ports] == 0} {
+        return
+    }
+    foreach path_end [find_timing_paths -path_delay min -scenes $scene -to [get_ports $open_ports] \
+            -group_path_count 100000 -endpoint_path_count 1 -slack_max $::scene_slack_margin] {
+        set net [[$block findBTerm [get_full_name [$path_end pin]]] getNet]
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        set inst [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+            incr left
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    foreach pin [lsort -unique $pins] {
+        insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -buffer_name eco_port_hold -net_name eco_port_hold
+    }
+    puts "eco: [llength [lsort -unique $pins]] open outputs padded for hold at $scene, $left driven from a partition left"
 }
 
 # hold repair with the open outputs' nets held

@@ -62,6 +62,7 @@ repair_timing -setup -setup_margin [expr {max($eco_setup_margin, $::scene_slack_
 repair_hold -hold_margin [expr {max($eco_hold_margin, $::scene_slack_margin)}] -skip_cell_moves \
     -skip_placing_again
 buffer_hold_leftovers $eco_hold_buffer
+pad_open_outputs $eco_port_hold_buffer func_slow
 foreach object $held {
     $object setDoNotTouch 0
 }

@@ -141,6 +141,8 @@ set eco_hold_margin 0.05
 set eco_slew_margin 0
 set eco_cap_margin 0
 set eco_hold_buffer sg13g2_dlygate4sd3_1
+# a core output short of hold at the slow corner only needs a few tens of picoseconds
+set eco_port_hold_buffer sg13g2_dlygate4sd1_1
 
 # antennas: diodes at the input pins, and a margin under the rules' ratios
 set antenna_diode sg13g2_antennanp
