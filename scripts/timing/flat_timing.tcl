@@ -181,6 +181,64 @@ set setup_tns [figure {report_tns -max -digits 3}]
 set hold_wns [figure {report_worst_slack -min -digits 3}]
 set hold_tns [figure {report_tns -min -digits 3}]
 
+# Core outputs whose hold the top's settings leave open at the typical and fast corners are reported apart, and
+# hold is judged on the other endpoints.
+set open_ports {}
+if {$mode eq "func" && $corner in {typ fast}} {
+    set settings [need_file [setting FLAT_TOP_SETTINGS [file normalize [file join [file dirname [info script]] .. .. flow settings $top.tcl]]]]
+    set handle [open $settings]
+    set text [read $handle]
+    close $handle
+    if {![regexp {\nset hold_open_outputs \{([^\}]*)\}} $text -> patterns]} {
+        error "flat timing: no hold_open_outputs in $settings"
+    }
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            if {[get_property $port direction] eq "output"} {
+                lappend open_ports [get_full_name $port]
+            }
+        }
+    }
+    if {[llength $open_ports] == 0} {
+        error "flat timing: hold_open_outputs matches no output port"
+    }
+}
+
+# worst slack of the path ends that do not end on an open output, and of those that do
+proc split_slack {path_ends open_ports} {
+    set worst 1e30
+    set open_worst 1e30
+    set open_failing 0
+    foreach path_end $path_ends {
+        set slack [get_property $path_end slack]
+        if {[get_full_name [get_property $path_end endpoint]] in $open_ports} {
+            set open_worst [expr {min($open_worst, $slack)}]
+            if {$slack < 0} {
+                incr open_failing
+            }
+        } else {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return [list $worst $open_worst $open_failing]
+}
+
+set open_summary ""
+if {[llength $open_ports] > 0} {
+    set count [expr {[llength $open_ports] + 1}]
+    lassign [split_slack [find_timing_paths -path_delay min -group_path_count $count -endpoint_path_count 1 \
+        -sort_by_slack] $open_ports] worst open_worst open_failing
+    set hold_wns [format %.3f $worst]
+    set hold_tns 0.0
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        if {[get_full_name [get_property $path_end endpoint]] ni $open_ports} {
+            set hold_tns [expr {$hold_tns + [get_property $path_end slack]}]
+        }
+    }
+    set hold_tns [format %.3f $hold_tns]
+    set open_summary [format "hold open at %d core outputs, worst %.3f" $open_failing $open_worst]
+}
+
 puts $report "\nsection setup"
 with_output_to_variable text {report_checks -path_delay max -format end -group_path_count 3 -sort_by_slack}
 puts $report $text
@@ -192,11 +250,14 @@ puts $report $text
 set boundary [get_pins -of_objects $quads]
 set boundary_slack {}
 foreach {delay label} {max setup min hold} {
-    set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
+    set count [expr {$delay eq "min" ? [llength $open_ports] + 1 : 1}]
+    set paths [find_timing_paths -through $boundary -path_delay $delay -group_path_count $count \
+        -endpoint_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
         error "flat timing: no $label path crosses a partition edge"
     }
-    dict set boundary_slack $label [format %.3f [get_property [lindex $paths 0] slack]]
+    set worst [lindex [split_slack $paths [expr {$delay eq "min" ? $open_ports : {}}]] 0]
+    dict set boundary_slack $label [format %.3f $worst]
     puts $report "\nsection boundary $label"
     with_output_to_variable text {report_checks -through $boundary -path_delay $delay -format end -group_path_count 5 -sort_by_slack}
     puts $report $text
@@ -223,6 +284,9 @@ puts $report "\nsection summary"
 puts $report [format "%-6s %-5s setup %7.3f tns %9.3f hold %7.3f tns %9.3f boundary setup %7.3f hold %7.3f %s" \
     $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns \
     [dict get $boundary_slack setup] [dict get $boundary_slack hold] $verdict]
+if {$open_summary ne ""} {
+    puts $report "open: $open_summary"
+}
 foreach failure $failures {
     puts $report "fail: $failure"
 }
@@ -230,6 +294,9 @@ close $report
 
 puts "flat timing $mode $corner: setup $setup_wns (tns $setup_tns), hold $hold_wns (tns $hold_tns),\
     across partitions [dict get $boundary_slack setup] and [dict get $boundary_slack hold]: $verdict"
+if {$open_summary ne ""} {
+    puts "open: $open_summary"
+}
 foreach failure $failures {
     puts "fail: $failure"
 }
