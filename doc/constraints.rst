@@ -247,20 +247,35 @@ give only the latest arrival, so for hold the far devices are taken to have
 no clock-to-output delay and no hold time. At the tile's pin a core input may
 therefore change 4.0 ns after the edge and a core output 4.0 ns after it
 (minimum output delay -4.0 ns), and an AHB-Lite port, ``hresetn`` or ``irq``
-at the edge itself. The partition's minimum delays of 0 ns against the mean
-arrival state the same for its core ports.
+at the edge itself. The partition's inputs have a minimum of 0 ns against
+the mean arrival, and its outputs -0.1 ns (below).
 
 At the tile's pin these minimums hold the far devices' clock at 4.0 ns at
 every corner, while the tile's tree reaches its port registers about 1.7 ns
 after the pin at the fast corner. A core output there changes about 1.8 ns
 after the pin, against the 4.05 ns that hold asks, and the slow corner bounds
-a router output at 7.17 ns and a PHY output at 7.77 ns. An output's arrival
-could grow at most 1.77 times from the fast corner to the slow one to meet
-both, and the kit's cells and the tree slow down about 2.35 times, so no
-delay closes the gap. Hold at the core outputs is therefore open at the
-typical and fast corners. The layout's hold repair leaves these ports alone
-(``hold_open_outputs`` in the top's settings), so that it spends no setup
-margin on them. Hold at every input and removal of ``hresetn`` are repaired.
+a router output at 7.17 ns and a PHY output at 7.77 ns. An output launched on
+the rising edge would have to arrive at most 1.77 times (router) or 1.92
+times (PHY) later at the slow corner than at the fast one to meet both, and
+the kit's cells and the tree slow down about 2.35 times, so no delay or
+clock placement closes the gap. A half-cycle output stage, a falling-edge
+register or a latch open while the clock is low on a branch taken early from
+each partition's core clock pin, would meet both ends, at about 1,300 more
+registers, a branch of its own in each partition and a duty-cycle limit on
+``core_clk`` that the interface does not give. The tile lies within 800
+cells of its limit of 140,000, so hold at the core outputs is left open at
+the typical and fast corners. The layout's hold repair leaves these ports
+alone (``hold_open_outputs`` in the top's settings), so that it spends no
+setup margin on them, and the top's timing ECO pads its own outputs that
+miss at the slow corner. Hold at every input and removal of ``hresetn`` are
+repaired.
+
+The partition times its core outputs 0.1 ns stricter than its mean arrival
+(minimum output delay -0.1 ns), because the top's trunk puts that mean up to
+0.1 ns before the far devices' 4.0 ns at the slow corner. The partition's
+minimums therefore equal the tile's at the slow corner only. At the fast
+corner they are about 2.3 ns weaker than the tile's, so the partition's own
+sign-off passes output hold that the tile's fails.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -276,7 +291,7 @@ margin on them. Hold at every input and removal of ``hresetn`` are repaired.
    * - ``phy_tx_*``, ``phy_enable``
      - ``core_clk``
      - output -4.0 to -1.3 ns
-     - output 0.0 to 2.7 ns, against the mean arrival
+     - output -0.1 to 2.7 ns, against the mean arrival
    * - ``rtr_*`` inputs, ``opn_rsp_*``
      - ``core_clk``
      - input 4.0 to 7.3 ns
@@ -284,7 +299,7 @@ margin on them. Hold at every input and removal of ``hresetn`` are repaired.
    * - ``rtr_*`` outputs, ``opn_req_*``
      - ``core_clk``
      - output -4.0 to -0.7 ns
-     - output 0.0 to 3.3 ns, against the mean arrival
+     - output -0.1 to 3.3 ns, against the mean arrival
    * - ``ahb_*``
      - ``hclk``
      - input and output 0.0 to 5.0 ns

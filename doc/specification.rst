@@ -1418,13 +1418,14 @@ Port budgets
 ~~~~~~~~~~~~
 
 The router and the PHYs see ``core_clk`` 4.0 ns after this block's pin, so
-their delays are moved by 4.0 ns to refer to the pin. Where the statement of
-work gives one figure, it is both the minimum and the maximum delay. Every
-input is driven by sg13g2_buf_2 and every output drives 20 fF. Let ``L`` be
-the core clock's insertion at the port register (4.0 +/- 0.5 ns). As built
-it is 3.865 to 4.048 ns in the partitions (run R11).
+their delays are moved by 4.0 ns to refer to the pin. Every input is driven
+by sg13g2_buf_2 and every output drives 20 fF. Let ``L`` be the core clock's
+insertion at the port register (4.0 +/- 0.5 ns at the slow corner). The
+minimum delays, and the hold at the core outputs that they leave open at the
+typical and fast corners, are given in *PRAIA-LL timing constraints*, Port
+budgets.
 
-.. list-table:: Core-clock port budgets
+.. list-table:: Core-clock port budgets, setup
    :header-rows: 1
 
    * - Ports
@@ -1449,13 +1450,9 @@ it is 3.865 to 4.048 ns in the partitions (run R11).
      - 7.77 ns - L - clock to output - path
      - 3.77 ns - clock to output - path
 
-At ``L`` = 4.0 ns the input and output slack are equal. At either end of the
-+/- 0.5 ns window one side keeps 2.67 ns less its register and path, which is
-the margin that the clock tree's tolerance spends. Hold at these ports is met
-by the same offset. Router data reaches the pin 7.3 ns after the edge at the
-pin, later than ``L`` plus any hold time, and outputs change at least 3.5 ns
-after the edge, more than the 0.75 ns that an output delay of -0.7 ns and the
-hold uncertainty ask for.
+At ``L`` = 4.0 ns the input and output setup slack are equal. At either end
+of the +/- 0.5 ns window one side keeps 2.67 ns less its register and path,
+which is the margin that the clock tree's tolerance spends.
 
 The AHB-Lite port has 5.0 ns on each side of hclk (10 ns, 0.3 ns
 uncertainty). Output slack is 10 - 0.3 - 5.0 - ``L_h`` - clock to output -
