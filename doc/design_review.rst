@@ -11,9 +11,12 @@ release 1.1, checked against the RTL of the ring node, the ring head and the
 units that raise each ``err_event`` bit. Rows T1 to T22 come from the review
 of the functional ECO of release 2.2 before its patch was written, which
 worked each case through the plan, the RTL, the routed partition and short
-simulations of a scratch copy (*PRAIA-LL specification*, Functional ECO of
-release 2.2). Rows with severity none record a case that was worked and
-held.
+simulations of a scratch copy (*R29: functional ECO of the test-mode
+resets*). Rows U1 to U6 come from the review of the four repairs of release
+2.3 (the stale OPEN answer, the BREAK at a full buffer, the core reset during
+a register access and the port minimums), which worked each case through the
+documents and the RTL, with one short simulation of a scratch copy for U1.
+Rows with severity none record a case that was worked and held.
 
 The status is *landed* with the run that passed, *open* with the figure that
 failed, or *planned* where the covering test or run has not yet been made.
@@ -524,3 +527,68 @@ are those of the review's bench (*Directed runs of the design review*).
      - none needed
      - scan shift check, scan repair count
      - landed: runs R29 and R30
+   * - U1
+     - A write in its wait state when ``core_rst_n`` falls, with the reset
+       at its minimum of 20 ns and the fall reaching the AHB side's alive
+       synchronizer up to one core period late, as the constraints allow.
+       The second synchronizer drops ``req_h`` up to 36.7 ns after the
+       fall, the core side's reset synchronizer releases at 26.7 ns and
+       its request synchronizer still sees ``req_h`` at 33.3 ns, so the
+       write ends ERROR and is carried out after the reset.
+     - high
+     - The core side takes a request only after it has seen the request
+       low since the core reset.
+     - register bench, core reset of the minimum length with a late alive
+       input
+     - planned: run R33
+   * - U2
+     - Past the credit rules: the start of OPEN frame A is delivered, the
+       buffer fills with its tail, and a BREAK and OPEN frame B follow. The
+       BREAK's mark is owed, B's first dwords are dropped, and the open
+       parser, whose frame state nothing cleared, completes A with B's
+       tail: an OPEN request with A's address from a frame that the BREAK
+       overtook.
+     - high
+     - The parser's frame state is cleared where the read side takes the
+       BREAK's mark.
+     - BREAK bench, ``splice`` run
+     - planned: run R33
+   * - U3
+     - Core-output hold at the typical and fast corners was called
+       impossible. It is so for an output launched on the rising edge, but
+       a half-cycle output stage on a branch taken early from each
+       partition's clock pin meets both the slow corner's setup and the
+       fast corner's hold.
+     - medium
+     - None in the layout: the stage costs about 1,300 registers, a branch
+       of its own in each partition and a duty-cycle limit on
+       ``core_clk``, and the tile lies within 800 cells of its limit. The
+       hold is listed as open with that reason (*PRAIA-LL timing
+       constraints*, Port budgets).
+     - top sign-off and flat timing, which report it
+     - open: run R33
+   * - U4
+     - *PRAIA-LL specification*, Port budgets still gave each far-device
+       figure as both minimum and maximum and said hold at the core ports
+       was met by the same offset.
+     - medium
+     - The section states setup alone and refers to *PRAIA-LL timing
+       constraints* for the minimums.
+     - reading
+     - landed
+   * - U5
+     - The partition's constraints give its core outputs a minimum of -0.1
+       ns, and *PRAIA-LL timing constraints* said 0 ns and called the
+       partition's minimums equal to the tile's, which holds at the slow
+       corner only.
+     - medium
+     - The document gives -0.1 ns and says where the two agree.
+     - reading
+     - landed
+   * - U6
+     - The ratio of 1.77 between the corners holds for router outputs; PHY
+       outputs allow 1.92.
+     - low
+     - Both ratios are given.
+     - reading
+     - landed

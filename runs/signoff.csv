@@ -61,19 +61,19 @@ praia_quad,bench_restart_window_cycles,47999
 praia_quad,bench_ring_open_delay_cycles,90
 praia_quad,bench_router_gbytes_per_s,9.601
 praia_quad,bench_rx_latency_cycles,9.01
-praia_quad,cell_area_um2,701021
+praia_quad,cell_area_um2,700589
 praia_quad,core_area_um2,1.86127e+06
 praia_quad,die_area_um2,1.88585e+06
-praia_quad,excepted_endpoints,944
+praia_quad,excepted_endpoints,968
 praia_quad,exceptions,15
-praia_quad,hold_slack_ns,0.094028
+praia_quad,hold_slack_ns,0.081445
 praia_quad,max_delays_ns,6.666
 praia_quad,period_ns,6.666
-praia_quad,power_mw,73.9262
-praia_quad,setup_slack_ns,0.522711
-praia_quad,synth_cells,22391
-praia_quad,timed_endpoints,36076
-praia_quad,wire_length_um,2.06076e+06
+praia_quad,power_mw,74.2068
+praia_quad,setup_slack_ns,0.637144
+praia_quad,synth_cells,22849
+praia_quad,timed_endpoints,37148
+praia_quad,wire_length_um,2.07085e+06
 praia_quad_eco,bench_cycles,16192
 praia_quad_eco,bench_restart_duplicated_dwords,0
 praia_quad_eco,bench_restart_lost_dwords,0
