@@ -89,7 +89,7 @@ Content dwords are scrambled on the link. The scrambler is a 16-bit LFSR ``s`` w
 
 The CRC is CRC-32 with polynomial ``32'h04C11DB7``, set to ``32'hFFFFFFFF`` at the start delimiter, fed one descrambled content dword at a time, bit 31 first, without reflection. The CRC dword of a good frame equals the bitwise complement of the CRC over the content before it. A frame with another CRC dword has a CRC error. It is still delivered, and the error is counted.
 
-A data dword outside any frame is an *idle dword*. It is not scrambled. An EOF or EOAF outside a frame, or an SOF or SOAF inside one, is a delimiter error. It is counted, and the delimiter is delivered as received. An SOF or SOAF inside a frame ends the open frame without a CRC check and starts a new one. The CRC is checked at whichever of EOF and EOAF ends a frame. Error counter 10 counts SOF to EOF only, and an address frame that any delimiter but its own EOAF ends is an address frame error.
+A data dword outside any frame is an *idle dword*. It is not scrambled. An EOF or EOAF outside a frame, or an SOF or SOAF inside one, is a delimiter error. It is counted, and the delimiter is delivered as received. An SOF or SOAF inside a frame ends the open frame without a CRC check and starts a new one. The CRC is checked at whichever of EOF and EOAF ends a frame. Error counter 10 counts SOF to EOF only, and an address frame that a BREAK or any delimiter but its own EOAF ends is an address frame error.
 
 Address frames
 ~~~~~~~~~~~~~~
@@ -275,7 +275,7 @@ Each phy has a connection state machine that answers OPEN address frames receive
      - 3
      - CLOSE delivered: send CLOSE, go to IDLE
 
-In every state, a BREAK received or a phy stop, and in every state other than IDLE a buffer overflow, ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. A buffer overflow in IDLE is counted and has no other effect. A good OPEN address frame delivered while the phy's own BREAK or STOP request is still in the phy, not yet passed to the control ring, is not acted on, and is counted as an address frame error. One delivered after that request has left the phy is requested as usual, even while the BREAK or STOP request still waits for the OPEN bus, and the phy acts only on the router's answer to this new OPEN. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
+In every state, a BREAK received or a phy stop, and in every state other than IDLE a buffer overflow, ends the connection: the phy sends BREAK on transmit (not after a stop, where the link is down), gives a BREAK or STOP request to the router, and goes to IDLE. This holds in IDLE too, because the called phy of a connection stays in IDLE while the router carries the connection. Dwords received before a BREAK that are still in the buffer when the BREAK is taken are discarded, so an address frame that the BREAK overtook never becomes a request. No address frame continues past a BREAK, so the tail of an address frame whose start was dropped as overflow is delivered and has no other effect. A buffer overflow in IDLE is counted and has no other effect. A good OPEN address frame delivered while the phy's own BREAK or STOP request is still in the phy, not yet passed to the control ring, is not acted on, and is counted as an address frame error. One delivered after that request has left the phy is requested as usual, even while the BREAK or STOP request still waits for the OPEN bus, and the phy acts only on the router's answer to this new OPEN. An OPEN address frame delivered in a state other than IDLE is counted as an address frame error and ignored. A response for a phy that is not in REQUEST is ignored.
 
 During a connection whose rate is 3 Gb/s on a phy at 6 Gb/s, the transmit path inserts rate-matching ALIGNs.
 

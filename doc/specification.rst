@@ -141,7 +141,10 @@ overtook never becomes a request. A mark that finds the memory full is
 written to the first row that frees, ahead of any later dword, and the dwords
 received meanwhile are dropped as overflow. Up to seven marks can wait so, and
 a BREAK that finds the memory full with seven waiting is dropped with its event
-and counted as an event overflow.
+and counted as an event overflow. The output slot in which a mark leaves the
+read side also ends any address frame open in the OPEN parser, whichever of
+the BREAK and its mark comes first, so the dwords behind a BREAK never complete
+a frame begun ahead of it.
 
 The write pointer is a 9-bit Gray counter. Its ninth bit tells a full buffer
 from an empty one. It is synchronized into the core domain by two flops. The

@@ -19,6 +19,7 @@ module praia_align_inserter
   output logic        rtr_rx_valid,
   output logic        rtr_rx_backlog,
   output logic [3:0]  delivered_flags,
+  output logic        delivered_mark,
   output logic [8:0]  sts_fill
 );
 
@@ -219,15 +220,20 @@ module praia_align_inserter
   end
 
   // output register
+  // delivered_mark flags the slot in which a mark left the head. That slot
+  // carries no dword, and it parts what was received before the BREAK from
+  // what came after it in either order of BREAK and mark.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rtr_rx_valid <= 1'b0;
       rtr_rx_k <= 1'b0;
       rtr_rx_data <= '0;
       delivered_flags <= '0;
+      delivered_mark <= 1'b0;
     end else begin
       rtr_rx_valid <= deliver;
       rtr_rx_k <= out_k;
+      delivered_mark <= take & head_mark;
       if (out_k) begin
         rtr_rx_data <= {out_data[31:8], K28_5};
         delivered_flags <= out_data[3:0];

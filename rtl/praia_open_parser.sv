@@ -9,6 +9,7 @@ module praia_open_parser
   input  logic        dword_k,
   input  logic [31:0] dword_data,
   input  logic [3:0]  dword_flags,
+  input  logic        dword_mark,
   input  logic        fields_frozen,
   output logic        open_good,
   output logic        open_bad,
@@ -67,8 +68,10 @@ module praia_open_parser
       open_good <= 1'b0;
       open_bad <= 1'b0;
 
-      // an address frame ended by anything but a good EOAF is an error
-      if (in_address_frame && (start || finish)) begin
+      // An address frame ended by anything but a good EOAF is an error. A
+      // BREAK's mark ends it too, since the dwords behind the mark may be the
+      // tail of a later frame whose start was dropped as overflow.
+      if (in_address_frame && (start || finish || dword_mark)) begin
         open_good <= eoaf & frame_good;
         open_bad <= ~(eoaf & frame_good);
       end
@@ -76,7 +79,7 @@ module praia_open_parser
       if (start) begin
         in_address_frame <= primitive_type == PRIM_SOAF;
         content_count <= '0;
-      end else if (finish) begin
+      end else if (finish || dword_mark) begin
         in_address_frame <= 1'b0;
       end else if (content) begin
         if (content_count != 3'd7) begin

@@ -89,6 +89,7 @@ module praia_phy
   logic [1:0] event_line [6];
 
   logic [3:0] delivered_flags;
+  logic delivered_mark;
   logic fields_frozen;
   logic open_good;
   logic open_bad;
@@ -230,6 +231,7 @@ module praia_phy
     .rtr_rx_valid      (rtr_rx_valid),
     .rtr_rx_backlog    (rtr_rx_backlog),
     .delivered_flags   (delivered_flags),
+    .delivered_mark    (delivered_mark),
     .sts_fill          (sts_fill)
   );
 
@@ -242,6 +244,7 @@ module praia_phy
     .dword_k        (rtr_rx_k),
     .dword_data     (rtr_rx_data),
     .dword_flags    (delivered_flags),
+    .dword_mark     (delivered_mark),
     .fields_frozen  (fields_frozen),
     .open_good      (open_good),
     .open_bad       (open_bad),

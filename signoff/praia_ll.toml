@@ -32,11 +32,11 @@ top = "praia_review_tb"
 files = ["tests/review/praia_review_tb.sv"]
 plusargs = ["+test=bound", "+test=nak", "+test=nak_last", "+test=repeats"]
 
-# a BREAK received while the receive buffer is full, alone and in bursts
+# a BREAK received while the receive buffer is full, alone, in bursts and ahead of an OPEN that it cuts
 [[extra_bench]]
 top = "praia_break_full_tb"
 files = ["tests/break_full/praia_break_full_tb.sv"]
-plusargs = ["+test=full", "+test=repeat", "+test=flood"]
+plusargs = ["+test=full", "+test=repeat", "+test=flood", "+test=splice"]
 
 # late answers to an OPEN that a BREAK or stop has ended
 [[extra_bench]]

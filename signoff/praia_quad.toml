@@ -33,14 +33,14 @@ files = ["rtl/praia_sram_1p256x32.sv", "rtl/praia_ahb_regs.sv", "rtl/praia_err_c
          "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tests/review/praia_review_tb.sv"]
 plusargs = ["+test=bound", "+test=nak", "+test=nak_last", "+test=repeats"]
 
-# a BREAK received while the receive buffer is full, alone and in bursts, which reaches the partition through
-# praia_ll as the main bench does
+# a BREAK received while the receive buffer is full, alone, in bursts and ahead of an OPEN that it cuts, which reaches
+# the partition through praia_ll as the main bench does
 [[extra_bench]]
 top = "praia_break_full_tb"
 files = ["rtl/praia_sram_1p256x32.sv", "rtl/praia_ahb_regs.sv", "rtl/praia_err_counters.sv", "rtl/praia_open_arbiter.sv",
          "rtl/praia_restart_seq.sv", "rtl/praia_ring_head.sv", "rtl/praia_ring_turn.sv", "rtl/praia_ll.sv",
          "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tests/break_full/praia_break_full_tb.sv"]
-plusargs = ["+test=full", "+test=repeat", "+test=flood"]
+plusargs = ["+test=full", "+test=repeat", "+test=flood", "+test=splice"]
 
 # late answers to an OPEN that a BREAK or stop has ended, which reach the partition through praia_ll as the main
 # bench does

@@ -9,6 +9,12 @@ module praia_break_full_tb;
   localparam int COUNT_WAIT_CYCLES = 950;
   localparam logic [15:0] BEFORE_TAG = 16'h0DB0;
   localparam logic [15:0] IDLE_TAG = 16'h1D1E;
+  localparam logic [15:0] FIRST_TAG = 16'hA1A1;
+  localparam logic [15:0] SECOND_TAG = 16'hB2B2;
+  localparam logic [63:0] FIRST_ADDRESS = 64'h5000_C0DE_0000_0A0A;
+  localparam logic [63:0] SECOND_ADDRESS = 64'h5000_C0DE_0000_0B0B;
+  localparam logic [63:0] SOURCE_ADDRESS = 64'h5000_C0DE_0000_5005;
+  localparam int FIRST_DELIVERED = 6;
 
   typedef struct {
     logic [31:0] data;
@@ -28,6 +34,9 @@ module praia_break_full_tb;
   int idle_dwords = 0;
   int drops_least = 0;
   int drops_most = 0;
+  // the mark is owed for about eight dwords behind the BREAK, so these gaps leave B cut
+  int gap_least = 0;
+  int gap_most = 7;
 
   logic core_clk = 1'b0;
   logic hclk = 1'b0;
@@ -227,6 +236,8 @@ module praia_break_full_tb;
   int breaks_sent = 0;
   int first_break_request = -1;
   int first_break_sent = -1;
+  logic [15:0] open_tag;
+  logic [63:0] open_address;
 
   // delivered dwords other than ALIGN, from the cycle that credit returns
   bit logging = 0;
@@ -266,6 +277,8 @@ module praia_break_full_tb;
             first_break_request = cycle;
         end else begin
           other_requests++;
+          open_tag = opn_req_tag;
+          open_address = opn_req_addr;
         end
       end
 
@@ -382,30 +395,48 @@ module praia_break_full_tb;
       fail($sformatf("PHY_STATE reads %08h after RUN, expected phy %0d running", value, phy));
   endtask
 
-  // a frame, scrambled, with its crc dword; the dwords that its delivery should give go to expected on record
+  // a frame, scrambled, with its crc dword, as sent and as its delivery should give it
   word_t expected[$];
 
-  task automatic push_frame(logic [31:0] content[$], bit record);
+  task automatic build_frame(logic [31:0] content[$], logic [7:0] start, logic [7:0] finish,
+                             output word_t sent[$], output word_t plain[$]);
     logic [15:0] lfsr = SCRAMBLER_SEED;
     logic [31:0] crc = CRC_INIT;
-    word_t frame[$];
-    frame.push_back(primitive_word(PRIM_SOF));
+    sent.delete();
+    plain.delete();
+    plain.push_back(primitive_word(start));
     foreach (content[i]) begin
       crc = crc32_next(crc, content[i]);
-      frame.push_back(data_word(content[i]));
+      plain.push_back(data_word(content[i]));
     end
-    frame.push_back(data_word(~crc));
-    frame.push_back(primitive_word(PRIM_EOF));
-    foreach (frame[i]) begin
-      word_t word = frame[i];
+    plain.push_back(data_word(~crc));
+    plain.push_back(primitive_word(finish));
+    foreach (plain[i]) begin
+      word_t word = plain[i];
       if (word.k == 4'b0000) begin
         word.data ^= scrambler_key(lfsr);
         lfsr = scrambler_next(lfsr);
       end
-      rx_words.push_back(word);
-      if (record)
-        expected.push_back(frame[i]);
+      sent.push_back(word);
     end
+  endtask
+
+  task automatic push_frame(logic [31:0] content[$], bit record);
+    word_t sent[$];
+    word_t plain[$];
+    build_frame(content, PRIM_SOF, PRIM_EOF, sent, plain);
+    foreach (sent[i]) begin
+      rx_words.push_back(sent[i]);
+      if (record)
+        expected.push_back(plain[i]);
+    end
+  endtask
+
+  task automatic build_open(logic [15:0] tag, logic [63:0] address, output word_t sent[$], output word_t plain[$]);
+    logic [31:0] content[$];
+    content = '{{FRAME_TYPE_OPEN, 4'h1, RATE_6G, 4'h0, tag}, address[63:32], address[31:0],
+                SOURCE_ADDRESS[63:32], SOURCE_ADDRESS[31:0]};
+    build_frame(content, PRIM_SOAF, PRIM_EOAF, sent, plain);
   endtask
 
   // The router withholds credit while the PHY sends a long frame, RRDY, ACK and
@@ -503,6 +534,116 @@ module praia_break_full_tb;
     check_count(ERR_ADDRESS_FRAME, 0);
   endtask
 
+  // OPEN frame A is delivered up to its fifth content dword, then credit is
+  // withheld while the rest of A and a long frame fill the buffer. BREAK and a
+  // good OPEN frame B follow, B after a gap of ALIGNs that sets how many of its
+  // dwords are dropped while the mark is owed. The sweep of the gap takes in
+  // the case where B's tail is A's last content dword and EOAF, which must not
+  // complete A.
+  task automatic test_splice();
+    word_t first_sent[$];
+    word_t first_plain[$];
+    word_t second_sent[$];
+    word_t second_plain[$];
+    logic [31:0] filler[$];
+    int tail;
+    int spliced = 0;
+    int passes = 0;
+    int requests_before;
+    int count;
+
+    start_phy();
+    core_cycles(20);
+    for (int i = 0; i < frame_dwords; i++)
+      filler.push_back({BEFORE_TAG, 16'(i)});
+    build_open(FIRST_TAG, FIRST_ADDRESS, first_sent, first_plain);
+    build_open(SECOND_TAG, SECOND_ADDRESS, second_sent, second_plain);
+
+    for (int gap = gap_least; gap <= gap_most; gap++) begin
+      passes++;
+      requests_before = other_requests;
+
+      logging = 1;
+      for (int i = 0; i < FIRST_DELIVERED; i++)
+        rx_words.push_back(first_sent[i]);
+      drain();
+      core_cycles(30);
+      if (delivered.size() != FIRST_DELIVERED)
+        fail($sformatf("gap %0d: %0d dwords of frame A delivered, expected %0d", gap, delivered.size(),
+                       FIRST_DELIVERED));
+      foreach (delivered[i])
+        if (delivered[i].data != first_plain[i].data || delivered[i].k != first_plain[i].k) begin
+          fail($sformatf("gap %0d: dword %0d of frame A delivered as %08h, expected %08h", gap, i, delivered[i].data,
+                         first_plain[i].data));
+          break;
+        end
+      logging = 0;
+      delivered.delete();
+
+      // outstanding credit is spent on ALIGN before the rest of A arrives
+      credit_hold = 1;
+      core_cycles(30);
+      for (int i = FIRST_DELIVERED; i < first_sent.size(); i++)
+        rx_words.push_back(first_sent[i]);
+      push_frame(filler, 0);
+      rx_words.push_back(primitive_word(PRIM_BREAK));
+      for (int i = 0; i < gap; i++)
+        rx_words.push_back(primitive_word(PRIM_ALIGN));
+      foreach (second_sent[i])
+        rx_words.push_back(second_sent[i]);
+      drain();
+      core_cycles(settle_cycles);
+      logging = 1;
+      credit_hold = 0;
+      core_cycles(200);
+      logging = 0;
+
+      // what is delivered is a tail of B
+      tail = delivered.size();
+      if (tail > second_plain.size()) begin
+        fail($sformatf("gap %0d: %0d dwords delivered after credit returned, more than frame B", gap, tail));
+        tail = second_plain.size();
+      end
+      for (int i = 0; i < tail; i++)
+        if (delivered[i].data != second_plain[second_plain.size() - tail + i].data ||
+            delivered[i].k != second_plain[second_plain.size() - tail + i].k) begin
+          fail($sformatf("gap %0d: dword %0d delivered after credit returned is %08h, not frame B's", gap, i,
+                         delivered[i].data));
+          break;
+        end
+      delivered.delete();
+      if (tail == second_plain.size() - FIRST_DELIVERED)
+        spliced++;
+      $display("%s: gap %0d, %0d of frame B's %0d dwords delivered", test_name, gap, tail, second_plain.size());
+
+      if (other_requests != requests_before) begin
+        if (open_tag == FIRST_TAG || open_address == FIRST_ADDRESS)
+          fail($sformatf("gap %0d: OPEN request with frame A's address %016h and tag %04h", gap, open_address,
+                         open_tag));
+        else
+          fail($sformatf("gap %0d: OPEN request with address %016h and tag %04h, expected none", gap, open_address,
+                         open_tag));
+      end
+    end
+
+    $display("%s: %0d passes, BREAK sent %0d times, %0d BREAK requests, B's tail completed A's count in %0d",
+             test_name, passes, breaks_sent, break_requests, spliced);
+    if (spliced == 0)
+      fail("no gap left B's tail to complete A's count, so the splice was not tried");
+    if (breaks_sent != passes || break_requests != passes)
+      fail($sformatf("BREAK sent %0d times and %0d BREAK requests, expected %0d", breaks_sent, break_requests, passes));
+    if (delivered_before_tag != 0)
+      fail($sformatf("%0d dwords received before a BREAK delivered after it", delivered_before_tag));
+
+    // every A, cut by its BREAK, is an address frame error, and B's tail is no frame at all
+    check_count(ERR_ADDRESS_FRAME, passes);
+    check_count(ERR_BREAK_RECEIVED, passes);
+    check_count(ERR_DELIMITER, 0);
+    check_count(ERR_CRC, 0);
+    read_count(ERR_OVERFLOW, count);
+    $display("%s: %0d dwords dropped as overflow", test_name, count);
+  endtask
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (!$value$plusargs("test=%s", test_name))
@@ -517,12 +658,17 @@ module praia_break_full_tb;
       idle_dwords = 40;
       drops_least = 1;
       drops_most = 5;
+    end else if (test_name == "splice") begin
+      settle_cycles = 400;
     end
     void'($value$plusargs("phy=%d", phy));
     void'($value$plusargs("settle=%d", settle_cycles));
     void'($value$plusargs("frame=%d", frame_dwords));
+    void'($value$plusargs("gap_least=%d", gap_least));
+    void'($value$plusargs("gap_most=%d", gap_most));
     case (test_name)
       "full", "repeat", "flood": test_break_full();
+      "splice": test_splice();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0.1f us simulated, %0d failures", test_name, $realtime / 1000.0, failures);
