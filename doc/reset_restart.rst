@@ -100,7 +100,10 @@ links, every phy's stop and restart state, and the raw-clock and receive
 domains of all phys. The 1P error memory is not reset. It is cleared by a
 sweep after release. The register that holds read data for the hclk side is
 not reset either, so that a core reset cannot change it while the hclk side
-takes it. The receive domain's clock is gated off during the core
+takes it. Nor is the core side's synchronizer of the register request. The
+hclk side can see a core reset late and hold its request past the release, so
+the core side takes a request only after it has seen the request low since
+the reset. The receive domain's clock is gated off during the core
 reset, so after release the core side holds the receive-domain reset request
 low until the raw side first asks to restart. The domain is thus reset even
 when its clock never ran.

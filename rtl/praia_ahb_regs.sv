@@ -247,18 +247,30 @@ module praia_ahb_regs (
   // core side
   logic req_core;
 
+  // The hclk side can see a core reset late and hold req_h past its end, so a
+  // request is taken only once req_h has been seen low since the reset. The
+  // synchronizer is not reset, so that a request held across the reset shows.
   praia_sync u_req_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(1'b1),
     .data_in(req_h),
     .data_out(req_core)
   );
 
+  logic request_armed;
   logic request_load;
   logic request_clk;
   logic rdata_clk;
 
-  assign request_load = req_core && !busy_core;
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_armed <= 1'b0;
+    end else if (!req_core) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign request_load = req_core && !busy_core && request_armed;
 
   praia_clock_gate u_request_gate (
     .clk(core_clk),

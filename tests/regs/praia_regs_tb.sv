@@ -13,6 +13,11 @@ module praia_regs_tb;
   localparam int CORE_RESET_CYCLES = 4;
   localparam int CORE_READY_WAIT_CYCLES = 16;
   localparam real RESET_LEADS_NS [2] = '{0.3, 4.7};
+  localparam real SHORTEST_RESET_CYCLES = 3.0;
+  localparam real RESET_STEP_NS = 0.25;
+  localparam real ALIVE_SKEWS_NS [2] = '{5.0, 6.0};
+  localparam int SKEWED_FIRST_CYCLE = 1;
+  localparam int SKEWED_LAST_CYCLE = 4;
 
   real core_period_ns = 6.666;
   int failures = 0;
@@ -296,9 +301,64 @@ module praia_regs_tb;
     end
   endtask
 
+  // The shortest core reset, falling offset_ns into data phase cycle `cycle`
+  // of a write. The hclk side's alive synchronizer sees it skew_ns late, as
+  // the one-cycle bound on the wire of core_rst_n allows. Its output is forced
+  // rather than its reset, which is one net with the other synchronizers'.
+  task automatic core_reset_skewed(int cycle, real offset_ns, real skew_ns, logic [31:0] value,
+                                   output response_t response);
+    fork
+      ahb_transfer(1, ADDR_RESET_PROBE, 3'd2, value, '0, response);
+      begin
+        repeat (cycle + 2)
+          @(posedge hclk);
+        #(offset_ns);
+        force dut.u_ahb_regs.core_released_h = 1'b1;
+        core_rst_n = 1'b0;
+        #(skew_ns);
+        force dut.u_ahb_regs.core_released_h = 1'b0;
+        #(SHORTEST_RESET_CYCLES * core_period_ns - skew_ns);
+        core_rst_n = 1'b1;
+        #(skew_ns);
+        repeat (2)
+          @(posedge hclk);
+        #1;
+        release dut.u_ahb_regs.core_released_h;
+      end
+    join
+  endtask
+
+  // A write done before the reset is cleared by it, so the register reads 0
+  // whatever the response.
+  task automatic core_reset_skewed_writes();
+    response_t response;
+    response_t readback;
+    logic [31:0] value;
+
+    foreach (ALIVE_SKEWS_NS[skew]) begin
+      for (int cycle = SKEWED_FIRST_CYCLE; cycle <= SKEWED_LAST_CYCLE; cycle++) begin
+        for (real offset_ns = 0.0; offset_ns < HCLK_PERIOD_NS; offset_ns += RESET_STEP_NS) begin
+          value = {8'(cycle), 8'($rtoi(offset_ns / RESET_STEP_NS)), 8'(skew), 8'h5A};
+          core_reset_skewed(cycle, offset_ns, ALIVE_SKEWS_NS[skew], value, response);
+
+          reg_expect(ADDR_VERSION, VERSION_VALUE);
+          repeat (CORE_READY_WAIT_CYCLES)
+            @(posedge hclk);
+          ahb_transfer(0, ADDR_RESET_PROBE, 3'd2, '0, '0, readback);
+          if (readback.error || readback.rdata !== 32'h0)
+            fail($sformatf("write ending %s, core reset %.2f ns into cycle %0d, alive %.1f ns late: %03h reads %08h%s",
+                           response.error ? "ERROR" : "OKAY", offset_ns, cycle, ALIVE_SKEWS_NS[skew],
+                           ADDR_RESET_PROBE, readback.rdata, readback.error ? " with ERROR" : ""));
+          reg_write(ADDR_RESET_PROBE, ~value);
+          reg_expect(ADDR_RESET_PROBE, ~value);
+        end
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
-    #100us;
+    #400us;
     fail("watchdog: run did not finish");
     $finish;
   end
@@ -344,6 +404,9 @@ module praia_regs_tb;
 
     // core reset in every cycle of a core-register read and write
     core_reset_accesses();
+
+    // shortest core reset in a write's wait states, alive synchronizer late
+    core_reset_skewed_writes();
 
     $display("run regs: %0.1f us simulated, %0d failures", $realtime / 1000.0, failures);
     if (failures == 0)
