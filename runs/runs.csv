@@ -87,3 +87,10 @@ r29,praia_quad,14_func_eco,0.523,0,0.092,,0,701093,31863,functional ECO of the t
 r29,praia_ll,14_func_eco,0.329,0,0.120,,0,284904,11777,the r28 top passed on unchanged and timed on the ECO'd partition's views; the first ECO'd partition shorted its street wires on Metal5 and was fixed by blocking them
 r30,praia_quad,signoff,0.523,0,0.092,,0,701093,31863,release 2.2 run of a1896b5: praia_quad_eco SIGNOFF PASS (31 passed); frozen 8 added 8 removed 0 moved
 r30,praia_ll,signoff,0.329,0,0.120,,0,284904,11777,release 2.2 run of a1896b5: praia_ll_eco SIGNOFF OPEN on the two tool rows; frozen 0 added; every own check and bench_seeds 55 of 55 pass
+r31,praia_ll,13_eco,0.002,0,-2.231,,0,,,first layout under the new port minimums: 1311 core outputs miss hold at typical and fast and hold repair ate the OPEN bus outputs' setup; their nets are now held in hold repair and their misses reported apart
+r31,praia_ll,13_eco,0.294,0,0.128,,0,,11767,second top layout: setup and internal hold met; output hold open at typical (-1.492) and fast (-2.318)
+r32,praia_quad,13_eco,0.630,0,0.107,,0,,32838,release 2.3 RTL with release 2.2 settings: a buffering pass of 2401 buffers for 0.04 ns took the tile over 140000 cells
+r32,praia_quad,13_eco,0.635,0,0.098,,0,,32218,buffering only below 0.54 ns after sizing
+r32,praia_quad,13_eco,0.636,0,0.080,,0,,31645,and hold on routed wires repaired to 0.05 ns
+r32,praia_quad,13_eco,0.637,0,0.082,,0,,31911,and core outputs 0.1 ns stricter against the mean arrival for the slow corner's output hold at the top
+r32,praia_ll,13_eco,0.035,0,0.054,,0,,11605,top on that partition: slow-corner output hold met; typical -1.475 and fast -2.306 open; tile 139249 cells
