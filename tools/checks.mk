@@ -142,7 +142,28 @@ endif
 	    $(if $(XPROP_NETLIST),-DXPROP_NETLIST_PROBES -I $(XPROP_TEST_MODE_WORK),-DXPROP_RTL_PROBES) \
 	    -F $(REPO_DIR)/tests/xprop/praia_ll_test_mode.f $(SRAM_MODELS) $(CELL_MODELS) -f design.f)
 
-.PHONY: scan_shift xprop reset_test_mode xprop_test_mode
+# the register bench with its late alive cases, which force a register inside the tile and so build only against the
+# RTL; sign-off runs the same bench without them
+REGS_LATE_ALIVE_WORK = $(CHECKS_DIR)/regs_late_alive
+regs_late_alive: SIM_TIMEOUT = 600
+regs_late_alive:
+	rm -rf $(REGS_LATE_ALIVE_WORK)
+	mkdir -p $(REGS_LATE_ALIVE_WORK)
+	@test -n "$(RTL_FILES)" || { echo "no RTL files in $(DESIGN_FILE)"; exit 1; }
+	@cd $(REGS_LATE_ALIVE_WORK) && start=$$(date +%s); status=0; \
+	timeout $(SIM_TIMEOUT) $(SIM_RUN) --top praia_regs_tb --timescale 1ns/1ps --threads 1 --build-threads 1 \
+	    -DREGS_LATE_ALIVE -I$(REPO_DIR)/rtl $(CELL_MODELS) $(RTL_FILES) $(REPO_DIR)/tb/praia_tb_probe_pkg.sv \
+	    $(REPO_DIR)/tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv $(REPO_DIR)/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+	    $(REPO_DIR)/tests/regs/praia_regs_tb.sv +seed=$(SEED) \
+	    > sim.log 2>&1 || status=$$?; \
+	[ $$status -ne 124 ] || echo "stopped after $(SIM_TIMEOUT) s"; \
+	grep -q '^BENCH PASS' sim.log || { [ $$status -ne 0 ] || status=1; }; \
+	grep -q '^late alive: [0-9]* writes' sim.log || { echo "the late alive cases did not run"; [ $$status -ne 0 ] || status=1; }; \
+	grep -E 'BENCH|late alive|run regs' sim.log | tail -20; \
+	echo "regs_late_alive: exit $$status after $$(( $$(date +%s) - start )) s, in $(REGS_LATE_ALIVE_WORK)"; \
+	exit $$status
+
+.PHONY: scan_shift xprop reset_test_mode xprop_test_mode regs_late_alive
 
 # flat timing and clock targets across the top and its four partitions, on routed netlists and on wires extracted
 # at each corner's RC
