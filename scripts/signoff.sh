@@ -77,6 +77,7 @@ check xprop_praia_ll_routed make -f tools/checks.mk xprop LEVEL=praia_ll $routed
 check xprop_praia_quad make -f tools/checks.mk xprop LEVEL=praia_quad NETLIST=build/praia_quad/final.odb
 check reset_paths_praia_quad make -f tools/checks.mk reset_data_paths LEVEL=praia_quad
 check reset_paths_praia_ll make -f tools/checks.mk reset_data_paths LEVEL=praia_ll
+check regs_late_alive make -f tools/checks.mk regs_late_alive LEVEL=praia_ll
 check reset_test_mode_rtl make -f tools/checks.mk reset_test_mode LEVEL=praia_ll
 check reset_test_mode_routed make -f tools/checks.mk reset_test_mode LEVEL=praia_ll $routed_top
 check xprop_test_mode_rtl make -f tools/checks.mk xprop_test_mode LEVEL=praia_ll

@@ -62,6 +62,7 @@ ll_flow() {
     step ll_flow ll_reset_test_mode make -f tools/checks.mk reset_test_mode LEVEL=praia_ll
     step ll_flow ll_xprop_test_mode make -f tools/checks.mk xprop_test_mode LEVEL=praia_ll
     step ll_flow ll_reset_paths make -f tools/checks.mk reset_data_paths LEVEL=praia_ll
+    step ll_flow ll_regs_late_alive make -f tools/checks.mk regs_late_alive LEVEL=praia_ll
     step ll_flow ll_synth make -f flow/flow.mk LEVEL=praia_ll synth
     step ll_flow ll_early signoff run signoff/praia_ll.toml --early build/praia_ll/synth/praia_ll.v --out "$out/ll_flow/early"
 }
@@ -69,7 +70,7 @@ ll_flow() {
 all_groups=(ll_mutants quad_mutants ll_bench ll_coverage quad_bench quad_coverage quad_flow ll_flow)
 groups=(${TEST_GROUPS:-${all_groups[@]}})
 expected_quad_flow="quad_reset_paths quad_place quad_floorplan quad_equiv quad_scan_shift quad_early"
-expected_ll_flow="ll_xprop ll_reset_test_mode ll_xprop_test_mode ll_reset_paths ll_synth ll_early"
+expected_ll_flow="ll_xprop ll_reset_test_mode ll_xprop_test_mode ll_reset_paths ll_regs_late_alive ll_synth ll_early"
 for group in "${groups[@]}"; do
     if [ -z "${default_threads[$group]:-}" ]; then
         echo "unknown group $group"

@@ -301,10 +301,13 @@ module praia_regs_tb;
     end
   endtask
 
+`ifdef REGS_LATE_ALIVE
   // The shortest core reset, falling offset_ns into data phase cycle `cycle`
   // of a write. The hclk side's alive synchronizer sees it skew_ns late, as
   // the one-cycle bound on the wire of core_rst_n allows. Its output is forced
   // rather than its reset, which is one net with the other synchronizers'.
+  // The force names a register inside the tile, so these cases are built only
+  // against the RTL, with REGS_LATE_ALIVE defined.
   task automatic core_reset_skewed(int cycle, real offset_ns, real skew_ns, logic [31:0] value,
                                    output response_t response);
     fork
@@ -355,6 +358,7 @@ module praia_regs_tb;
       end
     end
   endtask
+`endif
 
   // watchdog
   initial begin
@@ -406,7 +410,12 @@ module praia_regs_tb;
     core_reset_accesses();
 
     // shortest core reset in a write's wait states, alive synchronizer late
+`ifdef REGS_LATE_ALIVE
     core_reset_skewed_writes();
+    $display("late alive: %0d writes with the shortest core reset checked", 2 * (SKEWED_LAST_CYCLE - SKEWED_FIRST_CYCLE + 1) * $rtoi(HCLK_PERIOD_NS / RESET_STEP_NS));
+`else
+    $display("late alive: not run, REGS_LATE_ALIVE is not defined");
+`endif
 
     $display("run regs: %0.1f us simulated, %0d failures", $realtime / 1000.0, failures);
     if (failures == 0)
