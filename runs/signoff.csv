@@ -19,7 +19,7 @@ praia_ll,exceptions,14
 praia_ll,hold_slack_ns,-2.32883
 praia_ll,max_delays_ns,6.666
 praia_ll,period_ns,6.666
-praia_ll,power_mw,10.1637
+praia_ll,power_mw,310.031
 praia_ll,setup_slack_ns,0.042661
 praia_ll,synth_cells,8747
 praia_ll,timed_endpoints,23738
