@@ -541,7 +541,10 @@ It sees the core reset through a synchronizer on hclk that the
 ``core_rst_n`` pin clears, followed by a second hclk synchronizer that no
 reset clears, because the pin clears the first at any point of an hclk
 cycle. The core side's read data for the port has no reset, so that a core
-reset cannot change it while the hclk side takes it.
+reset cannot change it while the hclk side takes it. The core side's request
+synchronizer has no reset either, and after a core reset the core side takes
+a request only once it has seen the request low, so that a request that the
+hclk side still holds from before the reset is never carried out.
 
 A flop whose reset is asynchronous to the clock of a register that its
 output reaches can move that register's input at any time. Every such path
@@ -1557,13 +1560,12 @@ and filled layouts, the partition first. The top is timed on the
 partitions' Liberty views, each written on its own corner's extraction in a
 session of its own. ``make signoff`` runs both whole runs and then the
 project's own checks (floorplan, scan shift of both routed levels, the
-four-state reset checks, the reset-path check of both levels, the test-mode
-reset bench and four-state check at RTL and on the routed tile, flat timing,
-the tile clock targets, the gated pulse and the comparison of the tile's
-Liberty with flat timing). Its figures, the worst path of every check, mode
-and corner at each level and flat, and the verdicts are in *R22: clean
-release 2.0 run*, and those of release 1.1 in *R15: release 1.1 run of both
-levels*.
+four-state reset checks, the reset-path check of both levels, the register
+bench's late alive cases, the test-mode reset bench and four-state check at
+RTL and on the routed tile, flat timing, the tile clock targets, the gated
+pulse and the comparison of the tile's Liberty with flat timing). The
+figures and verdicts of release 2.3 are in *R33: release 2.3 run*, and those
+of earlier releases in their run records.
 
 The top's ``port_buffers`` and ``parasitics`` items fail because its ports
 lie on partition pins. The partitions reach both long die edges, so each such
