@@ -94,3 +94,5 @@ r32,praia_quad,13_eco,0.635,0,0.098,,0,,32218,buffering only below 0.54 ns after
 r32,praia_quad,13_eco,0.636,0,0.080,,0,,31645,and hold on routed wires repaired to 0.05 ns
 r32,praia_quad,13_eco,0.637,0,0.082,,0,,31911,and core outputs 0.1 ns stricter against the mean arrival for the slow corner's output hold at the top
 r32,praia_ll,13_eco,0.035,0,0.054,,0,,11605,top on that partition: slow-corner output hold met; typical -1.475 and fast -2.306 open; tile 139249 cells
+r33,praia_quad,signoff,0.620,0,0.078,,0,704680,32063,release 2.3 run of 081d55f: SIGNOFF PASS (30 passed)
+r33,praia_ll,signoff,0.043,0,-2.329,,0,287880,11728,release 2.3 run: 081d55f failed the top's mutants (register bench built against the netlist) and record (tile power); layouts equal at e4a4065; output hold -1.499 typical and -2.329 fast open; every own check and bench_seeds 55 of 55 pass
