@@ -42,7 +42,7 @@ plusargs = ["+test=full", "+test=repeat", "+test=flood", "+test=splice"]
 [[extra_bench]]
 top = "praia_open_answer_tb"
 files = ["tests/open_answer/praia_open_answer_tb.sv"]
-plusargs = ["+test=break", "+test=credit", "+test=stop", "+test=early"]
+plusargs = ["+test=break", "+test=credit", "+test=stop", "+test=early", "+test=early_phy15"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

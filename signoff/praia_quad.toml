@@ -49,7 +49,7 @@ top = "praia_open_answer_tb"
 files = ["rtl/praia_sram_1p256x32.sv", "rtl/praia_ahb_regs.sv", "rtl/praia_err_counters.sv", "rtl/praia_open_arbiter.sv",
          "rtl/praia_restart_seq.sv", "rtl/praia_ring_head.sv", "rtl/praia_ring_turn.sv", "rtl/praia_ll.sv",
          "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tests/open_answer/praia_open_answer_tb.sv"]
-plusargs = ["+test=break", "+test=credit", "+test=stop", "+test=early"]
+plusargs = ["+test=break", "+test=credit", "+test=stop", "+test=early", "+test=early_phy15"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

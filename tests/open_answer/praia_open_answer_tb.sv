@@ -4,7 +4,8 @@ module praia_open_answer_tb;
 
   import praia_pkg::*;
 
-  localparam int PHY = 12;
+  // phy 12, or phy 15 for the run early_phy15
+  int PHY = 12;
   localparam logic [11:0] REG_RUN = 12'h010;
   localparam logic [11:0] REG_PHY_STATE = 12'h01C;
   localparam logic [11:0] REG_PHY_STATUS = 12'h080;
@@ -494,7 +495,7 @@ module praia_open_answer_tb;
     if (from == FROM_BREAK) begin
       logic [31:0] unused;
       for (int reads = 0; reads < 20 && second_given < 0; reads++)
-        ahb_transfer(0, REG_PHY_STATUS + 12'(4 * (PHY + 1)), 32'h0, unused);
+        ahb_transfer(0, REG_PHY_STATUS + 12'(4 * (PHY ^ 1)), 32'h0, unused);
     end
 
     for (guard = 0; guard < 600 && answer_sent < 0; guard++)
@@ -572,12 +573,14 @@ module praia_open_answer_tb;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     if (!$value$plusargs("test=%s", test_name))
       test_name = "break";
+    if (test_name == "early_phy15")
+      PHY = 15;
     reset_tile();
     case (test_name)
       "break": sweep(0, 0, FROM_REQUEST);
       "credit": sweep(0, 1, FROM_REQUEST);
       "stop": sweep(1, 0, FROM_FRAME);
-      "early": sweep(0, 0, FROM_BREAK);
+      "early", "early_phy15": sweep(0, 0, FROM_BREAK);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("run %s: %0d episodes, answers to OPEN 1 up to %0d cycles late, %0d before the request, %0.1f us simulated, %0d failures",
