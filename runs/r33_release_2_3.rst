@@ -69,7 +69,15 @@ between the two commits, so its SIGNOFF PASS stands.
 
 .. code-block:: text
 
-   @PARTB@
+   signoff run signoff/praia_ll.toml, commit e4a4065 (2,823 s, beside a clean CI run)
+   OPEN  parasitics   0 of 3 items passed
+   OPEN  electrical   18 of 19 items passed
+   OPEN  slack        46 of 48 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       27 of 27 items passed
+   SIGNOFF OPEN praia_ll (not signed off): 28 passed; open: parasitics, slack, electrical;
+                not applicable: frozen, rebuilt, faults
+   regs_late_alive: late alive: 320 writes with the shortest core reset checked, BENCH PASS
 
 Figures
 -------
@@ -101,7 +109,7 @@ Figures
      - 99.7%, 99.3%
    * - mutants (all, control)
      - 30 of 30, 20 of 20 (29 and 19 by the project's testbench alone)
-     - @MUT@
+     - 30 of 30, 17 of 20 (26 and 16 by the project's testbench alone)
 
 Flat timing, open core outputs reported apart:
 
@@ -120,6 +128,26 @@ most 1.719 ns with at most 0.244 ns of skew, hclk 0.808 to 0.929 ns. The
 shortest gated recovered-clock pulse is 45.21% at the slow corner and 47.18%
 at the fast one, against 45%. Release 2.1 had aimed at 45.5% and reached
 45.60%; this layout does not keep that margin, and the cause was not traced.
+
+The three open items are the two tool rows (2,464 ports, 2,480 nets a
+corner, as in R26) and the core outputs' hold at the typical and fast
+corners (-1.499 and -2.329 ns at 1,311 outputs), each on
+``signoff/pending``. The top's control mutants left three survivors:
+
+.. code-block:: text
+
+   survivor 97 (control): rtl/praia_conn_fsm.sv:56: ...g_phy[3].u_phy.u_conn_fsm.open_sequence stuck at 1 in '~open_sequence'
+   survivor 101 (control): rtl/praia_rx_clock_ctrl.sv:212: ... stuck at 0, in the logic of ... restart_pending
+   survivor 103 (control): rtl/praia_ahb_regs.sv:118: bit 1 of the value after 'ready_count <= '0;' stuck at 1
+
+Mutant 97 is phy 15's sequence bit, which the late-answer bench exercised
+on phy 12 only. Its early case now runs on phy 15 as well; on a copy of the
+RTL with the bit stuck it fails three times and on the release RTL it
+passes. The sign-off's mutant check has not run with it. Mutant 101 is the
+forced stop's mutation that ``make proofs`` proves equivalent. Mutant 103
+starts the AHB side's ready count at 2, which shortens the wait after a
+core reset that the interface bounds only from above, and is argued
+equivalent at the ports.
 
 Not run: the release 2.2 ECO's configurations, which are outside the build
 since this release; capture mode and test patterns, which do not exist.
