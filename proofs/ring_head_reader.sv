@@ -49,6 +49,8 @@ module praia_ring_head_reader
   logic [3:0] rsp_phy;
   logic rsp_accept;
   logic [3:0] rsp_reason;
+  logic rsp_stale;
+  logic rsp_sequence;
 
   praia_open_arbiter u_open_arbiter (
     .core_clk(core_clk),
@@ -72,7 +74,9 @@ module praia_ring_head_reader
     .rsp_valid(rsp_valid),
     .rsp_phy(rsp_phy),
     .rsp_accept(rsp_accept),
-    .rsp_reason(rsp_reason)
+    .rsp_reason(rsp_reason),
+    .rsp_stale(rsp_stale),
+    .rsp_sequence(rsp_sequence)
   );
 
   praia_ring_head u_ring_head (
@@ -84,6 +88,8 @@ module praia_ring_head_reader
     .rsp_phy(rsp_phy),
     .rsp_accept(rsp_accept),
     .rsp_reason(rsp_reason),
+    .rsp_stale(rsp_stale),
+    .rsp_sequence(rsp_sequence),
     .msg_valid(msg_valid),
     .msg_kind(msg_kind),
     .msg_phy(msg_phy),

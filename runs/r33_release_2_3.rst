@@ -144,7 +144,9 @@ Mutant 97 is phy 15's sequence bit, which the late-answer bench exercised
 on phy 12 only. Its early case now runs on phy 15 as well; on a copy of the
 RTL with the bit stuck it fails three times and on the release RTL it
 passes. The sign-off's mutant check has not run with it. Mutant 101 is the
-forced stop's mutation that ``make proofs`` proves equivalent. Mutant 103
+forced stop's mutation that ``make proofs`` proves equivalent, on this RTL
+too once the proofs' line numbers and the ring head reader's two new
+response ports were brought up to it. Mutant 103
 starts the AHB side's ready count at 2, which shortens the wait after a
 core reset that the interface bounds only from above, and is argued
 equivalent at the ports.
