@@ -277,3 +277,13 @@ RTL, about 4 s together. A clean ``.ci/run`` of commit a38a59d with an empty
 HOME, on an idle machine and the default pools, passed 17 of 17 steps in
 2,565 s, with the partition's mutant check at 1,912 s. The limit stays open
 with this best figure.
+
+Release 2.3 adds the reset-path checks of both levels (about 30 s and 2
+minutes), the register bench's late alive cases (about 20 s) and three
+directed benches to the function checks, and takes the ECO's patched tree
+out. A clean ``.ci/run`` of commit 3f56528 beside the top's second sign-off
+run of R33 passed 19 of 19 steps in 2,988 s. A clean ``.ci/run`` of commit
+bb9a5c0 with an empty HOME, on an idle machine and the default pools, passed
+19 of 19 steps in 1,744 s, the partition's mutant check the longest group at
+1,744 s and the top's at 1,707 s. That is under the limit of 30 minutes for
+the first time, against an aim of 20.
