@@ -89,7 +89,7 @@ Content dwords are scrambled on the link. The scrambler is a 16-bit LFSR ``s`` w
 
 The CRC is CRC-32 with polynomial ``32'h04C11DB7``, set to ``32'hFFFFFFFF`` at the start delimiter, fed one descrambled content dword at a time, bit 31 first, without reflection. The CRC dword of a good frame equals the bitwise complement of the CRC over the content before it. A frame with another CRC dword has a CRC error. It is still delivered, and the error is counted.
 
-A data dword outside any frame is an *idle dword*. It is not scrambled. An EOF or EOAF outside a frame, or an SOF or SOAF inside one, is a delimiter error. It is counted, and the delimiter is delivered as received. An SOF or SOAF inside a frame ends the open frame without a CRC check and starts a new one. The CRC is checked at whichever of EOF and EOAF ends a frame. Error counter 10 counts SOF to EOF only, and an address frame that a BREAK or any delimiter but its own EOAF ends is an address frame error.
+A data dword outside any frame is an *idle dword*. It is not scrambled. An EOF or EOAF outside a frame, or an SOF or SOAF inside one, is a delimiter error. It is counted, and the delimiter is delivered as received. An SOF or SOAF inside a frame ends the open frame without a CRC check and starts a new one. The CRC is checked at whichever of EOF and EOAF ends a frame. A frame without content dwords has no CRC check. Error counter 10 counts SOF to EOF only, and an address frame that a BREAK or any delimiter but its own EOAF ends is an address frame error.
 
 Address frames
 ~~~~~~~~~~~~~~
@@ -336,7 +336,7 @@ Requests of all phys go to the router over one bus at the west end. The arbiter 
      - in
      - reject reason, sent as byte 2 of OPEN_REJECT
 
-The router answers each OPEN request once, in any order, at most one response a cycle. After a BREAK or STOP request of that phy it may leave an earlier OPEN unanswered, and it answers that OPEN, if at all, before the cycle in which the phy's next OPEN request is given. BREAK and STOP requests get no response. An answer to an OPEN that the phy has already left through a BREAK or a stop has no effect, whether the router gives it before, with or after the BREAK or STOP request. Any other response takes effect in the cycle it reaches the phy, and it clears the phy's pending transmit RRDY events, so that no RRDY of an ended connection follows an OPEN_ACCEPT.
+The router answers each OPEN request once, in any order, at most one response a cycle. After a BREAK or STOP request of that phy it may leave an earlier OPEN unanswered, and it answers that OPEN, if at all, before the cycle in which the phy's next OPEN request is given. BREAK and STOP requests get no response. An answer to an OPEN that the phy has already left through a BREAK or a stop has no effect, whether the router gives it before, with or after the BREAK or STOP request. Any other response takes effect in the cycle it reaches the phy, and it clears the phy's pending transmit RRDY events, as a stop of the phy does, so that no RRDY of an ended connection follows an OPEN_ACCEPT.
 
 The router keeps these rules, which the link model checks the protocol against:
 

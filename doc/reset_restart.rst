@@ -374,7 +374,8 @@ stopped has no effect.
    * - ``rtr_tx_*``, ``rtr_tx_credit``
      - the transmit queue keeps running and returning credit
    * - ``phy_tx_*``
-     - as while running, but no BREAK, because the link is down
+     - as while running, but no BREAK, because the link is down. The RRDY events pending when the phy stops are
+       dropped.
    * - ``phy_enable``
      - high, low only after a disable
    * - PHY_STATE, STOP_COUNT, IRQ_STATUS, error counters 11 and 12

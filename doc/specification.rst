@@ -583,12 +583,6 @@ routed tile in ``make signoff``. Because that reset clears the receive sides,
 the survivors' capture run fills each later partition's queues again after
 it.
 
-Release 2.2 made this change as a functional ECO of the routed layouts of
-release 2.1 with the top's scan order (commit 4714831). The ECO's stage,
-patches and sign-off configurations remain in the tree and run at commit
-fc0e08d (*R29: functional ECO of the test-mode resets* and *R30: release 2.2
-run*).
-
 Stop and restart
 ----------------
 
