@@ -304,6 +304,128 @@ foreach row $worst {
     }
 }
 
+# where each clock's shortest phases are lost: the phase at each point on the way from the pin to the sink, and
+# each stage's share, for the sinks of the shortest high and the shortest low phase. The stages are the pin's
+# own tree up to the recovered-clock multiplexer, the multiplexer, the rx gate, the tree behind it up to a bank
+# gate, the bank gate and the bank's own tree (the last two empty for a sink that no bank gate feeds); a tree
+# counts its buffers and inverters, since a buffer narrows the high phase by its rising edge being slower
+proc driver_of {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return ""
+    }
+    foreach load [get_pins -quiet -of_objects $net] {
+        if {[get_property $load direction] eq "output"} {
+            return $load
+        }
+    }
+    return [lindex [get_ports -quiet -of_objects $net] 0]
+}
+proc clock_input {cell clock} {
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin direction] eq "input" &&
+            $clock in [lmap other [get_property $pin clocks] {get_name $other}]} {
+            return $pin
+        }
+    }
+    error "gated pulse: no input of [get_full_name $cell] carries $clock"
+}
+# a phase share at a pin or port, less the pin's worst case, as at the sinks
+proc phase_at {pin period phase pin_high pin_duty} {
+    lassign [phases $pin $period] high low
+    if {$phase eq "high"} {
+        return [expr {100.0 * $high / $period - ($pin_high - $pin_duty)}]
+    }
+    return [expr {100.0 * $low / $period - (100.0 - $pin_high - $pin_duty)}]
+}
+# walks from a sink back to the clock's port: the points {name value} and the cells of the two trees
+proc stage_points {sink clock rx_gate period phase pin_high pin_duty} {
+    set points [list sink [phase_at $sink $period $phase $pin_high $pin_duty]]
+    set trees {tree {} bank_tree {}}
+    set part bank_tree
+    set pin $sink
+    set bank ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $pin]
+        if {$driver eq ""} {
+            error "gated pulse: the clock path of [get_full_name $sink] ends at [get_full_name $pin]"
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_full_name $cell] eq [get_full_name $rx_gate]} {
+            break
+        }
+        set master [get_property $cell liberty_cell]
+        if {[get_property $master is_clock_gate]} {
+            if {$bank ne ""} {
+                error "gated pulse: two bank gates ahead of [get_full_name $sink]"
+            }
+            set bank $cell
+            lappend points bank_out [phase_at $driver $period $phase $pin_high $pin_duty]
+            set pin [gate_pin $cell input]
+            lappend points bank_in [phase_at $pin $period $phase $pin_high $pin_duty]
+            set part tree
+            continue
+        }
+        if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+            error "gated pulse: [get_full_name $cell] on the clock path of [get_full_name $sink] is no buffer, inverter or gate"
+        }
+        dict lappend trees $part [get_property $master is_inverter]
+        set pin [clock_input $cell $clock]
+    }
+    if {$bank eq ""} {
+        dict set trees tree [dict get $trees bank_tree]
+        dict set trees bank_tree {}
+    }
+    lappend points gate_out [phase_at [gate_pin $rx_gate output] $period $phase $pin_high $pin_duty]
+    set gate_in [gate_pin $rx_gate input]
+    lappend points gate_in [phase_at $gate_in $period $phase $pin_high $pin_duty]
+    set mux_out [driver_of $gate_in]
+    set mux [get_cells -quiet -of_objects $mux_out]
+    if {$mux eq "" || ![string match *mux* [get_property $mux ref_name]]} {
+        error "gated pulse: [get_full_name $rx_gate] is fed by no recovered-clock multiplexer"
+    }
+    lappend points mux_out [phase_at $mux_out $period $phase $pin_high $pin_duty]
+    lappend points mux_in [phase_at [clock_input $mux $clock] $period $phase $pin_high $pin_duty]
+    set source [lindex [get_property [get_clocks $clock] sources] 0]
+    lappend points pin [phase_at $source $period $phase $pin_high $pin_duty]
+    return [list [dict create {*}$points] $trees $bank]
+}
+proc tree_cells {flags} {
+    set inverters [llength [lsearch -all $flags 1]]
+    return "[expr {[llength $flags] - $inverters}]b/${inverters}i"
+}
+
+puts $report "\nsection stages"
+puts $report "phase at the pin, each stage's change and the phase at the sink, in % of the period; the trees give their"
+puts $report "buffers (b) and inverters (i)"
+puts $report [format "%-10s %-5s %6s %7s %7s %7s %7s %7s %7s %6s %7s %7s  %s" clock phase pin input mux gate tree bank \
+    bank_tree sink cells bank_cells name]
+foreach row $worst {
+    dict with row {}
+    if {$sinks == 0} {
+        continue
+    }
+    set period [number [get_property [get_clocks $clock] period] "period of $clock"]
+    foreach phase {high low} sink_name [list $high_sink $low_sink] {
+        lassign [stage_points [get_pins $sink_name] $clock [get_cells $gate] $period $phase $pin_high $pin_duty] \
+            points trees bank
+        dict with points {}
+        if {$bank eq ""} {
+            set tree_change [expr {$sink - $gate_out}]
+            set bank_change 0.0
+            set bank_tree_change 0.0
+        } else {
+            set tree_change [expr {$bank_in - $gate_out}]
+            set bank_change [expr {$bank_out - $bank_in}]
+            set bank_tree_change [expr {$sink - $bank_out}]
+        }
+        puts $report [format "%-10s %-5s %6.2f %+7.2f %+7.2f %+7.2f %+7.2f %+7.2f %+7.2f %6.2f %7s %7s  %s" $clock $phase \
+            $pin [expr {$mux_in - $pin}] [expr {$mux_out - $mux_in}] [expr {$gate_out - $mux_out}] $tree_change \
+            $bank_change $bank_tree_change $sink [tree_cells [dict get $trees tree]] [tree_cells [dict get $trees bank_tree]] \
+            $sink_name]
+    }
+}
+
 # gating checks at every gate's enable
 puts $report "\nsection gating"
 puts $report [format "%-10s %8s %8s  %s" clock setup hold enable]
