@@ -228,11 +228,13 @@ clock_targets: $(FLAT_SPEF)
 # shortest high and low phase behind each recovered clock's gate, and the gates' enable slack, on the routed
 # partition alone at each corner
 # A session passes only with exit 0, every section and a verdict line that reads PASS.
-GATED_PULSE_LIMIT ?= 45
+# the interface asks at least 45% of a period; the partition's layout is held to 45.5% at every corner, the aim
+# that release 2.1 met
+GATED_PULSE_LIMIT ?= 45.5
 GATED_DEF ?= $(LAYOUT_BUILD)/$(FLAT_PARTITION)/final.def
 GATED_SDC ?= $(REPO_DIR)/constraints/$(FLAT_PARTITION).sdc
 GATED_SCRIPT := $(REPO_DIR)/scripts/timing/gated_pulse.tcl
-GATED_SECTIONS := annotation gates sinks worst gating summary
+GATED_SECTIONS := annotation gates sinks worst stages gating summary
 
 gated_pulse: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_PARTITION)_$(corner).spef)
 	@status=0; \
