@@ -125,9 +125,59 @@ if {[llength $partitions] > 0 && [info exists street_nets]} {
     }
 }
 
+# each phy's receive domain is guided into the south half of its slice, east of its memory: left free, the placer
+# took a phy's elastic buffer across the street in some runs, and the recovered-clock tree that then spanned both
+# halves took buffer stages that narrowed the gated pulse (the gated pulse check's stages). A strip along the
+# memory's pin edge stays open to the registers of its read port, which the guide had crowded out. The guide
+# holds for global placement alone
+set receive_guides {}
+if {[llength $partitions] == 0 && [info exists receive_guide_strip]} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set slice [expr {([microns [$core xMax]] - [microns [$core xMin]]) / $phys_per_level}]
+    lassign [street_box] - street_bottom
+    for {set phy 0} {$phy < $phys_per_level} {incr phy} {
+        set left [expr {[microns [$core xMin]] + $phy * $slice}]
+        set right [expr {$left + $slice}]
+        set memory_edge ""
+        foreach inst [sram_instances] {
+            set box [$inst getBBox]
+            if {[microns [$box xMin]] >= $left && [microns [$box xMin]] < $right} {
+                set memory_edge [microns [$box xMax]]
+            }
+        }
+        if {$memory_edge eq ""} {
+            error "place: no memory in slice $phy"
+        }
+        set region [odb::dbRegion_create $block receive_$phy]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region [dbu [expr {$memory_edge + $receive_guide_strip}]] [$core yMin] [dbu $right] \
+            [dbu [expr {$street_bottom - $receive_guide_halo}]]
+        set group [odb::dbGroup_create $region receive_$phy]
+        set members 0
+        foreach cell [all_registers -cells -clock [get_clocks rx_clk_$phy]] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && ![$inst isFixed]} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        puts [format "place: %d registers of rx_clk_%d guided into %.2f to %.2f um, south of the street" $members $phy \
+            [expr {$memory_edge + $receive_guide_strip}] $right]
+        lappend receive_guides $group $region
+    }
+}
+
 # placement is timed, but its trial buffering is not kept: it buffered constant nets and paths with over a
 # nanosecond to spare. Repair after placement buffers for the limits, and repair after the tree for timing
 set_routing_layers -signal $routing_layers
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -pad_left 1 -pad_right 1
+foreach {group region} $receive_guides {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 save_stage 4_global_place
