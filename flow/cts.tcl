@@ -496,6 +496,186 @@ if {[llength $partitions] == 0} {
 mend_small_clocks $clock_mend_buffer
 
 estimate_parasitics -placement
+
+# The gated recovered-clock pulse is what the tree's cells leave of the PHY's phase: each buffer or inverter takes
+# the difference of its rising and falling delays from it, and which side wins depends on the cell's size against
+# its load, so the tree builder's choice left the shortest gated phase anywhere from 45.1% to 46.0% of the period
+# from one placement to the next (the gated pulse check's stages). The cells on the clock paths of sinks short of
+# the aim are sized again, one at a time, keeping a size where it lowers the phy's summed shortfall and the edges
+# at its loads stay below the slew aim, at the slow corner that binds.
+proc gated_tree_sinks {gclk} {
+    set sinks {}
+    set front [list $gclk]
+    while {[llength $front]} {
+        set next {}
+        foreach driver $front {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver]] {
+                if {[get_property $load direction] ne "input"} {
+                    continue
+                }
+                set cell [get_cells -of_objects $load]
+                set master [get_property $cell liberty_cell]
+                if {[get_property $master is_buffer] || [get_property $master is_inverter] ||
+                    ([get_property $master is_clock_gate] && [get_property $load is_clock])} {
+                    foreach pin [get_pins -of_objects $cell] {
+                        if {[get_property $pin direction] eq "output"} {
+                            lappend next $pin
+                        }
+                    }
+                } elseif {[get_property $load is_register_clock]} {
+                    lappend sinks $load
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+
+# the shorter phase at a sink, in % of the period, with the pin's phase at the PHY's bound, as the check takes it
+proc gated_phase {pin period offset_high offset_low} {
+    set high [expr {fmod([get_property $pin arrival_min_fall] - [get_property $pin arrival_max_rise] + 100 * $period, $period)}]
+    set low [expr {fmod([get_property $pin arrival_min_rise] - [get_property $pin arrival_max_fall] + 100 * $period, $period)}]
+    return [expr {min(100.0 * $high / $period - $offset_high, 100.0 * $low / $period - $offset_low)}]
+}
+
+# the tree's buffers and inverters between a sink and its rx gate, through a bank gate where there is one
+proc gated_path_cells {sink} {
+    set cells {}
+    set pin $sink
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver ""
+        foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+            if {[get_property $other direction] eq "output"} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell liberty_cell]
+        if {[get_property $master is_buffer] || [get_property $master is_inverter]} {
+            lappend cells [get_full_name $cell]
+            set pin [get_pins -of_objects $cell -filter "direction == input"]
+        } elseif {[get_property $master is_clock_gate] && [get_full_name $cell] ni $::rx_gate_names} {
+            set pin [get_pins -of_objects $cell -filter "is_clock == 1 && direction == input"]
+        } else {
+            break
+        }
+        if {[llength $pin] != 1} {
+            break
+        }
+    }
+    return $cells
+}
+
+# the summed shortfall of the sinks under the aim
+proc gated_shortfall {sinks period offset_high offset_low aim} {
+    set sum 0.0
+    foreach sink $sinks {
+        set phase [gated_phase $sink $period $offset_high $offset_low]
+        if {$phase < $aim} {
+            set sum [expr {$sum + $aim - $phase}]
+        }
+    }
+    return $sum
+}
+
+proc size_gated_trees {aim slew_aim passes pin_duty} {
+    set block [ord::get_db_block]
+    set ::rx_gate_names {}
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::clock_gate_cell && [fed_by_mux $inst] ne ""} {
+            lappend gates $inst
+            lappend ::rx_gate_names [$inst getName]
+        }
+    }
+    set resized 0
+    foreach gate $gates {
+        set gclk [get_pins "[$gate getName]/GCLK"]
+        set clock [lindex [get_property $gclk clocks] 0]
+        set period [get_property $clock period]
+        set waveform [$clock waveform]
+        # the waveform and the clock's own period are in seconds, the period property in ns
+        set pin_high [expr {100.0 * ([lindex $waveform 1] - [lindex $waveform 0]) / [$clock period]}]
+        set offset_high [expr {$pin_high - $pin_duty}]
+        set offset_low [expr {100.0 - $pin_high - $pin_duty}]
+        set sinks [gated_tree_sinks $gclk]
+        set start [gated_shortfall $sinks $period $offset_high $offset_low $aim]
+        set worst [tcl::mathfunc::min {*}[lmap sink $sinks {gated_phase $sink $period $offset_high $offset_low}]]
+        set count 0
+        for {set pass 0} {$pass < $passes} {incr pass} {
+            # sinks near or under the aim, whose shortfall a change can move, and the cells on their paths
+            set near {}
+            set cells {}
+            foreach sink $sinks {
+                if {[gated_phase $sink $period $offset_high $offset_low] < $aim + 0.5} {
+                    lappend near $sink
+                    foreach name [gated_path_cells $sink] {
+                        dict set cells $name 1
+                    }
+                }
+            }
+            set changed 0
+            foreach name [dict keys $cells] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+                    continue
+                }
+                set current [[$inst getMaster] getName]
+                set family [expr {[get_property [get_lib_cells */$current] is_inverter] ? "inv" : "buf"}]
+                set base [gated_shortfall $near $period $offset_high $offset_low $aim]
+                set best $base
+                set best_master ""
+                foreach master [dict get $::gated_tree_cells $family] {
+                    if {$master eq $current} {
+                        continue
+                    }
+                    replace_cell $name $master
+                    set value [gated_shortfall $near $period $offset_high $offset_low $aim]
+                    if {$value < $best - 0.01} {
+                        set sharp 1
+                        foreach output [get_pins -of_objects [get_cells $name]] {
+                            if {[get_property $output direction] ne "output"} {
+                                continue
+                            }
+                            foreach load [get_pins -of_objects [get_nets -of_objects $output]] {
+                                if {[get_property $load direction] eq "input" && [get_property $load slew_max] > $slew_aim} {
+                                    set sharp 0
+                                }
+                            }
+                        }
+                        if {$sharp} {
+                            set best $value
+                            set best_master $master
+                        }
+                    }
+                    replace_cell $name $current
+                }
+                if {$best_master ne ""} {
+                    replace_cell $name $best_master
+                    incr changed
+                }
+            }
+            incr count $changed
+            if {$changed == 0} {
+                break
+            }
+        }
+        set end_worst [tcl::mathfunc::min {*}[lmap sink $sinks {gated_phase $sink $period $offset_high $offset_low}]]
+        puts [format "tree: %s %d cells sized in %d passes, shortest gated phase %.2f%% to %.2f%%, shortfall under %.1f%% %.1f to %.1f" \
+            [get_name $clock] $count [expr {min($pass + 1, $passes)}] $worst $end_worst $aim $start [gated_shortfall $sinks $period $offset_high $offset_low $aim]]
+        incr resized $count
+    }
+    puts "tree: $resized recovered-clock tree cells sized for the gated pulse"
+}
+
+if {[llength $partitions] == 0 && [info exists gated_tree_aim]} {
+    size_gated_trees $gated_tree_aim $gated_tree_slew $gated_tree_passes $gated_pin_duty
+    estimate_parasitics -placement
+}
 join_fences
 detailed_placement
 check_placement -verbose
