@@ -58,6 +58,10 @@ set topmetal1_strap_pitch 37.8
 set topmetal1_sram_offset 0.0
 
 # placement and routing
+# each phy's receive-domain registers are guided in global placement into the south half of its slice, from this
+# far east of its memory's pin edge to the slice's east edge and up to this far below the street (um)
+set receive_guide_strip 60.0
+set receive_guide_halo 5.0
 set utilization_window {0.51 0.55}
 set place_density 0.62
 set max_fanout 8
@@ -83,6 +87,16 @@ set clock_limits {
 # the few flops of a bank, where the gated recovered-clock pulse is shortest
 set clock_mend_buffer sg13g2_buf_2
 set clock_gate_cell sg13g2_slgcp_1
+# the recovered clocks' gated trees are sized at the slow corner until every sink's shorter phase reaches the aim
+# (% of the period, with the PHY's phase at its 48.5% bound at the pin) or the passes run out, within a slew aim (ns)
+set gated_pin_duty 48.5
+set gated_tree_aim 46.2
+set gated_tree_slew 0.2
+set gated_tree_passes 6
+set gated_tree_cells {
+    buf {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    inv {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+}
 
 # repair after the tree works on placement estimates; between them and sign-off's extraction at the slow corner
 # the partition's endpoints lost 0.34 ns at the median, so repair aims at the 0.30 ns target plus that loss, and
@@ -93,10 +107,11 @@ set setup_margin 0.64
 set hold_margin 0.1
 set repair_slew_margin 25
 
-# Sizing alone left the worst endpoints 0.04 ns short of the margin on the RTL of release 2.3, and the buffering
-# pass after it added 2,401 buffers a partition, which took the tile over its cell limit. Endpoints within 0.10 ns
-# of the margin are left to the timing ECO, which repairs them on extracted wires.
-set setup_buffer_floor 0.54
+# Sizing alone leaves the worst endpoints short of the margin, and the buffering pass after it adds 1,500 to 2,400
+# buffers a partition, which takes the tile over its cell limit, even where the worst endpoint is a port path or a
+# memory's read data that no buffer shortens. Endpoints within 0.14 ns of the margin, still 0.2 ns over the
+# partition's setup target, are left to the timing ECO, which repairs them on extracted wires.
+set setup_buffer_floor 0.50
 
 # Hold is repaired once more on the routed and extracted wires, which the timing ECO and sign-off time alike, so
 # there the margin only covers the ECO's changes and flat timing's few picoseconds, as the ECO's own margin does.
