@@ -11,19 +11,19 @@ praia_ll,bench_restart_window_cycles,47999
 praia_ll,bench_ring_open_delay_cycles,90
 praia_ll,bench_router_gbytes_per_s,9.601
 praia_ll,bench_rx_latency_cycles,9.01
-praia_ll,cell_area_um2,287882
+praia_ll,cell_area_um2,290794
 praia_ll,core_area_um2,8.24296e+06
 praia_ll,die_area_um2,8.24296e+06
 praia_ll,excepted_endpoints,258
 praia_ll,exceptions,14
-praia_ll,hold_slack_ns,-2.32883
+praia_ll,hold_slack_ns,-2.32976
 praia_ll,max_delays_ns,6.666
 praia_ll,period_ns,6.666
-praia_ll,power_mw,310.031
-praia_ll,setup_slack_ns,0.042661
+praia_ll,power_mw,313.558
+praia_ll,setup_slack_ns,0.050454
 praia_ll,synth_cells,8747
 praia_ll,timed_endpoints,23738
-praia_ll,wire_length_um,882508
+praia_ll,wire_length_um,886954
 praia_ll_eco,bench_cycles,16192
 praia_ll_eco,bench_restart_duplicated_dwords,0
 praia_ll_eco,bench_restart_lost_dwords,0
@@ -61,19 +61,19 @@ praia_quad,bench_restart_window_cycles,47999
 praia_quad,bench_ring_open_delay_cycles,90
 praia_quad,bench_router_gbytes_per_s,9.601
 praia_quad,bench_rx_latency_cycles,9.01
-praia_quad,cell_area_um2,704680
+praia_quad,cell_area_um2,708033
 praia_quad,core_area_um2,1.86127e+06
 praia_quad,die_area_um2,1.88585e+06
-praia_quad,excepted_endpoints,970
+praia_quad,excepted_endpoints,968
 praia_quad,exceptions,15
-praia_quad,hold_slack_ns,0.078251
+praia_quad,hold_slack_ns,0.086039
 praia_quad,max_delays_ns,6.666
 praia_quad,period_ns,6.666
-praia_quad,power_mw,74.9668
-praia_quad,setup_slack_ns,0.619774
+praia_quad,power_mw,75.6992
+praia_quad,setup_slack_ns,0.557811
 praia_quad,synth_cells,22825
-praia_quad,timed_endpoints,37180
-praia_quad,wire_length_um,2.06434e+06
+praia_quad,timed_endpoints,37162
+praia_quad,wire_length_um,2.29125e+06
 praia_quad_eco,bench_cycles,16192
 praia_quad_eco,bench_restart_duplicated_dwords,0
 praia_quad_eco,bench_restart_lost_dwords,0
