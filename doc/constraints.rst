@@ -151,12 +151,12 @@ partition, the 1,244 endpoints within 1.5 ns of failing at sign-off lost
 The partition's repair after the tree therefore aims at a setup margin of
 0.64 ns, the 0.30 ns that the partition keeps at sign-off plus the median
 loss. It sizes cells first and buffers only when the worst setup slack after
-sizing is below 0.54 ns, 0.10 ns short of the margin. On the release 2.3 RTL
-sizing alone came within 0.04 ns of the margin, and the buffering pass after
-it added 2,401 buffers a partition. A margin at the 95th percentile
-(0.72 ns) met the target too, but its buffering pass rebuilt the logic and
-added 1,466 cells a partition. Either took the tile over its limit of 140,000
-cells. The endpoints that lose more than the median, or that sizing leaves short, are
+sizing is below 0.50 ns, 0.14 ns short of the margin and still 0.20 ns over
+the partition's target. The buffering pass adds 1,500 to 2,400 buffers a
+partition, also where the worst endpoint is a port path or a memory's read
+data that no buffer shortens, and a margin at the 95th percentile (0.72 ns)
+rebuilt the logic and added 1,466 cells a partition. Either takes the tile
+over its limit of 140,000 cells. The endpoints that lose more than the median, or that sizing leaves short, are
 left to the timing ECO on the filled layout, which is timed as sign-off times
 it. Its setup margin is the 0.30 ns alone, and it repairs a path that meets
 but falls short of that margin as it repairs a violation.

@@ -328,7 +328,11 @@ Inside the partition ``core_clk`` has one tree from its centre pin, in
 clusters of at most 8 sinks. Each rx multiplexer's test input hangs on that
 tree, so the four rx trees are built behind their multiplexers and gates as
 branches balanced to the core tree. In ``func`` that arc is disabled and each
-rx clock is timed from its own south pin.
+rx clock is timed from its own south pin. Once the trees are built, the
+buffers and inverters on the clock paths of the gated recovered-clock sinks
+are sized again, one at a time within their family, for the shortest gated
+phase at the slow corner, aiming at 46.2% with the PHY's phase at 48.5% and
+at edges under 0.2 ns at their loads (*Gated recovered-clock pulse*).
 
 .. list-table:: Partition clock trees, slow corner, extracted wires (run R8)
    :header-rows: 1
@@ -827,6 +831,10 @@ every north-south wire of the slice runs in the logic column and nothing
 crosses a memory below Metal5.
 
 The south band holds the rx pin registers, decoders and transmit registers.
+Global placement keeps every register of a phy's recovered clock in the
+south half of its slice, east of a 60 um strip along the memory's pin edge,
+which stays free for the memory's read-data registers, so that the
+recovered clock's tree stays south of the street.
 The logic column holds the memory's write and read logic, the flop column,
 the capture register and the holding FIFO. The north band holds the
 inserter's output registers, the OPEN parser, the connection state machine
@@ -1558,7 +1566,7 @@ four-state reset checks, the reset-path check of both levels, the register
 bench's late alive cases, the test-mode reset bench and four-state check at
 RTL and on the routed tile, flat timing, the tile clock targets, the gated
 pulse and the comparison of the tile's Liberty with flat timing). The
-figures and verdicts of release 2.3 are in *R33: release 2.3 run*, and those
+figures and verdicts of release 2.4 are in *R34: release 2.4 run*, and those
 of earlier releases in their run records.
 
 The top's ``port_buffers`` and ``parasitics`` items fail because its ports
