@@ -10,13 +10,9 @@ phys each, three channels between them and an east column. Its behaviour at
 the ports is given in *PRAIA-LL interface*, its resets in *PRAIA-LL resets,
 stop and restart*, and its constraints in *PRAIA-LL timing constraints*.
 
-The figures of a sign-off run below are those of the release 2.1 run (*R26:
-release 2.1 run*), on the outline given here. There the partition
-signed off and the tile did not, for the reasons listed under `Not signed
-off`_. Release 2.2 changed only the test-mode resets (`Resets`_), as a
-functional ECO of that layout with the top's scan order, and its release run
-(*R30: release 2.2 run*) gave the same verdicts. Release 2.3 is laid out
-again from the RTL on the same outline.
+The figures below are those of the delivered layout, from its release run
+(*R34: release 2.4 run*). There the partition signed off and the tile did
+not, for the reasons listed under `Not signed off`_.
 
 Outline and pins
 ----------------
@@ -43,7 +39,7 @@ the west end and the channels the rows reach the tile's edge, so a
 neighbouring block must be legal against standard-cell rows at the boundary.
 The east edge has no pin.
 
-.. list-table:: Pins, from the routed layout of release 2.1
+.. list-table:: Pins of the routed tile
    :header-rows: 1
 
    * - Edge
@@ -158,7 +154,7 @@ pins takes 1.0% of it, and the partition's grid from its TopMetal1 pins to
 its rails takes 2.0%. The chip's own drop up to the strap ends is not part of
 this budget.
 
-.. list-table:: IR drop and power, release 2.1 run
+.. list-table:: IR drop and power (R34)
    :header-rows: 1
 
    * - Figure
@@ -166,18 +162,18 @@ this budget.
      - Measured
    * - static drop, top
      - 1.0%
-     - 0.585% on VDD, 0.495% on VSS
+     - 0.595% on VDD, 0.505% on VSS
    * - static drop, partition
      - 2.0%
-     - 0.081% on VDD, 0.088% on VSS
+     - 0.109% on VDD, 0.080% on VSS
    * - power, tile, bench workload
      -
-     - 306.5 mW
+     - 313.6 mW
    * - power, one partition
      -
-     - 73.9 mW
+     - 75.7 mW
 
-The figures are those of the two whole sign-off runs in *R26: release 2.1
+The figures are those of the two whole sign-off runs in *R34: release 2.4
 run*.
 
 Clocks
@@ -195,20 +191,20 @@ Clocks
    * - ``core_clk``
      - west
      - 150 MHz
-     - 3.910 to 4.143, skew 0.232
-     - 1.632 to 1.825, skew 0.193
+     - 3.884 to 4.119, skew 0.235
+     - 1.626 to 1.807, skew 0.180
      - insertion 5.1, skew 0.7; port registers 4.0 +/- 0.5 at slow
    * - ``phy_rx_clk_0`` to ``phy_rx_clk_15``
      - south, in each phy's slice
      - 150 MHz +/- 100 ppm (6 Gb/s), 75 MHz (3 Gb/s)
-     - at most 1.558, skew at most 0.197
-     - 0.512 to 0.650
+     - at most 1.592, skew at most 0.181
+     - 0.536 to 0.653
      - insertion 2.7, skew 0.5
    * - ``hclk``
      - west
      - 100 MHz
-     - 0.845 to 0.991
-     - 0.350 to 0.414
+     - 0.833 to 0.927
+     - 0.346 to 0.393
      - insertion 2.7, skew 0.6
    * - ``scan_clk``
      - west
@@ -217,8 +213,7 @@ Clocks
      - not measured
      -
 
-The figures are those of the clock targets check in the release 2.1 run
-(*R26: release 2.1 run*).
+The figures are those of the clock targets check in *R34: release 2.4 run*.
 
 ``core_clk`` runs through a root multiplexer and a trunk along the street to
 each partition's centre pin, and from there through the partition's own tree.
@@ -228,16 +223,18 @@ assumed to see ``core_clk`` 4.0 ns after the tile's pin too, and every core
 port budget is stated against the edge at the tile's pin on that assumption.
 The constraints keep the far devices at 4.0 ns at both corners. At the fast
 corner the tile's own tree reaches its registers after about 1.7 ns, and the
-router inputs have the least setup margin there (+0.305 ns at the partitions'
-router input registers in the flat timing of the release 2.1 run). A chip tree that places the router's or the PHYs'
-clock elsewhere must be checked against these budgets.
+router's inputs have the least setup margin there: +0.046 ns at the top's
+OPEN response registers and +0.315 ns at the partitions' router input
+registers in the flat timing of R34. A chip tree that places the router's or
+the PHYs' clock elsewhere must be checked against these budgets.
 
 Each recovered clock enters on its phy's south pin and passes a multiplexer
 and a latch-based gate inside its partition. The interface requires the PHY to keep each phase of a clean cycle at
 48.5% of the period or more at the pin. With the phase at that bound, the
-shortest gated phase behind the rx gates and the bank gates after them in the
-release 2.1 layout is 45.60% of the period at the slow corner, against the
-45% that the interface asks (*Gated recovered-clock pulse*).
+shortest gated phase behind the rx gates and the bank gates after them is
+45.75% of the period at the slow corner and 47.41% at the fast one, against
+the 45% that the interface asks; the layout is held to 45.5% (*Gated
+recovered-clock pulse*).
 
 ``hclk`` has its own tree in the west end. In shift its multiplexer takes the
 core tree's west tap, and ``scan_clk`` reaches every register through the
@@ -360,25 +357,23 @@ A chain that passes from one clock tree to another passes a lockup latch
      - Lockup latches
    * - 3:0
      - top
-     - 758, 758, 757, 758
+     - 767, 767, 767, 767
      - 2, 0, 0, 1
    * - 4+8q to 11+8q, for q = 0 to 3
      - partition q
-     - 861, 861, 861, 861, 860, 861, 861, 861
-     - 2, 2, 2, 4, 4, 3, 0, 3
+     - 864, 864, 864, 864, 863, 864, 865, 863
+     - 3, 1, 0, 3, 3, 1, 2, 2
 
-The chains are those stitched in the layouts of release 2.1, ordered by region
-(*R23: scan chain order at the strip crossing*). After release 2.1 the top
-orders each of its chains again by clock arrival once the tree is built
-(*R27: scan chains ordered by clock arrival*), which keeps every chain's
-length, ports, lockups and end. A bank clock gate's branch
+The chains are stitched by region (*R23: scan chain order at the strip
+crossing*), and the top orders each of its chains again by clock arrival once
+the tree is built (*R27: scan chains ordered by clock arrival*), which keeps
+every chain's length, ports, lockups and end. A bank clock gate's branch
 counts as a clock tree of its own, so a chain that passes between a gated and
 an ungated branch of one clock passes a lockup latch as well. The tile has
-30,579 scan flops and 83 lockup latches. The longest chain has 861 flops, so a
-load takes 861 shifts, 34.4 us at 25 MHz. In the release 2.1 run the scan
-shift check passed all 36 chains of the routed top with the routed partition
-(*Scan shift through the partition's chains*, section Scan shift through the
-top).
+30,712 scan flops and 63 lockup latches. The longest chain has 865 flops, so a
+load takes 865 shifts, 34.6 us at 25 MHz. In R34 the scan shift check passed
+all 36 chains of the routed top with the routed partition (*Scan shift
+through the partition's chains*, section Scan shift through the top).
 
 Resets
 ------
@@ -390,8 +385,8 @@ falling edge of ``scan_clk``. The derivations, the release sequence and the
 ports' behaviour are given in *PRAIA-LL resets, stop and restart*.
 
 In test mode ``core_rst_n`` reaches every flop of the tile that has a reset
-directly, through the bypass of each reset synchronizer and, since release
-2.2, through each phy's raw-clock and receive reset multiplexers (*PRAIA-LL
+directly, through the bypass of each reset synchronizer and through each
+phy's raw-clock and receive reset multiplexers (*PRAIA-LL
 resets, stop and restart*, Test mode). Chip DFT may rely on the following:
 
 - A core reset of at least 3 scan clock cycles with ``test_mode`` at 1 and
@@ -493,9 +488,9 @@ needs the netlists and parasitics rather than the Liberty views.
 Not signed off
 --------------
 
-The tile's whole sign-off runs of release 2.1 and 2.2 pass every check but
-the two items below, which are open as faults of the sign-off command. The items below
-are open or were not checked, each with the record that states it.
+The tile's whole sign-off run in R34 passes every check but the three items
+below: two are open as faults of the sign-off command, and one is a limit
+that the tile does not meet. Each is a row of ``signoff/pending``.
 
 .. list-table:: Open items
    :header-rows: 1
@@ -512,6 +507,16 @@ are open or were not checked, each with the record that states it.
      - 2,480 nets of tile ports on partition pins have no wire, which the
        check reads as unrouted. The floorplan check that each such port lies
        over its partition pin stands in.
+     - ``signoff/pending``, top's whole sign-off run
+   * - top, ``slack``: output hold at the typical and fast corners
+     - -1.490 ns (typical) and -2.330 ns (fast) at the 1,311 core outputs
+       (``phy_tx_*``, ``phy_enable``, ``rtr_rx_*``, ``rtr_tx_credit``,
+       ``opn_req_*``). The limits keep the PHY's and the router's clock 4.0
+       ns after the tile's pin at every corner, while the tile's tree reaches
+       its port registers about 1.7 ns after it at the fast corner; an output
+       launched on the rising edge cannot meet that hold and the slow
+       corner's setup together (*PRAIA-LL timing constraints*, Port budgets).
+       The slow corner's output hold passes.
      - ``signoff/pending``, top's whole sign-off run
 
 The run records also list what they did not check.

@@ -39,14 +39,25 @@ the derate over the whole tree. The gating check is the worst setup and hold
 slack at each gate's timed enable (``GATE``). ``SCE`` is held at 0 through
 ``test_mode`` and has no path.
 
-A session fails when any sink's phase is under 45%, on a negative gating
+A session fails when any sink's phase is under the limit, on a negative gating
 slack, when a recovered clock passes other than one gate, when a gate reaches
 no sink or no memory clock pin, when a load behind a gate is neither a
 register nor a memory clock pin, when a sink is not on its own recovered clock
 alone, on more than 5 loaded nets without parasitics, on an arrival or slack
 that is not a number, and on a missing or empty input. The target also fails
-when a report section (annotation, gates, sinks, worst, gating, summary) or
-the passing verdict line is missing. The reports are
+when a report section (annotation, gates, sinks, worst, stages, gating,
+summary) or the passing verdict line is missing. The limit is 45.5% of the
+period at both corners (``GATED_PULSE_LIMIT`` in ``tools/checks.mk``), half a
+point over the 45% that the interface asks, which the partition's layout is
+held to.
+
+The stages section follows each clock's shortest high and shortest low sink
+back to the pin and gives the phase at the pin, the change that each stage
+makes to it (the pin's own tree up to the recovered-clock multiplexer, the
+multiplexer, the rx gate with the wire into it, the tree behind the gate up to
+a bank gate, the bank gate and the bank's own tree) and the phase at the sink,
+with the buffers and inverters of each tree. A sink that no bank gate feeds
+has its whole tree under tree. The reports are
 ``build/flat/gated_pulse_slow.rpt`` and ``_fast.rpt``, with one line for
 every sink.
 
@@ -271,3 +282,156 @@ of each change, and the table from the filled stage of release 2.0 (run R22)
 and of the layout of change 3 (run R24). A first reading of change 3 took parasitics
 extracted from another layout, and the check failed it on 6,888 loaded nets
 without parasitics. Read with its own extraction, it passed.
+
+Release 2.4
+-----------
+
+The release 2.3 run (R33) read 45.21% at the slow corner (47.18% fast),
+against 45.60% (47.28%) in release 2.1 (R26), on the same RTL of the receive
+clock path and the same constraints of it. Both layouts were read with the
+stages section: R33's in that run's build, R26's rebuilt from commit fc7b7d8
+with 8 threads, which gives R26's layout again (45.60% and 47.28%). The table
+is the slow corner's shortest high phase, the binding one in both, at each
+layout's worst clock and at one sink behind a bank gate, in points of the
+period.
+
+.. list-table:: High phase by stage, slow corner, R26 against R33
+   :header-rows: 1
+
+   * - Stage
+     - R26 ``rx_clk_3``, ``pin_k[3]``
+     - R26 ``rx_clk_2``, ``event_memory[4][0]``
+     - R33 ``rx_clk_0``, ``decoded_data[29]``
+     - R33 ``rx_clk_2``, ``event_memory[2][1]``
+   * - at the pin
+     - 48.50
+     - 48.50
+     - 48.50
+     - 48.50
+   * - pin's tree to the multiplexer
+     - -0.28
+     - -0.24
+     - -0.39
+     - -0.24
+   * - multiplexer
+     - +0.22
+     - +0.26
+     - +0.29
+     - +0.28
+   * - rx gate
+     - -0.64
+     - -0.81
+     - -0.62
+     - -0.65
+   * - tree behind the gate
+     - -2.20 (4 buffers, 2 inverters)
+     - -1.37 (3 buffers, 2 inverters)
+     - -2.57 (5 buffers, 2 inverters)
+     - -1.43 (3 buffers, 2 inverters)
+   * - bank gate
+     - none
+     - -0.55
+     - none
+     - -0.63
+   * - bank's tree
+     - none
+     - -0.19 (1 buffer)
+     - none
+     - -0.18 (1 buffer)
+   * - at the sink
+     - 45.60
+     - 45.61
+     - 45.21
+     - 45.65
+
+The multiplexer, the gates and the pin's tree differ by 0.2 points at most.
+The loss lies in the tree behind phy 0's gate, with a fifth buffer stage:
+each buffer takes 0.4 to 0.7 points of the high phase, since its rising edge
+is slower than its falling one and the derates' spread takes 10% of its
+delay, while an inverter pair gives back most of its first inverter's loss.
+Phy 0's gated sinks spanned 4 to 1,051 um from the south edge in R33 (10% to
+90%: 144 to 1,002 um) against 4 to 631 um in R26: the placer had taken phy
+0's elastic buffer (its 256 primitive flags at 857 to 1,031 um) across the
+street to the north half and its transmit scheduler to the south, the other
+way round from R26. In R26 phy 3 stood as phy 0 does in R33 (flags at 717 to
+936 um) and was that layout's worst clock. The figures of the placement are
+the 10% to 90% spans of the instances at global placement in each build.
+
+Release 2.4 mends the two causes, each in a commit of its own.
+
+#. Placement: every register of ``rx_clk_N`` is guided, for global placement
+   alone, into the south half of phy N's slice, east of a 60 um strip along
+   its memory's pin edge and up to 5 um below the street
+   (``receive_guide_strip`` and ``receive_guide_halo``). A first guide
+   without the strip, laid out with 4 threads, read 45.64%
+   at placement but crowded the memories' read-data registers, whose setup
+   fell from 0.602 to 0.387 ns, and the buffering pass then added 1,310
+   cells. With the strip it read 46.02% at placement and 0.593 ns. With 8
+   threads, as the flow runs, the guide alone read 45.11%: the sinks lay in
+   the south half, but a bank gate of phy 3 drove an sg13g2_buf_4 that took
+   0.69 points. The guide bounds the tree's span, not its cells.
+#. Clock tree: after the tree is built, every buffer and inverter on the
+   clock path of a gated sink under 46.2% (with the PHY's phase at 48.5%) is
+   sized again, one cell at a time within its family (sg13g2_buf_1 to _16,
+   sg13g2_inv_1 to _16), where that lowers the phy's summed shortfall under
+   46.2% and keeps the slew at its loads under 0.2 ns, for up to six passes.
+   On the guided placement with 8 threads it resized 275 cells, no cell
+   added, and the four clocks' shortest gated phase at placement rose from
+   45.12-45.64% to 45.85-46.03%.
+
+Two more changes were tried and not taken. Trees of inverters alone behind
+the gates, built again after the first tree, read 45.57% at placement from
+R33's placement, but the tree builder did not balance the branches behind
+the bank gates against the registers on the gate's own tree, so the receive
+trees' skew rose to 0.51 to 0.58 ns against their 0.5 ns limit, and built
+again from the gate's net alone they could not reach the bank gates in even
+polarity (CTS-0900). Turning pairs of buffers in those trees into inverters,
+cell for cell, gained 0.04 points at worst and raised the skew.
+
+The trials were read at placement in the flow's own sessions with the check's
+phase formula, on builds of this release's development that are not kept;
+only the layouts of the release run stand for the delivered figures.
+
+Release 2.4's layout (run R34, *R34: release 2.4 run*) reads, on the
+routed partition:
+
+.. code-block:: text
+
+   gated pulse slow: sinks 2287, shortest high 45.75%, shortest low 46.25% (limit 45.5%), gates 284, gating setup 0.968 hold 0.672 ns: PASS
+   gated pulse fast: sinks 2287, shortest high 47.41%, shortest low 47.53% (limit 45.5%), gates 284, gating setup 4.321 hold 0.243 ns: PASS
+
+.. list-table:: High phase by stage, slow corner, R34
+   :header-rows: 1
+
+   * - Stage
+     - ``rx_clk_3``, ``scrambler[10]``
+     - ``rx_clk_0``, ``primitive_flag[149]``
+   * - at the pin
+     - 48.50
+     - 48.50
+   * - pin's tree to the multiplexer
+     - -0.26
+     - -0.25
+   * - multiplexer
+     - +0.22
+     - +0.23
+   * - rx gate
+     - -0.67
+     - -0.60
+   * - tree behind the gate
+     - -0.91 (3 buffers)
+     - -0.68 (2 buffers)
+   * - bank gate
+     - -0.66
+     - -0.68
+   * - bank's tree
+     - -0.47 (1 buffer)
+     - -0.55 (2 buffers)
+   * - at the sink
+     - 45.75
+     - 45.97
+
+The tree behind the gate now takes 0.6 to 0.9 points where R33's took 1.1 to
+2.6, and each clock's shortest high phase is 45.75% to 46.11%. The check's
+limit is 45.5% at both corners since this release, so it fails on the R33
+layout (45.21%, rx_clk_0) and passes on R26's (45.60%) and on R34's.
