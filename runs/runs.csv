@@ -96,3 +96,5 @@ r32,praia_quad,13_eco,0.637,0,0.082,,0,,31911,and core outputs 0.1 ns stricter a
 r32,praia_ll,13_eco,0.035,0,0.054,,0,,11605,top on that partition: slow-corner output hold met; typical -1.475 and fast -2.306 open; tile 139249 cells
 r33,praia_quad,signoff,0.620,0,0.078,,0,704680,32063,release 2.3 run of 081d55f: SIGNOFF PASS (30 passed)
 r33,praia_ll,signoff,0.043,0,-2.329,,0,287880,11728,release 2.3 run: 081d55f failed the top's mutants (register bench built against the netlist) and record (tile power); layouts equal at e4a4065; output hold -1.499 typical and -2.329 fast open; every own check and bench_seeds 55 of 55 pass
+r34,praia_quad,signoff,0.558,0,0.086,,0,708033,31755,release 2.4 run of 38dcff0: SIGNOFF PASS (30 passed); gated pulse 45.75% slow and 47.41% fast against 45.5% (R33 45.21%); receive guide and gated-tree sizing
+r34,praia_ll,signoff,0.050,0,-2.330,,0,290794,11919,release 2.4 run: SIGNOFF OPEN on the two tool rows and the core outputs' hold (-1.490 typical and -2.330 fast); tile 138939 cells; every own check and bench_seeds 55 of 55 pass
