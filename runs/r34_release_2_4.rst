@@ -41,6 +41,9 @@ partition's DEF, ``986918dc`` for the top's).
    bench_seeds            PASS  55 of 55 passed, 11 runs over seeds 1 2 3 4 5
    0 failed
 
+Both sign-off logs are in ``runs/signoff_praia_quad.txt`` and
+``runs/signoff_praia_ll.txt``.
+
 Figures
 -------
 
