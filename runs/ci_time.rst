@@ -287,3 +287,12 @@ bb9a5c0 with an empty HOME, on an idle machine and the default pools, passed
 19 of 19 steps in 1,744 s, the partition's mutant check the longest group at
 1,744 s and the top's at 1,707 s. That is under the limit of 30 minutes for
 the first time, against an aim of 20.
+
+Release 2.4 changes no CI step. A clean ``.ci/run`` of commit 38dcff0 with
+an empty HOME, on an idle machine after the release run, passed 19 of 19
+steps in 2,330 s, the partition's mutant check the longest group at 2,330 s
+and the top's at 2,163 s, over the limit of 30 minutes again. The RTL, the
+benches and the mutant draw are those of the 1,744 s run; the cause of the
+longer run was not traced. The partition's whole sign-off took 2,461 s in
+the release run (R34) against 2,224 s in R33's on the same RTL, which points
+to the machine rather than the checks, but that was not shown.
