@@ -386,7 +386,9 @@ the bank gates against the registers on the gate's own tree, so the receive
 trees' skew rose to 0.51 to 0.58 ns against their 0.5 ns limit, and built
 again from the gate's net alone they could not reach the bank gates in even
 polarity (CTS-0900). Turning pairs of buffers in those trees into inverters,
-cell for cell, gained 0.04 points at worst and raised the skew.
+cell for cell, on the guided placement of 4 threads, raised the shortest
+phase from 45.82% to 45.95% at placement, and the spread of rx_clk_0's
+arrivals from 0.45 to 0.55 ns.
 
 The trials were read at placement in the flow's own sessions with the check's
 phase formula, on builds of this release's development that are not kept;
